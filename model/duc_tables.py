@@ -3,7 +3,7 @@
 # Codec, NCO and halfband tables
 # ---------------------------------------------------------------
 
-import numpy as np
+import math
 
 # Codec step table and index adjustment
 STEP_ENTRIES = 64
@@ -20,8 +20,8 @@ SINE_AMPLITUDE = 32767
 
 
 def quarter_sine():
-    angles = 2 * np.pi * (np.arange(QUARTER_ENTRIES) + 0.5) / (4 * QUARTER_ENTRIES)
-    return [int(round(SINE_AMPLITUDE * np.sin(a))) for a in angles]
+    angles = [2 * math.pi * (a + 0.5) / (4 * QUARTER_ENTRIES) for a in range(QUARTER_ENTRIES)]
+    return [int(round(SINE_AMPLITUDE * math.sin(angle))) for angle in angles]
 
 
 # Halfband interpolators
@@ -29,17 +29,33 @@ HALFBAND_BETA = 5.0
 COEFF_ONE = 1 << 15
 
 
+def bessel_i0(value):
+    total = 1.0
+    term = 1.0
+    for k in range(1, 40):
+        term *= (value / (2 * k)) ** 2
+        total += term
+    return total
+
+
+def kaiser(length, beta):
+    middle = (length - 1) / 2
+    return [bessel_i0(beta * math.sqrt(1 - ((n - middle) / middle) ** 2)) / bessel_i0(beta) for n in range(length)]
+
+
+def sinc(value):
+    return 1.0 if value == 0 else math.sin(math.pi * value) / (math.pi * value)
+
+
 def halfband_odd_taps(taps):
     """Distinct odd-phase coefficients, outermost first, in interpolator gain (sum of the 2K taps = 2^15)."""
     if taps % 4 != 3:
         raise ValueError("halfband length must be 4K-1")
     half = (taps - 1) // 2
-    offsets = np.arange(-half, half + 1)
-    window = np.kaiser(taps, HALFBAND_BETA)
-    ideal = np.sinc(offsets / 2.0) * window
-    odd = ideal[(offsets % 2) != 0]
+    window = kaiser(taps, HALFBAND_BETA)
+    odd = [sinc(offset / 2.0) * window[offset + half] for offset in range(-half, half + 1) if offset % 2]
     distinct = odd[: len(odd) // 2]
-    scaled = [int(round(c * COEFF_ONE / (2 * distinct.sum()))) for c in distinct]
+    scaled = [int(round(c * COEFF_ONE / (2 * sum(distinct)))) for c in distinct]
     scaled[-1] += COEFF_ONE // 2 - sum(scaled)
     return scaled
 
