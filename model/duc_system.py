@@ -1,0 +1,842 @@
+# ---------------------------------------------------------------
+# duc_system.py
+# Period-level system model of the top level
+# ---------------------------------------------------------------
+
+import heapq
+import itertools
+
+import duc_model as signal
+
+# ---------------------------------------------------------------
+# Timeline
+# ---------------------------------------------------------------
+DSP_PS = 8138
+FH_PS = 16276
+RING_PS = 50000
+HOLD_PS = 100
+EDGE_CLEARANCE_PS = 400
+
+PERIOD_CYCLES = 512
+RADIO_FRAME_PERIODS = 2400
+RADIO_FRAME_CYCLES = PERIOD_CYCLES * RADIO_FRAME_PERIODS
+STROBE_SETTLE = 16
+WINDOW_AHEAD = 15
+SLOT_CLASSES = 16
+RESET_MIN_PS = 200_000
+
+# Crossings are kept this far from a boundary, so their latency never decides an outcome.
+MARGIN_CYCLES = 40
+
+CHUNK = 32
+HASH_START = 0xCBF29CE484222325
+HASH_PRIME = 0x100000001B3
+MASK64 = (1 << 64) - 1
+
+# ---------------------------------------------------------------
+# Register ring
+# ---------------------------------------------------------------
+NODES = 5
+RING_NODE_DELAY = 1
+
+CARRIER_ENABLE = 0x00
+RELEASE_OFFSET = 0x01
+SCHEDULER_STATUS = 0x02
+FRAMES_ACCEPTED = 0x03
+DROPS_WINDOW = 0x04
+DROPS_TRUNCATED = 0x05
+DROPS_REPEAT = 0x06
+PAIRS_MUTED = 0x07
+
+NCO_FREQ = (0x00, 0x04)
+NCO_PHASE = (0x01, 0x05)
+GAIN = (0x02, 0x06)
+ANTENNA_STATUS = 0x08
+
+NODE0_WIDTHS = {CARRIER_ENABLE: 8, RELEASE_OFFSET: 9}
+NODE0_READ_ONLY = (SCHEDULER_STATUS, FRAMES_ACCEPTED, DROPS_WINDOW, DROPS_TRUNCATED, DROPS_REPEAT, PAIRS_MUTED)
+ANTENNA_WIDTHS = {0x00: 32, 0x01: 32, 0x02: 16, 0x04: 32, 0x05: 32, 0x06: 16}
+
+# Ring expectation modes understood by the bench
+EXPECT_PASS = 0
+EXPECT_NOTHING = 1
+EXPECT_BURST = 2
+EXPECT_LAST_DONE = 3
+EXPECT_ANY = 4
+
+# Bench pin numbers
+PIN_STROBE = 0
+PIN_RST_DSP = 1
+PIN_RST_FH = 2
+PIN_RST_RING = 3
+
+OFF, LEAD, RUN, DRAIN = "off", "lead", "run", "drain"
+
+
+class ScenarioError(Exception):
+    pass
+
+
+def chunk_hash(samples):
+    value = HASH_START
+    for sample in samples:
+        value = ((value ^ sample) * HASH_PRIME) & MASK64
+    return value
+
+
+def first_dependent_sample():
+    """DAC index of the first sample whose halfband sum holds carrier input 0 (odd phase, tap b[0])."""
+    index = 0
+    for _ in range(3):
+        index = 2 * index + 1
+    return index
+
+
+class Clock:
+    def __init__(self, period, phase):
+        self.period = period
+        self.phase = phase
+
+    def edge(self, number):
+        return self.phase + number * self.period
+
+    def first_after(self, time):
+        if time < self.phase:
+            return 0
+        return (time - self.phase) // self.period + 1
+
+    def last_at_or_before(self, time):
+        return (time - self.phase) // self.period
+
+    def clear_of_edges(self, time):
+        """A time at least EDGE_CLEARANCE_PS away from every edge of this clock."""
+        half = self.period // 2
+        while True:
+            offset = (time - self.phase) % half
+            if EDGE_CLEARANCE_PS <= offset <= half - EDGE_CLEARANCE_PS:
+                return time
+            time += EDGE_CLEARANCE_PS
+
+
+# ---------------------------------------------------------------
+# Bench items
+# ---------------------------------------------------------------
+class Packet:
+    def __init__(self, time, data, mode=EXPECT_PASS, tag=0):
+        self.time = time
+        self.data = list(data)
+        self.expect = list(data)
+        self.mask = [0xFF] * len(data)
+        self.mode = mode
+        self.tag = tag
+        self.first_edge = None
+        self.done = None
+        self.read = None
+
+    def line(self):
+        data = self.data + [0] * (6 - len(self.data))
+        expect = self.expect + [0] * (6 - len(self.expect))
+        mask = self.mask + [0] * (6 - len(self.mask))
+        fields = [f"R {self.time} {len(self.data)}"]
+        fields += [f"{byte:02x}" for byte in data]
+        fields += [str(self.mode)]
+        fields += [f"{byte:02x}" for byte in expect]
+        fields += [f"{byte:02x}" for byte in mask]
+        fields += [str(self.tag)]
+        return " ".join(fields)
+
+
+class Frame:
+    def __init__(self, antenna, carrier, stream, sequence, codes, payload_words, gaps, header=None):
+        self.antenna = antenna
+        self.carrier = carrier
+        self.stream = stream
+        self.sequence = sequence
+        self.codes = codes
+        self.header = header if header is not None else header_word(antenna, carrier, stream, sequence)
+        self.words = [self.header] + pack_codes(codes)[:payload_words]
+        self.gaps = gaps
+        self.edges = []
+        self.state = None
+        self.complete = False
+
+    @property
+    def slot(self):
+        return ((self.sequence % SLOT_CLASSES) << 2) | (self.carrier << 1) | self.stream
+
+
+def header_word(antenna, carrier, stream, sequence):
+    return (antenna << 30) | (carrier << 29) | (stream << 28) | (sequence & 0xFFF)
+
+
+def pack_codes(codes):
+    words = []
+    for word in range(8):
+        value = 0
+        for position in range(8):
+            value |= (codes[8 * word + position] & 0xF) << (4 * position)
+        words.append(value)
+    return words
+
+
+def slot_of(sequence, carrier, stream):
+    return ((sequence % SLOT_CLASSES) << 2) | (carrier << 1) | stream
+
+
+class Carrier:
+    def __init__(self):
+        self.state = OFF
+        self.stop = False
+        self.fetched = (0, 0, 0)
+        self.lead_boundary = None
+        self.run = None
+
+
+class Run:
+    def __init__(self, antenna, carrier, epoch, start, words):
+        self.antenna = antenna
+        self.carrier = carrier
+        self.epoch = epoch
+        self.start = start
+        self.freq, self.phase, self.gain = words
+        self.blocks = []
+        self.stop = None
+        self.cut = None
+
+
+# ---------------------------------------------------------------
+# System
+# ---------------------------------------------------------------
+class System:
+    def __init__(self, name, hb1_taps=15, dsp_phase=2000, fh_phase=5317, ring_phase=11911):
+        self.name = name
+        self.hb1_taps = hb1_taps
+        self.dsp = Clock(DSP_PS, dsp_phase)
+        self.fh = Clock(FH_PS, fh_phase)
+        self.ring = Clock(RING_PS, ring_phase)
+        self.now = 0
+        self.queue = []
+        self.order = itertools.count()
+        self.lines = []
+        self.notes = []
+        self.figures = False
+        self.measure = None
+        self.equal_windows = []
+        self.extra_windows = []
+
+        # pins
+        self.pin_state = {PIN_STROBE: 0, PIN_RST_DSP: 1, PIN_RST_FH: 1, PIN_RST_RING: 1}
+        self.in_reset = {"dsp": False, "fh": False, "ring": False}
+        self.release_edge = {"dsp": None, "fh": None, "ring": None}
+
+        # ring registers
+        self.enable = 0
+        self.offset = 0
+        self.words = [[[0, 0, 0] for _ in range(2)] for _ in range(4)]
+        self.ring_free_edge = 0
+
+        # scheduler
+        self.aligned = False
+        self.strobe_edge = None
+        self.epoch = 0
+        self.epoch_offset = 0
+        self.next_boundary = None
+        self.boundaries = {}
+        self.pairs_muted = 0
+
+        # receiver and slot tables
+        self.records = [[False] * 64 for _ in range(4)]
+        self.valid = [[False] * 64 for _ in range(4)]
+        self.buffer = [[None] * 64 for _ in range(4)]
+        self.accepted = 0
+        self.drops_window = 0
+        self.drops_truncated = 0
+        self.drops_repeat = 0
+        self.fh_free_edge = 0
+        self.frame_in_progress = None
+        self.counter_change = {}
+        self.counter_read = {}
+
+        # carriers
+        self.carriers = [[Carrier() for _ in range(2)] for _ in range(4)]
+        self.runs = []
+
+    # -----------------------------------------------------------
+    # Event queue
+    # -----------------------------------------------------------
+    def schedule(self, time, action):
+        heapq.heappush(self.queue, (time, next(self.order), action))
+
+    def advance(self, time):
+        if time < self.now:
+            raise ScenarioError(f"{self.name}: time goes back from {self.now} to {time}")
+        while True:
+            event_time = self.queue[0][0] if self.queue else None
+            boundary_time = self.boundary_time(self.next_boundary) if self.next_boundary is not None else None
+            candidates = [value for value in (event_time, boundary_time) if value is not None and value <= time]
+            if not candidates:
+                break
+            if boundary_time is not None and boundary_time in candidates and (event_time is None or boundary_time <= event_time):
+                self.now = boundary_time
+                self.on_boundary(self.next_boundary)
+            else:
+                event_time, _, action = heapq.heappop(self.queue)
+                self.now = event_time
+                action()
+        self.now = time
+
+    def emit(self, time, text):
+        self.lines.append((time, len(self.lines), text))
+
+    # -----------------------------------------------------------
+    # Boundaries and their times
+    # -----------------------------------------------------------
+    def boundary_cycle(self, number, epoch=None):
+        if epoch is None:
+            epoch = self.epoch
+        edge, offset = self.boundaries[epoch]
+        return edge + STROBE_SETTLE + offset + PERIOD_CYCLES * number
+
+    def boundary_time(self, number, epoch=None):
+        return self.dsp.edge(self.boundary_cycle(number, epoch))
+
+    def at(self, number, cycles=0, clock=None):
+        """Time in period number of the current alignment, cycles after its boundary, clear of clock edges."""
+        time = self.dsp.edge(self.boundary_cycle(number) + cycles) + DSP_PS // 2 + 300
+        return (clock or self.dsp).clear_of_edges(time)
+
+    def current_period(self):
+        if self.next_boundary is None or self.next_boundary == 0:
+            return None
+        return self.next_boundary - 1
+
+    def index(self, number):
+        return number % RADIO_FRAME_PERIODS
+
+    def distance_to_boundary(self, time):
+        """Cycles from time to the nearest boundary of the current alignment (None when there is none)."""
+        if self.epoch not in self.boundaries:
+            return None
+        edge, offset = self.boundaries[self.epoch]
+        origin = self.dsp.edge(edge + STROBE_SETTLE + offset)
+        if time < origin - PERIOD_CYCLES * DSP_PS:
+            return None
+        phase = (time - origin) % (PERIOD_CYCLES * DSP_PS)
+        return min(phase, PERIOD_CYCLES * DSP_PS - phase) / DSP_PS
+
+    def check_margin(self, time, what, margin=MARGIN_CYCLES):
+        distance = self.distance_to_boundary(time)
+        if distance is not None and self.next_boundary is not None and distance < margin:
+            raise ScenarioError(f"{self.name}: {what} lies {distance:.1f} cycles from a boundary")
+
+    # -----------------------------------------------------------
+    # Pins
+    # -----------------------------------------------------------
+    def pin(self, time, number, value):
+        self.advance(time)
+        self.emit(time, f"P {time} {number} {value}")
+        self.pin_state[number] = value
+
+    def strobe(self, cycle, high=8):
+        """Frame strobe first sampled high at dsp edge cycle, held for high cycles."""
+        rise = self.dsp.edge(cycle) - DSP_PS // 2
+        fall = self.dsp.edge(cycle + high) - DSP_PS // 2
+        self.pin(rise, PIN_STROBE, 1)
+        self.schedule(self.dsp.edge(cycle), lambda: self.on_strobe_edge(cycle))
+        self.advance(fall)
+        self.pin(fall, PIN_STROBE, 0)
+
+    def on_strobe_edge(self, cycle):
+        if self.in_reset["dsp"]:
+            return
+        released = self.release_edge["dsp"]
+        if released is not None:
+            if cycle == released:
+                return
+            if cycle < released + 4:
+                raise ScenarioError(f"{self.name}: strobe edge {cycle - released + 1} after a dsp reset has no fixed outcome")
+        if self.aligned and self.strobe_edge is not None:
+            distance = cycle - self.strobe_edge
+            if distance > 0 and distance % RADIO_FRAME_CYCLES == 0:
+                self.notes.append(f"expected strobe at cycle {cycle}")
+                return
+        self.realign(cycle)
+
+    def realign(self, cycle):
+        self.cut_everything(cycle + 1, relative=True)
+        self.aligned = False
+        self.clear_slot_tables()
+        self.receiver_aligned_fall()
+        self.epoch += 1
+        self.boundaries[self.epoch] = (cycle, self.offset)
+        self.strobe_edge = cycle
+        self.epoch_offset = self.offset
+        self.next_boundary = 0
+        self.notes.append(f"alignment {self.epoch} at strobe edge {cycle}, offset {self.offset}")
+
+    def reset(self, domain, time, hold=RESET_MIN_PS):
+        """One reset pin low from time for hold ps."""
+        number = {"dsp": PIN_RST_DSP, "fh": PIN_RST_FH, "ring": PIN_RST_RING}[domain]
+        self.pin(time, number, 0)
+        self.on_reset_assert(domain, time)
+        self.advance(time + hold)
+        self.pin(time + hold, number, 1)
+        self.on_reset_release(domain, time + hold)
+
+    def reset_together(self, domains, time, hold=RESET_MIN_PS, releases=None):
+        numbers = {"dsp": PIN_RST_DSP, "fh": PIN_RST_FH, "ring": PIN_RST_RING}
+        for domain in domains:
+            self.pin(time, numbers[domain], 0)
+            self.on_reset_assert(domain, time)
+        releases = releases or {domain: time + hold for domain in domains}
+        for domain in sorted(domains, key=lambda name: releases[name]):
+            self.advance(releases[domain])
+            self.pin(releases[domain], numbers[domain], 1)
+            self.on_reset_release(domain, releases[domain])
+
+    def on_reset_assert(self, domain, time):
+        self.in_reset[domain] = True
+        if domain == "dsp":
+            self.cut_everything(self.dsp.last_at_or_before(time), relative=False)
+            for antenna in range(4):
+                for carrier in range(2):
+                    self.carriers[antenna][carrier].fetched = (0, 0, 0)
+            self.aligned = False
+            self.next_boundary = None
+            self.strobe_edge = None
+            self.clear_slot_tables()
+            self.pairs_muted = 0
+            self.receiver_aligned_fall()
+        elif domain == "fh":
+            self.frame_in_progress = None
+            self.records = [[False] * 64 for _ in range(4)]
+            self.accepted = 0
+            self.drops_window = 0
+            self.drops_truncated = 0
+            self.drops_repeat = 0
+            self.clear_slot_tables()
+        else:
+            self.set_enable(0, time)
+            self.offset = 0
+            self.words = [[[0, 0, 0] for _ in range(2)] for _ in range(4)]
+
+    def on_reset_release(self, domain, time):
+        self.in_reset[domain] = False
+        clock = {"dsp": self.dsp, "fh": self.fh, "ring": self.ring}[domain]
+        self.release_edge[domain] = clock.first_after(time)
+
+    # -----------------------------------------------------------
+    # Ring
+    # -----------------------------------------------------------
+    def packet(self, data, earliest, mode=EXPECT_PASS, tag=0, first_edge=None):
+        """Queue a ring packet at its first free slot not before earliest; returns the Packet."""
+        if first_edge is None:
+            first_edge = max(self.ring.first_after(earliest), self.ring_free_edge)
+        fire = self.ring.edge(first_edge) - RING_PS // 2
+        if fire < self.now:
+            raise ScenarioError(f"{self.name}: packet placed in the past")
+        packet = Packet(fire, data, mode, tag)
+        packet.first_edge = first_edge
+        self.ring_free_edge = first_edge + len(data) + 1
+        self.schedule(self.ring.edge(first_edge), lambda: self.on_packet_start(packet))
+        self.emit(fire, packet)
+        return packet
+
+    def on_packet_start(self, packet):
+        released = self.release_edge["ring"]
+        first_edge = packet.first_edge
+        if released is not None and released < first_edge < released + 4:
+            raise ScenarioError(f"{self.name}: packet at ring edge {first_edge - released + 1} after a reset")
+        if self.in_reset["ring"] or (released is not None and first_edge == released):
+            packet.mode = EXPECT_NOTHING
+        elif len(packet.data) == 6:
+            self.schedule_packet(packet)
+        elif packet.mode == EXPECT_PASS:
+            packet.mode = EXPECT_ANY
+
+    def schedule_packet(self, packet):
+        node = packet.data[0] & 7
+        is_read = bool(packet.data[0] & 0x80)
+        address = packet.data[1] & 0x7F
+        if node >= NODES:
+            return
+        packet.expect[1] |= 0x80
+        address_time = self.ring.edge(packet.first_edge + 1 + node)
+        write_time = self.ring.edge(packet.first_edge + 6 + node)
+        if is_read:
+            self.schedule(address_time, lambda: self.on_read(packet, node, address))
+        else:
+            value = int.from_bytes(bytes(packet.data[2:6]), "big")
+            self.schedule(address_time, lambda: self.on_write_address(packet, node, address))
+            self.schedule(write_time, lambda: self.on_write(packet, node, address, value))
+
+    def on_read(self, packet, node, address):
+        if self.in_reset["ring"]:
+            raise ScenarioError(f"{self.name}: read cut by a ring reset")
+        value = self.read_register(node, address, packet)
+        packet.read = value
+        if packet.mode == EXPECT_PASS:
+            packet.expect[2:6] = list(value.to_bytes(4, "big"))
+
+    def on_write_address(self, packet, node, address):
+        if node >= 1 and address in ANTENNA_WIDTHS:
+            antenna = node - 1
+            carrier = address >> 2
+            state = self.carriers[antenna][carrier].state
+            if state == LEAD or self.lead_starts_soon(antenna, carrier):
+                if packet.mode != EXPECT_BURST:
+                    raise ScenarioError(f"{self.name}: word write to antenna {antenna} carrier {carrier} during its lead-in")
+                packet.race = True
+                return
+        packet.race = False
+
+    def lead_starts_soon(self, antenna, carrier):
+        if self.next_boundary is None or not self.aligned and self.next_boundary != 0:
+            return False
+        if self.carriers[antenna][carrier].state != OFF:
+            return False
+        distance = self.boundary_time(self.next_boundary) - self.now
+        return distance < MARGIN_CYCLES * DSP_PS and bool(self.enable >> (2 * antenna + carrier) & 1)
+
+    def on_write(self, packet, node, address, value):
+        if self.in_reset["ring"]:
+            raise ScenarioError(f"{self.name}: write cut by a ring reset")
+        if packet.mode == EXPECT_BURST:
+            packet.mask[1] &= 0x7F
+        if node == 0:
+            if address in NODE0_WIDTHS:
+                value &= (1 << NODE0_WIDTHS[address]) - 1
+                if address == CARRIER_ENABLE:
+                    self.check_margin(self.now + 4 * DSP_PS, "enable change")
+                    self.set_enable(value, self.now)
+                else:
+                    self.offset = value
+        elif address in ANTENNA_WIDTHS:
+            antenna = node - 1
+            carrier = address >> 2
+            position = address & 3
+            self.words[antenna][carrier][position] = value & ((1 << ANTENNA_WIDTHS[address]) - 1)
+
+    def read_register(self, node, address, packet):
+        if node == 0:
+            if address == CARRIER_ENABLE:
+                return self.enable
+            if address == RELEASE_OFFSET:
+                return self.offset
+            if address in NODE0_READ_ONLY:
+                self.check_margin(self.now, "status read")
+                changed = self.counter_change.get(address)
+                if changed is not None and self.now - changed < MARGIN_CYCLES * DSP_PS:
+                    raise ScenarioError(f"{self.name}: counter {address} read just after it changed")
+                self.counter_read[address] = self.now
+            if address == SCHEDULER_STATUS:
+                index = self.index(self.current_period()) if self.aligned else 0
+                if not self.aligned and self.next_boundary is not None:
+                    raise ScenarioError(f"{self.name}: status read while an alignment is pending")
+                return (index << 16) | int(self.aligned)
+            if address == FRAMES_ACCEPTED:
+                return self.accepted & 0xFFFF
+            if address == DROPS_WINDOW:
+                return self.drops_window & 0xFFFF
+            if address == DROPS_TRUNCATED:
+                return self.drops_truncated & 0xFFFF
+            if address == DROPS_REPEAT:
+                return self.drops_repeat & 0xFFFF
+            if address == PAIRS_MUTED:
+                return self.pairs_muted & 0xFFFF
+            return 0
+        antenna = node - 1
+        if address in ANTENNA_WIDTHS:
+            return self.words[antenna][address >> 2][address & 3]
+        if address == ANTENNA_STATUS:
+            self.check_margin(self.now, "antenna status read")
+            value = 0
+            for carrier in range(2):
+                state = self.carriers[antenna][carrier].state
+                if state in (RUN, DRAIN):
+                    value |= 1 << carrier
+                if state == LEAD or (state == RUN and self.carriers[antenna][carrier].run.start == self.current_period()):
+                    packet.mask[5] &= ~(1 << (2 + carrier)) & 0xFF
+            return value
+        return 0
+
+    def write(self, node, address, value, earliest, mode=EXPECT_PASS, tag=0):
+        return self.packet([node, address] + list((value & 0xFFFFFFFF).to_bytes(4, "big")), earliest, mode, tag)
+
+    def read(self, node, address, earliest, mode=EXPECT_PASS, tag=0):
+        return self.packet([0x80 | node, address, 0, 0, 0, 0], earliest, mode, tag)
+
+    def set_enable(self, value, time):
+        previous = self.enable
+        self.enable = value
+        for antenna in range(4):
+            for carrier in range(2):
+                bit = 2 * antenna + carrier
+                if (previous >> bit) & 1 and not (value >> bit) & 1:
+                    state = self.carriers[antenna][carrier].state
+                    if state in (LEAD, RUN):
+                        self.carriers[antenna][carrier].stop = True
+
+    # -----------------------------------------------------------
+    # Fronthaul
+    # -----------------------------------------------------------
+    def frame(self, earliest, antenna, carrier, stream, sequence, codes, payload_words=8, gaps=0, header=None,
+              first_edge=None, margin=True):
+        """Queue one frame on the fronthaul; nibble i of gaps is the number of idle cycles after word i."""
+        frame = Frame(antenna, carrier, stream, sequence, codes, payload_words, gaps, header)
+        if first_edge is None:
+            first_edge = max(self.fh.first_after(earliest), self.fh_free_edge)
+        edge = first_edge
+        for position in range(len(frame.words)):
+            frame.edges.append(edge)
+            edge += 1 + ((gaps >> (4 * position)) & 0xF)
+        self.fh_free_edge = frame.edges[-1] + 1
+        fire = self.fh.edge(first_edge) - FH_PS // 2
+        if fire < self.now:
+            raise ScenarioError(f"{self.name}: frame placed in the past")
+        self.emit(fire, f"F {fire} 1 {len(frame.words)} {gaps:x} " + " ".join(f"{word:08x}" for word in frame.words))
+        header_time = self.fh.edge(frame.edges[0])
+        self.schedule(header_time, lambda: self.on_header(frame, margin))
+        if payload_words == 8:
+            self.schedule(self.fh.edge(frame.edges[-1]), lambda: self.on_complete(frame, margin))
+        return frame
+
+    def stray_word(self, earliest, data):
+        edge = max(self.fh.first_after(earliest), self.fh_free_edge)
+        self.fh_free_edge = edge + 1
+        fire = self.fh.edge(edge) - FH_PS // 2
+        self.emit(fire, f"F {fire} 0 1 0 {data:08x}")
+
+    def on_header(self, frame, margin):
+        released = self.release_edge["fh"]
+        edge = frame.edges[0]
+        previous = self.frame_in_progress
+        if previous is not None and previous.state == "accepted" and not previous.complete:
+            self.drops_truncated += 1
+            self.touch(DROPS_TRUNCATED)
+        self.frame_in_progress = None
+        if self.in_reset["fh"] or (released is not None and edge == released):
+            frame.state = "ignored"
+            return
+        if released is not None and released < edge < released + 4:
+            raise ScenarioError(f"{self.name}: frame at fh edge {edge - released + 1} after a reset")
+        if margin:
+            self.check_margin(self.now, f"header of frame {frame.antenna}/{frame.carrier}/{frame.stream}/{frame.sequence}")
+            self.check_margin(self.fh.edge(frame.edges[-1]) + 4 * DSP_PS, "end of a frame")
+            if self.next_boundary is not None and self.fh.edge(frame.edges[-1]) > self.boundary_time(self.next_boundary):
+                raise ScenarioError(f"{self.name}: frame {frame.sequence} spans a boundary")
+        self.frame_in_progress = frame
+        period = self.current_period()
+        if not self.aligned or frame.sequence >= RADIO_FRAME_PERIODS:
+            frame.state = "window"
+        elif not 1 <= (frame.sequence - self.index(period)) % RADIO_FRAME_PERIODS <= WINDOW_AHEAD:
+            frame.state = "window"
+        elif self.records[frame.antenna][frame.slot]:
+            frame.state = "repeat"
+        else:
+            frame.state = "accepted"
+        if frame.state == "window":
+            self.drops_window += 1
+            self.touch(DROPS_WINDOW)
+        elif frame.state == "repeat":
+            self.drops_repeat += 1
+            self.touch(DROPS_REPEAT)
+
+    def on_complete(self, frame, margin):
+        if frame.state != "accepted" or self.frame_in_progress is not frame:
+            return
+        frame.complete = True
+        self.frame_in_progress = None
+        self.accepted += 1
+        self.touch(FRAMES_ACCEPTED)
+        self.records[frame.antenna][frame.slot] = True
+        arrival = self.now + 4 * DSP_PS
+        if margin:
+            self.check_margin(arrival, "completion event")
+        period = self.current_period()
+        if self.aligned and 1 <= (frame.sequence - self.index(period)) % RADIO_FRAME_PERIODS <= WINDOW_AHEAD:
+            self.valid[frame.antenna][frame.slot] = True
+            self.buffer[frame.antenna][frame.slot] = frame.codes
+
+    def touch(self, address):
+        """A counter changes now; a read of it must not lie within the margin."""
+        self.counter_change[address] = self.now
+        read = self.counter_read.get(address)
+        if read is not None and self.now - read < MARGIN_CYCLES * DSP_PS:
+            raise ScenarioError(f"{self.name}: counter {address} changes just after a read of it")
+
+    def receiver_aligned_fall(self):
+        frame = self.frame_in_progress
+        if frame is not None and frame.state == "accepted" and not frame.complete:
+            self.drops_window += 1
+            self.touch(DROPS_WINDOW)
+            frame.state = "window"
+        self.records = [[False] * 64 for _ in range(4)]
+
+    def clear_slot_tables(self):
+        self.valid = [[False] * 64 for _ in range(4)]
+
+    # -----------------------------------------------------------
+    # Boundary
+    # -----------------------------------------------------------
+    def on_boundary(self, number):
+        index = self.index(number)
+        if number == 0:
+            self.aligned = True
+            self.records = [[False] * 64 for _ in range(4)]
+        else:
+            previous = self.index(number - 1) % SLOT_CLASSES
+            for antenna in range(4):
+                for low in range(4):
+                    self.records[antenna][(previous << 2) | low] = False
+
+        for antenna in range(4):
+            for carrier in range(2):
+                self.step_carrier(antenna, carrier, number)
+
+        for antenna in range(4):
+            released = any(self.carriers[antenna][carrier].state == RUN for carrier in range(2))
+            for carrier in range(2):
+                state = self.carriers[antenna][carrier]
+                if state.state == RUN:
+                    first = slot_of(index, carrier, 0)
+                    second = slot_of(index, carrier, 1)
+                    if released and self.valid[antenna][first] and self.valid[antenna][second]:
+                        in_phase = signal.decode_frame(self.buffer[antenna][first])
+                        quadrature = signal.decode_frame(self.buffer[antenna][second])
+                        state.run.blocks.append(list(zip(in_phase, quadrature)))
+                    else:
+                        state.run.blocks.append(None)
+                        self.pairs_muted += 1
+                elif state.state == DRAIN:
+                    state.run.blocks.append(None)
+            for low in range(4):
+                self.valid[antenna][((index % SLOT_CLASSES) << 2) | low] = False
+        self.next_boundary = number + 1
+
+    def step_carrier(self, antenna, carrier, number):
+        state = self.carriers[antenna][carrier]
+        enabled = bool(self.enable >> (2 * antenna + carrier) & 1)
+        if state.state == OFF:
+            if enabled and self.aligned:
+                state.state = LEAD
+                state.lead_boundary = number
+                state.fetched = tuple(self.words[antenna][carrier])
+        elif state.state == LEAD:
+            if state.stop:
+                state.state = OFF
+                state.stop = False
+            else:
+                state.state = RUN
+                state.run = Run(antenna, carrier, self.epoch, number, state.fetched)
+                self.runs.append(state.run)
+        elif state.state == RUN:
+            if state.stop:
+                state.state = DRAIN
+        else:
+            state.state = OFF
+            state.stop = False
+            state.run.stop = number
+            state.run = None
+
+    def cut_everything(self, cycle, relative):
+        for antenna in range(4):
+            for carrier in range(2):
+                state = self.carriers[antenna][carrier]
+                if state.run is not None:
+                    state.run.stop = state.run.start + len(state.run.blocks)
+                    state.run.cut = (cycle, relative)
+                state.state = OFF
+                state.stop = False
+                state.run = None
+
+    # -----------------------------------------------------------
+    # Expected DAC output
+    # -----------------------------------------------------------
+    def dac_segments(self):
+        """Per antenna, segments (boundary cycle, hashes, cut) of valid DAC samples."""
+        segments = {antenna: [] for antenna in range(4)}
+        groups = {}
+        for run in self.runs:
+            if run.stop is None:
+                raise ScenarioError(f"{self.name}: run of antenna {run.antenna} carrier {run.carrier} never ends")
+            groups.setdefault((run.antenna, run.epoch), []).append(run)
+        for (antenna, epoch), runs in sorted(groups.items()):
+            runs.sort(key=lambda run: run.start)
+            streams = []
+            for run in runs:
+                if streams and run.start <= max(other.stop for other in streams[-1]):
+                    streams[-1].append(run)
+                else:
+                    streams.append([run])
+            for stream in streams:
+                segments[antenna].extend(self.stream_segments(antenna, epoch, stream))
+        return segments
+
+    def stream_segments(self, antenna, epoch, stream):
+        origin = min(run.start for run in stream)
+        carrier_runs = []
+        cut = None
+        for run in stream:
+            length = run.stop - run.start
+            blocks = (run.blocks + [None] * length)[:length]
+            carrier_runs.append(signal.CarrierRun(run.carrier, run.start - origin, run.stop - origin, blocks,
+                                                  run.freq, run.phase, run.gain, run.start))
+            if run.cut is not None:
+                cut = run.cut
+        samples = signal.antenna_stream(carrier_runs, self.hb1_taps)
+        found = []
+        position = 0
+        while position < len(samples):
+            if not samples[position][0]:
+                position += CHUNK
+                continue
+            start = position
+            hashes = []
+            while position < len(samples) and samples[position][0]:
+                chunk = samples[position:position + CHUNK]
+                if not all(valid for valid, _ in chunk):
+                    raise ScenarioError(f"{self.name}: valid changes inside a chunk")
+                hashes.append(chunk_hash([data for _, data in chunk]))
+                position += CHUNK
+            period, rest = divmod(start, 2 * signal.NCO_STEPS_PER_PERIOD)
+            boundary = self.boundary_cycle(origin + period, epoch) + rest
+            found.append({"boundary": boundary, "hashes": hashes, "cut": cut, "samples": samples[start:position],
+                          "epoch": epoch, "period": origin + period})
+        return found
+
+    # -----------------------------------------------------------
+    # Output files
+    # -----------------------------------------------------------
+    def finish(self, end_time):
+        self.advance(end_time)
+        for antenna in range(4):
+            for carrier in range(2):
+                state = self.carriers[antenna][carrier]
+                if state.run is not None:
+                    state.run.stop = state.run.start + len(state.run.blocks) + 1
+        self.end_time = end_time
+
+    def command_text(self, generator):
+        lines = [f"# {self.name}.cmd, generated by {generator}, do not edit"]
+        lines.append(f"H {self.dsp.phase} {self.fh.phase} {self.ring.phase} {self.end_time} {int(self.figures)}")
+        if self.measure:
+            lines.append(f"M {self.measure[0]} {self.measure[1]}")
+        for time, _, item in sorted(self.lines, key=lambda entry: (entry[0], entry[1])):
+            lines.append(item.line() if isinstance(item, Packet) else item)
+        return "\n".join(lines) + "\n"
+
+    def dac_text(self, generator, segments):
+        lines = [f"# {self.name}.dac, generated by {generator}, do not edit"]
+        lines.append(f"D {first_dependent_sample()} {CHUNK}")
+        for antenna in range(4):
+            for segment in segments[antenna]:
+                cut = segment["cut"]
+                cut_cycle, relative = (cut if cut is not None else (-1, False))
+                lines.append(f"A {antenna} {segment['boundary']} {len(segment['hashes'])} {cut_cycle} {int(relative)}")
+                lines.extend(f"{value:016x}" for value in segment["hashes"])
+        for mask, start, length in self.equal_windows:
+            lines.append(f"Q {mask} {start} {length}")
+        for antenna, start, length, relative in self.extra_windows:
+            lines.append(f"X {antenna} {start} {length} {int(relative)}")
+        return "\n".join(lines) + "\n"

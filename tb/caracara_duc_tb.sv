@@ -1,0 +1,801 @@
+// ---------------------------------------------------------------
+// caracara_duc_tb.sv
+// Self-checking top-level testbench
+// ---------------------------------------------------------------
+
+`timescale 1ps/1ps
+
+module caracara_duc_tb;
+
+    // ===============================================================
+    // Constants
+    // ===============================================================
+    localparam longint FH_PERIOD    = 16276;
+    localparam longint RING_PERIOD  = 50000;
+    localparam longint HOLD         = 100;
+    localparam int     RING_LATENCY = 4;
+    localparam int     LATENCY_MIN  = 16;
+    localparam int     LATENCY_MAX  = 96;
+    localparam int     CUT_BEFORE   = 8;
+    localparam int     CUT_AFTER    = 16;
+    localparam int     RESET_SLACK  = 2;
+
+    localparam longint unsigned HASH_START = 64'hcbf29ce484222325;
+    localparam longint unsigned HASH_PRIME = 64'h00000100000001b3;
+
+    localparam int EXPECT_PASS      = 0;
+    localparam int EXPECT_NOTHING   = 1;
+    localparam int EXPECT_BURST     = 2;
+    localparam int EXPECT_LAST_DONE = 3;
+    localparam int EXPECT_ANY       = 4;
+
+    // ===============================================================
+    // Clocks, resets and ports
+    // ===============================================================
+    logic clk_dsp  = 1'b0;
+    logic clk_fh   = 1'b0;
+    logic clk_ring = 1'b0;
+
+    longint dsp_cycle  = -1;
+    longint fh_cycle   = -1;
+    longint ring_cycle = -1;
+
+    longint dsp_period = 8138;
+    longint dsp_phase  = 2000;
+    longint fh_phase   = 5000;
+    longint ring_phase = 11000;
+    longint end_time   = 0;
+    bit     loaded     = 1'b0;
+
+    logic        rst_dsp_n     = 1'b1;
+    logic        rst_fh_n      = 1'b1;
+    logic        rst_ring_n    = 1'b1;
+    logic [31:0] fh_data       = '0;
+    logic        fh_valid      = 1'b0;
+    logic        fh_sof        = 1'b0;
+    logic        frame_strobe  = 1'b0;
+    logic [7:0]  ring_in_data  = '0;
+    logic        ring_in_valid = 1'b0;
+    logic        scan_en       = 1'b0;
+    logic        scan_mode     = 1'b0;
+    logic [23:0] scan_in       = '0;
+
+    wire  [7:0]  ring_out_data;
+    wire         ring_out_valid;
+    wire  [31:0] dac0_data;
+    wire  [31:0] dac1_data;
+    wire  [31:0] dac2_data;
+    wire  [31:0] dac3_data;
+    wire         dac0_valid;
+    wire         dac1_valid;
+    wire         dac2_valid;
+    wire         dac3_valid;
+    wire  [23:0] scan_out;
+
+    caracara_duc dut (
+        .clk_dsp        (clk_dsp),
+        .clk_fh         (clk_fh),
+        .clk_ring       (clk_ring),
+        .rst_dsp_n      (rst_dsp_n),
+        .rst_fh_n       (rst_fh_n),
+        .rst_ring_n     (rst_ring_n),
+        .fh_data        (fh_data),
+        .fh_valid       (fh_valid),
+        .fh_sof         (fh_sof),
+        .frame_strobe   (frame_strobe),
+        .ring_in_data   (ring_in_data),
+        .ring_in_valid  (ring_in_valid),
+        .ring_out_data  (ring_out_data),
+        .ring_out_valid (ring_out_valid),
+        .dac0_data      (dac0_data),
+        .dac1_data      (dac1_data),
+        .dac2_data      (dac2_data),
+        .dac3_data      (dac3_data),
+        .dac0_valid     (dac0_valid),
+        .dac1_valid     (dac1_valid),
+        .dac2_valid     (dac2_valid),
+        .dac3_valid     (dac3_valid),
+        .scan_en        (scan_en),
+        .scan_mode      (scan_mode),
+        .scan_in        (scan_in),
+        .scan_out       (scan_out)
+    );
+
+    logic [31:0] dac_data  [4];
+    logic        dac_valid [4];
+
+    assign dac_data[0]  = dac0_data;
+    assign dac_data[1]  = dac1_data;
+    assign dac_data[2]  = dac2_data;
+    assign dac_data[3]  = dac3_data;
+    assign dac_valid[0] = dac0_valid;
+    assign dac_valid[1] = dac1_valid;
+    assign dac_valid[2] = dac2_valid;
+    assign dac_valid[3] = dac3_valid;
+
+    // ===============================================================
+    // Verdict
+    // ===============================================================
+    bit failed = 1'b0;
+
+    task automatic fail(input string reason);
+        if (!failed) begin
+            failed = 1'b1;
+            $display("BENCH FAIL at %0t ps (dsp cycle %0d): %s", $time, dsp_cycle, reason);
+            $finish;
+        end
+    endtask
+
+    // ===============================================================
+    // Scenario
+    // ===============================================================
+    string  test;
+    int     dump_antenna   = -1;
+    bit     figures_wanted = 1'b0;
+    longint measure_from   = -1;
+    longint measure_to     = -1;
+
+    longint      pin_time   [$];
+    int          pin_number [$];
+    int          pin_value  [$];
+
+    longint      frame_time  [$];
+    int          frame_sof   [$];
+    int          frame_count [$];
+    logic [63:0] frame_gaps  [$];
+    int          frame_first [$];
+    logic [31:0] frame_word  [$];
+
+    longint      packet_time   [$];
+    int          packet_count  [$];
+    int          packet_mode   [$];
+    int          packet_tag    [$];
+    logic [7:0]  packet_byte   [$];
+    logic [7:0]  packet_expect [$];
+    logic [7:0]  packet_mask   [$];
+
+    int              first_dependent = 7;
+    int              chunk           = 32;
+    longint          segment_boundary [4][$];
+    int              segment_chunks   [4][$];
+    longint          segment_cut      [4][$];
+    int              segment_relative [4][$];
+    int              segment_first    [4][$];
+    longint unsigned hash_value       [$];
+    int              equal_mask       [$];
+    longint          equal_start      [$];
+    longint          equal_length     [$];
+    int              window_antenna   [$];
+    longint          window_start     [$];
+    longint          window_length    [$];
+    int              window_relative  [$];
+
+    function automatic string case_path(input string suffix);
+        return {"tests/cases/", test, suffix};
+    endfunction
+
+    task automatic read_commands();
+        int     file;
+        int     items;
+        string  kind;
+        string  rest;
+        longint time_value;
+        int     count;
+        int     number;
+        int     value;
+        logic [63:0] gaps;
+        logic [31:0] word;
+        logic [7:0]  data_byte;
+
+        file = $fopen(case_path(".cmd"), "r");
+        if (file == 0) begin
+            fail({"cannot open ", case_path(".cmd")});
+        end
+        while (!$feof(file)) begin
+            kind = "";
+            items = $fscanf(file, "%s", kind);
+            if (items != 1) begin
+                break;
+            end
+            if (kind == "#") begin
+                items = $fgets(rest, file);
+            end else if (kind == "H") begin
+                items = $fscanf(file, "%d %d %d %d %d", dsp_phase, fh_phase, ring_phase, end_time, value);
+                figures_wanted = (value != 0);
+            end else if (kind == "M") begin
+                items = $fscanf(file, "%d %d", measure_from, measure_to);
+            end else if (kind == "P") begin
+                items = $fscanf(file, "%d %d %d", time_value, number, value);
+                pin_time.push_back(time_value);
+                pin_number.push_back(number);
+                pin_value.push_back(value);
+            end else if (kind == "F") begin
+                items = $fscanf(file, "%d %d %d %h", time_value, value, count, gaps);
+                frame_time.push_back(time_value);
+                frame_sof.push_back(value);
+                frame_count.push_back(count);
+                frame_gaps.push_back(gaps);
+                frame_first.push_back(frame_word.size());
+                for (int position = 0; position < count; position++) begin
+                    items = $fscanf(file, "%h", word);
+                    frame_word.push_back(word);
+                end
+            end else if (kind == "R") begin
+                items = $fscanf(file, "%d %d", time_value, count);
+                packet_time.push_back(time_value);
+                packet_count.push_back(count);
+                for (int position = 0; position < 6; position++) begin
+                    items = $fscanf(file, "%h", data_byte);
+                    packet_byte.push_back(data_byte);
+                end
+                items = $fscanf(file, "%d", value);
+                packet_mode.push_back(value);
+                for (int position = 0; position < 6; position++) begin
+                    items = $fscanf(file, "%h", data_byte);
+                    packet_expect.push_back(data_byte);
+                end
+                for (int position = 0; position < 6; position++) begin
+                    items = $fscanf(file, "%h", data_byte);
+                    packet_mask.push_back(data_byte);
+                end
+                items = $fscanf(file, "%d", value);
+                packet_tag.push_back(value);
+            end else begin
+                fail({"unknown command ", kind, " in ", case_path(".cmd")});
+            end
+        end
+        $fclose(file);
+    endtask
+
+    task automatic read_expected();
+        int     file;
+        int     items;
+        string  kind;
+        string  rest;
+        int     antenna;
+        longint boundary;
+        int     count;
+        longint cut;
+        int     relative;
+        longint unsigned value;
+
+        file = $fopen(case_path(".dac"), "r");
+        if (file == 0) begin
+            fail({"cannot open ", case_path(".dac")});
+        end
+        while (!$feof(file)) begin
+            kind = "";
+            items = $fscanf(file, "%s", kind);
+            if (items != 1) begin
+                break;
+            end
+            if (kind == "#") begin
+                items = $fgets(rest, file);
+            end else if (kind == "D") begin
+                items = $fscanf(file, "%d %d", first_dependent, chunk);
+            end else if (kind == "A") begin
+                items = $fscanf(file, "%d %d %d %d %d", antenna, boundary, count, cut, relative);
+                segment_boundary[antenna].push_back(boundary);
+                segment_chunks[antenna].push_back(count);
+                segment_cut[antenna].push_back(cut);
+                segment_relative[antenna].push_back(relative);
+                segment_first[antenna].push_back(hash_value.size());
+                for (int position = 0; position < count; position++) begin
+                    items = $fscanf(file, "%h", value);
+                    hash_value.push_back(value);
+                end
+            end else if (kind == "Q") begin
+                items = $fscanf(file, "%d %d %d", antenna, boundary, cut);
+                equal_mask.push_back(antenna);
+                equal_start.push_back(boundary);
+                equal_length.push_back(cut);
+            end else if (kind == "X") begin
+                items = $fscanf(file, "%d %d %d %d", antenna, boundary, cut, relative);
+                window_antenna.push_back(antenna);
+                window_start.push_back(boundary);
+                window_length.push_back(cut);
+                window_relative.push_back(relative);
+            end else begin
+                fail({"unknown record ", kind, " in ", case_path(".dac")});
+            end
+        end
+        $fclose(file);
+    endtask
+
+    initial begin
+        real period_ns;
+
+        if (!$value$plusargs("test=%s", test)) begin
+            fail("no +test=NAME given");
+        end
+        void'($value$plusargs("dump_dac=%d", dump_antenna));
+        if ($value$plusargs("period_ns=%f", period_ns)) begin
+            dsp_period = longint'(period_ns * 1000.0);
+        end
+        read_commands();
+        read_expected();
+        if (dsp_period != 8138) begin
+            $display("note: clk_dsp period %0d ps, the scenario was planned for 8138 ps", dsp_period);
+        end
+        $display("test %s: %0d pin changes, %0d frames, %0d ring packets, end at %0d ns",
+                 test, pin_time.size(), frame_time.size(), packet_time.size(), end_time / 1000);
+        loaded = 1'b1;
+    end
+
+    // ===============================================================
+    // Clock generators
+    // ===============================================================
+    initial begin
+        wait (loaded);
+        #(dsp_phase);
+        forever begin
+            dsp_cycle = dsp_cycle + 1;
+            clk_dsp = 1'b1;
+            #(dsp_period / 2);
+            clk_dsp = 1'b0;
+            #(dsp_period - dsp_period / 2);
+        end
+    end
+
+    initial begin
+        wait (loaded);
+        #(fh_phase);
+        forever begin
+            fh_cycle = fh_cycle + 1;
+            clk_fh = 1'b1;
+            #(FH_PERIOD / 2);
+            clk_fh = 1'b0;
+            #(FH_PERIOD - FH_PERIOD / 2);
+        end
+    end
+
+    initial begin
+        wait (loaded);
+        #(ring_phase);
+        forever begin
+            ring_cycle = ring_cycle + 1;
+            clk_ring = 1'b1;
+            #(RING_PERIOD / 2);
+            clk_ring = 1'b0;
+            #(RING_PERIOD - RING_PERIOD / 2);
+        end
+    end
+
+    // ===============================================================
+    // Strobe and reset pins
+    // ===============================================================
+    bit dsp_reset_seen  = 1'b0;
+    bit ring_reset_seen = 1'b0;
+    bit outputs_checked = 1'b0;
+    longint dsp_reset_edge [$];
+
+    initial begin
+        wait (loaded);
+        for (int item = 0; item < pin_time.size(); item++) begin
+            if (pin_time[item] > $time) begin
+                #(pin_time[item] - $time);
+            end
+            case (pin_number[item])
+                0: frame_strobe = pin_value[item][0];
+                1: begin
+                    rst_dsp_n = pin_value[item][0];
+                    dsp_reset_edge.push_back(dsp_cycle);
+                    if (!pin_value[item][0]) begin
+                        dsp_reset_seen = 1'b1;
+                    end
+                end
+                2: rst_fh_n = pin_value[item][0];
+                3: begin
+                    rst_ring_n = pin_value[item][0];
+                    if (!pin_value[item][0]) begin
+                        ring_reset_seen = 1'b1;
+                    end
+                end
+                default: fail("unknown pin number");
+            endcase
+        end
+    end
+
+    // control outputs are known once every domain has been reset
+    always @(negedge clk_dsp) begin
+        if (!outputs_checked && dsp_reset_seen && ring_reset_seen && rst_dsp_n && rst_fh_n && rst_ring_n) begin
+            outputs_checked = 1'b1;
+            if ($isunknown({dac0_valid, dac1_valid, dac2_valid, dac3_valid, ring_out_valid})) begin
+                fail("a control output is unknown after reset");
+            end
+            if ($isunknown({dac0_data, dac1_data, dac2_data, dac3_data})) begin
+                fail("a DAC bus is unknown after reset");
+            end
+        end
+    end
+
+    // ===============================================================
+    // Fronthaul driver
+    // ===============================================================
+    initial begin
+        wait (loaded);
+        for (int frame = 0; frame < frame_time.size(); frame++) begin
+            if (frame_time[frame] < $time) begin
+                fail("fronthaul frames overlap in the scenario");
+            end
+            #(frame_time[frame] - $time);
+            for (int position = 0; position < frame_count[frame]; position++) begin
+                fh_valid = 1'b1;
+                fh_sof   = (frame_sof[frame] != 0) && (position == 0);
+                fh_data  = frame_word[frame_first[frame] + position];
+                @(posedge clk_fh);
+                #(HOLD);
+                for (int idle = 0; idle < int'(frame_gaps[frame][4 * position +: 4]); idle++) begin
+                    fh_valid = 1'b0;
+                    fh_sof   = 1'b0;
+                    fh_data  = $urandom;
+                    @(posedge clk_fh);
+                    #(HOLD);
+                end
+            end
+            fh_valid = 1'b0;
+            fh_sof   = 1'b0;
+            fh_data  = $urandom;
+        end
+    end
+
+    // ===============================================================
+    // Ring driver
+    // ===============================================================
+    longint     expect_cycle [$];
+    int         expect_count [$];
+    int         expect_mode  [$];
+    int         expect_tag   [$];
+    int         expect_index [$];
+    logic [7:0] expect_byte  [$];
+    logic [7:0] expect_mask  [$];
+    logic [7:0] expect_sent  [$];
+
+    initial begin
+        wait (loaded);
+        for (int packet = 0; packet < packet_time.size(); packet++) begin
+            if (packet_time[packet] < $time) begin
+                fail("ring packets overlap in the scenario");
+            end
+            #(packet_time[packet] - $time);
+            for (int position = 0; position < packet_count[packet]; position++) begin
+                ring_in_valid = 1'b1;
+                ring_in_data  = packet_byte[6 * packet + position];
+                @(posedge clk_ring);
+                if (position == 0 && packet_mode[packet] != EXPECT_NOTHING) begin
+                    expect_cycle.push_back(ring_cycle + RING_LATENCY);
+                    expect_count.push_back(packet_count[packet]);
+                    expect_mode.push_back(packet_mode[packet]);
+                    expect_tag.push_back(packet_tag[packet]);
+                    expect_index.push_back(packet);
+                    for (int item = 0; item < 6; item++) begin
+                        expect_byte.push_back(packet_expect[6 * packet + item]);
+                        expect_mask.push_back(packet_mask[6 * packet + item]);
+                        expect_sent.push_back(packet_byte[6 * packet + item]);
+                    end
+                end
+                #(HOLD);
+            end
+            ring_in_valid = 1'b0;
+            ring_in_data  = $urandom;
+        end
+    end
+
+    // ===============================================================
+    // Ring monitor
+    // ===============================================================
+    int          ring_position = 0;
+    logic [7:0]  ring_received [6];
+    int          burst_done    [int];
+    logic [31:0] burst_value   [int];
+    int          burst_refused [int];
+
+    task automatic ring_packet_done();
+        int          mode;
+        int          tag;
+        logic [31:0] value;
+        logic [31:0] read_value;
+        logic [31:0] wanted;
+
+        mode       = expect_mode[0];
+        tag        = expect_tag[0];
+        value      = {expect_sent[2], expect_sent[3], expect_sent[4], expect_sent[5]};
+        read_value = {ring_received[2], ring_received[3], ring_received[4], ring_received[5]};
+        if (mode == EXPECT_BURST) begin
+            if (!burst_done.exists(tag)) begin
+                burst_done[tag]    = 0;
+                burst_refused[tag] = 0;
+            end
+            if (ring_received[1][7]) begin
+                burst_done[tag]  = burst_done[tag] + 1;
+                burst_value[tag] = value;
+            end else begin
+                burst_refused[tag] = burst_refused[tag] + 1;
+            end
+        end
+        if (mode == EXPECT_LAST_DONE) begin
+            wanted = {expect_byte[2], expect_byte[3], expect_byte[4], expect_byte[5]};
+            if (!burst_refused.exists(tag) || burst_refused[tag] == 0) begin
+                fail($sformatf("no write of burst %0d was refused while the words were held", tag));
+            end
+            if (burst_value.exists(tag)) begin
+                wanted = burst_value[tag];
+            end
+            if (read_value !== wanted) begin
+                fail($sformatf("burst %0d: read back %08h, the last write marked done wrote %08h (%0d done, %0d refused)",
+                               tag, read_value, wanted, burst_done[tag], burst_refused[tag]));
+            end
+            $display("burst %0d: %0d writes done, %0d refused, register holds %08h",
+                     tag, burst_done[tag], burst_refused[tag], read_value);
+        end
+        expect_cycle.pop_front();
+        expect_count.pop_front();
+        expect_mode.pop_front();
+        expect_tag.pop_front();
+        expect_index.pop_front();
+        for (int item = 0; item < 6; item++) begin
+            void'(expect_byte.pop_front());
+            void'(expect_mask.pop_front());
+            void'(expect_sent.pop_front());
+        end
+        ring_position = 0;
+    endtask
+
+    always @(negedge clk_ring) begin
+        if (ring_reset_seen) begin
+            if (!rst_ring_n && ring_out_valid) begin
+                fail("ring output valid during a ring reset");
+            end
+            if (ring_out_valid) begin
+                if (expect_cycle.size() == 0) begin
+                    fail($sformatf("ring output byte %02h with no packet outstanding", ring_out_data));
+                end else if (ring_cycle != expect_cycle[0] + ring_position) begin
+                    fail($sformatf("ring packet %0d byte %0d left at ring cycle %0d, expected %0d",
+                                   expect_index[0], ring_position, ring_cycle, expect_cycle[0] + ring_position));
+                end else begin
+                    ring_received[ring_position] = ring_out_data;
+                    if (expect_mode[0] != EXPECT_ANY
+                            && ((ring_out_data ^ expect_byte[ring_position]) & expect_mask[ring_position]) != 8'h00) begin
+                        fail($sformatf("ring packet %0d byte %0d is %02h, expected %02h (mask %02h)",
+                                       expect_index[0], ring_position, ring_out_data,
+                                       expect_byte[ring_position], expect_mask[ring_position]));
+                    end
+                    ring_position = ring_position + 1;
+                    if (ring_position == expect_count[0]) begin
+                        ring_packet_done();
+                    end
+                end
+            end else if (expect_cycle.size() != 0 && ring_cycle >= expect_cycle[0] + ring_position) begin
+                fail($sformatf("ring packet %0d byte %0d missing at ring cycle %0d",
+                               expect_index[0], ring_position, ring_cycle));
+            end
+        end
+    end
+
+    // ===============================================================
+    // DAC monitor
+    // ===============================================================
+    bit              latency_known = 1'b0;
+    longint          latency       = 0;
+    int              segment       [4] = '{0, 0, 0, 0};
+    longint unsigned running_hash  [4];
+    logic [31:0]     chunk_samples [4][32];
+    longint          valid_first   [4] = '{-1, -1, -1, -1};
+    longint          valid_last    [4] = '{-1, -1, -1, -1};
+    longint          valid_count   [4] = '{0, 0, 0, 0};
+
+    function automatic longint segment_start(input int antenna, input int item);
+        return segment_boundary[antenna][item] + latency;
+    endfunction
+
+    function automatic longint segment_cut_at(input int antenna, input int item);
+        if (segment_cut[antenna][item] < 0) begin
+            return -1;
+        end
+        return segment_cut[antenna][item] + (segment_relative[antenna][item] != 0 ? latency : 0);
+    endfunction
+
+    function automatic longint cut_before(input int antenna, input int item);
+        return segment_relative[antenna][item] != 0 ? CUT_BEFORE : RESET_SLACK;
+    endfunction
+
+    function automatic longint cut_after(input int antenna, input int item);
+        return segment_relative[antenna][item] != 0 ? CUT_AFTER : RESET_SLACK;
+    endfunction
+
+    function automatic longint segment_end(input int antenna, input int item);
+        longint finish;
+        longint cut;
+
+        finish = segment_start(antenna, item) + longint'(chunk) * segment_chunks[antenna][item];
+        cut    = segment_cut_at(antenna, item);
+        if (cut >= 0 && cut + cut_after(antenna, item) < finish) begin
+            finish = cut + cut_after(antenna, item);
+        end
+        return finish;
+    endfunction
+
+    function automatic bit in_window(input int antenna, input longint cycle);
+        for (int item = 0; item < window_start.size(); item++) begin
+            if (window_antenna[item] == antenna) begin
+                longint start;
+                start = window_start[item] + (window_relative[item] != 0 ? latency : 0);
+                if (cycle >= start && cycle < start + window_length[item]) begin
+                    return 1'b1;
+                end
+            end
+        end
+        return 1'b0;
+    endfunction
+
+    task automatic learn_latency(input int antenna, input longint cycle);
+        if (segment_boundary[antenna].size() == 0) begin
+            fail($sformatf("dac%0d_valid rose with no output expected", antenna));
+        end else begin
+            latency = cycle - segment_boundary[antenna][0];
+            if (latency < LATENCY_MIN || latency + first_dependent > LATENCY_MAX) begin
+                fail($sformatf("dac%0d: first sample %0d cycles after its boundary, outside %0d to %0d",
+                               antenna, latency, LATENCY_MIN, LATENCY_MAX - first_dependent));
+            end
+            latency_known = 1'b1;
+            $display("release latency: sample 0 at boundary + %0d cycles, first dependent sample at + %0d",
+                     latency, latency + first_dependent);
+        end
+    endtask
+
+    task automatic check_antenna(input int antenna);
+        longint cycle;
+        logic   valid;
+        logic [31:0] data;
+        int     item;
+        longint offset;
+        longint cut;
+        int     position;
+        int     first;
+
+        cycle = dsp_cycle;
+        valid = dac_valid[antenna];
+        data  = dac_data[antenna];
+
+        if (valid !== 1'b1 && data !== 32'd0) begin
+            fail($sformatf("dac%0d_data is %08h while dac%0d_valid is low", antenna, data, antenna));
+        end
+        if (valid === 1'b1) begin
+            if (antenna == dump_antenna) begin
+                $display("dac%0d cycle %0d data %08h", antenna, cycle, data);
+            end
+            if (valid_first[antenna] < 0) begin
+                valid_first[antenna] = cycle;
+            end
+            valid_last[antenna]  = cycle;
+            valid_count[antenna] = valid_count[antenna] + 1;
+        end
+
+        if (!latency_known) begin
+            if (valid === 1'b1) begin
+                learn_latency(antenna, cycle);
+            end else if (segment_boundary[antenna].size() != 0
+                         && cycle > segment_boundary[antenna][0] + LATENCY_MAX) begin
+                fail($sformatf("dac%0d: no output within %0d cycles of boundary at cycle %0d",
+                               antenna, LATENCY_MAX, segment_boundary[antenna][0]));
+            end
+            if (!latency_known) begin
+                return;
+            end
+        end
+
+        while (segment[antenna] < segment_boundary[antenna].size() && cycle >= segment_end(antenna, segment[antenna])) begin
+            segment[antenna] = segment[antenna] + 1;
+        end
+        item = segment[antenna];
+
+        if (item < segment_boundary[antenna].size() && cycle >= segment_start(antenna, item)) begin
+            offset = cycle - segment_start(antenna, item);
+            cut    = segment_cut_at(antenna, item);
+            if (cut >= 0 && cycle >= cut - cut_before(antenna, item)) begin
+                return;
+            end
+            if (valid !== 1'b1) begin
+                fail($sformatf("dac%0d_valid low at sample %0d of the output from boundary cycle %0d",
+                               antenna, offset, segment_boundary[antenna][item]));
+            end
+            position = int'(offset % chunk);
+            if (position == 0) begin
+                running_hash[antenna] = HASH_START;
+            end
+            running_hash[antenna] = (running_hash[antenna] ^ {32'd0, data}) * HASH_PRIME;
+            chunk_samples[antenna][position] = data;
+            if (position == chunk - 1) begin
+                if (cut >= 0 && cycle >= cut - cut_before(antenna, item)) begin
+                    return;
+                end
+                first = segment_first[antenna][item] + int'(offset / chunk);
+                if (running_hash[antenna] != hash_value[first] && dump_antenna < 0) begin
+                    $display("dac%0d samples %0d to %0d of the output from boundary cycle %0d:",
+                             antenna, offset - chunk + 1, offset, segment_boundary[antenna][item]);
+                    for (int sample = 0; sample < chunk; sample++) begin
+                        $display("  %0d: %08h", offset - chunk + 1 + sample, chunk_samples[antenna][sample]);
+                    end
+                    fail($sformatf("dac%0d differs from the model in samples %0d to %0d from boundary cycle %0d",
+                                   antenna, offset - chunk + 1, offset, segment_boundary[antenna][item]));
+                end
+            end
+        end else if (!in_window(antenna, cycle)) begin
+            if (valid !== 1'b0) begin
+                fail($sformatf("dac%0d_valid high where the model has no output", antenna));
+            end
+        end
+    endtask
+
+    always @(negedge clk_dsp) begin
+        if (dsp_reset_seen && !failed) begin
+            for (int antenna = 0; antenna < 4; antenna++) begin
+                check_antenna(antenna);
+            end
+            if (latency_known) begin
+                for (int item = 0; item < equal_start.size(); item++) begin
+                    longint start;
+                    start = equal_start[item] + latency;
+                    if (dsp_cycle >= start && dsp_cycle < start + equal_length[item]) begin
+                        for (int antenna = 1; antenna < 4; antenna++) begin
+                            if (equal_mask[item][antenna] && equal_mask[item][0] && dac_data[antenna] !== dac_data[0]) begin
+                                fail($sformatf("dac%0d and dac0 differ at cycle %0d where they carry one signal",
+                                               antenna, dsp_cycle));
+                            end
+                        end
+                    end
+                end
+            end
+        end
+    end
+
+    // ===============================================================
+    // End of run
+    // ===============================================================
+    initial begin
+        longint lowest_rate_count;
+        real    lowest_rate;
+        real    rate;
+
+        wait (loaded);
+        #(end_time);
+        if (expect_cycle.size() != 0) begin
+            fail($sformatf("%0d ring packets never came back", expect_cycle.size()));
+        end
+        for (int antenna = 0; antenna < 4; antenna++) begin
+            if (!latency_known && segment_boundary[antenna].size() != 0) begin
+                fail($sformatf("dac%0d never gave its expected output", antenna));
+            end
+        end
+        if (figures_wanted) begin
+            lowest_rate = 2.0;
+            for (int antenna = 0; antenna < 4; antenna++) begin
+                rate = 0.0;
+                if (valid_last[antenna] >= valid_first[antenna] && valid_first[antenna] >= 0) begin
+                    rate = real'(valid_count[antenna]) / real'(valid_last[antenna] - valid_first[antenna] + 1);
+                end
+                if (rate < lowest_rate) begin
+                    lowest_rate = rate;
+                end
+            end
+            $display("FIGURE dac_samples_per_cycle %0.4f", lowest_rate);
+            $display("FIGURE release_latency_cycles %0d", latency + first_dependent);
+            if (measure_from >= 0) begin
+                $display("FIGURE workload_from_ns %0d", measure_from / 1000);
+                $display("FIGURE workload_to_ns %0d", measure_to / 1000);
+            end
+        end
+        if (!failed) begin
+            $display("BENCH PASS");
+        end
+        $finish;
+    end
+
+    // watchdog
+    initial begin
+        wait (loaded);
+        #(end_time + 64'd1_000_000);
+        fail("watchdog: the run did not end");
+    end
+
+endmodule
