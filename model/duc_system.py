@@ -254,6 +254,7 @@ class System:
         self.drops_repeat = 0
         self.fh_free_edge = 0
         self.frame_in_progress = None
+        self.last_frame = None
         self.counter_change = {}
         self.counter_read = {}
 
@@ -327,7 +328,9 @@ class System:
     def check_margin(self, time, what, margin=MARGIN_CYCLES):
         distance = self.distance_to_boundary(time)
         if distance is not None and self.next_boundary is not None and distance < margin:
-            raise ScenarioError(f"{self.name}: {what} lies {distance:.1f} cycles from a boundary")
+            period = self.current_period()
+            raise ScenarioError(f"{self.name}: {what} lies {distance:.1f} cycles from a boundary (period {period}, "
+                                f"{(time - self.boundary_time(period)) / DSP_PS:.0f} cycles in)")
 
     # -----------------------------------------------------------
     # Pins
@@ -583,6 +586,7 @@ class System:
     def frame(self, earliest, antenna, carrier, stream, sequence, codes, payload_words=8, gaps=0, header=None,
               first_edge=None, margin=True):
         """Queue one frame on the fronthaul; nibble i of gaps is the number of idle cycles after word i."""
+        gaps &= (1 << (4 * payload_words)) - 1
         frame = Frame(antenna, carrier, stream, sequence, codes, payload_words, gaps, header)
         if first_edge is None:
             first_edge = max(self.fh.first_after(earliest), self.fh_free_edge)
@@ -591,6 +595,7 @@ class System:
             frame.edges.append(edge)
             edge += 1 + ((gaps >> (4 * position)) & 0xF)
         self.fh_free_edge = frame.edges[-1] + 1
+        self.last_frame = frame
         fire = self.fh.edge(first_edge) - FH_PS // 2
         if fire < self.now:
             raise ScenarioError(f"{self.name}: frame placed in the past")
@@ -602,6 +607,9 @@ class System:
         return frame
 
     def stray_word(self, earliest, data):
+        """One word with fh_valid high and fh_sof low, sent only where no frame is open."""
+        if self.last_frame is not None and len(self.last_frame.words) < 9:
+            raise ScenarioError(f"{self.name}: a stray word would extend a short frame")
         edge = max(self.fh.first_after(earliest), self.fh_free_edge)
         self.fh_free_edge = edge + 1
         fire = self.fh.edge(edge) - FH_PS // 2

@@ -588,29 +588,25 @@ module caracara_duc_tb;
         return segment_boundary[antenna][item] + latency;
     endfunction
 
-    function automatic longint segment_cut_at(input int antenna, input int item);
+    // A realignment zeroes the carriers at the combiner at once and drops valid one pipeline later, so the
+    // samples from the strobe edge to the fall of valid are not compared.
+    function automatic longint cut_start(input int antenna, input int item);
         if (segment_cut[antenna][item] < 0) begin
             return -1;
         end
-        return segment_cut[antenna][item] + (segment_relative[antenna][item] != 0 ? latency : 0);
+        return segment_cut[antenna][item] - (segment_relative[antenna][item] != 0 ? CUT_BEFORE : RESET_SLACK);
     endfunction
 
-    function automatic longint cut_before(input int antenna, input int item);
-        return segment_relative[antenna][item] != 0 ? CUT_BEFORE : RESET_SLACK;
-    endfunction
-
-    function automatic longint cut_after(input int antenna, input int item);
-        return segment_relative[antenna][item] != 0 ? CUT_AFTER : RESET_SLACK;
+    function automatic longint cut_end(input int antenna, input int item);
+        return segment_cut[antenna][item] + (segment_relative[antenna][item] != 0 ? latency + CUT_AFTER : RESET_SLACK);
     endfunction
 
     function automatic longint segment_end(input int antenna, input int item);
         longint finish;
-        longint cut;
 
         finish = segment_start(antenna, item) + longint'(chunk) * segment_chunks[antenna][item];
-        cut    = segment_cut_at(antenna, item);
-        if (cut >= 0 && cut + cut_after(antenna, item) < finish) begin
-            finish = cut + cut_after(antenna, item);
+        if (segment_cut[antenna][item] >= 0 && cut_end(antenna, item) < finish) begin
+            finish = cut_end(antenna, item);
         end
         return finish;
     endfunction
@@ -691,8 +687,8 @@ module caracara_duc_tb;
 
         if (item < segment_boundary[antenna].size() && cycle >= segment_start(antenna, item)) begin
             offset = cycle - segment_start(antenna, item);
-            cut    = segment_cut_at(antenna, item);
-            if (cut >= 0 && cycle >= cut - cut_before(antenna, item)) begin
+            cut    = cut_start(antenna, item);
+            if (cut >= 0 && cycle >= cut) begin
                 return;
             end
             if (valid !== 1'b1) begin
@@ -706,9 +702,6 @@ module caracara_duc_tb;
             running_hash[antenna] = (running_hash[antenna] ^ {32'd0, data}) * HASH_PRIME;
             chunk_samples[antenna][position] = data;
             if (position == chunk - 1) begin
-                if (cut >= 0 && cycle >= cut - cut_before(antenna, item)) begin
-                    return;
-                end
                 first = segment_first[antenna][item] + int'(offset / chunk);
                 if (running_hash[antenna] != hash_value[first] && dump_antenna < 0) begin
                     $display("dac%0d samples %0d to %0d of the output from boundary cycle %0d:",
