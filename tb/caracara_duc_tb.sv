@@ -130,6 +130,7 @@ module caracara_duc_tb;
     // Scenario
     // ===============================================================
     string  test;
+    string  cases          = "tests/cases";
     int     dump_antenna   = -1;
     bit     figures_wanted = 1'b0;
     longint measure_from   = -1;
@@ -171,7 +172,7 @@ module caracara_duc_tb;
     int              window_relative  [$];
 
     function automatic string case_path(input string suffix);
-        return {"tests/cases/", test, suffix};
+        return {cases, "/", test, suffix};
     endfunction
 
     task automatic read_commands();
@@ -309,6 +310,7 @@ module caracara_duc_tb;
             fail("no +test=NAME given");
         end
         void'($value$plusargs("dump_dac=%d", dump_antenna));
+        void'($value$plusargs("cases=%s", cases));
         if ($value$plusargs("period_ns=%f", period_ns)) begin
             dsp_period = longint'(period_ns * 1000.0);
         end
