@@ -63,6 +63,7 @@ EXPECT_NOTHING = 1
 EXPECT_BURST = 2
 EXPECT_LAST_DONE = 3
 EXPECT_ANY = 4
+EXPECT_TRACK = 5
 
 # Bench pin numbers
 PIN_STROBE = 0
@@ -325,6 +326,13 @@ class System:
         phase = (time - origin) % (PERIOD_CYCLES * DSP_PS)
         return min(phase, PERIOD_CYCLES * DSP_PS - phase) / DSP_PS
 
+    def where(self, time=None):
+        time = self.now if time is None else time
+        period = self.current_period()
+        if period is None:
+            return f"at {time / 1e6:.3f} us, unaligned"
+        return f"at {time / 1e6:.3f} us, period {period}, {(time - self.boundary_time(period)) / DSP_PS:.0f} cycles in"
+
     def check_margin(self, time, what, margin=MARGIN_CYCLES):
         distance = self.distance_to_boundary(time)
         if distance is not None and self.next_boundary is not None and distance < margin:
@@ -530,7 +538,7 @@ class System:
                 self.check_margin(self.now, "status read")
                 changed = self.counter_change.get(address)
                 if changed is not None and self.now - changed < MARGIN_CYCLES * DSP_PS:
-                    raise ScenarioError(f"{self.name}: counter {address} read just after it changed")
+                    raise ScenarioError(f"{self.name}: counter {address} read just after it changed ({self.where()})")
                 self.counter_read[address] = self.now
             if address == SCHEDULER_STATUS:
                 index = self.index(self.current_period()) if self.aligned else 0
@@ -671,7 +679,7 @@ class System:
         self.counter_change[address] = self.now
         read = self.counter_read.get(address)
         if read is not None and self.now - read < MARGIN_CYCLES * DSP_PS:
-            raise ScenarioError(f"{self.name}: counter {address} changes just after a read of it")
+            raise ScenarioError(f"{self.name}: counter {address} changes just after a read of it ({self.where()})")
 
     def receiver_aligned_fall(self):
         frame = self.frame_in_progress

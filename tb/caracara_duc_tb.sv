@@ -28,6 +28,7 @@ module caracara_duc_tb;
     localparam int EXPECT_BURST     = 2;
     localparam int EXPECT_LAST_DONE = 3;
     localparam int EXPECT_ANY       = 4;
+    localparam int EXPECT_TRACK     = 5;
 
     // ===============================================================
     // Clocks, resets and ports
@@ -515,9 +516,9 @@ module caracara_duc_tb;
                 burst_refused[tag] = burst_refused[tag] + 1;
             end
         end
-        if (mode == EXPECT_LAST_DONE) begin
+        if (mode == EXPECT_LAST_DONE || mode == EXPECT_TRACK) begin
             wanted = {expect_byte[2], expect_byte[3], expect_byte[4], expect_byte[5]};
-            if (!burst_refused.exists(tag) || burst_refused[tag] == 0) begin
+            if (mode == EXPECT_LAST_DONE && (!burst_refused.exists(tag) || burst_refused[tag] == 0)) begin
                 fail($sformatf("no write of burst %0d was refused while the words were held", tag));
             end
             if (burst_value.exists(tag)) begin
@@ -527,8 +528,10 @@ module caracara_duc_tb;
                 fail($sformatf("burst %0d: read back %08h, the last write marked done wrote %08h (%0d done, %0d refused)",
                                tag, read_value, wanted, burst_done[tag], burst_refused[tag]));
             end
-            $display("burst %0d: %0d writes done, %0d refused, register holds %08h",
-                     tag, burst_done[tag], burst_refused[tag], read_value);
+            if (mode == EXPECT_LAST_DONE) begin
+                $display("burst %0d: %0d writes done, %0d refused, register holds %08h",
+                         tag, burst_done[tag], burst_refused[tag], read_value);
+            end
         end
         expect_cycle.pop_front();
         expect_count.pop_front();

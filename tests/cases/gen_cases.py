@@ -657,6 +657,287 @@ def reset_ring(hb1_taps):
     return bench
 
 
+def reset_min(hb1_taps):
+    """Resets of the minimum length, alone and together, swept over the cycles of each crossing."""
+    bench = Bench("reset_min", 53, hb1_taps)
+    model = bench.system
+    start = bench.power_on(offset=0)
+    words = {}
+    for antenna, carrier in [(0, 0), (1, 1), (2, 0), (3, 1)]:
+        words[(antenna, carrier)] = (frequency_word(bench.random.uniform(-14e6, 14e6)), bench.random.getrandbits(32),
+                                     bench.random.randrange(0x2000, 0x4000))
+        bench.set_words(antenna, carrier, *words[(antenna, carrier)], start)
+    pair = [(0, 0), (1, 1)]
+    bench.align(bench.ring_idle_cycle() + 100)
+    bench.write(0, CARRIER_ENABLE, 0x09, bench.at(0, 100))
+    feeder = Feeder(bench)
+    odd = random.Random(13)
+
+    # fh reset swept over a completion event: the slots of the next period are lost every time
+    feeder.pairs(0, pair, 2)
+    feeder.flush(0)
+    period = 1
+    for trial in range(10):
+        feeder.pairs(period, pair, period + 1)
+        feeder.flush(period, shuffle=False, end=300)
+        last = model.last_frame
+        reset_time = model.fh.edge(last.edges[-1]) + trial * 7_300 + 700
+        bench.reset("fh", reset_time)
+        feeder.pairs(period + 1, pair, period + 2)
+        feeder.flush(period + 1)
+        period += 2
+    bench.read_counters(bench.at(period, 60), (FRAMES_ACCEPTED, DROPS_WINDOW, PAIRS_MUTED))
+
+    # dsp reset swept over the index update at a boundary and the start of a lead-in fetch,
+    # with a completion event in flight and a frame for the old window while unaligned
+    trials = [(1, offset) for offset in (0, 1, 2, 3, 4, 5, 6, 7, 8, 10, 12, 16)]
+    trials += [(0, offset) for offset in (24, 48, 64, 96, 128, 192, 256)]
+    boundary = model.boundary_cycle(period + 1)
+    feeder.pairs(period, pair, period + 1)
+    feeder.flush(period, start=250, end=420)
+    index = period + 1
+    for trial, (anchor, offset) in enumerate(trials):
+        reset_time = model.dsp.edge(boundary + PERIOD_CYCLES * anchor + offset) + (trial * 1_111) % DSP_PS
+        if reset_time - 30 * DSP_PS > model.dsp.edge(boundary + 45) and reset_time - 30 * DSP_PS > model.now:
+            in_flight = dict(antenna=2, carrier=0, stream=trial % 2, sequence=(index + anchor + 2) % 2400,
+                             codes=random_codes(odd))
+            model.frame(reset_time - 30 * DSP_PS, margin=False, **in_flight)
+        first = bench.reset("dsp", reset_time)
+        stale = dict(antenna=0, carrier=0, stream=0, sequence=(index + anchor + 3) % 2400, codes=random_codes(odd))
+        model.frame(model.dsp.edge(first + 2), margin=False, **stale)
+        if trial % 3 == 0:
+            bench.read(0, SCHEDULER_STATUS, model.dsp.edge(first + 30))
+            strobe = first + 160
+        else:
+            strobe = first + 60
+        bench.align(strobe)
+        boundary = model.boundary_cycle(0)
+        index = 0
+    bench.read(0, SCHEDULER_STATUS, bench.at(0, 100))
+
+    # the last alignment runs: frames for periods 1 and 2
+    for target in range(1, 3):
+        feeder.pairs(target - 1, pair, target)
+    for period in range(0, 2):
+        feeder.flush(period)
+
+    # fh reset swept over the index update of a boundary, with frames at the fifth edge judged against it;
+    # the swept periods carry no frames of their own, so the cycle at which the release reads its slots
+    # decides nothing
+    for trial in range(6):
+        period = 3 + 2 * trial
+        reset_time = model.boundary_time(period) + trial * 2 * DSP_PS + 1_300
+        first = bench.reset("fh", reset_time, release_after_edge=2000)
+        late = dict(antenna=1, carrier=1, stream=0, sequence=period, codes=random_codes(odd))
+        model.frame(0, first_edge=first + 4, margin=False, **late)
+        for spec in bench.frame_pair(0, 0, period + 1) + bench.frame_pair(1, 1, period + 1):
+            model.frame(model.boundary_time(period) + 60 * DSP_PS, **spec)
+    period = 15
+    bench.read_counters(bench.at(period, 60), (FRAMES_ACCEPTED, DROPS_WINDOW, PAIRS_MUTED))
+
+    # ring reset swept over the fetch of a lead-in; two carriers take turns, each then runs with fresh words
+    bench.write(0, CARRIER_ENABLE, 0x00, bench.at(period, 350))
+    turns = [(2, 0), (3, 1)]
+    lead = period + 2
+    bench.write(0, CARRIER_ENABLE, 1 << 4, bench.at(lead - 1, 100))
+    for trial in range(12):
+        antenna, carrier = turns[trial % 2]
+        following = turns[(trial + 1) % 2]
+        bench.reset("ring", model.boundary_time(lead) + trial * 55_000 + 900)
+        fresh = (frequency_word(bench.random.uniform(-14e6, 14e6)), bench.random.getrandbits(32),
+                 bench.random.randrange(0x2000, 0x4000))
+        bench.set_words(antenna, carrier, *fresh, bench.at(lead + 1, 50))
+        bench.write(0, CARRIER_ENABLE, 1 << (2 * antenna + carrier), bench.at(lead + 1, 300))
+        bench.write(0, CARRIER_ENABLE, (1 << (2 * antenna + carrier)) | (1 << (2 * following[0] + following[1])),
+                    bench.at(lead + 2, 200))
+        for spec in bench.frame_pair(antenna, carrier, lead + 3):
+            model.frame(model.boundary_time(lead + 2) + 60 * DSP_PS, **spec)
+        lead += 3
+    period = lead - 1
+    bench.reset("ring", model.boundary_time(period + 1) + 2_000)
+    bench.read_counters(bench.at(period + 2, 60))
+
+    # all three together in traffic, released apart, then a fresh start
+    period += 2
+    bench.write(0, CARRIER_ENABLE, 0x09, bench.at(period, 350))
+    feeder = Feeder(bench)
+    for target in range(period + 2, period + 5):
+        feeder.pairs(target - 1, pair, target)
+    for flush in range(period, period + 4):
+        feeder.flush(flush)
+    together = model.boundary_time(period + 4) + 150 * DSP_PS + 3_700
+    model.reset_together(["dsp", "fh", "ring"], together,
+                         releases={"dsp": together + RESET_MIN_PS + 9_100, "fh": together + RESET_MIN_PS,
+                                   "ring": together + RESET_MIN_PS + 31_000})
+    time = together + RESET_MIN_PS + 10 * system.RING_PS
+    for antenna, carrier in pair:
+        bench.set_words(antenna, carrier, *words[(antenna, carrier)], time)
+    bench.write(0, RELEASE_OFFSET, 77, time)
+    bench.write(0, CARRIER_ENABLE, 0x09, time)
+    bench.align(bench.ring_idle_cycle() + 200)
+    feeder = Feeder(bench)
+    for target in range(2, 5):
+        feeder.pairs(target - 1, pair, target)
+    for flush in range(0, 4):
+        feeder.flush(flush)
+    feeder.check_empty()
+    bench.read_counters(bench.at(5, 40))
+    bench.write(0, CARRIER_ENABLE, 0, bench.at(6, 100))
+    bench.finish(model.boundary_time(9))
+    return bench
+
+
+def ring(hb1_taps):
+    """Register ring: access order, widths, unmapped and read-only addresses, short packets, refused writes."""
+    bench = Bench("ring", 71, hb1_taps)
+    model = bench.system
+    time = bench.power_on(offset=5)
+
+    # a write and a read of one register in consecutive packets
+    for node, address, value in ((1, NCO_FREQ[0], 0xDEADBEEF), (0, RELEASE_OFFSET, 0xFFFFFFFF),
+                                 (0, CARRIER_ENABLE, 0xFFFFFFFF), (0, CARRIER_ENABLE, 0), (3, GAIN[1], 0xFFFFFFFF),
+                                 (4, NCO_PHASE[1], 0x5A5A5A5A), (2, NCO_FREQ[1], 0x00000001), (0, RELEASE_OFFSET, 5)):
+        bench.write(node, address, value, time)
+        bench.read(node, address, time)
+
+    # unmapped and read-only addresses, packets for no node, short packets
+    for node, address in ((0, 0x08), (0, 0x7F), (1, 0x03), (2, 0x07), (3, 0x09), (4, 0x7F), (4, ANTENNA_STATUS)):
+        bench.read(node, address, time)
+    for node, address in ((0, 0x10), (0, SCHEDULER_STATUS), (0, FRAMES_ACCEPTED), (0, PAIRS_MUTED), (3, ANTENNA_STATUS),
+                          (1, 0x03), (4, 0x40)):
+        bench.write(node, address, 0x12345678, time)
+        bench.read(node, address, time)
+    for node in (5, 6, 7):
+        bench.write(node, 0x00, 0xCAFEF00D, time)
+        bench.read(node, 0x01, time)
+    model.packet([1, NCO_PHASE[0], 0xAA], time)
+    model.packet([1, NCO_PHASE[0], 0x11, 0x22, 0x33], time)
+    model.packet([0x81, NCO_PHASE[0]], time)
+    bench.read(1, NCO_PHASE[0], time)
+    for address in (0, 1, 2, 4, 5, 6):
+        bench.read(3, address, time)
+
+    # carrier words for the lead-in bursts: frequency 0 and phases that differ below bit 22 only
+    base = 0x40000000
+    bench.set_words(1, 0, 0, base, 0x3000, time)
+    bench.set_words(1, 1, frequency_word(-6.2e6), 0x01234567, 0x2800, time)
+    bench.align(bench.ring_idle_cycle() + 100)
+    bench.write(0, CARRIER_ENABLE, 0x0C, bench.at(0, 100))
+    feeder = Feeder(bench)
+    for target in range(2, 21):
+        feeder.pairs(target - 2, [(1, 0), (1, 1)], target)
+
+    def burst(tag, lead, shift, pattern="WWWWWWWW"):
+        """Phase writes across a lead-in, every seventh ring cycle; reads in the pattern see the last write done."""
+        address_edge = model.ring.first_after(model.boundary_time(lead)) - 1 + shift
+        edge = address_edge - 3
+        for position, kind in enumerate(pattern):
+            if kind == "W":
+                value = base + (tag << 8) + position + 1
+                model.packet([2, NCO_PHASE[0]] + list(value.to_bytes(4, "big")), 0, mode=system.EXPECT_BURST, tag=tag,
+                             first_edge=edge)
+            else:
+                packet = model.packet([0x82, NCO_PHASE[0], 0, 0, 0, 0], 0, mode=system.EXPECT_TRACK, tag=tag,
+                                      first_edge=edge)
+                track(packet)
+            edge += 7
+
+    def track(packet):
+        packet.expect[2:6] = list(base.to_bytes(4, "big"))
+        packet.mask[2:6] = [0, 0, 0, 0]
+
+    for period in range(0, 19):
+        if period == 0:
+            burst(1, 1, 0)
+        if period in (8, 14):
+            bench.write(0, CARRIER_ENABLE, 0x0C, bench.at(period, 200))
+        if period == 8:
+            burst(2, 9, 3)
+        if period == 14:
+            burst(3, 15, 1, "WWRWWRWWRWWR")
+        if period in (2, 10, 16):
+            packet = bench.read(2, NCO_PHASE[0], bench.at(period, 300), mode=system.EXPECT_LAST_DONE,
+                                tag={2: 1, 10: 2, 16: 3}[period])
+            track(packet)
+            bench.read_status(bench.at(period, 300), antennas=(1,))
+        if period in (5, 11, 17):
+            bench.write(0, CARRIER_ENABLE, 0x08, bench.at(period, 300))
+        feeder.flush(period)
+    for period in range(19, 21):
+        feeder.flush(period)
+    feeder.check_empty()
+    bench.read_counters(bench.at(21, 60))
+    bench.finish(model.boundary_time(23))
+    return bench
+
+
+def wrap(hb1_taps):
+    """The sequence wrap at 2400, an expected strobe that changes nothing and a moved strobe that realigns."""
+    bench = Bench("wrap", 61, hb1_taps)
+    model = bench.system
+    start = bench.power_on(offset=200)
+    carriers = [(0, 0), (1, 1), (2, 0), (3, 1)]
+    for antenna, carrier in carriers:
+        offset_hz = (-1) ** carrier * bench.random.uniform(2.0e6, 13.0e6)
+        bench.set_words(antenna, carrier, frequency_word(offset_hz), bench.random.getrandbits(32), 0x3400, start)
+    strobe = bench.ring_idle_cycle() + 100
+    bench.align(strobe)
+    bench.read(0, SCHEDULER_STATUS, bench.at(1, 100))
+    bench.read(0, SCHEDULER_STATUS, bench.at(1201, 100))
+
+    odd = random.Random(17)
+    feeder = Feeder(bench)
+    first = 2386
+    bench.write(0, CARRIER_ENABLE, 0x09, bench.at(first, 100))
+    for target in range(first + 2, 2420):
+        feeder.pairs(target - 3, [(0, 0), (1, 1)], target)
+    for target in range(2400, 2420):
+        feeder.pairs(target - 2, [(3, 1)], target)
+    for target in range(2403, 2420):
+        feeder.pairs(target - 2, [(2, 0)], target)
+
+    # window edges across the wrap
+    feeder.add(2399, [dict(antenna=1, carrier=1, stream=0, sequence=2399, codes=random_codes(odd)),
+                      dict(antenna=0, carrier=0, stream=1, sequence=14, codes=random_codes(odd))])
+    feeder.add(2400, [dict(antenna=0, carrier=0, stream=0, sequence=2399, codes=random_codes(odd)),
+                      dict(antenna=0, carrier=0, stream=0, sequence=15, codes=random_codes(odd)),
+                      dict(antenna=0, carrier=0, stream=1, sequence=16, codes=random_codes(odd))])
+    for period in range(first, 2417):
+        if period == 2398:
+            bench.write(0, CARRIER_ENABLE, 0x89, bench.at(period, 100))
+        if period == 2401:
+            bench.write(0, CARRIER_ENABLE, 0x99, bench.at(period, 100))
+        if period == 2405:
+            bench.read_status(bench.at(period, 40))
+            bench.read(0, SCHEDULER_STATUS, bench.at(period, 200))
+        feeder.flush(period, end=300 if period == 2416 else None)
+        if period == 2399:
+            bench.align(strobe + system.RADIO_FRAME_CYCLES)
+
+    # moved strobe: frames buffered for the old periods 2417 to 2419 fall in the new window but are gone
+    moved = model.boundary_cycle(2416) + 333
+    bench.align(moved)
+    for period in range(0, 12):
+        if period == 0:
+            feeder.queue.clear()
+            for target in range(1, 12):
+                if target not in (1, 2):
+                    feeder.pairs(max(0, target - 2), carriers, target + 3000)
+            old = [dict(antenna=0, carrier=0, stream=stream, sequence=2418, codes=random_codes(odd)) for stream in (0, 1)]
+            feeder.add(0, old)
+        for spec in feeder.queue.get(period, []):
+            if spec["sequence"] >= 3000:
+                spec["sequence"] -= 3000
+        if period == 3:
+            bench.read(0, SCHEDULER_STATUS, bench.at(period, 40))
+        feeder.flush(period)
+    feeder.check_empty()
+    bench.read_counters(bench.at(12, 40))
+    bench.write(0, CARRIER_ENABLE, 0, bench.at(13, 100))
+    bench.finish(model.boundary_time(16))
+    return bench
+
+
 RUNS = {
     "workload": workload,
     "frames": frames,
@@ -664,6 +945,9 @@ RUNS = {
     "reset_dsp": reset_dsp,
     "reset_fh": reset_fh,
     "reset_ring": reset_ring,
+    "reset_min": reset_min,
+    "ring": ring,
+    "wrap": wrap,
 }
 
 
