@@ -14,7 +14,6 @@ import duc_model as signal
 DSP_PS = 8138
 FH_PS = 16276
 RING_PS = 50000
-HOLD_PS = 100
 EDGE_CLEARANCE_PS = 400
 
 PERIOD_CYCLES = 512
@@ -37,7 +36,6 @@ MASK64 = (1 << 64) - 1
 # Register ring
 # ---------------------------------------------------------------
 NODES = 5
-RING_NODE_DELAY = 1
 
 CARRIER_ENABLE = 0x00
 RELEASE_OFFSET = 0x01
@@ -131,8 +129,6 @@ class Packet:
         self.mode = mode
         self.tag = tag
         self.first_edge = None
-        self.done = None
-        self.read = None
 
     def line(self):
         data = self.data + [0] * (6 - len(self.data))
@@ -148,7 +144,7 @@ class Packet:
 
 
 class Frame:
-    def __init__(self, antenna, carrier, stream, sequence, codes, payload_words, gaps, header=None):
+    def __init__(self, antenna, carrier, stream, sequence, codes, payload_words, header=None):
         self.antenna = antenna
         self.carrier = carrier
         self.stream = stream
@@ -156,14 +152,13 @@ class Frame:
         self.codes = codes
         self.header = header if header is not None else header_word(antenna, carrier, stream, sequence)
         self.words = [self.header] + pack_codes(codes)[:payload_words]
-        self.gaps = gaps
         self.edges = []
         self.state = None
         self.complete = False
 
     @property
     def slot(self):
-        return ((self.sequence % SLOT_CLASSES) << 2) | (self.carrier << 1) | self.stream
+        return slot_of(self.sequence, self.carrier, self.stream)
 
 
 def header_word(antenna, carrier, stream, sequence):
@@ -189,7 +184,6 @@ class Carrier:
         self.state = OFF
         self.stop = False
         self.fetched = (0, 0, 0)
-        self.lead_boundary = None
         self.run = None
 
 
@@ -223,10 +217,8 @@ class System:
         self.figures = False
         self.measure = None
         self.equal_windows = []
-        self.extra_windows = []
 
         # pins
-        self.pin_state = {PIN_STROBE: 0, PIN_RST_DSP: 1, PIN_RST_FH: 1, PIN_RST_RING: 1}
         self.in_reset = {"dsp": False, "fh": False, "ring": False}
         self.release_edge = {"dsp": None, "fh": None, "ring": None}
 
@@ -240,7 +232,6 @@ class System:
         self.aligned = False
         self.strobe_edge = None
         self.epoch = 0
-        self.epoch_offset = 0
         self.next_boundary = None
         self.boundaries = {}
         self.pairs_muted = 0
@@ -346,7 +337,6 @@ class System:
     def pin(self, time, number, value):
         self.advance(time)
         self.emit(time, f"P {time} {number} {value}")
-        self.pin_state[number] = value
 
     def strobe(self, cycle, high=8):
         """Frame strobe first sampled high at dsp edge cycle, held for high cycles."""
@@ -381,7 +371,6 @@ class System:
         self.epoch += 1
         self.boundaries[self.epoch] = (cycle, self.offset)
         self.strobe_edge = cycle
-        self.epoch_offset = self.offset
         self.next_boundary = 0
         self.notes.append(f"alignment {self.epoch} at strobe edge {cycle}, offset {self.offset}")
 
@@ -485,7 +474,6 @@ class System:
         if self.in_reset["ring"]:
             raise ScenarioError(f"{self.name}: read cut by a ring reset")
         value = self.read_register(node, address, packet)
-        packet.read = value
         if packet.mode == EXPECT_PASS:
             packet.expect[2:6] = list(value.to_bytes(4, "big"))
 
@@ -494,15 +482,15 @@ class System:
             antenna = node - 1
             carrier = address >> 2
             state = self.carriers[antenna][carrier].state
-            if state == LEAD or self.lead_starts_soon(antenna, carrier):
+            run = self.carriers[antenna][carrier].run
+            just_started = (state == RUN and run.start == self.current_period()
+                            and self.now - self.boundary_time(run.start) < 2 * MARGIN_CYCLES * DSP_PS)
+            if state == LEAD or just_started or self.lead_starts_soon(antenna, carrier):
                 if packet.mode != EXPECT_BURST:
                     raise ScenarioError(f"{self.name}: word write to antenna {antenna} carrier {carrier} during its lead-in")
-                packet.race = True
-                return
-        packet.race = False
 
     def lead_starts_soon(self, antenna, carrier):
-        if self.next_boundary is None or not self.aligned and self.next_boundary != 0:
+        if self.next_boundary is None:
             return False
         if self.carriers[antenna][carrier].state != OFF:
             return False
@@ -595,7 +583,7 @@ class System:
               first_edge=None, margin=True):
         """Queue one frame on the fronthaul; nibble i of gaps is the number of idle cycles after word i."""
         gaps &= (1 << (4 * payload_words)) - 1
-        frame = Frame(antenna, carrier, stream, sequence, codes, payload_words, gaps, header)
+        frame = Frame(antenna, carrier, stream, sequence, codes, payload_words, header)
         if first_edge is None:
             first_edge = max(self.fh.first_after(earliest), self.fh_free_edge)
         edge = first_edge
@@ -736,7 +724,6 @@ class System:
         if state.state == OFF:
             if enabled and self.aligned:
                 state.state = LEAD
-                state.lead_boundary = number
                 state.fetched = tuple(self.words[antenna][carrier])
         elif state.state == LEAD:
             if state.stop:
@@ -853,6 +840,4 @@ class System:
                 lines.extend(f"{value:016x}" for value in segment["hashes"])
         for mask, start, length in self.equal_windows:
             lines.append(f"Q {mask} {start} {length}")
-        for antenna, start, length, relative in self.extra_windows:
-            lines.append(f"X {antenna} {start} {length} {int(relative)}")
         return "\n".join(lines) + "\n"

@@ -38,7 +38,6 @@ module caracara_duc_tb;
     logic clk_ring = 1'b0;
 
     longint dsp_cycle  = -1;
-    longint fh_cycle   = -1;
     longint ring_cycle = -1;
 
     longint dsp_period = 8138;
@@ -167,10 +166,6 @@ module caracara_duc_tb;
     int              equal_mask       [$];
     longint          equal_start      [$];
     longint          equal_length     [$];
-    int              window_antenna   [$];
-    longint          window_start     [$];
-    longint          window_length    [$];
-    int              window_relative  [$];
 
     function automatic string case_path(input string suffix);
         return {cases, "/", test, suffix};
@@ -291,12 +286,6 @@ module caracara_duc_tb;
                 equal_mask.push_back(antenna);
                 equal_start.push_back(boundary);
                 equal_length.push_back(cut);
-            end else if (kind == "X") begin
-                items = $fscanf(file, "%d %d %d %d", antenna, boundary, cut, relative);
-                window_antenna.push_back(antenna);
-                window_start.push_back(boundary);
-                window_length.push_back(cut);
-                window_relative.push_back(relative);
             end else begin
                 fail({"unknown record ", kind, " in ", case_path(".dac")});
             end
@@ -344,7 +333,6 @@ module caracara_duc_tb;
         wait (loaded);
         #(fh_phase);
         forever begin
-            fh_cycle = fh_cycle + 1;
             clk_fh = 1'b1;
             #(FH_PERIOD / 2);
             clk_fh = 1'b0;
@@ -370,7 +358,6 @@ module caracara_duc_tb;
     bit dsp_reset_seen  = 1'b0;
     bit ring_reset_seen = 1'b0;
     bit outputs_checked = 1'b0;
-    longint dsp_reset_edge [$];
 
     initial begin
         wait (loaded);
@@ -382,7 +369,6 @@ module caracara_duc_tb;
                 0: frame_strobe = pin_value[item][0];
                 1: begin
                     rst_dsp_n = pin_value[item][0];
-                    dsp_reset_edge.push_back(dsp_cycle);
                     if (!pin_value[item][0]) begin
                         dsp_reset_seen = 1'b1;
                     end
@@ -616,19 +602,6 @@ module caracara_duc_tb;
         return finish;
     endfunction
 
-    function automatic bit in_window(input int antenna, input longint cycle);
-        for (int item = 0; item < window_start.size(); item++) begin
-            if (window_antenna[item] == antenna) begin
-                longint start;
-                start = window_start[item] + (window_relative[item] != 0 ? latency : 0);
-                if (cycle >= start && cycle < start + window_length[item]) begin
-                    return 1'b1;
-                end
-            end
-        end
-        return 1'b0;
-    endfunction
-
     task automatic learn_latency(input int antenna, input longint cycle);
         if (segment_boundary[antenna].size() == 0) begin
             fail($sformatf("dac%0d_valid rose with no output expected", antenna));
@@ -718,10 +691,8 @@ module caracara_duc_tb;
                                    antenna, offset - chunk + 1, offset, segment_boundary[antenna][item]));
                 end
             end
-        end else if (!in_window(antenna, cycle)) begin
-            if (valid !== 1'b0) begin
-                fail($sformatf("dac%0d_valid high where the model has no output", antenna));
-            end
+        end else if (valid !== 1'b0) begin
+            fail($sformatf("dac%0d_valid high where the model has no output", antenna));
         end
     endtask
 

@@ -190,10 +190,10 @@ class Bench:
     # -----------------------------------------------------------
     # Frames
     # -----------------------------------------------------------
-    def frame_pair(self, antenna, carrier, period, codes=None, source=None):
+    def frame_pair(self, antenna, carrier, period, codes=None, source=None, key=None):
         """I and Q frames of one carrier for period (the header carries period mod 2400)."""
         if codes is None:
-            codes = self.source.codes(*(source or (antenna, carrier)), period)
+            codes = self.source.codes(*(source or (antenna, carrier)), period if key is None else key)
         sequence = period % system.RADIO_FRAME_PERIODS
         return [dict(antenna=antenna, carrier=carrier, stream=0, sequence=sequence, codes=codes[0]),
                 dict(antenna=antenna, carrier=carrier, stream=1, sequence=sequence, codes=codes[1])]
@@ -331,10 +331,10 @@ def frames(hb1_taps):
                    for header in (0x00000960, 0x00000BFF, 0x20000FFF, 0x90000A7F)])
 
     # late by 17 to 31 and early by 33 to 47 periods, against period 6
-    late = [dict(antenna=0, carrier=1, stream=stream, sequence=(6 - ahead) % 2400, codes=random_codes(odd))
-            for ahead in range(17, 32) for stream in (0,)]
-    early = [dict(antenna=1, carrier=0, stream=stream, sequence=6 + ahead, codes=random_codes(odd))
-             for ahead in range(33, 48) for stream in (1,)]
+    late = [dict(antenna=0, carrier=1, stream=0, sequence=(6 - ahead) % 2400, codes=random_codes(odd))
+            for ahead in range(17, 32)]
+    early = [dict(antenna=1, carrier=0, stream=1, sequence=6 + ahead, codes=random_codes(odd))
+             for ahead in range(33, 48)]
     feeder.add(6, late[:8] + early[:8])
     feeder.add(7, [dict(spec, sequence=(spec["sequence"] + 1) % 2400) for spec in late[8:] + early[8:]])
 
@@ -363,10 +363,8 @@ def frames(hb1_taps):
         model.frame(time, margin=False, **spec)
     for target in range(1, 12):
         if target not in (7, 8):
-            feeder.pairs(max(0, target - 2), running, target + 100)
+            feeder.pairs(max(0, target - 2), running, target, key=target + 100)
     for period in range(0, 11):
-        for spec in feeder.queue.get(period, []):
-            spec["sequence"] = (spec["sequence"] - 100) % 2400
         feeder.flush(period)
     feeder.check_empty()
     bench.read_counters(bench.at(11, 40))
@@ -920,14 +918,10 @@ def wrap(hb1_taps):
     for period in range(0, 12):
         if period == 0:
             feeder.queue.clear()
-            for target in range(1, 12):
-                if target not in (1, 2):
-                    feeder.pairs(max(0, target - 2), carriers, target + 3000)
+            for target in range(3, 12):
+                feeder.pairs(max(0, target - 2), carriers, target, key=target + 3000)
             old = [dict(antenna=0, carrier=0, stream=stream, sequence=2418, codes=random_codes(odd)) for stream in (0, 1)]
             feeder.add(0, old)
-        for spec in feeder.queue.get(period, []):
-            if spec["sequence"] >= 3000:
-                spec["sequence"] -= 3000
         if period == 3:
             bench.read(0, SCHEDULER_STATUS, bench.at(period, 40))
         feeder.flush(period)
