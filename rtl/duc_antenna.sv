@@ -76,15 +76,17 @@ module duc_antenna #(
     end
 
     logic [8:0] cycle;
+    logic [8:0] cycle_next;
     logic [1:0] period;
 
     duc_period_counter u_period (
         .clk      (clk_dsp),
         .rst_n    (rst_dsp_n),
-        .car_run  (run),
-        .car_lead (lead),
-        .cycle    (cycle),
-        .period   (period)
+        .car_run    (run),
+        .car_lead   (lead),
+        .cycle      (cycle),
+        .cycle_next (cycle_next),
+        .period     (period)
     );
 
     // ---------------------------------------------------------------
@@ -259,7 +261,7 @@ module duc_antenna #(
     ) u_chain0 (
         .clk            (clk_carrier0),
         .rst_n          (rst_dsp_n),
-        .cycle          (cycle),
+        .cycle_next     (cycle_next),
         .period         (period),
         .run            (run[0]),
         .lead           (lead[0]),
@@ -284,7 +286,7 @@ module duc_antenna #(
     ) u_chain1 (
         .clk            (clk_carrier1),
         .rst_n          (rst_dsp_n),
-        .cycle          (cycle),
+        .cycle_next     (cycle_next),
         .period         (period),
         .run            (run[1]),
         .lead           (lead[1]),

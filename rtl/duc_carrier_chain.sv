@@ -8,7 +8,7 @@ module duc_carrier_chain #(
 ) (
     input  logic               clk,
     input  logic               rst_n,
-    input  logic [8:0]         cycle,
+    input  logic [8:0]         cycle_next,
     input  logic [1:0]         period,
     input  logic               run,
     input  logic               lead,
@@ -34,7 +34,17 @@ module duc_carrier_chain #(
 
     // Sample n of the block released at a boundary is read in cycle 16 + 8n
     // after it. Every step below is placed by the phase within those 8 cycles.
+    // The chain keeps its own copy of the cycle count, to spare the shared one.
+    logic [8:0] cycle;
     logic [2:0] phase;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cycle <= 9'd0;
+        end else begin
+            cycle <= cycle_next;
+        end
+    end
 
     assign phase = cycle[2:0];
 
@@ -138,7 +148,7 @@ module duc_carrier_chain #(
 
     duc_halfband #(
         .TAPS          (HB1_TAPS),
-        .CENTER_OFFSET (0)
+        .CENTER_OFFSET (-1)
     ) u_hb1 (
         .clk         (clk),
         .rst_n       (rst_n),
@@ -160,9 +170,9 @@ module duc_carrier_chain #(
     logic signed [15:0] second_center_q;
     logic signed [15:0] second_center_i;
 
-    // centre samples of HB1 enter in phases 3 and 4, odd ones in 7 and 0
-    assign second_center_turn = (phase == 3'd3) || (phase == 3'd4);
-    assign second_shift       = second_center_turn || (phase == 3'd7) || (phase == 3'd0);
+    // centre samples of HB1 enter in phases 2 and 3, odd ones in 6 and 7
+    assign second_center_turn = (phase == 3'd2) || (phase == 3'd3);
+    assign second_shift       = second_center_turn || (phase == 3'd6) || (phase == 3'd7);
     assign second_in          = second_center_turn ? first_center : first_odd;
 
     duc_halfband #(
@@ -196,18 +206,24 @@ module duc_carrier_chain #(
     logic signed [15:0] cosine;
     logic signed [15:0] mixed;
     logic               nco_active;
+    logic               nco_advance;
 
-    // HB2 output j is taken at the end of cycle 23 + 2j, its phase
-    // theta[j] is looked up in cycles 21 + 2j and 22 + 2j
+    // HB2 output j is taken at the end of cycle 21 + 2j, its phase
+    // theta[j] is looked up in cycles 19 + 2j and 20 + 2j
     assign mixer_load = cycle[0];
-    assign mixer_i    = phase[1] ? second_center_i : second_odd_previous;
-    assign mixer_q    = phase[1] ? second_center_q : second_odd;
+    assign mixer_i    = phase[1] ? second_odd_previous : second_center_i;
+    assign mixer_q    = phase[1] ? second_odd : second_center_q;
 
+    // the phase steps at the end of every even cycle from cycle 20 of a run
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            nco_active <= 1'b0;
-        end else if (cycle == 9'd21) begin
-            nco_active <= run;
+            nco_active  <= 1'b0;
+            nco_advance <= 1'b0;
+        end else begin
+            if (cycle == 9'd19) begin
+                nco_active <= run;
+            end
+            nco_advance <= cycle[0] && ((cycle == 9'd19) ? run : nco_active);
         end
     end
 
@@ -221,7 +237,7 @@ module duc_carrier_chain #(
         .phase_step     (phase_step),
         .phase_bit      (phase_bit),
         .phase_add      (phase_add),
-        .advance        (nco_active && !cycle[0]),
+        .advance        (nco_advance),
         .lookup_sine    (cycle[0]),
         .sine           (sine),
         .cosine         (cosine)
@@ -231,7 +247,6 @@ module duc_carrier_chain #(
         .clk        (clk),
         .rst_n      (rst_n),
         .load       (mixer_load),
-        .subtract   (cycle[0]),
         .in_phase   (mixer_i),
         .quadrature (mixer_q),
         .sine       (sine),

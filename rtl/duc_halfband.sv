@@ -20,15 +20,16 @@ module duc_halfband
 
     // I and Q enter on consecutive shifts, so even line positions always
     // hold one stream: I in the cycle after an I shift, Q after a Q shift.
-    // The odd phase is computed every cycle and is valid four cycles after
-    // such a window. The centre sample x[m-K] sits at position 2K of the window.
+    // The odd phase is computed every cycle and is valid three cycles after
+    // such a window. The centre sample x[m-K] sits at position 2K of the
+    // window and at position 2K-1 in the two cycles before it.
 
-    localparam int K        = (TAPS + 1) / 4;
-    localparam int SPAN     = 4 * K - 1;
-    localparam int REACH    = 2 * K + CENTER_OFFSET + 2;
-    localparam int LENGTH   = (SPAN > REACH) ? SPAN : REACH;
+    localparam int K      = (TAPS + 1) / 4;
+    localparam int SPAN   = 4 * K - 1;
+    localparam int REACH  = 2 * K + CENTER_OFFSET + 2;
+    localparam int LENGTH = (SPAN > REACH) ? SPAN : REACH;
 
-    function automatic logic signed [15:0] coefficient(input int position);
+    function automatic int coefficient(input int position);
         logic signed [15:0] value;
         case (TAPS)
             11:      value = HALFBAND_11[position % 3];
@@ -36,7 +37,27 @@ module duc_halfband
             23:      value = HALFBAND_23[position % 6];
             default: value = HALFBAND_15[position % 4];
         endcase
-        return value;
+        return int'(value);
+    endfunction
+
+    // Canonical signed digit of a coefficient at one bit position. Every
+    // coefficient multiplier is a set of shifted pair terms, and all of
+    // them are summed in one adder tree.
+    function automatic int signed_digit(input int value, input int position);
+        int remaining;
+        int digit;
+        remaining = value;
+        digit     = 0;
+        for (int step = 0; step <= position; step++) begin
+            if ((remaining & 1) != 0) begin
+                digit     = 2 - (remaining & 3);
+                remaining = remaining - digit;
+            end else begin
+                digit = 0;
+            end
+            remaining = remaining >>> 1;
+        end
+        return digit;
     endfunction
 
     // delay line
@@ -58,9 +79,8 @@ module duc_halfband
     assign center_near = line[2 * K + CENTER_OFFSET];
     assign center_far  = line[2 * K + CENTER_OFFSET + 1];
 
-    // symmetric pairs, products, sum, rounding
-    logic signed [16:0] pair    [K];
-    logic signed [31:0] product [K];
+    // symmetric pairs, sum of products, rounding
+    logic signed [16:0] pair [K];
     /* verilator lint_off UNUSEDSIGNAL */
     logic signed [31:0] total;
     /* verilator lint_on UNUSEDSIGNAL */
@@ -70,7 +90,13 @@ module duc_halfband
     always_comb begin
         total_next = 32'sd16384;
         for (int tap = 0; tap < K; tap++) begin
-            total_next = total_next + product[tap];
+            for (int position = 0; position < 17; position++) begin
+                if (signed_digit(coefficient(tap), position) > 0) begin
+                    total_next = total_next + (32'(pair[tap]) <<< position);
+                end else if (signed_digit(coefficient(tap), position) < 0) begin
+                    total_next = total_next - (32'(pair[tap]) <<< position);
+                end
+            end
         end
     end
 
@@ -79,15 +105,13 @@ module duc_halfband
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int tap = 0; tap < K; tap++) begin
-                pair[tap]    <= 17'sd0;
-                product[tap] <= 32'sd0;
+                pair[tap] <= 17'sd0;
             end
             total   <= 32'sd0;
             odd_out <= 16'sd0;
         end else begin
             for (int tap = 0; tap < K; tap++) begin
-                pair[tap]    <= 17'(line[2 * tap]) + 17'(line[SPAN - 1 - 2 * tap]);
-                product[tap] <= 32'(pair[tap]) * 32'(coefficient(tap));
+                pair[tap] <= 17'(line[2 * tap]) + 17'(line[SPAN - 1 - 2 * tap]);
             end
             total <= total_next;
 

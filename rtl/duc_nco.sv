@@ -68,7 +68,8 @@ module duc_nco
         end
     end
 
-    // quarter-wave lookup, sine then cosine of the same phase
+    // Quarter-wave lookup, sine then cosine of the same phase. The sine
+    // leaves negated for the first cycle of a sample and plain for the second.
     logic [1:0]  quadrant;
     logic [7:0]  angle;
     logic [7:0]  table_index;
@@ -108,7 +109,8 @@ module duc_nco
                 cosine <= value_signed;
                 sine   <= sine_early;
             end else begin
-                sine_early <= value_signed;
+                sine_early <= -value_signed;
+                sine       <= -sine;
             end
         end
     end

@@ -14,11 +14,11 @@ module duc_output_stage (
     output logic               dac_valid
 );
 
-    // Carrier sample j of a run arrives as I in cycle 28 + 2j after its
-    // boundary and as Q one cycle later. Output sample n is registered in
-    // cycle 33 + n, so dac_valid follows car_run from that cycle on.
-    localparam logic [8:0] COMBINE_CYCLE = 9'd27;
-    localparam logic [8:0] OUTPUT_CYCLE  = 9'd33;
+    // Carrier sample j of a run arrives as I in cycle 26 + 2j after its
+    // boundary and as Q one cycle later. Output sample n is registered at
+    // the end of cycle 30 + n, so dac_valid follows car_run from there on.
+    localparam logic [8:0] COMBINE_CYCLE = 9'd25;
+    localparam logic [8:0] OUTPUT_CYCLE  = 9'd30;
 
     // combiner
     logic [1:0]         carrier_on;
@@ -57,7 +57,7 @@ module duc_output_stage (
 
     duc_halfband #(
         .TAPS          (19),
-        .CENTER_OFFSET (3)
+        .CENTER_OFFSET (2)
     ) u_hb3 (
         .clk         (clk),
         .rst_n       (rst_n),
@@ -68,12 +68,12 @@ module duc_output_stage (
         .center_far  (final_center_i)
     );
 
-    // DAC register, centre phase at odd cycles and odd phase at even cycles
+    // DAC register, centre phase at even cycles and odd phase at odd cycles
     logic        valid_next;
     logic [31:0] output_word;
 
     assign valid_next  = (cycle == OUTPUT_CYCLE) ? (|run) : dac_valid;
-    assign output_word = cycle[0] ? {final_center_q, final_center_i} : {final_odd, final_odd_previous};
+    assign output_word = cycle[0] ? {final_odd, final_odd_previous} : {final_center_q, final_center_i};
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -9,6 +9,7 @@ module duc_period_counter (
     input  logic [1:0] car_run,
     input  logic [1:0] car_lead,
     output logic [8:0] cycle,
+    output logic [8:0] cycle_next,
     output logic [1:0] period
 );
 
@@ -17,6 +18,7 @@ module duc_period_counter (
 
     // car_run and car_lead only change at boundaries
     assign state_edge = ({car_run, car_lead} != state_previous);
+    assign cycle_next = state_edge ? 9'd1 : cycle + 9'd1;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -27,11 +29,7 @@ module duc_period_counter (
             state_previous <= {car_run, car_lead};
 
             // cycle k is the k-th cycle after the boundary edge
-            if (state_edge) begin
-                cycle <= 9'd1;
-            end else begin
-                cycle <= cycle + 9'd1;
-            end
+            cycle <= cycle_next;
 
             if (cycle == 9'd511) begin
                 period <= period + 2'd1;

@@ -92,11 +92,22 @@ module duc_word_fetch #(
     // clear, 32 shift-and-add steps, then the phase word
     logic [4:0] bit_select;
 
-    assign bit_select  = 5'd31 - 5'(step_count - 6'd1);
-    assign word_load   = (state == COMPUTE) && (step_count == 6'd0) && fresh;
-    assign phase_clear = (state == COMPUTE) && (step_count == 6'd0);
-    assign phase_step  = (state == COMPUTE) && (step_count != 6'd0) && (step_count <= 6'd32);
-    assign phase_bit   = nco_base[bit_select];
-    assign phase_add   = (state == COMPUTE) && (step_count == 6'd33);
+    assign bit_select = 5'd31 - 5'(step_count - 6'd1);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            word_load   <= 1'b0;
+            phase_clear <= 1'b0;
+            phase_step  <= 1'b0;
+            phase_bit   <= 1'b0;
+            phase_add   <= 1'b0;
+        end else begin
+            word_load   <= (state == COMPUTE) && (step_count == 6'd0) && fresh;
+            phase_clear <= (state == COMPUTE) && (step_count == 6'd0);
+            phase_step  <= (state == COMPUTE) && (step_count != 6'd0) && (step_count <= 6'd32);
+            phase_bit   <= nco_base[bit_select];
+            phase_add   <= (state == COMPUTE) && (step_count == 6'd33);
+        end
+    end
 
 endmodule
