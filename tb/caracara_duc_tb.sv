@@ -416,14 +416,14 @@ module caracara_duc_tb;
                 #(HOLD);
                 for (int idle = 0; idle < int'(frame_gaps[frame][4 * position +: 4]); idle++) begin
                     fh_valid = 1'b0;
-                    fh_sof   = 1'b0;
+                    fh_sof   = 1'($urandom);
                     fh_data  = $urandom;
                     @(posedge clk_fh);
                     #(HOLD);
                 end
             end
             fh_valid = 1'b0;
-            fh_sof   = 1'b0;
+            fh_sof   = 1'($urandom);
             fh_data  = $urandom;
         end
     end

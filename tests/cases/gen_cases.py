@@ -383,7 +383,8 @@ def startstop(hb1_taps):
     for antenna in range(4):
         bench.set_words(antenna, 0, *shared, start)
         offset_hz = bench.random.uniform(-14.0e6, -4.0e6)
-        bench.set_words(antenna, 1, frequency_word(offset_hz), bench.random.getrandbits(32), 0x2C00, start)
+        bench.set_words(antenna, 1, frequency_word(offset_hz), bench.random.getrandbits(32),
+                        0x9400 if antenna == 3 else 0x2C00, start)
     bench.align(bench.ring_idle_cycle() + 100)
 
     enable = 0
