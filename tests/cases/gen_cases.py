@@ -102,13 +102,15 @@ class Feeder:
         self.bench = bench
         self.queue = {}
         self.leftover = []
+        self.noise = ()
 
     def add(self, period, frames):
         self.queue.setdefault(period, []).extend(frames)
 
     def pairs(self, period, carriers, target, **options):
         for antenna, carrier in carriers:
-            self.add(period, self.bench.frame_pair(antenna, carrier, target, **options))
+            noise = {"source": "noise"} if (antenna, carrier) in self.noise else {}
+            self.add(period, self.bench.frame_pair(antenna, carrier, target, **options, **noise))
 
     def flush(self, period, shuffle=True, start=None, end=None):
         frames = self.queue.pop(period, [])
@@ -192,7 +194,10 @@ class Bench:
     # -----------------------------------------------------------
     def frame_pair(self, antenna, carrier, period, codes=None, source=None, key=None):
         """I and Q frames of one carrier for period (the header carries period mod 2400)."""
-        if codes is None:
+        if codes is None and source == "noise":
+            generator = random.Random(f"{self.name} {antenna} {carrier} {period if key is None else key}")
+            codes = (random_codes(generator), random_codes(generator))
+        elif codes is None:
             codes = self.source.codes(*(source or (antenna, carrier)), period if key is None else key)
         sequence = period % system.RADIO_FRAME_PERIODS
         return [dict(antenna=antenna, carrier=carrier, stream=0, sequence=sequence, codes=codes[0]),
@@ -287,11 +292,11 @@ def frames(hb1_taps):
     bench = Bench("frames", 21, hb1_taps)
     model = bench.system
     start = bench.power_on(offset=300)
-    running = [(0, 0), (0, 1), (1, 0), (1, 1), (2, 1)]
+    running = [(0, 0), (0, 1), (1, 0), (1, 1), (2, 0), (2, 1)]
     for antenna, carrier in running:
         offset_hz = (-1) ** carrier * bench.random.uniform(3.0e6, 12.0e6)
-        bench.set_words(antenna, carrier, frequency_word(offset_hz), bench.random.getrandbits(32),
-                        bench.random.randrange(0x2800, 0x4000), start)
+        gain = 0xFFFF if (antenna, carrier) == (2, 0) else bench.random.randrange(0x2800, 0x4000)
+        bench.set_words(antenna, carrier, frequency_word(offset_hz), bench.random.getrandbits(32), gain, start)
     enables = sum(1 << (2 * antenna + carrier) for antenna, carrier in running)
     bench.write(0, CARRIER_ENABLE, enables, start)
 
@@ -308,7 +313,9 @@ def frames(hb1_taps):
     bench.align(edge)
     bench.read(0, SCHEDULER_STATUS, bench.at(0, 200))
 
+    # antenna 2 carries full-scale noise, so every stage saturates
     feeder = Feeder(bench)
+    feeder.noise = ((2, 0), (2, 1))
     odd = random.Random(5)
     for target in range(1, 12):
         feeder.pairs(max(0, target - 2), running, target)
