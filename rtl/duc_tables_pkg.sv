@@ -16,8 +16,8 @@ package duc_tables_pkg;
         15'd3145, 15'd3511, 15'd3920, 15'd4376, 15'd4884, 15'd5452, 15'd6087, 15'd6795,
         15'd7585, 15'd8467, 15'd9452, 15'd10551, 15'd11778, 15'd13148, 15'd14677, 15'd16384
     };
-  localparam logic signed [3:0] INDEX_ADJUST [8] = '{
-        -4'sd1, -4'sd1, -4'sd1, -4'sd1, 4'sd2, 4'sd4, 4'sd6, 4'sd8
+  localparam logic signed [4:0] INDEX_ADJUST [8] = '{
+        -5'sd1, -5'sd1, -5'sd1, -5'sd1, 5'sd2, 5'sd4, 5'sd6, 5'sd8
     };
 
   // NCO quarter-wave sine

@@ -35,7 +35,7 @@ def main():
     out.append("package duc_tables_pkg;\n\n")
     out.append("  // Codec\n")
     out.append(sv_array("STEP_TABLE", 15, tables.step_table()))
-    out.append(sv_array("INDEX_ADJUST", 4, list(tables.INDEX_ADJUST), signed=True))
+    out.append(sv_array("INDEX_ADJUST", 5, list(tables.INDEX_ADJUST), signed=True))
     out.append("\n  // NCO quarter-wave sine\n")
     out.append(sv_array("QUARTER_SINE", 16, tables.quarter_sine()))
     out.append("\n  // Halfband odd-phase coefficients, outermost first\n")
