@@ -75,7 +75,15 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=frames",
+      "+test=startstop",
+      "+test=reset_dsp",
+      "+test=reset_fh",
+      "+test=reset_ring",
+      "+test=reset_min",
+      "+test=ring",
+      "+test=wrap"
     ]
   },
   "spec": "doc/specification.rst",

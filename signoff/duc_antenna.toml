@@ -8,3 +8,11 @@ design  = "designs/duc_antenna.json"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# ---------------------------------------------------------------
+# Power
+# ---------------------------------------------------------------
+[power]
+workload = "test=workload"
+from_ns  = "workload_from_ns"
+to_ns    = "workload_to_ns"
