@@ -1,0 +1,51 @@
+# ---------------------------------------------------------------
+# duc_antenna.mk
+# Antenna partition settings by flow stage
+# ---------------------------------------------------------------
+
+DESIGN                     = duc_antenna
+SDC                        = constraints/duc_antenna.sdc
+MACROS                     = RM_IHPSG13_2P_256x32_c2_bm_bist
+MIN_LAYER                  = Metal1
+MAX_LAYER                  = Metal5
+
+# ---------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------
+SYNTH_PARAMETERS           = $(if $(HB1_TAPS),HB1_TAPS=$(HB1_TAPS))
+SYNTH_MACROS               = $(MACROS)
+SYNTH_BLACK_BOXES          =
+SYNTH_KEEP_MODULES         =
+SYNTH_PERIOD_NS            = 8.138
+
+# ---------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------
+FLOORPLAN_PIN_LAYER_H      = Metal3
+FLOORPLAN_PIN_LAYER_V      = Metal4
+FLOORPLAN_MARGIN_X         = 4.80
+FLOORPLAN_MARGIN_Y         = 3.78
+FLOORPLAN_MACRO_HALO       = 12.0
+FLOORPLAN_INTERFACE_WIDTH  = 150.0
+FLOORPLAN_CORNER_SPAN      = 200.0
+FLOORPLAN_CLOCK_PIN_HEIGHT = 0.62
+FLOORPLAN_NORTH_PINS       = rel_* car_* nco_base* rst_dsp_n
+FLOORPLAN_WEST_PINS        = ring_* node_id* scan_* rst_ring_n clk_ring
+FLOORPLAN_SOUTH_PINS       = dac_*
+
+# ---------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------
+# Straps as layer:width:pitch:offset
+PDN_PIN_LAYER              = TopMetal1
+PDN_STRAPS                 = TopMetal1:2.2:75.6:13.6
+PDN_SRAM_STRAPS            = Metal5:2.0:20.0:10.0
+PDN_BLOCKS                 =
+
+# ---------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------
+PLACE_DENSITY              = 0.60
+PLACE_SCAN_CHAINS          = 0:clk_dsp 1:clk_dsp 2:clk_dsp 3:clk_dsp 4:clk_ring
+PLACE_SCAN_ENABLE          = scan_en
+PLACE_SCAN_MAX_LENGTH      = 820

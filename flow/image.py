@@ -1,0 +1,69 @@
+# ---------------------------------------------------------------
+# image.py
+# Placement picture of a level, drawn by KLayout
+# ---------------------------------------------------------------
+
+import os
+import pya
+
+design = os.environ["DESIGN"]
+build = os.path.abspath(os.environ["BUILD_DIR"])
+out = os.path.join(build, design)
+platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
+sram = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef")
+
+lefs = [os.path.join(platform, "lef", "sg13g2_tech.lef"), os.path.join(platform, "lef", "sg13g2_stdcell.lef")]
+for macro in os.environ["MACROS"].split():
+    if macro.startswith("RM_IHPSG13"):
+        lefs.append(os.path.join(sram, macro + ".lef"))
+    else:
+        lefs.append(os.path.join(build, macro, "abstract", macro + ".lef"))
+
+options = pya.LoadLayoutOptions()
+config = options.lefdef_config
+config.lef_files = lefs
+config.read_lef_with_def = False
+config.macro_resolution_mode = 1
+config.produce_cell_outlines = True
+config.cell_outline_layer = "OUTLINE (1000/0)"
+config.produce_regions = False
+config.produce_via_geometry = False
+config.produce_lef_pins = True
+config.produce_pins = True
+config.produce_special_routing = False
+config.produce_routing = False
+config.produce_obstructions = False
+config.produce_labels = False
+config.map_file = os.path.join(platform, "sg13g2.map")
+
+view = pya.LayoutView()
+view.load_layout(os.path.join(out, "reports", "place.def"), options, True)
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
+view.clear_layers()
+
+# Cell and macro outlines, and the pin layers; the grid is left out
+styles = [
+    ("OUTLINE", 0x3060c0, 0x3060c0, 1),
+    ("Metal4", 0x20a020, 0x20a020, 1),
+    ("Metal3", 0xc02020, 0xc02020, 1),
+]
+layout = view.cellview(0).layout()
+for name, frame, fill, dither in styles:
+    for info in layout.layer_infos():
+        if info.name == name or info.name.startswith(name + "."):
+            props = pya.LayerPropertiesNode()
+            props.source = "%d/%d@1" % (info.layer, info.datatype)
+            props.frame_color = frame
+            props.fill_color = fill
+            props.dither_pattern = dither
+            props.transparent = True
+            view.insert_layer(view.end_layers(), props)
+
+view.max_hier()
+view.zoom_fit()
+box = layout.top_cell().dbbox()
+width = 1600
+height = max(200, int(width * box.height() / box.width()))
+view.save_image(os.path.join(out, "reports", "place.png"), width, height)

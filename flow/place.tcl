@@ -1,0 +1,35 @@
+# ---------------------------------------------------------------
+# place.tcl
+# Electrical repair, detailed placement and placed timing
+# ---------------------------------------------------------------
+
+source flow/platform.tcl
+source flow/checks.tcl
+source flow/reports.tcl
+set out $::env(BUILD_DIR)/$::env(DESIGN)
+
+read_views $::env(MACROS)
+read_db $out/4_global_place.odb
+set_dont_use $dont_use_cells
+read_constraints $::env(SDC)
+set_wire_parasitics
+estimate_parasitics -placement
+
+# Port buffers
+buffer_ports -inputs -outputs
+
+# Slew, capacitance, fanout and setup
+repair_design -buffer_gain 4.0
+repair_timing -setup
+
+# Legal placement
+detailed_placement
+optimize_mirroring
+global_connect
+check_placement
+check_supplies {VDD VSS}
+
+# Reports
+estimate_parasitics -placement
+report_placed_timing $out/reports place
+write_db $out/5_place.odb
