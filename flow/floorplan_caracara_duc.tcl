@@ -1,0 +1,159 @@
+# ---------------------------------------------------------------
+# floorplan_caracara_duc.tcl
+# Top outline around the notch, partitions, buffers and pins
+# ---------------------------------------------------------------
+
+# Partitions and frame buffers
+set partitions {}
+foreach entry $::env(FLOORPLAN_PARTITIONS) {
+    lassign [split $entry :] name orientation
+    lappend partitions [list [$block findInst $name] $orientation]
+}
+set partition_master [[lindex $partitions 0 0] getMaster]
+set partition_width  [expr {[$partition_master getWidth] * 1e-3}]
+set partition_height [expr {[$partition_master getHeight] * 1e-3}]
+
+set buffers {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "RM_IHPSG13_2P_512x32_c2_bm_bist"} { lappend buffers $inst }
+}
+set buffers [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $buffers]
+set buffer_width  [expr {[[[lindex $buffers 0] getMaster] getWidth] * 1e-3}]
+set buffer_height [expr {[[[lindex $buffers 0] getMaster] getHeight] * 1e-3}]
+
+# Outline
+# An L: the bounding box is twice the partition row with its strip in
+# height, and the north-east quadrant is left to the fronthaul PHY.
+proc snap {value pitch} {
+    return [expr {round($value / $pitch) * $pitch}]
+}
+set width  [expr {$top_edge_west + 4 * $partition_width + 3 * $top_channel + $top_edge_east}]
+set half   [expr {$top_edge_south + $partition_height + $top_strip}]
+set height [expr {2 * $half}]
+set notch  [snap [expr {$width / 2}] $site_width]
+set margin_y $::env(FLOORPLAN_CORE_MARGIN)
+set margin_x [snap $margin_y $site_width]
+
+initialize_floorplan -site $site \
+    -die_area [list 0 0  $width 0  $width $half  $notch $half  $notch $height  0 $height] \
+    -core_area [list $margin_x $margin_y  [expr {$width - $margin_x}] $margin_y \
+        [expr {$width - $margin_x}] [expr {$half - $margin_y}] \
+        [expr {$notch - $margin_x}] [expr {$half - $margin_y}] \
+        [expr {$notch - $margin_x}] [expr {$height - $margin_y}] \
+        $margin_x [expr {$height - $margin_y}]]
+set_layers $::env(MIN_LAYER) $::env(MAX_LAYER)
+utl::info FLW 11 [format "outline %.2f x %.2f um, ratio %.3f, notch from (%.2f, %.2f)" \
+    $width $height [expr {$width / $height}] $notch $half]
+
+# Partitions
+# Side by side along the south edge; 0 and 2 mirrored so that each pair
+# meets at its shared interface corner.
+set x $top_edge_west
+foreach entry $partitions {
+    lassign $entry inst orientation
+    place_macro -macro_name [$inst getName] -location [list $x $top_edge_south] -orientation $orientation
+    $inst setPlacementStatus FIRM
+    set x [expr {$x + $partition_width + $top_channel}]
+}
+
+# Frame buffers
+# A block of two by two west of the notch, rows facing each other across
+# the readers' band, above the clock root and receiver at the notch corner.
+set gap  $::env(FLOORPLAN_BUFFER_GAP)
+set band $::env(FLOORPLAN_BUFFER_BAND)
+set east_x  [expr {floor(($notch - $gap - $buffer_width) / $site_width) * $site_width}]
+set west_x  [expr {floor(($east_x - $gap - $buffer_width) / $site_width) * $site_width}]
+set lower_y [snap [expr {$half + $::env(FLOORPLAN_ROOT_HEIGHT)}] $row_height]
+set upper_y [snap [expr {$lower_y + $buffer_height + $band}] $row_height]
+set spots [list [list $west_x $upper_y R0] [list $west_x $lower_y MX] \
+                [list $east_x $upper_y R0] [list $east_x $lower_y MX]]
+foreach buffer $buffers spot $spots {
+    lassign $spot bx by orientation
+    place_macro -macro_name [$buffer getName] -location [list $bx $by] -orientation $orientation
+    $buffer setPlacementStatus FIRM
+}
+
+# Rows and keep-outs
+# Rows run up to the partitions, less slivers too narrow for a strap;
+# the buffers keep a halo for their pins.
+set partition_halo $::env(FLOORPLAN_PARTITION_HALO)
+cut_rows -halo_width_x $partition_halo -halo_width_y $partition_halo -row_min_width 12
+set halo [expr {round($::env(FLOORPLAN_MACRO_HALO) * 1000)}]
+foreach buffer $buffers {
+    set box [$buffer getBBox]
+    odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+}
+
+# Pins
+proc port_names {patterns} {
+    set names {}
+    foreach pattern $patterns {
+        foreach port [get_ports $pattern] { lappend names [get_name $port] }
+    }
+    return $names
+}
+set layer_h $::env(FLOORPLAN_PIN_LAYER_H)
+set layer_v $::env(FLOORPLAN_PIN_LAYER_V)
+
+# Sample clock at the south edge midpoint, in the channel between 1 and 2
+set clock_x [snap [expr {$top_edge_west + 2 * $partition_width + 1.5 * $top_channel}] $site_width]
+place_pin -pin_name clk_dsp -layer $layer_v -location [list $clock_x 0] -pin_size {0.8 0.8} \
+    -force_to_die_boundary
+
+# DAC pins straight below the partition pins that drive them
+foreach entry $partitions {
+    set inst [lindex $entry 0]
+    regexp {([0-9]+)$} [$inst getName] -> antenna
+    foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {![string match dac_* $pin]} continue
+        set port [string map [list dac_ dac${antenna}_] $pin]
+        set box [$iterm getBBox]
+        set px [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+        place_pin -pin_name $port -layer $layer_v -location [list $px 0] -pin_size {0.2 0.72}
+    }
+}
+
+# Pins in a row along an edge, from a start point at a fixed pitch.
+# place_pins stops on this outline, so every pin is placed here.
+proc place_row {ports layer x y dx dy} {
+    foreach port $ports {
+        if {$dx == 0} {
+            place_pin -pin_name $port -layer $layer -location [list $x [snap $y 0.42]] -pin_size {0.72 0.2}
+        } else {
+            place_pin -pin_name $port -layer $layer -location [list [snap $x 0.48] $y] -pin_size {0.2 0.72}
+        }
+        set x [expr {$x + $dx}]
+        set y [expr {$y + $dy}]
+    }
+}
+
+# Fronthaul pins on both inner edges of the notch, from its corner out
+set pitch $::env(FLOORPLAN_FH_PIN_PITCH)
+set words [lmap bit [lsort -integer -decreasing [lmap port [port_names {fh_data*}] {
+    regsub {.*\[([0-9]+)\]} $port {\1}}]] {format "fh_data\[%d\]" $bit}]
+set fronthaul [concat clk_fh fh_sof fh_valid $words]
+place_row [lrange $fronthaul 0 18] $layer_h $notch [expr {$half + 4 * $pitch}] 0 $pitch
+place_row [lrange $fronthaul 19 end] $layer_v [expr {$notch + 4 * $pitch}] $half $pitch 0
+
+# West edge: ring, frame strobe, resets, scan controls and the top's chains
+set west [port_names $::env(FLOORPLAN_WEST_PINS)]
+set west_y [expr {$half + ($half - [llength $west] * $pitch) / 2}]
+place_row $west $layer_h 0 $west_y 0 $pitch
+
+# Each partition's chains on the south edge, at the end away from its DAC pins
+foreach entry $partitions {
+    lassign $entry inst orientation
+    regexp {([0-9]+)$} [$inst getName] -> antenna
+    set names {}
+    for {set bit [expr {5 * $antenna}]} {$bit < 5 * $antenna + 5} {incr bit} {
+        lappend names "scan_in\[$bit\]" "scan_out\[$bit\]"
+    }
+    set box [$inst getBBox]
+    if {$orientation eq "MY"} {
+        place_row $names $layer_v [expr {[$box xMin] / 1000.0 + 40}] 0 $pitch 0
+    } else {
+        place_row $names $layer_v [expr {[$box xMax] / 1000.0 - 40}] 0 [expr {-$pitch}] 0
+    }
+}
