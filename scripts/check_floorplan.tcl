@@ -1,0 +1,402 @@
+# ---------------------------------------------------------------
+# check_floorplan.tcl
+# Placed level against its floorplan and scan targets
+# ---------------------------------------------------------------
+
+source flow/platform.tcl
+source flow/scan.tcl
+
+set design $::env(DESIGN)
+set database $::env(CHECK_DB)
+set limits signoff/$design.limits.toml
+
+# ---------------------------------------------------------------
+# Targets
+# ---------------------------------------------------------------
+set utilization_min    51.0
+set utilization_max    65.0
+set chain_max          820
+set channel_max        40.0
+set strip_max          40.0
+set aspect_min         1.5
+set aspect_max         1.7
+set sram_halo_min      10.0
+
+set failures 0
+proc fail {what} {
+    global failures
+    incr failures
+    puts "FAIL $what"
+}
+proc pass {what} {
+    puts "ok   $what"
+}
+proc judge {condition what} {
+    if {[uplevel 1 [list expr $condition]]} { pass $what } else { fail $what }
+}
+proc um {value} {
+    return [expr {$value / 1000.0}]
+}
+
+read_views $::env(MACROS) slow
+read_db $database
+set block [ord::get_db_block]
+set die  [$block getDieArea]
+set die_width  [um [$die xMax]]
+set die_height [um [$die yMax]]
+
+# ---------------------------------------------------------------
+# Routing layers
+# ---------------------------------------------------------------
+set text [read [open $limits]]
+regexp {top_layer\s*=\s*"([^"]+)"} $text -> top_layer
+regexp {top_supply_layer\s*=\s*"([^"]+)"} $text -> supply_layer
+judge {$::env(MAX_LAYER) eq $top_layer} "signal layers end on $top_layer (flow: $::env(MAX_LAYER))"
+judge {$::env(PDN_PIN_LAYER) eq $supply_layer} "supply pins on $supply_layer (flow: $::env(PDN_PIN_LAYER))"
+
+set tech [[ord::get_db] getTech]
+set top_level [[$tech findLayer $top_layer] getRoutingLevel]
+set high_pins {}
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set level [[$box getTechLayer] getRoutingLevel]
+            if {[$bterm getSigType] in {POWER GROUND}} {
+                if {[[$box getTechLayer] getName] ne $supply_layer} { lappend high_pins [$bterm getName] }
+            } elseif {$level > $top_level} {
+                lappend high_pins [$bterm getName]
+            }
+        }
+    }
+}
+judge {![llength $high_pins]} "pins on their layers [lrange [lsort -unique $high_pins] 0 4]"
+
+# ---------------------------------------------------------------
+# Utilization
+# ---------------------------------------------------------------
+set points [[$block getCoreAreaPolygon] getPoints]
+set twice 0.0
+for {set i 0} {$i < [$points size]} {incr i} {
+    set a [$points get $i]
+    set b [$points get [expr {($i + 1) % [$points size]}]]
+    set twice [expr {$twice + double([$a getX]) * [$b getY] - double([$b getX]) * [$a getY]}]
+}
+set core_area [expr {abs($twice) / 2e6}]
+set used 0.0
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isFiller]} continue
+    set used [expr {$used + [$master getWidth] * [$master getHeight] * 1e-6}]
+    if {[$master isBlock]} { lappend macros $inst } else { lappend cells $inst }
+}
+set macro_area 0.0
+foreach inst $macros {
+    set master [$inst getMaster]
+    set macro_area [expr {$macro_area + [$master getWidth] * [$master getHeight] * 1e-6}]
+}
+if {$design eq "duc_antenna"} {
+    set utilization [expr {100 * $used / $core_area}]
+    judge {$utilization >= $utilization_min && $utilization <= $utilization_max} \
+        [format "utilization %.1f%% within %.0f to %.0f%%" $utilization $utilization_min $utilization_max]
+} else {
+    # The top is sized by its partitions; its own cells need only room.
+    set density [expr {100 * ($used - $macro_area) / ($core_area - $macro_area)}]
+    judge {$density <= $utilization_max} [format "cell density %.1f%% of the free core" $density]
+}
+
+# ---------------------------------------------------------------
+# Pins by side
+# ---------------------------------------------------------------
+# Side of a port and its position along that side, as a fraction
+proc pin_side {name} {
+    global block die_width die_height
+    set box [lindex [[$block findBTerm $name] getBPins] 0]
+    set box [$box getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+    if {$x < 1.0}                      { return [list west  [expr {$y / $die_height}]] }
+    if {$x > $die_width - 1.0}         { return [list east  [expr {$y / $die_height}]] }
+    if {$y < 1.0}                      { return [list south [expr {$x / $die_width}]] }
+    if {$y > $die_height - 1.0}        { return [list north [expr {$x / $die_width}]] }
+    return [list inner [list $x $y]]
+}
+
+# Ports matching a pattern, each on one of the sides, within a span
+proc check_pins {pattern sides low high} {
+    global block
+    set wrong {}
+    set count 0
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {![string match $pattern $name] || [$bterm getSigType] in {POWER GROUND}} continue
+        incr count
+        lassign [pin_side $name] side where
+        if {$side ni $sides || $where < $low || $where > $high} { lappend wrong "$name ($side)" }
+    }
+    judge {$count && ![llength $wrong]} "$pattern on [join $sides /] within $low to $high [lrange $wrong 0 3]"
+}
+
+# ---------------------------------------------------------------
+# Level floorplan
+# ---------------------------------------------------------------
+if {$design eq "duc_antenna"} {
+    check_pins rel_*        {north west} 0.0 1.0
+    check_pins car_*        {north west} 0.0 1.0
+    check_pins nco_base*    {north west} 0.0 1.0
+    check_pins ring_*       {north west} 0.0 1.0
+    check_pins scan_*       {north west} 0.0 1.0
+    check_pins node_id*     {north west} 0.0 1.0
+    check_pins rst_*        {north west} 0.0 1.0
+    check_pins clk_ring     {north west} 0.0 1.0
+    foreach pattern {rel_* car_* nco_base* ring_* scan_* node_id* rst_* clk_ring} {
+        set far {}
+        foreach bterm [$block getBTerms] {
+            if {![string match $pattern [$bterm getName]]} continue
+            lassign [pin_side [$bterm getName]] side where
+            if {($side eq "north" && $where > 0.25) || ($side eq "west" && $where < 0.75)} {
+                lappend far [$bterm getName]
+            }
+        }
+        judge {![llength $far]} "$pattern in the north-west corner region [lrange $far 0 3]"
+    }
+    check_pins clk_dsp      west  0.5 0.75
+    check_pins dac_*        south 0.0 0.25
+
+    # Carrier buffers: 0 on the north edge facing down, 1 on the south edge mirrored
+    set core [$block getCoreArea]
+    set buffers [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $macros]
+    lassign $buffers north south
+    judge {[$north getOrient] eq "R0" && [[$north getBBox] yMax] > [$core yMax] - 4000} \
+        "[$north getName] on the north edge, pins down ([$north getOrient])"
+    judge {[$south getOrient] eq "MX" && [[$south getBBox] yMin] == [$core yMin]} \
+        "[$south getName] on the south edge, pins up ([$south getOrient])"
+
+    # Keep-out around the buffers
+    set near {}
+    foreach inst $cells {
+        set box [$inst getBBox]
+        foreach buffer $buffers {
+            set keep [$buffer getBBox]
+            set halo [expr {int($sram_halo_min * 1000)}]
+            if {[$box xMax] > [$keep xMin] - $halo && [$box xMin] < [$keep xMax] + $halo &&
+                [$box yMax] > [$keep yMin] - $halo && [$box yMin] < [$keep yMax] + $halo} {
+                lappend near [$inst getName]
+            }
+        }
+    }
+    judge {![llength $near]} "no cell within $sram_halo_min um of a carrier buffer [lrange $near 0 3]"
+} else {
+    # Outline: an L with the notch in the north-east quadrant
+    set polygon [[$block getDieAreaPolygon] getPoints]
+    set notch_x $die_width
+    set notch_y $die_height
+    for {set i 0} {$i < [$polygon size]} {incr i} {
+        set point [$polygon get $i]
+        set x [um [$point getX]]
+        set y [um [$point getY]]
+        if {$x > 0 && $x < $die_width && $y > 0 && $y < $die_height} {
+            set notch_x $x
+            set notch_y $y
+        }
+    }
+    set aspect [expr {$die_width / $die_height}]
+    judge {$aspect >= $aspect_min && $aspect <= $aspect_max} [format "bounding box %.0f x %.0f um, ratio %.3f" \
+        $die_width $die_height $aspect]
+    judge {abs($notch_x - $die_width / 2) < 5 && abs($notch_y - $die_height / 2) < 5} \
+        [format "notch corner at (%.1f, %.1f), half of the box" $notch_x $notch_y]
+
+    # Nothing in the notch
+    set inside {}
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {[um [$box xMax]] > $notch_x && [um [$box yMax]] > $notch_y} { lappend inside [$inst getName] }
+    }
+    foreach net [$block getNets] {
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[um [$box xMax]] > $notch_x + 0.01 && [um [$box yMax]] > $notch_y + 0.01} {
+                    lappend inside [$net getName]
+                }
+            }
+        }
+    }
+    judge {![llength $inside]} "nothing placed or drawn in the notch [lrange [lsort -unique $inside] 0 3]"
+
+    # Partitions: left to right, 0 and 2 mirrored, narrow channels and strip
+    set partitions {}
+    foreach inst $macros {
+        if {[[$inst getMaster] getName] eq "duc_antenna"} { lappend partitions $inst }
+    }
+    set partitions [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $partitions]
+    set names [lmap inst $partitions {$inst getName}]
+    judge {$names eq {u_antenna0 u_antenna1 u_antenna2 u_antenna3}} "partitions west to east: $names"
+    set orientations [lmap inst $partitions {$inst getOrient}]
+    judge {$orientations eq {MY R0 MY R0}} "partitions 0 and 2 mirrored: $orientations"
+    set widest 0.0
+    for {set i 1} {$i < [llength $partitions]} {incr i} {
+        set gap [um [expr {[[[lindex $partitions $i] getBBox] xMin] - [[[lindex $partitions $i-1] getBBox] xMax]}]]
+        set widest [expr {max($widest, $gap)}]
+    }
+    judge {$widest <= $channel_max} [format "channels at most %.2f um" $widest]
+    set strip [expr {$notch_y - [um [[[lindex $partitions 3] getBBox] yMax]]}]
+    judge {$strip <= $strip_max} [format "strip under the notch %.2f um" $strip]
+
+    # Frame buffers: rows facing each other north-west of the notch corner
+    set buffers {}
+    foreach inst $macros {
+        if {[[$inst getMaster] getName] ne "duc_antenna"} { lappend buffers $inst }
+    }
+    set facing 1
+    foreach inst $buffers {
+        set box [$inst getBBox]
+        if {[um [$box xMax]] > $notch_x || [um [$box yMin]] < $notch_y} { set facing 0 }
+        foreach other $buffers {
+            set other_box [$other getBBox]
+            if {[$other_box yMin] > [$box yMax] && [$other_box xMin] == [$box xMin]} {
+                if {[$inst getOrient] ne "MX" || [$other getOrient] ne "R0"} { set facing 0 }
+            }
+        }
+    }
+    judge {$facing} "frame buffers north-west of the notch corner, pin edges facing"
+
+    # Pins by side
+    check_pins clk_dsp   south 0.49 0.51
+    check_pins dac*      south 0.0  1.0
+    foreach pattern {ring_* frame_strobe rst_* scan_en scan_mode clk_ring} {
+        check_pins $pattern west 0.5 1.0
+    }
+    foreach pattern {fh_* clk_fh} {
+        set off {}
+        foreach bterm [$block getBTerms] {
+            if {![string match $pattern [$bterm getName]]} continue
+            lassign [pin_side [$bterm getName]] side where
+            lassign $where x y
+            if {$side ne "inner" || !(abs($x - $notch_x) < 1 || abs($y - $notch_y) < 1)} {
+                lappend off [$bterm getName]
+            }
+        }
+        judge {![llength $off]} "$pattern on the notch's inner edges [lrange $off 0 3]"
+    }
+
+    # Each DAC bus under its own partition
+    set stray {}
+    foreach inst $partitions {
+        regexp {([0-9]+)$} [$inst getName] -> antenna
+        set box [$inst getBBox]
+        foreach bterm [$block getBTerms] {
+            if {![string match "dac${antenna}_*" [$bterm getName]]} continue
+            set pin [[lindex [$bterm getBPins] 0] getBBox]
+            if {[$pin xMin] < [$box xMin] || [$pin xMax] > [$box xMax]} { lappend stray [$bterm getName] }
+        }
+    }
+    judge {![llength $stray]} "DAC pins under their partitions [lrange $stray 0 3]"
+}
+
+# ---------------------------------------------------------------
+# Scan chains
+# ---------------------------------------------------------------
+# Next scan input reached from a net through buffers only
+proc chain_loads {net} {
+    set found {}
+    if {$net eq "NULL"} { return $found }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "SCD"} {
+            lappend found $inst
+        } elseif {[[$inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+                  sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}} {
+            lappend found {*}[chain_loads [[$inst findITerm X] getNet]]
+        }
+    }
+    return $found
+}
+
+set on_chain 0
+array set seen {}
+foreach chain $::env(PLACE_SCAN_CHAINS) {
+    lassign [split $chain :] index clock
+    set scan_in [$block findBTerm "scan_in\[$index\]"]
+    set scan_out [$block findBTerm "scan_out\[$index\]"]
+    set flops {}
+    set loads [chain_loads [$scan_in getNet]]
+    while {[llength $loads] == 1 && [llength $flops] < 100000} {
+        set flop [lindex $loads 0]
+        if {[info exists seen($flop)]} break
+        set seen($flop) 1
+        lappend flops $flop
+        set loads [chain_loads [[$flop findITerm Q] getNet]]
+    }
+    set clocks [lsort -unique [lmap flop $flops {clock_source [$flop findITerm CLK]}]]
+    set last [lindex $flops end]
+    set ends_on_port 0
+    set first_stage 0
+    if {$last ne ""} {
+        set net [[$last findITerm Q] getNet]
+        for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+            if {[lsearch -exact [$net getBTerms] $scan_out] >= 0} { set ends_on_port 1; break }
+            set next "NULL"
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal] && [string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]]} {
+                    set next [[[$iterm getInst] findITerm X] getNet]
+                }
+            }
+            set net $next
+        }
+        set source [driver_inst [[$last findITerm D] getNet]]
+        if {$source ne "" && [is_scan_flop $source] && [clock_source [$source findITerm CLK]] ne $clock} {
+            set first_stage 1
+        }
+        if {$source ne "" && [string match *tie* [[$source getMaster] getName]]} { set first_stage 1 }
+    }
+    incr on_chain [llength $flops]
+    judge {[llength $flops] > 0 && [llength $flops] <= $chain_max && $ends_on_port} \
+        "chain $index: [llength $flops] flops from scan_in\[$index\] to scan_out\[$index\]"
+    judge {$clocks eq [list $clock]} "chain $index on $clock alone: $clocks"
+    judge {!$first_stage} "chain $index does not end on a first synchroniser stage"
+}
+set scan_flops 0
+foreach inst $cells {
+    if {[is_scan_flop $inst]} { incr scan_flops }
+}
+judge {$on_chain == $scan_flops} "every scan flop on a chain: $on_chain of $scan_flops"
+
+# Partition chains go straight from the top's ports to their partition,
+# through repair buffers at most
+proc reaches {net target} {
+    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+        if {[lsearch -exact [concat [$net getBTerms] [$net getITerms]] $target] >= 0} { return 1 }
+        set next "NULL"
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match sg13g2_buf* [[$inst getMaster] getName]]} {
+                set next [[$inst findITerm X] getNet]
+            }
+        }
+        set net $next
+    }
+    return 0
+}
+
+if {$design eq "caracara_duc"} {
+    set miswired {}
+    foreach inst $macros {
+        if {![regexp {^u_antenna([0-9]+)$} [$inst getName] -> antenna]} continue
+        for {set bit 0} {$bit < 5} {incr bit} {
+            set index [expr {5 * $antenna + $bit}]
+            set port_in  [$block findBTerm "scan_in\[$index\]"]
+            set port_out [$block findBTerm "scan_out\[$index\]"]
+            set pin_in   [$inst findITerm "scan_in\[$bit\]"]
+            set pin_out  [$inst findITerm "scan_out\[$bit\]"]
+            if {![reaches [$port_in getNet] $pin_in]}   { lappend miswired "scan_in\[$index\]" }
+            if {![reaches [$pin_out getNet] $port_out]} { lappend miswired "scan_out\[$index\]" }
+        }
+    }
+    judge {![llength $miswired]} "partition chains on their own top ports [lrange $miswired 0 3]"
+}
+
+puts [expr {$failures ? "FLOORPLAN CHECK FAILED: $failures" : "FLOORPLAN CHECK PASSED"}]
+if {$failures} { exit 1 }
