@@ -28,9 +28,12 @@ FLOORPLAN_CORE_MARGIN      = 3.78
 FLOORPLAN_PARTITIONS       = u_antenna0:MY u_antenna1:R0 u_antenna2:MY u_antenna3:R0
 FLOORPLAN_PARTITION_HALO   = 1.92
 FLOORPLAN_BUFFER_GAP       = 40.32
-FLOORPLAN_BUFFER_BAND      = 120.96
-FLOORPLAN_ROOT_HEIGHT      = 249.48
+FLOORPLAN_BUFFER_BAND      = 158.76
+FLOORPLAN_ROOT_HEIGHT      = 120.96
+FLOORPLAN_ROOT_WIDTH       = 300.0
 FLOORPLAN_MACRO_HALO       = 12.0
+FLOORPLAN_CLOCK_GATES      = sg13g2_slgcp_1
+FLOORPLAN_ROOT_OFFSET      = 30.0
 FLOORPLAN_FH_PIN_PITCH     = 3.36
 FLOORPLAN_WEST_PINS        = ring_* frame_strobe rst_* scan_en scan_mode clk_ring \
                              scan_in[20] scan_in[21] scan_in[22] scan_in[23] \

@@ -27,6 +27,9 @@ set buffer_height [expr {[[[lindex $buffers 0] getMaster] getHeight] * 1e-3}]
 proc snap {value pitch} {
     return [expr {round($value / $pitch) * $pitch}]
 }
+proc um {value} {
+    return [expr {$value / 1000.0}]
+}
 set width  [expr {$top_edge_west + 4 * $partition_width + 3 * $top_channel + $top_edge_east}]
 set half   [expr {$top_edge_south + $partition_height + $top_strip}]
 set height [expr {2 * $half}]
@@ -57,11 +60,12 @@ foreach entry $partitions {
 }
 
 # Frame buffers
-# A block of two by two west of the notch, rows facing each other across
-# the readers' band, above the clock root and receiver at the notch corner.
+# A block of two by two west of a column along the notch edge, which holds
+# the receiver, the scheduler and the clock root. The rows face each other
+# across the readers' band.
 set gap  $::env(FLOORPLAN_BUFFER_GAP)
 set band $::env(FLOORPLAN_BUFFER_BAND)
-set east_x  [expr {floor(($notch - $gap - $buffer_width) / $site_width) * $site_width}]
+set east_x  [expr {floor(($notch - $::env(FLOORPLAN_ROOT_WIDTH) - $buffer_width) / $site_width) * $site_width}]
 set west_x  [expr {floor(($east_x - $gap - $buffer_width) / $site_width) * $site_width}]
 set lower_y [snap [expr {$half + $::env(FLOORPLAN_ROOT_HEIGHT)}] $row_height]
 set upper_y [snap [expr {$lower_y + $buffer_height + $band}] $row_height]
@@ -71,6 +75,32 @@ foreach buffer $buffers spot $spots {
     lassign $spot bx by orientation
     place_macro -macro_name [$buffer getName] -location [list $bx $by] -orientation $orientation
     $buffer setPlacementStatus FIRM
+}
+
+# Antenna clock gates
+# The gates stand side by side at the clock root, just inside the notch
+# corner where the trunk from the clock pin ends, on legal sites.
+set gates {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $::env(FLOORPLAN_CLOCK_GATES)} { lappend gates $inst }
+}
+set gates [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates]
+set offset $::env(FLOORPLAN_ROOT_OFFSET)
+set root_y [expr {$half + $offset}]
+set gate_x [expr {$notch - $offset}]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[um [$box yMin]] <= $root_y && [um [$box yMax]] > $root_y && [um [$box xMax]] >= $gate_x} {
+        set root_row $row
+    }
+}
+set row_box [$root_row getBBox]
+foreach gate [lreverse $gates] {
+    set gate_x [expr {$gate_x - [[$gate getMaster] getWidth] / 1000.0 - 2 * $site_width}]
+    set x [expr {[$row_box xMin] + round((round($gate_x * 1000) - [$row_box xMin]) / 480.0) * 480}]
+    $gate setOrient [$root_row getOrient]
+    $gate setLocation $x [$row_box yMin]
+    $gate setPlacementStatus FIRM
 }
 
 # Rows and keep-outs
@@ -129,12 +159,14 @@ proc place_row {ports layer x y dx dy} {
     }
 }
 
-# Fronthaul pins on both inner edges of the notch, from its corner out
+# Fronthaul pins on both inner edges of the notch: data and strobes on
+# the upright edge level with the readers' band, the rest from the corner
 set pitch $::env(FLOORPLAN_FH_PIN_PITCH)
 set words [lmap bit [lsort -integer -decreasing [lmap port [port_names {fh_data*}] {
     regsub {.*\[([0-9]+)\]} $port {\1}}]] {format "fh_data\[%d\]" $bit}]
 set fronthaul [concat clk_fh fh_sof fh_valid $words]
-place_row [lrange $fronthaul 0 18] $layer_h $notch [expr {$half + 4 * $pitch}] 0 $pitch
+set band_y [expr {$lower_y + $buffer_height}]
+place_row [lrange $fronthaul 0 18] $layer_h $notch $band_y 0 $pitch
 place_row [lrange $fronthaul 19 end] $layer_v [expr {$notch + 4 * $pitch}] $half $pitch 0
 
 # West edge: ring, frame strobe, resets, scan controls and the top's chains

@@ -82,6 +82,20 @@ set stat_args [list -liberty $cell_lib(slow)]
 foreach macro $::env(SYNTH_MACROS) {
     lappend stat_args -liberty [dict get [macro_views $macro] lib,slow]
 }
-tee -o $out/reports/synth_stat.txt stat {*}$stat_args
+set statistics [tee -s result.string -o $out/reports/synth_stat.txt stat {*}$stat_args]
+
+# Cell count without buffers and ties, as sign-off counts logic cells
+set counts [dict create cells 0 buffers 0 ties 0 flops 0]
+foreach {line count name} [regexp -all -inline -line {^\s+([0-9]+)\s+\S+\s+(sg13g2_\S+|RM_\S+)$} $statistics] {
+    dict incr counts cells $count
+    if {[string match sg13g2_buf_* $name]} { dict incr counts buffers $count }
+    if {[string match sg13g2_tie* $name]}  { dict incr counts ties $count }
+    if {[string match sg13g2_*df* $name]}  { dict incr counts flops $count }
+}
+set logic [expr {[dict get $counts cells] - [dict get $counts buffers] - [dict get $counts ties]}]
+set report [open $out/reports/synth_cells.txt w]
+puts $report [format "%-8s %8d\n%-8s %8d\n%-8s %8d\n%-8s %8d\n%-8s %8d" cells [dict get $counts cells] \
+    buffers [dict get $counts buffers] ties [dict get $counts ties] flops [dict get $counts flops] logic $logic]
+close $report
 check -assert -mapped
 write_verilog -noattr -noexpr -nohex -nodec $out/1_synth.v
