@@ -51,8 +51,10 @@ scan_out                  24     out  shift       scan chain outputs
 
 Every synchronous input is sampled and every output is launched on the rising
 edge of its clock. ``scan_en`` and ``scan_mode`` are low in functional mode
-and high in shift mode. Bits ``5a+4 : 5a`` of ``scan_in`` and ``scan_out`` are
-partition ``a``'s chains and bits 23:20 the top's own chains.
+and high in shift mode. Bits ``5a+3 : 5a`` of ``scan_in`` and ``scan_out`` are
+the ``clk_dsp`` chains of partition ``a`` and bit ``5a+4`` its ``clk_ring``
+chain. Bits 21:20 are the top's ``clk_dsp`` chains, bit 22 its ``clk_fh`` chain
+and bit 23 its ``clk_ring`` chain.
 
 The port budgets of functional mode are given in the following table. Each
 delay is measured from the rising edge of the port's clock at the pin, and
@@ -91,9 +93,11 @@ is accepted, truncated or dropped are given in the Specification, section 2.
 ==============
 
 ``frame_strobe`` is sampled on ``clk_dsp``. The strobe edge is the rising edge
-at which it is first sampled high after being sampled low. The period
-boundaries that follow a strobe edge, and the edges that realign, are given in
-the Specification, section 3.1.
+at which it is first sampled high after being sampled low, so one cycle high
+and one cycle low are enough. A strobe that is already high when
+``rst_dsp_n`` ends is not an edge, because the sampling registers reset high.
+The period boundaries that follow a strobe edge, and the edges that realign,
+are given in the Specification, section 3.1.
 
 5 DAC outputs
 =============
@@ -105,6 +109,19 @@ samples ``512*d0`` to ``512*d1 - 1`` of each carrier, where ``d0`` and ``d1``
 are the periods, counted from the first start, at which its ``car_run`` rises
 and falls, and low otherwise. ``dacN_data`` is zero when ``dacN_valid`` is
 low.
+
+Sample 0 is launched at the 31st ``clk_dsp`` edge after the boundary at which
+the antenna's first carrier enters ``run``, and sample ``n`` at edge
+``31 + n``. ``dacN_valid`` falls at the 31st edge after the boundary at which
+the last carrier leaves ``drain``. Antennas whose carriers start at one
+boundary deliver their samples in the same cycles.
+
+A realignment stops every carrier in mid-period. ``dacN_valid`` then falls at
+the 34th ``clk_dsp`` edge after the strobe edge. When ``RELEASE_OFFSET`` is 16
+or less and a carrier of the antenna is enabled, boundary 0 comes first and
+``dacN_valid`` falls at the 31st edge after boundary 0 instead. The samples
+from the strobe edge until ``dacN_valid`` falls are not defined. A dsp reset
+sets ``dacN_valid`` and ``dacN_data`` low at once.
 
 6 Register ring
 ===============
@@ -127,52 +144,92 @@ Byte   Contents
 =====  ===============================================================
 
 The addressed node sets the done bit and, for a read, replaces the data bytes
-with the register's value. A write takes effect when its last byte passes. A
-write to a read-only register or an unmapped address is marked done and
-changes nothing, and a read of an unmapped address returns zero. Packets for
-other nodes pass unchanged. A packet shorter than six bytes writes nothing, and
-longer packets are not allowed. Bytes of a packet that began while the ring was
-in reset are not passed on.
+with the register's value. Bits 6:3 of byte 0 are ignored. A write to a
+read-only register or an unmapped address is marked done and changes nothing,
+and a read of an unmapped address returns zero. Packets for other nodes,
+including node numbers 5 to 7, pass unchanged.
 
-6.2 Node 0 registers
+A packet shorter than six bytes passes through with its own length and writes
+nothing. Its done bit is set as for a full packet once its address byte reaches
+the addressed node, and a short read has the data bytes that it carries
+replaced. Longer packets are not allowed. Bytes of a packet that began while the
+ring was in reset are not passed on.
+
+6.2 Timing
+----------
+
+Node 0 takes each byte from ``ring_in_data`` at a rising edge of ``clk_ring``,
+node ``k`` takes it ``k`` edges later, and node 4 launches it on
+``ring_out_data`` at the fourth edge after the one at which node 0 took it. A
+packet therefore leaves in six consecutive cycles, as it arrived. A read
+returns the register's value at the edge at which its node takes the address
+byte. A write changes the register at the edge after the one at which its node
+takes the last byte, so a write and a read of one register in consecutive
+packets are taken in order.
+
+6.3 Node 0 registers
 --------------------
 
 Node 0 registers are given in the following table. Every register resets to
-zero.
+zero, and the column Reset names the reset pin that clears it.
 
-=======  ======================  ====  ======  ====================================
-Address  Name                    Bits  Access  Meaning
-=======  ======================  ====  ======  ====================================
-0x00     CARRIER_ENABLE          8     rw      bit 2a+c enables antenna a carrier c
-0x01     RELEASE_OFFSET          9     rw      cycles, Specification 3.1
-0x02     SCHEDULER_STATUS        28    ro      bit 0 aligned, bits 27:16 index
-0x03     FRAMES_ACCEPTED         16    ro      complete frames, wraps
-0x04     DROPS_WINDOW            16    ro      Specification 2.1, wraps
-0x05     DROPS_TRUNCATED         16    ro      wraps
-0x06     DROPS_REPEAT            16    ro      wraps
-0x07     PAIRS_MUTED             16    ro      Specification 3.3, wraps
-=======  ======================  ====  ======  ====================================
+=======  ================  ====  ======  ==========  ====================================
+Address  Name              Bits  Access  Reset       Meaning
+=======  ================  ====  ======  ==========  ====================================
+0x00     CARRIER_ENABLE    8     rw      rst_ring_n  bit 2a+c enables antenna a carrier c
+0x01     RELEASE_OFFSET    9     rw      rst_ring_n  cycles, 0 to 511
+0x02     SCHEDULER_STATUS  28    ro      rst_dsp_n   bit 0 aligned, bits 27:16 index
+0x03     FRAMES_ACCEPTED   16    ro      rst_fh_n    complete frames, wraps
+0x04     DROPS_WINDOW      16    ro      rst_fh_n    window drops, wraps
+0x05     DROPS_TRUNCATED   16    ro      rst_fh_n    truncated frames, wraps
+0x06     DROPS_REPEAT      16    ro      rst_fh_n    repeats of a written slot, wraps
+0x07     PAIRS_MUTED       16    ro      rst_dsp_n   muted pairs, wraps
+=======  ================  ====  ======  ==========  ====================================
+
+Bits above a register's width read as zero, and a write ignores them.
+Addresses 0x08 to 0x7F are unmapped. The drops and muted pairs that the
+counters count are defined in the Specification, sections 2.1 and 3.3.
+
+``CARRIER_ENABLE`` reaches ``clk_dsp`` through a two-flop synchroniser per bit
+and acts at period boundaries (Specification, section 3.2).
 
 ``RELEASE_OFFSET`` must be written at least 1 us before the strobe that it is
-meant for.
+meant for. An alignment keeps the value taken at its strobe, but every later
+strobe is checked against the current value, so a change while the scheduler
+is aligned makes the next radio frame's strobe realign.
 
-6.3 Partition node registers
+``SCHEDULER_STATUS`` follows the scheduler's aligned flag and period index
+within 0.5 us. The counters follow their events within three ``clk_ring``
+cycles. The pairs muted at one boundary reach ``PAIRS_MUTED`` within 18
+``clk_dsp`` cycles of the boundary, plus those three cycles.
+
+6.4 Partition node registers
 ----------------------------
 
 Partition node registers (node 1 + antenna) are given in the following table.
 Every register resets to zero.
 
-=======  ======================  ====  ======  ====================================
-Address  Name                    Bits  Access  Meaning
-=======  ======================  ====  ======  ====================================
-0x00     NCO_FREQ0               32    rw      carrier 0 frequency word
-0x01     NCO_PHASE0              32    rw      carrier 0 phase word
-0x02     GAIN0                   16    rw      carrier 0 gain, 0x4000 unity
-0x04     NCO_FREQ1               32    rw      carrier 1
-0x05     NCO_PHASE1              32    rw
-0x06     GAIN1                   16    rw
-0x08     ANTENNA_STATUS          4     ro      bits 1:0 car_run, bits 3:2 words held
-=======  ======================  ====  ======  ====================================
+=======  ================  ====  ======  ==========  ====================================
+Address  Name              Bits  Access  Reset       Meaning
+=======  ================  ====  ======  ==========  ====================================
+0x00     NCO_FREQ0         32    rw      rst_ring_n  carrier 0 frequency word
+0x01     NCO_PHASE0        32    rw      rst_ring_n  carrier 0 phase word
+0x02     GAIN0             16    rw      rst_ring_n  carrier 0 gain, 0x4000 unity
+0x04     NCO_FREQ1         32    rw      rst_ring_n  carrier 1 frequency word
+0x05     NCO_PHASE1        32    rw      rst_ring_n  carrier 1 phase word
+0x06     GAIN1             16    rw      rst_ring_n  carrier 1 gain
+0x08     ANTENNA_STATUS    4     ro      both        bits 1:0 car_run, bits 3:2 words held
+=======  ================  ====  ======  ==========  ====================================
+
+Bits above a register's width read as zero, and a write ignores them.
+Addresses 0x03, 0x07 and 0x09 to 0x7F are unmapped. The words take effect only
+at a carrier start (Specification, section 5.4).
+
+Bits 1:0 of ``ANTENNA_STATUS`` are the partition's ``car_run`` registers,
+synchronised into ``clk_ring``. Bit ``2+c`` is high while the words of carrier ``c`` are held
+for its lead-in fetch. The hold starts between 50 and 160 ns after the boundary
+at which the carrier enters ``lead`` and ends within 1.2 us of it. Both
+``rst_dsp_n`` and ``rst_ring_n`` clear the register.
 
 7 Partition ports
 =================
@@ -196,8 +253,8 @@ rel_mute         1      in   clk_dsp     the pair is muted
 car_run          2      in   clk_dsp     carrier runs, one cycle early
 car_lead         2      in   clk_dsp     carrier lead-in, one cycle early
 nco_base         32     in   clk_dsp     NCO step count of the coming boundary
-dac_data         32     out  clk_dsp     {Q, I}
-dac_valid        1      out  clk_dsp
+dac_data         32     out  clk_dsp     {Q, I}, as ``dacN_data``
+dac_valid        1      out  clk_dsp     as ``dacN_valid``
 ring_in_data     8      in   clk_ring    ring from the previous node
 ring_in_valid    1      in   clk_ring
 ring_out_data    8      out  clk_ring    ring to the next node
@@ -209,33 +266,63 @@ scan_in          5      in   shift       four clk_dsp chains, one clk_ring chain
 scan_out         5      out  shift
 ===============  =====  ===  ==========  ==============================================
 
+The top launches every input on the rising edge of its clock, and the
+partition registers each one at its pins. ``car_run``, ``car_lead`` and
+``nco_base`` change at the edge one cycle before a boundary and at the edge at
+which a realignment acts. ``nco_base`` is ``256*(k+1) mod 2^32`` from the edge
+one cycle before boundary ``k`` to the edge one cycle before boundary ``k+1``,
+and zero from a realignment or a dsp reset until boundary 0 comes. The release
+stream carries one code a cycle from the fifth edge after the boundary.
+``rst_dsp_n`` and ``rst_ring_n`` are asserted asynchronously with their top
+pins and released at a rising edge of their clocks. The partition's
+``clk_dsp`` stops while the antenna gate is closed (Specification, section
+3.4).
+
 8 Resets
 ========
+
+8.1 Length and first transfers
+------------------------------
 
 Every reset pin must be held low for at least 200 ns (4 ``clk_ring`` cycles),
 which covers every synchroniser and handshake that it must clear. A domain
 leaves reset at the second or third rising edge of its clock after its pin
 rises. A transfer that begins at the first rising edge after the pin rises is
 ignored, one that begins at the fifth or a later edge is accepted, and between
-them either outcome is allowed. An ignored frame or ring packet is ignored
-whole.
+them either outcome is allowed. The transfers are a frame (from its header), a
+ring packet (from its first byte) and a strobe edge. An ignored frame or ring
+packet is ignored whole. No port takes a transfer while its domain is in
+reset.
 
-The effect of each reset alone is given in the following table.
+8.2 Effects at the ports
+------------------------
+
+The effect of each reset alone is given in the following table. Resets applied
+together have the effects of each.
 
 ===========  ====================================================================
 Reset        Effect
 ===========  ====================================================================
-rst_dsp_n    Clears the scheduler (unaligned, every carrier ``off``), the slot
-             tables, the readers and the partitions' ``clk_dsp`` logic.
-             ``dacN_valid`` and ``dacN_data`` are low. Frames are dropped until
-             the scheduler is aligned again. Carriers restart after the next
-             strobe with a fresh lead-in, which fetches their words again.
-rst_fh_n     Clears the receiver, its written records and its drop counters.
-             Every slot table is cleared, so buffered frames are lost and their
-             periods are muted.
-rst_ring_n   Clears every ring node, so ``CARRIER_ENABLE`` and every NCO word and
-             gain return to zero. Running carriers stop in order through
-             ``drain``. The ring output is idle during the reset.
+rst_dsp_n    ``dacN_valid`` and ``dacN_data`` go low at once. The scheduler is
+             unaligned with every carrier ``off``, and buffered frames are lost.
+             Frames, including one in progress, are dropped as window drops
+             until the receiver holds the index of the next alignment.
+             ``SCHEDULER_STATUS`` and ``PAIRS_MUTED`` read zero. The ring
+             registers keep their values. Enabled carriers restart at boundary 0
+             after the next strobe with a fresh lead-in, which fetches their
+             words again.
+rst_fh_n     Fronthaul words are ignored, and a frame in progress is lost without
+             a count. Every slot table is cleared, so buffered frames are lost and
+             their pairs are muted and counted. ``FRAMES_ACCEPTED`` and the drop
+             counters read zero. The written records are cleared, so a frame
+             sent again after the reset is taken. The receiver keeps its index,
+             so the window stays open.
+rst_ring_n   ``ring_out_valid`` is low and ring bytes are ignored. Every ring
+             register returns to zero, so running carriers stop in order
+             through ``drain`` and a carrier in ``lead`` goes to ``off``. If
+             ``RELEASE_OFFSET`` was not zero, the next strobe edge realigns
+             unless it is written back first. ``SCHEDULER_STATUS`` and every
+             counter keep their values.
 ===========  ====================================================================
 
 9 Requests that meet
@@ -250,29 +337,67 @@ Case                                Outcome
 ==================================  ===========================================
 Ring write and read of one          Taken in order. The read returns the
 register in consecutive packets     written value.
-Ring write to a carrier's NCO       Not applied and not marked done, so the
-words or gain while they are held   host sees the done bit clear and can write
-for a lead-in                       again after the hold. A write marked done
-                                    before the hold takes effect before the
-                                    acknowledge, so the fetch gets its value.
-Frame completing as its slot is     An event that arrives in the cycle of the
-released                            slot's release is lost and the pair is
-                                    muted. Near the boundary the order of the
-                                    completion and the release is free.
-Repeat of a written slot            Dropped and counted in ``DROPS_REPEAT``.
-                                    The frame written first is kept.
-Expected strobe during a release    Changes nothing. The release continues.
-Moved strobe during a release       Realigns. Every carrier goes to ``off``,
-                                    the slot tables are cleared and the
-                                    release is not completed.
-Carrier stopped during its lead-in  Goes to ``off`` at the boundary instead of
-                                    ``run``, so no pair of it is released.
+Ring write to a carrier's NCO       Not applied, and the done bit stays clear,
+words or gain while they are held   so the host can write again after the hold.
+for a lead-in                       A write whose address byte passed its node
+                                    before the hold began is applied, and the
+                                    acknowledge waits for it, so the fetch
+                                    takes its value. At the start of the hold
+                                    either can happen, and the done bit tells
+                                    which did.
+Write to ``CARRIER_ENABLE`` close   A write that takes effect at node 0 more
+to a boundary                       than 6 ``clk_dsp`` cycles before a boundary
+                                    acts at that boundary. One that takes
+                                    effect less than 3 cycles before it acts at
+                                    the next boundary. Between them the order
+                                    is free.
 Enable cleared and set within one   The carrier stops, stays ``off`` for at
 period                              least one period and restarts with a fresh
                                     lead-in.
+Carrier stopped during its lead-in  Goes to ``off`` at the boundary instead of
+                                    ``run``, so no pair of it is released.
+Frame completing as its slot is     A frame whose last payload word is taken at
+released                            least 8 ``clk_dsp`` cycles (65 ns) before
+                                    the boundary is released there. One whose
+                                    last word is taken less than 5 cycles
+                                    (41 ns) before it, or later, is too late.
+                                    ``FRAMES_ACCEPTED`` counts it, the slot
+                                    table refuses it and its pair is muted.
+                                    Between them the order is free.
+Frame for a slot that a release is  Cannot be accepted, because its sequence
+reading                             is then 16 periods ahead.
+Repeat of a written slot            Dropped and counted in ``DROPS_REPEAT``.
+                                    The frame written first is kept.
 Frame in progress when the          Dropped and counted in ``DROPS_WINDOW``.
 receiver's aligned flag falls       Its remaining words are not written.
 Header in the cycle in which the    The frame in progress counts in
-aligned flag falls                  ``DROPS_TRUNCATED``. The new header is
-                                    dropped as a window drop.
+aligned flag falls                  ``DROPS_TRUNCATED``, and the new header is
+                                    dropped as a window drop. At the pins the
+                                    order of the header and the fall is free.
+Completion during a realignment     The slot table refuses it, since the
+                                    scheduler is unaligned.
+                                    ``FRAMES_ACCEPTED`` counts the frame.
+Expected strobe during a release    Changes nothing. The release and the NCO
+                                    step count continue.
+Moved strobe during a release       Realigns. The release stops, every carrier
+                                    goes to ``off`` and the slot tables are
+                                    cleared.
+Strobe that realigns on a boundary  The realignment takes the place of the
+                                    boundary, which releases nothing.
+Write to ``RELEASE_OFFSET`` close   A write that takes effect less than 1 us
+to a strobe                         before a strobe edge may or may not apply
+                                    to that strobe.
+Read of a counter as it steps       Returns the count before or after the
+                                    step, never a mixture of the two.
+Read of ``SCHEDULER_STATUS`` as     Returns the old or the new value.
+the scheduler changes
+fh reset during a frame             The frame is lost and not counted.
+dsp reset during a frame            The frame is dropped as a window drop.
+Ring reset during a packet          The packet is lost. Bytes that left node 4
+                                    before the reset come out as a shorter
+                                    packet, and the rest are not passed on. Its
+                                    write takes effect only if it completed
+                                    before the reset.
+Ring reset during a lead-in fetch   The enable is cleared, so the carrier goes
+                                    to ``off`` at the boundary.
 ==================================  ===========================================
