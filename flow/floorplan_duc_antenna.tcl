@@ -44,6 +44,11 @@ if {$core_width < $min_width} {
     set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
 }
 
+# At RTL freeze the measured size is written into the settings and kept.
+if {[llength $::env(FLOORPLAN_CORE_SIZE)]} {
+    lassign $::env(FLOORPLAN_CORE_SIZE) core_width core_height
+}
+
 set die_width  [expr {$core_width + $die_extra_x}]
 set die_height [expr {$core_height + $die_extra_y}]
 initialize_floorplan -site $site \
