@@ -1,0 +1,294 @@
+.. ---------------------------------------------------------------
+.. verification.rst
+.. Caracara-DUC verification plan and bench runs
+.. ---------------------------------------------------------------
+
+=========================
+Caracara-DUC Verification
+=========================
+
+1 Approach
+==========
+
+Caracara-DUC is verified at the top level against a Python reference model.
+One self-checking testbench (``tb/caracara_duc_tb.sv``) drives the pins of
+``caracara_duc`` from a stimulus file and compares every DAC sample, every
+``dacN_valid`` cycle and every ring byte that comes back with the model's
+expectation. The model and the bench were written from the Specification and
+the Interface, not from the RTL. The bench has nine runs, selected with
+``+test=NAME``, and the same runs serve the sign-off command's bench, coverage,
+mutant, gate simulation and power checks at both levels.
+
+2 Reference model
+=================
+
+The model is in ``model/`` and has three parts, given in the following table.
+
+=================  ==========================================================
+File               Contents
+=================  ==========================================================
+``duc_tables.py``  step, index, quarter-sine and halfband tables, also used by
+                   ``scripts/gen_tables.py`` for the RTL package
+``duc_model.py``   bit-exact signal path of one antenna: decoder, HB1, HB2,
+                   NCO and mixer, gain, combiner, HB3 and the valid samples
+``duc_system.py``  period-level model of the top: pins and resets, frame
+                   acceptance and written records, slot tables, alignment and
+                   carrier states, ring packets, registers and counters
+=================  ==========================================================
+
+``tests/cases/gen_cases.py`` builds each run as a scenario on the system model
+and writes two files into ``tests/cases/``. ``NAME.cmd`` holds the clock
+phases, the pin changes, the fronthaul frames with their idle gaps, and the ring
+packets with the bytes expected back and a mask. ``NAME.dac`` holds the
+expected DAC output of each antenna as segments, each with its boundary cycle,
+a hash of every 32 samples and the cycle of any cut. The generator takes
+``--hb1-taps`` for the length of HB1.
+
+The system model refuses a scenario whose outcome would depend on the latency
+of a crossing, so that every expected result is defined. It keeps completion
+events, headers and enable changes at least 40 ``clk_dsp`` cycles from a
+boundary and counter reads at least 40 cycles from a change of the counter. It
+allows no word write during a lead-in except the marked bursts of the ``ring``
+run, no frame across a boundary, and no strobe, frame or packet at the second
+to fourth edge after a reset. The order-free cases of the Interface, section 9,
+are therefore not exercised near their limits.
+
+3 Testbench
+===========
+
+The bench reads ``NAME.cmd`` and ``NAME.dac`` from ``tests/cases`` (or the
+folder given by ``+cases=DIR``) and runs ``clk_dsp`` at 8.138 ns (or
+``+period_ns``), ``clk_fh`` at 16.276 ns and ``clk_ring`` at 50 ns with the
+phases of the run. In idle fronthaul cycles it drives ``fh_sof`` and
+``fh_data`` with random values. Its checks are given in the following table.
+Every check stops the run with ``BENCH FAIL`` and a reason, and a run that
+passes ends with ``BENCH PASS``.
+
+======================  =====================================================
+Check                   Rule
+======================  =====================================================
+DAC samples             From each segment's boundary plus the learned latency,
+                        every sample of ``dacN_data`` is folded into a 64-bit
+                        FNV-1a hash, and every 32 samples are compared with the
+                        model's hash. A mismatch prints the 32 samples.
+dacN_valid              High in every cycle of a segment and low outside
+                        segments.
+Idle data               ``dacN_data`` is zero while ``dacN_valid`` is low.
+Release latency         Learned from the first rising ``dacN_valid``. Sample 0
+                        must come 16 or more cycles after its boundary, and
+                        sample 7 at most 96 cycles after it. All later
+                        segments use the same latency.
+Equal antennas          In the windows that the run names, ``dac1_data`` to
+                        ``dac3_data`` equal ``dac0_data`` in every cycle.
+Ring bytes              Each packet that must return leaves ``ring_out`` in
+                        six consecutive cycles starting four ``clk_ring``
+                        cycles after its first byte entered, and each byte
+                        matches the expected byte under its mask. No byte
+                        leaves without a packet outstanding, and
+                        ``ring_out_valid`` is never high during a ring reset.
+Lead-in bursts          For writes sent across a lead-in, at least one is
+                        refused, and a later read returns the last write that
+                        was marked done.
+Known outputs           Once every reset has been applied, no ``dacN_valid``,
+                        ``ring_out_valid`` or DAC bus bit is unknown.
+End of run              Every packet has returned, every antenna with expected
+                        output has produced it, and a watchdog ends a run that
+                        hangs.
+======================  =====================================================
+
+Samples near a cut are not compared. Around a realignment the bench skips the
+samples from 8 cycles before the cycle after the strobe edge to 16 cycles
+after that cycle plus the latency, since the Interface, section 5, leaves them
+undefined. Around a dsp reset it skips 2 cycles on either side of the reset.
+
+4 Runs
+======
+
+The nine runs and what each checks are given in the following table. Every run
+starts with all three resets applied together at their minimum length and
+compares the DAC output of all four antennas with the model throughout.
+
+============  ================================================================
+Run           What it checks
+============  ================================================================
+workload      All eight carriers from period 4, with frames sent 2 to 6
+              periods ahead in shuffled order with random gaps, compared sample
+              by sample. ``ANTENNA_STATUS`` and every counter are read. Gives
+              the throughput and latency figures and the power window.
+frames        Frames and stray words before the first strobe, truncated frames
+              (five payload words resent whole, a header alone and seven
+              payload words never resent), repeats of written slots with other
+              codes, sequences of 2400 and above, frames 17 to 31 periods late
+              and 33 to 47 early, the window edges at 0, 15 and 16 periods
+              ahead, frames for an antenna with no carrier running, and a
+              realignment with a frame open across the strobe. Antenna 2
+              carries full-scale noise with a gain of 0xFFFF, so every stage
+              saturates. Every drop counter is read.
+startstop     Carrier 0 of the four antennas started in turn with equal words,
+              checked equal on all four DAC buses once all run. A retune by a
+              new frequency word with the enable cleared and set within one
+              period. A stop with frames buffered 7 periods ahead and a restart
+              8 periods later without old samples. A restart whose first
+              release is muted. A carrier stopped during its lead-in, and an
+              enable cleared and set within a lead-in. A gain above 0x8000.
+              Exact zeros and ``dacN_valid`` low after every drain.
+reset_dsp     A 400 ns dsp reset in traffic with a frame open across it, after
+              new words were written to a running carrier. A strobe high from
+              the first edge after the reset, which must not align, frames
+              while unaligned, and reads of ``SCHEDULER_STATUS``,
+              ``PAIRS_MUTED``, ``ANTENNA_STATUS`` and a kept word. A second reset at 200 ns with a strobe at the fifth
+              edge, after which the carriers restart with the new words.
+reset_fh      A 300 ns fh reset with a frame open, which loses the frames
+              buffered for four periods and mutes them. A frame at the first
+              edge after the reset is ignored and frames resent after it are
+              taken. Counters read zero afterwards. A second reset at 200 ns
+              with a frame at the fifth edge, which is accepted.
+reset_ring    A 300 ns ring reset during a carrier's lead-in. Every carrier
+              stops through its drain, a packet at the first edge after the
+              reset vanishes, and the ring registers read back zero while the
+              counters keep their values. New words and a restart, then a
+              second reset at 200 ns with a gain write at the fifth edge, which
+              takes effect, and a new ``RELEASE_OFFSET`` that the running
+              alignment does not use.
+reset_min     Resets of exactly 200 ns, swept. An fh reset in 7.3 ns steps over
+              ten completion events, each losing the next period's slots. A dsp
+              reset at 19 points from 0 to 256 cycles after a boundary, with a
+              completion in flight and a frame for the old window just after
+              it.
+              An fh reset at six points across the index update of a boundary,
+              with a frame at the fifth edge judged against that index. A ring
+              reset at twelve points in 55 ns steps across a lead-in fetch,
+              after which each carrier runs with fresh words. All three resets
+              together in traffic, released at different times, then a fresh
+              start.
+ring          A write and a read of one register in consecutive packets, eight
+              times over all five nodes, with values wider than the
+              registers. Reads of unmapped addresses and of
+              ``ANTENNA_STATUS``, writes to unmapped and read-only addresses,
+              packets for nodes 5 to 7 and short packets of two, three and
+              five bytes. Three bursts of phase writes every seven ring cycles
+              across lead-ins, with reads between them in the third.
+wrap          Traffic across the sequence wrap from 2399 to 0, window edges
+              across the wrap, enable changes at periods 2398 and 2401, and
+              ``SCHEDULER_STATUS`` at periods 1, 1201 and 2405. The strobe one
+              radio frame after the first changes nothing, and a moved strobe
+              in period 2416 realigns, after which frames buffered for the old
+              periods must not play.
+============  ================================================================
+
+The size of each run is given in the following table.
+
+============  ==============  ======  ============  ==============  ==============
+Run           RELEASE_OFFSET  Frames  Ring packets  Pin changes     Simulated time
+============  ==============  ======  ============  ==============  ==============
+workload      37              288     40            8               99 us
+frames        300             308     33            10              124 us
+startstop     120             234     59            8               178 us
+reset_dsp     64              172     32            16              99 us
+reset_fh      500             184     33            12              103 us
+reset_ring    230, then 17    92      49            12              101 us
+reset_min     0, then 77      209     112           150             463 us
+ring          5               76      106           8               118 us
+wrap          200             273     31            12              10,146 us
+============  ==============  ======  ============  ==============  ==============
+
+5 Figures
+=========
+
+The ``workload`` run prints the figures of the following table, which the
+sign-off command records with the prefix ``bench_``.
+
+==========================  =====================================================
+Figure                      Meaning
+==========================  =====================================================
+dac_samples_per_cycle       lowest over the four antennas of valid DAC samples
+                            per ``clk_dsp`` cycle, from the first to the last
+                            valid sample
+release_latency_cycles      cycles from a release boundary to the first sample
+                            that depends on the pair's first code (sample 0
+                            latency plus 7)
+workload_from_ns            start of the power window, boundary of period 5
+workload_to_ns              end of the power window, boundary of period 20
+==========================  =====================================================
+
+The specification's limits are at least 1 sample per cycle and at most 96
+cycles of release latency. The power check takes the activity of the
+``workload`` run between the two window figures.
+
+6 Sign-off checks
+=================
+
+The checks of the sign-off command that use the bench are given in the
+following table. Both configurations (``signoff/caracara_duc.toml`` and
+``signoff/duc_antenna.toml``) run the nine runs on the whole top level.
+
+============  ==============================================================
+Check         Use of the bench
+============  ==============================================================
+bench         every run on the RTL must end with ``BENCH PASS``
+coverage      all runs together must reach 90% of the RTL's lines and
+              branches
+mutants       the runs must catch 26 of 30 drawn mutants, and 14 of 20 in
+              control logic
+gatesim       every run on the synthesized and the final netlist, from random
+              and all-ones starts
+power         switching activity of the ``workload`` run in its window
+============  ==============================================================
+
+7 Results
+=========
+
+The results seen for this revision of the RTL, testbench and cases are given
+in the following table.
+
+==========================  ===========================================================
+Check                       Result
+==========================  ===========================================================
+Cases                       regenerated with ``gen_cases.py`` at 15 taps, identical to
+                            the committed files
+Nine runs on the RTL        all pass with Verilator 5.046
+dac_samples_per_cycle       1.0000
+release_latency_cycles      38 (sample 0 at 31 cycles, sample 7 at 38)
+Power window                26,751 to 89,251 ns
+bench, top configuration    pass, 10 s of simulation for the nine runs
+coverage, top               100% of 794 lines and 99.4% of 310 branches
+mutants, top                26 of 30 caught, and 14 of 20 in control logic
+gatesim                     not run
+power                       not run
+partition configuration     not run
+==========================  ===========================================================
+
+The two uncovered branches are the scan bypass of the reset synchroniser and
+the saturation of a ring node's byte position, which only a packet longer than
+seven bytes reaches. The surviving mutants include the acknowledge of the index
+crossing to ``clk_ring``, a bit of the antenna gate's drain count, the fetch's
+phase add and word load, and reset values that no run observes.
+
+8 Not covered yet
+=================
+
+The following cases are not covered by any run:
+
+* Scan mode is never entered, so the reset bypass, the gate test enable and
+  the chains are not simulated, and ``scan_out`` is not checked.
+* HB1 is tested at 15 taps only.
+* The 16-bit counters never reach their top bits, so no counter wraps.
+* No ring packet is cut by a reset in mid-packet.
+* The order-free windows of the Interface, section 9, are not approached. No
+  completion meets its own slot's release, no header meets the fall of the
+  aligned flag, and no enable write or counter read comes close to a boundary
+  or a counter step.
+* No lead-in reaches the fetch deadline, since every acknowledge arrives in
+  time.
+* The bursts of the ``ring`` run write phase words that differ below bit 22
+  with a frequency word of zero, so the DAC output does not show which write
+  the fetch took. Only the done bits and the read-back value are checked.
+* No strobe follows a change of ``RELEASE_OFFSET`` or a ring reset while the
+  scheduler is aligned. The system model takes any strobe one radio frame after
+  its alignment as expected, while the RTL checks it against the current
+  offset (Specification, section 3.1), so the model would have to change
+  before such a run is added.
+* No realignment happens while a carrier runs with ``RELEASE_OFFSET`` of 1 to
+  16. There ``dacN_valid`` stays high until 31 cycles after boundary 0
+  (Interface, section 5), past the end of the bench's cut window, so the bench
+  would report a failure.
