@@ -94,7 +94,7 @@
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/caracara_duc.tcl",
+    "config": "flow/caracara_duc.mk",
     "sdc": [
       "constraints/caracara_duc.sdc"
     ]

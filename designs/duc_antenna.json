@@ -84,7 +84,7 @@
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/duc_antenna.tcl",
+    "config": "flow/duc_antenna.mk",
     "sdc": [
       "constraints/duc_antenna.sdc"
     ]
