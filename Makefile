@@ -24,7 +24,7 @@ STAGE = $(MAKE) --no-print-directory -f flow/stages.mk \
 	YOSYS=$(YOSYS) OPENROAD=$(OPENROAD) KLAYOUT=$(KLAYOUT) THREADS=$(THREADS) \
 	BUILD_DIR=$(BUILD_DIR) RTL_FILES="$(RTL_FILES)" HB1_TAPS=$(HB1_TAPS)
 
-.PHONY: all help ci-place early-inputs check-floorplan check-floorplan-case
+.PHONY: all help ci ci-place early-inputs check-floorplan check-floorplan-case
 .PHONY: antenna-synth antenna-floorplan antenna-pdn antenna-global-place antenna-place
 .PHONY: antenna-image antenna-abstract
 .PHONY: top-synth top-floorplan top-pdn top-global-place top-place top-image
@@ -101,3 +101,37 @@ ci-place: antenna-place
 	$(call check_floorplan,$(PARTITION),5_place)
 
 early-inputs: antenna-global-place top-synth
+
+# ---------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------
+# Function checks of both levels run beside the partition's flow; the early
+# sign-off runs then read the placed partition and the top's netlist.
+CI_DIR ?= build/ci
+
+ci:
+	@mkdir -p $(CI_DIR)
+	@echo "CI: function checks and partition placement in parallel"
+	@( signoff run signoff/caracara_duc.toml --only lock,design,bench,coverage,mutants \
+	     --out $(CI_DIR)/top-function > $(CI_DIR)/top-function.log 2>&1; echo $$? > $(CI_DIR)/top-function.rc ) & \
+	 ( $(MAKE) --no-print-directory ci-place THREADS=6 > $(CI_DIR)/ci-place.log 2>&1; echo $$? > $(CI_DIR)/ci-place.rc ) & \
+	 wait
+	@tail -n 12 $(CI_DIR)/top-function.log
+	@tail -n 12 $(CI_DIR)/ci-place.log
+	@test "$$(cat $(CI_DIR)/top-function.rc)" = 0
+	@test "$$(cat $(CI_DIR)/ci-place.rc)" = 0
+	@echo "CI: partition function checks, abstract and top synthesis in parallel"
+	@( signoff run signoff/duc_antenna.toml --only lock,design,bench,mutants \
+	     --out $(CI_DIR)/antenna-function > $(CI_DIR)/antenna-function.log 2>&1; echo $$? > $(CI_DIR)/antenna-function.rc ) & \
+	 ( $(MAKE) --no-print-directory antenna-abstract top-synth THREADS=6 > $(CI_DIR)/top-synth.log 2>&1; echo $$? > $(CI_DIR)/top-synth.rc ) & \
+	 wait
+	@tail -n 12 $(CI_DIR)/antenna-function.log
+	@tail -n 6 $(CI_DIR)/top-synth.log
+	@test "$$(cat $(CI_DIR)/antenna-function.rc)" = 0
+	@test "$$(cat $(CI_DIR)/top-synth.rc)" = 0
+	@echo "CI: early sign-off of both levels"
+	signoff run signoff/duc_antenna.toml --early $(BUILD_DIR)/$(PARTITION)/5_place.odb --out $(CI_DIR)/antenna-early
+	signoff run signoff/caracara_duc.toml --early $(BUILD_DIR)/$(TOP)/1_synth.v --out $(CI_DIR)/top-early
+	@echo "CI: floorplan check on a bad case must fail"
+	$(MAKE) --no-print-directory check-floorplan-case
+	@echo "ci: 7 passed, 0 failed"
