@@ -4,7 +4,7 @@
 // ---------------------------------------------------------------
 
 module duc_antenna #(
-    parameter int HB1_TAPS = 15
+    parameter int HB1_TAPS = 11
 ) (
     input  logic        clk_dsp,
     input  logic        clk_ring,

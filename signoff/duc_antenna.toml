@@ -65,6 +65,10 @@ output_ns = [0.0, 16.0]
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# the top's frame buffers, for the bench in which the partition is tested
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
 # ---------------------------------------------------------------
 # Power
 # ---------------------------------------------------------------

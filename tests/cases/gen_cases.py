@@ -956,7 +956,7 @@ RUNS = {
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("runs", nargs="*", default=list(RUNS))
-    parser.add_argument("--hb1-taps", type=int, default=15)
+    parser.add_argument("--hb1-taps", type=int, default=11)
     parser.add_argument("--debug", type=pathlib.Path, help="folder for full expected samples (not committed)")
     arguments = parser.parse_args()
     if arguments.debug:
