@@ -89,6 +89,7 @@
   "spec": "doc/specification.rst",
   "model": "model/duc_model.py",
   "macros": [
+    "duc_antenna",
     "RM_IHPSG13_2P_512x32_c2_bm_bist",
     "RM_IHPSG13_2P_256x32_c2_bm_bist"
   ],

@@ -335,16 +335,13 @@ foreach chain $::env(PLACE_SCAN_CHAINS) {
     set ends_on_port 0
     set first_stage 0
     if {$last ne ""} {
-        set net [[$last findITerm Q] getNet]
-        for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
-            if {[lsearch -exact [$net getBTerms] $scan_out] >= 0} { set ends_on_port 1; break }
-            set next "NULL"
-            foreach iterm [$net getITerms] {
-                if {[$iterm isInputSignal] && [string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]]} {
-                    set next [[[$iterm getInst] findITerm X] getNet]
-                }
-            }
-            set net $next
+        # walk back from the scan output through repair buffers, since the
+        # last flop's Q also feeds functional logic through its own buffers
+        set source [driver_inst [$scan_out getNet]]
+        for {set depth 0} {$depth < 16 && $source ne ""} {incr depth} {
+            if {$source eq $last} { set ends_on_port 1; break }
+            if {![string match sg13g2_buf* [[$source getMaster] getName]]} break
+            set source [driver_inst [[$source findITerm A] getNet]]
         }
         set source [driver_inst [[$last findITerm D] getNet]]
         if {$source ne "" && [is_scan_flop $source] && [clock_source [$source findITerm CLK]] ne $clock} {
