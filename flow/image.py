@@ -64,6 +64,7 @@ for name, frame, fill, dither in styles:
 view.max_hier()
 view.zoom_fit()
 box = layout.top_cell().dbbox()
-width = 1600
-height = max(200, int(width * box.height() / box.width()))
-view.save_image(os.path.join(out, "reports", "place.png"), width, height)
+# full picture for reading, small one for the README
+for name, width in (("place.png", 1600), ("place_small.png", 640)):
+    height = max(100, int(width * box.height() / box.width()))
+    view.save_image(os.path.join(out, "reports", name), width, height)

@@ -1,0 +1,76 @@
+.. ---------------------------------------------------------------
+.. runs.rst
+.. Table of implementation runs
+.. ---------------------------------------------------------------
+
+====
+Runs
+====
+
+Every run that decided something is listed in the following table, failed
+ones too. Slack is at the slow corner (1.08 V, 125 C) with 5% derates, the
+specification's uncertainty, scan flops and ideal clocks, since no level has a
+clock tree yet. Hold, overflow and DRC are not judged before the clock tree and
+routing, so those columns read "not run". Area is standard-cell area without
+the macros. The top's figures rest on the placed partition's abstract and are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 12 12 9 9 8 8 8 12 14
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - 1
+     - ``801583e``
+     - duc_antenna, HB1 15
+     - placement
+     - -0.146
+     - -0.146
+     - not run
+     - not run
+     - not run
+     - 535,400
+     - ``placement.rst``
+   * - 1
+     - ``801583e``
+     - caracara_duc
+     - placement
+     - +0.037
+     - 0.000
+     - not run
+     - not run
+     - not run
+     - 181,308
+     - ``placement.rst``
+   * - 2
+     - ``0c34cb1``
+     - duc_antenna, HB1 11
+     - placement
+     - -0.053
+     - -0.054
+     - not run
+     - not run
+     - not run
+     - 509,672
+     - ``placement.rst``
+   * - 2
+     - ``0c34cb1``
+     - caracara_duc
+     - placement
+     - +0.012
+     - 0.000
+     - not run
+     - not run
+     - not run
+     - 181,219
+     - ``placement.rst``
