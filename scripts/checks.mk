@@ -1,0 +1,112 @@
+# ---------------------------------------------------------------
+# checks.mk
+# Project checks on the final layouts of both levels
+# ---------------------------------------------------------------
+
+# Tools and resources
+VERILATOR      ?= verilator
+IVERILOG       ?= iverilog
+VVP            ?= vvp
+STA            ?= sta
+PYTHON_EXE     ?= python3
+CHECK_THREADS  ?= 3
+CHECK_TIMEOUT  ?= timeout 3600
+
+# Layouts under check: the final databases, or CHECK_STAGE=5_place while
+# the levels are not routed yet
+CHECK_STAGE    ?= 6_final
+CHECK_DIR      ?= build/checks/$(CHECK_STAGE)
+TOP_GDS        ?= $(BUILD_DIR)/$(TOP)/6_final.gds
+
+ANTENNA_DB      = $(BUILD_DIR)/$(PARTITION)/$(CHECK_STAGE).odb
+TOP_DB          = $(BUILD_DIR)/$(TOP)/$(CHECK_STAGE).odb
+ANTENNA_CHECKS  = $(CHECK_DIR)/$(PARTITION)
+TOP_CHECKS      = $(CHECK_DIR)/$(TOP)
+
+KIT_LIB         = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+SRAM_LIB        = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+SRAM_NAMES      = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+
+# A level's flow settings as shell exports
+level_settings = eval "$$($(STAGE) LEVEL=$(1) settings)"
+
+.PHONY: own-checks own-check-cases check-views check-scan check-scan-case
+.PHONY: check-four-state check-four-state-case check-tm2 check-tm2-case
+.PHONY: check-flat-timing check-flat-timing-case
+
+own-checks: check-scan check-four-state check-tm2 check-flat-timing
+
+own-check-cases: check-scan-case check-four-state-case check-tm2-case check-flat-timing-case
+
+# ---------------------------------------------------------------
+# Views of each level
+# ---------------------------------------------------------------
+# Netlist, parasitics and DEF, written from the database in a session
+# of its own, so the flow's outputs are only read.
+define level_views
+$(CHECK_DIR)/$(1)/$(1).v: $(2) scripts/level_views.tcl
+	@mkdir -p $$(@D)
+	$$(call level_settings,$(1)) && VIEWS_DB=$(2) VIEWS_OUT=$$(@D) \
+		$(CHECK_TIMEOUT) $(OPENROAD) -no_init -threads $(CHECK_THREADS) -exit scripts/level_views.tcl \
+		> $$(@D)/views.log 2>&1 || { tail -20 $$(@D)/views.log; exit 1; }
+$(CHECK_DIR)/$(1)/$(1).spef $(CHECK_DIR)/$(1)/$(1).def: $(CHECK_DIR)/$(1)/$(1).v
+endef
+$(eval $(call level_views,$(PARTITION),$(ANTENNA_DB)))
+$(eval $(call level_views,$(TOP),$(TOP_DB)))
+
+check-views: $(ANTENNA_CHECKS)/$(PARTITION).spef $(TOP_CHECKS)/$(TOP).spef
+
+# ---------------------------------------------------------------
+# Scan shift
+# ---------------------------------------------------------------
+# Cell models from the Liberty functions; the clock gate, which that
+# leaves out, comes from scan_shift_cells.v and the SRAMs stay as port
+# lists, since no chain passes through them.
+SCAN_CELLS = build/checks/cells/liberty_cells.v build/checks/cells/sram_ports.v scripts/scan_shift_cells.v
+VERILATOR_FLAGS = --binary --timing -j $(CHECK_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	--top-module scan_shift_tb -o sim
+
+build/checks/cells/liberty_cells.v build/checks/cells/sram_ports.v:
+	@mkdir -p $(@D)
+	$(YOSYS) -q -p "read_liberty -ignore_miss_func $(KIT_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib; \
+		write_verilog -noattr $(@D)/liberty_cells.v"
+	$(YOSYS) -q -p "read_liberty -lib $(foreach name,$(SRAM_NAMES),$(SRAM_LIB)/$(name)_typ_1p20V_25C.lib); \
+		write_verilog -noattr -blackboxes $(@D)/sram_ports.v"
+
+# Chain lengths traced in the database
+$(ANTENNA_CHECKS)/chains.txt: $(ANTENNA_DB) scripts/scan_shift.tcl
+	@mkdir -p $(@D)
+	$(call level_settings,$(PARTITION)) && SCAN_DB=$< SCAN_OUT=$(@D) \
+		$(CHECK_TIMEOUT) $(OPENROAD) -no_init -threads 1 -exit scripts/scan_shift.tcl > $(@D)/chains.log 2>&1 \
+		|| { cat $(@D)/chains.log; exit 1; }
+
+$(TOP_CHECKS)/chains.txt: $(TOP_DB) $(ANTENNA_CHECKS)/chains.txt scripts/scan_shift.tcl
+	@mkdir -p $(@D)
+	$(call level_settings,$(TOP)) && SCAN_DB=$< SCAN_OUT=$(@D) SCAN_PARTITION_CHAINS=$(ANTENNA_CHECKS)/chains.txt \
+		$(CHECK_TIMEOUT) $(OPENROAD) -no_init -threads 1 -exit scripts/scan_shift.tcl > $(@D)/chains.log 2>&1 \
+		|| { cat $(@D)/chains.log; exit 1; }
+
+# Shift simulation of a level, which must end with the given verdict;
+# the top runs with the partition's netlist.
+define scan_shift
+	@mkdir -p $(1)/scan
+	$(CHECK_TIMEOUT) $(VERILATOR) $(VERILATOR_FLAGS) $(2) -Mdir $(1)/scan/obj $(SCAN_CELLS) $(3) \
+		scripts/scan_shift_tb.sv > $(1)/scan/build.log 2>&1 || { tail -20 $(1)/scan/build.log; exit 1; }
+	$(CHECK_TIMEOUT) $(1)/scan/obj/sim +chains=$(4) > $(1)/scan/shift.log 2>&1; tail -n 30 $(1)/scan/shift.log
+	@grep -q "^SCAN SHIFT $(5)" $(1)/scan/shift.log
+endef
+
+check-scan: $(SCAN_CELLS) $(ANTENNA_CHECKS)/$(PARTITION).v $(TOP_CHECKS)/$(TOP).v $(TOP_CHECKS)/chains.txt
+	$(call scan_shift,$(ANTENNA_CHECKS),,$(ANTENNA_CHECKS)/$(PARTITION).v,$(ANTENNA_CHECKS)/chains.txt,PASSED)
+	$(call scan_shift,$(TOP_CHECKS),-DSCAN_TOP,$(ANTENNA_CHECKS)/$(PARTITION).v $(TOP_CHECKS)/$(TOP).v,$(TOP_CHECKS)/chains.txt,PASSED)
+
+# A partition netlist with a flop cut out of one chain must fail there.
+SCAN_CASE = $(CHECK_DIR)/cases/scan
+
+check-scan-case: $(SCAN_CELLS) $(ANTENNA_DB)
+	@mkdir -p $(SCAN_CASE)
+	$(call level_settings,$(PARTITION)) && . tests/cases/scan_shift_skip.env && SCAN_DB=$(ANTENNA_DB) \
+		SCAN_OUT=$(SCAN_CASE) $(CHECK_TIMEOUT) $(OPENROAD) -no_init -threads 1 -exit scripts/scan_shift.tcl \
+		> $(SCAN_CASE)/chains.log 2>&1 || { cat $(SCAN_CASE)/chains.log; exit 1; }
+	$(call scan_shift,$(SCAN_CASE),,$(SCAN_CASE)/$(PARTITION).v,$(SCAN_CASE)/chains.txt,FAILED: 1 chains)
+	grep -q "^FAIL chain 2 " $(SCAN_CASE)/scan/shift.log
