@@ -24,6 +24,8 @@ Document                  Contents
 ========================  ==================================================
 ``specification.rst``     function, clocks, gating, resets and crossings
 ``interface.rst``         ports, register ring, registers and their timing
+``floorplan.rst``         outline, partition and top floorplans, port
+                          budgets
 ``verification.rst``      reference model, testbench runs and their results
 ``design_review.rst``     faults found in the plan and the tests that cover
                           them
