@@ -110,3 +110,35 @@ check-scan-case: $(SCAN_CELLS) $(ANTENNA_DB)
 		> $(SCAN_CASE)/chains.log 2>&1 || { cat $(SCAN_CASE)/chains.log; exit 1; }
 	$(call scan_shift,$(SCAN_CASE),,$(SCAN_CASE)/$(PARTITION).v,$(SCAN_CASE)/chains.txt,FAILED: 1 chains)
 	grep -q "^FAIL chain 2 " $(SCAN_CASE)/scan/shift.log
+
+# ---------------------------------------------------------------
+# Flat timing
+# ---------------------------------------------------------------
+# The top with every partition copy as its netlist and parasitics, one
+# session for each mode and corner. Placed levels have no clock tree, so
+# their clocks stay ideal.
+FLAT_CLOCKS ?= $(if $(filter 6_final,$(CHECK_STAGE)),propagated,ideal)
+FLAT_DIR     = $(TOP_CHECKS)/flat
+
+flat_env = FLAT_TOP=$(TOP) FLAT_PARTITION=$(PARTITION) FLAT_COPIES="u_antenna0 u_antenna1 u_antenna2 u_antenna3" \
+	FLAT_SRAMS="$(SRAM_NAMES)" FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_SDC=constraints/$(TOP).sdc \
+	FLAT_TOP_NETLIST=$(TOP_CHECKS)/$(TOP).v FLAT_TOP_SPEF=$(TOP_CHECKS)/$(TOP).spef \
+	FLAT_PARTITION_NETLIST=$(ANTENNA_CHECKS)/$(PARTITION).v FLAT_PARTITION_SPEF=$(ANTENNA_CHECKS)/$(PARTITION).spef
+
+check-flat-timing: check-views
+	@mkdir -p $(FLAT_DIR)
+	@status=0; for mode in func shift; do for corner in slow fast; do \
+		$(flat_env) FLAT_MODE=$$mode FLAT_CORNER=$$corner \
+			$(CHECK_TIMEOUT) $(STA) -no_init -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$${mode}_$$corner.log 2>&1; \
+		grep -q "^FLAT TIMING PASSED" $(FLAT_DIR)/$${mode}_$$corner.log || status=1; \
+		grep -E "^(clock |clk_|all |FAIL|FLAT|Error)" $(FLAT_DIR)/$${mode}_$$corner.log; \
+	done; done; exit $$status
+
+# Five nanoseconds of clk_dsp setup uncertainty must show as a setup miss.
+check-flat-timing-case: check-views
+	@mkdir -p $(CHECK_DIR)/cases
+	$(flat_env) FLAT_MODE=func FLAT_CORNER=slow FLAT_SDC_EXTRA=tests/cases/flat_timing_uncertainty.sdc \
+		$(CHECK_TIMEOUT) $(STA) -no_init -exit scripts/flat_timing.tcl > $(CHECK_DIR)/cases/flat_timing.log 2>&1; \
+		grep -E "^(clk_dsp +func +slow +setup|FAIL clk_dsp setup|FLAT)" $(CHECK_DIR)/cases/flat_timing.log
+	grep -qE "^clk_dsp +func +slow +setup +-[4-9]\.[0-9]+" $(CHECK_DIR)/cases/flat_timing.log
+	grep -q "^FLAT TIMING FAILED" $(CHECK_DIR)/cases/flat_timing.log
