@@ -14,9 +14,10 @@ CHECK_TIMEOUT  ?= timeout 3600
 
 # Layouts under check: the final databases, or CHECK_STAGE=5_place while
 # the levels are not routed yet
-CHECK_STAGE    ?= 6_final
+FINAL_STAGE    := 9_final
+CHECK_STAGE    ?= $(FINAL_STAGE)
 CHECK_DIR      ?= build/checks/$(CHECK_STAGE)
-TOP_GDS        ?= $(BUILD_DIR)/$(TOP)/6_final.gds
+TOP_GDS        ?= $(BUILD_DIR)/$(TOP)/$(FINAL_STAGE).gds
 
 ANTENNA_DB      = $(BUILD_DIR)/$(PARTITION)/$(CHECK_STAGE).odb
 TOP_DB          = $(BUILD_DIR)/$(TOP)/$(CHECK_STAGE).odb
@@ -37,6 +38,10 @@ level_settings = eval "$$($(STAGE) LEVEL=$(1) settings)"
 own-checks: check-scan check-four-state check-tm2 check-flat-timing
 
 own-check-cases: check-scan-case check-four-state-case check-tm2-case check-flat-timing-case
+
+# The flow's outputs are only read here, so a missing one fails.
+$(ANTENNA_DB) $(TOP_DB) $(TOP_GDS):
+	@echo "FAIL missing $@: the flow has not built it"; exit 1
 
 # ---------------------------------------------------------------
 # Views of each level
@@ -117,7 +122,7 @@ check-scan-case: $(SCAN_CELLS) $(ANTENNA_DB)
 # The top with every partition copy as its netlist and parasitics, one
 # session for each mode and corner. Placed levels have no clock tree, so
 # their clocks stay ideal.
-FLAT_CLOCKS ?= $(if $(filter 6_final,$(CHECK_STAGE)),propagated,ideal)
+FLAT_CLOCKS ?= $(if $(filter $(FINAL_STAGE),$(CHECK_STAGE)),propagated,ideal)
 FLAT_DIR     = $(TOP_CHECKS)/flat
 
 flat_env = FLAT_TOP=$(TOP) FLAT_PARTITION=$(PARTITION) FLAT_COPIES="u_antenna0 u_antenna1 u_antenna2 u_antenna3" \
@@ -142,3 +147,28 @@ check-flat-timing-case: check-views
 		grep -E "^(clk_dsp +func +slow +setup|FAIL clk_dsp setup|FLAT)" $(CHECK_DIR)/cases/flat_timing.log
 	grep -qE "^clk_dsp +func +slow +setup +-[4-9]\.[0-9]+" $(CHECK_DIR)/cases/flat_timing.log
 	grep -q "^FLAT TIMING FAILED" $(CHECK_DIR)/cases/flat_timing.log
+
+# ---------------------------------------------------------------
+# Top metal spacing
+# ---------------------------------------------------------------
+# The top's final GDS, or the DEF of a placed top with its LEFs
+PLATFORM_LEF  = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+TM2_LAYOUT   ?= $(if $(filter $(FINAL_STAGE),$(CHECK_STAGE)),$(TOP_GDS),$(TOP_CHECKS)/$(TOP).def)
+TM2_LEFS      = $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
+	$(foreach name,$(SRAM_NAMES),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(name).lef) \
+	$(BUILD_DIR)/$(PARTITION)/abstract/$(PARTITION).lef
+
+check-tm2: $(TM2_LAYOUT)
+	@mkdir -p $(TOP_CHECKS)
+	$(CHECK_TIMEOUT) $(PYTHON_EXE) scripts/tm2_spacing.py $< $(TM2_LEFS) > $(TOP_CHECKS)/tm2_spacing.log 2>&1; \
+		grep -v "^Warning" $(TOP_CHECKS)/tm2_spacing.log
+	@grep -q "^TOP METAL SPACING PASSED" $(TOP_CHECKS)/tm2_spacing.log
+
+# Straps 4.5 um apart beside a 6 um strap over 100 um must fail, and
+# only there.
+check-tm2-case:
+	@mkdir -p $(CHECK_DIR)/cases
+	$(CHECK_TIMEOUT) $(PYTHON_EXE) scripts/tm2_spacing.py tests/cases/tm2_close_straps.def \
+		$(PLATFORM_LEF)/sg13g2_tech.lef > $(CHECK_DIR)/cases/tm2_spacing.log 2>&1; cat $(CHECK_DIR)/cases/tm2_spacing.log
+	grep -q "^TM2.bR: .* 1 errors" $(CHECK_DIR)/cases/tm2_spacing.log
+	grep -q "^TOP METAL SPACING FAILED" $(CHECK_DIR)/cases/tm2_spacing.log
