@@ -26,6 +26,8 @@ Document                  Contents
 ``interface.rst``         ports, register ring, registers and their timing
 ``floorplan.rst``         outline, partition and top floorplans, port
                           budgets
+``integration.rst``       placement in the chip, clocks, start-up, scan and
+                          hand-off views
 ``verification.rst``      reference model, testbench runs and their results
 ``design_review.rst``     faults found in the plan and the tests that cover
                           them
