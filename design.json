@@ -83,7 +83,8 @@
       "+test=reset_ring",
       "+test=reset_min",
       "+test=ring",
-      "+test=wrap"
+      "+test=wrap",
+      "+test=realign"
     ]
   },
   "spec": "doc/specification.rst",

@@ -73,7 +73,8 @@
       "+test=reset_ring",
       "+test=reset_min",
       "+test=ring",
-      "+test=wrap"
+      "+test=wrap",
+      "+test=realign"
     ],
     "instance": "dut.u_antenna0"
   },

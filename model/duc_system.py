@@ -23,6 +23,11 @@ STROBE_SETTLE = 16
 WINDOW_AHEAD = 15
 SLOT_CLASSES = 16
 RESET_MIN_PS = 200_000
+OFFSET_SETTLE_PS = 1_000_000
+
+# dacN_valid falls this many cycles after the strobe edge later than sample 0 follows its boundary
+REALIGN_FALL = 3
+SHORT_OFFSET = 16
 
 # Crossings are kept this far from a boundary, so their latency never decides an outcome.
 MARGIN_CYCLES = 40
@@ -70,6 +75,10 @@ PIN_RST_FH = 2
 PIN_RST_RING = 3
 
 OFF, LEAD, RUN, DRAIN = "off", "lead", "run", "drain"
+
+
+# Counter that every header of a burst steps, by the outcome of the first
+BURST_COUNTERS = {"window": DROPS_WINDOW, "repeat": DROPS_REPEAT, "accepted": DROPS_TRUNCATED}
 
 
 class ScenarioError(Exception):
@@ -129,6 +138,8 @@ class Packet:
         self.mode = mode
         self.tag = tag
         self.first_edge = None
+        self.returned = len(self.data)
+        self.cut = False
 
     def line(self):
         data = self.data + [0] * (6 - len(self.data))
@@ -139,7 +150,7 @@ class Packet:
         fields += [str(self.mode)]
         fields += [f"{byte:02x}" for byte in expect]
         fields += [f"{byte:02x}" for byte in mask]
-        fields += [str(self.tag)]
+        fields += [str(self.tag), str(self.returned)]
         return " ".join(fields)
 
 
@@ -224,13 +235,15 @@ class System:
 
         # ring registers
         self.enable = 0
+        self.enable_time = None
         self.offset = 0
+        self.offset_time = None
         self.words = [[[0, 0, 0] for _ in range(2)] for _ in range(4)]
         self.ring_free_edge = 0
+        self.in_flight = []
 
         # scheduler
         self.aligned = False
-        self.strobe_edge = None
         self.epoch = 0
         self.next_boundary = None
         self.boundaries = {}
@@ -249,6 +262,7 @@ class System:
         self.last_frame = None
         self.counter_change = {}
         self.counter_read = {}
+        self.bursts_open = set()
 
         # carriers
         self.carriers = [[Carrier() for _ in range(2)] for _ in range(4)]
@@ -356,21 +370,35 @@ class System:
                 return
             if cycle < released + 4:
                 raise ScenarioError(f"{self.name}: strobe edge {cycle - released + 1} after a dsp reset has no fixed outcome")
-        if self.aligned and self.strobe_edge is not None:
-            distance = cycle - self.strobe_edge
-            if distance > 0 and distance % RADIO_FRAME_CYCLES == 0:
-                self.notes.append(f"expected strobe at cycle {cycle}")
-                return
+        if self.offset_time is not None and self.now - self.offset_time < OFFSET_SETTLE_PS:
+            raise ScenarioError(f"{self.name}: RELEASE_OFFSET changed less than 1 us before the strobe edge at cycle {cycle}")
+        if self.expected_strobe(cycle):
+            self.notes.append(f"expected strobe at cycle {cycle}, offset {self.offset}")
+            return
         self.realign(cycle)
 
+    def expected_strobe(self, cycle):
+        """The edge lies 16 + RELEASE_OFFSET (current value) before a later boundary with index 0."""
+        if not self.aligned:
+            return False
+        edge, kept = self.boundaries[self.epoch]
+        distance = (cycle + STROBE_SETTLE + self.offset) - (edge + STROBE_SETTLE + kept)
+        return distance > 0 and distance % RADIO_FRAME_CYCLES == 0
+
     def realign(self, cycle):
-        self.cut_everything(cycle + 1, relative=True)
+        if self.enable_time is not None and self.now - self.enable_time < MARGIN_CYCLES * DSP_PS:
+            raise ScenarioError(f"{self.name}: enable change just before the strobe edge at cycle {cycle}")
+        boundary_zero = cycle + STROBE_SETTLE + self.offset
+        falls = {}
+        for antenna in range(4):
+            enabled = (self.enable >> (2 * antenna)) & 3
+            falls[antenna] = boundary_zero if self.offset <= SHORT_OFFSET and enabled else cycle + REALIGN_FALL
+        self.cut_everything(cycle, falls)
         self.aligned = False
         self.clear_slot_tables()
         self.receiver_aligned_fall()
         self.epoch += 1
         self.boundaries[self.epoch] = (cycle, self.offset)
-        self.strobe_edge = cycle
         self.next_boundary = 0
         self.notes.append(f"alignment {self.epoch} at strobe edge {cycle}, offset {self.offset}")
 
@@ -395,15 +423,16 @@ class System:
             self.on_reset_release(domain, releases[domain])
 
     def on_reset_assert(self, domain, time):
+        if self.bursts_open and domain in ("fh", "dsp"):
+            raise ScenarioError(f"{self.name}: {domain} reset during a header burst")
         self.in_reset[domain] = True
         if domain == "dsp":
-            self.cut_everything(self.dsp.last_at_or_before(time), relative=False)
+            self.cut_everything(self.dsp.last_at_or_before(time))
             for antenna in range(4):
                 for carrier in range(2):
                     self.carriers[antenna][carrier].fetched = (0, 0, 0)
             self.aligned = False
             self.next_boundary = None
-            self.strobe_edge = None
             self.clear_slot_tables()
             self.pairs_muted = 0
             self.receiver_aligned_fall()
@@ -416,8 +445,10 @@ class System:
             self.drops_repeat = 0
             self.clear_slot_tables()
         else:
+            self.cut_packets(time)
             self.set_enable(0, time)
             self.offset = 0
+            self.offset_time = time
             self.words = [[[0, 0, 0] for _ in range(2)] for _ in range(4)]
 
     def on_reset_release(self, domain, time):
@@ -438,6 +469,7 @@ class System:
         packet = Packet(fire, data, mode, tag)
         packet.first_edge = first_edge
         self.ring_free_edge = first_edge + len(data) + 1
+        self.in_flight.append(packet)
         self.schedule(self.ring.edge(first_edge), lambda: self.on_packet_start(packet))
         self.emit(fire, packet)
         return packet
@@ -453,6 +485,30 @@ class System:
             self.schedule_packet(packet)
         elif packet.mode == EXPECT_PASS:
             packet.mode = EXPECT_ANY
+
+    def cut_packets(self, time):
+        """A ring reset at time: bytes that left node 4 before it come out, the rest never do."""
+        waiting = []
+        for packet in self.in_flight:
+            launches = [self.ring.edge(packet.first_edge + position + 4) for position in range(len(packet.data))]
+            if time > launches[-1] + RING_PS:
+                continue
+            waiting.append(packet)
+            if time < self.ring.edge(packet.first_edge):
+                continue
+            for launch in launches:
+                if launch - EDGE_CLEARANCE_PS <= time <= launch + RING_PS // 2 + EDGE_CLEARANCE_PS:
+                    raise ScenarioError(f"{self.name}: ring reset too close to the launch of a packet byte")
+            returned = sum(1 for launch in launches if launch + RING_PS // 2 < time)
+            if returned == len(packet.data):
+                continue
+            if packet.mode not in (EXPECT_PASS, EXPECT_ANY, EXPECT_NOTHING):
+                raise ScenarioError(f"{self.name}: ring reset cuts a tracked packet")
+            packet.cut = True
+            packet.returned = returned
+            if returned == 0:
+                packet.mode = EXPECT_NOTHING
+        self.in_flight = waiting
 
     def schedule_packet(self, packet):
         node = packet.data[0] & 7
@@ -471,6 +527,8 @@ class System:
             self.schedule(write_time, lambda: self.on_write(packet, node, address, value))
 
     def on_read(self, packet, node, address):
+        if packet.cut:
+            return
         if self.in_reset["ring"]:
             raise ScenarioError(f"{self.name}: read cut by a ring reset")
         value = self.read_register(node, address, packet)
@@ -478,6 +536,8 @@ class System:
             packet.expect[2:6] = list(value.to_bytes(4, "big"))
 
     def on_write_address(self, packet, node, address):
+        if packet.cut:
+            return
         if node >= 1 and address in ANTENNA_WIDTHS:
             antenna = node - 1
             carrier = address >> 2
@@ -498,6 +558,8 @@ class System:
         return distance < MARGIN_CYCLES * DSP_PS and bool(self.enable >> (2 * antenna + carrier) & 1)
 
     def on_write(self, packet, node, address, value):
+        if packet.cut:
+            return
         if self.in_reset["ring"]:
             raise ScenarioError(f"{self.name}: write cut by a ring reset")
         if packet.mode == EXPECT_BURST:
@@ -510,6 +572,7 @@ class System:
                     self.set_enable(value, self.now)
                 else:
                     self.offset = value
+                    self.offset_time = self.now
         elif address in ANTENNA_WIDTHS:
             antenna = node - 1
             carrier = address >> 2
@@ -524,6 +587,8 @@ class System:
                 return self.offset
             if address in NODE0_READ_ONLY:
                 self.check_margin(self.now, "status read")
+                if address in self.bursts_open:
+                    raise ScenarioError(f"{self.name}: counter {address} read during a header burst")
                 changed = self.counter_change.get(address)
                 if changed is not None and self.now - changed < MARGIN_CYCLES * DSP_PS:
                     raise ScenarioError(f"{self.name}: counter {address} read just after it changed ({self.where()})")
@@ -568,6 +633,7 @@ class System:
     def set_enable(self, value, time):
         previous = self.enable
         self.enable = value
+        self.enable_time = time
         for antenna in range(4):
             for carrier in range(2):
                 bit = 2 * antenna + carrier
@@ -630,21 +696,63 @@ class System:
             if self.next_boundary is not None and self.fh.edge(frame.edges[-1]) > self.boundary_time(self.next_boundary):
                 raise ScenarioError(f"{self.name}: frame {frame.sequence} spans a boundary")
         self.frame_in_progress = frame
-        period = self.current_period()
-        if not self.aligned or frame.sequence >= RADIO_FRAME_PERIODS:
-            frame.state = "window"
-        elif not 1 <= (frame.sequence - self.index(period)) % RADIO_FRAME_PERIODS <= WINDOW_AHEAD:
-            frame.state = "window"
-        elif self.records[frame.antenna][frame.slot]:
-            frame.state = "repeat"
-        else:
-            frame.state = "accepted"
+        frame.state = self.judge(frame)
         if frame.state == "window":
             self.drops_window += 1
             self.touch(DROPS_WINDOW)
         elif frame.state == "repeat":
             self.drops_repeat += 1
             self.touch(DROPS_REPEAT)
+
+    def judge(self, frame):
+        period = self.current_period()
+        if not self.aligned or frame.sequence >= RADIO_FRAME_PERIODS:
+            return "window"
+        if not 1 <= (frame.sequence - self.index(period)) % RADIO_FRAME_PERIODS <= WINDOW_AHEAD:
+            return "window"
+        if self.records[frame.antenna][frame.slot]:
+            return "repeat"
+        return "accepted"
+
+    def header_burst(self, earliest, antenna, carrier, stream, sequence, count, header=None):
+        """Headers alone on count consecutive fh edges; every header after the first is judged like it."""
+        first = Frame(antenna, carrier, stream, sequence, [0] * 64, 0, header)
+        last = Frame(antenna, carrier, stream, sequence, [0] * 64, 0, header)
+        edge = max(self.fh.first_after(earliest), self.fh_free_edge)
+        first.edges = [edge]
+        last.edges = [edge + count - 1]
+        self.fh_free_edge = edge + count
+        self.last_frame = last
+        fire = self.fh.edge(edge) - FH_PS // 2
+        if fire < self.now:
+            raise ScenarioError(f"{self.name}: burst placed in the past")
+        self.emit(fire, f"B {fire} {count} {first.header:08x}")
+        self.schedule(self.fh.edge(first.edges[0]), lambda: self.on_burst_start(first))
+        self.schedule(self.fh.edge(last.edges[0]), lambda: self.on_burst_end(first, last, count))
+        return last
+
+    def on_burst_start(self, first):
+        self.on_header(first, True)
+        if first.state == "ignored":
+            raise ScenarioError(f"{self.name}: header burst during an fh reset")
+        self.bursts_open.add(BURST_COUNTERS[first.state])
+
+    def on_burst_end(self, first, last, count):
+        state = self.judge(last)
+        if self.in_reset["fh"] or state != first.state or self.frame_in_progress is not first:
+            raise ScenarioError(f"{self.name}: header burst {first.sequence} changes its outcome ({self.where()})")
+        self.check_margin(self.now, f"end of header burst {first.sequence}")
+        address = BURST_COUNTERS[state]
+        self.bursts_open.discard(address)
+        if state == "window":
+            self.drops_window += count - 1
+        elif state == "repeat":
+            self.drops_repeat += count - 1
+        else:
+            self.drops_truncated += count - 1
+            last.state = "accepted"
+            self.frame_in_progress = last
+        self.touch(address)
 
     def on_complete(self, frame, margin):
         if frame.state != "accepted" or self.frame_in_progress is not frame:
@@ -742,13 +850,14 @@ class System:
             state.run.stop = number
             state.run = None
 
-    def cut_everything(self, cycle, relative):
+    def cut_everything(self, cycle, falls=None):
+        """Stop every carrier at cycle; falls gives per antenna the base cycle of the valid fall (None for a reset)."""
         for antenna in range(4):
             for carrier in range(2):
                 state = self.carriers[antenna][carrier]
                 if state.run is not None:
                     state.run.stop = state.run.start + len(state.run.blocks)
-                    state.run.cut = (cycle, relative)
+                    state.run.cut = (cycle, falls[antenna] if falls else -1)
                 state.state = OFF
                 state.stop = False
                 state.run = None
@@ -835,8 +944,8 @@ class System:
         for antenna in range(4):
             for segment in segments[antenna]:
                 cut = segment["cut"]
-                cut_cycle, relative = (cut if cut is not None else (-1, False))
-                lines.append(f"A {antenna} {segment['boundary']} {len(segment['hashes'])} {cut_cycle} {int(relative)}")
+                cut_cycle, fall = (cut if cut is not None else (-1, -1))
+                lines.append(f"A {antenna} {segment['boundary']} {len(segment['hashes'])} {cut_cycle} {fall}")
                 lines.extend(f"{value:016x}" for value in segment["hashes"])
         for mask, start, length in self.equal_windows:
             lines.append(f"Q {mask} {start} {length}")

@@ -16,8 +16,6 @@ module caracara_duc_tb;
     localparam int     RING_LATENCY = 4;
     localparam int     LATENCY_MIN  = 16;
     localparam int     LATENCY_MAX  = 96;
-    localparam int     CUT_BEFORE   = 8;
-    localparam int     CUT_AFTER    = 16;
     localparam int     RESET_SLACK  = 2;
 
     localparam longint unsigned HASH_START = 64'hcbf29ce484222325;
@@ -118,13 +116,39 @@ module caracara_duc_tb;
     // ===============================================================
     bit failed = 1'b0;
 
-    task automatic fail(input string reason);
+    function automatic void fail(input string reason);
         if (!failed) begin
             failed = 1'b1;
             $display("BENCH FAIL at %0t ps (dsp cycle %0d): %s", $time, dsp_cycle, reason);
             $finish;
         end
-    endtask
+    endfunction
+
+    // The DAC monitor runs every clk_dsp cycle, and Verilator runs it much slower when it can print or finish.
+    // It records its messages and verdict instead, and a process on clk_ring prints them.
+    string report_lines [$];
+    string late_verdict = "";
+
+    function automatic void report(input string line);
+        report_lines.push_back(line);
+    endfunction
+
+    function automatic void fail_later(input string reason);
+        if (late_verdict == "") begin
+            late_verdict = $sformatf("BENCH FAIL at %0t ps (dsp cycle %0d): %s", $time, dsp_cycle, reason);
+        end
+    endfunction
+
+    function automatic void print_reports();
+        while (report_lines.size() != 0) begin
+            $display("%s", report_lines.pop_front());
+        end
+        if (late_verdict != "" && !failed) begin
+            failed = 1'b1;
+            $display("%s", late_verdict);
+            $finish;
+        end
+    endfunction
 
     // ===============================================================
     // Scenario
@@ -151,6 +175,7 @@ module caracara_duc_tb;
     int          packet_count  [$];
     int          packet_mode   [$];
     int          packet_tag    [$];
+    int          packet_return [$];
     logic [7:0]  packet_byte   [$];
     logic [7:0]  packet_expect [$];
     logic [7:0]  packet_mask   [$];
@@ -160,7 +185,7 @@ module caracara_duc_tb;
     longint          segment_boundary [4][$];
     int              segment_chunks   [4][$];
     longint          segment_cut      [4][$];
-    int              segment_relative [4][$];
+    longint          segment_fall     [4][$];
     int              segment_first    [4][$];
     longint unsigned hash_value       [$];
     int              equal_mask       [$];
@@ -237,6 +262,16 @@ module caracara_duc_tb;
                 end
                 items = $fscanf(file, "%d", value);
                 packet_tag.push_back(value);
+                items = $fscanf(file, "%d", value);
+                packet_return.push_back(value);
+            end else if (kind == "B") begin
+                items = $fscanf(file, "%d %d %h", time_value, count, word);
+                frame_time.push_back(time_value);
+                frame_sof.push_back(2);
+                frame_count.push_back(count);
+                frame_gaps.push_back('0);
+                frame_first.push_back(frame_word.size());
+                frame_word.push_back(word);
             end else begin
                 fail({"unknown command ", kind, " in ", case_path(".cmd")});
             end
@@ -253,7 +288,7 @@ module caracara_duc_tb;
         longint boundary;
         int     count;
         longint cut;
-        int     relative;
+        longint fall;
         longint unsigned value;
 
         file = $fopen(case_path(".dac"), "r");
@@ -271,11 +306,11 @@ module caracara_duc_tb;
             end else if (kind == "D") begin
                 items = $fscanf(file, "%d %d", first_dependent, chunk);
             end else if (kind == "A") begin
-                items = $fscanf(file, "%d %d %d %d %d", antenna, boundary, count, cut, relative);
+                items = $fscanf(file, "%d %d %d %d %d", antenna, boundary, count, cut, fall);
                 segment_boundary[antenna].push_back(boundary);
                 segment_chunks[antenna].push_back(count);
                 segment_cut[antenna].push_back(cut);
-                segment_relative[antenna].push_back(relative);
+                segment_fall[antenna].push_back(fall);
                 segment_first[antenna].push_back(hash_value.size());
                 for (int position = 0; position < count; position++) begin
                     items = $fscanf(file, "%h", value);
@@ -390,10 +425,10 @@ module caracara_duc_tb;
         if (!outputs_checked && dsp_reset_seen && ring_reset_seen && rst_dsp_n && rst_fh_n && rst_ring_n) begin
             outputs_checked = 1'b1;
             if ($isunknown({dac0_valid, dac1_valid, dac2_valid, dac3_valid, ring_out_valid})) begin
-                fail("a control output is unknown after reset");
+                fail_later("a control output is unknown after reset");
             end
             if ($isunknown({dac0_data, dac1_data, dac2_data, dac3_data})) begin
-                fail("a DAC bus is unknown after reset");
+                fail_later("a DAC bus is unknown after reset");
             end
         end
     end
@@ -410,8 +445,13 @@ module caracara_duc_tb;
             #(frame_time[frame] - $time);
             for (int position = 0; position < frame_count[frame]; position++) begin
                 fh_valid = 1'b1;
-                fh_sof   = (frame_sof[frame] != 0) && (position == 0);
-                fh_data  = frame_word[frame_first[frame] + position];
+                if (frame_sof[frame] == 2) begin
+                    fh_sof  = 1'b1;
+                    fh_data = frame_word[frame_first[frame]];
+                end else begin
+                    fh_sof  = (frame_sof[frame] != 0) && (position == 0);
+                    fh_data = frame_word[frame_first[frame] + position];
+                end
                 @(posedge clk_fh);
                 #(HOLD);
                 for (int idle = 0; idle < int'(frame_gaps[frame][4 * position +: 4]); idle++) begin
@@ -453,7 +493,7 @@ module caracara_duc_tb;
                 @(posedge clk_ring);
                 if (position == 0 && packet_mode[packet] != EXPECT_NOTHING) begin
                     expect_cycle.push_back(ring_cycle + RING_LATENCY);
-                    expect_count.push_back(packet_count[packet]);
+                    expect_count.push_back(packet_return[packet]);
                     expect_mode.push_back(packet_mode[packet]);
                     expect_tag.push_back(packet_tag[packet]);
                     expect_index.push_back(packet);
@@ -479,7 +519,7 @@ module caracara_duc_tb;
     logic [31:0] burst_value   [int];
     int          burst_refused [int];
 
-    task automatic ring_packet_done();
+    function automatic void ring_packet_done();
         int          mode;
         int          tag;
         logic [31:0] value;
@@ -530,7 +570,7 @@ module caracara_duc_tb;
             void'(expect_sent.pop_front());
         end
         ring_position = 0;
-    endtask
+    endfunction
 
     always @(negedge clk_ring) begin
         if (ring_reset_seen) begin
@@ -574,50 +614,60 @@ module caracara_duc_tb;
     longint          valid_first   [4] = '{-1, -1, -1, -1};
     longint          valid_last    [4] = '{-1, -1, -1, -1};
     longint          valid_count   [4] = '{0, 0, 0, 0};
+    longint          quiet_until   [4] = '{0, 0, 0, 0};
 
     function automatic longint segment_start(input int antenna, input int item);
         return segment_boundary[antenna][item] + latency;
     endfunction
 
-    // A realignment zeroes the carriers at the combiner at once and drops valid one pipeline later, so the
-    // samples from the strobe edge to the fall of valid are not compared.
+    // A segment cut by a realignment keeps dacN_valid high until its fall, a fixed distance from the strobe
+    // edge or from the new boundary 0, and its samples from the strobe edge on are not defined. Around a dsp
+    // reset nothing is checked for a few cycles.
+    function automatic bit cut_by_realign(input int antenna, input int item);
+        return segment_cut[antenna][item] >= 0 && segment_fall[antenna][item] >= 0;
+    endfunction
+
     function automatic longint cut_start(input int antenna, input int item);
         if (segment_cut[antenna][item] < 0) begin
             return -1;
         end
-        return segment_cut[antenna][item] - (segment_relative[antenna][item] != 0 ? CUT_BEFORE : RESET_SLACK);
+        return segment_cut[antenna][item] - (cut_by_realign(antenna, item) ? 0 : RESET_SLACK);
     endfunction
 
     function automatic longint cut_end(input int antenna, input int item);
-        return segment_cut[antenna][item] + (segment_relative[antenna][item] != 0 ? latency + CUT_AFTER : RESET_SLACK);
+        if (cut_by_realign(antenna, item)) begin
+            return segment_fall[antenna][item] + latency;
+        end
+        return segment_cut[antenna][item] + RESET_SLACK;
     endfunction
 
     function automatic longint segment_end(input int antenna, input int item);
         longint finish;
 
         finish = segment_start(antenna, item) + longint'(chunk) * segment_chunks[antenna][item];
-        if (segment_cut[antenna][item] >= 0 && cut_end(antenna, item) < finish) begin
+        if (segment_cut[antenna][item] >= 0 && cut_start(antenna, item) < finish) begin
             finish = cut_end(antenna, item);
         end
         return finish;
     endfunction
 
-    task automatic learn_latency(input int antenna, input longint cycle);
+    function automatic void learn_latency(input int antenna, input longint cycle);
         if (segment_boundary[antenna].size() == 0) begin
-            fail($sformatf("dac%0d_valid rose with no output expected", antenna));
+            fail_later($sformatf("dac%0d_valid rose with no output expected", antenna));
         end else begin
             latency = cycle - segment_boundary[antenna][0];
             if (latency < LATENCY_MIN || latency + first_dependent > LATENCY_MAX) begin
-                fail($sformatf("dac%0d: first sample %0d cycles after its boundary, outside %0d to %0d",
-                               antenna, latency, LATENCY_MIN, LATENCY_MAX - first_dependent));
+                fail_later($sformatf("dac%0d: first sample %0d cycles after its boundary, outside %0d to %0d",
+                                     antenna, latency, LATENCY_MIN, LATENCY_MAX - first_dependent));
             end
             latency_known = 1'b1;
-            $display("release latency: sample 0 at boundary + %0d cycles, first dependent sample at + %0d",
-                     latency, latency + first_dependent);
+            quiet_until   = '{0, 0, 0, 0};
+            report($sformatf("release latency: sample 0 at boundary + %0d cycles, first dependent sample at + %0d",
+                             latency, latency + first_dependent));
         end
-    endtask
+    endfunction
 
-    task automatic check_antenna(input int antenna);
+    function automatic void check_antenna(input int antenna);
         longint cycle;
         logic   valid;
         logic [31:0] data;
@@ -632,11 +682,11 @@ module caracara_duc_tb;
         data  = dac_data[antenna];
 
         if (valid !== 1'b1 && data !== 32'd0) begin
-            fail($sformatf("dac%0d_data is %08h while dac%0d_valid is low", antenna, data, antenna));
+            fail_later($sformatf("dac%0d_data is %08h while dac%0d_valid is low", antenna, data, antenna));
         end
         if (valid === 1'b1) begin
             if (antenna == dump_antenna) begin
-                $display("dac%0d cycle %0d data %08h", antenna, cycle, data);
+                report($sformatf("dac%0d cycle %0d data %08h", antenna, cycle, data));
             end
             if (valid_first[antenna] < 0) begin
                 valid_first[antenna] = cycle;
@@ -648,10 +698,13 @@ module caracara_duc_tb;
         if (!latency_known) begin
             if (valid === 1'b1) begin
                 learn_latency(antenna, cycle);
-            end else if (segment_boundary[antenna].size() != 0
-                         && cycle > segment_boundary[antenna][0] + LATENCY_MAX) begin
-                fail($sformatf("dac%0d: no output within %0d cycles of boundary at cycle %0d",
-                               antenna, LATENCY_MAX, segment_boundary[antenna][0]));
+            end else if (segment_boundary[antenna].size() == 0) begin
+                quiet_until[antenna] = 64'h7fff_ffff_ffff_ffff;
+            end else if (cycle > segment_boundary[antenna][0] + LATENCY_MAX) begin
+                fail_later($sformatf("dac%0d: no output within %0d cycles of boundary at cycle %0d",
+                                     antenna, LATENCY_MAX, segment_boundary[antenna][0]));
+            end else begin
+                quiet_until[antenna] = segment_boundary[antenna][0] + LATENCY_MAX + 1;
             end
             if (!latency_known) begin
                 return;
@@ -667,11 +720,15 @@ module caracara_duc_tb;
             offset = cycle - segment_start(antenna, item);
             cut    = cut_start(antenna, item);
             if (cut >= 0 && cycle >= cut) begin
+                if (cut_by_realign(antenna, item) && valid !== 1'b1) begin
+                    fail_later($sformatf("dac%0d_valid fell at cycle %0d, %0d cycles after the strobe edge, expected at cycle %0d",
+                                         antenna, cycle, cycle - segment_cut[antenna][item], cut_end(antenna, item)));
+                end
                 return;
             end
             if (valid !== 1'b1) begin
-                fail($sformatf("dac%0d_valid low at sample %0d of the output from boundary cycle %0d",
-                               antenna, offset, segment_boundary[antenna][item]));
+                fail_later($sformatf("dac%0d_valid low at sample %0d of the output from boundary cycle %0d",
+                                     antenna, offset, segment_boundary[antenna][item]));
             end
             position = int'(offset % chunk);
             if (position == 0) begin
@@ -682,24 +739,34 @@ module caracara_duc_tb;
             if (position == chunk - 1) begin
                 first = segment_first[antenna][item] + int'(offset / chunk);
                 if (running_hash[antenna] != hash_value[first] && dump_antenna < 0) begin
-                    $display("dac%0d samples %0d to %0d of the output from boundary cycle %0d:",
-                             antenna, offset - chunk + 1, offset, segment_boundary[antenna][item]);
+                    report($sformatf("dac%0d samples %0d to %0d of the output from boundary cycle %0d:",
+                                     antenna, offset - chunk + 1, offset, segment_boundary[antenna][item]));
                     for (int sample = 0; sample < chunk; sample++) begin
-                        $display("  %0d: %08h", offset - chunk + 1 + sample, chunk_samples[antenna][sample]);
+                        report($sformatf("  %0d: %08h", offset - chunk + 1 + sample, chunk_samples[antenna][sample]));
                     end
-                    fail($sformatf("dac%0d differs from the model in samples %0d to %0d from boundary cycle %0d",
-                                   antenna, offset - chunk + 1, offset, segment_boundary[antenna][item]));
+                    fail_later($sformatf("dac%0d differs from the model in samples %0d to %0d from boundary cycle %0d",
+                                         antenna, offset - chunk + 1, offset, segment_boundary[antenna][item]));
                 end
             end
-        end else if (valid !== 1'b0) begin
-            fail($sformatf("dac%0d_valid high where the model has no output", antenna));
+        end else if (valid === 1'b0) begin
+            quiet_until[antenna] = (item < segment_boundary[antenna].size()) ? segment_start(antenna, item) : 64'h7fff_ffff_ffff_ffff;
+        end else begin
+            if (item > 0 && cut_by_realign(antenna, item - 1)) begin
+                fail_later($sformatf("dac%0d_valid high at cycle %0d, %0d cycles after the strobe edge, expected to fall at cycle %0d",
+                                     antenna, cycle, cycle - segment_cut[antenna][item - 1], cut_end(antenna, item - 1)));
+            end
+            fail_later($sformatf("dac%0d_valid high where the model has no output", antenna));
         end
-    endtask
+    endfunction
 
     always @(negedge clk_dsp) begin
-        if (dsp_reset_seen && !failed) begin
+        if (dsp_reset_seen && !failed && late_verdict == "") begin
+            // between segments only an idle output has to be confirmed
             for (int antenna = 0; antenna < 4; antenna++) begin
-                check_antenna(antenna);
+                if (dsp_cycle >= quiet_until[antenna] || dac_valid[antenna] !== 1'b0
+                        || dac_data[antenna] !== 32'd0) begin
+                    check_antenna(antenna);
+                end
             end
             if (latency_known) begin
                 for (int item = 0; item < equal_start.size(); item++) begin
@@ -708,14 +775,18 @@ module caracara_duc_tb;
                     if (dsp_cycle >= start && dsp_cycle < start + equal_length[item]) begin
                         for (int antenna = 1; antenna < 4; antenna++) begin
                             if (equal_mask[item][antenna] && equal_mask[item][0] && dac_data[antenna] !== dac_data[0]) begin
-                                fail($sformatf("dac%0d and dac0 differ at cycle %0d where they carry one signal",
-                                               antenna, dsp_cycle));
+                                fail_later($sformatf("dac%0d and dac0 differ at cycle %0d where they carry one signal",
+                                                     antenna, dsp_cycle));
                             end
                         end
                     end
                 end
             end
         end
+    end
+
+    always @(negedge clk_ring) begin
+        print_reports();
     end
 
     // ===============================================================
@@ -728,6 +799,7 @@ module caracara_duc_tb;
 
         wait (loaded);
         #(end_time);
+        print_reports();
         if (expect_cycle.size() != 0) begin
             fail($sformatf("%0d ring packets never came back", expect_cycle.size()));
         end

@@ -88,6 +88,16 @@ def random_codes(generator):
     return [generator.randrange(16) for _ in range(64)]
 
 
+def rail_codes(low, settle):
+    """Codes that drive the predictor onto a rail with large steps, walk the step index down while it is held
+    there, and then step off and back, so that the halfband odd phases land one to four below full scale."""
+    sign = 8 if low else 0
+    codes = [sign | 7] * 7 + [sign | 3] * 3 + [sign] * settle
+    while len(codes) < 64:
+        codes += [sign ^ 8, sign]
+    return codes[:64]
+
+
 def frequency_word(hertz):
     return int(round(hertz * (1 << 32) / NCO_RATE)) & 0xFFFFFFFF
 
@@ -177,6 +187,14 @@ class Bench:
         model.reset(domain, time, hold)
         return clock.first_after(time + hold)
 
+    def read_at_reset(self, earliest, node, address, lead_ps=10_000):
+        """A read whose address byte its node takes at the first ring edge after a reset pin falls; returns the
+        time at which that pin must fall."""
+        model = self.system
+        edge = max(model.ring.first_after(earliest), model.ring_free_edge + 1 + node)
+        model.packet([0x80 | node, address, 0, 0, 0, 0], 0, first_edge=edge - 1 - node)
+        return model.ring.edge(edge) - lead_ps
+
     def ring_idle_cycle(self):
         """First dsp cycle after every queued ring packet has passed."""
         model = self.system
@@ -233,11 +251,11 @@ class Bench:
     def finish(self, time):
         self.system.finish(time)
 
-    def write_files(self, debug=None):
+    def write_files(self, folder=CASES, debug=None):
         model = self.system
         segments = model.dac_segments()
-        (CASES / f"{self.name}.cmd").write_text(model.command_text(GENERATOR))
-        (CASES / f"{self.name}.dac").write_text(model.dac_text(GENERATOR, segments))
+        (folder / f"{self.name}.cmd").write_text(model.command_text(GENERATOR))
+        (folder / f"{self.name}.dac").write_text(model.dac_text(GENERATOR, segments))
         if debug is not None:
             lines = []
             for antenna in range(4):
@@ -272,10 +290,15 @@ def workload(hb1_taps):
     model.measure = (model.boundary_time(first_run + 1), model.boundary_time(periods))
 
     # frames for period k go out from period k - ahead on, ahead from 2 to 6
+    # the last two periods, after the power window, carry signals held just inside full scale
     feeder = Feeder(bench)
     everything = [(antenna, carrier) for antenna in range(4) for carrier in range(2)]
     for target in range(first_run, periods + 2):
-        feeder.pairs(max(0, target - (2 + (target * 7) % 5)), everything, target)
+        rails = None
+        if target >= periods:
+            low = target == periods
+            rails = (rail_codes(low, 42), rail_codes(low, 45))
+        feeder.pairs(max(0, target - (2 + (target * 7) % 5)), everything, target, codes=rails)
     for period in range(0, periods):
         feeder.flush(period)
         if period in (first_run + 2, 14):
@@ -510,9 +533,9 @@ def reset_dsp(hb1_taps):
         feeder.flush(period, end=200 if period == 8 else None)
     feeder.queue.clear()
 
-    # reset with a frame open across it
+    # reset with a frame open across it, and the status read at the first ring edge after the pin falls
     wide = dict(antenna=3, carrier=0, stream=1, sequence=12, codes=random_codes(odd), gaps=0x33333333)
-    reset_time = model.dsp.edge(model.boundary_cycle(8) + 260) + 1500
+    reset_time = bench.read_at_reset(model.dsp.edge(model.boundary_cycle(8) + 260), 0, SCHEDULER_STATUS)
     model.frame(reset_time - 20 * DSP_PS, **wide)
     first = bench.reset("dsp", reset_time, 400_000, release_after_edge=2000)
 
@@ -566,7 +589,7 @@ def reset_fh(hb1_taps):
     feeder.queue.pop(6, None)
     odd = random.Random(9)
     open_frame = dict(antenna=0, carrier=0, stream=0, sequence=11, codes=random_codes(odd), gaps=0x22222222)
-    reset_time = model.dsp.edge(model.boundary_cycle(6) + 330) + 900
+    reset_time = bench.read_at_reset(model.dsp.edge(model.boundary_cycle(6) + 330), 0, FRAMES_ACCEPTED)
     model.frame(reset_time - 12 * DSP_PS, margin=False, **open_frame)
     first = bench.reset("fh", reset_time, 300_000, release_after_edge=3000)
     spec = bench.frame_pair(2, 0, 12)[0]
@@ -586,7 +609,7 @@ def reset_fh(hb1_taps):
     feeder.flush(12, end=250)
 
     # a second reset at the minimum length with the frame at the fifth edge
-    reset_time = model.dsp.edge(model.boundary_cycle(12) + 320) + 400
+    reset_time = bench.read_at_reset(model.dsp.edge(model.boundary_cycle(12) + 320), 0, FRAMES_ACCEPTED)
     first = bench.reset("fh", reset_time, RESET_MIN_PS, release_after_edge=3000)
     for spec in bench.frame_pair(1, 1, 14):
         model.frame(0, first_edge=first + 4 if spec["stream"] == 0 else None, **spec)
@@ -659,7 +682,18 @@ def reset_ring(hb1_taps):
     feeder.check_empty()
     bench.read_counters(bench.at(18, 40))
     bench.write(0, CARRIER_ENABLE, 0, bench.at(19, 100))
-    bench.finish(model.boundary_time(22))
+
+    # reads cut by a ring reset after 0 to 5 of their bytes have left the ring
+    bench.set_words(3, 1, 0x13579BDF, 0x2468ACE0, 0x1234, bench.at(20, 60))
+    cuts = [(0, SCHEDULER_STATUS), (4, NCO_FREQ[1]), (0, FRAMES_ACCEPTED), (4, NCO_PHASE[1]), (0, SCHEDULER_STATUS),
+            (4, GAIN[1])]
+    for returned, (node, address) in enumerate(cuts):
+        packet = bench.read(node, address, bench.at(21 + returned, 100))
+        bench.reset("ring", model.ring.edge(packet.first_edge + returned + 3) + 35_000)
+        if node == 4 and returned < 5:
+            bench.set_words(3, 1, 0x13579BDF, 0x2468ACE0, 0x1234, bench.at(21 + returned, 300))
+    bench.read_counters(bench.at(27, 100), (SCHEDULER_STATUS, FRAMES_ACCEPTED))
+    bench.finish(model.boundary_time(28))
     return bench
 
 
@@ -707,7 +741,12 @@ def reset_min(hb1_taps):
         if reset_time - 30 * DSP_PS > model.dsp.edge(boundary + 45) and reset_time - 30 * DSP_PS > model.now:
             in_flight = dict(antenna=2, carrier=0, stream=trial % 2, sequence=(index + anchor + 2) % 2400,
                              codes=random_codes(odd))
-            model.frame(reset_time - 30 * DSP_PS, margin=False, **in_flight)
+            # every second frame ends at the first fh edge after the pin falls, and is dropped
+            closing = model.fh.first_after(reset_time)
+            if trial % 2 == 1 and model.fh.edge(closing) - reset_time > 3_000:
+                model.frame(0, first_edge=closing - 8, margin=False, **in_flight)
+            else:
+                model.frame(reset_time - 30 * DSP_PS, margin=False, **in_flight)
         first = bench.reset("dsp", reset_time)
         stale = dict(antenna=0, carrier=0, stream=0, sequence=(index + anchor + 3) % 2400, codes=random_codes(odd))
         model.frame(model.dsp.edge(first + 2), margin=False, **stale)
@@ -720,6 +759,7 @@ def reset_min(hb1_taps):
         boundary = model.boundary_cycle(0)
         index = 0
     bench.read(0, SCHEDULER_STATUS, bench.at(0, 100))
+    bench.read_counters(bench.at(0, 200), (FRAMES_ACCEPTED, DROPS_WINDOW))
 
     # the last alignment runs: frames for periods 1 and 2
     for target in range(1, 3):
@@ -878,7 +918,7 @@ def ring(hb1_taps):
 
 
 def wrap(hb1_taps):
-    """The sequence wrap at 2400, an expected strobe that changes nothing and a moved strobe that realigns."""
+    """The sequence wrap at 2400, strobes checked against a changed offset, counters past their top bit."""
     bench = Bench("wrap", 61, hb1_taps)
     model = bench.system
     start = bench.power_on(offset=200)
@@ -890,8 +930,27 @@ def wrap(hb1_taps):
     bench.align(strobe)
     bench.read(0, SCHEDULER_STATUS, bench.at(1, 100))
     bench.read(0, SCHEDULER_STATUS, bench.at(1201, 100))
-
     odd = random.Random(17)
+
+    # drop counters past bit 15 and through their wrap: headers out of range, headers alone in the window,
+    # and repeats of a written slot, each burst inside the 15 periods for which its sequence stays ahead
+    period = 3
+    for count in (40000, 30000):
+        model.header_burst(bench.at(period, 100), 0, 0, 0, 0xFFF, count)
+        period += count * 2 // PERIOD_CYCLES + 2
+        bench.read(0, DROPS_WINDOW, bench.at(period - 1, 300))
+    for counter, read_after in ((DROPS_TRUNCATED, (9, 18)), (DROPS_REPEAT, (9, 18))):
+        for burst in range(19):
+            sequence = (period + 15) % system.RADIO_FRAME_PERIODS
+            if counter == DROPS_REPEAT:
+                model.frame(bench.at(period, 60), 1, 1, 1, sequence, random_codes(odd))
+                model.header_burst(bench.at(period, 60), 1, 1, 1, sequence, 3600)
+            else:
+                model.header_burst(bench.at(period, 100), 0, 0, 0, sequence, 3600)
+            if burst in read_after:
+                bench.read(0, counter, bench.at(period + 14, 300))
+            period += 15
+
     feeder = Feeder(bench)
     first = 2386
     bench.write(0, CARRIER_ENABLE, 0x09, bench.at(first, 100))
@@ -908,7 +967,12 @@ def wrap(hb1_taps):
     feeder.add(2400, [dict(antenna=0, carrier=0, stream=0, sequence=2399, codes=random_codes(odd)),
                       dict(antenna=0, carrier=0, stream=0, sequence=15, codes=random_codes(odd)),
                       dict(antenna=0, carrier=0, stream=1, sequence=16, codes=random_codes(odd))])
+
+    # a new offset, then a strobe where boundary 0 of the next radio frame lies for the new offset:
+    # it changes nothing, and the boundaries keep the offset of their alignment
     for period in range(first, 2417):
+        if period == 2390:
+            bench.write(0, RELEASE_OFFSET, 150, bench.at(period, 200))
         if period == 2398:
             bench.write(0, CARRIER_ENABLE, 0x89, bench.at(period, 100))
         if period == 2401:
@@ -918,7 +982,7 @@ def wrap(hb1_taps):
             bench.read(0, SCHEDULER_STATUS, bench.at(period, 200))
         feeder.flush(period, end=300 if period == 2416 else None)
         if period == 2399:
-            bench.align(strobe + system.RADIO_FRAME_CYCLES)
+            bench.align(model.boundary_cycle(2400) - system.STROBE_SETTLE - 150)
 
     # moved strobe: frames buffered for the old periods 2417 to 2419 fall in the new window but are gone
     moved = model.boundary_cycle(2416) + 333
@@ -936,7 +1000,70 @@ def wrap(hb1_taps):
     feeder.check_empty()
     bench.read_counters(bench.at(12, 40))
     bench.write(0, CARRIER_ENABLE, 0, bench.at(13, 100))
-    bench.finish(model.boundary_time(16))
+
+    # a radio frame later, with carriers running and the offset changed, the strobe where the alignment's own
+    # offset expects boundary 0 realigns
+    first = 2394
+    bench.write(0, CARRIER_ENABLE, 0x99, bench.at(first, 100))
+    for target in range(first + 2, 2400):
+        feeder.pairs(target - 2, carriers, target, key=target + 6000)
+    for period in range(first, 2400):
+        if period == 2396:
+            bench.write(0, RELEASE_OFFSET, 260, bench.at(period, 100))
+        feeder.flush(period, end=300 if period == 2399 else None)
+    bench.align(moved + system.RADIO_FRAME_CYCLES)
+    for target in range(1, 5):
+        feeder.pairs(target - 1, carriers, target, key=target + 7000)
+    for period in range(0, 4):
+        if period == 2:
+            bench.read(0, SCHEDULER_STATUS, bench.at(period, 100))
+        feeder.flush(period)
+    feeder.check_empty()
+    bench.read_counters(bench.at(5, 40))
+    bench.write(0, CARRIER_ENABLE, 0, bench.at(5, 100))
+    bench.finish(model.boundary_time(8))
+    return bench
+
+
+def realign(hb1_taps):
+    """Moved strobes while carriers run, over RELEASE_OFFSET values at and around the short-offset limit."""
+    bench = Bench("realign", 67, hb1_taps)
+    model = bench.system
+    start = bench.power_on(offset=40)
+    carriers = [(0, 0), (1, 1), (2, 0), (2, 1), (3, 1)]
+    for antenna, carrier in carriers:
+        offset_hz = (-1) ** carrier * bench.random.uniform(2.0e6, 13.0e6)
+        bench.set_words(antenna, carrier, frequency_word(offset_hz), bench.random.getrandbits(32), 0x3400, start)
+    enables = sum(1 << (2 * antenna + carrier) for antenna, carrier in carriers)
+    bench.write(0, CARRIER_ENABLE, enables, start)
+    bench.align(bench.ring_idle_cycle() + 100)
+
+    # each alignment runs its carriers from period 1 and is moved in period 2; antenna 3 is in its drain with
+    # the enable low at every second strobe, so its valid falls after the strobe edge whatever the offset
+    trials = [(17, 150), (16, 270), (1, 333), (8, 201), (0, 444), (12, 97), (15, 390), (18, 260), (2, 120),
+              (5, 480)]
+    for trial, (offset, cycle) in enumerate(trials):
+        draining = trial % 2 == 1
+        feeder = Feeder(bench)
+        for target in range(1, 3):
+            feeder.pairs(target - 1, carriers, target, key=100 * trial + target)
+        if trial > 0 and not draining:
+            bench.write(0, CARRIER_ENABLE, enables, bench.at(0, 100))
+        feeder.flush(0)
+        bench.write(0, RELEASE_OFFSET, offset, bench.at(1, 200))
+        if draining:
+            bench.write(0, CARRIER_ENABLE, enables & ~0x80, bench.at(1, 300))
+        feeder.flush(1)
+        bench.align(model.boundary_cycle(2) + cycle)
+    feeder = Feeder(bench)
+    bench.write(0, CARRIER_ENABLE, enables, bench.at(0, 100))
+    for target in range(1, 4):
+        feeder.pairs(target - 1, carriers, target, key=5000 + target)
+    for period in range(0, 3):
+        feeder.flush(period)
+    bench.read_counters(bench.at(3, 60))
+    bench.write(0, CARRIER_ENABLE, 0, bench.at(3, 100))
+    bench.finish(model.boundary_time(6))
     return bench
 
 
@@ -950,6 +1077,7 @@ RUNS = {
     "reset_min": reset_min,
     "ring": ring,
     "wrap": wrap,
+    "realign": realign,
 }
 
 
@@ -957,13 +1085,15 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("runs", nargs="*", default=list(RUNS))
     parser.add_argument("--hb1-taps", type=int, default=11)
+    parser.add_argument("--out", type=pathlib.Path, default=CASES, help="folder for the case files")
     parser.add_argument("--debug", type=pathlib.Path, help="folder for full expected samples (not committed)")
     arguments = parser.parse_args()
+    arguments.out.mkdir(parents=True, exist_ok=True)
     if arguments.debug:
         arguments.debug.mkdir(parents=True, exist_ok=True)
     for name in arguments.runs:
         bench = RUNS[name](arguments.hb1_taps)
-        bench.write_files(arguments.debug)
+        bench.write_files(arguments.out, arguments.debug)
         for note in bench.system.notes:
             print(f"{name}: {note}")
         print(f"{name}: {len(bench.system.lines)} commands, ends at {bench.system.end_time / 1e6:.1f} us")
