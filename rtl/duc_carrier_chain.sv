@@ -214,16 +214,17 @@ module duc_carrier_chain #(
     assign mixer_i    = phase[1] ? second_odd_previous : second_center_i;
     assign mixer_q    = phase[1] ? second_odd : second_center_q;
 
-    // the phase steps at the end of every even cycle from cycle 20 of a run
+    // The low half of the phase steps at the end of every odd cycle from
+    // cycle 19 of a run, and the high half one cycle later.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             nco_active  <= 1'b0;
             nco_advance <= 1'b0;
         end else begin
-            if (cycle == 9'd19) begin
+            if (cycle == 9'd18) begin
                 nco_active <= run;
             end
-            nco_advance <= cycle[0] && ((cycle == 9'd19) ? run : nco_active);
+            nco_advance <= !cycle[0] && ((cycle == 9'd18) ? run : nco_active);
         end
     end
 

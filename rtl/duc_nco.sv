@@ -26,44 +26,100 @@ module duc_nco
 
     logic [31:0] frequency;
     logic [31:0] phase_offset;
-    logic [31:0] phase;
-
-    // One adder serves the run and the lead-in. During the lead-in the
-    // start phase PHASE + FREQ * nco_base is built most significant bit first.
-    logic [31:0] phase_base;
-    logic [31:0] phase_addend;
-
-    always_comb begin
-        if (phase_step) begin
-            phase_base = {phase[30:0], 1'b0};
-        end else begin
-            phase_base = phase;
-        end
-
-        if (phase_add) begin
-            phase_addend = phase_offset;
-        end else if (phase_step && !phase_bit) begin
-            phase_addend = 32'd0;
-        end else begin
-            phase_addend = frequency;
-        end
-    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             frequency    <= 32'd0;
             phase_offset <= 32'd0;
-            phase        <= 32'd0;
+        end else if (word_load) begin
+            frequency    <= frequency_word;
+            phase_offset <= phase_word;
+        end
+    end
+
+    // ---------------------------------------------------------------
+    // Phase accumulator
+    // ---------------------------------------------------------------
+    // One adder serves the run and the lead-in. During the lead-in the
+    // start phase PHASE + FREQ * nco_base is built most significant bit
+    // first. The adder is split into halves, and the high half repeats
+    // each step of the low half one cycle later with its carry and the
+    // bit that a doubling moves across, so every cycle holds a 16-bit add.
+    logic [15:0] phase_low;
+    logic [15:0] phase_high;
+    logic        low_carry;
+    logic        low_top;
+    logic        high_step;
+    logic        high_bit;
+    logic        high_add;
+    logic        high_advance;
+
+    logic [15:0] low_base;
+    logic [15:0] low_addend;
+    logic [16:0] low_sum;
+    logic [15:0] high_base;
+    logic [15:0] high_addend;
+
+    always_comb begin
+        if (phase_step) begin
+            low_base = {phase_low[14:0], 1'b0};
         end else begin
-            if (word_load) begin
-                frequency    <= frequency_word;
-                phase_offset <= phase_word;
-            end
+            low_base = phase_low;
+        end
+
+        if (phase_add) begin
+            low_addend = phase_offset[15:0];
+        end else if (phase_step && !phase_bit) begin
+            low_addend = 16'd0;
+        end else begin
+            low_addend = frequency[15:0];
+        end
+
+        if (high_step) begin
+            high_base = {phase_high[14:0], low_top};
+        end else begin
+            high_base = phase_high;
+        end
+
+        if (high_add) begin
+            high_addend = phase_offset[31:16];
+        end else if (high_step && !high_bit) begin
+            high_addend = 16'd0;
+        end else begin
+            high_addend = frequency[31:16];
+        end
+    end
+
+    assign low_sum = 17'(low_base) + 17'(low_addend);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            phase_low    <= 16'd0;
+            phase_high   <= 16'd0;
+            low_carry    <= 1'b0;
+            low_top      <= 1'b0;
+            high_step    <= 1'b0;
+            high_bit     <= 1'b0;
+            high_add     <= 1'b0;
+            high_advance <= 1'b0;
+        end else begin
+            low_carry    <= low_sum[16];
+            low_top      <= phase_low[15];
+            high_step    <= phase_step;
+            high_bit     <= phase_bit;
+            high_add     <= phase_add;
+            high_advance <= advance;
 
             if (phase_clear) begin
-                phase <= 32'd0;
-            end else if (phase_step || phase_add || advance) begin
-                phase <= phase_base + phase_addend;
+                phase_low  <= 16'd0;
+                phase_high <= 16'd0;
+            end else begin
+                if (phase_step || phase_add || advance) begin
+                    phase_low <= low_sum[15:0];
+                end
+                if (high_step || high_add || high_advance) begin
+                    phase_high <= high_base + high_addend + 16'(low_carry);
+                end
             end
         end
     end
@@ -79,8 +135,8 @@ module duc_nco
     logic signed [15:0] value_signed;
     logic signed [15:0] sine_early;
 
-    assign quadrant = phase[31:30];
-    assign angle    = phase[29:22];
+    assign quadrant = phase_high[15:14];
+    assign angle    = phase_high[13:6];
 
     always_comb begin
         if (lookup_sine) begin
