@@ -116,12 +116,15 @@ the antenna's first carrier enters ``run``, and sample ``n`` at edge
 the last carrier leaves ``drain``. Antennas whose carriers start at one
 boundary deliver their samples in the same cycles.
 
-A realignment stops every carrier in mid-period. ``dacN_valid`` then falls at
-the 34th ``clk_dsp`` edge after the strobe edge. When ``RELEASE_OFFSET`` is 16
-or less and a carrier of the antenna is enabled, boundary 0 comes first and
-``dacN_valid`` falls at the 31st edge after boundary 0 instead. The samples
-from the strobe edge until ``dacN_valid`` falls are not defined. A dsp reset
-sets ``dacN_valid`` and ``dacN_data`` low at once.
+A realignment stops every carrier in mid-period. From the fourth ``clk_dsp``
+edge after the strobe edge, HB3 takes zero in place of every combined I and Q
+value. It takes the I value of combined sample ``m`` at edge ``27 + 2m`` after
+the boundary at which the antenna's first carrier entered ``run`` and the Q
+value one edge later, so the Q value of one sample can be zeroed alone. The
+samples keep their numbering and timing, and ``dacN_valid`` falls at the 34th
+edge after the strobe edge, whatever ``RELEASE_OFFSET`` is and whether or not
+a carrier starts a new lead-in at boundary 0. A dsp reset sets ``dacN_valid``
+and ``dacN_data`` low at once.
 
 6 Register ring
 ===============

@@ -312,7 +312,6 @@ module duc_antenna #(
     duc_output_stage u_output (
         .clk       (clk_dsp),
         .rst_n     (rst_dsp_n),
-        .cycle     (cycle),
         .run       (run),
         .carrier0  (carrier0),
         .carrier1  (carrier1),

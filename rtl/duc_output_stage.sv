@@ -6,7 +6,6 @@
 module duc_output_stage (
     input  logic               clk,
     input  logic               rst_n,
-    input  logic [8:0]         cycle,
     input  logic [1:0]         run,
     input  logic signed [15:0] carrier0,
     input  logic signed [15:0] carrier1,
@@ -17,26 +16,21 @@ module duc_output_stage (
     // Carrier sample j of a run arrives as I in cycle 26 + 2j after its
     // boundary and as Q one cycle later. Output sample n is registered at
     // the end of cycle 30 + n, so dac_valid follows car_run from there on.
-    localparam logic [8:0] COMBINE_CYCLE = 9'd25;
-    localparam logic [8:0] OUTPUT_CYCLE  = 9'd30;
+    localparam logic [4:0] VALID_DELAY = 5'd30;
 
-    // combiner
-    logic [1:0]         carrier_on;
+    // ---------------------------------------------------------------
+    // Combiner
+    // ---------------------------------------------------------------
+    // A carrier counts only while its run register is high. A chain
+    // stopped by a realignment holds its last output, which is dropped
+    // here from the first cycle.
     logic signed [15:0] term0;
     logic signed [15:0] term1;
     logic signed [16:0] combined_sum;
     logic signed [15:0] combined;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            carrier_on <= 2'd0;
-        end else if (cycle == COMBINE_CYCLE) begin
-            carrier_on <= run;
-        end
-    end
-
-    assign term0        = carrier_on[0] ? carrier0 : 16'sd0;
-    assign term1        = carrier_on[1] ? carrier1 : 16'sd0;
+    assign term0        = run[0] ? carrier0 : 16'sd0;
+    assign term1        = run[1] ? carrier1 : 16'sd0;
     assign combined_sum = 17'(term0) + 17'(term1);
 
     always_comb begin
@@ -49,7 +43,9 @@ module duc_output_stage (
         end
     end
 
+    // ---------------------------------------------------------------
     // HB3, 61.44 to 122.88 Msps, shifting every cycle
+    // ---------------------------------------------------------------
     logic signed [15:0] final_odd;
     logic signed [15:0] final_odd_previous;
     logic signed [15:0] final_center_q;
@@ -68,12 +64,46 @@ module duc_output_stage (
         .center_far  (final_center_i)
     );
 
+    // ---------------------------------------------------------------
+    // Valid and output phase
+    // ---------------------------------------------------------------
+    // dac_valid takes the state of the run registers VALID_DELAY cycles
+    // after it changes, so it falls that long after the last carrier
+    // stops, also at a realignment, and a start and stop closer than
+    // that leave it low. The output phase is set when the first carrier
+    // starts and then only alternates, so that HB3 drains in order while
+    // the period count restarts at a realignment.
+    logic       running;
+    logic [4:0] valid_wait;
+    logic       odd_cycle;
+    logic       valid_next;
+
+    assign running    = |run;
+    assign valid_next = (valid_wait == VALID_DELAY) ? running : dac_valid;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            valid_wait <= 5'd0;
+            odd_cycle  <= 1'b0;
+        end else begin
+            if ((running == dac_valid) || (valid_wait == VALID_DELAY)) begin
+                valid_wait <= 5'd0;
+            end else begin
+                valid_wait <= valid_wait + 5'd1;
+            end
+
+            if (running && !dac_valid && (valid_wait == 5'd0)) begin
+                odd_cycle <= 1'b1;
+            end else begin
+                odd_cycle <= !odd_cycle;
+            end
+        end
+    end
+
     // DAC register, centre phase at even cycles and odd phase at odd cycles
-    logic        valid_next;
     logic [31:0] output_word;
 
-    assign valid_next  = (cycle == OUTPUT_CYCLE) ? (|run) : dac_valid;
-    assign output_word = cycle[0] ? {final_odd, final_odd_previous} : {final_center_q, final_center_i};
+    assign output_word = odd_cycle ? {final_odd, final_odd_previous} : {final_center_q, final_center_i};
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
