@@ -25,53 +25,46 @@ STAGE = $(MAKE) --no-print-directory -f flow/stages.mk \
 	BUILD_DIR=$(BUILD_DIR) RTL_FILES="$(RTL_FILES)" HB1_TAPS=$(HB1_TAPS)
 
 .PHONY: all help ci ci-place early-inputs check-floorplan check-floorplan-case
-.PHONY: antenna-synth antenna-floorplan antenna-pdn antenna-global-place antenna-place
-.PHONY: antenna-image antenna-abstract
-.PHONY: top-synth top-floorplan top-pdn top-global-place top-place top-image
+.PHONY: clock-tree-report clock-tree-report-case signoff signoff-antenna signoff-top
 
-all: antenna-image top-image
+ANTENNA_STAGES := synth floorplan pdn global-place place image cts global-route route final gds \
+                  final-image abstract abstract-placed
+TOP_STAGES     := synth floorplan pdn global-place place image cts global-route route final gds \
+                  final-image
+
+.PHONY: $(addprefix antenna-,$(ANTENNA_STAGES)) $(addprefix top-,$(TOP_STAGES))
+
+all: antenna-gds antenna-abstract top-gds top-final-image antenna-final-image
 
 help:
 	@echo "antenna-STAGE, top-STAGE   stages: synth floorplan pdn global-place place image"
-	@echo "antenna-abstract           LEF and Liberty of the placed partition"
+	@echo "                           cts global-route route final gds final-image"
+	@echo "antenna-abstract           LEF and Liberty of the routed partition"
+	@echo "antenna-abstract-placed    the same of the placed partition"
 	@echo "ci-place                   partition through placement, with its checks"
 	@echo "early-inputs               what signoff --early reads at each level"
 	@echo "check-floorplan            placed levels against the floorplan and scan targets"
+	@echo "clock-tree-report          clk_dsp tree of both routed levels against its targets"
+	@echo "signoff                    every level to GDS, sign-off and the project's checks"
 
 # ---------------------------------------------------------------
 # Antenna partition
 # ---------------------------------------------------------------
-antenna-synth:
-	$(STAGE) LEVEL=$(PARTITION) synth
-antenna-floorplan:
-	$(STAGE) LEVEL=$(PARTITION) floorplan
-antenna-pdn:
-	$(STAGE) LEVEL=$(PARTITION) pdn
-antenna-global-place:
-	$(STAGE) LEVEL=$(PARTITION) global_place
-antenna-place:
-	$(STAGE) LEVEL=$(PARTITION) place
-antenna-image:
-	$(STAGE) LEVEL=$(PARTITION) image
-antenna-abstract:
-	$(STAGE) LEVEL=$(PARTITION) abstract
+$(addprefix antenna-,$(ANTENNA_STAGES)): antenna-%:
+	$(STAGE) LEVEL=$(PARTITION) $(subst -,_,$*)
 
 # ---------------------------------------------------------------
 # Top level
 # ---------------------------------------------------------------
-# The top places on the abstract of the placed partition.
+# The top is built on the routed partition's abstract and streams its GDS.
 top-synth:
 	$(STAGE) LEVEL=$(TOP) synth
-top-floorplan: antenna-abstract
-	$(STAGE) LEVEL=$(TOP) floorplan
-top-pdn: antenna-abstract
-	$(STAGE) LEVEL=$(TOP) pdn
-top-global-place: antenna-abstract
-	$(STAGE) LEVEL=$(TOP) global_place
-top-place: antenna-abstract
-	$(STAGE) LEVEL=$(TOP) place
-top-image: antenna-abstract
-	$(STAGE) LEVEL=$(TOP) image
+
+$(addprefix top-,$(filter-out synth gds,$(TOP_STAGES))): top-%: antenna-abstract
+	$(STAGE) LEVEL=$(TOP) $(subst -,_,$*)
+
+top-gds: antenna-abstract antenna-gds
+	$(STAGE) LEVEL=$(TOP) gds
 
 # ---------------------------------------------------------------
 # Floorplan check
@@ -90,6 +83,59 @@ check-floorplan: antenna-place top-place
 # The check must fail on settings that break the targets.
 check-floorplan-case: antenna-place
 	! $(call check_floorplan,$(PARTITION),5_place,&& . tests/cases/floorplan_bad_partition.env)
+
+# ---------------------------------------------------------------
+# Clock-tree report
+# ---------------------------------------------------------------
+# Each routed level at the slow and fast corners; the report fails on
+# every missed target, and must fail on a partition whose tree is too long.
+CLOCK_REPORT = $(OPENROAD) -no_init -threads $(THREADS) -exit scripts/clock_tree_report.tcl
+
+define clock_tree_report
+(eval "$$($(STAGE) LEVEL=$(1) settings)" && export CORNER=$(2) $(3) && \
+ $(CLOCK_REPORT) > $(BUILD_DIR)/$(1)/reports/clock_tree_$(2)$(4).txt 2>&1; \
+ status=$$?; grep -v '^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components' \
+ $(BUILD_DIR)/$(1)/reports/clock_tree_$(2)$(4).txt; exit $$status)
+endef
+
+clock-tree-report: antenna-final antenna-abstract top-final
+	$(call clock_tree_report,$(PARTITION),slow)
+	$(call clock_tree_report,$(PARTITION),fast)
+	$(call clock_tree_report,$(TOP),slow)
+	$(call clock_tree_report,$(TOP),fast)
+
+clock-tree-report-case: antenna-abstract top-final
+	! $(call clock_tree_report,$(TOP),slow,&& export PARTITION_LATENCY_DIR=tests/cases/clock_tree_long,_case)
+
+# ---------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------
+# Every level from its sources to GDS, the sign-off of both, and the
+# project's own checks; scripts/checks.mk adds those of the scripts.
+-include scripts/checks.mk
+
+SIGNOFF_DIR ?= build/signoff-runs
+SIGNOFF_RUN  = signoff run -j $(THREADS) -D flow=$(BUILD_DIR)
+
+signoff-antenna: antenna-gds antenna-abstract
+	$(SIGNOFF_RUN) signoff/duc_antenna.toml --out $(SIGNOFF_DIR)/antenna
+
+signoff-top: top-gds top-final
+	$(SIGNOFF_RUN) signoff/caracara_duc.toml --out $(SIGNOFF_DIR)/top
+
+# Own checks run after both sign-off runs even where one fails, and the
+# target fails if anything did.
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-antenna || status=1; \
+	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory clock-tree-report || status=1; \
+	$(MAKE) --no-print-directory clock-tree-report-case || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	if $(MAKE) --no-print-directory -n own-checks > /dev/null 2>&1; then \
+		$(MAKE) --no-print-directory own-checks || status=1; \
+	fi; \
+	exit $$status
 
 # ---------------------------------------------------------------
 # CI
@@ -120,10 +166,10 @@ ci:
 	@tail -n 12 $(CI_DIR)/ci-place.log
 	@test "$$(cat $(CI_DIR)/top-function.rc)" = 0
 	@test "$$(cat $(CI_DIR)/ci-place.rc)" = 0
-	@echo "CI: partition function checks, abstract and top synthesis in parallel"
+	@echo "CI: partition function checks, placed abstract and top synthesis in parallel"
 	@( signoff run signoff/duc_antenna.toml --only lock,design,bench,mutants \
 	     --out $(CI_DIR)/antenna-function > $(CI_DIR)/antenna-function.log 2>&1; echo $$? > $(CI_DIR)/antenna-function.rc ) & \
-	 ( $(MAKE) --no-print-directory antenna-abstract top-synth THREADS=6 > $(CI_DIR)/top-synth.log 2>&1; echo $$? > $(CI_DIR)/top-synth.rc ) & \
+	 ( $(MAKE) --no-print-directory antenna-abstract-placed top-synth THREADS=6 > $(CI_DIR)/top-synth.log 2>&1; echo $$? > $(CI_DIR)/top-synth.rc ) & \
 	 wait
 	@tail -n 12 $(CI_DIR)/antenna-function.log
 	@tail -n 6 $(CI_DIR)/top-synth.log

@@ -103,7 +103,13 @@ if {$mode eq "shift"} {
     # Scan pins
     set dsp_scan_in [scan_ports in $dsp_scan]
     if {$mode eq "flow"} {
-        set dsp_scan_in [concat $dsp_scan_in [get_ports {scan_en scan_mode}]]
+        # The flow leaves the scan controls free so that their nets get
+        # repaired. Their late edge counts from the clock pin, since their
+        # paths into the fronthaul and ring domains keep the 8 ns crossing
+        # bound, which ignores clock latency but not the arrival at a
+        # reference pin; their early edge counts from the mean arrival.
+        set_input_delay -clock clk_dsp -max [expr {0.4 * $dsp_period}] [get_ports {scan_en scan_mode}]
+        set_input_delay {*}$dsp -min 0.0 -add_delay [get_ports {scan_en scan_mode}]
     }
     set_input_delay  {*}$dsp -max [expr {0.4 * $dsp_period}] $dsp_scan_in
     set_input_delay  {*}$dsp -min 0.0                         $dsp_scan_in

@@ -4,21 +4,44 @@
 # ---------------------------------------------------------------
 
 source flow/platform.tcl
+source flow/reports.tcl
 set design $::env(DESIGN)
 set out $::env(BUILD_DIR)/$design
 set corner $::env(CORNER)
+set stage  $::env(ABSTRACT_STAGE)
+set views  $out/$::env(ABSTRACT_DIR)
 
 # One corner a session: with several loaded, every view would take the
 # slow corner's clock-to-output and hide hold misses at the top.
 read_views $::env(MACROS) $corner
-read_db $out/5_place.odb
-set ::env(FLOW_SDC_MODE) abstract
-read_sdc $::env(SDC)
-set_wire_parasitics
-estimate_parasitics -placement
+read_db $out/$stage.odb
 
-write_timing_model -library_name ${design}_$corner -cell_name $design \
-    $out/abstract/${design}_$corner.lib
+# The abstract mode sets no driving cell, which the timing model would
+# otherwise count into every arc.
+set ::env(FLOW_SDC_MODE) abstract
+if {$stage eq "9_final"} {
+    set ::clock_tree_built 1
+    read_sdc $::env(SDC)
+    extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+} else {
+    read_sdc $::env(SDC)
+    set_wire_parasitics
+    estimate_parasitics -placement
+}
+
+# Late clock arrival at the flops of each clock, for the top's balance;
+# before the tree the clocks are ideal and arrive at 0.
+set report [open $views/${design}_latency_$corner.txt w]
+foreach clock [get_clocks *] {
+    if {$stage eq "9_final"} {
+        puts $report "[get_name $clock] [clock_arrivals $clock]"
+    } else {
+        puts $report "[get_name $clock] [llength [all_registers -clock_pins -clock $clock]] 0.0 0.0 0.0"
+    }
+}
+close $report
+
+write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $out/abstract/$design.lef
+    write_abstract_lef -bloat_occupied_layers $views/$design.lef
 }

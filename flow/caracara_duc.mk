@@ -9,6 +9,13 @@ MACROS                     = RM_IHPSG13_2P_512x32_c2_bm_bist duc_antenna
 MIN_LAYER                  = Metal1
 MAX_LAYER                  = TopMetal1
 
+# Partition views: abstract from the routed partition, abstract_placed
+# from its placement for early work
+PARTITION_VIEWS           ?= abstract
+BLOCK_VIEWS                = $(foreach file,duc_antenna.lef duc_antenna_slow.lib duc_antenna_typ.lib \
+                             duc_antenna_fast.lib,$(BUILD_DIR)/duc_antenna/$(PARTITION_VIEWS)/$(file))
+BLOCK_LAYOUTS              = $(BUILD_DIR)/duc_antenna/9_final.gds
+
 # ---------------------------------------------------------------
 # Synthesis
 # ---------------------------------------------------------------
@@ -35,6 +42,7 @@ FLOORPLAN_MACRO_HALO       = 12.0
 FLOORPLAN_CLOCK_GATES      = sg13g2_slgcp_1
 FLOORPLAN_ROOT_OFFSET      = 30.0
 FLOORPLAN_FH_PIN_PITCH     = 3.36
+FLOORPLAN_SCAN_PIN_PITCH   = 1.44
 FLOORPLAN_WEST_PINS        = ring_* frame_strobe rst_* scan_en scan_mode clk_ring \
                              scan_in[20] scan_in[21] scan_in[22] scan_in[23] \
                              scan_out[20] scan_out[21] scan_out[22] scan_out[23]
@@ -56,3 +64,31 @@ PLACE_DENSITY              = 0.60
 PLACE_SCAN_CHAINS          = 20:clk_dsp 21:clk_dsp 22:clk_fh 23:clk_ring
 PLACE_SCAN_ENABLE          = scan_en
 PLACE_SCAN_MAX_LENGTH      = 820
+
+# ---------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------
+# Trunk buffers drive about 250 um of wire each; leaf clusters of 8
+# sinks meet the kit's fanout limit of 8.
+CTS_TRUNK_BUFFER           = sg13g2_buf_16
+CTS_TRUNK_PITCH            = 250
+CTS_CLUSTER_SIZE           = 8
+CTS_CLUSTER_DIAMETER       = 60
+CTS_BUFFER_DISTANCE        = 150
+CTS_BUFFERS                = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+CTS_ROOT_BUFFER            = sg13g2_buf_16
+CTS_DELAY_CELL             = sg13g2_dlygate4sd3_1
+CTS_FINE_CELL              = sg13g2_buf_2
+CTS_HOLD_MARGIN            = 0.05
+
+# The leaves are balanced to the partition's own tree latency.
+CTS_INPUTS                 = $(BUILD_DIR)/duc_antenna/$(PARTITION_VIEWS)/duc_antenna_latency_slow.txt
+
+# ---------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------
+ROUTE_LAYER_ADJUSTMENTS    = Metal2:0.65 Metal3:0.5 Metal4:0.15 Metal5:0.15 TopMetal1:0.15
+ROUTE_FILL_CELLS           = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+ROUTE_END_ITERATION        = 64
+ROUTE_SETUP_MARGIN         = 0.0
+ROUTE_HOLD_MARGIN          = 0.15

@@ -51,3 +51,23 @@ PLACE_DENSITY              = 0.60
 PLACE_SCAN_CHAINS          = 0:clk_dsp 1:clk_dsp 2:clk_dsp 3:clk_dsp 4:clk_ring
 PLACE_SCAN_ENABLE          = scan_en
 PLACE_SCAN_MAX_LENGTH      = 820
+
+# ---------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------
+# Leaf clusters of 8 sinks meet the kit's fanout limit of 8.
+CTS_CLUSTER_SIZE           = 8
+CTS_CLUSTER_DIAMETER       = 60
+CTS_BUFFER_DISTANCE        = 150
+CTS_BUFFERS                = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+CTS_ROOT_BUFFER            = sg13g2_buf_16
+CTS_HOLD_MARGIN            = 0.05
+
+# ---------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------
+ROUTE_LAYER_ADJUSTMENTS    = Metal2:0.65 Metal3:0.5 Metal4:0.15 Metal5:0.15
+ROUTE_FILL_CELLS           = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+ROUTE_END_ITERATION        = 64
+ROUTE_SETUP_MARGIN         = 0.0
+ROUTE_HOLD_MARGIN          = 0.15

@@ -174,7 +174,11 @@ set west [port_names $::env(FLOORPLAN_WEST_PINS)]
 set west_y [expr {$half + ($half - [llength $west] * $pitch) / 2}]
 place_row $west $layer_h 0 $west_y 0 $pitch
 
-# Each partition's chains on the south edge, at the end away from its DAC pins
+# Each partition's chains on the south edge at the mouth of the channel
+# that its interface pins face, so that the chains run down the channel.
+# No row runs under a partition, so pins further along the edge would pull
+# their wires through the 7.56 um gap below it.
+set scan_pitch $::env(FLOORPLAN_SCAN_PIN_PITCH)
 foreach entry $partitions {
     lassign $entry inst orientation
     regexp {([0-9]+)$} [$inst getName] -> antenna
@@ -184,8 +188,10 @@ foreach entry $partitions {
     }
     set box [$inst getBBox]
     if {$orientation eq "MY"} {
-        place_row $names $layer_v [expr {[$box xMin] / 1000.0 + 40}] 0 $pitch 0
+        set mouth [expr {[$box xMax] / 1000.0 + $top_channel / 2 - $scan_pitch / 2}]
+        place_row $names $layer_v $mouth 0 [expr {-$scan_pitch}] 0
     } else {
-        place_row $names $layer_v [expr {[$box xMax] / 1000.0 - 40}] 0 [expr {-$pitch}] 0
+        set mouth [expr {[$box xMin] / 1000.0 - $top_channel / 2 + $scan_pitch / 2}]
+        place_row $names $layer_v $mouth 0 $scan_pitch 0
     }
 }

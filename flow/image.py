@@ -17,7 +17,7 @@ for macro in os.environ["MACROS"].split():
     if macro.startswith("RM_IHPSG13"):
         lefs.append(os.path.join(sram, macro + ".lef"))
     else:
-        lefs.append(os.path.join(build, macro, "abstract", macro + ".lef"))
+        lefs.append(os.path.join(build, macro, os.environ.get("PARTITION_VIEWS", "abstract"), macro + ".lef"))
 
 options = pya.LoadLayoutOptions()
 config = options.lefdef_config
@@ -37,7 +37,9 @@ config.produce_labels = False
 config.map_file = os.path.join(platform, "sg13g2.map")
 
 view = pya.LayoutView()
-view.load_layout(os.path.join(out, "reports", "place.def"), options, True)
+stage = os.environ["IMAGE_STAGE"]
+name = "place" if stage == "5_place" else "final"
+view.load_layout(os.path.join(out, "reports", stage + ".def"), options, True)
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
@@ -65,6 +67,6 @@ view.max_hier()
 view.zoom_fit()
 box = layout.top_cell().dbbox()
 # full picture for reading, small one for the README
-for name, width in (("place.png", 1600), ("place_small.png", 640)):
+for suffix, width in (("", 1600), ("_small", 640)):
     height = max(100, int(width * box.height() / box.width()))
-    view.save_image(os.path.join(out, "reports", name), width, height)
+    view.save_image(os.path.join(out, "reports", name + suffix + ".png"), width, height)

@@ -7,6 +7,7 @@ source flow/platform.tcl
 set out $::env(BUILD_DIR)/$::env(DESIGN)
 
 read_views $::env(MACROS) slow
-read_db $out/5_place.odb
+set stage $::env(IMAGE_STAGE)
+read_db $out/$stage.odb
 file mkdir $out/reports
-write_def $out/reports/place.def
+write_def $out/reports/$stage.def

@@ -39,7 +39,9 @@ proc macro_views {name} {
         }
         return $views
     }
-    set dir $::env(BUILD_DIR)/$name/abstract
+    set kind abstract
+    if {[info exists ::env(PARTITION_VIEWS)]} { set kind $::env(PARTITION_VIEWS) }
+    set dir $::env(BUILD_DIR)/$name/$kind
     set views [dict create lef $dir/$name.lef]
     foreach corner {slow fast typ} {
         dict set views lib,$corner $dir/${name}_$corner.lib

@@ -6,6 +6,16 @@
 include = "signoff/duc_antenna.limits.toml"
 design  = "designs/duc_antenna.json"
 
+# the flow's build folder; make passes its own with -D
+[vars]
+flow  = "build/flow"
+stage = "9_final"
+
+[files]
+synth = "$flow/duc_antenna/1_synth.v"
+odb   = "$flow/duc_antenna/$stage.odb"
+gds   = "$flow/duc_antenna/9_final.gds"
+
 # ---------------------------------------------------------------
 # Modes
 # ---------------------------------------------------------------
@@ -76,3 +86,30 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 workload = "test=workload"
 from_ns  = "workload_from_ns"
 to_ns    = "workload_to_ns"
+
+# ---------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are stitched after synthesis; the RTL ties each scan output low"
+
+# ---------------------------------------------------------------
+# Crossings
+# ---------------------------------------------------------------
+# lead-in fetch request and acknowledge, and the carrier run state to the
+# ring node, each through a two-flop synchroniser
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_fetch0.request", "u_fetch1.request", "u_fetch0.acknowledge_async", "u_fetch1.acknowledge_async",
+          "u_chain0.run", "u_chain1.run"]
+reason = "fetch request and acknowledge, carrier run state; two-flop synchroniser per bit"
+
+# NCO words and gain are held by the ring node while the request or its
+# acknowledge is high, and loaded after the synchronised acknowledge
+[[crossing]]
+scheme = "qualified"
+from   = ["phase_word", "frequency_word", "gain_word"]
+reason = "held while acknowledged; loaded only after the synchronised acknowledge"

@@ -1,0 +1,64 @@
+# ---------------------------------------------------------------
+# global_route.tcl
+# Global routing, antenna repair and fill
+# ---------------------------------------------------------------
+
+source flow/platform.tcl
+source flow/checks.tcl
+source flow/reports.tcl
+set design $::env(DESIGN)
+set out $::env(BUILD_DIR)/$design
+
+read_views $::env(MACROS)
+read_db $out/6_cts.odb
+set_dont_use $dont_use_cells
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set_wire_parasitics
+
+# Level hook, such as diodes at a block's pins
+set level_script flow/global_route_$design.tcl
+if {[file exists $level_script]} {
+    source $level_script
+}
+
+# Layer capacity
+# Metal2 and Metal3 carry the cell pins' escapes, so they are kept
+# light to shorten detailed routing.
+set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(MIN_LAYER)-$::env(MAX_LAYER)
+foreach adjustment $::env(ROUTE_LAYER_ADJUSTMENTS) {
+    lassign [split $adjustment :] layer value
+    set_global_routing_layer_adjustment $layer $value
+}
+
+# Routing and its congestion
+file mkdir $out/reports
+global_route -congestion_iterations 50 -congestion_report_file $out/reports/congestion.rpt -verbose
+
+# Repair on routed wire lengths
+# Extraction after routing found the clocks about 0.3 ns faster than these
+# estimates, and hold at the fast corner 0.08 ns worse, so hold is repaired
+# here with a wider margin than after the tree.
+estimate_parasitics -global_routing
+report_placed_timing $out/reports global_route_before_repair
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100 -setup_margin $::env(ROUTE_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/reports/congestion_repaired.rpt
+
+# Antennas
+repair_antennas -iterations 3 -ratio_margin 10
+check_antennas -report_file $out/reports/grt_antennas.txt
+
+# Fill
+# Plain fill only, because the decap cells break Metal1 spacing (M1.b).
+filler_placement $::env(ROUTE_FILL_CELLS)
+global_connect
+check_placement
+check_supplies {VDD VSS}
+
+estimate_parasitics -global_routing
+report_placed_timing $out/reports global_route
+write_db $out/7_global_route.odb
