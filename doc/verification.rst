@@ -15,7 +15,7 @@ One self-checking testbench (``tb/caracara_duc_tb.sv``) drives the pins of
 ``caracara_duc`` from a stimulus file and compares every DAC sample, every
 ``dacN_valid`` cycle and every ring byte that comes back with the model's
 expectation. The model and the bench were written from the Specification and
-the Interface, not from the RTL. The bench has nine runs, selected with
+the Interface, not from the RTL. The bench has ten runs, selected with
 ``+test=NAME``, and the same runs serve the sign-off command's bench, coverage,
 mutant, gate simulation and power checks at both levels.
 
@@ -49,9 +49,13 @@ of a crossing, so that every expected result is defined. It keeps completion
 events, headers and enable changes at least 40 ``clk_dsp`` cycles from a
 boundary and counter reads at least 40 cycles from a change of the counter. It
 allows no word write during a lead-in except the marked bursts of the ``ring``
-run, no frame across a boundary, and no strobe, frame or packet at the second
-to fourth edge after a reset. The order-free cases of the Interface, section 9,
-are therefore not exercised near their limits.
+run, no frame across a boundary, no write to ``RELEASE_OFFSET`` less than 1 us
+before a strobe, and no strobe, frame or packet at the second to fourth edge
+after a reset. A strobe is taken as expected only where the current
+``RELEASE_OFFSET`` places boundary 0 of the next radio frame (Specification,
+section 3.1). A ring reset cuts the packets in flight after the bytes that
+left node 4 before it. The order-free cases of the Interface, section 9, are
+therefore not exercised near their limits.
 
 3 Testbench
 ===========
@@ -72,7 +76,11 @@ DAC samples             From each segment's boundary plus the learned latency,
                         FNV-1a hash, and every 32 samples are compared with the
                         model's hash. A mismatch prints the 32 samples.
 dacN_valid              High in every cycle of a segment and low outside
-                        segments.
+                        segments. After a realignment it falls exactly at
+                        the strobe edge plus the learned latency plus 3, or
+                        at boundary 0 plus the learned latency where the
+                        offset is 16 or less and the antenna has a carrier
+                        enabled.
 Idle data               ``dacN_data`` is zero while ``dacN_valid`` is low.
 Release latency         Learned from the first rising ``dacN_valid``. Sample 0
                         must come 16 or more cycles after its boundary, and
@@ -83,9 +91,11 @@ Equal antennas          In the windows that the run names, ``dac1_data`` to
 Ring bytes              Each packet that must return leaves ``ring_out`` in
                         six consecutive cycles starting four ``clk_ring``
                         cycles after its first byte entered, and each byte
-                        matches the expected byte under its mask. No byte
-                        leaves without a packet outstanding, and
-                        ``ring_out_valid`` is never high during a ring reset.
+                        matches the expected byte under its mask. A packet
+                        cut by a ring reset returns the bytes that left
+                        node 4 before the reset and no more. No byte leaves
+                        without a packet outstanding, and ``ring_out_valid``
+                        is never high during a ring reset.
 Lead-in bursts          For writes sent across a lead-in, at least one is
                         refused, and a later read returns the last write that
                         was marked done.
@@ -96,15 +106,16 @@ End of run              Every packet has returned, every antenna with expected
                         hangs.
 ======================  =====================================================
 
-Samples near a cut are not compared. Around a realignment the bench skips the
-samples from 8 cycles before the cycle after the strobe edge to 16 cycles
-after that cycle plus the latency, since the Interface, section 5, leaves them
-undefined. Around a dsp reset it skips 2 cycles on either side of the reset.
+Samples near a cut are not compared. After a realignment the samples from the
+strobe edge to the fall of ``dacN_valid`` are not compared, since the
+Interface, section 5, leaves them undefined, and the chunk of 32 samples that
+holds the strobe edge is not compared either. Around a dsp reset the bench
+skips 2 cycles on either side of the reset.
 
 4 Runs
 ======
 
-The nine runs and what each checks are given in the following table. Every run
+The ten runs and what each checks are given in the following table. Every run
 starts with all three resets applied together at their minimum length and
 compares the DAC output of all four antennas with the model throughout.
 
@@ -114,7 +125,10 @@ Run           What it checks
 workload      All eight carriers from period 4, with frames sent 2 to 6
               periods ahead in shuffled order with random gaps, compared sample
               by sample. ``ANTENNA_STATUS`` and every counter are read. Gives
-              the throughput and latency figures and the power window.
+              the throughput and latency figures and the power window. After
+              the window, two periods of codes that hold every stream on a
+              rail and step it off by a few counts, so that the halfband odd
+              phases land 1 to 4 counts inside full scale.
 frames        Frames and stray words before the first strobe, truncated frames
               (five payload words resent whole, a header alone and seven
               payload words never resent), repeats of written slots with other
@@ -136,25 +150,31 @@ reset_dsp     A 400 ns dsp reset in traffic with a frame open across it, after
               new words were written to a running carrier. A strobe high from
               the first edge after the reset, which must not align, frames
               while unaligned, and reads of ``SCHEDULER_STATUS``,
-              ``PAIRS_MUTED``, ``ANTENNA_STATUS`` and a kept word. A second reset at 200 ns with a strobe at the fifth
-              edge, after which the carriers restart with the new words.
+              ``PAIRS_MUTED``, ``ANTENNA_STATUS`` and a kept word.
+              ``SCHEDULER_STATUS`` is also read at the first ring edge after
+              the reset pin falls. A second reset at 200 ns with a strobe at
+              the fifth edge, after which the carriers restart with the new
+              words.
 reset_fh      A 300 ns fh reset with a frame open, which loses the frames
               buffered for four periods and mutes them. A frame at the first
               edge after the reset is ignored and frames resent after it are
-              taken. Counters read zero afterwards. A second reset at 200 ns
-              with a frame at the fifth edge, which is accepted.
+              taken. Counters read zero afterwards, and ``FRAMES_ACCEPTED``
+              already at the first ring edge after each reset pin falls. A
+              second reset at 200 ns with a frame at the fifth edge, which is
+              accepted.
 reset_ring    A 300 ns ring reset during a carrier's lead-in. Every carrier
               stops through its drain, a packet at the first edge after the
               reset vanishes, and the ring registers read back zero while the
               counters keep their values. New words and a restart, then a
               second reset at 200 ns with a gain write at the fifth edge, which
               takes effect, and a new ``RELEASE_OFFSET`` that the running
-              alignment does not use.
+              alignment does not use. Six reads cut by a ring reset after 0 to
+              5 of their bytes have left the ring.
 reset_min     Resets of exactly 200 ns, swept. An fh reset in 7.3 ns steps over
               ten completion events, each losing the next period's slots. A dsp
               reset at 19 points from 0 to 256 cycles after a boundary, with a
-              completion in flight and a frame for the old window just after
-              it.
+              completion in flight or a frame ending at the first fh edge after
+              the reset, and a frame for the old window just after it.
               An fh reset at six points across the index update of a boundary,
               with a frame at the fifth edge judged against that index. A ring
               reset at twelve points in 55 ns steps across a lead-in fetch,
@@ -170,10 +190,22 @@ ring          A write and a read of one register in consecutive packets, eight
               across lead-ins, with reads between them in the third.
 wrap          Traffic across the sequence wrap from 2399 to 0, window edges
               across the wrap, enable changes at periods 2398 and 2401, and
-              ``SCHEDULER_STATUS`` at periods 1, 1201 and 2405. The strobe one
-              radio frame after the first changes nothing, and a moved strobe
-              in period 2416 realigns, after which frames buffered for the old
-              periods must not play.
+              ``SCHEDULER_STATUS`` at periods 1, 1201 and 2405. While idle,
+              bursts of 206,800 headers take ``DROPS_WINDOW``,
+              ``DROPS_TRUNCATED`` and ``DROPS_REPEAT`` past bit 15 and through
+              their wrap, read on both sides. ``RELEASE_OFFSET`` changes from
+              200 to 150 and a strobe where 150 places boundary 0 of the next
+              radio frame changes nothing. A moved strobe in period 2416
+              realigns, after which frames buffered for the old periods must
+              not play. A radio frame later, with carriers running and the
+              offset changed to 260, the strobe where the kept offset of 150
+              expects boundary 0 realigns.
+realign       Ten moved strobes, each in the second period of a run on four
+              antennas, with ``RELEASE_OFFSET`` of 0, 1, 2, 5, 8, 12, 15, 16,
+              17 and 18. The fall of every ``dacN_valid`` is checked to the
+              cycle. At every second strobe antenna 3 is in its drain with its
+              enable low, so its valid falls after the strobe edge whatever
+              the offset.
 ============  ================================================================
 
 The size of each run is given in the following table.
@@ -184,13 +216,16 @@ Run           RELEASE_OFFSET  Frames  Ring packets  Pin changes     Simulated ti
 workload      37              288     40            8               99 us
 frames        300             308     33            10              124 us
 startstop     120             234     59            8               178 us
-reset_dsp     64              172     32            16              99 us
-reset_fh      500             184     33            12              103 us
-reset_ring    230, then 17    92      49            12              101 us
+reset_dsp     64              172     33            16              99 us
+reset_fh      500             184     35            12              103 us
+reset_ring    230, then 17    92      66            24              126 us
 reset_min     0, then 77      209     112           150             463 us
 ring          5               76      106           8               118 us
-wrap          200             273     31            12              10,146 us
+wrap          200, 150, 260   356     48            14              20,113 us
+realign       0 to 40         230     44            28              141 us
 ============  ==============  ======  ============  ==============  ==============
+
+The frames of ``wrap`` do not count its 40 header bursts.
 
 5 Figures
 =========
@@ -220,7 +255,7 @@ cycles of release latency. The power check takes the activity of the
 
 The checks of the sign-off command that use the bench are given in the
 following table. Both configurations (``signoff/caracara_duc.toml`` and
-``signoff/duc_antenna.toml``) run the nine runs on the whole top level.
+``signoff/duc_antenna.toml``) run the ten runs on the whole top level.
 
 ============  ==============================================================
 Check         Use of the bench
@@ -238,21 +273,23 @@ power         switching activity of the ``workload`` run in its window
 7 Results
 =========
 
-The results seen for this revision of the RTL, testbench and cases are given
-in the following table.
+The results seen for this revision of the testbench and cases are given in the
+following table. The sign-off checks ran on the RTL of the partition's timing
+rework (halfband, mixer, gain, NCO and carrier chain), and the ten runs pass
+on the RTL before that rework as well.
 
 ==========================  ===========================================================
 Check                       Result
 ==========================  ===========================================================
-Cases                       regenerated with ``gen_cases.py`` at 15 taps, identical to
+Cases                       regenerated with ``gen_cases.py`` at 11 taps, identical to
                             the committed files
-Nine runs on the RTL        all pass with Verilator 5.046
+Ten runs on the RTL         all pass with Verilator 5.046
 dac_samples_per_cycle       1.0000
 release_latency_cycles      38 (sample 0 at 31 cycles, sample 7 at 38)
 Power window                26,751 to 89,251 ns
-bench, top configuration    pass, 10 s of simulation for the nine runs
-coverage, top               100% of 794 lines and 99.4% of 310 branches
-mutants, top                26 of 30 caught, and 14 of 20 in control logic
+bench, top configuration    pass, 7.0 s of simulation for the ten runs
+coverage, top               100% of 818 lines and 99.4% of 321 branches
+mutants, top                27 of 30 caught, and 16 of 20 in control logic
 gatesim                     not run
 power                       not run
 partition configuration     not run
@@ -260,9 +297,61 @@ partition configuration     not run
 
 The two uncovered branches are the scan bypass of the reset synchroniser and
 the saturation of a ring node's byte position, which only a packet longer than
-seven bytes reaches. The surviving mutants include the acknowledge of the index
-crossing to ``clk_ring``, a bit of the antenna gate's drain count, the fetch's
-phase add and word load, and reset values that no run observes.
+seven bytes reaches.
+
+The mutant counts before and after the runs of this revision are given in the
+following table. The draw follows the text of each expression, so the RTL
+rework replaced a few of the drawn mutants between the two columns.
+
+=====================  ==========  ==========
+Draw                   Before      After
+=====================  ==========  ==========
+all modules            26 of 30    27 of 30
+control logic          14 of 20    16 of 20
+=====================  ==========  ==========
+
+Of the earlier survivors, the lost reset of the fh reset's synchroniser into
+``clk_ring`` is caught by the counter read at the first ring edge after the fh
+reset pin falls, and the flipped saturation constant of HB1 by the rail
+periods of ``workload``. Both were also checked on the RTL before the rework
+by a copy with the mutant written in. The decoder's ``sample_valid`` stuck
+high and the fetch's ``word_load`` without reset were not drawn again, and
+survive such a copy, because every use of ``sample_valid`` in the partition is
+qualified by ``rel_stream`` or ``rel_first``, which the reader holds low with
+``rel_valid``, and because ``word_load`` is rewritten at the first partition
+edge, before any edge of the carrier clock that uses it.
+
+The survivors of the last run and the reason that no run reaches them are
+given in the following table.
+
+=================================  ==========================================================
+Mutant                             Why no run sees it
+=================================  ==========================================================
+``duc_period_counter``: cycle      The count is reloaded at the first change of
+never reset                        ``car_run`` or ``car_lead`` after the gate opens, and until
+                                   then it only reaches logic that takes ``car_run``, which
+                                   is low.
+``duc_event_crossing``: launch     Both only shorten the ``SCHEDULER_STATUS`` crossing, for
+stuck at 1 for toggle, and the     which the Interface gives an upper bound only. The
+acknowledge compare stuck at 1     scheduler never changes its status twice within 14
+(index crossing to ``clk_ring``)   cycles, longer than a ring cycle, and a zero-delay
+                                   simulation has no metastable sample.
+``duc_clock_gate``: test enable    The carrier gate differs only while the carrier is off. Its
+inverted at a carrier gate         chain is then flushed by the drain or is flushed by the
+                                   next lead-in, and the combiner takes zero for it. A
+                                   ``scan_en`` pulse in function mode cannot show it either,
+                                   and it would shift the scan flops of the final netlist.
+``duc_nco``: ``high_add`` never    A stale pulse can only act at the first carrier clock edge
+reset                              after a dsp reset, and the lead-in that follows clears
+                                   and recomputes the phase.
+``duc_word_fetch``: phase add      The step count stands at 33 outside the computation only
+without the state compare          after a lead-in cut at that cycle by a realignment, and
+                                   the next lead-in clears the phase before it is used.
+``duc_scheduler``: a bit of the    The antenna gate closes about 64 cycles after the
+drain count stuck at 0             boundary instead of 129. ``dacN_valid`` is low,
+                                   ``dacN_data`` is zero and HB3 has drained by cycle 50,
+                                   so only power differs.
+=================================  ==========================================================
 
 8 Not covered yet
 =================
@@ -271,9 +360,10 @@ The following cases are not covered by any run:
 
 * Scan mode is never entered, so the reset bypass, the gate test enable and
   the chains are not simulated, and ``scan_out`` is not checked.
-* HB1 is tested at 15 taps only.
-* The 16-bit counters never reach their top bits, so no counter wraps.
-* No ring packet is cut by a reset in mid-packet.
+* HB1 is tested at 11 taps only.
+* ``FRAMES_ACCEPTED`` and ``PAIRS_MUTED`` never reach bit 15, since both count
+  at most a few events a period. The three drop counters pass it and wrap in
+  ``wrap``.
 * The order-free windows of the Interface, section 9, are not approached. No
   completion meets its own slot's release, no header meets the fall of the
   aligned flag, and no enable write or counter read comes close to a boundary
@@ -283,12 +373,12 @@ The following cases are not covered by any run:
 * The bursts of the ``ring`` run write phase words that differ below bit 22
   with a frequency word of zero, so the DAC output does not show which write
   the fetch took. Only the done bits and the read-back value are checked.
-* No strobe follows a change of ``RELEASE_OFFSET`` or a ring reset while the
-  scheduler is aligned. The system model takes any strobe one radio frame after
-  its alignment as expected, while the RTL checks it against the current
-  offset (Specification, section 3.1), so the model would have to change
-  before such a run is added.
-* No realignment happens while a carrier runs with ``RELEASE_OFFSET`` of 1 to
-  16. There ``dacN_valid`` stays high until 31 cycles after boundary 0
-  (Interface, section 5), past the end of the bench's cut window, so the bench
-  would report a failure.
+* No strobe follows a ring reset while the scheduler is aligned. A changed
+  ``RELEASE_OFFSET`` before a strobe is covered by ``wrap`` in both directions.
+* No frame ends at the last fh edge before a dsp reset. Such a frame was
+  complete before the reset, so it must count in ``FRAMES_ACCEPTED``, but the
+  RTL counts it as a window drop, because the receiver handles each word one
+  edge after it is taken and the aligned flag is then already cleared. A
+  variant of ``reset_min`` whose every second swept frame ends there fails on
+  ``FRAMES_ACCEPTED`` (28 expected, 23 read after five such frames) and is not
+  in the runs until the RTL or the Specification settles this case.
