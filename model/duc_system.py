@@ -25,9 +25,13 @@ SLOT_CLASSES = 16
 RESET_MIN_PS = 200_000
 OFFSET_SETTLE_PS = 1_000_000
 
-# dacN_valid falls this many cycles after the strobe edge later than sample 0 follows its boundary
-REALIGN_FALL = 3
-SHORT_OFFSET = 16
+# Edges after the boundary at which an antenna's first carrier enters run: HB3 takes the I value of combined
+# sample m at HB3_TAKE_EDGE + 2m, and sample 0 leaves at DAC_FIRST_EDGE. A realignment zeroes what HB3 takes
+# from REALIGN_ZERO_EDGE after the strobe edge, and dacN_valid falls at REALIGN_VALID_EDGE after it.
+HB3_TAKE_EDGE = 27
+DAC_FIRST_EDGE = 31
+REALIGN_ZERO_EDGE = 4
+REALIGN_VALID_EDGE = 34
 
 # Crossings are kept this far from a boundary, so their latency never decides an outcome.
 MARGIN_CYCLES = 40
@@ -388,12 +392,7 @@ class System:
     def realign(self, cycle):
         if self.enable_time is not None and self.now - self.enable_time < MARGIN_CYCLES * DSP_PS:
             raise ScenarioError(f"{self.name}: enable change just before the strobe edge at cycle {cycle}")
-        boundary_zero = cycle + STROBE_SETTLE + self.offset
-        falls = {}
-        for antenna in range(4):
-            enabled = (self.enable >> (2 * antenna)) & 3
-            falls[antenna] = boundary_zero if self.offset <= SHORT_OFFSET and enabled else cycle + REALIGN_FALL
-        self.cut_everything(cycle, falls)
+        self.cut_everything(cycle, realign=True)
         self.aligned = False
         self.clear_slot_tables()
         self.receiver_aligned_fall()
@@ -850,14 +849,14 @@ class System:
             state.run.stop = number
             state.run = None
 
-    def cut_everything(self, cycle, falls=None):
-        """Stop every carrier at cycle; falls gives per antenna the base cycle of the valid fall (None for a reset)."""
+    def cut_everything(self, cycle, realign=False):
+        """Stop every carrier at cycle, by a realignment at its strobe edge or by a dsp reset."""
         for antenna in range(4):
             for carrier in range(2):
                 state = self.carriers[antenna][carrier]
                 if state.run is not None:
                     state.run.stop = state.run.start + len(state.run.blocks)
-                    state.run.cut = (cycle, falls[antenna] if falls else -1)
+                    state.run.cut = (cycle, realign)
                 state.state = OFF
                 state.stop = False
                 state.run = None
@@ -896,7 +895,13 @@ class System:
                                                   run.freq, run.phase, run.gain, run.start))
             if run.cut is not None:
                 cut = run.cut
-        samples = signal.antenna_stream(carrier_runs, self.hb1_taps)
+        zero_from = None
+        valid_end = None
+        if cut is not None and cut[1]:
+            first = self.boundary_cycle(origin, epoch)
+            zero_from = cut[0] + REALIGN_ZERO_EDGE - first - HB3_TAKE_EDGE
+            valid_end = cut[0] + REALIGN_VALID_EDGE - first - DAC_FIRST_EDGE
+        samples = self.antenna_samples(carrier_runs, zero_from, valid_end)
         found = []
         position = 0
         while position < len(samples):
@@ -907,15 +912,44 @@ class System:
             hashes = []
             while position < len(samples) and samples[position][0]:
                 chunk = samples[position:position + CHUNK]
-                if not all(valid for valid, _ in chunk):
+                valid = [flag for flag, _ in chunk]
+                if not all(valid) and (position + valid.index(False) != valid_end or any(valid[valid.index(False):])):
                     raise ScenarioError(f"{self.name}: valid changes inside a chunk")
-                hashes.append(chunk_hash([data for _, data in chunk]))
-                position += CHUNK
+                length = valid.index(False) if not all(valid) else len(chunk)
+                hashes.append(chunk_hash([data for _, data in chunk[:length]]))
+                position += length
             period, rest = divmod(start, 2 * signal.NCO_STEPS_PER_PERIOD)
             boundary = self.boundary_cycle(origin + period, epoch) + rest
             found.append({"boundary": boundary, "hashes": hashes, "cut": cut, "samples": samples[start:position],
                           "epoch": epoch, "period": origin + period})
+            position = (position + CHUNK - 1) // CHUNK * CHUNK
         return found
+
+    def antenna_samples(self, runs, zero_from=None, valid_end=None):
+        """DAC samples of one antenna; a realignment zeroes HB3's input from half-sample slot zero_from (2m for
+        the I value of combined sample m, 2m + 1 for its Q value) and ends valid at sample valid_end."""
+        if zero_from is None:
+            return signal.antenna_stream(runs, self.hb1_taps)
+        periods = max(run.stop for run in runs)
+        length = signal.NCO_STEPS_PER_PERIOD * periods
+        carriers = [[(0, 0)] * length for _ in range(2)]
+        for run in runs:
+            stream = signal.carrier_stream(run.blocks, run.freq, run.phase, run.gain, run.k0, self.hb1_taps)
+            first = signal.NCO_STEPS_PER_PERIOD * run.start
+            last = signal.NCO_STEPS_PER_PERIOD * run.stop
+            carriers[run.carrier][first:last] = stream[: last - first]
+        combined = []
+        for index, (a, b) in enumerate(zip(carriers[0], carriers[1])):
+            in_phase = 0 if 2 * index >= zero_from else signal.sat16(a[0] + b[0])
+            quadrature = 0 if 2 * index + 1 >= zero_from else signal.sat16(a[1] + b[1])
+            combined.append((in_phase, quadrature))
+        out = []
+        for n, (in_phase, quadrature) in enumerate(signal.halfband(combined, signal.tables.HB3_TAPS)):
+            valid = n < valid_end and any(signal.DAC_SAMPLES_PER_PERIOD * run.start <= n
+                                          < signal.DAC_SAMPLES_PER_PERIOD * run.stop for run in runs)
+            data = ((quadrature & 0xFFFF) << 16) | (in_phase & 0xFFFF) if valid else 0
+            out.append((valid, data))
+        return out
 
     # -----------------------------------------------------------
     # Output files
@@ -943,9 +977,9 @@ class System:
         lines.append(f"D {first_dependent_sample()} {CHUNK}")
         for antenna in range(4):
             for segment in segments[antenna]:
-                cut = segment["cut"]
-                cut_cycle, fall = (cut if cut is not None else (-1, -1))
-                lines.append(f"A {antenna} {segment['boundary']} {len(segment['hashes'])} {cut_cycle} {fall}")
+                cut_cycle, realign = segment["cut"] if segment["cut"] is not None else (-1, False)
+                reset_cut = -1 if realign else cut_cycle
+                lines.append(f"A {antenna} {segment['boundary']} {len(segment['samples'])} {reset_cut} {int(realign)}")
                 lines.extend(f"{value:016x}" for value in segment["hashes"])
         for mask, start, length in self.equal_windows:
             lines.append(f"Q {mask} {start} {length}")

@@ -183,9 +183,9 @@ module caracara_duc_tb;
     int              first_dependent = 7;
     int              chunk           = 32;
     longint          segment_boundary [4][$];
-    int              segment_chunks   [4][$];
+    longint          segment_samples  [4][$];
     longint          segment_cut      [4][$];
-    longint          segment_fall     [4][$];
+    bit              segment_realign  [4][$];
     int              segment_first    [4][$];
     longint unsigned hash_value       [$];
     int              equal_mask       [$];
@@ -288,7 +288,7 @@ module caracara_duc_tb;
         longint boundary;
         int     count;
         longint cut;
-        longint fall;
+        int     realign;
         longint unsigned value;
 
         file = $fopen(case_path(".dac"), "r");
@@ -306,13 +306,13 @@ module caracara_duc_tb;
             end else if (kind == "D") begin
                 items = $fscanf(file, "%d %d", first_dependent, chunk);
             end else if (kind == "A") begin
-                items = $fscanf(file, "%d %d %d %d %d", antenna, boundary, count, cut, fall);
+                items = $fscanf(file, "%d %d %d %d %d", antenna, boundary, count, cut, realign);
                 segment_boundary[antenna].push_back(boundary);
-                segment_chunks[antenna].push_back(count);
+                segment_samples[antenna].push_back(count);
                 segment_cut[antenna].push_back(cut);
-                segment_fall[antenna].push_back(fall);
+                segment_realign[antenna].push_back(realign != 0);
                 segment_first[antenna].push_back(hash_value.size());
-                for (int position = 0; position < count; position++) begin
+                for (int position = 0; position < (count + chunk - 1) / chunk; position++) begin
                     items = $fscanf(file, "%h", value);
                     hash_value.push_back(value);
                 end
@@ -620,33 +620,21 @@ module caracara_duc_tb;
         return segment_boundary[antenna][item] + latency;
     endfunction
 
-    // A segment cut by a realignment keeps dacN_valid high until its fall, a fixed distance from the strobe
-    // edge or from the new boundary 0, and its samples from the strobe edge on are not defined. Around a dsp
-    // reset nothing is checked for a few cycles.
-    function automatic bit cut_by_realign(input int antenna, input int item);
-        return segment_cut[antenna][item] >= 0 && segment_fall[antenna][item] >= 0;
-    endfunction
-
+    // A segment ends where the model's output ends, also where a realignment drops dacN_valid, and its last
+    // chunk may be short. Around a dsp reset nothing is checked for a few cycles.
     function automatic longint cut_start(input int antenna, input int item);
         if (segment_cut[antenna][item] < 0) begin
             return -1;
         end
-        return segment_cut[antenna][item] - (cut_by_realign(antenna, item) ? 0 : RESET_SLACK);
-    endfunction
-
-    function automatic longint cut_end(input int antenna, input int item);
-        if (cut_by_realign(antenna, item)) begin
-            return segment_fall[antenna][item] + latency;
-        end
-        return segment_cut[antenna][item] + RESET_SLACK;
+        return segment_cut[antenna][item] - RESET_SLACK;
     endfunction
 
     function automatic longint segment_end(input int antenna, input int item);
         longint finish;
 
-        finish = segment_start(antenna, item) + longint'(chunk) * segment_chunks[antenna][item];
+        finish = segment_start(antenna, item) + segment_samples[antenna][item];
         if (segment_cut[antenna][item] >= 0 && cut_start(antenna, item) < finish) begin
-            finish = cut_end(antenna, item);
+            finish = segment_cut[antenna][item] + RESET_SLACK;
         end
         return finish;
     endfunction
@@ -720,10 +708,6 @@ module caracara_duc_tb;
             offset = cycle - segment_start(antenna, item);
             cut    = cut_start(antenna, item);
             if (cut >= 0 && cycle >= cut) begin
-                if (cut_by_realign(antenna, item) && valid !== 1'b1) begin
-                    fail_later($sformatf("dac%0d_valid fell at cycle %0d, %0d cycles after the strobe edge, expected at cycle %0d",
-                                         antenna, cycle, cycle - segment_cut[antenna][item], cut_end(antenna, item)));
-                end
                 return;
             end
             if (valid !== 1'b1) begin
@@ -736,24 +720,24 @@ module caracara_duc_tb;
             end
             running_hash[antenna] = (running_hash[antenna] ^ {32'd0, data}) * HASH_PRIME;
             chunk_samples[antenna][position] = data;
-            if (position == chunk - 1) begin
+            if (position == chunk - 1 || offset == segment_samples[antenna][item] - 1) begin
                 first = segment_first[antenna][item] + int'(offset / chunk);
                 if (running_hash[antenna] != hash_value[first] && dump_antenna < 0) begin
                     report($sformatf("dac%0d samples %0d to %0d of the output from boundary cycle %0d:",
-                                     antenna, offset - chunk + 1, offset, segment_boundary[antenna][item]));
-                    for (int sample = 0; sample < chunk; sample++) begin
-                        report($sformatf("  %0d: %08h", offset - chunk + 1 + sample, chunk_samples[antenna][sample]));
+                                     antenna, offset - position, offset, segment_boundary[antenna][item]));
+                    for (int sample = 0; sample <= position; sample++) begin
+                        report($sformatf("  %0d: %08h", offset - position + sample, chunk_samples[antenna][sample]));
                     end
                     fail_later($sformatf("dac%0d differs from the model in samples %0d to %0d from boundary cycle %0d",
-                                         antenna, offset - chunk + 1, offset, segment_boundary[antenna][item]));
+                                         antenna, offset - position, offset, segment_boundary[antenna][item]));
                 end
             end
         end else if (valid === 1'b0) begin
             quiet_until[antenna] = (item < segment_boundary[antenna].size()) ? segment_start(antenna, item) : 64'h7fff_ffff_ffff_ffff;
         end else begin
-            if (item > 0 && cut_by_realign(antenna, item - 1)) begin
-                fail_later($sformatf("dac%0d_valid high at cycle %0d, %0d cycles after the strobe edge, expected to fall at cycle %0d",
-                                     antenna, cycle, cycle - segment_cut[antenna][item - 1], cut_end(antenna, item - 1)));
+            if (item > 0 && segment_realign[antenna][item - 1]) begin
+                fail_later($sformatf("dac%0d_valid high at cycle %0d, after a realignment ended the output at cycle %0d",
+                                     antenna, cycle, segment_end(antenna, item - 1)));
             end
             fail_later($sformatf("dac%0d_valid high where the model has no output", antenna));
         end
