@@ -65,9 +65,9 @@ check-views: $(ANTENNA_CHECKS)/$(PARTITION).spef $(TOP_CHECKS)/$(TOP).spef
 # Scan shift
 # ---------------------------------------------------------------
 # Cell models from the Liberty functions; the clock gate, which that
-# leaves out, comes from scan_shift_cells.v and the SRAMs stay as port
+# leaves out, comes from clock_gate_cell.v and the SRAMs stay as port
 # lists, since no chain passes through them.
-SCAN_CELLS = build/checks/cells/liberty_cells.v build/checks/cells/sram_ports.v scripts/scan_shift_cells.v
+SCAN_CELLS = build/checks/cells/liberty_cells.v build/checks/cells/sram_ports.v scripts/clock_gate_cell.v
 VERILATOR_FLAGS = --binary --timing -j $(CHECK_THREADS) -Wno-fatal -Wno-lint -Wno-style \
 	--top-module scan_shift_tb -o sim
 
@@ -172,3 +172,43 @@ check-tm2-case:
 		$(PLATFORM_LEF)/sg13g2_tech.lef > $(CHECK_DIR)/cases/tm2_spacing.log 2>&1; cat $(CHECK_DIR)/cases/tm2_spacing.log
 	grep -q "^TM2.bR: .* 1 errors" $(CHECK_DIR)/cases/tm2_spacing.log
 	grep -q "^TOP METAL SPACING FAILED" $(CHECK_DIR)/cases/tm2_spacing.log
+
+# ---------------------------------------------------------------
+# Four-state simulation
+# ---------------------------------------------------------------
+# Icarus 13 on the RTL, each level elaborated by yosys-slang, and on the
+# netlists with cell models from the Liberty. The memories use the kit's
+# own models.
+RTL_CHECKS   = build/checks/rtl
+SRAM_MODELS  = $(foreach name,$(SRAM_NAMES),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/$(name).v) \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+ICARUS_FLAGS = -g2012 -DFUNCTIONAL -s four_state_tb
+
+$(RTL_CHECKS)/%_rtl.v: scripts/four_state.tcl $(RTL_FILES) flow/%.mk
+	@mkdir -p $(@D)
+	$(call level_settings,$*) && RTL_FILES="$(RTL_FILES)" FOUR_STATE_RTL=$@ \
+		$(CHECK_TIMEOUT) $(YOSYS) -q -c scripts/four_state.tcl > $(RTL_CHECKS)/$*_rtl.log 2>&1 \
+		|| { tail -20 $(RTL_CHECKS)/$*_rtl.log; exit 1; }
+
+# Compile and run in a directory, which must end with the given verdict
+define four_state
+	@mkdir -p $(1)
+	@$(IVERILOG) -V 2>/dev/null | grep -q "^Icarus Verilog version 13\." \
+		|| { echo "FAIL $(IVERILOG) on PATH is not Icarus 13"; exit 1; }
+	$(CHECK_TIMEOUT) $(IVERILOG) $(ICARUS_FLAGS) -o $(1)/four_state.vvp scripts/clock_gate_cell.v $(2) \
+		scripts/four_state_tb.sv > $(1)/four_state_build.log 2>&1 || { tail -20 $(1)/four_state_build.log; exit 1; }
+	$(CHECK_TIMEOUT) $(VVP) -n $(1)/four_state.vvp $(3) > $(1)/four_state.log 2>&1; tail -n 22 $(1)/four_state.log
+	@grep -q "^FOUR-STATE CHECK $(4)" $(1)/four_state.log
+endef
+
+NETLIST_MODELS = build/checks/cells/liberty_cells.v
+
+check-four-state: $(RTL_CHECKS)/$(PARTITION)_rtl.v $(RTL_CHECKS)/$(TOP)_rtl.v $(NETLIST_MODELS) \
+		$(ANTENNA_CHECKS)/$(PARTITION).v $(TOP_CHECKS)/$(TOP).v
+	$(call four_state,$(RTL_CHECKS),$(SRAM_MODELS) $(RTL_CHECKS)/$(PARTITION)_rtl.v $(RTL_CHECKS)/$(TOP)_rtl.v,,PASSED)
+	$(call four_state,$(TOP_CHECKS),$(SRAM_MODELS) $(NETLIST_MODELS) $(ANTENNA_CHECKS)/$(PARTITION).v $(TOP_CHECKS)/$(TOP).v,,PASSED)
+
+# The RTL with rst_dsp_n never asserted must show unknown DAC outputs.
+check-four-state-case: $(RTL_CHECKS)/$(PARTITION)_rtl.v $(RTL_CHECKS)/$(TOP)_rtl.v
+	$(call four_state,$(RTL_CHECKS)/case,$(SRAM_MODELS) $(RTL_CHECKS)/$(PARTITION)_rtl.v $(RTL_CHECKS)/$(TOP)_rtl.v,$$(cat tests/cases/four_state_no_dsp_reset.args),FAILED)
+	grep -q "dac[0-3]_valid is x" $(RTL_CHECKS)/case/four_state.log
