@@ -71,3 +71,5 @@ ROUTE_FILL_CELLS           = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fi
 ROUTE_END_ITERATION        = 64
 ROUTE_SETUP_MARGIN         = 0.0
 ROUTE_HOLD_MARGIN          = 0.15
+ROUTE_SLEW_MARGIN          = 20
+ROUTE_CAP_MARGIN           = 40

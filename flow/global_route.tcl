@@ -36,13 +36,15 @@ file mkdir $out/reports
 global_route -congestion_iterations 50 -congestion_report_file $out/reports/congestion.rpt -verbose
 
 # Repair on routed wire lengths
+# Extraction read up to a third more load on the SRAM outputs than these
+# estimates, so slew and load are repaired with margins.
 # Extraction after routing found the clocks about 0.3 ns faster than these
 # estimates, and hold at the fast corner 0.08 ns worse, so hold is repaired
 # here with a wider margin than after the tree.
 estimate_parasitics -global_routing
 report_placed_timing $out/reports global_route_before_repair
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
 repair_timing -setup -repair_tns 100 -setup_margin $::env(ROUTE_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
 detailed_placement

@@ -96,6 +96,13 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are stitched after synthesis; the RTL ties each scan output low"
 
+# The partition's resets arrive synchronised from the top, which takes
+# scan_mode itself; the pin stays for a uniform scan interface.
+[[allow]]
+what   = "unread_input"
+names  = ["scan_mode"]
+reason = "resets arrive synchronised from the top, which applies the scan-mode reset bypass"
+
 # ---------------------------------------------------------------
 # Crossings
 # ---------------------------------------------------------------
