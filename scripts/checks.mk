@@ -28,8 +28,9 @@ KIT_LIB         = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 SRAM_LIB        = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 SRAM_NAMES      = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 
-# A level's flow settings as shell exports
-level_settings = eval "$$($(STAGE) LEVEL=$(1) settings)"
+# A level's flow settings as shell exports. make is named plainly, since
+# a recipe line that expands $(MAKE) runs even under make -n.
+level_settings = eval "$$(make --no-print-directory -f flow/stages.mk BUILD_DIR=$(BUILD_DIR) LEVEL=$(1) settings)"
 
 .PHONY: own-checks own-check-cases check-views check-scan check-scan-case
 .PHONY: check-four-state check-four-state-case check-tm2 check-tm2-case
@@ -177,11 +178,12 @@ check-tm2-case:
 # Four-state simulation
 # ---------------------------------------------------------------
 # Icarus 13 on the RTL, each level elaborated by yosys-slang, and on the
-# netlists with cell models from the Liberty. The memories use the kit's
-# own models.
+# netlists, with the kit's own cell and memory models.
 RTL_CHECKS   = build/checks/rtl
 SRAM_MODELS  = $(foreach name,$(SRAM_NAMES),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/$(name).v) \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+KIT_MODELS   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(SRAM_MODELS)
 ICARUS_FLAGS = -g2012 -DFUNCTIONAL -s four_state_tb
 
 $(RTL_CHECKS)/%_rtl.v: scripts/four_state.tcl $(RTL_FILES) flow/%.mk
@@ -195,20 +197,18 @@ define four_state
 	@mkdir -p $(1)
 	@$(IVERILOG) -V 2>/dev/null | grep -q "^Icarus Verilog version 13\." \
 		|| { echo "FAIL $(IVERILOG) on PATH is not Icarus 13"; exit 1; }
-	$(CHECK_TIMEOUT) $(IVERILOG) $(ICARUS_FLAGS) -o $(1)/four_state.vvp scripts/clock_gate_cell.v $(2) \
+	$(CHECK_TIMEOUT) $(IVERILOG) $(ICARUS_FLAGS) -o $(1)/four_state.vvp $(KIT_MODELS) $(2) \
 		scripts/four_state_tb.sv > $(1)/four_state_build.log 2>&1 || { tail -20 $(1)/four_state_build.log; exit 1; }
 	$(CHECK_TIMEOUT) $(VVP) -n $(1)/four_state.vvp $(3) > $(1)/four_state.log 2>&1; tail -n 22 $(1)/four_state.log
 	@grep -q "^FOUR-STATE CHECK $(4)" $(1)/four_state.log
 endef
 
-NETLIST_MODELS = build/checks/cells/liberty_cells.v
-
-check-four-state: $(RTL_CHECKS)/$(PARTITION)_rtl.v $(RTL_CHECKS)/$(TOP)_rtl.v $(NETLIST_MODELS) \
+check-four-state: $(RTL_CHECKS)/$(PARTITION)_rtl.v $(RTL_CHECKS)/$(TOP)_rtl.v \
 		$(ANTENNA_CHECKS)/$(PARTITION).v $(TOP_CHECKS)/$(TOP).v
-	$(call four_state,$(RTL_CHECKS),$(SRAM_MODELS) $(RTL_CHECKS)/$(PARTITION)_rtl.v $(RTL_CHECKS)/$(TOP)_rtl.v,,PASSED)
-	$(call four_state,$(TOP_CHECKS),$(SRAM_MODELS) $(NETLIST_MODELS) $(ANTENNA_CHECKS)/$(PARTITION).v $(TOP_CHECKS)/$(TOP).v,,PASSED)
+	$(call four_state,$(RTL_CHECKS),$(RTL_CHECKS)/$(PARTITION)_rtl.v $(RTL_CHECKS)/$(TOP)_rtl.v,,PASSED)
+	$(call four_state,$(TOP_CHECKS),$(ANTENNA_CHECKS)/$(PARTITION).v $(TOP_CHECKS)/$(TOP).v,,PASSED)
 
 # The RTL with rst_dsp_n never asserted must show unknown DAC outputs.
 check-four-state-case: $(RTL_CHECKS)/$(PARTITION)_rtl.v $(RTL_CHECKS)/$(TOP)_rtl.v
-	$(call four_state,$(RTL_CHECKS)/case,$(SRAM_MODELS) $(RTL_CHECKS)/$(PARTITION)_rtl.v $(RTL_CHECKS)/$(TOP)_rtl.v,$$(cat tests/cases/four_state_no_dsp_reset.args),FAILED)
+	$(call four_state,$(RTL_CHECKS)/case,$(RTL_CHECKS)/$(PARTITION)_rtl.v $(RTL_CHECKS)/$(TOP)_rtl.v,$$(cat tests/cases/four_state_no_dsp_reset.args),FAILED)
 	grep -q "dac[0-3]_valid is x" $(RTL_CHECKS)/case/four_state.log

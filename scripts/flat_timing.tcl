@@ -115,7 +115,7 @@ foreach {check delay} {setup max hold min} {
     set worst [expr {[sta::worst_slack_cmd $delay] * 1e9}]
     set total [expr {[sta::total_negative_slack_cmd $delay] * 1e9}]
     puts [format "%-10s %-6s %-6s %-6s %10.3f %12.3f" all $mode $corner $check $worst $total]
-    if {$worst < 0} { fail "design $check: worst slack $worst ns" }
+    if {$worst < 0} { fail [format "design %s: worst slack %.3f ns" $check $worst] }
 }
 
 # Worst path of each check, for the log

@@ -42,7 +42,9 @@ set routed 0
 foreach net [$block getNets] {
     if {[$net getWire] ne "NULL"} { set routed 1; break }
 }
+if {[info exists ::env(VIEWS_EXTRACT)]} { set routed $::env(VIEWS_EXTRACT) }
 if {$routed} {
+    define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $out/$design.spef
 } else {

@@ -3,9 +3,6 @@
 # Scan chain lengths of a level's database
 # ---------------------------------------------------------------
 
-source flow/platform.tcl
-source flow/scan.tcl
-
 set design   $::env(DESIGN)
 set database $::env(SCAN_DB)
 set out      $::env(SCAN_OUT)
@@ -99,10 +96,11 @@ foreach index [lsort -integer [array names chain_clock]] {
     set problem ""
     while {$length < 100000} {
         set loads [chain_loads $net]
-        if {[llength $loads] != 1} {
-            if {![reaches_port $net $scan_out]} { set problem "[llength $loads] scan loads after $length flops" }
+        if {[llength $loads] > 1} {
+            set problem "forks into [llength $loads] scan inputs after $length flops"
             break
         }
+        if {![llength $loads]} break
         lassign [lindex $loads 0] kind inst bit
         if {$kind eq "flop"} {
             incr length
@@ -117,11 +115,11 @@ foreach index [lsort -integer [array names chain_clock]] {
             set net [[$inst findITerm "scan_out\[$bit\]"] getNet]
         }
     }
-    if {!$length || ![reaches_port $net $scan_out]} {
-        append problem " does not reach scan_out\[$index\]"
+    if {$problem eq "" && (!$length || ![reaches_port $net $scan_out])} {
+        set problem "ends after $length flops away from scan_out\[$index\]"
     }
     if {$problem ne ""} {
-        puts "FAIL chain $index:$problem"
+        puts "FAIL chain $index $problem"
         incr failures
     }
     puts [format "chain %-3d %-9s %5d flops" $index $clock $length]
