@@ -192,14 +192,16 @@ $(RTL_CHECKS)/%_rtl.v: scripts/four_state.tcl $(RTL_FILES) flow/%.mk
 		$(CHECK_TIMEOUT) $(YOSYS) -q -c scripts/four_state.tcl > $(RTL_CHECKS)/$*_rtl.log 2>&1 \
 		|| { tail -20 $(RTL_CHECKS)/$*_rtl.log; exit 1; }
 
-# Compile and run in a directory, which must end with the given verdict
+# Compile and run in a directory, with the arguments of an optional case
+# file, to the given verdict
 define four_state
 	@mkdir -p $(1)
 	@$(IVERILOG) -V 2>/dev/null | grep -q "^Icarus Verilog version 13\." \
 		|| { echo "FAIL $(IVERILOG) on PATH is not Icarus 13"; exit 1; }
 	$(CHECK_TIMEOUT) $(IVERILOG) $(ICARUS_FLAGS) -o $(1)/four_state.vvp $(KIT_MODELS) $(2) \
 		scripts/four_state_tb.sv > $(1)/four_state_build.log 2>&1 || { tail -20 $(1)/four_state_build.log; exit 1; }
-	$(CHECK_TIMEOUT) $(VVP) -n $(1)/four_state.vvp $(3) > $(1)/four_state.log 2>&1; tail -n 22 $(1)/four_state.log
+	$(if $(3),. $(3) &&) $(CHECK_TIMEOUT) $(VVP) -n $(1)/four_state.vvp $$FOUR_STATE_ARGS \
+		> $(1)/four_state.log 2>&1; tail -n 22 $(1)/four_state.log
 	@grep -q "^FOUR-STATE CHECK $(4)" $(1)/four_state.log
 endef
 
@@ -210,5 +212,5 @@ check-four-state: $(RTL_CHECKS)/$(PARTITION)_rtl.v $(RTL_CHECKS)/$(TOP)_rtl.v \
 
 # The RTL with rst_dsp_n never asserted must show unknown DAC outputs.
 check-four-state-case: $(RTL_CHECKS)/$(PARTITION)_rtl.v $(RTL_CHECKS)/$(TOP)_rtl.v
-	$(call four_state,$(RTL_CHECKS)/case,$(RTL_CHECKS)/$(PARTITION)_rtl.v $(RTL_CHECKS)/$(TOP)_rtl.v,$$(cat tests/cases/four_state_no_dsp_reset.args),FAILED)
+	$(call four_state,$(RTL_CHECKS)/case,$(RTL_CHECKS)/$(PARTITION)_rtl.v $(RTL_CHECKS)/$(TOP)_rtl.v,tests/cases/four_state_no_dsp_reset.env,FAILED)
 	grep -q "dac[0-3]_valid is x" $(RTL_CHECKS)/case/four_state.log
