@@ -69,10 +69,12 @@ if {[llength $unannotated]} {
 # ---------------------------------------------------------------
 # Constraints
 # ---------------------------------------------------------------
+# A placed level has no clock tree yet, so its clocks stay ideal. With a
+# tree, the SDC's port budgets count from the propagated clocks.
 set ::env(SIGNOFF_MODE) $mode
+set ::clock_tree_built [expr {$::env(FLAT_CLOCKS) eq "propagated"}]
 read_sdc $::env(FLAT_SDC)
-# A placed level has no clock tree yet, so its clocks stay ideal.
-if {$::env(FLAT_CLOCKS) eq "propagated"} {
+if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 if {[info exists ::env(FLAT_SDC_EXTRA)] && $::env(FLAT_SDC_EXTRA) ne ""} {
