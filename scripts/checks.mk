@@ -122,7 +122,8 @@ check-scan-case: $(SCAN_CELLS) $(ANTENNA_DB)
 # ---------------------------------------------------------------
 # The top with every partition copy as its netlist and parasitics, one
 # session for each mode and corner. Placed levels have no clock tree, so
-# their clocks stay ideal.
+# their clocks stay ideal. A warning, such as a SPEF name that matches
+# nothing, fails the run.
 FLAT_CLOCKS ?= $(if $(filter $(FINAL_STAGE),$(CHECK_STAGE)),propagated,ideal)
 FLAT_DIR     = $(TOP_CHECKS)/flat
 
@@ -137,7 +138,8 @@ check-flat-timing: check-views
 		$(flat_env) FLAT_MODE=$$mode FLAT_CORNER=$$corner \
 			$(CHECK_TIMEOUT) $(STA) -no_init -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$${mode}_$$corner.log 2>&1; \
 		grep -q "^FLAT TIMING PASSED" $(FLAT_DIR)/$${mode}_$$corner.log || status=1; \
-		grep -E "^(clock |clk_|all |FAIL|FLAT|Error)" $(FLAT_DIR)/$${mode}_$$corner.log; \
+		grep -E "^(clock |clk_|all |FAIL|FLAT|Error|Warning)" $(FLAT_DIR)/$${mode}_$$corner.log; \
+		! grep -q "^Warning" $(FLAT_DIR)/$${mode}_$$corner.log || status=1; \
 	done; done; exit $$status
 
 # Five nanoseconds of clk_dsp setup uncertainty must show as a setup miss.
