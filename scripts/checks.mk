@@ -72,7 +72,7 @@ SCAN_CELLS = build/checks/cells/liberty_cells.v build/checks/cells/sram_ports.v 
 VERILATOR_FLAGS = --binary --timing -j $(CHECK_THREADS) -Wno-fatal -Wno-lint -Wno-style \
 	--top-module scan_shift_tb -o sim
 
-build/checks/cells/liberty_cells.v build/checks/cells/sram_ports.v:
+build/checks/cells/liberty_cells.v build/checks/cells/sram_ports.v &:
 	@mkdir -p $(@D)
 	$(YOSYS) -q -p "read_liberty -ignore_miss_func $(KIT_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib; \
 		write_verilog -noattr $(@D)/liberty_cells.v"
