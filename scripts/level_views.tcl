@@ -36,16 +36,15 @@ write_verilog -remove_cells $physical $out/$design.v
 # ---------------------------------------------------------------
 # Parasitics
 # ---------------------------------------------------------------
-# A placed database gets the flow's wire estimate, a routed one is
-# extracted with the platform's rules.
+# A placed database gets the flow's wire estimate, and a routed one is
+# extracted with the rules of the flow's final step.
 set routed 0
 foreach net [$block getNets] {
     if {[$net getWire] ne "NULL"} { set routed 1; break }
 }
-if {[info exists ::env(VIEWS_EXTRACT)]} { set routed $::env(VIEWS_EXTRACT) }
 if {$routed} {
     define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
     write_spef $out/$design.spef
 } else {
     set_wire_parasitics
