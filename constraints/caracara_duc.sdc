@@ -103,13 +103,7 @@ if {$mode eq "shift"} {
     # Scan pins
     set dsp_scan_in [scan_ports in $dsp_scan]
     if {$mode eq "flow"} {
-        # The flow leaves the scan controls free so that their nets get
-        # repaired. Their late edge counts from the clock pin, since their
-        # paths into the fronthaul and ring domains keep the 8 ns crossing
-        # bound, which ignores clock latency but not the arrival at a
-        # reference pin; their early edge counts from the mean arrival.
-        set_input_delay -clock clk_dsp -max [expr {0.4 * $dsp_period}] [get_ports {scan_en scan_mode}]
-        set_input_delay {*}$dsp -min 0.0 -add_delay [get_ports {scan_en scan_mode}]
+        set dsp_scan_in [concat $dsp_scan_in [get_ports {scan_en scan_mode}]]
     }
     set_input_delay  {*}$dsp -max [expr {0.4 * $dsp_period}] $dsp_scan_in
     set_input_delay  {*}$dsp -min 0.0                         $dsp_scan_in
@@ -204,6 +198,14 @@ set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_dsp]
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_dsp] -to [get_clocks clk_ring]
 # The clocks are unrelated, so no hold check applies between them.
 set_false_path -hold -from [get_clocks clk_dsp] -to [get_clocks clk_ring]
+
+# The flow's own mode leaves the scan controls free. Both sign-off modes
+# hold them by case analysis, so their paths into the fronthaul and ring
+# domains exist only here, where the crossing bound above would also count
+# the latency of the reference register at the mean clk_dsp arrival.
+if {$mode eq "flow"} {
+    set_false_path -from [get_ports {scan_en scan_mode}] -to [get_clocks {clk_fh clk_ring}]
+}
 
 # Receiver counts cross to the ring clock in Gray code.
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_fh] -to [get_clocks clk_ring]
