@@ -1025,9 +1025,9 @@ def wrap(hb1_taps):
     return bench
 
 
-def realign(hb1_taps):
-    """Moved strobes while carriers run, over RELEASE_OFFSET values at and around the short-offset limit."""
-    bench = Bench("realign", 67, hb1_taps)
+def realign(hb1_taps, name="realign", trials=None, early=(28, 29, 30, 31)):
+    """Moved strobes while carriers run, over offsets of 0 to 18, and strobes just after the carriers start."""
+    bench = Bench(name, 67, hb1_taps)
     model = bench.system
     start = bench.power_on(offset=40)
     carriers = [(0, 0), (1, 1), (2, 0), (2, 1), (3, 1)]
@@ -1040,8 +1040,9 @@ def realign(hb1_taps):
 
     # each alignment runs its carriers from period 1 and is moved in period 2; antenna 3 is in its drain with
     # the enable low at every second strobe, so its valid falls after the strobe edge whatever the offset
-    trials = [(17, 150), (16, 270), (1, 333), (8, 201), (0, 444), (12, 97), (15, 390), (18, 260), (2, 120),
-              (5, 480)]
+    if trials is None:
+        trials = [(17, 150), (16, 270), (1, 333), (8, 201), (0, 444), (12, 97), (15, 390), (18, 260), (2, 120),
+                  (5, 480)]
     for trial, (offset, cycle) in enumerate(trials):
         draining = trial % 2 == 1
         feeder = Feeder(bench)
@@ -1055,6 +1056,15 @@ def realign(hb1_taps):
             bench.write(0, CARRIER_ENABLE, enables & ~0x80, bench.at(1, 300))
         feeder.flush(1)
         bench.align(model.boundary_cycle(2) + cycle)
+
+    # strobes just after the boundary at which the carriers enter run, around the rise of dacN_valid
+    bench.write(0, CARRIER_ENABLE, enables, bench.at(0, 100))
+    for trial, cycle in enumerate(early):
+        feeder = Feeder(bench)
+        feeder.pairs(0, carriers, 1, key=200 * trial + 1)
+        bench.write(0, RELEASE_OFFSET, 40 + trial, bench.at(0, 200))
+        feeder.flush(0)
+        bench.align(model.boundary_cycle(1) + cycle)
     feeder = Feeder(bench)
     bench.write(0, CARRIER_ENABLE, enables, bench.at(0, 100))
     for target in range(1, 4):
@@ -1065,6 +1075,11 @@ def realign(hb1_taps):
     bench.write(0, CARRIER_ENABLE, 0, bench.at(3, 100))
     bench.finish(model.boundary_time(6))
     return bench
+
+
+def realign_early(hb1_taps):
+    """Moved strobes less than 28 cycles after the carriers enter run, before dacN_valid has risen."""
+    return realign(hb1_taps, "realign_early", trials=[(5, 200)], early=(27, 10, 0))
 
 
 RUNS = {
@@ -1078,6 +1093,7 @@ RUNS = {
     "ring": ring,
     "wrap": wrap,
     "realign": realign,
+    "realign_early": realign_early,
 }
 
 
