@@ -84,7 +84,8 @@
       "+test=reset_min",
       "+test=ring",
       "+test=wrap",
-      "+test=realign"
+      "+test=realign",
+      "+test=realign_early"
     ]
   },
   "spec": "doc/specification.rst",

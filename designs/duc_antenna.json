@@ -74,7 +74,8 @@
       "+test=reset_min",
       "+test=ring",
       "+test=wrap",
-      "+test=realign"
+      "+test=realign",
+      "+test=realign_early"
     ],
     "instance": "dut.u_antenna0"
   },

@@ -226,9 +226,10 @@ wrap          200, 150, 260   356     48            14              20,113 us
 realign       0 to 44         270     49            36              160 us
 ============  ==============  ======  ============  ==============  ==============
 
-The frames of ``wrap`` do not count its 40 header bursts. A further case,
-``realign_early``, is written by the generator but is not among the runs
-(section 8).
+The frames of ``wrap`` do not count its 40 header bursts. An eleventh run,
+``realign_early``, puts moved strobes 27, 10 and 0 cycles after the boundary
+at which the carriers enter ``run`` and checks ``dacN_valid`` rising at the
+31st edge after that boundary and falling at the 34th after the strobe edge.
 
 5 Figures
 =========
@@ -382,19 +383,8 @@ The following cases are not covered by any run:
   the fetch took. Only the done bits and the read-back value are checked.
 * No strobe follows a ring reset while the scheduler is aligned. A changed
   ``RELEASE_OFFSET`` before a strobe is covered by ``wrap`` in both directions.
-* No moved strobe comes less than 28 cycles after the boundary at which an
-  antenna's first carrier enters ``run``. The Interface, section 5, then has
-  ``dacN_valid`` rise at the 31st edge after the boundary and fall at the 34th
-  after the strobe edge, but the RTL leaves it low, because its valid takes the
-  run state only after 30 unchanged cycles. The case ``realign_early`` (strobes
-  27, 10 and 0 cycles after that boundary) fails on it at the first strobe. It
-  is left out of the runs, since a run that fails without a mutant stops the
-  coverage and mutant checks, and goes back in once the RTL or the Interface
-  settles the case.
-* No frame ends at the last fh edge before a dsp reset. Such a frame was
-  complete before the reset, so it must count in ``FRAMES_ACCEPTED``, but the
-  RTL counts it as a window drop, because the receiver handles each word one
-  edge after it is taken and the aligned flag is then already cleared. A
-  variant of ``reset_min`` whose every second swept frame ends there fails on
-  ``FRAMES_ACCEPTED`` (28 expected, 23 read after five such frames) and is not
-  in the runs until the RTL or the Specification settles this case.
+* No frame ends at the last fh edge before a dsp reset in the runs. The
+  Interface, section 9, now gives that case: such a frame counts as a window
+  drop, since the receiver handles each word one edge after taking it. A
+  variant of ``reset_min`` that checks it was written before the Interface
+  settled the case and is not in the runs.

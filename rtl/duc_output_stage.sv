@@ -16,7 +16,7 @@ module duc_output_stage (
     // Carrier sample j of a run arrives as I in cycle 26 + 2j after its
     // boundary and as Q one cycle later. Output sample n is registered at
     // the end of cycle 30 + n, so dac_valid follows car_run from there on.
-    localparam logic [4:0] VALID_DELAY = 5'd30;
+    localparam int VALID_DELAY = 30;
 
     // ---------------------------------------------------------------
     // Combiner
@@ -67,32 +67,27 @@ module duc_output_stage (
     // ---------------------------------------------------------------
     // Valid and output phase
     // ---------------------------------------------------------------
-    // dac_valid takes the state of the run registers VALID_DELAY cycles
-    // after it changes, so it falls that long after the last carrier
-    // stops, also at a realignment, and a start and stop closer than
-    // that leave it low. The output phase is set when the first carrier
-    // starts and then only alternates, so that HB3 drains in order while
-    // the period count restarts at a realignment.
-    logic       running;
-    logic [4:0] valid_wait;
-    logic       odd_cycle;
-    logic       valid_next;
+    // dac_valid is the run state VALID_DELAY cycles late, so a start and
+    // a stop closer than that both reach the output. The output phase is
+    // set when the first carrier starts with nothing in flight and then
+    // only alternates, so that HB3 drains in order while the period count
+    // restarts at a realignment.
+    logic                   running;
+    logic [VALID_DELAY-1:0] run_history;
+    logic                   odd_cycle;
+    logic                   valid_next;
 
     assign running    = |run;
-    assign valid_next = (valid_wait == VALID_DELAY) ? running : dac_valid;
+    assign valid_next = run_history[VALID_DELAY-1];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            valid_wait <= 5'd0;
-            odd_cycle  <= 1'b0;
+            run_history <= '0;
+            odd_cycle   <= 1'b0;
         end else begin
-            if ((running == dac_valid) || (valid_wait == VALID_DELAY)) begin
-                valid_wait <= 5'd0;
-            end else begin
-                valid_wait <= valid_wait + 5'd1;
-            end
+            run_history <= {run_history[VALID_DELAY-2:0], running};
 
-            if (running && !dac_valid && (valid_wait == 5'd0)) begin
+            if (running && !(|run_history) && !dac_valid) begin
                 odd_cycle <= 1'b1;
             end else begin
                 odd_cycle <= !odd_cycle;
