@@ -16,7 +16,9 @@ proc centre_of {box} {
 }
 
 # Buffers at the given points in um, each driving the next; the loads
-# move from the source net to the last one. Returns the last net.
+# move from the source net to the last one. Returns the last net. A net
+# never takes the name of a cell, since SPEF readers take the net's inner
+# nodes (name:N) for that cell's pins.
 proc buffer_chain {source loads points cell prefix} {
     set master [[ord::get_db] findMaster $cell]
     set net $source
@@ -27,7 +29,7 @@ proc buffer_chain {source loads points cell prefix} {
         $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
         $inst setPlacementStatus PLACED
         [$inst findITerm A] connect $net
-        set net [odb::dbNet_create $::block ${prefix}_$index]
+        set net [odb::dbNet_create $::block ${prefix}_${index}_net]
         $net setSigType CLOCK
         [$inst findITerm X] connect $net
         incr index
@@ -298,7 +300,7 @@ foreach net $leaf_nets {
         set cell [expr {$short > 0.8 ? $delay_cell : $fine_cell}]
         set loads [lmap iterm [loads_of $net] {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
         insert_buffer -buffer_cell $cell -load_pins $loads -location [list $x $y] \
-            -buffer_name ${name}_delay_$step -net_name ${name}_delay_$step
+            -buffer_name ${name}_delay_$step -net_name ${name}_delay_${step}_net
         estimate_parasitics -placement
         incr added
     }
