@@ -361,6 +361,33 @@ drain count stuck at 0             boundary instead of 129. ``dacN_valid`` is lo
                                    so only power differs.
 =================================  ==========================================================
 
+The partition's own configuration (``signoff/duc_antenna.toml``) draws its
+mutants from the partition's modules alone, with the same bench. Its first
+run caught 25 of 30, short of the 26 needed. One survivor, bit 18 of the
+registered ``nco_base`` stuck at 0, was reachable: no carrier had started at a
+boundary whose step count has that bit set. ``wrap`` now runs carrier 0 of
+antenna 0 from period 1302 to 1307, and the next run caught 26 of 30. The
+survivors of that run are given in the following table. The clock gate's
+test enable is given in the table above.
+
+=================================  ==========================================================
+Mutant                             Why no run sees it
+=================================  ==========================================================
+``duc_sram_carrier``: read clock   The read address is set at the rising edge and held
+inverted at the SRAM               through the cycle, so a read at the falling edge returns
+                                   the same word in a zero-delay simulation.
+``duc_decoder``: ``delta0`` never  It is recomputed at the first edge after reset, and every
+reset                              frame's first code starts its context afresh.
+``duc_carrier_chain``: word load   The SRAM holds its read data until the next read, so a
+at every phase                     load in every cycle of the 8-cycle phase takes the same
+                                   word.
+``duc_block_writer``: index never  The index is loaded by the first code of every release
+reset                              before it is used.
+``duc_nco``: ``lookup_sine`` stuck The early sine register is rewritten with the sine in the
+at 0 for the early sine            next cycle, before the only edge that reads it, so the
+                                   mutant computes exactly what the RTL does.
+=================================  ==========================================================
+
 8 Not covered yet
 =================
 

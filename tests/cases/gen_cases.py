@@ -952,6 +952,18 @@ def wrap(hb1_taps):
             period += 15
 
     feeder = Feeder(bench)
+
+    # a short run from period 1302, where the NCO step count has bit 18 set, so a start
+    # far into the radio frame must take the whole count into its phase
+    bench.write(0, CARRIER_ENABLE, 0x01, bench.at(1300, 100))
+    for target in range(1302, 1307):
+        feeder.pairs(target - 3, [(0, 0)], target)
+    for period in range(1299, 1310):
+        if period == 1306:
+            bench.write(0, CARRIER_ENABLE, 0, bench.at(period, 100))
+        feeder.flush(period)
+    feeder.check_empty()
+
     first = 2386
     bench.write(0, CARRIER_ENABLE, 0x09, bench.at(first, 100))
     for target in range(first + 2, 2420):
