@@ -383,8 +383,8 @@ at every phase                     load in every cycle of the 8-cycle phase take
                                    word.
 ``duc_block_writer``: index never  The index is loaded by the first code of every release
 reset                              before it is used.
-``duc_nco``: ``lookup_sine`` stuck The early sine register is rewritten with the sine in the
-at 0 for the early sine            next cycle, before the only edge that reads it, so the
+``duc_nco``: sine select stuck at  The early sine register is rewritten with the sine in the
+0 for the early sine register      next cycle, before the only edge that reads it, so the
                                    mutant computes exactly what the RTL does.
 =================================  ==========================================================
 
