@@ -38,7 +38,7 @@ config.map_file = os.path.join(platform, "sg13g2.map")
 
 view = pya.LayoutView()
 stage = os.environ["IMAGE_STAGE"]
-name = "place" if stage == "5_place" else "final"
+picture = "place" if stage == "5_place" else "final"
 view.load_layout(os.path.join(out, "reports", stage + ".def"), options, True)
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
@@ -69,4 +69,4 @@ box = layout.top_cell().dbbox()
 # full picture for reading, small one for the README
 for suffix, width in (("", 1600), ("_small", 640)):
     height = max(100, int(width * box.height() / box.width()))
-    view.save_image(os.path.join(out, "reports", name + suffix + ".png"), width, height)
+    view.save_image(os.path.join(out, "reports", picture + suffix + ".png"), width, height)

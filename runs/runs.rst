@@ -9,9 +9,11 @@ Runs
 
 Every run that decided something is listed in the following table, failed
 ones too. Slack is at the slow corner (1.08 V, 125 C) with 5% derates, the
-specification's uncertainty, scan flops and ideal clocks, since no level has a
-clock tree yet. Hold, overflow and DRC are not judged before the clock tree and
-routing, so those columns read "not run". Area is standard-cell area without
+specification's uncertainty and scan flops, with ideal clocks up to placement
+and propagated clocks on extracted wires once routed. Hold is the worst at the
+fast corner. Overflow is that of global routing, DRC the router's own count
+after its last pass. Hold, overflow and DRC are not judged before the clock
+tree and routing, so those columns read "not run" for the placement runs. Area is standard-cell area without
 the macros. The top's figures rest on the placed partition's abstract and are
 estimates.
 
@@ -74,3 +76,25 @@ estimates.
      - not run
      - 181,219
      - ``placement.rst``
+   * - 3
+     - ``6ebf5dc``
+     - duc_antenna, RTL ``9e9c10f``
+     - routed, sign-off partial
+     - +0.326
+     - 0.000
+     - -0.049
+     - 0
+     - 0
+     - 543,792
+     - ``routing.rst``
+   * - 4
+     - ``668005f``
+     - duc_antenna, RTL ``832041d``
+     - GDS, sign-off
+     - +1.094
+     - 0.000
+     - -0.034
+     - 0
+     - 0
+     - 535,861
+     - ``routing.rst``
