@@ -170,9 +170,64 @@ analysis.
 2.3 Run 4
 ---------
 
-The top's figures are given in the following table.
+The top was built on the partition's routed views of run 4. Its figures are
+given in the following table.
 
-.. include:: routing_top_figures.txt
+===================================  ===================  ==================
+Figure                               Value                Source
+===================================  ===================  ==================
+Setup WNS, routed (ns)               +0.502               extracted, nominal
+Hold, slow and fast (ns)             +0.010, -0.017       extracted, nominal
+Global route overflow                0                    Metal2 at 14%
+Router violations                    0                    after antennas
+Placed cells                         10,863               209,932 um2
+Diodes at the partition pins         328                  before routing
+Trunk, pin to root                   6 buffers, 1,347 um  0.76 ns at slow
+Gated trunks                         7 buffers each       1,496 to 1,602 um
+Delay cells on the leaf branches     10, 1, 2, 1, 1       ungated, antenna 0-3
+===================================  ===================  ==================
+
+The clock-tree report on the routed top (``runs/clock_tree_report.txt``)
+gives the figures of the following table.
+
+================================  ==============  ==============  ========
+Figure                            Slow            Fast            Target
+================================  ==============  ==============  ========
+clk_dsp insertion (ns)            4.278           1.940           <= 5.1
+Skew over every clk_dsp flop (ns) 0.919           0.418           <= 0.8
+Partition port arrivals (ns)      2.047 to 2.102  0.943 to 0.966
+Port arrival spread (ns)          0.055           0.024           <= 0.25
+Antenna gate enable slack (ns)    4.38 to 4.42    6.37 to 6.39    >= 0
+Top flops (ns)                    3.606 to 4.278  1.592 to 1.940
+Partition flops (ns)              3.359 to 3.929  1.523 to 1.775
+Gated share                       95.7%           95.7%           >= 90%
+================================  ==============  ==============  ========
+
+The skew misses at the slow corner. The leaves were balanced on the routes'
+estimates, on which the partition ports arrive at 2.23 to 2.34 ns. Extracted,
+they arrive at 2.05 to 2.10 ns, so the top's flops sit 0.21 ns after the
+partitions' mean, and antenna 3's port registers, which the placer put beside
+partition 3, hang on a leaf buffer 1.1 mm away at the root. The same leaf
+gives sign-off's clock-pin slew of 355 ps at the typical corner and its port
+skew of 0.518 ns. Balancing on extracted wires and a leaf buffer beside each
+far cluster are the next steps.
+
+Sign-off of the top (``build/signoff-runs/top``) passed lock, equivalence,
+crossings, the SDC checks, placement, grid, macros, antennas, power and IR
+drop, and failed on::
+
+    fail port_buffers: 132 ports meet logic with no buffer or pad between: dac0_data[0], ...
+    fail hold/func/slow_1p08V_125C: -0.08608 ns (at least 0), feed[1].u_reader.start$_DFF_PN0_/Q to feed[3].u_reader.data_word[11]$_DFF_PN0_/SCD
+    fail port_skew/func/slow_1p08V_125C/clk_dsp: 0.51763 ns (at most 0.5), feed[3].u_reader.rel_first$_DFF_PN0_/CLK at 4.229, mean 3.711
+    fail slew/func/typ_1p20V_25C: 355.37 ps (at most 150), feed[3].u_reader.rel_valid$_DFF_PN0_/CLK; 28 of 1508 pins over
+    fail capacitance/func/slow_1p08V_125C: 7 pins over; worst gain2191/X 627.8 fF (at most 600)
+    fail slew/func/slow_1p08V_125C: 4 pins over; worst _09745_/B 2.694 ns (at most 2.507)
+
+The DAC ports are driven by the partitions' own output buffers, since no row
+runs in the 7.56 um strip under the partitions. A band of rows there, which
+changes the outline of both levels, lets the port buffers stand below their
+pins. The hold miss is a scan path between antenna 1's and antenna 3's leaves,
+whose arrivals differ by 0.2 ns.
 
 3 Not run or open
 =================

@@ -98,3 +98,14 @@ estimates.
      - 0
      - 535,861
      - ``routing.rst``
+   * - 4
+     - ``668005f``
+     - caracara_duc
+     - GDS, sign-off
+     - +0.502
+     - 0.000
+     - -0.017
+     - 0
+     - 0
+     - 209,932
+     - ``routing.rst``

@@ -21,9 +21,9 @@ register ring on `clk_ring` (20 MHz).
 north-west quadrant, and the four partition abstracts along the south
 edge](doc/images/caracara_duc_place.png)
 
-The design is **not signed off**. Both levels are synthesised at full size and
-placed on their designed floorplans. Clock trees, routing, GDS and the
-sign-off run are open.
+The design is **not signed off**. Both levels are built from their sources to
+GDS (run 4 in `runs/routing.rst`) and signed off with `signoff`, which left
+the misses listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -34,16 +34,16 @@ placed partition's abstract and is an estimate.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| clk_dsp setup, partition | WNS >= 0 at sign-off (-0.41 ns allowed at placement) | -0.053 ns | placement run 2, `0c34cb1` |
-| clk_dsp setup, top | as above | +0.012 ns | placement run 2, `0c34cb1` |
+| clk_dsp setup, partition | WNS >= 0 at sign-off | +1.429 ns | sign-off, run 4, `668005f` |
+| clk_dsp setup, top | WNS >= 0 at sign-off | +0.200 ns | sign-off, run 4, `668005f` |
 | clk_fh setup, top | WNS >= 0 | +7.5 ns | placement run 2, `0c34cb1` |
 | clk_ring setup | WNS >= 0 | +20.9 ns (partition), +18.8 ns (top) | placement run 2, `0c34cb1` |
-| Hold at the fast corner | WNS >= 0 | not run | |
+| Hold, every corner | WNS >= 0 | -0.034 ns (partition, fast), -0.086 ns (top, slow) | sign-off, run 4, `668005f` |
 | Constraints (sdc, constrained, exceptions) | signoff early pass | PARTIAL, every item passed | signoff --early, `0c34cb1` |
-| clk_dsp insertion delay | <= 5.1 ns | not built | |
-| clk_dsp skew across partitions and top | <= 0.8 ns | not built | |
-| Partition clock ports | within 0.25 ns | not built | |
-| clk_dsp flops behind a regional gate | >= 90% | 95.3% (from synthesis flop counts) | trial synthesis, `ab1a192` |
+| clk_dsp insertion delay | <= 5.1 ns | 4.278 ns (slow) | clock-tree report, run 4 |
+| clk_dsp skew across partitions and top | <= 0.8 ns | 0.919 ns (slow), 0.418 ns (fast) | clock-tree report, run 4 |
+| Partition clock ports | within 0.25 ns | 0.055 ns | clock-tree report, run 4 |
+| clk_dsp flops behind a regional gate | >= 90% | 95.7% | clock-tree report, run 4 |
 | Partition utilization | 52% at RTL freeze | 52.0% at floorplan, 57.4% placed | placement run 2, `0c34cb1` |
 | Top channels and notch strip | <= 40 um | 30.24 um, 37.80 um | placement run 2, `0c34cb1` |
 | Bounding box ratio | about 1.6 | 1.594 (4110 x 2578 um) | placement run 2, `0c34cb1` |
