@@ -232,5 +232,10 @@ whose arrivals differ by 0.2 ns.
 3 Not run or open
 =================
 
-The partition's two misses stand in ``signoff/pending``. The clock-path slew is not limited in the
-SDC, so the clock-tree report does not read it.
+Every miss of both levels stands in ``signoff/pending`` with its figure and
+cause. The clock-path slew is not limited in the SDC, so the clock-tree
+report does not read it. ``make signoff`` as a whole was not run from a clean
+checkout in one go: run 4 built both levels from a clean checkout of
+``668005f`` with the top's SDC of ``58ea6e0`` and the trunk naming of
+the commit after it, and sign-off read that build. The RTL was changed again
+after the build (``f5054e8``, DAC valid), so the next full run starts there.
