@@ -213,8 +213,11 @@ skew of 0.518 ns. Balancing on extracted wires and a leaf buffer beside each
 far cluster are the next steps.
 
 Sign-off of the top (``build/signoff-runs/top``) passed lock, equivalence,
-crossings, the SDC checks, placement, grid, macros, antennas, power and IR
-drop, and failed on::
+RTL, crossings, the SDC checks, placement, grid, macros, antennas, routing,
+DRC (0 markers), LVS, power, IR drop (0.21%), mutants and the goals, with
+setup at +0.200 ns. It failed on the levels check, since the partition's run
+failed, on the gate simulation of the synthesised top from two random start
+states, and on::
 
     fail port_buffers: 132 ports meet logic with no buffer or pad between: dac0_data[0], ...
     fail hold/func/slow_1p08V_125C: -0.08608 ns (at least 0), feed[1].u_reader.start$_DFF_PN0_/Q to feed[3].u_reader.data_word[11]$_DFF_PN0_/SCD

@@ -47,7 +47,7 @@ placed partition's abstract and is an estimate.
 | Partition utilization | 52% at RTL freeze | 52.0% at floorplan, 57.4% placed | placement run 2, `0c34cb1` |
 | Top channels and notch strip | <= 40 um | 30.24 um, 37.80 um | placement run 2, `0c34cb1` |
 | Bounding box ratio | about 1.6 | 1.594 (4110 x 2578 um) | placement run 2, `0c34cb1` |
-| Static IR drop | <= 1.5% per level | not run | |
+| Static IR drop | <= 1.5% per level | 0.15% (partition), 0.21% (top) | sign-off, run 4, `668005f` |
 | Partition size | about 17,000 cells | 29,865 logic cells, 33,563 placed | trial synthesis, placement run 2 |
 | Top own logic | about 12,000 cells | 6,946 logic cells, 9,704 placed | placement run 2, `0c34cb1` |
 | Total placed cells | about 80,000 | 143,956 | placement run 2, `0c34cb1` |
