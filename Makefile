@@ -132,9 +132,8 @@ signoff:
 	$(MAKE) --no-print-directory clock-tree-report || status=1; \
 	$(MAKE) --no-print-directory clock-tree-report-case || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
-	if $(MAKE) --no-print-directory -n own-checks > /dev/null 2>&1; then \
-		$(MAKE) --no-print-directory own-checks || status=1; \
-	fi; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory own-check-cases || status=1; \
 	exit $$status
 
 # ---------------------------------------------------------------

@@ -368,9 +368,12 @@ module caracara_duc (
         logic [8:0]  read_address;
         logic [31:0] read_data;
 
+        // The gate stays open in reset, so that every flop behind it is
+        // clocked while its reset is asserted and leaves reset from a known
+        // state whatever state it started in.
         always_ff @(posedge clk_dsp or negedge dsp_reset_n) begin
             if (!dsp_reset_n) begin
-                gate_enable <= 1'b0;
+                gate_enable <= 1'b1;
             end else begin
                 gate_enable <= gate_request[a];
             end

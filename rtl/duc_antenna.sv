@@ -139,9 +139,10 @@ module duc_antenna #(
     logic       clk_carrier0;
     logic       clk_carrier1;
 
+    // open in reset, as the antenna gates are
     always_ff @(posedge clk_dsp or negedge rst_dsp_n) begin
         if (!rst_dsp_n) begin
-            gate_enable <= 2'd0;
+            gate_enable <= 2'b11;
         end else begin
             gate_enable <= run | lead;
         end
