@@ -366,9 +366,17 @@ mutants from the partition's modules alone, with the same bench. Its first
 run caught 25 of 30, short of the 26 needed. One survivor, bit 18 of the
 registered ``nco_base`` stuck at 0, was reachable: no carrier had started at a
 boundary whose step count has that bit set. ``wrap`` now runs carrier 0 of
-antenna 0 from period 1302 to 1307, and the next run caught 26 of 30. The
-survivors of that run are given in the following table. The clock gate's
-test enable is given in the table above.
+antenna 0 from period 1302 to 1307, and the next run caught 26 of 30.
+
+The antenna and carrier gates were then made to open in reset, so that the
+gate simulation from a random start clears every flop (commit ``89eac17``).
+A flop that loses its reset is now clocked during reset from registers that
+are reset, so it leaves reset with the value that its reset would have given.
+Two lost-reset mutants of the new draw, the decoder's ``sample_valid`` and the
+fetch's ``phase_add``, became unobservable that way, and the partition draw
+of run 5 caught 24 of 30. The miss stands in ``signoff/pending``. The
+survivors of that draw are the two above, the clock gate's test enable (given
+in the table above) and those of the following table.
 
 =================================  ==========================================================
 Mutant                             Why no run sees it
