@@ -69,18 +69,18 @@ the fill out and puts it back.
 
 The figures of the partition in run 4 are given in the following table.
 
-===================================  =============  ==================
-Figure                               Value          Source
-===================================  =============  ==================
-Setup WNS after the tree (ns)        +0.846         estimate
-Setup WNS at global route (ns)       +0.989         estimate
-Setup WNS, routed (ns)               +1.094         extracted, nominal
-Hold, slow and fast (ns)             +0.022, -0.035 extracted, nominal
-Global route overflow                0              Metal2 at 60%
-Router violations                    0              4th pass
-Placed cells                         33,465         60.4% utilization
-Hold buffers at global route         133            margin 0.15 ns
-===================================  =============  ==================
+===================================  ===============  ==================
+Figure                               Value            Source
+===================================  ===============  ==================
+Setup WNS after the tree (ns)        +0.846           estimate
+Setup WNS at global route (ns)       +0.989           estimate
+Setup WNS, routed (ns)               +1.094           extracted, nominal
+Hold, slow and fast (ns)             +0.022, -0.035   extracted, nominal
+Global route overflow                0                Metal2 at 60%
+Router violations                    0                4th pass
+Placed cells                         33,465           60.4% utilization
+Hold buffers at global route         133              margin 0.15 ns
+===================================  ===============  ==================
 
 Sign-off (``build/signoff-runs/antenna``) passed DRC (0 markers), LVS,
 routing, antennas, crossings, equivalence, IR drop (0.15%) and the clock
@@ -190,18 +190,18 @@ Delay cells on the leaf branches     10, 1, 2, 1, 1       ungated, antenna 0-3
 The clock-tree report on the routed top (``runs/clock_tree_report.txt``)
 gives the figures of the following table.
 
-================================  ==============  ==============  ========
-Figure                            Slow            Fast            Target
-================================  ==============  ==============  ========
-clk_dsp insertion (ns)            4.278           1.940           <= 5.1
-Skew over every clk_dsp flop (ns) 0.919           0.418           <= 0.8
-Partition port arrivals (ns)      2.047 to 2.102  0.943 to 0.966
-Port arrival spread (ns)          0.055           0.024           <= 0.25
-Antenna gate enable slack (ns)    4.38 to 4.42    6.37 to 6.39    >= 0
-Top flops (ns)                    3.606 to 4.278  1.592 to 1.940
-Partition flops (ns)              3.359 to 3.929  1.523 to 1.775
-Gated share                       95.7%           95.7%           >= 90%
-================================  ==============  ==============  ========
+==================================  ==============  ==============  ========
+Figure                              Slow            Fast            Target
+==================================  ==============  ==============  ========
+clk_dsp insertion (ns)              4.278           1.940           <= 5.1
+Skew over every clk_dsp flop (ns)   0.919           0.418           <= 0.8
+Partition port arrivals (ns)        2.047 to 2.102  0.943 to 0.966
+Port arrival spread (ns)            0.055           0.024           <= 0.25
+Antenna gate enable slack (ns)      4.38 to 4.42    6.37 to 6.39    >= 0
+Top flops (ns)                      3.606 to 4.278  1.592 to 1.940
+Partition flops (ns)                3.359 to 3.929  1.523 to 1.775
+Gated share                         95.7%           95.7%           >= 90%
+==================================  ==============  ==============  ========
 
 The skew misses at the slow corner. The leaves were balanced on the routes'
 estimates, on which the partition ports arrive at 2.23 to 2.34 ns. Extracted,

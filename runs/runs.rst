@@ -109,3 +109,25 @@ estimates.
      - 0
      - 209,932
      - ``routing.rst``
+   * - 5
+     - ``89eac17``
+     - duc_antenna
+     - GDS, sign-off
+     - +1.373
+     - 0.000
+     - +0.074
+     - 0
+     - 0
+     - 539,797
+     - ``run5.rst``
+   * - 5
+     - ``89eac17``
+     - caracara_duc
+     - GDS, sign-off
+     - -1.019
+     - -4.245
+     - -0.007
+     - 0
+     - 0
+     - 210,538
+     - ``run5.rst``

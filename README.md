@@ -17,49 +17,52 @@ four copies of the hardened partition `duc_antenna` (`u_antenna0` to
 `u_antenna3`), each with two carrier-buffer SRAMs. Carrier words travel a
 register ring on `clk_ring` (20 MHz).
 
-![Placed top level: the L outline, the frame buffers and top logic in the
+![Routed top level: the L outline, the frame buffers and top logic in the
 north-west quadrant, and the four partition abstracts along the south
-edge](doc/images/caracara_duc_place.png)
+edge](doc/images/caracara_duc_final.png)
 
 The design is **not signed off**. Both levels are built from their sources to
-GDS (run 4 in `runs/routing.rst`) and signed off with `signoff`, which left
-the misses listed in `signoff/pending`.
+GDS by one flow (run 5, `make signoff` from a clean checkout of `89eac17`, the
+RTL freeze) and judged by `signoff`. Every miss stands in `signoff/pending`
+with its figure and cause, and the run records are in `runs/`.
 
 ## Targets and results
 
-The specification's targets are given against the latest measured figures in
-the following table. Slack is at the slow corner with 5% derates, scan flops
-and ideal clocks (placement, no clock tree). Top-level timing rests on the
-placed partition's abstract and is an estimate.
+The specification's targets are given against the measured figures in the
+following table. Timing is from `signoff` on the extracted layouts, at the
+slow corner for setup and at every corner for hold, with 5% derates. The top
+reads the routed partition's views.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| clk_dsp setup, partition | WNS >= 0 at sign-off | +1.429 ns | sign-off, run 4, `668005f` |
-| clk_dsp setup, top | WNS >= 0 at sign-off | +0.200 ns | sign-off, run 4, `668005f` |
-| clk_fh setup, top | WNS >= 0 | +7.5 ns | placement run 2, `0c34cb1` |
-| clk_ring setup | WNS >= 0 | +20.9 ns (partition), +18.8 ns (top) | placement run 2, `0c34cb1` |
-| Hold, every corner | WNS >= 0 | -0.034 ns (partition, fast), -0.086 ns (top, slow) | sign-off, run 4, `668005f` |
-| Constraints (sdc, constrained, exceptions) | signoff early pass | PARTIAL, every item passed | signoff --early, `0c34cb1` |
-| clk_dsp insertion delay | <= 5.1 ns | 4.278 ns (slow) | clock-tree report, run 4 |
-| clk_dsp skew across partitions and top | <= 0.8 ns | 0.919 ns (slow), 0.418 ns (fast) | clock-tree report, run 4 |
-| Partition clock ports | within 0.25 ns | 0.055 ns | clock-tree report, run 4 |
-| clk_dsp flops behind a regional gate | >= 90% | 95.7% | clock-tree report, run 4 |
-| Partition utilization | 52% at RTL freeze | 52.0% at floorplan, 57.4% placed | placement run 2, `0c34cb1` |
-| Top channels and notch strip | <= 40 um | 30.24 um, 37.80 um | placement run 2, `0c34cb1` |
-| Bounding box ratio | about 1.6 | 1.594 (4110 x 2578 um) | placement run 2, `0c34cb1` |
-| Static IR drop | <= 1.5% per level | 0.15% (partition), 0.21% (top) | sign-off, run 4, `668005f` |
-| Partition size | about 17,000 cells | 29,865 logic cells, 33,563 placed | trial synthesis, placement run 2 |
-| Top own logic | about 12,000 cells | 6,946 logic cells, 9,704 placed | placement run 2, `0c34cb1` |
-| Total placed cells | about 80,000 | 143,956 | placement run 2, `0c34cb1` |
-| DAC samples per cycle | 1.0 | 1.0 | bench workload, `0c34cb1` |
-| Release latency | <= 96 cycles | 38 cycles | bench workload, `0c34cb1` |
-| Bench | every run passes | 9 of 9 | signoff bench, `0c34cb1` |
-| Coverage | 90% lines and branches | passed | signoff coverage, `0c34cb1` |
-| Mutants | 26 of 30, 14 of 20 control | 26 of 30, 14 of 20 | signoff mutants, `0c34cb1` |
+| clk_dsp setup, partition | WNS >= 0 | +1.373 ns | sign-off, run 5, `89eac17` |
+| clk_dsp setup, top | WNS >= 0 | **-1.019 ns**, 10 endpoints (long top nets) | sign-off, run 5, `89eac17` |
+| clk_fh and clk_ring setup, top | WNS >= 0 | +8.0 ns, +19.4 ns (flow, extracted) | run 5, `89eac17` |
+| Hold, every corner | WNS >= 0 | +0.074 ns (partition), **-0.007 ns** (top, one scan path) | sign-off, run 5, `89eac17` |
+| Constraints (sdc, constrained, exceptions) | pass | pass at both levels | sign-off, run 5, `89eac17` |
+| clk_dsp insertion delay | <= 5.1 ns | 4.250 ns (slow) | clock-tree report, run 5, `89eac17` |
+| clk_dsp skew across partitions and top | <= 0.8 ns | **0.904 ns** (slow) | clock-tree report, run 5, `89eac17` |
+| Partition clock ports | within 0.25 ns | 0.075 ns (slow) | clock-tree report, run 5, `89eac17` |
+| clk_dsp flops behind a regional gate | >= 90% | 95.7% | clock-tree report, run 5, `89eac17` |
+| Partition utilization | 52% at RTL freeze | 52% at the floorplan, 60.4% routed | run 5, `89eac17` |
+| Top channels and notch strip | <= 40 um | 30.24 um, 37.80 um | run 5, `89eac17` |
+| Bounding box ratio | about 1.6 | 1.599 (4098.72 x 2562.84 um) | run 5, `89eac17` |
+| Static IR drop | <= 1.5% per level | 0.14% (partition), 0.20% (top) | sign-off, run 5, `89eac17` |
+| DRC and LVS | clean | partition 0 markers, LVS pass; top 0 markers, LVS pass | sign-off, run 5, `89eac17` |
+| Partition size | about 17,000 cells | 28,927 logic cells, 33,682 placed | run 5, `89eac17` |
+| Top own logic | about 12,000 cells | 7,005 logic cells, 10,888 placed | run 5, `89eac17` |
+| Total placed cells | about 80,000 | **145,616** (4 x 33,682 + 10,888; 122,709 logic cells) | run 5, `89eac17` |
+| DAC samples per cycle | 1.0 | 1.0 | bench workload, `89eac17` |
+| Release latency | <= 96 cycles | 38 cycles | bench workload, `89eac17` |
+| Bench | every run passes | 11 of 11 | sign-off, run 5, `89eac17` |
+| Coverage | 90% lines and branches | pass | sign-off, run 5, `89eac17` |
+| Mutants | 26 of 30, 14 of 20 control | top: pass; partition draw: **24 of 30** | sign-off, run 5, `89eac17` |
+| Gate simulation | every run from every start | pass at both levels | sign-off, run 5, `89eac17` |
 
 The size miss is explained in `runs/trial_synthesis.rst`: every allowed HB1
 length gives more than the planned cells, so the shortest (11 taps) was
-chosen. The records of each run are in `runs/`.
+chosen. Run 5 and the RTL freeze, with the measured areas and the outline
+that 52% partition utilization gives, are recorded in `runs/run5.rst`.
 
 ## Building and testing
 
@@ -83,10 +86,25 @@ about 20 minutes on 15 cores.
 
 Flow targets, each stage with a checkpoint and redone only when the content
 of its inputs changes: `make antenna-STAGE` and `make top-STAGE` with STAGE one
-of `synth`, `floorplan`, `pdn`, `global-place`, `place`, `image`, and
-`make antenna-abstract` for the partition's views. `make check-floorplan`
-holds both placed levels to their floorplan and scan targets. Results go to
-`build/flow/LEVEL/`.
+of `synth`, `floorplan`, `pdn`, `global-place`, `place`, `cts`,
+`global-route`, `route`, `final`, `gds`, `image` and `final-image`, and
+`make antenna-abstract` for the partition's views (LEF, and Liberty at the
+slow, typical and fast corners, each written in a session of its own). Results
+go to `build/flow/LEVEL/`: `1_synth.v`, one database a stage up to
+`9_final.odb`, and `9_final.v`, `9_final.spef`, `9_final.def` and
+`9_final.gds`; the SDC of each level is `constraints/LEVEL.sdc`, whose mode
+(`func` or `shift`) follows `SIGNOFF_MODE`.
+
+`make signoff` rebuilds both levels from the sources to GDS and runs
+`signoff` on each (`signoff/duc_antenna.toml`, then
+`signoff/caracara_duc.toml`), then the project's own checks, which cover what
+`signoff` does not: the clock-tree report (`scripts/clock_tree_report.tcl`:
+trunk, regional gates, arrivals, insertion, skew, port matching, gate enable
+slack and gated share), the floorplan check, a scan shift simulation through
+every chain, a four-state simulation of the outputs after reset, the
+TopMetal2 wide-line spacing rule and flat timing across the hierarchy
+(`scripts/checks.mk`), each with a case that must fail. It takes about 80
+minutes with `THREADS=12`.
 
 ## Contents
 
@@ -95,11 +113,11 @@ holds both placed levels to their floorplan and scan targets. Results go to
 | `rtl/` | SystemVerilog RTL, one module per file; `duc_tables_pkg.sv` is generated by `scripts/gen_tables.py` |
 | `model/` | Python reference model (`duc_model.py`, `duc_system.py`) and table functions |
 | `tb/` | self-checking top-level testbench |
-| `tests/cases/` | bench scenarios and expected DAC streams, generated by `tests/cases/gen_cases.py`, and the floorplan check's failing case |
+| `tests/cases/` | bench scenarios and expected DAC streams, generated by `tests/cases/gen_cases.py`, and the failing cases of the project's own checks |
 | `tests/unit/` | unit bench of the crossings |
 | `constraints/` | SDC of each level, both modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and each level's settings |
-| `scripts/` | table generator and floorplan check |
+| `scripts/` | table generator, floorplan and clock-tree checks, scan, four-state, spacing and flat-timing scripts |
 | `signoff/` | sign-off configurations and the locked limits |
-| `doc/` | specification, interface, verification plan, design review |
+| `doc/` | specification, interface, floorplan, integration notes, verification plan, design review |
 | `runs/` | run table and run records |
