@@ -55,12 +55,12 @@ The findings of the first review are given in the following table.
      - serious
      - Ungated top flops clocked at the root arrive 1.0 ns before partition 3's flops.
      - No flop at the root. Enable registers sit beside their gates on balanced leaves.
-     - Clock-tree report script, not built yet.
+     - ``scripts/clock_tree_report.tcl`` on run 5: no flop at the root, gate enable slack 4.31 to 4.38 ns at slow; skew over every clk_dsp flop 0.904 ns, a listed miss.
    * - R7
      - minor
      - ``car_run`` captured straight into the carrier gate's enable register, outside the port-register window.
      - Port register first, then the enable register, with ``car_run`` issued one cycle early.
-     - Partition sign-off clocks check, not run yet.
+     - Partition sign-off clocks check, passed in run 5 (port register skew 0.264 ns).
    * - R8
      - minor
      - Partitions 1,130 um tall leave a 70 um strip under the notch.
@@ -96,7 +96,7 @@ status is as of the commit that carries this file.
      - serious
      - DAC outputs budgeted against the mean clock arrival pass at block level while a receiver clocked from the pin fails.
      - Open. An own check of the DAC outputs against the ``clk_dsp`` pin, with the DAC registers' arrival budgeted near 3.3 ns at the slow corner.
-     - Not built yet (clock tree).
+     - Not built. Run 5 clocks the DAC registers at the mean arrival (about 3.7 ns from the pin at slow) because the partition's port-register window requires it, and no pin-referred check exists yet.
    * - S4
      - serious
      - Clearing the NCO step count at every strobe makes the phase jump every 10 ms for offsets that are not multiples of 100 Hz.
