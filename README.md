@@ -59,6 +59,12 @@ reads the routed partition's views.
 | Mutants | 26 of 30, 14 of 20 control | top: pass; partition draw: **24 of 30** | sign-off, run 5, `89eac17` |
 | Gate simulation | every run from every start | pass at both levels | sign-off, run 5, `89eac17` |
 
+The RTL is frozen at commit `89eac17`. Later RTL changes need a reason from a
+report, a review or a failing test. At that commit the partition measures
+996.96 x 1236.06 um at 52% utilization (539,797 um2 of cells routed and
+192,533 um2 of SRAM), and the top's bounding box 4098.72 x 2562.84 um, an L of
+7.88 mm2 (210,538 um2 of its own cells and 602,600 um2 of frame-buffer SRAM).
+
 The size miss is explained in `runs/trial_synthesis.rst`: every allowed HB1
 length gives more than the planned cells, so the shortest (11 taps) was
 chosen. Run 5 and the RTL freeze, with the measured areas and the outline
