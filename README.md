@@ -87,8 +87,8 @@ It runs the bench, coverage and mutants of both levels
 flow through placement with its checks (unconstrained endpoints, unmatched
 constraints, illegal macros, unconnected supplies, then
 `scripts/check_floorplan.tcl`), `signoff run --early` on the placed partition
-and on the top's netlist, and the floorplan check's failing case. It takes
-about 20 minutes on 15 cores.
+and on the top's netlist, and the floorplan check's failing case. It took
+about 10 minutes on this 15-core machine at commit `95d9629`.
 
 Flow targets, each stage with a checkpoint and redone only when the content
 of its inputs changes: `make antenna-STAGE` and `make top-STAGE` with STAGE one
