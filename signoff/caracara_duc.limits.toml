@@ -121,3 +121,9 @@ min    = 1.0
 [[goal]]
 figure = "bench_release_latency_cycles"
 max    = 96
+
+# bounding box of the L at 52% partition utilization (4098.72 x 2562.84 um
+# at RTL freeze), with room for a band of port-buffer rows under the partitions
+[[goal]]
+figure = "die_area_um2"
+max    = 10600000

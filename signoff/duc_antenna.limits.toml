@@ -53,3 +53,8 @@ driver = "sg13g2_buf_8"
 name    = ["*"]
 driver  = "sg13g2_buf_4"
 load_ff = 10.0
+
+# outline at 52% utilization, 996.96 x 1236.06 um at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max    = 1233000
