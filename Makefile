@@ -113,6 +113,7 @@ clock-tree-report-case: antenna-abstract top-final
 # Every level from its sources to GDS, the sign-off of both, and the
 # project's own checks; scripts/checks.mk adds those of the scripts.
 -include scripts/checks.mk
+-include scripts/docs.mk
 
 SIGNOFF_DIR ?= build/signoff-runs
 SIGNOFF_RUN  = signoff run -j $(THREADS) -D flow=$(BUILD_DIR)

@@ -95,8 +95,8 @@ status is as of the commit that carries this file.
    * - S3
      - serious
      - DAC outputs budgeted against the mean clock arrival pass at block level while a receiver clocked from the pin fails.
-     - Open. An own check of the DAC outputs against the ``clk_dsp`` pin, with the DAC registers' arrival budgeted near 3.3 ns at the slow corner.
-     - Not built. Run 5 clocks the DAC registers at the mean arrival (about 3.7 ns from the pin at slow) because the partition's port-register window requires it, and no pin-referred check exists yet.
+     - Settled in the plan by convention. Port budgets count from the mean ``clk_dsp`` arrival at each level's registers, near which its port registers must lie, as the sign-off command does for a block. The integration notes publish that arrival at slow and fast, and the transmit block's capture clock must be balanced to it.
+     - ``make integration-figures``: the mean arrival and the time after the ``clk_dsp`` pin edge by which DAC data is valid, at slow and fast, in the Caracara-DUC Integration Notes, section 2. Run 5 gives 3.669 and 1.573 ns for the arrival and 4.551 and 1.991 ns for the DAC data.
    * - S4
      - serious
      - Clearing the NCO step count at every strobe makes the phase jump every 10 ms for offsets that are not multiples of 100 Hz.
@@ -107,3 +107,42 @@ status is as of the commit that carries this file.
      - A retune written within one period is missed when the enable is sampled only at boundaries.
      - Any synchronised low of an enable is latched as a stop request that completes before a new lead-in.
      - ``startstop``: enable cleared and set within one period.
+
+3 Review of the revised plan
+============================
+
+The plan was revised after run 5 (clock taps, port-buffer band, registered
+reader paths, scan order, port timing convention and cell counts) and reviewed
+again against the requirements and the plan alone. The cases found are given
+in the following table. Run 5 predates these fixes, so each is covered from the
+first run of the revised plan on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 30 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - serious
+     - Top leaves balanced to the partitions' inner insertion. A register stage on a tap halfway along antenna 3's gated trunk (about 1.55 ns) plus the partition's inner insertion of 1.89 to 2.19 ns arrives at 3.44 to 3.74 ns, while partition flops reach 4.30 ns, a union of 0.86 ns. A leaf on the ungated trunk also lacks the gate's 0.23 ns.
+     - One absolute target for every top leaf, the partitions' mean flop arrival from the pin at that corner. Each branch is sized to the target minus its tap's arrival, judged on extracted wires at slow and fast.
+     - Clock-tree report at slow and fast: arrivals by tap and region, union skew at most 0.7 ns.
+   * - C2
+     - serious
+     - A tree built to 150 ps of clock-pin slew at typical comes to about 230 ps at slow, while the tree must be built to the SDC's clock-path limit at slow and measured at every tree pin.
+     - The SDC of each level limits clock-path transition, and the tree is built to that limit at slow with margin. Every pin of the tree is read at each corner and mode.
+     - Clock-tree report slew section, which fails where a pin is over. Sign-off clocks check at typical.
+   * - C3
+     - serious
+     - Register stages added only for partitions 2 and 3 put their ``car_run`` one cycle behind partitions 0 and 1 and their DAC samples 8.138 ns late, 44 degrees at a 15 MHz offset. Staging only the failing bits of a bus pairs codes with the wrong valid.
+     - One stage count for each interface group, the same for all four antennas and every bit of the group. The early issue of ``car_run`` counts every stage.
+     - ``workload`` and ``startstop`` against the model: the four antennas' ``car_run`` and DAC samples in the same cycle. Release latency figure.
+   * - C4
+     - minor
+     - A port-buffer band of four rows raises the box height from 2,562.84 to 2,577.96 um, which reads as over the outline.
+     - The locked goal of the top is 10.6 mm2 of bounding box, which the taller box meets (10.57 mm2, ratio 1.590). The band is as narrow as the buffers allow, one row in the present 7.56 um strip where its clearances permit, with the DAC pins at least one buffer width apart, and at most four rows.
+     - Sign-off die-area goal. Floorplan check of the band, the buffer positions and the strip width.

@@ -3,78 +3,280 @@
 .. Notes for chip integration
 .. ---------------------------------------------------------------
 
-===================
-Integration Notes
-===================
-
-1 Placement in the chip
-=======================
+==============================
+Caracara-DUC Integration Notes
+==============================
 
 Caracara-DUC is an L-shaped hard block that wraps the fronthaul PHY, which
-sits in the notch at the north-east corner. The fronthaul pins and ``clk_fh``
-lie on the notch's two inner edges against the PHY, the four DAC buses on the
-south edge towards the JESD204B transmit block, ``clk_dsp`` at the south
-edge's midpoint, and the register ring, frame strobe, resets and the top's
-scan pins on the west edge. The block routes signals on Metal1 to TopMetal1,
-so chip-level signal routing must stay off the block below TopMetal2. The
-supplies are taken on TopMetal2 straps, which chip-level power must join.
-The outline and pin sides are given in ``floorplan.rst``.
+sits in the notch at the north-east corner. It takes fronthaul words on the
+notch's two inner edges, drives four DAC buses from the south edge towards the
+JESD204B transmit block, and talks to the host through a register ring on the
+west edge. The block holds one top level (``caracara_duc``) and four copies of
+the hardened partition ``duc_antenna``, whose layouts are streamed into the
+block's own, so the chip sees one macro.
+
+Every figure below names the run that made it. The outline, pin, strap, clock
+and port timing tables are generated from a run's final top database by
+``scripts/integration_figures.tcl`` (``make integration-figures``), and the
+other figures are taken from the records of the same run.
+
+1 Outline and pins
+==================
+
+1.1 Outline
+-----------
+
+The block's outline is an L. Its bounding box is about 1.6 times as wide as
+it is high, and the notch takes the north-east quarter. The notch holds no
+cell and no wire of the block.
+
+.. include:: integration_figures.rst
+   :start-after: .. part outline
+   :end-before: .. end of part
+
+1.2 Pins
+--------
+
+Signal pins lie on the south edge (DAC buses, ``clk_dsp`` and the partitions'
+scan chains), on the notch's south and west edges (fronthaul words and
+``clk_fh``) and on the west edge (ring, frame strobe, resets, ``clk_ring`` and
+the top's scan pins). Each DAC bus lies under its own partition, and
+``clk_dsp`` enters at the south edge's midpoint. Pins on horizontal edges are
+on Metal4 and pins on vertical edges on Metal3, and each pin shape straddles
+the outline. The ports themselves are specified in the Caracara-DUC
+Interface, section 2.
+
+.. include:: integration_figures.rst
+   :start-after: .. part pins
+   :end-before: .. end of part
+
+1.3 Keep-outs
+-------------
+
+The block routes its signals on Metal1 to TopMetal1 over the whole L and
+carries its supplies on TopMetal2. Chip-level signals must therefore not cross
+the L below TopMetal2, and a chip-level line on TopMetal2 over the L must keep
+the spacing of section 1.4 to the block's straps. The notch is declared as an
+obstruction so that the block's own tools leave it empty. It is free for the
+PHY and for chip wiring.
+
+.. include:: integration_figures.rst
+   :start-after: .. part keepouts
+   :end-before: .. end of part
+
+1.4 Supply straps
+-----------------
+
+The supplies ``VDD`` and ``VSS`` are taken on horizontal TopMetal2 straps,
+which are also the block's supply pins. Below the notch they span the whole
+width of the L, and level with the notch only its west half. The chip's grid
+must join every strap. Every strap is narrower than 5 um, so TM2.bR does not apply
+between them, and a wider chip-level line beside a strap for more than 50 um
+must keep 5 um from it.
+
+.. include:: integration_figures.rst
+   :start-after: .. part straps
+   :end-before: .. end of part
 
 2 Clocks
 ========
 
-``clk_dsp`` comes from the chip's sample-clock distribution and drives the
-block's own trunk from its pin. The insertion delay from the pin to the
-block's registers is at most 5.1 ns at the slow corner. ``clk_fh`` is the PHY's
-recovered word clock and ``clk_ring`` comes from the ring's clock pin. The
-three clocks are asynchronous to each other.
+``clk_dsp`` (122.88 MHz) comes from the chip's sample-clock distribution and
+drives the block's own trunk from its pin. ``clk_fh`` (61.44 MHz) is the PHY's
+recovered word clock and ``clk_ring`` (20 MHz) comes from the ring's clock
+pin. The three clocks are asynchronous to each other.
 
-The DAC buses are budgeted at 3.7 ns of output delay against the mean arrival
-of ``clk_dsp`` at the block's registers, as the specification's limits state.
-A receiver that is clocked straight from the chip's distribution, without the
-block's insertion delay, sees the DAC data that much later. The JESD204B
-transmit block's clock must therefore be balanced to the block's insertion
-delay, or the chip must budget the DAC path against the ``clk_dsp`` pin. A
-check of the DAC outputs against the pin is planned once the clock tree
-exists (case S3 of ``design_review.rst``).
+Port budgets of both levels count from the mean ``clk_dsp`` arrival at each
+level's registers, near which its port registers must lie, as the sign-off
+command does for a block. The chip's sample-clock distribution must deliver
+the JESD204B transmit block's capture clock at the block's mean ``clk_dsp``
+arrival of the table below, at the slow and at the fast corner. Only with that
+balance does the DAC output delay of 3.7 ns hold. The table also gives the
+time after the ``clk_dsp`` pin edge by which DAC data is valid at the pins,
+and the earliest time at which it changes, which is what a receiver clocked
+straight from the distribution sees. The insertion delay and the skew are
+judged over every ``clk_dsp`` flop of the top and the partitions.
 
-3 Resets and start-up
-=====================
+.. include:: integration_figures.rst
+   :start-after: .. part clocks
+   :end-before: .. end of part
 
-Each clock has its own active-low reset, which may be asserted at any time
-and in any order and must be held low for at least 200 ns. A typical start-up
-is:
+In run 5 the skew at the slow corner is over the specification's 0.8 ns, and
+it stands as a listed miss. The project's clock-tree report, on the flow's own
+extraction, gives 0.904 ns for the same layout. ``clk_fh`` and ``clk_ring``
+have no insertion or skew target.
+
+In shift mode the three clock pins run at 25 MHz (section 6).
+
+3 Port timing
+=============
+
+The functional port budgets are those of the Caracara-DUC Interface, section
+2. Each counts from the mean arrival of the port's clock at the registers.
+Referred to the clock pins, they become windows counted from the edge that
+launches the data, which an input must meet and an output delivers.
+
+.. include:: integration_figures.rst
+   :start-after: .. part ports
+   :end-before: .. end of part
+
+Note that the JESD204B transmit block captures each DAC sample with the next
+``clk_dsp`` edge, which reaches it one period after the launching edge plus
+the block's mean arrival. The 3.7 ns of the budget cover the route across the
+die and the receiver's setup. The reset pins are asynchronous and need no
+timing at the chip level beyond their minimum length. The scan pins are
+budgeted at 40% of their chain's clock period in functional mode and at 16 ns
+in shift mode.
+
+4 Resets
+========
+
+Each clock has its own active-low reset pin, asserted asynchronously and
+released through a two-flop synchroniser of its domain. The resets may be
+asserted at any time and in any order, alone or together. The minimum
+lengths are those of the Caracara-DUC Interface, section 8.1. They assume that
+all three clocks run while a reset is low, because the dsp and fh resets are
+also synchronised into the other domains. The lengths are repeated in the
+following table with what each reset clears.
+
+===========  ========  ==========  ==============================================
+Pin          Domain    Low for     Clears
+===========  ========  ==========  ==============================================
+rst_dsp_n    clk_dsp   200 ns      scheduler and alignment, slot tables, carrier
+                                   states, partitions' ``clk_dsp`` logic, DAC
+                                   outputs
+rst_fh_n     clk_fh    200 ns      receiver, written records, slot tables, frame
+                                   and drop counters
+rst_ring_n   clk_ring  200 ns      ring nodes and every ring register
+===========  ========  ==========  ==============================================
+
+A domain leaves reset at the second or third rising edge of its clock after
+its pin rises. A frame, ring packet or strobe edge that begins at the fifth
+edge or later is taken. The effect of each reset at the ports is given in the
+Caracara-DUC Interface, section 8.2. In scan mode the reset pins drive the
+flops' resets directly and must be held high while shifting.
+
+5 Start-up and the ring
+=======================
+
+The register ring passes node 0 in the top and then nodes 1 to 4 in
+partitions 0 to 3, one ``clk_ring`` cycle a node, so a packet leaves
+``ring_out_data`` four cycles after it entered ``ring_in_data``. Each packet is
+six bytes, and the addressed node marks it done. The packets and registers are
+given in the Caracara-DUC Interface, section 6. A typical start-up is:
 
 1. Release the three resets with their clocks running.
 2. Write each carrier's ``NCO_FREQn``, ``NCO_PHASEn`` and ``GAINn`` to its
-   partition's ring node and ``RELEASE_OFFSET`` to node 0.
+   partition's node and ``RELEASE_OFFSET`` to node 0.
 3. Send the frame strobe. The scheduler aligns, and frames 1 to 15 periods
    ahead of the released period are taken from then on.
 4. Set the carriers' bits in ``CARRIER_ENABLE``. Each enabled carrier runs a
    lead-in period, in which it fetches its words, and starts at the next
    period boundary.
 
-A retune is a stop and a start: clear the carrier's enable, write the new
-words and set the enable again. The words take effect only at the carrier's
-next start. The ring packets and registers are given in ``interface.rst``.
+A retune is a stop and a start. The carrier's enable is cleared, the new
+words are written and the enable is set again, and the words take effect at
+the carrier's next start. A write to a carrier's words during its lead-in is
+refused with the done bit clear and must be sent again.
 
-4 Scan
+6 Scan
 ======
 
-Every flop is on a scan chain of its own clock domain. The block has 24
-chains on ``scan_in`` and ``scan_out``: bits ``5a`` to ``5a+3`` are partition
-``a``'s ``clk_dsp`` chains and bit ``5a+4`` its ``clk_ring`` chain, bits 20 and
-21 the top's ``clk_dsp`` chains, bit 22 its ``clk_fh`` chain and bit 23 its
-``clk_ring`` chain. In shift mode (``scan_mode`` and ``scan_en`` high) the
-three clock pins run at 25 MHz, every clock gate is held open and the reset
-pins drive the flops' resets directly. ``scan_mode`` must be low in functional
-operation.
+Every flop is on a scan chain of its own clock domain, and no chain mixes
+clocks. The chains of run 5 (``89eac17``), as traced in the final databases by
+the project's scan check, are given in the following table.
 
-5 Hand-off views
-================
+==================  ==========  ========  ======================================
+``scan_in`` bits    Clock       Flops     Level
+==================  ==========  ========  ======================================
+5a to 5a+2          clk_dsp     721 each  partition ``a`` (0 to 3)
+5a+3                clk_dsp     718       partition ``a``
+5a+4                clk_ring    260       partition ``a``
+20                  clk_dsp     410       top
+21                  clk_dsp     409       top
+22                  clk_fh      425       top
+23                  clk_ring    264       top
+==================  ==========  ========  ======================================
 
-Each level is handed over as GDS, LEF, Liberty at the slow, typical and fast
-corners, netlist, SPEF and SDC for the modes ``func`` and ``shift``, with the
-clock-tree report. The make targets that build them are listed in the README.
-Until the block is signed off, the figures in the views are those of the run
-named in the README and are not final.
+``scan_out`` has the same bits. A chain is shifted as follows:
+
+1. Hold ``rst_dsp_n``, ``rst_fh_n`` and ``rst_ring_n`` high.
+2. Set ``scan_mode`` and ``scan_en`` high. Every clock gate is then held open
+   and every reset comes straight from its pin.
+3. Run ``clk_dsp``, ``clk_fh`` and ``clk_ring`` at 25 MHz (40 ns) and shift
+   721 cycles to load or unload the longest chain. ``scan_in`` is sampled and
+   ``scan_out`` launched on the rising edge of the chain's clock, within the
+   shift-mode budget of section 3.
+
+``scan_mode`` and ``scan_en`` must be low in functional operation. In run 5
+the scan shift simulation passed a 256-bit pattern through every chain of
+both levels' final netlists.
+
+7 Power
+=======
+
+The power of each level was taken by the sign-off command of run 5
+(``89eac17``) on its final netlist with extracted parasitics, at the typical
+corner, from the activity of the ``workload`` run between 26,751 and
+89,251 ns, with all eight carriers running. The top counts each partition at
+its own run's figure. The results are given in the following table (mW).
+
+=====================  =========  ===========  ==========  =============  ========
+Level                  Total      Clock tree   Registers   Combinational  Macros
+=====================  =========  ===========  ==========  =============  ========
+duc_antenna            54.1       18.4         20.0        15.3           0.5
+caracara_duc           238.6      11.0         5.6         0.7            221.3
+=====================  =========  ===========  ==========  =============  ========
+
+The top's macros are the four partitions (216.5 mW together) and the four
+frame buffers (4.8 mW). The memories' power comes from the kit's Liberty
+models.
+
+8 IR drop
+=========
+
+The static IR drop limit of 3% is shared out between the levels, since their
+drops add: 1.5% for the partition and 1.5% for the top, each measured from the
+level's own supply pins. The chip's own drop up to the TopMetal2 straps is
+outside this share. The drops of run 5 (``89eac17``), from the sign-off
+command at the workload's power at the typical corner (1.2 V), are given in
+the following table.
+
+=============  ==========  ==========  ==========
+Level          Limit       Drop        Drop (mV)
+=============  ==========  ==========  ==========
+duc_antenna    1.5%        0.14%       1.6
+caracara_duc   1.5%        0.20%       2.4
+=============  ==========  ==========  ==========
+
+9 What was run
+==============
+
+The sources of the figures in these notes are given in the following table.
+
+=============================  ===========================================  =================
+Figures                        Source                                       Run, commit
+=============================  ===========================================  =================
+Outline, pins, keep-outs,      ``make integration-figures`` on the final    run 5, ``89eac17``
+straps                         top database
+Clocks and port timing         the same, functional mode, slow and fast     run 5, ``89eac17``
+                               corners, with the sign-off run's extraction
+Scan chains                    the project's scan check, chain trace and    run 5, ``89eac17``
+                               shift simulation
+Power and IR drop              sign-off of each level                       run 5, ``89eac17``
+=============================  ===========================================  =================
+
+The following were not run or do not yet hold, and the notes will change with
+them:
+
+* The block is not signed off. In run 5 the top misses setup at the slow
+  corner by 1.019 ns on long top nets and hold by 0.007 ns on one scan path,
+  and the ``clk_dsp`` skew misses its target.
+* Run 5 predates the revised plan's clock taps, port-buffer band and
+  registered reader paths, which will move the clock arrivals, the DAC times
+  and the south edge's pin rows.
+* The clock and port figures are not taken at the typical corner or in shift
+  mode, and capture with ``scan_en`` low in scan mode is not timed as a mode
+  of its own.
+* The top's own LEF abstract and Liberty views are not built yet. The
+  partition's views are.

@@ -1,0 +1,38 @@
+# ---------------------------------------------------------------
+# docs.mk
+# Generated figures of the integration notes
+# ---------------------------------------------------------------
+
+# FIGURES_RUN names the run and commit that built BUILD_DIR, for
+# example "run 6 (0123abc)", since the databases do not record it.
+# FIGURES_SIGNOFF is that run's sign-off folder of the top, whose
+# extraction the clock figures then use; without it they use the flow's.
+FIGURES_RUN      ?=
+FIGURES_SIGNOFF  ?=
+FIGURES_DIR      ?= build/docs
+FIGURES_THREADS  ?= 2
+FIGURES_TIMEOUT  ?= timeout 3600
+FIGURES_RST       = doc/integration_figures.rst
+FIGURES_DB        = $(BUILD_DIR)/$(TOP)/9_final.odb
+
+figures_settings = eval "$$(make --no-print-directory -f flow/stages.mk BUILD_DIR=$(BUILD_DIR) LEVEL=$(TOP) settings)"
+figures_run = $(figures_settings) && FIGURES_DIR=$(FIGURES_DIR) FIGURES_SIGNOFF=$(FIGURES_SIGNOFF) $(1) \
+	$(FIGURES_TIMEOUT) $(OPENROAD) -no_init -threads $(FIGURES_THREADS) -exit scripts/integration_figures.tcl
+
+.PHONY: integration-figures integration-figures-slow integration-figures-fast
+
+ifneq ($(filter integration-figures,$(MAKECMDGOALS)),)
+ifeq ($(FIGURES_RUN),)
+$(error FIGURES_RUN must name the run and commit of $(BUILD_DIR))
+endif
+endif
+
+# One session for each corner, then the tables from both
+integration-figures-slow integration-figures-fast: integration-figures-%: $(FIGURES_DB)
+	@mkdir -p $(FIGURES_DIR)
+	$(call figures_run,FIGURES_CORNER=$*) > $(FIGURES_DIR)/clocks_$*.log 2>&1 \
+		|| { tail -20 $(FIGURES_DIR)/clocks_$*.log; exit 1; }
+
+integration-figures: integration-figures-slow integration-figures-fast
+	$(call figures_run,FIGURES_RUN="$(FIGURES_RUN)" FIGURES_RST=$(FIGURES_RST)) > $(FIGURES_DIR)/tables.log 2>&1 \
+		|| { tail -20 $(FIGURES_DIR)/tables.log; exit 1; }

@@ -49,9 +49,9 @@ reads the routed partition's views.
 | Bounding box ratio | about 1.6 | 1.599 (4098.72 x 2562.84 um) | run 5, `89eac17` |
 | Static IR drop | <= 1.5% per level | 0.14% (partition), 0.20% (top) | sign-off, run 5, `89eac17` |
 | DRC and LVS | clean | partition 0 markers, LVS pass; top 0 markers, LVS pass | sign-off, run 5, `89eac17` |
-| Partition size | about 17,000 cells | 28,927 logic cells, 33,682 placed | run 5, `89eac17` |
-| Top own logic | about 12,000 cells | 7,005 logic cells, 10,888 placed | run 5, `89eac17` |
-| Total placed cells | about 80,000 | **145,616** (4 x 33,682 + 10,888; 122,709 logic cells) | run 5, `89eac17` |
+| Partition size | estimate of about 17,000 cells, corrected to about 29,000 logic and 33,700 placed | 28,927 logic cells, 33,682 placed | run 5, `89eac17` |
+| Top own logic | estimate of about 12,000 cells, corrected to about 7,000 logic and 10,900 placed | 7,001 logic cells, 10,888 placed | run 5, `89eac17` |
+| Total placed cells | estimate of about 80,000, corrected to about 146,000 | 145,616 (4 x 33,682 + 10,888; 122,709 logic cells) | run 5, `89eac17` |
 | DAC samples per cycle | 1.0 | 1.0 | bench workload, `89eac17` |
 | Release latency | <= 96 cycles | 38 cycles | bench workload, `89eac17` |
 | Bench | every run passes | 11 of 11 | sign-off, run 5, `89eac17` |
