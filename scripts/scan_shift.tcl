@@ -92,6 +92,7 @@ foreach index [lsort -integer [array names chain_clock]] {
     set scan_out [$block findBTerm "scan_out\[$index\]"]
     set length 0
     set flops {}
+    set last ""
     set net [$scan_in getNet]
     set problem ""
     while {$length < 100000} {
@@ -105,6 +106,7 @@ foreach index [lsort -integer [array names chain_clock]] {
         if {$kind eq "flop"} {
             incr length
             lappend flops $inst
+            set last [$inst getName]
             set net [[$inst findITerm Q] getNet]
         } else {
             if {![info exists partition_length($bit)]} {
@@ -112,6 +114,7 @@ foreach index [lsort -integer [array names chain_clock]] {
                 break
             }
             incr length $partition_length($bit)
+            set last "[$inst getName]/scan_out\[$bit\]"
             set net [[$inst findITerm "scan_out\[$bit\]"] getNet]
         }
     }
@@ -122,7 +125,7 @@ foreach index [lsort -integer [array names chain_clock]] {
         puts "FAIL chain $index $problem"
         incr failures
     }
-    puts [format "chain %-3d %-9s %5d flops" $index $clock $length]
+    puts [format "chain %-3d %-9s %5d flops, last %s" $index $clock $length $last]
     lappend lengths "$index $clock $length"
     dict set members $index $flops
 }
