@@ -24,8 +24,8 @@ STAGE = $(MAKE) --no-print-directory -f flow/stages.mk \
 	YOSYS=$(YOSYS) OPENROAD=$(OPENROAD) KLAYOUT=$(KLAYOUT) THREADS=$(THREADS) \
 	BUILD_DIR=$(BUILD_DIR) RTL_FILES="$(RTL_FILES)" HB1_TAPS=$(HB1_TAPS)
 
-.PHONY: all help ci ci-place early-inputs check-floorplan check-floorplan-case
-.PHONY: clock-tree-report clock-tree-report-case signoff signoff-antenna signoff-top
+.PHONY: all help ci ci-place early-inputs check-floorplan check-floorplan-case check-floorplan-top-case
+.PHONY: signoff signoff-antenna signoff-top
 
 ANTENNA_STAGES := synth floorplan pdn global-place place image cts global-route route final gds \
                   final-image abstract abstract-placed
@@ -44,7 +44,8 @@ help:
 	@echo "ci-place                   partition through placement, with its checks"
 	@echo "early-inputs               what signoff --early reads at each level"
 	@echo "check-floorplan            placed levels against the floorplan and scan targets"
-	@echo "clock-tree-report          clk_dsp tree of both routed levels against its targets"
+	@echo "clock-report               clock trees of both routed levels against their targets"
+	@echo "views                      hand-off views of both levels in build/views"
 	@echo "signoff                    every level to GDS, sign-off and the project's checks"
 
 # ---------------------------------------------------------------
@@ -84,28 +85,12 @@ check-floorplan: antenna-place top-place
 check-floorplan-case: antenna-place
 	! $(call check_floorplan,$(PARTITION),5_place,&& . tests/cases/floorplan_bad_partition.env)
 
-# ---------------------------------------------------------------
-# Clock-tree report
-# ---------------------------------------------------------------
-# Each routed level at the slow and fast corners; the report fails on
-# every missed target, and must fail on a partition whose tree is too long.
-CLOCK_REPORT = $(OPENROAD) -no_init -threads $(THREADS) -exit scripts/clock_tree_report.tcl
-
-define clock_tree_report
-(eval "$$($(STAGE) LEVEL=$(1) settings)" && export CORNER=$(2) $(3) && \
- $(CLOCK_REPORT) > $(BUILD_DIR)/$(1)/reports/clock_tree_$(2)$(4).txt 2>&1; \
- status=$$?; grep -v '^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components' \
- $(BUILD_DIR)/$(1)/reports/clock_tree_$(2)$(4).txt; exit $$status)
-endef
-
-clock-tree-report: antenna-final antenna-abstract top-final
-	$(call clock_tree_report,$(PARTITION),slow)
-	$(call clock_tree_report,$(PARTITION),fast)
-	$(call clock_tree_report,$(TOP),slow)
-	$(call clock_tree_report,$(TOP),fast)
-
-clock-tree-report-case: antenna-abstract top-final
-	! $(call clock_tree_report,$(TOP),slow,&& export PARTITION_LATENCY_DIR=tests/cases/clock_tree_long,_case)
+# ... and on a top whose DAC port buffer left the band.
+check-floorplan-top-case: top-place
+	(eval "$$($(STAGE) LEVEL=$(TOP) settings)" && \
+	 CASE_SOURCE_DB=$(BUILD_DIR)/$(TOP)/5_place.odb CHECK_DB=$(BUILD_DIR)/$(TOP)/5_place_case.odb \
+	 $(OPENROAD) -no_init -exit tests/cases/floorplan_buffer_outside_band.tcl > /dev/null)
+	! $(call check_floorplan,$(TOP),5_place_case)
 
 # ---------------------------------------------------------------
 # Sign-off
@@ -113,29 +98,33 @@ clock-tree-report-case: antenna-abstract top-final
 # Every level from its sources to GDS, the sign-off of both, and the
 # project's own checks; scripts/checks.mk adds those of the scripts.
 -include scripts/checks.mk
+-include scripts/views.mk
 -include scripts/docs.mk
 
 SIGNOFF_DIR ?= build/signoff-runs
 SIGNOFF_RUN  = signoff run -j $(THREADS) -D flow=$(BUILD_DIR)
 
 signoff-antenna: antenna-gds antenna-abstract
-	$(SIGNOFF_RUN) signoff/duc_antenna.toml --out $(SIGNOFF_DIR)/antenna
+	$(SIGNOFF_RUN) signoff/duc_antenna.toml --out $(SIGNOFF_DIR)/antenna $(SIGNOFF_FLAGS)
 
 signoff-top: top-gds top-final
-	$(SIGNOFF_RUN) signoff/caracara_duc.toml --out $(SIGNOFF_DIR)/top
+	$(SIGNOFF_RUN) signoff/caracara_duc.toml --out $(SIGNOFF_DIR)/top $(SIGNOFF_FLAGS)
 
-# Own checks run after both sign-off runs even where one fails, and the
-# target fails if anything did.
+# Every part runs to its end whatever failed before it, and the target
+# fails at the end with the list of what failed.
+SIGNOFF_FLAGS ?= --record
+SIGNOFF_PARTS  = signoff-antenna signoff-top clock-report clock-report-case \
+                 check-floorplan check-floorplan-case check-floorplan-top-case \
+                 views check-views check-views-case own-checks own-check-cases
+
 signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-antenna || status=1; \
-	$(MAKE) --no-print-directory signoff-top || status=1; \
-	$(MAKE) --no-print-directory clock-tree-report || status=1; \
-	$(MAKE) --no-print-directory clock-tree-report-case || status=1; \
-	$(MAKE) --no-print-directory check-floorplan || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory own-check-cases || status=1; \
-	exit $$status
+	@failed=""; \
+	for part in $(SIGNOFF_PARTS); do \
+		echo "== $$part"; \
+		$(MAKE) --no-print-directory -k $$part || failed="$$failed $$part"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every part passed"
 
 # ---------------------------------------------------------------
 # CI

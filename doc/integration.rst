@@ -102,9 +102,12 @@ judged over every ``clk_dsp`` flop of the top and the partitions.
    :end-before: .. end of part
 
 In run 5 the skew at the slow corner is over the specification's 0.8 ns, and
-it stands as a listed miss. The project's clock-tree report, on the flow's own
-extraction, gives 0.904 ns for the same layout. ``clk_fh`` and ``clk_ring``
-have no insertion or skew target.
+it stands as a listed miss. The project's clock-tree report (``make
+clock-report``), on the flow's own extraction and with the partitions'
+extracted views of section 9, gives 0.641 ns for the same layout, and it
+misses the clock-path slew limits at the top's local branches (up to
+1.250 ns at slow). ``clk_fh`` and ``clk_ring`` have no insertion or skew
+target.
 
 In shift mode the three clock pins run at 25 MHz (section 6).
 
@@ -249,8 +252,89 @@ duc_antenna    1.5%        0.14%       1.6
 caracara_duc   1.5%        0.20%       2.4
 =============  ==========  ==========  ==========
 
-9 What was run
-==============
+9 Hand-off views
+================
+
+The views of both levels are written from the final databases by ``make
+views`` into ``build/views``, one folder a level. A manifest
+(``build/views/manifest.csv``) gives each view's level, corner or mode, the
+commit of the scripts that wrote it and its size. The views are listed in the
+following table.
+
+=========  ===================================================  ===============
+View       Content                                              Corners, modes
+=========  ===================================================  ===============
+GDS        final layout; the top's holds the four partitions
+LEF        signal pins, supply pins on their straps,
+           obstructions over the outline on every layer used,
+           and the L as an OVERLAP shape, so the notch stays
+           free
+Liberty    timing model of the extracted layout, one session a  slow, typ, fast
+           corner; the top in functional mode with the
+           partitions through their own models, the partition
+           with its scan controls free
+Netlist    gate netlist without fillers and decaps
+SPEF       the flow's final extraction                          see below
+SDC        each mode's constraints as the timer holds them,     func, shift
+           with the reference register of each port budget
+=========  ===================================================  ===============
+
+The flow of run 5 extracts with the kit's OpenRCX rules for the flow at their
+nominal values only, so run 5 has a single RC corner. Its SPEF serves the
+slow, typical and fast corners alike and is handed over once, as the manifest
+states. The kit also carries minimum, nominal and maximum rules derived from
+Magic, which neither the flow nor sign-off uses. Where a build holds slow and
+fast extractions from the flow's final step, they are handed over as the slow
+and fast SPEF, with the nominal one as the typical.
+
+The models are written from the extraction as read back from SPEF, because
+extraction inside the same OpenROAD session leaves the timer without any wire.
+The flow's own partition abstract of run 5 was written that way. It gives
+2.176 ns from ``clk_dsp`` to ``dac_data[0]`` at the slow corner and 1 fF
+against 3.170 ns with the wires, and a ``clk_dsp`` pin capacitance of
+0.033 pF against 0.118 pF. The top's flow and the figures of sections 2 and 3
+used that abstract. With the extracted views and the flow's extraction of the
+top, the DAC data of run 5 is valid 5.655 ns after the ``clk_dsp`` pin edge at
+the slow corner, against 4.551 ns in section 2.
+
+The timer writes the models without the SDC's 5% derates. A chip-level derate
+on the block's arcs covers its outputs, but the setup and hold constraint of
+each input is a single value that lacks the early derate of the block's own
+capture clock.
+
+``make check-views`` reads the top's Liberty view back. The routed top with
+its extraction and the view alone are timed with the same functional SDC at
+the slow and the fast corner. For every port budget of the top's sign-off
+limits, the times at each port are compared, counted from the clock pin edge:
+the latest and earliest arrival that an input's paths allow, and the latest
+and earliest arrival of an output. A port fails where the view differs by more
+than 50 ps, the agreement that the flow's final timing keeps with sign-off's,
+since a larger error of the view would be the largest left at integration.
+The check fails on the slow view read back at the fast corner, as a view
+written with several corners loaded would be. The differences of run 5, view
+minus layout at the worst port of each budget, are given in the following
+table (ns).
+
+==============  ===  ==========  ==========  ==========  ==========
+Budget          Dir  Setup slow  Setup fast  Hold slow   Hold fast
+==============  ===  ==========  ==========  ==========  ==========
+``fh_*``        in   +0.086      +0.052      -0.117      -0.044
+frame_strobe    in   +0.212      +0.102      -0.224      -0.102
+``ring_*``      in   +0.262      +0.133      -0.147      -0.059
+``scan_*``      in   +0.248      +0.121      -0.261      -0.121
+``ring_*``      out  -0.011      +0.010      -0.010      +0.009
+``dac*``        out  -0.028      -0.007      -0.025      -0.006
+``scan_*``      out  -0.035      +0.010      -0.032      +0.009
+==============  ===  ==========  ==========  ==========  ==========
+
+The outputs agree within 35 ps. Every input is optimistic in the view, by up
+to 0.262 ns at the slow corner, which is about 5% of the capture clock's
+insertion and the path inside. The read-back therefore fails on run 5 and
+stands as a listed miss, and the inputs need that much more margin at the
+chip level until the models carry the derate.
+
+10 What was run
+===============
 
 The sources of the figures in these notes are given in the following table.
 
@@ -264,6 +348,10 @@ Clocks and port timing         the same, functional mode, slow and fast     run 
 Scan chains                    the project's scan check, chain trace and    run 5, ``89eac17``
                                shift simulation
 Power and IR drop              sign-off of each level                       run 5, ``89eac17``
+Hand-off views and read-back   ``make views`` and ``make check-views`` on   run 5, ``89eac17``
+                               the final databases, the flow's extraction
+Clock-tree report, section 2   ``make clock-report``, the flow's            run 5, ``89eac17``
+                               extraction
 =============================  ===========================================  =================
 
 The following were not run or do not yet hold, and the notes will change with
@@ -278,5 +366,6 @@ them:
 * The clock and port figures are not taken at the typical corner or in shift
   mode, and capture with ``scan_en`` low in scan mode is not timed as a mode
   of its own.
-* The top's own LEF abstract and Liberty views are not built yet. The
-  partition's views are.
+* The top's Liberty views fail their read-back at the inputs (section 9).
+* The top's flow and the figures of sections 2 and 3 rest on the flow's
+  partition abstract, which lacks the partition's wires (section 9).

@@ -20,9 +20,16 @@ read_db $out/$stage.odb
 # otherwise count into every arc.
 set ::env(FLOW_SDC_MODE) abstract
 if {$stage eq "9_final"} {
+    # The final stage's extraction of this corner is read back: extracted
+    # again in this session, the wires stayed unannotated and the views
+    # came out about 1 ns fast. It is read ahead of the SDC, whose port
+    # budgets follow the extracted clock arrival, and again after it.
+    set spef $out/9_final_$corner.spef
+    if {![file exists $spef]} { set spef $out/9_final.spef }
+    read_spef $spef
     set ::clock_tree_built 1
     read_sdc $::env(SDC)
-    extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+    read_spef $spef
 } else {
     read_sdc $::env(SDC)
     set_wire_parasitics

@@ -32,7 +32,7 @@ SRAM_NAMES      = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bis
 # a recipe line that expands $(MAKE) runs even under make -n.
 level_settings = eval "$$(make --no-print-directory -f flow/stages.mk BUILD_DIR=$(BUILD_DIR) LEVEL=$(1) settings)"
 
-.PHONY: own-checks own-check-cases check-views check-scan check-scan-case
+.PHONY: own-checks own-check-cases level-views check-scan check-scan-case
 .PHONY: check-four-state check-four-state-case check-tm2 check-tm2-case
 .PHONY: check-flat-timing check-flat-timing-case
 
@@ -60,7 +60,7 @@ endef
 $(eval $(call level_views,$(PARTITION),$(ANTENNA_DB)))
 $(eval $(call level_views,$(TOP),$(TOP_DB)))
 
-check-views: $(ANTENNA_CHECKS)/$(PARTITION).spef $(TOP_CHECKS)/$(TOP).spef
+level-views: $(ANTENNA_CHECKS)/$(PARTITION).spef $(TOP_CHECKS)/$(TOP).spef
 
 # ---------------------------------------------------------------
 # Scan shift
@@ -132,7 +132,7 @@ flat_env = FLAT_TOP=$(TOP) FLAT_PARTITION=$(PARTITION) FLAT_COPIES="u_antenna0 u
 	FLAT_TOP_NETLIST=$(TOP_CHECKS)/$(TOP).v FLAT_TOP_SPEF=$(TOP_CHECKS)/$(TOP).spef \
 	FLAT_PARTITION_NETLIST=$(ANTENNA_CHECKS)/$(PARTITION).v FLAT_PARTITION_SPEF=$(ANTENNA_CHECKS)/$(PARTITION).spef
 
-check-flat-timing: check-views
+check-flat-timing: level-views
 	@mkdir -p $(FLAT_DIR)
 	@status=0; for mode in func shift; do for corner in slow fast; do \
 		$(flat_env) FLAT_MODE=$$mode FLAT_CORNER=$$corner \
@@ -143,7 +143,7 @@ check-flat-timing: check-views
 	done; done; exit $$status
 
 # Five nanoseconds of clk_dsp setup uncertainty must show as a setup miss.
-check-flat-timing-case: check-views
+check-flat-timing-case: level-views
 	@mkdir -p $(CHECK_DIR)/cases
 	$(flat_env) FLAT_MODE=func FLAT_CORNER=slow FLAT_SDC_EXTRA=tests/cases/flat_timing_uncertainty.sdc \
 		$(CHECK_TIMEOUT) $(STA) -no_init -exit scripts/flat_timing.tcl > $(CHECK_DIR)/cases/flat_timing.log 2>&1; \

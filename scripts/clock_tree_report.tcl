@@ -6,23 +6,28 @@
 source flow/platform.tcl
 set design $::env(DESIGN)
 set corner $::env(CORNER)
+set mode   func
+if {[info exists ::env(CLOCK_MODE)]} { set mode $::env(CLOCK_MODE) }
+set sections {figures slew}
+if {[info exists ::env(CLOCK_SECTIONS)]} { set sections $::env(CLOCK_SECTIONS) }
 set out    $::env(BUILD_DIR)/$design
-set views  $::env(BUILD_DIR)/duc_antenna/abstract
-if {[info exists ::env(PARTITION_LATENCY_DIR)]} { set views $::env(PARTITION_LATENCY_DIR) }
+
+# The partition's own reports give its gates and flop arrivals to the
+# top; PARTITION_LATENCY_DIR is the former name of PARTITION_REPORT_DIR.
+set partition_reports $::env(BUILD_DIR)/duc_antenna/reports
+if {[info exists ::env(PARTITION_LATENCY_DIR)]} { set partition_reports $::env(PARTITION_LATENCY_DIR) }
+if {[info exists ::env(PARTITION_REPORT_DIR)]} { set partition_reports $::env(PARTITION_REPORT_DIR) }
 
 # Targets
 set max_insertion  5.1
 set max_skew       0.8
 set max_port_range 0.25
 set min_gated      90.0
+set typical_slew   0.150
 
-read_views $::env(MACROS) $corner
-read_db $out/9_final.odb
-set ::env(SIGNOFF_MODE) func
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-read_spef $out/9_final.spef
-set block [ord::get_db_block]
+set gate_cell      sg13g2_slgcp_1
+set partition_cell duc_antenna
+set figures [expr {"figures" in $sections && $corner in {slow fast} && $mode eq "func"}]
 
 set failures {}
 proc judge {ok text} {
@@ -30,153 +35,419 @@ proc judge {ok text} {
     puts [format "  %-6s %s" [expr {$ok ? "met" : "MISSED"}] $text]
 }
 
+# A section that stops is a miss, and the report goes on to its end.
+proc section {title body} {
+    puts "\n$title"
+    if {[catch {uplevel #0 $body} error]} { judge 0 "$title could not run: $error" }
+}
+
+proc finish {} {
+    global design corner mode failures
+    puts ""
+    if {[llength $failures]} {
+        puts "clock tree of $design at $corner, mode $mode: [llength $failures] targets missed"
+        foreach failure $failures { puts "  MISSED $failure" }
+        exit 1
+    }
+    puts "clock tree of $design at $corner, mode $mode: every target met"
+    exit 0
+}
+
+# A partition's clock pin is driven by the top's trunk, not by the
+# driver of its own SDC, so its figures can count from an ideal pin.
+set drive "the SDC's drivers"
+if {[info exists ::env(CLOCK_PIN_DRIVE)] && $::env(CLOCK_PIN_DRIVE) eq "ideal"} {
+    set drive "ideal clock pins"
+    rename set_driving_cell sdc_set_driving_cell
+    proc set_driving_cell {args} {
+        set sources [lmap clock [all_clocks] {get_name [get_property $clock sources]}]
+        set ports [lmap port [lindex $args end] {expr {[get_name $port] in $sources ? [continue] : $port}}]
+        if {[llength $ports]} { sdc_set_driving_cell {*}[lrange $args 0 end-1] $ports }
+    }
+}
+
+if {[catch {
+    read_views $::env(MACROS) $corner
+    read_db $out/9_final.odb
+    set ::env(SIGNOFF_MODE) $mode
+    set ::clock_tree_built 1
+    read_sdc $::env(SDC)
+    set spef $out/9_final_$corner.spef
+    if {![file exists $spef]} { set spef $out/9_final.spef }
+    read_spef $spef
+} error]} {
+    puts "clock tree of $design at $corner, mode $mode"
+    judge 0 "routed level could not be read: $error"
+    finish
+}
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+puts "clk_dsp tree of $design at $corner, mode $mode (late arrivals, ns from the clk_dsp pin, $drive, [file tail $spef])"
+
 proc arrival {pin} {
     return [get_property [get_pins $pin] arrival_max_rise]
 }
 
+proc slew {pin} {
+    return [get_property [get_pins $pin] slew_max]
+}
+
 proc place_of {inst} {
     set box [$inst getBBox]
-    return [format "(%7.1f, %7.1f)" [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
+    return [format "(%7.1f, %7.1f)" [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] \
+        [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
 }
 
-# Enable slack of a gate: the worst setup path into its GATE pin
-proc enable_slack {gate} {
-    set paths [find_timing_paths -to [get_pins [$gate getName]/GATE] -path_delay max]
-    if {![llength $paths]} { return "" }
-    return [get_property [lindex $paths 0] slack]
+proc by_name {list} {
+    return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $list]
 }
 
-puts "clk_dsp tree of $design at $corner (late arrivals, ns from the clk_dsp pin)"
-puts ""
+proc range_of {values} {
+    set values [lsort -real $values]
+    return [list [llength $values] [lindex $values 0] [lindex $values end] \
+        [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+}
 
 # ---------------------------------------------------------------
-# Sinks by the gate above them
+# Trees
 # ---------------------------------------------------------------
-# Each flop is traced up through buffers to the first gate or the pin.
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return $iterm }
+# Each clock's tree is traced from its pin through buffers and gates.
+# Every instance the flow names clk_dsp_<branch>_<kind>_<index> or
+# clk_dsp_<kind>_<index> is kept with its kind, and each sink with the
+# nearest such instance and gate above it. Delay cells that the flow
+# adds to a branch carry longer names and count as plain buffers.
+proc flow_name {name} {
+    if {[regexp {^clk_dsp_(?:([a-z]+[0-9]+)_)?([a-z]+)_([0-9]+)$} $name -> branch kind index]} {
+        return [list $branch $kind $index]
     }
     return ""
 }
 
-array set gate_above {}
-proc gate_of {iterm} {
-    set path {}
-    set net [$iterm getNet]
-    while {$net ne "NULL"} {
-        if {[info exists ::gate_above([$net getName])]} {
-            set found $::gate_above([$net getName])
-            break
+proc trace_tree {port} {
+    set bterm [$::block findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { error "no net on the $port pin" }
+    set pins [list [list $port port]]
+    set sinks {}
+    set named {}
+    set gates {}
+    set queue [list [list [$bterm getNet] "" "" ""]]
+    while {[llength $queue]} {
+        set queue [lassign $queue item]
+        lassign $item net above gate region
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            set name [$inst getName]
+            set pin $name/[[$iterm getMTerm] getName]
+            set output [$inst findITerm GCLK]
+            set class gate
+            if {[$master getName] ne $::gate_cell} {
+                set output [$inst findITerm X]
+                if {$output eq "NULL"} { set output [$inst findITerm Y] }
+                set class buffer
+            }
+            if {$class ne "gate" && ([$master isBlock] || [$master isSequential] || $output eq "NULL")} {
+                lappend pins [list $pin "clock pin"]
+                set kind [expr {[$master isBlock] ? "macro" : [$master isSequential] ? "flop" : "other"}]
+                lappend sinks [list $pin $above $gate $region $kind]
+                continue
+            }
+            lappend pins [list $pin $class]
+            if {[$output getNet] eq "NULL"} continue
+            lappend pins [list $name/[[$output getMTerm] getName] $class]
+            set next_above $above
+            set next_gate $gate
+            set next_region $region
+            if {$class eq "gate"} {
+                lappend gates $inst
+                set next_gate $name
+                set next_region $name
+            }
+            set parts [flow_name $name]
+            if {$parts ne ""} {
+                lappend named [concat [list $inst] $parts]
+                set next_above $name
+                set next_region [expr {[lindex $parts 0] ne "" ? [lindex $parts 0] : [lindex $parts 1]}]
+            }
+            lappend queue [list [$output getNet] $next_above $next_gate $next_region]
         }
-        lappend path [$net getName]
-        set driver [driver_of $net]
-        if {$driver eq ""} { set found pin; break }
-        set inst [$driver getInst]
-        if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} { set found [$inst getName]; break }
-        set input [$inst findITerm A]
-        if {$input eq "NULL"} { set found pin; break }
-        set net [$input getNet]
     }
-    foreach name $path { set ::gate_above($name) $found }
-    return $found
+    return [dict create pins $pins sinks $sinks named $named gates $gates]
 }
 
-set sinks {}
-set gated 0
-set ungated 0
-foreach pin [all_registers -clock_pins -clock clk_dsp] {
-    set iterm [sta::sta_to_db_pin $pin]
-    if {[[[$iterm getInst] getMaster] isBlock]} continue
-    set gate [gate_of $iterm]
-    if {$gate eq "pin"} { incr ungated } else { incr gated }
-    lappend sinks [list [get_full_name $pin] [arrival [get_full_name $pin]] $gate]
+set trees {}
+foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+    if {[catch {dict set trees $clock [trace_tree [get_name [lindex [get_property [get_clocks $clock] sources] 0]]]} error]} {
+        judge 0 "$clock tree could not be traced: $error"
+    }
 }
-set arrivals [lsort -real [lmap sink $sinks {lindex $sink 1}]]
-set low  [lindex $arrivals 0]
-set high [lindex $arrivals end]
+if {![dict exists $trees clk_dsp]} {
+    judge 0 "no clk_dsp tree"
+    finish
+}
+set tree [dict get $trees clk_dsp]
 
-# ---------------------------------------------------------------
-# Trunk and regional gates
-# ---------------------------------------------------------------
-puts "1 Trunk"
-set net [[$block findBTerm clk_dsp] getNet]
-while {1} {
-    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    if {[llength $loads] != 1} break
-    set inst [[lindex $loads 0] getInst]
-    if {[$inst findITerm X] eq "NULL"} break
-    puts [format "  %-32s %-16s %s  in %6.3f  out %6.3f" [$inst getName] [[$inst getMaster] getName] \
-        [place_of $inst] [arrival [$inst getName]/A] [arrival [$inst getName]/X]]
-    set net [[$inst findITerm X] getNet]
-}
-puts ""
-
-puts "2 Regional gates"
-set gates {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} { lappend gates $inst }
-}
-foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates] {
-    set name [$gate getName]
-    set slack [enable_slack $gate]
-    set count 0
-    foreach sink $sinks { if {[lindex $sink 2] eq $name} { incr count } }
-    puts [format "  %-40s %s  clock %6.3f  gated %6.3f  flops %5d  enable slack %s" $name [place_of $gate] \
-        [arrival $name/CLK] [arrival $name/GCLK] $count [expr {$slack eq "" ? "none" : [format %.3f $slack]}]]
-    judge [expr {$slack ne "" && $slack >= 0}] "enable path of $name closes"
-}
-puts ""
-
-# ---------------------------------------------------------------
-# Partition ports
-# ---------------------------------------------------------------
+# Flops of this level, with the partitions apart
+set flops {}
 set partitions {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "duc_antenna"} { lappend partitions $inst }
+if {[catch {
+    foreach sink [dict get $tree sinks] {
+        lassign $sink pin above gate region kind
+        set inst [$block findInst [lindex [split $pin /] 0]]
+        if {$kind eq "macro" && [[$inst getMaster] getName] eq $partition_cell} { lappend partitions $inst }
+        if {$kind ne "flop"} continue
+        lappend flops [list $pin [arrival $pin] $above $gate $region]
+    }
+} error]} {
+    judge 0 "clk_dsp sinks could not be timed: $error"
 }
-if {[llength $partitions]} {
-    set channel [open $views/duc_antenna_latency_$corner.txt]
-    foreach line [split [string trim [read $channel]] \n] {
-        lassign $line clock count inner_min inner_mean inner_max
-        if {$clock eq "clk_dsp"} break
-    }
-    close $channel
+set partitions [by_name $partitions]
 
-    puts "3 Partition ports (partition tree [format "%.3f to %.3f" $inner_min $inner_max] ns, $count flops each)"
-    set ports {}
-    foreach partition [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $partitions] {
-        set port [arrival [$partition getName]/clk_dsp]
-        lappend ports $port
-        puts [format "  %-12s port %6.3f  flops %6.3f to %6.3f" [$partition getName] $port \
-            [expr {$port + $inner_min}] [expr {$port + $inner_max}]]
-        set low  [expr {min($low, $port + $inner_min)}]
-        set high [expr {max($high, $port + $inner_max)}]
-        incr gated $count
+# ---------------------------------------------------------------
+# Figures of the slow and fast corners
+# ---------------------------------------------------------------
+if {$figures} {
+    section "1 Trunk" {
+        set trunk {}
+        foreach entry [dict get $tree named] {
+            lassign $entry inst branch kind index
+            if {$kind in {trunk drive}} { lappend trunk [list $branch $kind $index $inst] }
+        }
+        if {![llength $trunk]} {
+            puts "  no instance named by the flow at this level"
+        }
+        set previous ""
+        foreach entry [lsort -dictionary -index 0 [lsort -index 1 [lsort -integer -index 2 $trunk]]] {
+            lassign $entry branch kind index inst
+            set name [$inst getName]
+            if {"$branch $kind" ne $previous} { puts "  [string trim "$branch $kind"]" }
+            set previous "$branch $kind"
+            puts [format "    %-30s %-16s %s  in %6.3f  out %6.3f  slew %5.3f" $name [[$inst getMaster] getName] \
+                [place_of $inst] [arrival $name/A] [arrival $name/X] [slew $name/X]]
+        }
     }
-    set port_range [expr {[tcl::mathfunc::max {*}$ports] - [tcl::mathfunc::min {*}$ports]}]
-    judge [expr {$port_range <= $max_port_range}] [format "port arrivals within %.3f ns (limit %.2f)" $port_range $max_port_range]
-    puts ""
+
+    section "2 Clock gates" {
+        if {![llength [dict get $tree gates]]} { judge 0 "no clock gate on the clk_dsp tree" }
+        foreach gate [by_name [dict get $tree gates]] {
+            set name [$gate getName]
+            set paths [find_timing_paths -to [get_pins $name/GATE] -path_delay max]
+            set slack ""
+            set shown none
+            if {[llength $paths]} {
+                set slack [get_property [lindex $paths 0] slack]
+                set shown [format %.3f $slack]
+            }
+            set count [llength [lsearch -all -exact -index 3 $flops $name]]
+            puts [format "  %-40s %s  clock %6.3f  gated %6.3f  flops %5d  enable slack %s" [string map {\\ ""} $name] \
+                [place_of $gate] [arrival $name/CLK] [arrival $name/GCLK] $count $shown]
+            judge [expr {$slack ne "" && $slack >= 0}] "enable path of [string map {\\ ""} $name] closes"
+        }
+    }
+
+    # The partitions' carrier gates and flops, from their own report at
+    # this corner, moved by each copy's port arrival
+    if {[llength $partitions]} {
+        section "2a Carrier gates in the partitions" {
+            set report $partition_reports/clock_tree_$corner.txt
+            if {![file readable $report]} { error "$report is missing" }
+            set channel [open $report]
+            set lines [split [read $channel] \n]
+            close $channel
+            if {[lsearch -regexp $lines "^clk_dsp tree of $partition_cell at $corner, mode func "] < 0} {
+                error "$report is no func report of $partition_cell at $corner"
+            }
+            set inner_gates {}
+            set inner_regions {}
+            foreach line $lines {
+                if {[regexp {^  (\S+)\s+\(\s*\S+,\s*\S+\)\s+clock\s+(\S+)\s+gated\s+(\S+)\s+flops\s+(\d+)\s+enable slack\s+(\S+)$} \
+                        $line -> name clock gated count slack]} {
+                    lappend inner_gates [list $name $clock $gated $count $slack]
+                }
+                if {[regexp {^  (\S+)\s+(\S+)\s+flops\s+(\d+)\s+arrival\s+(\S+) to\s+(\S+)\s+mean\s+(\S+)} \
+                        $line -> level region count least most mean] && $level eq $partition_cell} {
+                    lappend inner_regions [list $region $count $least $most $mean]
+                }
+            }
+            if {![llength $inner_gates]} { error "$report lists no carrier gate" }
+            if {![llength $inner_regions]} { error "$report lists no flop region" }
+            foreach partition $partitions {
+                set port [arrival [$partition getName]/clk_dsp]
+                foreach entry $inner_gates {
+                    lassign $entry name clock gated count slack
+                    puts [format "  %-40s clock %6.3f  gated %6.3f  flops %5d  enable slack %s" \
+                        [$partition getName]/$name [expr {$port + $clock}] [expr {$port + $gated}] $count $slack]
+                }
+            }
+        }
+    }
+
+    section "3 Taps and branches" {
+        set taps {}
+        foreach entry [dict get $tree named] {
+            lassign $entry inst branch kind index
+            if {$kind ni {trunk drive}} { lappend taps [list $branch $kind $index $inst] }
+        }
+        if {![llength $taps]} {
+            puts "  no instance named by the flow at this level"
+        }
+        foreach entry [lsort -dictionary -index 0 [lsort -index 1 [lsort -integer -index 2 $taps]]] {
+            lassign $entry branch kind index inst
+            set name [$inst getName]
+            set below [lmap flop [lsearch -all -inline -exact -index 2 $flops $name] {lindex $flop 1}]
+            set spread "no flops"
+            if {[llength $below]} {
+                lassign [range_of $below] count least most
+                set spread [format "flops %4d at %6.3f to %6.3f" $count $least $most]
+            }
+            puts [format "  %-32s %s  out %6.3f  slew %5.3f  %s" $name [place_of $inst] [arrival $name/X] \
+                [slew $name/X] $spread]
+        }
+    }
+
+    if {[llength $partitions]} {
+        section "4 Partition ports" {
+            set ports {}
+            foreach partition $partitions {
+                set port [arrival [$partition getName]/clk_dsp]
+                lappend ports $port
+                puts [format "  %-12s %s  port %6.3f  slew %5.3f" [$partition getName] [place_of $partition] $port \
+                    [slew [$partition getName]/clk_dsp]]
+            }
+            set port_range [expr {[tcl::mathfunc::max {*}$ports] - [tcl::mathfunc::min {*}$ports]}]
+            judge [expr {$port_range <= $max_port_range}] \
+                [format "port arrivals within %.3f ns (limit %.2f)" $port_range $max_port_range]
+        }
+    }
+
+    section "5 Flop arrivals by level and region" {
+        set all {}
+        set gated_count 0
+        set total_count 0
+        foreach region [lsort -dictionary -unique [lmap flop $flops {lindex $flop 4}]] {
+            set members [lsearch -all -inline -exact -index 4 $flops $region]
+            set arrivals [lmap flop $members {lindex $flop 1}]
+            lassign [range_of $arrivals] count least most mean
+            set label [expr {$region eq "" ? "ungated" : $region}]
+            puts [format "  %-12s %-28s flops %5d  arrival %6.3f to %6.3f  mean %6.3f  spread %5.3f" \
+                $design $label $count $least $most $mean [expr {$most - $least}]]
+            lappend all $least $most
+            incr total_count $count
+            foreach flop $members { if {[lindex $flop 3] ne ""} { incr gated_count } }
+        }
+        if {![llength $flops]} { judge 0 "no clk_dsp flop at this level" }
+        foreach partition $partitions {
+            if {![info exists inner_regions]} { error "partition regions unknown" }
+            set port [arrival [$partition getName]/clk_dsp]
+            foreach entry $inner_regions {
+                lassign $entry region count least most mean
+                puts [format "  %-12s %-28s flops %5d  arrival %6.3f to %6.3f  mean %6.3f  spread %5.3f" \
+                    $partition_cell [$partition getName]/$region $count [expr {$port + $least}] \
+                    [expr {$port + $most}] [expr {$port + $mean}] [expr {$most - $least}]]
+                lappend all [expr {$port + $least}] [expr {$port + $most}]
+                incr total_count $count
+                incr gated_count $count
+            }
+        }
+    }
+
+    section "6 Targets" {
+        if {[llength $partitions] && ![info exists inner_regions]} {
+            error "without the partitions' flops, skew, insertion and the gated share are not judged"
+        }
+        set low  [tcl::mathfunc::min {*}$all]
+        set high [tcl::mathfunc::max {*}$all]
+        judge [expr {$high - $low <= $max_skew}] \
+            [format "skew %.3f ns over all clk_dsp flops, %.3f to %.3f (limit %.1f)" [expr {$high - $low}] $low $high $max_skew]
+
+        # Insertion and the gated share are judged at the top, over the
+        # whole block, where every partition flop sits behind an antenna gate.
+        if {[llength $partitions]} {
+            judge [expr {$high <= $max_insertion}] [format "insertion %.3f ns (limit %.1f)" $high $max_insertion]
+            set share [expr {100.0 * $gated_count / $total_count}]
+            judge [expr {$share >= $min_gated}] \
+                [format "gated share %.1f%% of %d flops (limit %.0f%%)" $share $total_count $min_gated]
+        }
+    }
 }
 
 # ---------------------------------------------------------------
-# Targets
+# Slew at every pin of each tree
 # ---------------------------------------------------------------
-puts "4 Targets"
-puts [format "  own flops %6.3f to %6.3f ns, %d gated and %d ungated" [lindex $arrivals 0] [lindex $arrivals end] \
-    [expr {[llength $sinks] - $ungated}] $ungated]
-judge [expr {$high - $low <= $max_skew}] [format "skew %.3f ns over all clk_dsp flops (limit %.1f)" [expr {$high - $low}] $max_skew]
+# Sign-off judges clock-pin slew at the typical corner. At the others
+# the SDC's clock-path limit binds where it sets one; otherwise the
+# Liberty's own limit of each pin does, as the timer checks it.
+if {"slew" in $sections} {
+    section "7 Slew at $corner, mode $mode" {
+        close [file tempfile sdc_file clock_tree.sdc]
+        write_sdc $sdc_file
+        set channel [open $sdc_file]
+        set constraints [read $channel]
+        close $channel
+        file delete $sdc_file
 
-# Insertion and the gated share are judged over the whole design, at the
-# top, where every partition flop sits behind an antenna gate.
-if {[llength $partitions]} {
-    judge [expr {$high <= $max_insertion}] [format "insertion %.3f ns (limit %.1f)" $high $max_insertion]
-    set share [expr {100.0 * $gated / ($gated + $ungated)}]
-    judge [expr {$share >= $min_gated}] [format "gated share %.1f%% (limit %.0f%%)" $share $min_gated]
+        set liberty_over {}
+        tee -variable checks { report_check_types -max_slew -violators -digits 4 -max_count 1000000 }
+        foreach line [split $checks \n] {
+            if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)$} $line -> pin limit value slack]} {
+                dict set liberty_over $pin [list $value $limit]
+            } elseif {[string trim $line] ne "" && ![regexp {^(max slew|Pin\s+Limit|-+)} [string trim $line]]} {
+                error "unparsed line of report_check_types: $line"
+            }
+        }
+
+        dict for {clock clock_tree} $trees {
+            set limit ""
+            set source "the Liberty limit of each pin (the SDC sets no clock-path max transition for $clock)"
+            set pattern [format {set_max_transition(?: -\S+)* -clock_path (?:-\S+ )*([0-9.]+) \[get_clocks \{%s\}\]} $clock]
+            if {[regexp $pattern $constraints -> value]} {
+                set limit $value
+                set source [format "%.3f ns, the SDC's clock-path max transition" $limit]
+            }
+            if {$corner eq "typ"} {
+                set limit [expr {$limit eq "" ? $typical_slew : min($limit, $typical_slew)}]
+                set source [format "%.3f ns, the clock-pin slew limit at the typical corner" $limit]
+            }
+            puts "  $clock: limit $source"
+
+            set over {}
+            set classes {}
+            foreach entry [dict get $clock_tree pins] {
+                lassign $entry pin class
+                set object [expr {$class eq "port" ? [get_ports $pin] : [get_pins $pin]}]
+                set pin [get_full_name $object]
+                set value [get_property $object slew_max]
+                dict lappend classes $class [list $pin $value]
+                set mark ""
+                if {$limit ne "" && $value > $limit} {
+                    set mark [format "  over %.3f" $limit]
+                }
+                if {[dict exists $liberty_over $pin]} {
+                    lassign [dict get $liberty_over $pin] value liberty
+                    set mark [format "  over the Liberty's %.3f" $liberty]
+                }
+                if {$mark ne ""} { lappend over [list $pin $value] }
+                puts [format "    pin %-10s %-60s %6.3f%s" $class $pin $value $mark]
+            }
+            foreach class {port buffer gate "clock pin"} {
+                if {![dict exists $classes $class]} continue
+                set worst [lindex [lsort -real -decreasing -index 1 [dict get $classes $class]] 0]
+                puts [format "  %-9s %-10s %5d pins  worst %6.3f at %s" $clock $class [llength [dict get $classes $class]] \
+                    [lindex $worst 1] [lindex $worst 0]]
+            }
+            if {![dict exists $classes "clock pin"]} { judge 0 "$clock tree reaches no clock pin" }
+            set count [llength [dict get $clock_tree pins]]
+            if {[llength $over]} {
+                set worst [lindex [lsort -real -decreasing -index 1 $over] 0]
+                judge 0 [format "%s slew over its limit at %d of %d pins, worst %.3f ns at %s" \
+                    $clock [llength $over] $count [lindex $worst 1] [lindex $worst 0]]
+            } else {
+                judge 1 "$clock slew within its limit at all $count pins of the tree"
+            }
+        }
+    }
 }
 
-if {[llength $failures]} {
-    puts "\nclock tree of $design at $corner: [llength $failures] targets missed"
-    exit 1
-}
-puts "\nclock tree of $design at $corner: every target met"
+finish
