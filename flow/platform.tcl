@@ -81,7 +81,34 @@ proc set_layers {min_layer max_layer} {
 }
 
 # Wire parasitics for estimates
+# The layer values replace the platform's, which gave Metal5 and TopMetal1,
+# the layers of the long top nets, about 0.6 of their extracted capacitance
+# and every via a tenth of its LEF resistance. They are per unit of global
+# route length, fitted to the extracted nets of the routed top that are
+# longer than 300 um. The slow and fast corners take 12% more and less
+# capacitance, as in the final timing. Placement keeps the platform's
+# wire values.
+set layer_rc {
+    Metal1    6.9e-4  1.5e-4
+    Metal2    4.4e-4  1.3e-4
+    Metal3    4.4e-4  1.7e-4
+    Metal4    4.4e-4  1.45e-4
+    Metal5    4.4e-4  1.75e-4
+    TopMetal1 1.26e-5 1.7e-4
+}
+set via_resistance    {Via1 2.0e-2 Via2 2.0e-2 Via3 2.0e-2 Via4 2.0e-2 TopVia1 4.0e-3 TopVia2 2.2e-3}
+set capacitance_scale {slow 1.12 fast 0.88}
+
 proc set_wire_parasitics {} {
-    global platform_dir
+    global platform_dir layer_rc via_resistance capacitance_scale
     source $platform_dir/setRC.tcl
+    foreach scene [sta::scenes] {
+        set scale 1.0
+        if {[dict exists $capacitance_scale $scene]} { set scale [dict get $capacitance_scale $scene] }
+        foreach {layer resistance capacitance} $layer_rc {
+            set_layer_rc -corner $scene -layer $layer -resistance $resistance \
+                -capacitance [expr {$capacitance * $scale}]
+        }
+    }
+    foreach {via resistance} $via_resistance { set_layer_rc -via $via -resistance $resistance }
 }
