@@ -35,6 +35,11 @@ set_clock_uncertainty -setup [expr {0.03 * $dsp_period}]  [get_clocks clk_dsp]
 set_clock_uncertainty -setup [expr {0.03 * $ring_period}] [get_clocks clk_ring]
 set_clock_uncertainty -hold  0.05                         [all_clocks]
 
+# Clock-pin slew is judged at 150 ps at the typical corner, and slews at
+# the slow corner run about 1.5 times those at typical, so every clock
+# path is held to 0.2 ns here and the tree is built below that at slow.
+set_max_transition -clock_path 0.2 [all_clocks]
+
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late  1.05 -cell_delay -net_delay
 

@@ -34,6 +34,7 @@ FLOORPLAN_CLOCK_PIN_HEIGHT = 0.62
 FLOORPLAN_NORTH_PINS       = rel_* car_* nco_base* rst_dsp_n
 FLOORPLAN_WEST_PINS        = ring_* node_id* scan_* rst_ring_n clk_ring
 FLOORPLAN_SOUTH_PINS       = dac_*
+FLOORPLAN_DAC_PIN_PITCH    = 7.68
 
 # ---------------------------------------------------------------
 # Power grid
@@ -48,6 +49,7 @@ PDN_BLOCKS                 =
 # Placement
 # ---------------------------------------------------------------
 PLACE_DENSITY              = 0.60
+PLACE_MAX_WIRE_LENGTH      = 0
 PLACE_SCAN_CHAINS          = 0:clk_dsp 1:clk_dsp 2:clk_dsp 3:clk_dsp 4:clk_ring
 PLACE_SCAN_ENABLE          = scan_en
 PLACE_SCAN_MAX_LENGTH      = 820
@@ -62,6 +64,15 @@ CTS_BUFFER_DISTANCE        = 150
 CTS_BUFFERS                = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 CTS_ROOT_BUFFER            = sg13g2_buf_16
 CTS_HOLD_MARGIN            = 0.05
+
+# Branch means within the tolerance (ns) of the gated registers' mean
+# stay as built. The slew limit (ns, slow corner) is the SDC's clock-path
+# 0.2 ns less 20%, and the root wire length is in um.
+CTS_GATE_BUFFER            = sg13g2_buf_8
+CTS_DELAY_BUFFER           = sg13g2_buf_4
+CTS_BALANCE_TOLERANCE      = 0.05
+CTS_MAX_SLEW               = 0.16
+CTS_ROOT_WIRE_LENGTH       = 300
 
 # ---------------------------------------------------------------
 # Routing
