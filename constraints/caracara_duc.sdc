@@ -41,6 +41,10 @@ set_clock_uncertainty -hold  0.05                          [all_clocks]
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late  1.05 -cell_delay -net_delay
 
+# The tree is built to this clock-path limit at the slow corner, which
+# keeps clock-pin slew well under 150 ps at the typical corner.
+set_max_transition -clock_path 0.2 [all_clocks]
+
 # ---------------------------------------------------------------
 # Mode
 # ---------------------------------------------------------------
@@ -103,7 +107,11 @@ if {$mode eq "shift"} {
     # Scan pins
     set dsp_scan_in [scan_ports in $dsp_scan]
     if {$mode eq "flow"} {
-        set dsp_scan_in [concat $dsp_scan_in [get_ports {scan_en scan_mode}]]
+        set dsp_scan_in [concat $dsp_scan_in [get_ports scan_en]]
+        # scan_mode only selects the reset bypass and is static in both
+        # modes, so the flow gives it the whole period rather than repair
+        # its fanout to every reset pin for a budget no mode has.
+        set_input_delay {*}$dsp 0.0 [get_ports scan_mode]
     }
     set_input_delay  {*}$dsp -max [expr {0.4 * $dsp_period}] $dsp_scan_in
     set_input_delay  {*}$dsp -min 0.0                         $dsp_scan_in

@@ -55,7 +55,9 @@ them faces both pin rows. A keep-out of 12 um surrounds each buffer. The
 interface pins (``rel_*``, ``car_*``, ``nco_base``, ``rst_*``, ``ring_*``,
 ``node_id``, ``scan_*`` and ``clk_ring``) sit in the north-west corner, within
 200 um of it, ``clk_dsp`` on the west edge between one half and three quarters
-of the height, and the DAC pins in the south-west corner. Signals route on
+of the height, and the 33 DAC pins along the south edge from the south-west
+corner at a pitch of 7.68 um, so that a port buffer and its diode fit below
+each pin in the top. Signals route on
 Metal1 to Metal5. The grid is built on Metal5 and TopMetal1, with Metal5 straps
 across the buffers' Metal4 supply pins, and the supply pins are on TopMetal1.
 
@@ -75,6 +77,18 @@ edge under its partition, and the ring, strobe, reset and top scan pins lie on
 the west edge. The top routes on Metal1 to TopMetal1 and carries power alone on
 TopMetal2, in straps 4 um wide so that no wide-metal spacing applies between
 them.
+
+The 7.56 um strip under the partitions holds one row of cells, the
+port-buffer band, which runs on from the channel rows at the bottom of the
+core. Each DAC port is driven by a port buffer (``sg13g2_buf_4``) placed in
+the band straight below the partition pin that drives it, with a diode
+(``sg13g2_antennanp``) beside it on the partition side, because the
+partition's abstract carries no antenna figures. The rest of the band is
+blocked to placement until the fill. The band's rails join the channel rows'
+followpins at both ends, which connect to the straps in the channels. The
+floorplan check holds the band to between one and four rows, every DAC port
+behind a buffer in the band whose width spans the driving pin, and the DAC
+pins of each partition at least one buffer width apart.
 
 4 Partition port budgets
 ========================

@@ -40,6 +40,7 @@ FLOORPLAN_ROOT_HEIGHT      = 120.96
 FLOORPLAN_ROOT_WIDTH       = 300.0
 FLOORPLAN_MACRO_HALO       = 12.0
 FLOORPLAN_CLOCK_GATES      = sg13g2_slgcp_1
+FLOORPLAN_PORT_BUFFER      = sg13g2_buf_4
 FLOORPLAN_ROOT_OFFSET      = 30.0
 FLOORPLAN_FH_PIN_PITCH     = 3.36
 FLOORPLAN_SCAN_PIN_PITCH   = 1.44
@@ -61,6 +62,7 @@ PDN_BLOCKS                 = duc_antenna
 # Placement
 # ---------------------------------------------------------------
 PLACE_DENSITY              = 0.60
+PLACE_MAX_WIRE_LENGTH      = 800
 PLACE_SCAN_CHAINS          = 20:clk_dsp 21:clk_dsp 22:clk_fh 23:clk_ring
 PLACE_SCAN_ENABLE          = scan_en
 PLACE_SCAN_MAX_LENGTH      = 820
@@ -72,6 +74,7 @@ PLACE_SCAN_MAX_LENGTH      = 820
 # sinks meet the kit's fanout limit of 8.
 CTS_TRUNK_BUFFER           = sg13g2_buf_16
 CTS_TRUNK_PITCH            = 250
+CTS_TAP_BUFFER             = sg13g2_buf_8
 CTS_CLUSTER_SIZE           = 8
 CTS_CLUSTER_DIAMETER       = 60
 CTS_BUFFER_DISTANCE        = 150

@@ -15,23 +15,32 @@ proc centre_of {box} {
     return [list [um_of [expr {([$box xMin] + [$box xMax]) / 2}]] [um_of [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
-# Buffers at the given points in um, each driving the next; the loads
-# move from the source net to the last one. Returns the last net. A net
-# never takes the name of a cell, since SPEF readers take the net's inner
-# nodes (name:N) for that cell's pins.
+# One buffer at a point in um, driven by a net; the loads move to its
+# output. A net never takes the name of a cell, since SPEF readers take
+# the net's inner nodes (name:N) for that cell's pins.
+proc clock_buffer {source loads point cell name} {
+    set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $cell] $name]
+    lassign $point x y
+    $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $source
+    set net [odb::dbNet_create $::block ${name}_net]
+    $net setSigType CLOCK
+    [$inst findITerm X] connect $net
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    return $net
+}
+
+# Buffers at the given points, each driving the next; the loads move to
+# the last one. Returns the last net.
 proc buffer_chain {source loads points cell prefix} {
-    set master [[ord::get_db] findMaster $cell]
     set net $source
     set index 0
     foreach point $points {
-        lassign $point x y
-        set inst [odb::dbInst_create $::block $master ${prefix}_$index]
-        $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
-        $inst setPlacementStatus PLACED
-        [$inst findITerm A] connect $net
-        set net [odb::dbNet_create $::block ${prefix}_${index}_net]
-        $net setSigType CLOCK
-        [$inst findITerm X] connect $net
+        set net [clock_buffer $net {} $point $cell ${prefix}_$index]
         incr index
     }
     foreach iterm $loads {
@@ -78,48 +87,6 @@ proc loads_of {net {except {}}} {
 }
 
 # ---------------------------------------------------------------
-# Ports straight from the partitions
-# ---------------------------------------------------------------
-# The DAC pins lie straight below the partition pins that drive them,
-# 7.56 um away, and no row runs under the partitions. A port buffer there
-# lands in a channel and drags each bus sideways under the partition, so
-# it is removed and the partition's own output buffer drives the port.
-proc gap_between {a b} {
-    set dx [expr {max(0, max([$a xMin] - [$b xMax], [$b xMin] - [$a xMax]))}]
-    set dy [expr {max(0, max([$a yMin] - [$b yMax], [$b yMin] - [$a yMax]))}]
-    return [expr {($dx + $dy) / 1000.0}]
-}
-
-set port_buffers {}
-foreach inst [$block getInsts] {
-    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
-    set input [[$inst findITerm A] getNet]
-    set output [[$inst findITerm X] getNet]
-    if {$input eq "NULL" || $output eq "NULL"} continue
-    if {[llength [$output getBTerms]] != 1 || [llength [$output getITerms]] != 1} continue
-    set driver [lindex [lmap iterm [$input getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
-    if {$driver ne "" && [[[$driver getInst] getMaster] getName] eq "duc_antenna" &&
-        [llength [$input getITerms]] == 2 &&
-        [gap_between [$driver getBBox] [[lindex [$output getBTerms] 0] getBBox]] < 20} {
-        lappend port_buffers [$inst getName]
-    }
-}
-if {[llength $port_buffers]} {
-    remove_buffers {*}$port_buffers
-}
-
-# Repair must put nothing on them either: a buffer there finds no row.
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
-    set iterm [lindex [$net getITerms] 0]
-    if {[[[$iterm getInst] getMaster] getName] eq "duc_antenna" && [gap_between [$iterm getBBox] [$bterm getBBox]] < 20} {
-        $net setDoNotTouch 1
-    }
-}
-utl::info FLW 44 "[llength $port_buffers] port buffers behind partition outputs removed"
-
-# ---------------------------------------------------------------
 # Floorplan figures
 # ---------------------------------------------------------------
 set pitch $::env(CTS_TRUNK_PITCH)
@@ -163,20 +130,16 @@ set root_net [buffer_chain $pin_net [loads_of $pin_net] [points_along $corners $
 utl::info FLW 40 [format "clk_dsp trunk: %d buffers over %.0f um to the root at (%.0f, %.0f)" \
     $count $length $root_x $root_y]
 
-# Ungated leaves hang on a branch of their own at the root.
-set ungated_net [buffer_chain $root_net [loads_of $root_net $gate_names] [list [list $root_x $root_y]] \
-    $trunk_cell clk_dsp_ungated]
-
 # ---------------------------------------------------------------
-# Gated trunks to the partition ports
+# Trunk routes
 # ---------------------------------------------------------------
-# Each runs along the strip, then down the channel that its partition's
-# clock pin faces. All four get the same buffer count, so that their
-# delays differ only by the length.
+# Each gated trunk runs along the strip, then down the channel that its
+# partition's clock pin faces. All four get the same buffer count, so
+# that their delays differ only by the length. An ungated trunk follows
+# each route from the root as far as its furthest tap.
 set routes {}
 set longest 0.0
 foreach gate $gates partition $partitions {
-    set gated [[$gate findITerm GCLK] getNet]
     set port [$partition findITerm clk_dsp]
     lassign [centre_of [$port getBBox]] port_x port_y
     set box [$partition getBBox]
@@ -189,32 +152,140 @@ foreach gate $gates partition $partitions {
     set corners [list [list $gx $gy] [list $gx $strip_y] [list $channel_x $strip_y] [list $channel_x $port_y]]
     set length [expr {abs($strip_y - $gy) + abs($channel_x - $gx) + abs($port_y - $strip_y)}]
     set longest [expr {max($longest, $length)}]
-    lappend routes [list $gate $gated $port $corners $length]
+    regexp {\[([0-9]+)} [$gate getName] -> antenna
+    lappend routes [list $antenna $gate $port $corners]
 }
 set count [expr {max(1, int(ceil($longest / $pitch)))}]
-set local_nets {}
+
+# ---------------------------------------------------------------
+# Taps
+# ---------------------------------------------------------------
+# Every top sink hangs on the nearest point of its own clock's trunks,
+# never on a branch that runs a millimetre from the root. A tap buffer
+# beside that trunk buffer drives the sink's leaf tree.
+set tap_cell $::env(CTS_TAP_BUFFER)
+
+proc nearest {candidates x y} {
+    set best ""
+    set best_distance 1e12
+    foreach candidate $candidates {
+        lassign $candidate key cx cy
+        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {$distance < $best_distance} {
+            set best $key
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+proc sink_point {iterm} {
+    return [centre_of [[$iterm getInst] getBBox]]
+}
+
+proc assign_sinks {sinks candidates} {
+    set groups [dict create]
+    foreach iterm $sinks {
+        dict lappend groups [nearest $candidates {*}[sink_point $iterm]] $iterm
+    }
+    return $groups
+}
+
+proc add_tap {net sinks point name} {
+    return [clock_buffer $net $sinks $point $::tap_cell $name]
+}
+
+set leaf_nets {}
+
+# Gated trunks, with the antenna's sinks on their taps
 foreach route $routes {
-    lassign $route gate gated port corners length
-    regexp {\[([0-9]+)} [$gate getName] -> antenna
+    lassign $route antenna gate port corners
+    set gated [[$gate findITerm GCLK] getNet]
     lassign [centre_of [$gate getBBox]] gx gy
+    set points [points_along $corners $count]
+
+    set candidates [list [list local $gx [expr {$gy + 2 * $row_height}]]]
+    set index 0
+    foreach point $points {
+        lappend candidates [list $index {*}$point]
+        incr index
+    }
+    set groups [assign_sinks [loads_of $gated [list [[$port getInst] getName]]] $candidates]
 
     # The gate's own drive is weak, so one strong buffer beside it takes
     # the trunk and the local branch.
-    set drive [buffer_chain $gated [loads_of $gated] [list [list $gx [expr {$gy + $row_height}]]] \
-        $trunk_cell clk_dsp_antenna${antenna}_drive]
-    buffer_chain $drive [list $port] [points_along $corners $count] $trunk_cell clk_dsp_antenna${antenna}_trunk
-    set local [buffer_chain $drive [loads_of $drive [list clk_dsp_antenna${antenna}_trunk_0]] \
-        [list [list $gx [expr {$gy + 2 * $row_height}]]] $trunk_cell clk_dsp_antenna${antenna}_local]
-    lappend local_nets $local
-    utl::info FLW 41 [format "antenna %s trunk: %d buffers over %.0f um" $antenna $count $length]
+    set drive [clock_buffer $gated {} [list $gx [expr {$gy + $row_height}]] \
+        $trunk_cell clk_dsp_antenna${antenna}_drive_0]
+    set trunk_nets [list]
+    set net $drive
+    set index 0
+    foreach point $points {
+        set net [clock_buffer $net {} $point $trunk_cell clk_dsp_antenna${antenna}_trunk_$index]
+        lappend trunk_nets $net
+        incr index
+    }
+    $port disconnect
+    $port connect $net
+
+    dict for {key sinks} $groups {
+        if {$key eq "local"} {
+            lappend leaf_nets [add_tap $drive $sinks [list $gx [expr {$gy + 2 * $row_height}]] \
+                clk_dsp_antenna${antenna}_local_0]
+        } else {
+            lassign [lindex $points $key] x y
+            lappend leaf_nets [add_tap [lindex $trunk_nets $key] $sinks [list $x [expr {$y + $row_height}]] \
+                clk_dsp_antenna${antenna}_tap_$key]
+        }
+    }
+    utl::info FLW 41 [format "antenna %s trunk: %d buffers, taps %s" $antenna $count [dict keys $groups]]
+}
+
+# Ungated trunks from the root along the same routes
+set candidates [list [list local $root_x $root_y]]
+foreach route $routes {
+    lassign $route antenna gate port corners
+    set corners [lreplace $corners 0 0 [list $root_x $root_y]]
+    set index 0
+    foreach point [points_along $corners $count] {
+        lappend candidates [list $antenna,$index {*}$point]
+        incr index
+    }
+}
+set groups [assign_sinks [loads_of $root_net $gate_names] $candidates]
+set furthest [dict create]
+dict for {key sinks} $groups {
+    if {$key eq "local"} continue
+    lassign [split $key ,] antenna index
+    if {![dict exists $furthest $antenna] || [dict get $furthest $antenna] < $index} {
+        dict set furthest $antenna $index
+    }
+}
+if {[dict exists $groups local]} {
+    lappend leaf_nets [add_tap $root_net [dict get $groups local] [list $root_x $root_y] clk_dsp_ungated_0]
+}
+foreach route $routes {
+    lassign $route antenna gate port corners
+    if {![dict exists $furthest $antenna]} continue
+    set corners [lreplace $corners 0 0 [list $root_x $root_y]]
+    set points [points_along $corners $count]
+    set net $root_net
+    for {set index 0} {$index <= [dict get $furthest $antenna]} {incr index} {
+        set point [lindex $points $index]
+        set net [clock_buffer $net {} $point $trunk_cell clk_dsp_ungated${antenna}_trunk_$index]
+        if {[dict exists $groups $antenna,$index]} {
+            lassign $point x y
+            lappend leaf_nets [add_tap $net [dict get $groups $antenna,$index] [list $x [expr {$y + $row_height}]] \
+                clk_dsp_ungated${antenna}_tap_$index]
+        }
+    }
+    utl::info FLW 45 [format "ungated trunk %s: %d buffers" $antenna [expr {[dict get $furthest $antenna] + 1}]]
 }
 
 # ---------------------------------------------------------------
 # Leaf trees
 # ---------------------------------------------------------------
-# Only the leaf nets and the slower clocks get trees, so the trunks
+# Only the tap nets and the slower clocks get trees, so the trunks
 # above stay as drawn.
-set leaf_nets [concat [list $ungated_net] $local_nets]
 set tree_nets [concat [lmap net $leaf_nets {$net getName}] \
     [lmap name {clk_fh clk_ring} {[[$block findBTerm $name] getNet] getName}]]
 clock_tree_synthesis -sink_clustering_enable \
@@ -232,7 +303,7 @@ detailed_placement
 # Leaves balanced to the partitions
 # ---------------------------------------------------------------
 # The partitions' flops sit at the port arrival plus their own tree, so
-# each leaf branch of the top gets delay cells at its root until its
+# each leaf branch of the top gets delay cells ahead of its tap until its
 # mean late arrival at the slow corner matches. The partitions' own
 # latency comes from their views' report. The SDC is read again only
 # after this, so that its port budgets count from the final leaves.
@@ -298,8 +369,9 @@ foreach net $leaf_nets {
         set short [expr {$target - $mean}]
         if {$short < 0.06} break
         set cell [expr {$short > 0.8 ? $delay_cell : $fine_cell}]
-        set loads [lmap iterm [loads_of $net] {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
-        insert_buffer -buffer_cell $cell -load_pins $loads -location [list $x $y] \
+        # Each delay cell goes ahead of the tap buffer, so that it drives a
+        # single input and the tap buffer still drives the leaf tree.
+        insert_buffer -buffer_cell $cell -load_pins [get_pins [$driver getName]/A] -location [list $x $y] \
             -buffer_name ${name}_delay_$step -net_name ${name}_delay_${step}_net
         estimate_parasitics -placement
         incr added

@@ -108,6 +108,29 @@ foreach gate [lreverse $gates] {
 # the buffers keep a halo for their pins.
 set partition_halo $::env(FLOORPLAN_PARTITION_HALO)
 cut_rows -halo_width_x $partition_halo -halo_width_y $partition_halo -row_min_width 12
+
+# Port-buffer band
+# The row at the bottom of the core runs on under each partition once the
+# grid is built (flow/pdn_caracara_duc.tcl). It holds the DAC port buffers
+# and their diodes, and a blockage keeps every other cell out of it.
+set band_row ""
+foreach row [$block getRows] {
+    if {[[$row getBBox] yMin] == round($margin_y * 1000)} { set band_row $row }
+}
+if {$band_row eq ""} {
+    utl::error FLW 12 "no row at the bottom of the core for the port-buffer band"
+}
+set band_site   [$band_row getSite]
+set band_orient [$band_row getOrient]
+set band_y      [[$band_row getBBox] yMin]
+set band_top    [expr {$band_y + [$band_site getHeight]}]
+foreach entry $partitions {
+    set box [[lindex $entry 0] getBBox]
+    if {$band_top > [$box yMin]} {
+        utl::error FLW 13 "the port-buffer band overlaps [[lindex $entry 0] getName]"
+    }
+}
+
 set halo [expr {round($::env(FLOORPLAN_MACRO_HALO) * 1000)}]
 foreach buffer $buffers {
     set box [$buffer getBBox]
@@ -131,7 +154,12 @@ set clock_x [snap [expr {$top_edge_west + 2 * $partition_width + 1.5 * $top_chan
 place_pin -pin_name clk_dsp -layer $layer_v -location [list $clock_x 0] -pin_size {0.8 0.8} \
     -force_to_die_boundary
 
-# DAC pins straight below the partition pins that drive them
+# DAC pins straight below the partition pins that drive them, each with
+# a port buffer and a diode in the band between. The abstract carries no
+# antenna figures, so the diode guards the buffer's gate.
+set port_buffer [[ord::get_db] findMaster $::env(FLOORPLAN_PORT_BUFFER)]
+set diode       [[ord::get_db] findMaster sg13g2_antennanp]
+set site_dbu    [$band_site getWidth]
 foreach entry $partitions {
     set inst [lindex $entry 0]
     regexp {([0-9]+)$} [$inst getName] -> antenna
@@ -142,7 +170,49 @@ foreach entry $partitions {
         set box [$iterm getBBox]
         set px [expr {([$box xMin] + [$box xMax]) / 2000.0}]
         place_pin -pin_name $port -layer $layer_v -location [list $px 0] -pin_size {0.2 0.72}
+
+        set port_net [$iterm getNet]
+        set name [string map {[ _ ] {}} $port]
+        set inner [odb::dbNet_create $block ${name}_partition]
+        $iterm disconnect
+        $iterm connect $inner
+        set buffer [odb::dbInst_create $block $port_buffer ${name}_port_buffer]
+        [$buffer findITerm A] connect $inner
+        [$buffer findITerm X] connect $port_net
+        set bx [expr {round($px * 1000) - [$port_buffer getWidth] / 2}]
+        set bx [expr {$bx - ($bx - [[$band_row getBBox] xMin]) % $site_dbu}]
+        $buffer setOrient $band_orient
+        $buffer setLocation $bx $band_y
+        $buffer setPlacementStatus FIRM
+        set guard [odb::dbInst_create $block $diode ${name}_port_diode]
+        [$guard findITerm A] connect $inner
+        $guard setOrient $band_orient
+        $guard setLocation [expr {$bx + [$port_buffer getWidth]}] $band_y
+        $guard setPlacementStatus FIRM
+        $inner setDoNotTouch 1
+        $port_net setDoNotTouch 1
     }
+}
+
+# The rest of the band is blocked until the fill, with the port buffers'
+# and diodes' own sites left open so that they stay legal.
+foreach entry $partitions {
+    set box [[lindex $entry 0] getBBox]
+    set taken {}
+    foreach inst [$block getInsts] {
+        if {![string match dac*_port_* [$inst getName]]} continue
+        set cell [$inst getBBox]
+        if {[$cell xMin] >= [$box xMin] && [$cell xMax] <= [$box xMax]} {
+            lappend taken [list [$cell xMin] [$cell xMax]]
+        }
+    }
+    set x [$box xMin]
+    foreach span [lsort -integer -index 0 $taken] {
+        lassign $span low high
+        if {$low > $x} { odb::dbBlockage_create $block $x $band_y $low $band_top }
+        set x [expr {max($x, $high)}]
+    }
+    if {$x < [$box xMax]} { odb::dbBlockage_create $block $x $band_y [$box xMax] $band_top }
 }
 
 # Pins in a row along an edge, from a start point at a fixed pitch.

@@ -100,8 +100,16 @@ set_io_pin_constraint -region [format "top:%.2f-%.2f" $margin_x $north_end] \
     -pin_names [port_names $::env(FLOORPLAN_NORTH_PINS)]
 set_io_pin_constraint -region [format "left:%.2f-%.2f" $west_start [expr {$die_height - $margin_y}]] \
     -pin_names [port_names $::env(FLOORPLAN_WEST_PINS)]
-set_io_pin_constraint -region [format "bottom:%.2f-%.2f" $margin_x $span] \
-    -pin_names [port_names $::env(FLOORPLAN_SOUTH_PINS)]
+
+# DAC pins at a fixed pitch from the south-west corner, so that each port
+# buffer and its antenna diode in the top's band fit straight below its pin
+set dac_pitch $::env(FLOORPLAN_DAC_PIN_PITCH)
+set x [expr {$margin_x + $dac_pitch / 2}]
+foreach port [port_names $::env(FLOORPLAN_SOUTH_PINS)] {
+    place_pin -pin_name $port -layer $::env(FLOORPLAN_PIN_LAYER_V) \
+        -location [list [expr {round($x / 0.48) * 0.48}] 0] -pin_size {0.2 0.72}
+    set x [expr {$x + $dac_pitch}]
+}
 set clock_y [expr {round($die_height * $::env(FLOORPLAN_CLOCK_PIN_HEIGHT) / 0.42) * 0.42}]
 place_pin -pin_name clk_dsp -layer $::env(FLOORPLAN_PIN_LAYER_H) -location [list 0 $clock_y] \
     -pin_size {0.8 0.8} -force_to_die_boundary

@@ -16,12 +16,6 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set_wire_parasitics
 
-# Level hook, such as diodes at a block's pins
-set level_script flow/global_route_$design.tcl
-if {[file exists $level_script]} {
-    source $level_script
-}
-
 # Layer capacity
 # Metal2 and Metal3 carry the cell pins' escapes, so they are kept
 # light to shorten detailed routing.
@@ -29,6 +23,12 @@ set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(MIN
 foreach adjustment $::env(ROUTE_LAYER_ADJUSTMENTS) {
     lassign [split $adjustment :] layer value
     set_global_routing_layer_adjustment $layer $value
+}
+
+# Level hook, such as diodes at a block's pins
+set level_script flow/global_route_$design.tcl
+if {[file exists $level_script]} {
+    source $level_script
 }
 
 # Routing and its congestion
@@ -51,11 +51,18 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/congestion_repaired.rpt
 
 # Antennas
-repair_antennas -iterations 3 -ratio_margin 10
+# Sign-off's antenna check read up to 14% more than this one on a top net,
+# so the repair aims 30% under the limit.
+repair_antennas -iterations 5 -ratio_margin 30
 check_antennas -report_file $out/reports/grt_antennas.txt
 
 # Fill
 # Plain fill only, because the decap cells break Metal1 spacing (M1.b).
+# Placement blockages only kept logic out of reserved rows, so the fill
+# goes there too.
+foreach blockage [[ord::get_db_block] getBlockages] {
+    if {![$blockage isSystemReserved]} { odb::dbBlockage_destroy $blockage }
+}
 filler_placement $::env(ROUTE_FILL_CELLS)
 global_connect
 check_placement

@@ -25,6 +25,11 @@ foreach partition [$block getInsts] {
     foreach iterm [$partition getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        set guarded 0
+        foreach other [$net getITerms] {
+            if {[[[$other getInst] getMaster] getName] eq "sg13g2_antennanp"} { set guarded 1 }
+        }
+        if {$guarded} continue
         if {[$iterm isInputSignal]} {
             # just outside the partition edge nearest the pin
             set pin [$iterm getBBox]
@@ -53,3 +58,32 @@ foreach partition [$block getInsts] {
 utl::info FLW 50 "$count diodes at the partitions' pins"
 detailed_placement
 global_connect
+
+# The strip under the partitions is kept for the DAC port buffers' short
+# vertical connections. Long nets between channels would otherwise run
+# along it and take repair buffers that find no row there, so its
+# horizontal layers carry nothing in global routing.
+foreach partition [$block getInsts] {
+    if {[[$partition getMaster] getName] ne "duc_antenna"} continue
+    set box [$partition getBBox]
+    # The region reaches into the partition, which blocks these layers
+    # anyway, so that it covers whole routing cells.
+    set region [list [expr {[$box xMin] / 1000.0}] 0 [expr {[$box xMax] / 1000.0}] [expr {[$box yMin] / 1000.0 + 30.0}]]
+    foreach layer {Metal1 Metal3 Metal5} {
+        set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
+    }
+}
+
+# The band's blockages kept logic out of it through placement and the
+# tree. Repair buffers on nets that still run along the strip may now
+# take its free sites, since no other row lies within reach there.
+set band_top 0
+foreach partition [$block getInsts] {
+    if {[[$partition getMaster] getName] ne "duc_antenna"} continue
+    set band_top [expr {max($band_top, [[$partition getBBox] yMin])}]
+}
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSystemReserved] && [[$blockage getBBox] yMax] <= $band_top} {
+        odb::dbBlockage_destroy $blockage
+    }
+}

@@ -55,6 +55,12 @@ if {[llength $::env(PDN_BLOCKS)]} {
 }
 
 pdngen
+
+# Level hook, such as rows that the grid must not see
+set level_script flow/pdn_$::env(DESIGN).tcl
+if {[file exists $level_script]} {
+    source $level_script
+}
 check_supplies {VDD VSS} floorplan
 
 write_db $out/3_pdn.odb

@@ -19,7 +19,13 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 
 # Slew, capacitance, fanout and setup
-repair_design -buffer_gain 4.0
+# Nets that cross the top are split into lengths that a buffer drives
+# with a sharp edge, so that none reaches global route on a weak driver.
+if {$::env(PLACE_MAX_WIRE_LENGTH) > 0} {
+    repair_design -buffer_gain 4.0 -max_wire_length $::env(PLACE_MAX_WIRE_LENGTH)
+} else {
+    repair_design -buffer_gain 4.0
+}
 repair_timing -setup
 
 # Legal placement

@@ -24,7 +24,7 @@ write_db $out/8_route_first.odb
 # rounds are few.
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     remove_fillers
-    repair_antennas -iterations 1
+    repair_antennas -iterations 1 -ratio_margin 30
     filler_placement $::env(ROUTE_FILL_CELLS)
     detailed_route {*}$route_args
 }

@@ -61,7 +61,7 @@ $(STAMPS)/floorplan: FORCE flow/floorplan.tcl flow/floorplan_$(DESIGN).tcl flow/
 		$(COMMON_TCL) $(SDC) $(OUT)/1_synth.v
 	$(call stamp,FLOORPLAN)
 
-$(STAMPS)/pdn: FORCE flow/pdn.tcl $(COMMON_TCL) $(SDC) $(OUT)/2_floorplan.odb
+$(STAMPS)/pdn: FORCE flow/pdn.tcl $(wildcard flow/pdn_$(DESIGN).tcl) $(COMMON_TCL) $(SDC) $(OUT)/2_floorplan.odb
 	$(call stamp,PDN)
 
 $(STAMPS)/global_place: FORCE flow/global_place.tcl flow/scan.tcl $(COMMON_TCL) $(SDC) $(OUT)/3_pdn.odb

@@ -292,6 +292,66 @@ if {$design eq "duc_antenna"} {
         }
     }
     judge {![llength $stray]} "DAC pins under their partitions [lrange $stray 0 3]"
+
+    # Port-buffer band: at most four rows between the core edge and the
+    # partitions, each DAC port behind a buffer in it, straight below the
+    # partition pin that drives the buffer
+    set core_low [[$block getCoreArea] yMin]
+    set band_high [tcl::mathfunc::min {*}[lmap inst $partitions {[$inst getBBox] yMin}]]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set rows [expr {($band_high - $core_low) / $row_height}]
+    judge {[um $band_high] <= $strip_max} [format "strip under the partitions %.2f um" [um $band_high]]
+    judge {$rows >= 1 && $rows <= 4} "port-buffer band of $rows rows"
+    set misplaced {}
+    set count 0
+    foreach bterm [$block getBTerms] {
+        if {![string match dac* [$bterm getName]]} continue
+        incr count
+        set driver ""
+        foreach iterm [[$bterm getNet] getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+            lappend misplaced "[$bterm getName]:no-buffer"
+            continue
+        }
+        set box [$driver getBBox]
+        set source ""
+        foreach iterm [[[$driver findITerm A] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} { set source $iterm }
+        }
+        if {$source eq "" || ![[[$source getInst] getMaster] isBlock]} {
+            lappend misplaced "[$bterm getName]:not-from-partition"
+            continue
+        }
+        set pin [$source getBBox]
+        set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        if {[$box yMin] < $core_low || [$box yMax] > $band_high ||
+            $pin_x < [$box xMin] || $pin_x > [$box xMax]} {
+            lappend misplaced "[$bterm getName]:[$driver getName]"
+        }
+    }
+    judge {$count == 132 && ![llength $misplaced]} \
+        "$count DAC port buffers in the band below their partition pins [lrange $misplaced 0 3]"
+
+    # Each partition's DAC pins at least one port buffer width apart
+    set crowded {}
+    foreach inst $partitions {
+        set xs {}
+        foreach iterm [$inst getITerms] {
+            if {![string match dac_* [[$iterm getMTerm] getName]]} continue
+            set pin [$iterm getBBox]
+            lappend xs [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        }
+        set xs [lsort -integer $xs]
+        for {set i 1} {$i < [llength $xs]} {incr i} {
+            if {[lindex $xs $i] - [lindex $xs $i-1] < [[[ord::get_db] findMaster $::env(FLOORPLAN_PORT_BUFFER)] getWidth]} {
+                lappend crowded [$inst getName]
+                break
+            }
+        }
+    }
+    judge {![llength $crowded]} "DAC pins a port buffer width apart [lrange $crowded 0 3]"
 }
 
 # ---------------------------------------------------------------
