@@ -86,7 +86,7 @@ status is as of the commit that carries this file.
      - serious
      - Block flag set by the last write, so the first DAC sample of a release comes after cycle 255 against a limit of 96.
      - Flag set by the block's first write and cleared by its last read. The chain reads at 16 + 8n cycles and writes come every 4.
-     - ``workload``: release latency figure (38 cycles).
+     - ``workload``: release latency figure (39 cycles since the reader input stage, 38 before).
    * - S2
      - serious
      - A realignment leaves old slots valid, so frames of the old timeline are played under new sequence numbers.

@@ -56,6 +56,13 @@ the ``clk_dsp`` chains of partition ``a`` and bit ``5a+4`` its ``clk_ring``
 chain. Bits 21:20 are the top's ``clk_dsp`` chains, bit 22 its ``clk_fh`` chain
 and bit 23 its ``clk_ring`` chain.
 
+In functional mode each ``scan_out`` bit follows the last flop of its chain.
+That flop is cleared by the reset of its domain and loads no data from a
+memory or from a flop without a reset, so the bit is known from the first
+reset on. It changes with the state of the design and carries no function
+outside test. The top's ``clk_dsp`` chains keep each antenna's gated flops
+together, so no shift path runs from one antenna's gated clock to another's.
+
 The port budgets of functional mode are given in the following table. Each
 delay is measured from the rising edge of the port's clock at the pin, and
 every minimum delay is zero.
@@ -110,18 +117,18 @@ are the periods, counted from the first start, at which its ``car_run`` rises
 and falls, and low otherwise. ``dacN_data`` is zero when ``dacN_valid`` is
 low.
 
-Sample 0 is launched at the 31st ``clk_dsp`` edge after the boundary at which
+Sample 0 is launched at the 32nd ``clk_dsp`` edge after the boundary at which
 the antenna's first carrier enters ``run``, and sample ``n`` at edge
-``31 + n``. ``dacN_valid`` falls at the 31st edge after the boundary at which
+``32 + n``. ``dacN_valid`` falls at the 32nd edge after the boundary at which
 the last carrier leaves ``drain``. Antennas whose carriers start at one
 boundary deliver their samples in the same cycles.
 
-A realignment stops every carrier in mid-period. From the fourth ``clk_dsp``
+A realignment stops every carrier in mid-period. From the fifth ``clk_dsp``
 edge after the strobe edge, HB3 takes zero in place of every combined I and Q
-value. It takes the I value of combined sample ``m`` at edge ``27 + 2m`` after
+value. It takes the I value of combined sample ``m`` at edge ``28 + 2m`` after
 the boundary at which the antenna's first carrier entered ``run`` and the Q
 value one edge later, so the Q value of one sample can be zeroed alone. The
-samples keep their numbering and timing, and ``dacN_valid`` falls at the 34th
+samples keep their numbering and timing, and ``dacN_valid`` falls at the 35th
 edge after the strobe edge, whatever ``RELEASE_OFFSET`` is and whether or not
 a carrier starts a new lead-in at boundary 0. A dsp reset sets ``dacN_valid``
 and ``dacN_data`` low at once.
@@ -253,8 +260,8 @@ rel_stream       1      in   clk_dsp     0 = I, 1 = Q
 rel_carrier      1      in   clk_dsp     carrier 0 or 1
 rel_first        1      in   clk_dsp     first code of the frame (the first four cycles)
 rel_mute         1      in   clk_dsp     the pair is muted
-car_run          2      in   clk_dsp     carrier runs, one cycle early
-car_lead         2      in   clk_dsp     carrier lead-in, one cycle early
+car_run          2      in   clk_dsp     carrier runs
+car_lead         2      in   clk_dsp     carrier lead-in
 nco_base         32     in   clk_dsp     NCO step count of the coming boundary
 dac_data         32     out  clk_dsp     {Q, I}, as ``dacN_data``
 dac_valid        1      out  clk_dsp     as ``dacN_valid``
@@ -270,12 +277,15 @@ scan_out         5      out  shift
 ===============  =====  ===  ==========  ==============================================
 
 The top launches every input on the rising edge of its clock, and the
-partition registers each one at its pins. ``car_run``, ``car_lead`` and
-``nco_base`` change at the edge one cycle before a boundary and at the edge at
-which a realignment acts. ``nco_base`` is ``256*(k+1) mod 2^32`` from the edge
-one cycle before boundary ``k`` to the edge one cycle before boundary ``k+1``,
-and zero from a realignment or a dsp reset until boundary 0 comes. The release
-stream carries one code a cycle from the fifth edge after the boundary.
+partition registers each one at its pins. ``rel_*``, ``car_run``, ``car_lead``
+and ``nco_base`` come from registers of the top beside the partition.
+``car_run``, ``car_lead`` and ``nco_base`` pass one register stage there
+(Specification, section 3.5), so they change at the boundary edge and at the
+edge after the one at which a realignment acts. ``nco_base`` is
+``256*(k+1) mod 2^32`` from boundary ``k`` to boundary ``k+1``, and zero from
+the edge after a realignment acts, or from a dsp reset, until boundary 0 comes.
+The release stream carries one code a cycle from the sixth edge after the
+boundary.
 ``rst_dsp_n`` and ``rst_ring_n`` are asserted asynchronously with their top
 pins and released at a rising edge of their clocks. The partition's
 ``clk_dsp`` stops while the antenna gate is closed (Specification, section

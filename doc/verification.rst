@@ -79,7 +79,7 @@ DAC samples             From each segment's boundary plus the learned latency,
                         samples of the chunk.
 dacN_valid              High in every cycle of a segment and low outside
                         segments. A segment cut by a realignment ends at the
-                        34th edge after the strobe edge, where the
+                        35th edge after the strobe edge, where the
                         Interface, section 5, has ``dacN_valid`` fall.
 Idle data               ``dacN_data`` is zero while ``dacN_valid`` is low.
 Release latency         Learned from the first rising ``dacN_valid``. Sample 0
@@ -88,6 +88,10 @@ Release latency         Learned from the first rising ``dacN_valid``. Sample 0
                         segments use the same latency.
 Equal antennas          In the windows that the run names, ``dac1_data`` to
                         ``dac3_data`` equal ``dac0_data`` in every cycle.
+Free outcomes           Where the Interface leaves the outcome free, the run
+                        names a window of one antenna's output, counted from
+                        a boundary plus the learned latency, in which nothing
+                        but idle data is checked.
 Ring bytes              Each packet that must return leaves ``ring_out`` in
                         six consecutive cycles starting four ``clk_ring``
                         cycles after its first byte entered, and each byte
@@ -106,11 +110,16 @@ End of run              Every packet has returned, every antenna with expected
                         hangs.
 ======================  =====================================================
 
-After a realignment the model feeds HB3 zeros from the fourth edge after the
+After a realignment the model feeds HB3 zeros from the fifth edge after the
 strobe edge, as the Interface, section 5, gives it, so every sample up to the
 fall of ``dacN_valid`` is compared. Around a dsp reset the bench skips 2 cycles
 on either side of the reset, and the chunk that holds the reset is not
 compared.
+
+A run can also stop all three clocks for a pause. The pins can change during
+it, and every later item of the run is delayed by its length, so the model's
+timeline is kept. ``reset_dsp`` uses a pause for a reset that no clock edge
+reaches.
 
 4 Runs
 ======
@@ -145,7 +154,12 @@ startstop     Carrier 0 of the four antennas started in turn with equal words,
               8 periods later without old samples. A restart whose first
               release is muted. A carrier stopped during its lead-in, and an
               enable cleared and set within a lead-in. A gain above 0x8000.
-              Exact zeros and ``dacN_valid`` low after every drain.
+              Exact zeros and ``dacN_valid`` low after every drain. Six ring
+              resets from 7.5 to 2.5 cycles before a boundary while a carrier
+              runs. The reset clears the enable at once, so the stop acts at
+              that boundary or the next (Interface, section 9). The output of
+              those two periods is not compared, and the restart that follows
+              each reset is.
 reset_dsp     A 400 ns dsp reset in traffic with a frame open across it, after
               new words were written to a running carrier. A strobe high from
               the first edge after the reset, which must not align, frames
@@ -154,7 +168,11 @@ reset_dsp     A 400 ns dsp reset in traffic with a frame open across it, after
               ``SCHEDULER_STATUS`` is also read at the first ring edge after
               the reset pin falls. A second reset at 200 ns with a strobe at
               the fifth edge, after which the carriers restart with the new
-              words.
+              words. Then a 200 ns reset in scan mode (``scan_en`` low) while
+              the carriers run and every clock stands still, so that no flop
+              sees an edge in reset. ``SCHEDULER_STATUS``, ``PAIRS_MUTED`` and
+              ``ANTENNA_STATUS`` read zero afterwards, and a new alignment
+              restarts the carriers.
 reset_fh      A 300 ns fh reset with a frame open, which loses the frames
               buffered for four periods and mutes them. A frame at the first
               edge after the reset is ignored and frames resent after it are
@@ -216,8 +234,8 @@ Run           RELEASE_OFFSET  Frames  Ring packets  Pin changes     Simulated ti
 ============  ==============  ======  ============  ==============  ==============
 workload      37              288     40            8               99 us
 frames        300             308     33            10              124 us
-startstop     120             234     59            8               178 us
-reset_dsp     64              172     33            16              99 us
+startstop     120             248     85            20              320 us
+reset_dsp     64              202     42            22              124 us
 reset_fh      500             184     35            12              103 us
 reset_ring    230, then 17    92      66            24              126 us
 reset_min     0, then 77      209     112           150             463 us
@@ -229,7 +247,7 @@ realign       0 to 44         270     49            36              160 us
 The frames of ``wrap`` do not count its 40 header bursts. An eleventh run,
 ``realign_early``, puts moved strobes 27, 10 and 0 cycles after the boundary
 at which the carriers enter ``run`` and checks ``dacN_valid`` rising at the
-31st edge after that boundary and falling at the 34th after the strobe edge.
+32nd edge after that boundary and falling at the 35th after the strobe edge.
 
 5 Figures
 =========
@@ -279,29 +297,31 @@ power         switching activity of the ``workload`` run in its window
 
 The results seen for this revision of the RTL, testbench and cases are given
 in the following table. The RTL is the one with carry-save stages in the
-partition and the output stage that drops stopped carriers at once after a
-realignment.
+partition, the output stage that drops stopped carriers at once after a
+realignment, and one register stage in the top for every signal to a
+partition. The figures come from sign-off runs with ``--only`` of the bench,
+coverage and mutant checks at both levels.
 
 ==========================  ===========================================================
 Check                       Result
 ==========================  ===========================================================
 Cases                       regenerated with ``gen_cases.py`` at 11 taps, identical to
                             the committed files
-Ten runs on the RTL         all pass with Verilator 5.046
+Eleven runs on the RTL      all pass with Verilator 5.046
 dac_samples_per_cycle       1.0000
-release_latency_cycles      38 (sample 0 at 31 cycles, sample 7 at 38)
+release_latency_cycles      39 (sample 0 at 32 cycles, sample 7 at 39)
 Power window                26,751 to 89,251 ns
-bench, top configuration    pass, 6.0 s of simulation for the ten runs
-coverage, top               100% of 826 lines and 99.4% of 324 branches
-mutants, top                27 of 30 caught, and 17 of 20 in control logic
+bench, top configuration    pass, 9.5 s of simulation for the eleven runs
+coverage, top               100% of 844 lines and 99.7% of 324 branches
+mutants, top                26 of 30 caught, and 16 of 20 in control logic
+mutants, partition          24 of 30 caught, and 18 of 20 in control logic
 gatesim                     not run
 power                       not run
-partition configuration     not run
 ==========================  ===========================================================
 
-The two uncovered branches are the scan bypass of the reset synchroniser and
-the saturation of a ring node's byte position, which only a packet longer than
-seven bytes reaches.
+The uncovered branch is the saturation of a ring node's byte position, which
+only a packet longer than seven bytes reaches. The scan bypass of the reset
+synchroniser is now reached by the scan-mode reset of ``reset_dsp``.
 
 The mutant counts before and after the runs of this revision are given in the
 following table. The draw follows the text of each expression, so the RTL
@@ -370,49 +390,126 @@ antenna 0 from period 1302 to 1307, and the next run caught 26 of 30.
 
 The antenna and carrier gates were then made to open in reset, so that the
 gate simulation from a random start clears every flop (commit ``89eac17``).
-A flop that loses its reset is now clocked during reset from registers that
-are reset, so it leaves reset with the value that its reset would have given.
-Two lost-reset mutants of the new draw, the decoder's ``sample_valid`` and the
-fetch's ``phase_add``, became unobservable that way, and the partition draw
-of run 5 caught 24 of 30. The miss stands in ``signoff/pending``. The
-survivors of that draw are the two above, the clock gate's test enable (given
-in the table above) and those of the following table.
+The partition draw of run 5, which the current revision draws again, caught
+24 of 30 in all modules and 18 of 20 in control logic. Each survivor was then
+followed through the partition as the top drives it, and each is equivalent
+there, for the reasons given in the following table.
 
 =================================  ==========================================================
-Mutant                             Why no run sees it
+Mutant                             Why no run can see it
 =================================  ==========================================================
-``duc_sram_carrier``: read clock   The read address is set at the rising edge and held
-inverted at the SRAM               through the cycle, so a read at the falling edge returns
-                                   the same word in a zero-delay simulation.
-``duc_decoder``: ``delta0`` never  It is recomputed at the first edge after reset, and every
-reset                              frame's first code starts its context afresh.
-``duc_carrier_chain``: word load   The SRAM holds its read data until the next read, so a
-at every phase                     load in every cycle of the 8-cycle phase takes the same
-                                   word.
-``duc_block_writer``: index never  The index is loaded by the first code of every release
-reset                              before it is used.
-``duc_nco``: sine select stuck at  The early sine register is rewritten with the sine in the
-0 for the early sine register      next cycle, before the only edge that reads it, so the
-                                   mutant computes exactly what the RTL does.
+``duc_decoder``: ``sample_valid``  Every use of it is qualified by ``sample_stream`` or
+never reset                        ``sample_first``, or loads ``in_phase`` from ``sample``,
+                                   and all three are reset to zero with it. A stale value
+                                   at the first edge after a reset writes nothing and loads
+                                   the reset value of ``in_phase``, and that edge reloads it
+                                   from the reset ``update_valid``. This holds even for a
+                                   reset that no clock edge reaches.
+``duc_word_fetch``: ``phase_add``  A stale pulse adds ``phase_offset`` to a phase of zero,
+never reset (fetch 0)              and both are reset with it, so the NCO phase stays zero.
+                                   The copy of the pulse in the high half adds zero at the
+                                   next carrier edge in the same way, since the words are
+                                   copied only later in a lead-in, which also clears the
+                                   phase before any run.
+``duc_decoder``: ``delta0``        A stale value enters only the predictor of the context at
+never reset                        the head of the loop. A reset stops the release, and every
+                                   release starts each of the four contexts afresh with its
+                                   first code (Specification, section 4.1), while a predictor
+                                   reaches the buffer only with a valid code. With the gates
+                                   open in reset the register is in any case reloaded with
+                                   zero before the reset ends.
+``duc_block_writer``: ``index``    The first code of every release, the first code of I0,
+never reset (control)              loads the index before the first write of the release.
+``duc_clock_gate``: test enable    With ``scan_en`` low the gate of carrier 1 stays open, and
+inverted at the gate of carrier 1  with ``scan_en`` high it follows its enable, so the chain
+                                   only gains or loses edges while the carrier is ``off``.
+                                   Its output counts only while ``car_run`` is high, and
+                                   every run follows a whole lead-in, which clears the block
+                                   flags, the read state and the phase and flushes both
+                                   halfbands. Only the NCO words and the gain outlast a
+                                   lead-in. The mutant changes them alone when a realignment
+                                   cuts a lead-in at the edge at which the fetch starts its
+                                   computation, because the copy of the words then reaches
+                                   the chain one edge after the gate has closed. A later
+                                   lead-in keeps those words only if its acknowledge misses
+                                   cycle 440, which cannot happen while ``clk_ring`` runs at
+                                   its specified rate, since the hold starts within 160 ns
+                                   of the boundary and the acknowledge waits at most for one
+                                   write in flight (Interface, sections 6.4 and 9).
+``duc_sram_carrier``: read clock   Address and enable are registered at rising edges, so the
+inverted at buffer 1               read moves from the next rising edge to the falling edge
+                                   before it, with the same address. The only write between
+                                   the two is one at that rising edge, and no word is written
+                                   in the cycle in which it is read, since every word is
+                                   written several cycles before its read (Specification,
+                                   section 4.2). A read left pending when a realignment
+                                   closes the gate is taken at the first edge of the next
+                                   lead-in instead, and what it returns enters HB1 during
+                                   that lead-in, which flushes it before the run.
+``duc_carrier_chain``: word load   The buffer's read data changes only at a read. A read is
+at every phase (carrier 1)         issued at phase 7 and taken at the next edge, and
+                                   ``word`` is loaded at the edge after that, in phase 1.
+                                   Loading it at the other phases takes the same word again.
+                                   The only reads at another phase are the pending reads
+                                   described above, at the first edge of a lead-in, and what
+                                   they load reaches HB1 during that lead-in only.
+``duc_nco``: early sine select     The early sine register is then also loaded at the edges
+stuck at 0 (carrier 1, control)    that read it. Each of those edges, with ``lookup_sine``
+                                   high, follows an edge with it low, which reloads the
+                                   register as the RTL does, because the chain's cycle count
+                                   alternates between odd and even. The count repeats an odd
+                                   value only at the first edge of a lead-in after a
+                                   realignment, and that sine reaches the mixer during the
+                                   lead-in only.
 =================================  ==========================================================
+
+The four lost-reset survivors also pass the scan-mode reset of ``reset_dsp``,
+which no clock edge reaches, as the table predicts. Since all six survivors
+of the draw over all modules are equivalent in the top at its specified
+clocks, no run can raise that draw above 24 of 30 (80%), and the miss stays
+in ``signoff/pending``. The read-clock and word-load arguments rest on the
+read order of the Specification, section 4.2, and the test enable on the
+fetch deadline, which no run reaches (section 8).
+
+The register stage in the top for the signals to each partition changed the
+top's draw. Its lost reset of antenna 0's staged ``car_run`` is seen only when
+no clock edge reaches a reset, since the stage is clocked in every other
+reset. The scan-mode reset of ``reset_dsp`` stops the clocks for that reason.
+The stale value then runs antenna 0 for one cycle, its gate closes behind it,
+and ``ANTENNA_STATUS`` reads the carriers as running. With it the top's draw
+caught 26 of 30. The survivors are the period counter, the launch of the index
+crossing and the carrier gate's test enable of the table above, and the
+reader's ``rel_first`` never reset. A stale ``rel_first`` only marks a first
+code while ``rel_valid`` is low, which writes nothing and starts the decoder's
+contexts at zero.
+
+The ring resets of ``startstop`` check that a stop first seen in the cycle
+before a boundary leaves no request behind it. They were seen to fail on a
+scheduler that keeps that request into ``off``, at the trial 3.5 cycles before
+the boundary, where the restart that follows never runs.
 
 8 Not covered yet
 =================
 
 The following cases are not covered by any run:
 
-* Scan mode is never entered, so the reset bypass, the gate test enable and
-  the chains are not simulated, and ``scan_out`` is not checked.
+* Scan mode is entered only for the reset of ``reset_dsp``, with ``scan_en``
+  low. Shift, the gate test enable and the chains are not simulated, and
+  ``scan_out`` is not checked.
 * HB1 is tested at 11 taps only.
 * ``FRAMES_ACCEPTED`` and ``PAIRS_MUTED`` never reach bit 15, since both count
   at most a few events a period. The three drop counters pass it and wrap in
   ``wrap``.
-* The order-free windows of the Interface, section 9, are not approached. No
-  completion meets its own slot's release, no header meets the fall of the
-  aligned flag, and no enable write or counter read comes close to a boundary
-  or a counter step.
+* The order-free windows of the Interface, section 9, are approached only by
+  the ring resets of ``startstop``, which clear the enable in the last cycles
+  before a boundary. No completion meets its own slot's release, no header
+  meets the fall of the aligned flag, and no enable write or counter read
+  comes close to a boundary or a counter step.
 * No lead-in reaches the fetch deadline, since every acknowledge arrives in
-  time.
+  time. A lead-in that ends in ``off`` still copies the words, so a later
+  lead-in that missed the deadline would run with those words rather than
+  with the words of the previous start that the Specification, section 5.4,
+  names.
 * The bursts of the ``ring`` run write phase words that differ below bit 22
   with a frequency word of zero, so the DAC output does not show which write
   the fetch took. Only the done bits and the read-back value are checked.

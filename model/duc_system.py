@@ -28,10 +28,10 @@ OFFSET_SETTLE_PS = 1_000_000
 # Edges after the boundary at which an antenna's first carrier enters run: HB3 takes the I value of combined
 # sample m at HB3_TAKE_EDGE + 2m, and sample 0 leaves at DAC_FIRST_EDGE. A realignment zeroes what HB3 takes
 # from REALIGN_ZERO_EDGE after the strobe edge, and dacN_valid falls at REALIGN_VALID_EDGE after it.
-HB3_TAKE_EDGE = 27
-DAC_FIRST_EDGE = 31
-REALIGN_ZERO_EDGE = 4
-REALIGN_VALID_EDGE = 34
+HB3_TAKE_EDGE = 28
+DAC_FIRST_EDGE = 32
+REALIGN_ZERO_EDGE = 5
+REALIGN_VALID_EDGE = 35
 
 # Crossings are kept this far from a boundary, so their latency never decides an outcome.
 MARGIN_CYCLES = 40

@@ -353,8 +353,12 @@ module caracara_duc (
     // ---------------------------------------------------------------
     // Per antenna: gate enable register and clock gate at the clock root,
     // slot table on the ungated clock, reader and frame buffer read port on
-    // the gated clock.
+    // the gated clock, and the partition's carrier controls on the ungated
+    // clock.
     logic        clk_antenna [4];
+    logic [1:0]  antenna_run  [4];
+    logic [1:0]  antenna_lead [4];
+    logic [31:0] antenna_base [4];
     logic        rel_valid   [4];
     logic [3:0]  rel_code    [4];
     logic        rel_stream  [4];
@@ -426,6 +430,32 @@ module caracara_duc (
             .rel_first    (rel_first[a]),
             .rel_mute     (rel_mute[a])
         );
+
+        // The reader's input registers delay the release stream by a cycle,
+        // so the carrier controls take one register stage here, every bit of
+        // every antenna, and keep their timing against the release stream.
+        // The keep attribute stops synthesis from merging the four copies of
+        // nco_base into one register that would drive every partition.
+        logic [1:0]  car_run_staged;
+        logic [1:0]  car_lead_staged;
+        logic [31:0] nco_base_staged;
+
+        (* keep *)
+        always_ff @(posedge clk_dsp or negedge dsp_reset_n) begin
+            if (!dsp_reset_n) begin
+                car_run_staged  <= '0;
+                car_lead_staged <= '0;
+                nco_base_staged <= '0;
+            end else begin
+                car_run_staged  <= car_run[2*a +: 2];
+                car_lead_staged <= car_lead[2*a +: 2];
+                nco_base_staged <= nco_base;
+            end
+        end
+
+        assign antenna_run[a]  = car_run_staged;
+        assign antenna_lead[a] = car_lead_staged;
+        assign antenna_base[a] = nco_base_staged;
     end
 
     // ---------------------------------------------------------------
@@ -442,9 +472,9 @@ module caracara_duc (
         .rel_carrier    (rel_carrier[0]),
         .rel_first      (rel_first[0]),
         .rel_mute       (rel_mute[0]),
-        .car_run        (car_run[1:0]),
-        .car_lead       (car_lead[1:0]),
-        .nco_base       (nco_base),
+        .car_run        (antenna_run[0]),
+        .car_lead       (antenna_lead[0]),
+        .nco_base       (antenna_base[0]),
         .dac_data       (dac0_data),
         .dac_valid      (dac0_valid),
         .ring_in_data   (ring_node_data[0]),
@@ -469,9 +499,9 @@ module caracara_duc (
         .rel_carrier    (rel_carrier[1]),
         .rel_first      (rel_first[1]),
         .rel_mute       (rel_mute[1]),
-        .car_run        (car_run[3:2]),
-        .car_lead       (car_lead[3:2]),
-        .nco_base       (nco_base),
+        .car_run        (antenna_run[1]),
+        .car_lead       (antenna_lead[1]),
+        .nco_base       (antenna_base[1]),
         .dac_data       (dac1_data),
         .dac_valid      (dac1_valid),
         .ring_in_data   (ring_node_data[1]),
@@ -496,9 +526,9 @@ module caracara_duc (
         .rel_carrier    (rel_carrier[2]),
         .rel_first      (rel_first[2]),
         .rel_mute       (rel_mute[2]),
-        .car_run        (car_run[5:4]),
-        .car_lead       (car_lead[5:4]),
-        .nco_base       (nco_base),
+        .car_run        (antenna_run[2]),
+        .car_lead       (antenna_lead[2]),
+        .nco_base       (antenna_base[2]),
         .dac_data       (dac2_data),
         .dac_valid      (dac2_valid),
         .ring_in_data   (ring_node_data[2]),
@@ -523,9 +553,9 @@ module caracara_duc (
         .rel_carrier    (rel_carrier[3]),
         .rel_first      (rel_first[3]),
         .rel_mute       (rel_mute[3]),
-        .car_run        (car_run[7:6]),
-        .car_lead       (car_lead[7:6]),
-        .nco_base       (nco_base),
+        .car_run        (antenna_run[3]),
+        .car_lead       (antenna_lead[3]),
+        .nco_base       (antenna_base[3]),
         .dac_data       (dac3_data),
         .dac_valid      (dac3_valid),
         .ring_in_data   (ring_node_data[3]),

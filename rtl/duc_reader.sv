@@ -25,14 +25,42 @@ module duc_reader (
     output logic        rel_mute
 );
 
+    // ---------------------------------------------------------------
+    // Input registers
+    // ---------------------------------------------------------------
+    // The scheduler and the slot tables sit at the clock root, far from this
+    // reader, so each of their signals is registered here and only the copies
+    // are used.
+    logic       start_sampled;
+    logic       abort_sampled;
+    logic [3:0] class_sampled;
+    logic [1:0] run_sampled;
+    logic [3:0] valid_sampled;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            start_sampled <= 1'b0;
+            abort_sampled <= 1'b0;
+            class_sampled <= '0;
+            run_sampled   <= '0;
+            valid_sampled <= '0;
+        end else begin
+            start_sampled <= start;
+            abort_sampled <= abort;
+            class_sampled <= slot_class;
+            run_sampled   <= carrier_run;
+            valid_sampled <= slot_valid;
+        end
+    end
+
+    // ---------------------------------------------------------------
+    // Release position
+    // ---------------------------------------------------------------
     logic       active;
     logic [7:0] position;
     logic [3:0] read_class;
     logic [1:0] pair_muted;
 
-    // ---------------------------------------------------------------
-    // Release position
-    // ---------------------------------------------------------------
     // Cycle 4n+2c+s of a release carries code n of carrier c, stream s.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -40,14 +68,14 @@ module duc_reader (
             position   <= '0;
             read_class <= '0;
             pair_muted <= '0;
-        end else if (abort) begin
+        end else if (abort_sampled) begin
             active <= 1'b0;
-        end else if (start) begin
+        end else if (start_sampled) begin
             active        <= 1'b1;
             position      <= '0;
-            read_class    <= slot_class;
-            pair_muted[0] <= !(carrier_run[0] && slot_valid[0] && slot_valid[1]);
-            pair_muted[1] <= !(carrier_run[1] && slot_valid[2] && slot_valid[3]);
+            read_class    <= class_sampled;
+            pair_muted[0] <= !(run_sampled[0] && valid_sampled[0] && valid_sampled[1]);
+            pair_muted[1] <= !(run_sampled[1] && valid_sampled[2] && valid_sampled[3]);
         end else if (active) begin
             position <= position + 8'd1;
             if (position == 8'd255) begin
@@ -93,13 +121,13 @@ module duc_reader (
             data_first    <= 1'b0;
             data_mute     <= 1'b0;
         end else begin
-            issue_valid   <= active && !abort;
+            issue_valid   <= active && !abort_sampled;
             issue_stream  <= position[0];
             issue_carrier <= position[1];
             issue_nibble  <= position[4:2];
             issue_first   <= position[7:2] == 6'd0;
             issue_mute    <= pair_muted[position[1]];
-            data_valid    <= issue_valid && !abort;
+            data_valid    <= issue_valid && !abort_sampled;
             data_stream   <= issue_stream;
             data_carrier  <= issue_carrier;
             data_nibble   <= issue_nibble;
@@ -121,7 +149,7 @@ module duc_reader (
     // Release stream
     // ---------------------------------------------------------------
     logic data_live;
-    assign data_live = data_valid && !abort;
+    assign data_live = data_valid && !abort_sampled;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -161,18 +161,19 @@ module duc_scheduler (
     // Carrier states
     // ---------------------------------------------------------------
     // Bit 2a+c is antenna a, carrier c. The state registers change one edge
-    // before the boundary, so they drive car_run and car_lead directly.
-    //   off {run, lead, draining} = 000, lead 010, run 100, drain 101
-    logic [7:0] draining;
+    // before the boundary, so they drive car_run and car_lead directly, and
+    // in_run goes to the readers as a register output.
+    //   off {car_run, car_lead, in_run} = 000, lead 010, run 101, drain 100
+    logic [7:0] in_run;
     logic [7:0] stop_requested;
     logic [7:0] starting;
     logic [7:0] is_off;
-    logic [7:0] in_run;
+    logic [7:0] draining;
     logic [7:0] stop_now;
     logic [7:0] entering_off;
 
     assign is_off       = ~car_run & ~car_lead;
-    assign in_run       = car_run & ~draining;
+    assign draining     = car_run & ~in_run;
     assign stop_now     = stop_requested | ~carrier_enable;
     assign entering_off = (car_lead & stop_now) | draining;
 
@@ -180,13 +181,13 @@ module duc_scheduler (
         if (!rst_n) begin
             car_run        <= '0;
             car_lead       <= '0;
-            draining       <= '0;
+            in_run         <= '0;
             stop_requested <= '0;
             starting       <= '0;
         end else if (realign) begin
             car_run        <= '0;
             car_lead       <= '0;
-            draining       <= '0;
+            in_run         <= '0;
             stop_requested <= '0;
             starting       <= '0;
         end else begin
@@ -200,7 +201,7 @@ module duc_scheduler (
             if (state_update) begin
                 car_lead       <= is_off & starting;
                 car_run        <= (car_lead & ~stop_now) | in_run;
-                draining       <= in_run & stop_now;
+                in_run         <= (car_lead | in_run) & ~stop_now;
                 stop_requested <= (stop_requested | (~carrier_enable & (car_lead | in_run))) & ~entering_off;
             end else begin
                 stop_requested <= stop_requested | (~carrier_enable & (car_lead | in_run));

@@ -164,6 +164,11 @@ module caracara_duc_tb;
     int          pin_number [$];
     int          pin_value  [$];
 
+    longint      pin_offset [$];
+
+    longint      pause_time   [$];
+    longint      pause_length [$];
+
     longint      frame_time  [$];
     int          frame_sof   [$];
     int          frame_count [$];
@@ -191,6 +196,30 @@ module caracara_duc_tb;
     int              equal_mask       [$];
     longint          equal_start      [$];
     longint          equal_length     [$];
+    int              free_antenna     [$];
+    longint          free_start       [$];
+    longint          free_length      [$];
+
+    // Scenario times run on the model's clock, which stands still during a pause. Every pause at or before a
+    // time delays it, except a pause that starts exactly then when the time lies inside that pause.
+    function automatic longint bench_time(input longint model_time, input bit in_pause = 1'b0);
+        longint shifted;
+        shifted = model_time;
+        for (int item = 0; item < pause_time.size(); item++) begin
+            if (pause_time[item] < model_time || (pause_time[item] == model_time && !in_pause)) begin
+                shifted = shifted + pause_length[item];
+            end
+        end
+        return shifted;
+    endfunction
+
+    task automatic wait_for(input longint model_time);
+        longint target;
+        target = bench_time(model_time);
+        if (target > $time) begin
+            #(target - $time);
+        end
+    endtask
 
     function automatic string case_path(input string suffix);
         return {cases, "/", test, suffix};
@@ -231,6 +260,17 @@ module caracara_duc_tb;
                 pin_time.push_back(time_value);
                 pin_number.push_back(number);
                 pin_value.push_back(value);
+                pin_offset.push_back(-1);
+            end else if (kind == "S") begin
+                items = $fscanf(file, "%d %d", time_value, count);
+                pause_time.push_back(time_value);
+                pause_length.push_back(count);
+            end else if (kind == "W") begin
+                items = $fscanf(file, "%d %d %d %d", time_value, count, number, value);
+                pin_time.push_back(time_value);
+                pin_number.push_back(number);
+                pin_value.push_back(value);
+                pin_offset.push_back(count);
             end else if (kind == "F") begin
                 items = $fscanf(file, "%d %d %d %h", time_value, value, count, gaps);
                 frame_time.push_back(time_value);
@@ -277,6 +317,22 @@ module caracara_duc_tb;
             end
         end
         $fclose(file);
+
+        // a pin change inside a pause is placed from the start of that pause
+        for (int item = 0; item < pin_time.size(); item++) begin
+            if (pin_offset[item] >= 0) begin
+                pin_time[item] = bench_time(pin_time[item], 1'b1) + pin_offset[item];
+            end else begin
+                pin_time[item] = bench_time(pin_time[item]);
+            end
+        end
+        foreach (frame_time[item]) begin
+            frame_time[item] = bench_time(frame_time[item]);
+        end
+        foreach (packet_time[item]) begin
+            packet_time[item] = bench_time(packet_time[item]);
+        end
+        end_time = bench_time(end_time);
     endtask
 
     task automatic read_expected();
@@ -321,6 +377,11 @@ module caracara_duc_tb;
                 equal_mask.push_back(antenna);
                 equal_start.push_back(boundary);
                 equal_length.push_back(cut);
+            end else if (kind == "O") begin
+                items = $fscanf(file, "%d %d %d", antenna, boundary, cut);
+                free_antenna.push_back(antenna);
+                free_start.push_back(boundary);
+                free_length.push_back(cut);
             end else begin
                 fail({"unknown record ", kind, " in ", case_path(".dac")});
             end
@@ -353,37 +414,43 @@ module caracara_duc_tb;
     // Clock generators
     // ===============================================================
     initial begin
+        longint edge_time;
         wait (loaded);
-        #(dsp_phase);
+        edge_time = dsp_phase;
         forever begin
+            wait_for(edge_time);
             dsp_cycle = dsp_cycle + 1;
             clk_dsp = 1'b1;
-            #(dsp_period / 2);
+            wait_for(edge_time + dsp_period / 2);
             clk_dsp = 1'b0;
-            #(dsp_period - dsp_period / 2);
+            edge_time = edge_time + dsp_period;
         end
     end
 
     initial begin
+        longint edge_time;
         wait (loaded);
-        #(fh_phase);
+        edge_time = fh_phase;
         forever begin
+            wait_for(edge_time);
             clk_fh = 1'b1;
-            #(FH_PERIOD / 2);
+            wait_for(edge_time + FH_PERIOD / 2);
             clk_fh = 1'b0;
-            #(FH_PERIOD - FH_PERIOD / 2);
+            edge_time = edge_time + FH_PERIOD;
         end
     end
 
     initial begin
+        longint edge_time;
         wait (loaded);
-        #(ring_phase);
+        edge_time = ring_phase;
         forever begin
+            wait_for(edge_time);
             ring_cycle = ring_cycle + 1;
             clk_ring = 1'b1;
-            #(RING_PERIOD / 2);
+            wait_for(edge_time + RING_PERIOD / 2);
             clk_ring = 1'b0;
-            #(RING_PERIOD - RING_PERIOD / 2);
+            edge_time = edge_time + RING_PERIOD;
         end
     end
 
@@ -409,6 +476,7 @@ module caracara_duc_tb;
                     end
                 end
                 2: rst_fh_n = pin_value[item][0];
+                4: scan_mode = pin_value[item][0];
                 3: begin
                     rst_ring_n = pin_value[item][0];
                     if (!pin_value[item][0]) begin
@@ -616,6 +684,17 @@ module caracara_duc_tb;
     longint          valid_count   [4] = '{0, 0, 0, 0};
     longint          quiet_until   [4] = '{0, 0, 0, 0};
 
+    // where the Interface leaves the outcome free, the scenario names a window in which nothing is compared
+    function automatic bit outcome_free(input int antenna, input longint cycle);
+        for (int item = 0; item < free_antenna.size(); item++) begin
+            if (free_antenna[item] == antenna && cycle >= free_start[item] + latency
+                    && cycle < free_start[item] + latency + free_length[item]) begin
+                return 1'b1;
+            end
+        end
+        return 1'b0;
+    endfunction
+
     function automatic longint segment_start(input int antenna, input int item);
         return segment_boundary[antenna][item] + latency;
     endfunction
@@ -697,6 +776,9 @@ module caracara_duc_tb;
             if (!latency_known) begin
                 return;
             end
+        end
+        if (outcome_free(antenna, cycle)) begin
+            return;
         end
 
         while (segment[antenna] < segment_boundary[antenna].size() && cycle >= segment_end(antenna, segment[antenna])) begin

@@ -27,6 +27,9 @@ FRAME_WINDOW = (56, PERIOD_CYCLES - 48)
 SAMPLE_RATE = 15.36e6
 NCO_RATE = 61.44e6
 
+# scan_mode is the bench's pin 4, after the strobe and the three resets
+PIN_SCAN_MODE = 4
+
 
 # ===============================================================
 # Signal content
@@ -141,6 +144,7 @@ class Bench:
         self.random = generator
         self.source = Source(seed)
         self.name = name
+        self.free_windows = []
 
     # -----------------------------------------------------------
     # Ring
@@ -186,6 +190,25 @@ class Bench:
             hold = clock.edge(edge) + release_after_edge - time
         model.reset(domain, time, hold)
         return clock.first_after(time + hold)
+
+    def scan_reset(self, time, pause=400_000):
+        """A dsp reset in scan mode while every clock stands still from time. scan_mode stays high until every
+        reset synchroniser has seen its clock again, so no synchroniser asserts a reset when it falls."""
+        model = self.system
+        model.advance(time)
+        model.emit(time, f"S {time} {pause}")
+        model.emit(time, f"W {time} 20000 {PIN_SCAN_MODE} 1")
+        model.emit(time, f"W {time} 50000 {system.PIN_RST_DSP} 0")
+        model.emit(time, f"W {time} {50_000 + RESET_MIN_PS} {system.PIN_RST_DSP} 1")
+        model.on_reset_assert("dsp", time)
+        model.on_reset_release("dsp", time)
+        release = model.ring.clear_of_edges(time + 4 * system.RING_PS)
+        model.pin(release, PIN_SCAN_MODE, 0)
+        return model.dsp.first_after(release)
+
+    def free(self, antenna, period, length):
+        """Nothing of antenna is compared for length cycles from boundary period onward."""
+        self.free_windows.append((antenna, self.system.boundary_cycle(period), length))
 
     def read_at_reset(self, earliest, node, address, lead_ps=10_000):
         """A read whose address byte its node takes at the first ring edge after a reset pin falls; returns the
@@ -255,7 +278,8 @@ class Bench:
         model = self.system
         segments = model.dac_segments()
         (folder / f"{self.name}.cmd").write_text(model.command_text(GENERATOR))
-        (folder / f"{self.name}.dac").write_text(model.dac_text(GENERATOR, segments))
+        windows = "".join(f"O {antenna} {start} {length}\n" for antenna, start, length in self.free_windows)
+        (folder / f"{self.name}.dac").write_text(model.dac_text(GENERATOR, segments) + windows)
         if debug is not None:
             lines = []
             for antenna in range(4):
@@ -491,7 +515,31 @@ def startstop(hb1_taps):
     feeder.check_empty()
     bench.read_counters(bench.at(37, 60))
     bench.read_status(bench.at(38, 60))
-    bench.finish(model.boundary_time(40))
+
+    # Ring resets from 7.5 to 2.5 cycles before a boundary while carrier 1 of antenna 0 runs. The enable falls
+    # at once, so the stop acts at that boundary or the next, and the DAC output of those two periods is not
+    # compared. Every trial restarts the carrier, and its run is compared.
+    words = (frequency_word(5.3e6), 0x0F1E2D3C, 0x3800)
+    bit = 1 << 1
+    trials = {42 + 5 * trial: before for trial, before in enumerate((7.5, 6.5, 5.5, 4.5, 3.5, 2.5))}
+    last = max(trials) + 4
+    feed(0, 1, 41, 41, source=(0, 1))
+    for stop in trials:
+        feed(0, 1, stop + 4, stop + 4, source=(0, 1))
+    for period in range(39, last + 1):
+        if period == 39 or period - 2 in trials:
+            bench.write(0, CARRIER_ENABLE, bit, bench.at(period, 100))
+        if period in trials:
+            bench.set_words(0, 1, *words, bench.at(period, 150))
+        if period == last:
+            bench.write(0, CARRIER_ENABLE, 0, bench.at(period, 100))
+        feeder.flush(period)
+        if period + 1 in trials:
+            bench.free(0, period + 1, 2 * PERIOD_CYCLES + 64)
+            bench.reset("ring", model.boundary_time(period + 1) - int(trials[period + 1] * DSP_PS),
+                        release_after_edge=10_000)
+    feeder.check_empty()
+    bench.finish(model.boundary_time(last + 3))
 
     # carrier 0 of every antenna carries one signal once the last has started
     segments = model.dac_segments()
@@ -562,8 +610,24 @@ def reset_dsp(hb1_taps):
     feeder.check_empty()
     bench.read_counters(bench.at(8, 40))
     bench.read_status(bench.at(8, 300), antennas=(0, 1))
-    bench.write(0, CARRIER_ENABLE, 0, bench.at(9, 100))
-    bench.finish(model.boundary_time(12))
+
+    # a dsp reset in scan mode while the carriers run, with every clock stopped, so that no flop sees an edge
+    # in reset; the design leaves it as from any other dsp reset, and a new alignment restarts the carriers
+    first = bench.scan_reset(bench.at(9, 200))
+    time = model.dsp.edge(first + 400)
+    bench.read(0, SCHEDULER_STATUS, time)
+    bench.read(0, PAIRS_MUTED, time)
+    bench.read(1, ANTENNA_STATUS, time)
+    bench.align(bench.ring_idle_cycle() + 100)
+    feeder = Feeder(bench)
+    for target in range(1, 4):
+        feeder.pairs(max(0, target - 1), running, target, key=100 + target)
+    for period in range(0, 4):
+        feeder.flush(period)
+    feeder.check_empty()
+    bench.read_counters(bench.at(4, 40))
+    bench.write(0, CARRIER_ENABLE, 0, bench.at(4, 100))
+    bench.finish(model.boundary_time(7))
     return bench
 
 
