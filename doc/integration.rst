@@ -297,41 +297,45 @@ used that abstract. With the extracted views and the flow's extraction of the
 top, the DAC data of run 5 is valid 5.655 ns after the ``clk_dsp`` pin edge at
 the slow corner, against 4.551 ns in section 2.
 
-The timer writes the models without the SDC's 5% derates. A chip-level derate
-on the block's arcs covers its outputs, but the setup and hold constraint of
-each input is a single value that lacks the early derate of the block's own
-capture clock.
+The timer writes the models without the SDC's 5% derates. The chip's
+derate on cell delays covers the delay arcs of a model, but never its setup
+and hold constraints, which hold the level's capture clock and the path
+inside. ``make views`` therefore times each level's paths from every input
+with and without the derates and moves each constraint by the difference,
+up to 0.251 ns at the top's slow corner and 0.162 ns at the partition's. The
+delay arcs are left without derate. The views are meant to be timed with the
+chip's 5% OCV on cell and net delays, under which the top's view matches
+its layout within 35 ps. The top's paths into a partition carry the
+partition's derate through its view.
 
 ``make check-views`` reads the top's Liberty view back. The routed top with
-its extraction and the view alone are timed with the same functional SDC at
-the slow and the fast corner. For every port budget of the top's sign-off
-limits, the times at each port are compared, counted from the clock pin edge:
-the latest and earliest arrival that an input's paths allow, and the latest
-and earliest arrival of an output. A port fails where the view differs by more
-than 50 ps, the agreement that the flow's final timing keeps with sign-off's,
-since a larger error of the view would be the largest left at integration.
-The check fails on the slow view read back at the fast corner, as a view
-written with several corners loaded would be. The differences of run 5, view
-minus layout at the worst port of each budget, are given in the following
-table (ns).
+its extraction and the view alone are timed with the same functional SDC,
+derates included, at the slow and the fast corner. For every port budget of
+the top's sign-off limits, the times at each port are compared, counted from
+the clock pin edge: the latest and earliest arrival that an input's paths
+allow, and the latest and earliest arrival of an output. A port fails where
+the view differs by more than 50 ps, the agreement that the flow's final
+timing keeps with sign-off's, since a larger error of the view would be the
+largest left at integration. The check fails on the slow view read back at
+the fast corner, as a view written with several corners loaded would be. The
+differences on the final databases of run 5, view minus layout at the worst
+port of each budget, are given in the following table (ns).
 
 ==============  ===  ==========  ==========  ==========  ==========
 Budget          Dir  Setup slow  Setup fast  Hold slow   Hold fast
 ==============  ===  ==========  ==========  ==========  ==========
-``fh_*``        in   +0.086      +0.052      -0.117      -0.044
-frame_strobe    in   +0.212      +0.102      -0.224      -0.102
-``ring_*``      in   +0.262      +0.133      -0.147      -0.059
-``scan_*``      in   +0.248      +0.121      -0.261      -0.121
+``fh_*``        in   -0.012      +0.006      -0.021      +0.003
+frame_strobe    in   -0.004      +0.001      -0.013      -0.002
+``ring_*``      in   +0.012      +0.016      +0.003      +0.015
+``scan_*``      in   +0.011      +0.016      -0.020      +0.015
 ``ring_*``      out  -0.011      +0.010      -0.010      +0.009
 ``dac*``        out  -0.028      -0.007      -0.025      -0.006
 ``scan_*``      out  -0.035      +0.010      -0.032      +0.009
 ==============  ===  ==========  ==========  ==========  ==========
 
-The outputs agree within 35 ps. Every input is optimistic in the view, by up
-to 0.262 ns at the slow corner, which is about 5% of the capture clock's
-insertion and the path inside. The read-back therefore fails on run 5 and
-stands as a listed miss, and the inputs need that much more margin at the
-chip level until the models carry the derate.
+The read-back passes at both corners. Written without the moved constraints,
+the views of run 5 were optimistic at every input, by up to 0.262 ns at the
+slow corner.
 
 10 What was run
 ===============

@@ -137,9 +137,11 @@ $(OUT)/reports/final.png: $(STAMPS)/final_image
 
 # Views for the level above, one corner a session: with several corners
 # loaded every view would carry the slow corner's clock-to-output. The
+# routed views' Liberty is that of the hand-off views, whose constraints
+# carry the SDC's derates. The
 # routed views are extracted; the placed ones let CI and early work on the
 # top go ahead before the partition is routed.
-$(STAMPS)/abstract: FORCE flow/abstract.tcl $(COMMON_TCL) $(SDC) $(OUT)/9_final.odb
+$(STAMPS)/abstract: FORCE flow/abstract.tcl scripts/views.tcl $(COMMON_TCL) $(SDC) $(OUT)/9_final.odb
 	$(call stamp,ABSTRACT)
 
 $(STAMPS)/abstract_placed: FORCE flow/abstract.tcl $(COMMON_TCL) $(SDC) $(OUT)/5_place.odb
@@ -150,6 +152,8 @@ $(OUT)/abstract/$(DESIGN).lef: $(STAMPS)/abstract
 	for corner in fast typ slow; do \
 		CORNER=$$corner ABSTRACT_STAGE=9_final ABSTRACT_DIR=abstract \
 		$(OPENROAD_RUN) flow/abstract.tcl > $(LOGS)/abstract_$$corner.log 2>&1 || exit 1; \
+		VIEWS_TASK=liberty VIEWS_CORNER=$$corner VIEWS_MODE=abstract VIEWS_OUT=$(OUT)/abstract \
+		$(OPENROAD_RUN) scripts/views.tcl > $(LOGS)/abstract_liberty_$$corner.log 2>&1 || exit 1; \
 	done
 
 $(OUT)/abstract_placed/$(DESIGN).lef: $(STAMPS)/abstract_placed

@@ -122,18 +122,126 @@ if {$task eq "liberty"} {
     read_db $final.odb
 
     # The top's SDC sets drivers in every mode, and the model would count
-    # them into each arc, so they are left out while it is read.
+    # them into each arc, so they are left out while it is read. Its
+    # derates are kept aside until the model is written.
+    set derates {}
     rename set_driving_cell views_set_driving_cell
+    rename set_timing_derate views_set_timing_derate
     proc set_driving_cell {args} {}
+    proc set_timing_derate {args} { lappend ::derates $args }
     read_mode $::env(VIEWS_MODE)
     rename set_driving_cell {}
+    rename set_timing_derate {}
     rename views_set_driving_cell set_driving_cell
+    rename views_set_timing_derate set_timing_derate
 
     # Each table of the model adds the load of the level above, so the
     # SDC's own port loads are taken off, ahead of the parasitics.
     set_load 0 [all_outputs]
     read_spef [spef_of $corner]
-    write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
+    set model $out/${design}_$corner.lib
+    write_timing_model -library_name ${design}_$corner -cell_name $design $model.raw
+
+    # The model's arcs carry no derate. The chip's own derate on cell delays
+    # covers its delay arcs but never a setup or hold constraint, so each
+    # constraint is moved by what the SDC's derates change in the level's
+    # own paths from that port (5% of the capture clock's insertion and of
+    # the path inside).
+    set channel [open $model.raw]
+    set lines [split [read -nonewline $channel] \n]
+    close $channel
+    set arcs {}
+    set arc_at {}
+    set index 0
+    foreach line $lines {
+        regexp {^\s*pin\("?([^")]+)"?\)} $line -> port
+        regexp {^\s*related_pin\s*:\s*"?([^";]+)"?\s*;} $line -> related
+        regexp {^\s*timing_type\s*:\s*(\w+)\s*;} $line -> type
+        if {[regexp {^\s*(rise|fall)_constraint\(} $line -> edge]} {
+            if {![regexp {^(setup|recovery|hold|removal)_(rising|falling)$} $type -> check clock_edge]} {
+                fail "$model: constraint of type $type on $port"
+            }
+            set arc [list $port $related [string map {rising rise falling fall} $clock_edge] $edge \
+                [expr {$check in {setup recovery} ? "setup" : "hold"}]]
+            dict set arcs $arc {}
+            dict set arc_at $index $arc
+        }
+        incr index
+    }
+
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] { set clock_of([get_full_name $source]) [get_name $clock] }
+    }
+
+    # Latest or earliest arrival at the port that its paths allow
+    proc allowed_times {arcs} {
+        set times {}
+        foreach arc [dict keys $arcs] {
+            lassign $arc port related clock_edge edge check
+            if {![info exists ::clock_of($related)]} { fail "no clock on $related, the related pin of $port" }
+            set delay [expr {$check eq "setup" ? "max" : "min"}]
+            set allowed {}
+            foreach path [find_timing_paths -${edge}_from [get_ports $port] -${clock_edge}_to [get_clocks $::clock_of($related)] \
+                    -path_delay $delay -group_path_count 1] {
+                set slack [get_property $path slack]
+                set arrival [get_property [lindex [get_property $path points] 0] arrival]
+                lappend allowed [expr {$delay eq "max" ? $arrival + $slack : $arrival - $slack}]
+            }
+            if {![llength $allowed]} continue
+            dict set times $arc [expr {$delay eq "max" ? [tcl::mathfunc::min {*}$allowed] : [tcl::mathfunc::max {*}$allowed]}]
+        }
+        return $times
+    }
+
+    set plain [allowed_times $arcs]
+    foreach derate $derates { set_timing_derate {*}$derate }
+    set derated [allowed_times $arcs]
+    set shifts {}
+    dict for {arc time} $plain {
+        if {![dict exists $derated $arc]} { fail "$arc is timed without the derates only" }
+        set shift [expr {[dict get $derated $arc] - $time}]
+        dict set shifts $arc [expr {[lindex $arc end] eq "setup" ? -$shift : $shift}]
+    }
+
+    # The model with its constraints moved
+    set channel [open $model w]
+    set shift 0.0
+    set inside 0
+    set index 0
+    foreach line $lines {
+        if {[dict exists $arc_at $index]} {
+            set arc [dict get $arc_at $index]
+            set shift [expr {[dict exists $shifts $arc] ? [dict get $shifts $arc] : 0.0}]
+        }
+        if {[regexp {^\s*values\(} $line]} { set inside 1 }
+        if {$inside && $shift != 0.0} {
+            set pieces [split $line \"]
+            for {set piece 1} {$piece < [llength $pieces]} {incr piece 2} {
+                set numbers [split [lindex $pieces $piece] ,]
+                lset pieces $piece [join [lmap number $numbers {format %.5f [expr {$number + $shift}]}] ", "]
+            }
+            set line [join $pieces \"]
+        }
+        if {$inside && [string match *)* $line]} {
+            set inside 0
+            set shift 0.0
+        }
+        puts $channel $line
+        incr index
+    }
+    close $channel
+    file delete $model.raw
+
+    set largest 0.0
+    set where -
+    dict for {arc shift} $shifts {
+        if {abs($shift) > abs($largest)} { lassign [list $shift $arc] largest where }
+    }
+    puts [format "derates: %d of %d constraints moved, by up to %+.3f ns (%s)" \
+        [dict size $shifts] [dict size $arcs] $largest $where]
+    foreach arc [dict keys $arcs] {
+        if {![dict exists $shifts $arc]} { puts "derates: no timed path, kept as written: $arc" }
+    }
 }
 
 # ---------------------------------------------------------------

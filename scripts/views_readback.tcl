@@ -14,7 +14,8 @@ set table  $::env(READBACK_TABLE)
 # ---------------------------------------------------------------
 # The layout is the routed level with its own extraction. The view is
 # the level's Liberty model alone, wrapped in a module with the same
-# ports, so that both read the same SDC.
+# ports, so that both read the same SDC. Its derates then apply to the
+# view's delay arcs as the chip's own will.
 if {$side eq "layout"} {
     read_views $::env(MACROS) $corner
     read_db $::env(BUILD_DIR)/$design/9_final.odb
