@@ -35,7 +35,7 @@ FLOORPLAN_CORE_MARGIN      = 3.78
 FLOORPLAN_PARTITIONS       = u_antenna0:MY u_antenna1:R0 u_antenna2:MY u_antenna3:R0
 FLOORPLAN_PARTITION_HALO   = 1.92
 FLOORPLAN_BUFFER_GAP       = 40.32
-FLOORPLAN_BUFFER_BAND      = 158.76
+FLOORPLAN_BUFFER_BAND      = 226.80
 FLOORPLAN_ROOT_HEIGHT      = 120.96
 FLOORPLAN_ROOT_WIDTH       = 300.0
 FLOORPLAN_MACRO_HALO       = 12.0
@@ -83,6 +83,7 @@ CTS_ROOT_BUFFER            = sg13g2_buf_16
 CTS_DELAY_CELL             = sg13g2_dlygate4sd3_1
 CTS_FINE_CELL              = sg13g2_buf_2
 CTS_HOLD_MARGIN            = 0.05
+CTS_MAX_SLEW               = 0.16
 
 # The leaves are balanced to the partition's own tree latency.
 CTS_INPUTS                 = $(BUILD_DIR)/duc_antenna/$(PARTITION_VIEWS)/duc_antenna_latency_slow.txt
@@ -93,7 +94,7 @@ CTS_INPUTS                 = $(BUILD_DIR)/duc_antenna/$(PARTITION_VIEWS)/duc_ant
 ROUTE_LAYER_ADJUSTMENTS    = Metal2:0.65 Metal3:0.5 Metal4:0.15 Metal5:0.15 TopMetal1:0.15
 ROUTE_FILL_CELLS           = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 ROUTE_END_ITERATION        = 64
-ROUTE_SETUP_MARGIN         = 0.0
+ROUTE_SETUP_MARGIN         = 0.3
 ROUTE_HOLD_MARGIN          = 0.15
 ROUTE_SLEW_MARGIN          = 20
 ROUTE_CAP_MARGIN           = 40

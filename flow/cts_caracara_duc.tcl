@@ -300,6 +300,71 @@ clock_tree_synthesis -sink_clustering_enable \
 detailed_placement
 
 # ---------------------------------------------------------------
+# Leaf slew
+# ---------------------------------------------------------------
+# Legalization moves some leaf buffers out of the crowded reader band,
+# up to 300 um from their sinks. Sinks more than a cluster's reach from
+# such a driver get a buffer of their own among them.
+set_propagated_clock [all_clocks]
+proc clock_nets_below {net} {
+    set nets {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue current]
+        lappend nets $current
+        foreach iterm [$current getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set output [[$iterm getInst] findITerm X]
+            if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+        }
+    }
+    return $nets
+}
+set reach [expr {$::env(CTS_CLUSTER_DIAMETER) * 1000}]
+for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -placement
+    set split 0
+    foreach leaf $leaf_nets {
+        foreach net [clock_nets_below $leaf] {
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set driver $iterm }
+            }
+            if {$driver eq ""} continue
+            set worst 0.0
+            foreach iterm [$net getITerms] {
+                if {$iterm eq $driver} continue
+                set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
+            }
+            if {$worst <= $::env(CTS_MAX_SLEW)} continue
+            lassign [[$driver getInst] getLocation] dx dy
+            set far {}
+            set sx 0
+            set sy 0
+            foreach iterm [$net getITerms] {
+                if {$iterm eq $driver} continue
+                lassign [[$iterm getInst] getLocation] x y
+                if {abs($x - $dx) + abs($y - $dy) > $reach} {
+                    lappend far [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                    incr sx $x
+                    incr sy $y
+                }
+            }
+            if {![llength $far]} continue
+            set name [$net getName]_split_$round
+            insert_buffer -buffer_cell $::env(CTS_TAP_BUFFER) -load_pins $far \
+                -location [list [expr {$sx / [llength $far] / 1000.0}] [expr {$sy / [llength $far] / 1000.0}]] \
+                -buffer_name $name -net_name ${name}_net
+            incr split
+        }
+    }
+    utl::info FLW 46 "leaf slew round $round: $split nets split"
+    if {!$split} break
+    detailed_placement
+}
+
+# ---------------------------------------------------------------
 # Leaves balanced to the partitions
 # ---------------------------------------------------------------
 # The partitions' flops sit at the port arrival plus their own tree, so

@@ -50,6 +50,16 @@ repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/congestion_repaired.rpt
 
+# Hold repair puts delay cells on nets whose loads lie far apart, and the
+# rerouted nets come back longer, so slew and load are repaired once more
+# on the new routes, and setup after that.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
+repair_timing -setup -repair_tns 100 -setup_margin $::env(ROUTE_SETUP_MARGIN)
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/reports/congestion_repaired.rpt
+
 # Antennas
 # Sign-off's antenna check read up to 14% more than this one on a top net,
 # so the repair aims 30% under the limit.

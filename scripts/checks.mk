@@ -216,3 +216,24 @@ check-four-state: $(RTL_CHECKS)/$(PARTITION)_rtl.v $(RTL_CHECKS)/$(TOP)_rtl.v \
 check-four-state-case: $(RTL_CHECKS)/$(PARTITION)_rtl.v $(RTL_CHECKS)/$(TOP)_rtl.v
 	$(call four_state,$(RTL_CHECKS)/case,$(RTL_CHECKS)/$(PARTITION)_rtl.v $(RTL_CHECKS)/$(TOP)_rtl.v,tests/cases/four_state_no_dsp_reset.env,FAILED)
 	grep -q "dac[0-3]_valid is x" $(RTL_CHECKS)/case/four_state.log
+
+# ---------------------------------------------------------------
+# Stricter antenna deck
+# ---------------------------------------------------------------
+# The partition abstracts carry no antenna figures, and the kit's deck
+# counts a driver that only a higher metal joins, so the diodes at the
+# partitions' edges are checked once on the top's GDS with a copy of the
+# kit's deck that counts only a diode. The copy is made at run time.
+ANTENNA_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_DIR   = $(CHECK_DIR)/antenna_strict
+
+.PHONY: antenna-strict
+antenna-strict: $(TOP_GDS)
+	@mkdir -p $(ANTENNA_DIR)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+		-e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_DIR)/strict.drc
+	$(CHECK_TIMEOUT) $(KLAYOUT) -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(TOP_GDS) -rd topcell=$(TOP) \
+		-rd report=$(ANTENNA_DIR)/antenna.lyrdb > $(ANTENNA_DIR)/antenna.log 2>&1
+	$(PYTHON_EXE) -c "import re,sys; t=open('$(ANTENNA_DIR)/antenna.lyrdb').read(); \
+		r=[float(x) for x in re.findall(r'ratio[^0-9]*([0-9.]+)', t)]; \
+		print('antenna-strict: %d markers, worst ratio %s' % (t.count('<item>'), max(r) if r else 'none'))"
