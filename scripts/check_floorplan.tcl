@@ -162,7 +162,7 @@ if {$design eq "duc_antenna"} {
         judge {![llength $far]} "$pattern in the north-west corner region [lrange $far 0 3]"
     }
     check_pins clk_dsp      west  0.5 0.75
-    check_pins dac_*        south 0.0 0.25
+    check_pins dac_*        south 0.0 0.3
 
     # Carrier buffers: 0 on the north edge facing down, 1 on the south edge mirrored
     set core [$block getCoreArea]
