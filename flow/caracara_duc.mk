@@ -31,7 +31,7 @@ SYNTH_PERIOD_NS            = 8.138
 # ---------------------------------------------------------------
 FLOORPLAN_PIN_LAYER_H      = Metal3
 FLOORPLAN_PIN_LAYER_V      = Metal4
-FLOORPLAN_CORE_MARGIN      = 3.78
+FLOORPLAN_CORE_MARGIN      = 3.36
 FLOORPLAN_PARTITIONS       = u_antenna0:MY u_antenna1:R0 u_antenna2:MY u_antenna3:R0
 FLOORPLAN_PARTITION_HALO   = 1.92
 FLOORPLAN_BUFFER_GAP       = 40.32
@@ -61,7 +61,7 @@ PDN_BLOCKS                 = duc_antenna
 # ---------------------------------------------------------------
 # Placement
 # ---------------------------------------------------------------
-PLACE_DENSITY              = 0.60
+PLACE_DENSITY              = 0.45
 PLACE_MAX_WIRE_LENGTH      = 800
 PLACE_SCAN_CHAINS          = 20:clk_dsp 21:clk_dsp 22:clk_fh 23:clk_ring
 PLACE_SCAN_ENABLE          = scan_en

@@ -18,11 +18,49 @@ proc centre_of {box} {
 # One buffer at a point in um, driven by a net; the loads move to its
 # output. A net never takes the name of a cell, since SPEF readers take
 # the net's inner nodes (name:N) for that cell's pins.
+# The buffer takes the nearest free sites of a row and is fixed there, so
+# that legalization moves the logic around it instead of pushing it out
+# of a crowded region, away from its trunk.
+set ::claimed {}
+proc claim_site {inst x y} {
+    set master [$inst getMaster]
+    set best ""
+    set best_distance 1e12
+    foreach row [$::block getRows] {
+        set box [$row getBBox]
+        set distance [expr {abs([$box yMin] - $y)}]
+        if {$distance >= $best_distance || $x < [$box xMin] || $x + [$master getWidth] > [$box xMax]} continue
+        set best $row
+        set best_distance $distance
+    }
+    if {$best eq ""} {
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        return
+    }
+    set box [$best getBBox]
+    set site [[$best getSite] getWidth]
+    set x [expr {[$box xMin] + (($x - [$box xMin]) / $site) * $site}]
+    set y [$box yMin]
+    set width [$master getWidth]
+    for {set step 0} {$step < 200} {incr step} {
+        set free 1
+        foreach taken $::claimed {
+            lassign $taken low high row_y
+            if {$row_y == $y && $x < $high && $x + $width > $low} { set free 0; set x $high; break }
+        }
+        if {$free && $x + $width <= [$box xMax]} break
+    }
+    lappend ::claimed [list $x [expr {$x + $width}] $y]
+    $inst setOrient [$best getOrient]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+}
+
 proc clock_buffer {source loads point cell name} {
     set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $cell] $name]
     lassign $point x y
-    $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
-    $inst setPlacementStatus PLACED
+    claim_site $inst [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
     [$inst findITerm A] connect $source
     set net [odb::dbNet_create $::block ${name}_net]
     $net setSigType CLOCK
@@ -303,8 +341,9 @@ detailed_placement
 # Leaf slew
 # ---------------------------------------------------------------
 # Legalization moves some leaf buffers out of the crowded reader band,
-# up to 300 um from their sinks. Sinks more than a cluster's reach from
-# such a driver get a buffer of their own among them.
+# up to 300 um from their sinks, and the slower clocks reach the
+# partitions' pins across the die. Sinks more than a cluster's reach from
+# such a driver get a buffer halfway to them, round by round.
 set_propagated_clock [all_clocks]
 proc clock_nets_below {net} {
     set nets {}
@@ -320,43 +359,80 @@ proc clock_nets_below {net} {
     }
     return $nets
 }
+# Timing pin of an instance pin; pins of physical cells have none.
+proc sta_pin {iterm} {
+    return [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
 set reach [expr {$::env(CTS_CLUSTER_DIAMETER) * 1000}]
-for {set round 0} {$round < 3} {incr round} {
+set fanout $::env(CTS_CLUSTER_SIZE)
+
+# Loads in groups of at most the fanout limit, in order of position
+proc groups_of {loads size} {
+    set keyed [lsort -integer -index 1 [lsort -integer -index 2 $loads]]
+    set groups {}
+    for {set i 0} {$i < [llength $keyed]} {incr i $size} {
+        lappend groups [lrange $keyed $i [expr {$i + $size - 1}]]
+    }
+    return $groups
+}
+
+# A buffer for a group of loads, at the given fraction of the way from the
+# driver to the group's centre
+proc buffer_group {group dx dy fraction name} {
+    set sx 0
+    set sy 0
+    foreach load $group {
+        incr sx [lindex $load 1]
+        incr sy [lindex $load 2]
+    }
+    set cx [expr {($dx + $fraction * ($sx / [llength $group] - $dx)) / 1000.0}]
+    set cy [expr {($dy + $fraction * ($sy / [llength $group] - $dy)) / 1000.0}]
+    insert_buffer -buffer_cell $::env(CTS_TAP_BUFFER) -load_pins [lmap load $group {lindex $load 0}] \
+        -location [list $cx $cy] -buffer_name $name -net_name ${name}_net
+}
+
+set slew_roots [concat $leaf_nets [lmap name {clk_fh clk_ring} {[[$block findBTerm $name] getNet]}]]
+for {set round 0} {$round < 4} {incr round} {
     estimate_parasitics -placement
     set split 0
-    foreach leaf $leaf_nets {
+    foreach leaf $slew_roots {
         foreach net [clock_nets_below $leaf] {
             set driver ""
             foreach iterm [$net getITerms] {
                 if {[$iterm isOutputSignal]} { set driver $iterm }
             }
             if {$driver eq ""} continue
+            lassign [[$driver getInst] getLocation] dx dy
+            set loads {}
+            set far {}
             set worst 0.0
             foreach iterm [$net getITerms] {
                 if {$iterm eq $driver} continue
-                set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                set pin [sta_pin $iterm]
+                if {$pin eq ""} continue
+                lassign [[$iterm getInst] getLocation] x y
+                lappend loads [list $pin $x $y]
+                if {abs($x - $dx) + abs($y - $dy) > $reach} { lappend far [list $pin $x $y] }
                 set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
             }
-            if {$worst <= $::env(CTS_MAX_SLEW)} continue
-            lassign [[$driver getInst] getLocation] dx dy
-            set far {}
-            set sx 0
-            set sy 0
-            foreach iterm [$net getITerms] {
-                if {$iterm eq $driver} continue
-                lassign [[$iterm getInst] getLocation] x y
-                if {abs($x - $dx) + abs($y - $dy) > $reach} {
-                    lappend far [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-                    incr sx $x
-                    incr sy $y
+
+            # Far loads over the slew limit get buffers halfway to them, so
+            # that each round halves the longest unbuffered wire; a net over
+            # the fanout limit keeps one group and buffers the others.
+            set index 0
+            if {$worst > $::env(CTS_MAX_SLEW) && [llength $far]} {
+                foreach group [groups_of $far $fanout] {
+                    buffer_group $group $dx $dy 0.5 [$net getName]_split_${round}_$index
+                    incr index
+                }
+            } elseif {[llength $loads] > $fanout} {
+                foreach group [lrange [groups_of $loads $fanout] 1 end] {
+                    buffer_group $group $dx $dy 1.0 [$net getName]_split_${round}_$index
+                    incr index
                 }
             }
-            if {![llength $far]} continue
-            set name [$net getName]_split_$round
-            insert_buffer -buffer_cell $::env(CTS_TAP_BUFFER) -load_pins $far \
-                -location [list [expr {$sx / [llength $far] / 1000.0}] [expr {$sy / [llength $far] / 1000.0}]] \
-                -buffer_name $name -net_name ${name}_net
-            incr split
+            if {$index} { incr split }
         }
     }
     utl::info FLW 46 "leaf slew round $round: $split nets split"
