@@ -78,13 +78,14 @@ the west edge. The top routes on Metal1 to TopMetal1 and carries power alone on
 TopMetal2, in straps 4 um wide so that no wide-metal spacing applies between
 them.
 
-The 7.56 um strip under the partitions holds one row of cells, the
+The 7.98 um strip under the partitions holds one row of cells, the
 port-buffer band, which runs on from the channel rows at the bottom of the
 core. Each DAC port is driven by a port buffer (``sg13g2_buf_4``) placed in
 the band straight below the partition pin that drives it, with a diode
 (``sg13g2_antennanp``) beside it on the partition side, because the
 partition's abstract carries no antenna figures. The rest of the band is
-blocked to placement until the fill. The band's rails join the channel rows'
+blocked to placement until global routing. The partitions stand 0.42 um above
+the row, so that its upper rail clears their Metal1 obstruction. The band's rails join the channel rows'
 followpins at both ends, which connect to the straps in the channels. The
 floorplan check holds the band to between one and four rows, every DAC port
 behind a buffer in the band whose width spans the driving pin, and the DAC

@@ -31,7 +31,8 @@ SYNTH_PERIOD_NS            = 8.138
 # ---------------------------------------------------------------
 FLOORPLAN_PIN_LAYER_H      = Metal3
 FLOORPLAN_PIN_LAYER_V      = Metal4
-FLOORPLAN_CORE_MARGIN      = 3.36
+FLOORPLAN_CORE_MARGIN      = 3.78
+FLOORPLAN_BAND_CLEARANCE   = 0.42
 FLOORPLAN_PARTITIONS       = u_antenna0:MY u_antenna1:R0 u_antenna2:MY u_antenna3:R0
 FLOORPLAN_PARTITION_HALO   = 1.92
 FLOORPLAN_BUFFER_GAP       = 40.32

@@ -27,6 +27,7 @@ proc claim_site {inst x y} {
     set best ""
     set best_distance 1e12
     foreach row [$::block getRows] {
+        if {[string match band_* [$row getName]]} continue
         set box [$row getBBox]
         set distance [expr {abs([$box yMin] - $y)}]
         if {$distance >= $best_distance || $x < [$box xMin] || $x + [$master getWidth] > [$box xMax]} continue
@@ -145,7 +146,7 @@ set strip_low 0
 foreach partition $partitions {
     set strip_low [expr {max($strip_low, [um_of [[$partition getBBox] yMax]])}]
 }
-set half [expr {$strip_low + $top_strip}]
+set half [expr {$strip_low + $top_strip - $::env(FLOORPLAN_BAND_CLEARANCE)}]
 
 # Gate row and the root beside it
 set gate_y [lindex [centre_of [[lindex $gates 0] getBBox]] 1]
@@ -390,9 +391,18 @@ proc buffer_group {group dx dy fraction name} {
     set cy [expr {($dy + $fraction * ($sy / [llength $group] - $dy)) / 1000.0}]
     insert_buffer -buffer_cell $::env(CTS_TAP_BUFFER) -load_pins [lmap load $group {lindex $load 0}] \
         -location [list $cx $cy] -buffer_name $name -net_name ${name}_net
+
+    # A point over a partition has no row within reach, so the buffer
+    # takes the nearest free sites in a row above or beside it.
+    set net [[sta::sta_to_db_pin [lindex $group 0 0]] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            claim_site [$iterm getInst] [expr {round($cx * 1000)}] [expr {round($cy * 1000)}]
+        }
+    }
 }
 
-set slew_roots [concat $leaf_nets [lmap name {clk_fh clk_ring} {[[$block findBTerm $name] getNet]}]]
+set slew_roots [concat $leaf_nets [lmap name {clk_fh clk_ring} {[$block findBTerm $name] getNet}]]
 for {set round 0} {$round < 4} {incr round} {
     estimate_parasitics -placement
     set split 0

@@ -31,6 +31,10 @@ proc um {value} {
     return [expr {$value / 1000.0}]
 }
 set width  [expr {$top_edge_west + 4 * $partition_width + 3 * $top_channel + $top_edge_east}]
+# The partitions stand a little above the band row, so that its upper
+# rail clears their edge on Metal1; the strip above them gives that back,
+# which keeps the notch on the row grid.
+set partition_y [expr {$top_edge_south + $::env(FLOORPLAN_BAND_CLEARANCE)}]
 set half   [expr {$top_edge_south + $partition_height + $top_strip}]
 set height [expr {2 * $half}]
 set notch  [snap [expr {$width / 2}] $site_width]
@@ -54,7 +58,7 @@ utl::info FLW 11 [format "outline %.2f x %.2f um, ratio %.3f, notch from (%.2f, 
 set x $top_edge_west
 foreach entry $partitions {
     lassign $entry inst orientation
-    place_macro -macro_name [$inst getName] -location [list $x $top_edge_south] -orientation $orientation
+    place_macro -macro_name [$inst getName] -location [list $x $partition_y] -orientation $orientation
     $inst setPlacementStatus FIRM
     set x [expr {$x + $partition_width + $top_channel}]
 }
