@@ -21,41 +21,57 @@ proc centre_of {box} {
 # The buffer takes the nearest free sites of a row and is fixed there, so
 # that legalization moves the logic around it instead of pushing it out
 # of a crowded region, away from its trunk.
+# Fixed cells, macros and placement blockages, as boxes that a claimed
+# site must not overlap; each claim joins them.
 set ::claimed {}
+foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} continue
+    set box [$inst getBBox]
+    lappend ::claimed [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+}
+foreach blockage [$::block getBlockages] {
+    set box [$blockage getBBox]
+    lappend ::claimed [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+}
+
 proc claim_site {inst x y} {
     set master [$inst getMaster]
-    set best ""
-    set best_distance 1e12
+    set width  [$master getWidth]
+    set height [$master getHeight]
+    set rows {}
     foreach row [$::block getRows] {
         if {[string match band_* [$row getName]]} continue
         set box [$row getBBox]
-        set distance [expr {abs([$box yMin] - $y)}]
-        if {$distance >= $best_distance || $x < [$box xMin] || $x + [$master getWidth] > [$box xMax]} continue
-        set best $row
-        set best_distance $distance
+        if {$x < [$box xMin] || $x + $width > [$box xMax]} continue
+        lappend rows [list [expr {abs([$box yMin] - $y)}] $row]
     }
-    if {$best eq ""} {
-        $inst setLocation $x $y
-        $inst setPlacementStatus PLACED
-        return
-    }
-    set box [$best getBBox]
-    set site [[$best getSite] getWidth]
-    set x [expr {[$box xMin] + (($x - [$box xMin]) / $site) * $site}]
-    set y [$box yMin]
-    set width [$master getWidth]
-    for {set step 0} {$step < 200} {incr step} {
-        set free 1
-        foreach taken $::claimed {
-            lassign $taken low high row_y
-            if {$row_y == $y && $x < $high && $x + $width > $low} { set free 0; set x $high; break }
+    foreach entry [lrange [lsort -integer -index 0 $rows] 0 5] {
+        set row [lindex $entry 1]
+        set box [$row getBBox]
+        set site [[$row getSite] getWidth]
+        set cx [expr {[$box xMin] + (($x - [$box xMin]) / $site) * $site}]
+        set cy [$box yMin]
+        for {set step 0} {$step < 100 && $cx + $width <= [$box xMax]} {incr step} {
+            set free 1
+            foreach taken $::claimed {
+                lassign $taken low high bottom top
+                if {$cx < $high && $cx + $width > $low && $cy < $top && $cy + $height > $bottom} {
+                    set free 0
+                    set cx [expr {[$box xMin] + (($high - [$box xMin] + $site - 1) / $site) * $site}]
+                    break
+                }
+            }
+            if {$free} {
+                lappend ::claimed [list $cx [expr {$cx + $width}] $cy [expr {$cy + $height}]]
+                $inst setOrient [$row getOrient]
+                $inst setLocation $cx $cy
+                $inst setPlacementStatus FIRM
+                return
+            }
         }
-        if {$free && $x + $width <= [$box xMax]} break
     }
-    lappend ::claimed [list $x [expr {$x + $width}] $y]
-    $inst setOrient [$best getOrient]
     $inst setLocation $x $y
-    $inst setPlacementStatus FIRM
+    $inst setPlacementStatus PLACED
 }
 
 proc clock_buffer {source loads point cell name} {
