@@ -419,7 +419,7 @@ proc buffer_group {group dx dy fraction name} {
 }
 
 set slew_roots [concat $leaf_nets [lmap name {clk_fh clk_ring} {[$block findBTerm $name] getNet}]]
-for {set round 0} {$round < 6} {incr round} {
+for {set round 0} {$round < 4} {incr round} {
     estimate_parasitics -placement
     set split 0
     foreach leaf $slew_roots {
@@ -433,26 +433,15 @@ for {set round 0} {$round < 6} {incr round} {
             set loads {}
             set far {}
             set worst 0.0
-            set longest 0
-            set leaf 1
             foreach iterm [$net getITerms] {
                 if {$iterm eq $driver} continue
                 set pin [sta_pin $iterm]
                 if {$pin eq ""} continue
                 lassign [[$iterm getInst] getLocation] x y
                 lappend loads [list $pin $x $y]
-                set distance [expr {abs($x - $dx) + abs($y - $dy)}]
-                if {$distance > $reach} { lappend far [list $pin $x $y] }
-                set longest [expr {max($longest, $distance)}]
-                if {![[[$iterm getInst] getMaster] isSequential]} { set leaf 0 }
+                if {abs($x - $dx) + abs($y - $dy) > $reach} { lappend far [list $pin $x $y] }
                 set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
             }
-
-            # The placement estimate read a leaf wire of 270 um at 0.07 ns
-            # where extraction read 0.27 ns at typical, so a leaf net that
-            # reaches further than two clusters is split whatever its
-            # estimate.
-            if {$leaf && $longest > 2 * $reach} { set worst [expr {max($worst, 1.0)}] }
 
             # Far loads over the slew limit get buffers halfway to them, so
             # that each round halves the longest unbuffered wire; a net over
