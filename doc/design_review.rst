@@ -96,7 +96,7 @@ status is as of the commit that carries this file.
      - serious
      - DAC outputs budgeted against the mean clock arrival pass at block level while a receiver clocked from the pin fails.
      - Settled in the plan by convention. Port budgets count from the mean ``clk_dsp`` arrival at each level's registers, near which its port registers must lie, as the sign-off command does for a block. The integration notes publish that arrival at slow and fast, and the transmit block's capture clock must be balanced to it.
-     - ``make integration-figures``: the mean arrival and the time after the ``clk_dsp`` pin edge by which DAC data is valid, at slow and fast, in the Caracara-DUC Integration Notes, section 2. Run 5 gives 3.669 and 1.573 ns for the arrival and 4.551 and 1.991 ns for the DAC data.
+     - ``make integration-figures``: the mean arrival and the time after the ``clk_dsp`` pin edge by which DAC data is valid, at slow and fast, in the Caracara-DUC Integration Notes, section 2. Run 7 gives 3.906 and 1.686 ns for the arrival and 5.689 and 2.410 ns for the DAC data.
    * - S4
      - serious
      - Clearing the NCO step count at every strobe makes the phase jump every 10 ms for offsets that are not multiples of 100 Hz.

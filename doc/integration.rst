@@ -101,13 +101,16 @@ judged over every ``clk_dsp`` flop of the top and the partitions.
    :start-after: .. part clocks
    :end-before: .. end of part
 
-In run 5 the skew at the slow corner is over the specification's 0.8 ns, and
-it stands as a listed miss. The project's clock-tree report (``make
-clock-report``), on the flow's own extraction and with the partitions'
-extracted views of section 9, gives 0.641 ns for the same layout, and it
-misses the clock-path slew limits at the top's local branches (up to
-1.250 ns at slow). ``clk_fh`` and ``clk_ring`` have no insertion or skew
-target.
+In run 7 the skew over every ``clk_dsp`` flop is 0.610 ns at the slow corner
+and 0.287 ns at the fast one, within the specification's 0.8 ns. The project's
+clock-tree report (``make clock-report``), on the flow's own slow extraction
+and with the partitions' extracted views of section 9, gives 0.609 ns for the
+same layout, an insertion delay of 4.466 ns against its limit of 5.1 ns,
+partition clock ports within 0.058 ns of each other and 94.9% of the
+12,503 ``clk_dsp`` flops behind a clock gate. It misses the clock-path slew
+limit of 0.200 ns at the slow corner on leaf nets, at 46 of 2,156 ``clk_dsp``
+pins (up to 0.345 ns), 2 ``clk_fh`` pins (0.260 ns) and 4 ``clk_ring`` pins
+(0.348 ns). ``clk_fh`` and ``clk_ring`` have no insertion or skew target.
 
 In shift mode the three clock pins run at 25 MHz (section 6).
 
@@ -186,17 +189,17 @@ refused with the done bit clear and must be sent again.
 ======
 
 Every flop is on a scan chain of its own clock domain, and no chain mixes
-clocks. The chains of run 5 (``89eac17``), as traced in the final databases by
+clocks. The chains of run 7 (``ef1598a``), as traced in the final databases by
 the project's scan check, are given in the following table.
 
 ==================  ==========  ========  ======================================
 ``scan_in`` bits    Clock       Flops     Level
 ==================  ==========  ========  ======================================
-5a to 5a+2          clk_dsp     721 each  partition ``a`` (0 to 3)
-5a+3                clk_dsp     718       partition ``a``
+5a                  clk_dsp     721       partition ``a`` (0 to 3)
+5a+1 to 5a+3        clk_dsp     720 each  partition ``a``
 5a+4                clk_ring    260       partition ``a``
-20                  clk_dsp     410       top
-21                  clk_dsp     409       top
+20                  clk_dsp     490       top
+21                  clk_dsp     489       top
 22                  clk_fh      425       top
 23                  clk_ring    264       top
 ==================  ==========  ========  ======================================
@@ -211,15 +214,15 @@ the project's scan check, are given in the following table.
    ``scan_out`` launched on the rising edge of the chain's clock, within the
    shift-mode budget of section 3.
 
-``scan_mode`` and ``scan_en`` must be low in functional operation. In run 5
-the scan shift simulation passed a 256-bit pattern through every chain of
-both levels' final netlists.
+``scan_mode`` and ``scan_en`` must be low in functional operation. In run 7
+the scan shift simulation passed its pattern through the five chains of
+the partition's final netlist and through all 24 chains of the top's.
 
 7 Power
 =======
 
-The power of each level was taken by the sign-off command of run 5
-(``89eac17``) on its final netlist with extracted parasitics, at the typical
+The power of each level was taken by the sign-off command of run 7
+(``ef1598a``) on its final netlist with extracted parasitics, at the typical
 corner, from the activity of the ``workload`` run between 26,751 and
 89,251 ns, with all eight carriers running. The top counts each partition at
 its own run's figure. The results are given in the following table (mW).
@@ -227,11 +230,11 @@ its own run's figure. The results are given in the following table (mW).
 =====================  =========  ===========  ==========  =============  ========
 Level                  Total      Clock tree   Registers   Combinational  Macros
 =====================  =========  ===========  ==========  =============  ========
-duc_antenna            54.1       18.4         20.0        15.3           0.5
-caracara_duc           238.6      11.0         5.6         0.7            221.3
+duc_antenna            53.9       18.2         20.0        15.2           0.5
+caracara_duc           240.9      13.1         6.4         1.0            220.4
 =====================  =========  ===========  ==========  =============  ========
 
-The top's macros are the four partitions (216.5 mW together) and the four
+The top's macros are the four partitions (215.6 mW together) and the four
 frame buffers (4.8 mW). The memories' power comes from the kit's Liberty
 models.
 
@@ -241,7 +244,7 @@ models.
 The static IR drop limit of 3% is shared out between the levels, since their
 drops add: 1.5% for the partition and 1.5% for the top, each measured from the
 level's own supply pins. The chip's own drop up to the TopMetal2 straps is
-outside this share. The drops of run 5 (``89eac17``), from the sign-off
+outside this share. The drops of run 7 (``ef1598a``), from the sign-off
 command at the workload's power at the typical corner (1.2 V), are given in
 the following table.
 
@@ -249,7 +252,7 @@ the following table.
 Level          Limit       Drop        Drop (mV)
 =============  ==========  ==========  ==========
 duc_antenna    1.5%        0.14%       1.6
-caracara_duc   1.5%        0.20%       2.4
+caracara_duc   1.5%        0.24%       2.9
 =============  ==========  ==========  ==========
 
 9 Hand-off views
@@ -279,33 +282,30 @@ SDC        each mode's constraints as the timer holds them,     func, shift
            with the reference register of each port budget
 =========  ===================================================  ===============
 
-The flow of run 5 extracts with the kit's OpenRCX rules for the flow at their
-nominal values only, so run 5 has a single RC corner. Its SPEF serves the
-slow, typical and fast corners alike and is handed over once, as the manifest
-states. The kit also carries minimum, nominal and maximum rules derived from
-Magic, which neither the flow nor sign-off uses. Where a build holds slow and
-fast extractions from the flow's final step, they are handed over as the slow
-and fast SPEF, with the nominal one as the typical.
+The kit's OpenRCX rules for the flow are nominal only. The flow's final step
+writes the nominal SPEF and, from the same rules, a slow and a fast SPEF with
+the capacitance scaled by 1.12 and 0.88. The three are handed over as the slow, typical and fast SPEF, as the
+manifest states. The kit also carries minimum, nominal and maximum rules
+derived from Magic, which neither the flow nor sign-off uses.
 
 The models are written from the extraction as read back from SPEF, because
 extraction inside the same OpenROAD session leaves the timer without any wire.
-The flow's own partition abstract of run 5 was written that way. It gives
-2.176 ns from ``clk_dsp`` to ``dac_data[0]`` at the slow corner and 1 fF
-against 3.170 ns with the wires, and a ``clk_dsp`` pin capacitance of
-0.033 pF against 0.118 pF. The top's flow and the figures of sections 2 and 3
-used that abstract. With the extracted views and the flow's extraction of the
-top, the DAC data of run 5 is valid 5.655 ns after the ``clk_dsp`` pin edge at
-the slow corner, against 4.551 ns in section 2.
+The flow's partition abstract reads the partition's final SPEF in the same
+way, so the top's flow and the figures of sections 2 and 3 time the partitions
+with their wires. In run 7 the DAC data is valid 5.689 ns after the
+``clk_dsp`` pin edge at the slow corner in section 2 and in the read-back's
+timing of the layout alike.
 
 The timer writes the models without the SDC's 5% derates. The chip's
 derate on cell delays covers the delay arcs of a model, but never its setup
 and hold constraints, which hold the level's capture clock and the path
 inside. ``make views`` therefore times each level's paths from every input
 with and without the derates and moves each constraint by the difference,
-up to 0.251 ns at the top's slow corner and 0.162 ns at the partition's. The
+in run 7 up to 0.301 ns at the top's slow corner and 0.178 ns at the
+partition's. The
 delay arcs are left without derate. The views are meant to be timed with the
-chip's 5% OCV on cell and net delays, under which the top's view matches
-its layout within 35 ps. The top's paths into a partition carry the
+chip's 5% OCV on cell and net delays, under which the top's view of run 7
+matches its layout within 28 ps. The top's paths into a partition carry the
 partition's derate through its view.
 
 ``make check-views`` reads the top's Liberty view back. The routed top with
@@ -318,58 +318,65 @@ the view differs by more than 50 ps, the agreement that the flow's final
 timing keeps with sign-off's, since a larger error of the view would be the
 largest left at integration. The check fails on the slow view read back at
 the fast corner, as a view written with several corners loaded would be. The
-differences on the final databases of run 5, view minus layout at the worst
+differences on the final databases of run 7, view minus layout at the worst
 port of each budget, are given in the following table (ns).
 
 ==============  ===  ==========  ==========  ==========  ==========
 Budget          Dir  Setup slow  Setup fast  Hold slow   Hold fast
 ==============  ===  ==========  ==========  ==========  ==========
-``fh_*``        in   -0.012      +0.006      -0.021      +0.003
-frame_strobe    in   -0.004      +0.001      -0.013      -0.002
-``ring_*``      in   +0.012      +0.016      +0.003      +0.015
-``scan_*``      in   +0.011      +0.016      -0.020      +0.015
-``ring_*``      out  -0.011      +0.010      -0.010      +0.009
+``fh_*``        in   +0.008      +0.017      -0.004      +0.016
+frame_strobe    in   -0.002      +0.002      -0.012      -0.002
+``ring_*``      in   +0.023      +0.021      +0.015      +0.020
+``scan_*``      in   +0.024      +0.021      +0.016      +0.020
+``ring_*``      out  +0.000      +0.015      +0.000      +0.014
 ``dac*``        out  -0.028      -0.007      -0.025      -0.006
-``scan_*``      out  -0.035      +0.010      -0.032      +0.009
+``scan_*``      out  -0.027      +0.015      -0.025      +0.014
 ==============  ===  ==========  ==========  ==========  ==========
 
-The read-back passes at both corners. Written without the moved constraints,
-the views of run 5 were optimistic at every input, by up to 0.262 ns at the
-slow corner.
+The read-back of run 7 passes at both corners within 0.050 ns, and the slow
+view read back at the fast corner fails as intended. The views without the
+moved constraints were not timed in run 7. In run 5 they were optimistic at
+every input, by up to 0.262 ns at the slow corner.
 
 10 What was run
 ===============
 
 The sources of the figures in these notes are given in the following table.
 
-=============================  ===========================================  =================
+=============================  ===========================================  ==================
 Figures                        Source                                       Run, commit
-=============================  ===========================================  =================
-Outline, pins, keep-outs,      ``make integration-figures`` on the final    run 5, ``89eac17``
+=============================  ===========================================  ==================
+Outline, pins, keep-outs,      ``make integration-figures`` on the final    run 7, ``ef1598a``
 straps                         top database
-Clocks and port timing         the same, functional mode, slow and fast     run 5, ``89eac17``
+Clocks and port timing         the same, functional mode, slow and fast     run 7, ``ef1598a``
                                corners, with the sign-off run's extraction
-Scan chains                    the project's scan check, chain trace and    run 5, ``89eac17``
+Scan chains                    the project's scan check, chain trace and    run 7, ``ef1598a``
                                shift simulation
-Power and IR drop              sign-off of each level                       run 5, ``89eac17``
-Hand-off views and read-back   ``make views`` and ``make check-views`` on   run 5, ``89eac17``
+Power and IR drop              sign-off of each level                       run 7, ``ef1598a``
+Hand-off views and read-back   ``make views`` and ``make check-views`` on   run 7, ``ef1598a``
                                the final databases, the flow's extraction
-Clock-tree report, section 2   ``make clock-report``, the flow's            run 5, ``89eac17``
+Views without moved            ``make views`` without the derate moves      run 5, ``89eac17``
+constraints, section 9
+Clock-tree report, section 2   ``make clock-report``, the flow's            run 7, ``ef1598a``
                                extraction
-=============================  ===========================================  =================
+=============================  ===========================================  ==================
 
 The following were not run or do not yet hold, and the notes will change with
 them:
 
-* The block is not signed off. In run 5 the top misses setup at the slow
-  corner by 1.019 ns on long top nets and hold by 0.007 ns on one scan path,
-  and the ``clk_dsp`` skew misses its target.
-* Run 5 predates the revised plan's clock taps, port-buffer band and
-  registered reader paths, which will move the clock arrivals, the DAC times
-  and the south edge's pin rows.
+* The block is not signed off. Sign-off of the top in run 7 fails, although
+  its setup and hold slacks hold (0.414 ns and 0.064 ns at worst):
+
+  * routing: 4 shorts of ``VDD`` to a partition's obstruction on Metal1, one
+    per partition, each 7.7 um above the block's south edge;
+  * DRC: 116 violations of NW.b1 in the top;
+  * electrical: 2 frame-buffer pins over their maximum slew at the slow corner
+    (0.613 ns against 0.595 ns);
+  * clocks, open: the clock-pin slew at the typical corner is 0.270 ns against
+    0.150 ns, at 47 of 1,668 pins;
+  * levels, open: the partition's own sign-off is open on its mutant score
+    (80% against 85%).
+
 * The clock and port figures are not taken at the typical corner or in shift
   mode, and capture with ``scan_en`` low in scan mode is not timed as a mode
   of its own.
-* The top's Liberty views fail their read-back at the inputs (section 9).
-* The top's flow and the figures of sections 2 and 3 rest on the flow's
-  partition abstract, which lacks the partition's wires (section 9).

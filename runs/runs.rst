@@ -131,3 +131,69 @@ estimates.
      - 0
      - 210,538
      - ``run5.rst``
+   * - 6a
+     - ``f2fa08d``
+     - duc_antenna
+     - GDS, sign-off
+     - +1.485
+     - 0.000
+     - +0.121
+     - 0
+     - 0
+     - 538,501
+     - ``run6.rst``
+   * - 6a
+     - ``f2fa08d``
+     - caracara_duc
+     - GDS, sign-off
+     - met
+     - 0.000
+     - met
+     - 0
+     - 0
+     - not recorded
+     - ``run6.rst``
+   * - 6b
+     - ``4100174``
+     - caracara_duc
+     - GDS, flow timing
+     - +0.414
+     - 0.000
+     - +0.061
+     - 0
+     - 0
+     - not recorded
+     - ``run6.rst``
+   * - 6c
+     - ``ca4e0be``
+     - caracara_duc
+     - global route, stopped
+     - -0.342
+     - -8.456
+     - +0.115
+     - 0
+     - not run
+     - 246,539
+     - ``run6.rst``
+   * - 7
+     - ``ef1598a``
+     - duc_antenna
+     - GDS, sign-off (release)
+     - +1.485
+     - 0.000
+     - +0.121
+     - 0
+     - 0
+     - 538,501
+     - ``release.rst``
+   * - 7
+     - ``ef1598a``
+     - caracara_duc
+     - GDS, sign-off (release)
+     - +0.414
+     - 0.000
+     - +0.064
+     - 0
+     - 0
+     - 236,389
+     - ``release.rst``

@@ -232,8 +232,8 @@ antenna-strict: $(TOP_GDS)
 	@mkdir -p $(ANTENNA_DIR)
 	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
 		-e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_DIR)/strict.drc
-	$(CHECK_TIMEOUT) $(KLAYOUT) -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(TOP_GDS) -rd topcell=$(TOP) \
-		-rd report=$(ANTENNA_DIR)/antenna.lyrdb > $(ANTENNA_DIR)/antenna.log 2>&1
+	$(CHECK_TIMEOUT) $(KLAYOUT) -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $(TOP_GDS)) -rd topcell=$(TOP) \
+		-rd report=$(abspath $(ANTENNA_DIR))/antenna.lyrdb > $(ANTENNA_DIR)/antenna.log 2>&1
 	$(PYTHON_EXE) -c "import re,sys; t=open('$(ANTENNA_DIR)/antenna.lyrdb').read(); \
 		r=[float(x) for x in re.findall(r'ratio[^0-9]*([0-9.]+)', t)]; \
 		print('antenna-strict: %d markers, worst ratio %s' % (t.count('<item>'), max(r) if r else 'none'))"
