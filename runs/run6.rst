@@ -55,19 +55,19 @@ path into partition 2, behind the same unbuffered ``clk_ring`` wire.
 
 The figures of run 6a against run 5 are given in the following table.
 
-=====================================  ==================  ==================
-Figure                                 Run 5 (``89eac17``)  Run 6a (``f2fa08d``)
-=====================================  ==================  ==================
-Partition setup / hold WNS (ns)        +1.373 / +0.074     +1.485 / +0.121
-Partition register skew (ns)           0.503               0.074
-Partition port skew (ns)               0.264               0.039
-Top setup WNS, sign-off (ns)           -1.019              met
-Top hold WNS, sign-off (ns)            -0.007              met
-DAC ports with a port buffer           0 of 132            132 of 132
-clk_dsp skew, all flops, slow (ns)     0.904               0.901
-Clock-pin slew at typical (ps)         312                 281
-Four-state check of the final top      fail                pass
-=====================================  ==================  ==================
+==================================  ===================  ====================
+Figure                              Run 5 (``89eac17``)  Run 6a (``f2fa08d``)
+==================================  ===================  ====================
+Partition setup / hold WNS (ns)     +1.373 / +0.074      +1.485 / +0.121
+Partition register skew (ns)        0.503                0.074
+Partition port skew (ns)            0.264                0.039
+Top setup WNS, sign-off (ns)        -1.019               met
+Top hold WNS, sign-off (ns)         -0.007               met
+DAC ports with a port buffer        0 of 132             132 of 132
+clk_dsp skew, all flops, slow (ns)  0.904                0.901
+Clock-pin slew at typical (ps)      312                  281
+Four-state check of the final top   fail                 pass
+==================================  ===================  ====================
 
 2 Fixes after run 6a
 ====================

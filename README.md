@@ -85,8 +85,15 @@ Open items, each with its figure and cause in `signoff/pending`:
 - Partition mutant draw 24 of 30 (at least 85%), every survivor argued
   equivalent in `doc/verification.rst`, section 7; the top's `levels` check
   reads the partition as open for it.
+- Flat timing meets every mode and corner (clk_dsp setup +0.661 ns, hold
+  +0.057 ns) but fails on its own rule that no warning may stand: 911
+  "object 'NULL' not found" warnings when reading the top's netlist and SPEF,
+  not diagnosed.
+- The stricter antenna deck, run once on the top's GDS, reports 88 markers,
+  all inside the frame-buffer SRAMs and the partitions (largest 247.4 inside
+  frame buffer 2), none on the top's own nets.
 - `signoff run --release` fails at both levels, as it must with these items
-  open.
+  open (partition: mutants; top: routing, drc, clocks, electrical, levels).
 
 ## Building and testing
 
