@@ -78,14 +78,16 @@ the west edge. The top routes on Metal1 to TopMetal1 and carries power alone on
 TopMetal2, in straps 4 um wide so that no wide-metal spacing applies between
 them.
 
-The 7.98 um strip under the partitions holds one row of cells, the
+The 8.40 um strip under the partitions holds one row of cells, the
 port-buffer band, which runs on from the channel rows at the bottom of the
 core. Each DAC port is driven by a port buffer (``sg13g2_buf_4``) placed in
 the band straight below the partition pin that drives it, with a diode
 (``sg13g2_antennanp``) beside it on the partition side, because the
 partition's abstract carries no antenna figures. The rest of the band is
-blocked to placement until global routing. The partitions stand 0.42 um above
-the row, so that its upper rail clears their Metal1 obstruction. The band's rails join the channel rows'
+blocked to placement until global routing. The partitions stand 0.84 um (two
+routing tracks) above the row, so that its upper rail clears their Metal1
+obstruction, which the abstract draws 0.36 um below the partition's edge; at
+0.42 um the rail met it (4 shorts in the release 1.0 layout). The band's rails join the channel rows'
 followpins at both ends, which connect to the straps in the channels. The
 floorplan check holds the band to between one and four rows, every DAC port
 behind a buffer in the band whose width spans the driving pin, and the DAC

@@ -32,7 +32,10 @@ SYNTH_PERIOD_NS            = 8.138
 FLOORPLAN_PIN_LAYER_H      = Metal3
 FLOORPLAN_PIN_LAYER_V      = Metal4
 FLOORPLAN_CORE_MARGIN      = 3.78
-FLOORPLAN_BAND_CLEARANCE   = 0.42
+# The partitions' abstracts carry their Metal1 obstruction 0.36 um below
+# their edge; at 0.42 the band row's upper rail reached it (4 shorts at
+# sign-off, run 7). Two routing tracks clear it and keep the track grid.
+FLOORPLAN_BAND_CLEARANCE   = 0.84
 FLOORPLAN_PARTITIONS       = u_antenna0:MY u_antenna1:R0 u_antenna2:MY u_antenna3:R0
 FLOORPLAN_PARTITION_HALO   = 1.92
 FLOORPLAN_BUFFER_GAP       = 40.32
@@ -85,6 +88,11 @@ CTS_DELAY_CELL             = sg13g2_dlygate4sd3_1
 CTS_FINE_CELL              = sg13g2_buf_2
 CTS_HOLD_MARGIN            = 0.05
 CTS_MAX_SLEW               = 0.16
+# Band trunks serve the sinks between the frame-buffer rows. On the slower
+# clocks' chains from their pins, and to the partitions' clk_ring pins,
+# loads beyond this reach (um) get buffers whatever the estimate.
+CTS_BAND_MACROS            = RM_IHPSG13_2P_512x32*
+CTS_FAR_REACH              = 200
 
 # The leaves are balanced to the partition's own tree latency.
 CTS_INPUTS                 = $(BUILD_DIR)/duc_antenna/$(PARTITION_VIEWS)/duc_antenna_latency_slow.txt
@@ -97,5 +105,7 @@ ROUTE_FILL_CELLS           = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fi
 ROUTE_END_ITERATION        = 64
 ROUTE_SETUP_MARGIN         = 0.3
 ROUTE_HOLD_MARGIN          = 0.15
-ROUTE_SLEW_MARGIN          = 20
+# Extraction read frame buffer 1's read enable 29% slower than the
+# global-route estimate that was repaired with 20% (run 7).
+ROUTE_SLEW_MARGIN          = 35
 ROUTE_CAP_MARGIN           = 40

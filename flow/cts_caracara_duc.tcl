@@ -213,6 +213,64 @@ foreach gate $gates partition $partitions {
 set count [expr {max(1, int(ceil($longest / $pitch)))}]
 
 # ---------------------------------------------------------------
+# Band between the frame-buffer rows
+# ---------------------------------------------------------------
+# The frame buffers stand in two rows with their pins facing the band
+# between them, where the readers' registers sit. A tap in the strip
+# reached that band only around the end of a row: on run 7 such leaf nets
+# were routed three to five times their length and read up to 0.33 ns of
+# clock slew at slow. Each clock that has sinks there gets a trunk of its
+# own, from beside its gate up past the east end of the rows and west
+# along the middle of the band.
+set frame_buffers {}
+foreach inst [$block getInsts] {
+    if {[string match $::env(CTS_BAND_MACROS) [[$inst getMaster] getName]]} { lappend frame_buffers $inst }
+}
+set band_points {}
+if {[llength $frame_buffers] > 1} {
+    set lowest [tcl::mathfunc::min {*}[lmap inst $frame_buffers {um_of [[$inst getBBox] yMin]}]]
+    set band_low 0.0
+    set band_high 1e9
+    set band_west 1e9
+    foreach inst $frame_buffers {
+        set box [$inst getBBox]
+        set band_west [expr {min($band_west, [um_of [$box xMin]])}]
+        if {[um_of [$box yMin]] == $lowest} {
+            set band_low [expr {max($band_low, [um_of [$box yMax]])}]
+        } else {
+            set band_high [expr {min($band_high, [um_of [$box yMin]])}]
+        }
+    }
+    if {$band_high < 1e9} {
+        set band_y [expr {($band_low + $band_high) / 2}]
+        set band_west [expr {$band_west + $::env(CTS_CLUSTER_DIAMETER)}]
+        utl::info FLW 47 [format "band between the frame-buffer rows: %.1f to %.1f um, trunks at %.1f um" \
+            $band_low $band_high $band_y]
+    }
+}
+
+# Points of a band trunk from a start beside the gates
+proc band_route {x y} {
+    global band_y band_west pitch
+    if {![info exists band_y]} { return {} }
+    set corners [list [list $x $y] [list $x $band_y] [list $band_west $band_y]]
+    set length [expr {abs($band_y - $y) + abs($x - $band_west)}]
+    return [points_along $corners [expr {max(1, int(ceil($length / $pitch)))}]]
+}
+
+# The band trunk's buffers as far as its furthest used point; returns the
+# net after each
+proc band_trunk {source furthest points name} {
+    set nets {}
+    set net $source
+    for {set index 0} {$index <= $furthest} {incr index} {
+        set net [clock_buffer $net {} [lindex $points $index] $::trunk_cell ${name}_trunk_$index]
+        lappend nets $net
+    }
+    return $nets
+}
+
+# ---------------------------------------------------------------
 # Taps
 # ---------------------------------------------------------------
 # Every top sink hangs on the nearest point of its own clock's trunks,
@@ -234,7 +292,11 @@ proc nearest {candidates x y} {
     return $best
 }
 
+# A macro's clock pin lies on its edge, far from its centre.
 proc sink_point {iterm} {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        return [centre_of [$iterm getBBox]]
+    }
     return [centre_of [[$iterm getInst] getBBox]]
 }
 
@@ -265,6 +327,12 @@ foreach route $routes {
         lappend candidates [list $index {*}$point]
         incr index
     }
+    set band [band_route $gx $gy]
+    set index 0
+    foreach point $band {
+        lappend candidates [list band$index {*}$point]
+        incr index
+    }
     set groups [assign_sinks [loads_of $gated [list [[$port getInst] getName]]] $candidates]
 
     # The gate's own drive is weak, so one strong buffer beside it takes
@@ -282,8 +350,18 @@ foreach route $routes {
     $port disconnect
     $port connect $net
 
+    set band_far -1
     dict for {key sinks} $groups {
-        if {$key eq "local"} {
+        if {[regexp {^band([0-9]+)$} $key -> index]} { set band_far [expr {max($band_far, $index)}] }
+    }
+    set band_nets [band_trunk $drive $band_far $band clk_dsp_band$antenna]
+
+    dict for {key sinks} $groups {
+        if {[regexp {^band([0-9]+)$} $key -> index]} {
+            lassign [lindex $band $index] x y
+            lappend leaf_nets [add_tap [lindex $band_nets $index] $sinks [list $x [expr {$y + $row_height}]] \
+                clk_dsp_band${antenna}_tap_$index]
+        } elseif {$key eq "local"} {
             lappend leaf_nets [add_tap $drive $sinks [list $gx [expr {$gy + 2 * $row_height}]] \
                 clk_dsp_antenna${antenna}_local_0]
         } else {
@@ -292,7 +370,8 @@ foreach route $routes {
                 clk_dsp_antenna${antenna}_tap_$key]
         }
     }
-    utl::info FLW 41 [format "antenna %s trunk: %d buffers, taps %s" $antenna $count [dict keys $groups]]
+    utl::info FLW 41 [format "antenna %s trunk: %d buffers, band trunk: %d buffers, taps %s" $antenna $count \
+        [expr {$band_far + 1}] [dict keys $groups]]
 }
 
 # Ungated trunks from the root along the same routes
@@ -306,6 +385,12 @@ foreach route $routes {
         incr index
     }
 }
+set ungated_band [band_route $root_x $root_y]
+set index 0
+foreach point $ungated_band {
+    lappend candidates [list band,$index {*}$point]
+    incr index
+}
 set groups [assign_sinks [loads_of $root_net $gate_names] $candidates]
 set furthest [dict create]
 dict for {key sinks} $groups {
@@ -317,6 +402,16 @@ dict for {key sinks} $groups {
 }
 if {[dict exists $groups local]} {
     lappend leaf_nets [add_tap $root_net [dict get $groups local] [list $root_x $root_y] clk_dsp_ungated_0]
+}
+if {[dict exists $furthest band]} {
+    set band_nets [band_trunk $root_net [dict get $furthest band] $ungated_band clk_dsp_ungatedband0]
+    for {set index 0} {$index <= [dict get $furthest band]} {incr index} {
+        if {![dict exists $groups band,$index]} continue
+        lassign [lindex $ungated_band $index] x y
+        lappend leaf_nets [add_tap [lindex $band_nets $index] [dict get $groups band,$index] \
+            [list $x [expr {$y + $row_height}]] clk_dsp_ungatedband0_tap_$index]
+    }
+    utl::info FLW 48 [format "ungated band trunk: %d buffers" [expr {[dict get $furthest band] + 1}]]
 }
 foreach route $routes {
     lassign $route antenna gate port corners
@@ -416,11 +511,30 @@ proc buffer_group {group dx dy fraction name} {
             claim_site [$iterm getInst] [expr {round($cx * 1000)}] [expr {round($cy * 1000)}]
         }
     }
+    return $net
 }
 
-set slew_roots [concat $leaf_nets [lmap name {clk_fh clk_ring} {[$block findBTerm $name] getNet}]]
+# The slower clocks' trees start at their pins on the die's edge and reach
+# round the frame buffers, where the estimate misses the detour: on run 7
+# clk_ring's pin drove 1.5 mm to its first buffer (0.35 ns at slow) and
+# clk_fh's first buffer 0.84 mm to the next (0.26 ns). Their loads further
+# than CTS_FAR_REACH from the driver get a buffer halfway whatever the
+# estimate on the chain from each pin to the tree, which delays the whole
+# tree alike, and the partitions' clk_ring pins in the channels also get
+# one each (their slew was 152 ps at typical in run 7). Splitting every
+# far load of these trees strung up to 30 buffers to the partitions and a
+# clk_fh port register 1.28 ns after its group (run 8b). clk_dsp keeps the
+# estimate, since its read clocks must stay level with their capture flops.
+set far_roots [lmap name {clk_fh clk_ring} {[$block findBTerm $name] getNet}]
+set far_chain $far_roots
+set far_reach [expr {$::env(CTS_FAR_REACH) * 1000}]
+set slew_roots [concat $leaf_nets $far_roots]
+set far_trees {}
 for {set round 0} {$round < 4} {incr round} {
     estimate_parasitics -placement
+    set far_trees {}
+    foreach root $far_roots { lappend far_trees {*}[clock_nets_below $root] }
+    set far_nets $far_chain
     set split 0
     foreach leaf $slew_roots {
         foreach net [clock_nets_below $leaf] {
@@ -428,20 +542,43 @@ for {set round 0} {$round < 4} {incr round} {
             foreach iterm [$net getITerms] {
                 if {[$iterm isOutputSignal]} { set driver $iterm }
             }
-            if {$driver eq ""} continue
-            lassign [[$driver getInst] getLocation] dx dy
+            set forced [expr {$net in $far_nets}]
+            if {$driver ne ""} {
+                lassign [[$driver getInst] getLocation] dx dy
+            } elseif {$forced && [llength [$net getBTerms]]} {
+                set pin_box [[lindex [$net getBTerms] 0] getBBox]
+                set dx [$pin_box xMin]
+                set dy [$pin_box yMin]
+            } else {
+                continue
+            }
             set loads {}
             set far {}
+            set far_partitions {}
             set worst 0.0
             foreach iterm [$net getITerms] {
                 if {$iterm eq $driver} continue
                 set pin [sta_pin $iterm]
                 if {$pin eq ""} continue
                 lassign [[$iterm getInst] getLocation] x y
+                if {[[[$iterm getInst] getMaster] isBlock]} {
+                    set pin_box [$iterm getBBox]
+                    set x [$pin_box xMin]
+                    set y [$pin_box yMin]
+                }
                 lappend loads [list $pin $x $y]
-                if {abs($x - $dx) + abs($y - $dy) > $reach} { lappend far [list $pin $x $y] }
+                set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+                if {$distance > ($forced ? $far_reach : $reach)} { lappend far [list $pin $x $y] }
+                if {$distance > $far_reach && [$iterm getInst] in $partitions && $net in $far_trees} {
+                    lappend far_partitions [list $pin $x $y]
+                }
                 set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
             }
+            if {!$forced && [llength $far_partitions]} {
+                set far $far_partitions
+                set forced 1
+            }
+            if {$forced && [llength $far]} { set worst [expr {max($worst, $::env(CTS_MAX_SLEW) + 1.0)}] }
 
             # Far loads over the slew limit get buffers halfway to them, so
             # that each round halves the longest unbuffered wire; a net over
@@ -449,7 +586,8 @@ for {set round 0} {$round < 4} {incr round} {
             set index 0
             if {$worst > $::env(CTS_MAX_SLEW) && [llength $far]} {
                 foreach group [groups_of $far $fanout] {
-                    buffer_group $group $dx $dy 0.5 [$net getName]_split_${round}_$index
+                    set split_net [buffer_group $group $dx $dy 0.5 [$net getName]_split_${round}_$index]
+                    if {$net in $far_chain} { lappend far_chain $split_net }
                     incr index
                 }
             } elseif {[llength $loads] > $fanout} {
@@ -462,6 +600,47 @@ for {set round 0} {$round < 4} {incr round} {
         }
     }
     utl::info FLW 46 "leaf slew round $round: $split nets split"
+    if {!$split} break
+    detailed_placement
+}
+
+# A slew split in the last rounds can leave its driver one load over the
+# fanout limit (9 at a clkbuf_0 in a trial of the band trunks), so the
+# fanout alone is repaired until none is over.
+for {set round 0} {$round < 4} {incr round} {
+    set split 0
+    foreach leaf $slew_roots {
+        foreach net [clock_nets_below $leaf] {
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set driver $iterm }
+            }
+            if {$driver eq ""} continue
+            lassign [[$driver getInst] getLocation] dx dy
+            set loads {}
+            foreach iterm [$net getITerms] {
+                if {$iterm eq $driver} continue
+                set pin [sta_pin $iterm]
+                if {$pin eq ""} continue
+                lassign [[$iterm getInst] getLocation] x y
+                lappend loads [list $pin $x $y]
+            }
+            set count [llength $loads]
+            if {$count <= $fanout} continue
+            # The driver keeps as many loads as leave room for the new
+            # buffers beside them.
+            set added 1
+            while {$count - ($fanout - $added) > $added * $fanout} { incr added }
+            set keyed [lindex [groups_of $loads $count] 0]
+            set index 0
+            foreach group [groups_of [lrange $keyed [expr {$fanout - $added}] end] $fanout] {
+                buffer_group $group $dx $dy 1.0 [$net getName]_fanout_${round}_$index
+                incr index
+            }
+            incr split
+        }
+    }
+    utl::info FLW 49 "leaf fanout round $round: $split nets split"
     if {!$split} break
     detailed_placement
 }

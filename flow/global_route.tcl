@@ -68,10 +68,23 @@ check_antennas -report_file $out/reports/grt_antennas.txt
 
 # Fill
 # Plain fill only, because the decap cells break Metal1 spacing (M1.b).
-# Placement blockages only kept logic out of reserved rows, so the fill
-# goes there too.
+# Placement blockages that only kept logic out of reserved rows go, so
+# the fill goes there too. Those around a macro stay: fill in a frame
+# buffer's keep-out stood closer to its N-well than NW.b1 allows (116
+# markers at sign-off, run 7).
+set macro_boxes {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macro_boxes [$inst getBBox] }
+}
 foreach blockage [[ord::get_db_block] getBlockages] {
-    if {![$blockage isSystemReserved]} { odb::dbBlockage_destroy $blockage }
+    if {[$blockage isSystemReserved]} continue
+    set box [$blockage getBBox]
+    set around_macro 0
+    foreach macro $macro_boxes {
+        if {[$box xMin] <= [$macro xMin] && [$box xMax] >= [$macro xMax] &&
+            [$box yMin] <= [$macro yMin] && [$box yMax] >= [$macro yMax]} { set around_macro 1 }
+    }
+    if {!$around_macro} { odb::dbBlockage_destroy $blockage }
 }
 filler_placement $::env(ROUTE_FILL_CELLS)
 global_connect

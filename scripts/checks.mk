@@ -124,6 +124,10 @@ check-scan-case: $(SCAN_CELLS) $(ANTENNA_DB)
 # session for each mode and corner. Placed levels have no clock tree, so
 # their clocks stay ideal. A warning, such as a SPEF name that matches
 # nothing, fails the run.
+# One warning stands with its reason: clk_ring's 50 ns period has no
+# common multiple with clk_dsp's or clk_fh's, and OpenSTA says so before it
+# applies the SDC's set_max_delay on those crossings, which then bounds them.
+FLAT_ALLOWED_WARNINGS = ^Warning 1010: No common period was found between clocks clk_(dsp|fh) and clk_ring\.$$
 FLAT_CLOCKS ?= $(if $(filter $(FINAL_STAGE),$(CHECK_STAGE)),propagated,ideal)
 FLAT_DIR     = $(TOP_CHECKS)/flat
 
@@ -139,7 +143,7 @@ check-flat-timing: level-views
 			$(CHECK_TIMEOUT) $(STA) -no_init -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$${mode}_$$corner.log 2>&1; \
 		grep -q "^FLAT TIMING PASSED" $(FLAT_DIR)/$${mode}_$$corner.log || status=1; \
 		grep -E "^(clock |clk_|all |FAIL|FLAT|Error|Warning)" $(FLAT_DIR)/$${mode}_$$corner.log; \
-		! grep -q "^Warning" $(FLAT_DIR)/$${mode}_$$corner.log || status=1; \
+		! grep "^Warning" $(FLAT_DIR)/$${mode}_$$corner.log | grep -qvE "$(FLAT_ALLOWED_WARNINGS)" || status=1; \
 	done; done; exit $$status
 
 # Five nanoseconds of clk_dsp setup uncertainty must show as a setup miss.

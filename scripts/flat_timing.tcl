@@ -56,8 +56,10 @@ foreach line [split $annotation \n] {
     set name [string trim $line]
     set pin [get_pins -quiet $name]
     if {$pin eq ""} continue
+    # A pin on no net returns the null object, which no later command
+    # takes, so it is tested by name first.
     set net [get_nets -quiet -of_objects $pin]
-    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+    if {$net ne "" && $net ne "NULL" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
         lappend unannotated $name
     }
 }
