@@ -521,10 +521,11 @@ proc buffer_group {group dx dy fraction name} {
 # than CTS_FAR_REACH from the driver get a buffer halfway whatever the
 # estimate on the chain from each pin to the tree, which delays the whole
 # tree alike, and the partitions' clk_ring pins in the channels also get
-# one each (their slew was 152 ps at typical in run 7). Splitting every
-# far load of these trees strung up to 30 buffers to the partitions and a
-# clk_fh port register 1.28 ns after its group (run 8b). clk_dsp keeps the
-# estimate, since its read clocks must stay level with their capture flops.
+# one each (their slew was 152 ps at typical in run 7). Nothing else in
+# these trees is split for slew, only for fanout: splitting every far load
+# strung up to 30 buffers to the partitions and put a clk_fh port register
+# 1.28 ns after its group (run 8b). clk_dsp keeps the estimate, since its
+# read clocks must stay level with their capture flops.
 set far_roots [lmap name {clk_fh clk_ring} {[$block findBTerm $name] getNet}]
 set far_chain $far_roots
 set far_reach [expr {$::env(CTS_FAR_REACH) * 1000}]
@@ -577,6 +578,11 @@ for {set round 0} {$round < 4} {incr round} {
             if {!$forced && [llength $far_partitions]} {
                 set far $far_partitions
                 set forced 1
+            } elseif {!$forced && $net in $far_trees} {
+                # The estimate's halfway splits strung six buffers in front
+                # of one distant cluster of clk_fh registers, one of them a
+                # port register 0.99 ns after its group's mean (run 8c).
+                set far {}
             }
             if {$forced && [llength $far]} { set worst [expr {max($worst, $::env(CTS_MAX_SLEW) + 1.0)}] }
 
