@@ -101,16 +101,25 @@ judged over every ``clk_dsp`` flop of the top and the partitions.
    :start-after: .. part clocks
    :end-before: .. end of part
 
-In run 7 the skew over every ``clk_dsp`` flop is 0.610 ns at the slow corner
-and 0.287 ns at the fast one, within the specification's 0.8 ns. The project's
-clock-tree report (``make clock-report``), on the flow's own slow extraction
-and with the partitions' extracted views of section 9, gives 0.609 ns for the
-same layout, an insertion delay of 4.466 ns against its limit of 5.1 ns,
-partition clock ports within 0.058 ns of each other and 94.9% of the
-12,503 ``clk_dsp`` flops behind a clock gate. It misses the clock-path slew
-limit of 0.200 ns at the slow corner on leaf nets, at 46 of 2,156 ``clk_dsp``
-pins (up to 0.345 ns), 2 ``clk_fh`` pins (0.260 ns) and 4 ``clk_ring`` pins
-(0.348 ns). ``clk_fh`` and ``clk_ring`` have no insertion or skew target.
+In run 9 (``e824620``) the skew over every ``clk_dsp`` flop is 0.604 ns at the
+slow corner and 0.262 ns at the fast one, within the specification's 0.8 ns.
+The project's clock-tree report (``make clock-report``), on the flow's own
+extraction and with the partitions' extracted views of section 9, gives an
+insertion delay of 4.431 ns against its limit of 5.1 ns, partition clock ports
+within 0.040 ns of each other and 94.9% of the 12,503 ``clk_dsp`` flops behind
+a clock gate. Every pin of the ``clk_dsp`` tree meets the clock-path slew
+limit of 0.200 ns at slow and 150 ps at typical. It misses that limit at five
+buffer inputs of the slower clocks: three of ``clk_fh`` (up to 0.205 ns at
+slow, 0.174 ns at typical), on a net that crosses the lower row of frame
+buffers, and two of ``clk_ring`` (up to 0.222 ns and 0.186 ns), which that
+clock reaches over 1.3 mm from the channel between partitions 1 and 2. Their
+register clock pins meet the limit. ``clk_fh`` and ``clk_ring`` have no
+insertion or skew target.
+
+The registers between the two rows of frame buffers are clocked from band
+trunks: each ``clk_dsp`` branch with registers there runs from beside its
+gate up past the east end of the rows and west along the middle of the band,
+with taps every 250 um, so that no leaf net crosses a row of frame buffers.
 
 In shift mode the three clock pins run at 25 MHz (section 6).
 
@@ -189,7 +198,7 @@ refused with the done bit clear and must be sent again.
 ======
 
 Every flop is on a scan chain of its own clock domain, and no chain mixes
-clocks. The chains of run 7 (``ef1598a``), as traced in the final databases by
+clocks. The chains of run 9 (``e824620``), as traced in the final databases by
 the project's scan check, are given in the following table.
 
 ==================  ==========  ========  ======================================
@@ -214,15 +223,15 @@ the project's scan check, are given in the following table.
    ``scan_out`` launched on the rising edge of the chain's clock, within the
    shift-mode budget of section 3.
 
-``scan_mode`` and ``scan_en`` must be low in functional operation. In run 7
+``scan_mode`` and ``scan_en`` must be low in functional operation. In run 9
 the scan shift simulation passed its pattern through the five chains of
 the partition's final netlist and through all 24 chains of the top's.
 
 7 Power
 =======
 
-The power of each level was taken by the sign-off command of run 7
-(``ef1598a``) on its final netlist with extracted parasitics, at the typical
+The power of each level was taken by the sign-off command of run 9
+(``e824620``) on its final netlist with extracted parasitics, at the typical
 corner, from the activity of the ``workload`` run between 26,751 and
 89,251 ns, with all eight carriers running. The top counts each partition at
 its own run's figure. The results are given in the following table (mW).
@@ -231,7 +240,7 @@ its own run's figure. The results are given in the following table (mW).
 Level                  Total      Clock tree   Registers   Combinational  Macros
 =====================  =========  ===========  ==========  =============  ========
 duc_antenna            53.9       18.2         20.0        15.2           0.5
-caracara_duc           240.9      13.1         6.4         1.0            220.4
+caracara_duc           241.1      13.3         6.4         1.0            220.4
 =====================  =========  ===========  ==========  =============  ========
 
 The top's macros are the four partitions (215.6 mW together) and the four
@@ -244,7 +253,7 @@ models.
 The static IR drop limit of 3% is shared out between the levels, since their
 drops add: 1.5% for the partition and 1.5% for the top, each measured from the
 level's own supply pins. The chip's own drop up to the TopMetal2 straps is
-outside this share. The drops of run 7 (``ef1598a``), from the sign-off
+outside this share. The drops of run 9 (``e824620``), from the sign-off
 command at the workload's power at the typical corner (1.2 V), are given in
 the following table.
 
@@ -292,9 +301,9 @@ The models are written from the extraction as read back from SPEF, because
 extraction inside the same OpenROAD session leaves the timer without any wire.
 The flow's partition abstract reads the partition's final SPEF in the same
 way, so the top's flow and the figures of sections 2 and 3 time the partitions
-with their wires. In run 7 the DAC data is valid 5.689 ns after the
-``clk_dsp`` pin edge at the slow corner in section 2 and in the read-back's
-timing of the layout alike.
+with their wires. In run 9 the DAC data is valid 5.767 ns after the
+``clk_dsp`` pin edge at the slow corner in section 2, and 5.766 ns in the
+read-back's timing of the layout.
 
 The timer writes the models without the SDC's 5% derates. The chip's
 derate on cell delays covers the delay arcs of a model, but never its setup
@@ -334,7 +343,10 @@ frame_strobe    in   -0.002      +0.002      -0.012      -0.002
 ==============  ===  ==========  ==========  ==========  ==========
 
 The read-back of run 7 passes at both corners within 0.050 ns, and the slow
-view read back at the fast corner fails as intended. The views without the
+view read back at the fast corner fails as intended. The read-back of run 9
+passes as well (worst at the slow corner 0.028 ns, at the ``dac*`` outputs);
+the table and the derate moves above are those of run 7 and were not taken
+again. The views without the
 moved constraints were not timed in run 7. In run 5 they were optimistic at
 every input, by up to 0.262 ns at the slow corner.
 
@@ -346,36 +358,32 @@ The sources of the figures in these notes are given in the following table.
 =============================  ===========================================  ==================
 Figures                        Source                                       Run, commit
 =============================  ===========================================  ==================
-Outline, pins, keep-outs,      ``make integration-figures`` on the final    run 7, ``ef1598a``
+Outline, pins, keep-outs,      ``make integration-figures`` on the final    run 9, ``e824620``
 straps                         top database
-Clocks and port timing         the same, functional mode, slow and fast     run 7, ``ef1598a``
+Clocks and port timing         the same, functional mode, slow and fast     run 9, ``e824620``
                                corners, with the sign-off run's extraction
-Scan chains                    the project's scan check, chain trace and    run 7, ``ef1598a``
+Scan chains                    the project's scan check, chain trace and    run 9, ``e824620``
                                shift simulation
-Power and IR drop              sign-off of each level                       run 7, ``ef1598a``
-Hand-off views and read-back   ``make views`` and ``make check-views`` on   run 7, ``ef1598a``
-                               the final databases, the flow's extraction
+Power and IR drop              sign-off of each level                       run 9, ``e824620``
+Hand-off views and read-back   ``make views`` and ``make check-views`` on   run 7, ``ef1598a``;
+                               the final databases, the flow's extraction   pass in run 9
 Views without moved            ``make views`` without the derate moves      run 5, ``89eac17``
 constraints, section 9
-Clock-tree report, section 2   ``make clock-report``, the flow's            run 7, ``ef1598a``
+Clock-tree report, section 2   ``make clock-report``, the flow's            run 9, ``e824620``
                                extraction
 =============================  ===========================================  ==================
 
 The following were not run or do not yet hold, and the notes will change with
 them:
 
-* The block is not signed off. Sign-off of the top in run 7 fails, although
-  its setup and hold slacks hold (0.414 ns and 0.064 ns at worst):
+* The block is not signed off. In run 9 the partition's sign-off is open on
+  its mutant draw (80% against 85%), and the top's on its ``levels`` check
+  alone, which reads the partition's verdict; every other check of both
+  levels passes, with setup and hold slacks of 0.252 ns and 0.139 ns at worst
+  in the top.
 
-  * routing: 4 shorts of ``VDD`` to a partition's obstruction on Metal1, one
-    per partition, each 7.7 um above the block's south edge;
-  * DRC: 116 violations of NW.b1 in the top;
-  * electrical: 2 frame-buffer pins over their maximum slew at the slow corner
-    (0.613 ns against 0.595 ns);
-  * clocks, open: the clock-pin slew at the typical corner is 0.270 ns against
-    0.150 ns, at 47 of 1,668 pins;
-  * levels, open: the partition's own sign-off is open on its mutant score
-    (80% against 85%).
+* The clock-tree report misses the clock-path slew limit at five buffer
+  inputs of ``clk_fh`` and ``clk_ring`` (section 2).
 
 * The clock and port figures are not taken at the typical corner or in shift
   mode, and capture with ``scan_en`` low in scan mode is not timed as a mode

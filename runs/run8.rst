@@ -103,8 +103,10 @@ Run 8a, trial of the top (7 threads, on the partition views of run 7)
     check, two of them made so by antenna diodes, and one clock driver at
     9 loads, which the fanout-only round now prevents.
 
-Run 8b, the top at ``690880e`` before its last clock change (8 threads, on
-the partition rebuilt with the new fill rule)
+Run 8b, an uncommitted tree before ``690880e`` (8 threads, on the partition
+rebuilt with the new fill rule): every far load of ``clk_fh`` and
+``clk_ring`` split, and a repair of nets that antenna diodes took over 8
+loads at global route, withdrawn after this run
     ``signoff``: DRC, routing, LVS, antenna and electrical pass; the three
     pending rows of run 7 for them read "nothing fails: remove the row".
     Setup +0.247 ns, hold +0.088 ns. Clocks failed on ``clk_fh`` port-register
@@ -117,8 +119,8 @@ the partition rebuilt with the new fill rule)
     overs of run 8a are no miss. The partition, rebuilt with the fill rule,
     read SIGNOFF OPEN on its mutants alone (29 checks passed).
 
-Run 8c, the top with splits on the slower clocks' pin chains and partition
-pins only (7 threads)
+Run 8c, the top at ``690880e``: splits on the slower clocks' pin chains and
+partition pins, and the estimate's splits below them (7 threads)
     Clock pins at most 0.126 ns at slow; setup +0.275 ns, hold +0.118 ns.
     ``signoff --only clocks,electrical,slack``: clk_fh port-register skew
     still 0.986 ns at slow and 0.624 ns at typical, at the same register,

@@ -197,3 +197,69 @@ estimates.
      - 0
      - 236,389
      - ``release.rst``
+   * - 8a
+     - tree before ``690880e``
+     - caracara_duc
+     - GDS, 7 threads, run 7 views
+     - +0.246
+     - 0.000
+     - +0.092
+     - 0
+     - 0
+     - 242,827
+     - ``run8.rst``
+   * - 8b
+     - tree before ``690880e``
+     - duc_antenna
+     - GDS, sign-off
+     - +1.485
+     - 0.000
+     - +0.120
+     - 0
+     - 0
+     - 538,501
+     - ``run8.rst``
+   * - 8b
+     - tree before ``690880e``
+     - caracara_duc
+     - GDS, sign-off
+     - +0.247
+     - 0.000
+     - +0.088
+     - 0
+     - 0
+     - 242,863
+     - ``run8.rst``
+   * - 8c
+     - ``690880e``
+     - caracara_duc
+     - GDS, 7 threads
+     - +0.275
+     - 0.000
+     - +0.118
+     - 0
+     - 0
+     - 241,029
+     - ``run8.rst``
+   * - 9
+     - ``e824620``
+     - duc_antenna
+     - GDS, sign-off (release 1.1)
+     - +1.485
+     - 0.000
+     - +0.121
+     - 0
+     - 0
+     - 538,501
+     - ``release2.rst``
+   * - 9
+     - ``e824620``
+     - caracara_duc
+     - GDS, sign-off (release 1.1)
+     - +0.252
+     - 0.000
+     - +0.139
+     - 0
+     - 0
+     - 240,239
+     - ``release2.rst``

@@ -3,19 +3,19 @@ caracara_duc,bench_dac_samples_per_cycle,1
 caracara_duc,bench_release_latency_cycles,39
 caracara_duc,bench_workload_from_ns,26751
 caracara_duc,bench_workload_to_ns,89251
-caracara_duc,cell_area_um2,236389
+caracara_duc,cell_area_um2,240239
 caracara_duc,core_area_um2,1.04538e+07
 caracara_duc,die_area_um2,1.05044e+07
-caracara_duc,excepted_endpoints,5036
+caracara_duc,excepted_endpoints,5032
 caracara_duc,exceptions,16
-caracara_duc,hold_slack_ns,0.063786
+caracara_duc,hold_slack_ns,0.139219
 caracara_duc,max_delays_ns,8
 caracara_duc,period_ns,8.138
-caracara_duc,power_mw,240.86
-caracara_duc,setup_slack_ns,0.413907
+caracara_duc,power_mw,241.083
+caracara_duc,setup_slack_ns,0.251839
 caracara_duc,synth_cells,7704
-caracara_duc,timed_endpoints,11199
-caracara_duc,wire_length_um,1.46391e+06
+caracara_duc,timed_endpoints,11197
+caracara_duc,wire_length_um,1.43441e+06
 duc_antenna,bench_dac_samples_per_cycle,1
 duc_antenna,bench_release_latency_cycles,39
 duc_antenna,bench_workload_from_ns,26751

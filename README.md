@@ -21,79 +21,79 @@ register ring on `clk_ring` (20 MHz).
 north-west quadrant, the four partitions along the south edge and the
 port-buffer band below them](doc/images/caracara_duc_final_small.png)
 
-Release 1.0, the commit that carries this README and whose flow and design
-files are those of `ef1598a`, is **not signed off**. Only the verdict SIGNOFF PASS of `signoff`
-counts as signed off, and neither level has it. Both levels were built from
-a clean checkout to GDS by one flow and judged by `signoff` and the project's
-own checks in run 7 (`runs/release.rst`). What still fails stands in
-`signoff/pending` with its figure and cause, and is listed below.
+Release 1.1, the commit that carries this README and whose flow and design
+files are those of `e824620`, is **not signed off**. Only the verdict SIGNOFF
+PASS of `signoff` counts as signed off. Both levels were built from a clean
+checkout to GDS by one `make signoff` and judged by `signoff` and the
+project's own checks in run 9 (`runs/release2.rst`). The partition reads
+SIGNOFF OPEN on its mutant draw alone, and the top reads SIGNOFF OPEN on its
+`levels` check alone, which reads the partition's verdict; every other check
+of both levels passes. What still fails stands in `signoff/pending` with its
+figure and cause, and is listed below.
 
 ## Targets and results
 
 The specification's targets are given against the measured figures in the
 following table. Timing is from `signoff` on the extracted layouts, at the
 slow corner for setup and at every corner for hold, with 5% derates, and the
-top reads the routed partition's views. Run 7 is the release run: `make
-signoff THREADS=8` from a clean checkout, whose top part was run again from
-the clock tree once a withdrawn change had been reverted (`runs/release.rst`).
+top reads the routed partition's views. Run 9 is the release run: `make
+signoff THREADS=8` from a clean checkout of `e824620`, run once to its end.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| clk_dsp setup, partition | WNS >= 0 | +1.485 ns | sign-off, run 7, `ef1598a` |
-| clk_dsp setup, top | WNS >= 0 | +0.414 ns | sign-off, run 7, `ef1598a` |
-| Hold, every corner and mode | WNS >= 0 | +0.121 ns (partition), +0.064 ns (top) | sign-off, run 7, `ef1598a` |
-| Constraints (sdc, constrained, exceptions) | pass | pass at both levels | sign-off, run 7, `ef1598a` |
-| clk_dsp insertion delay | <= 5.1 ns | 4.466 ns (slow), 2.001 ns (fast) | clock-tree report, run 7, `ef1598a` |
-| clk_dsp skew over every flop of both levels | <= 0.8 ns | 0.609 ns (slow), 0.287 ns (fast) | clock-tree report, run 7, `ef1598a` |
-| Partition clock ports | within 0.25 ns | 0.058 ns (slow), 0.023 ns (fast) | clock-tree report, run 7, `ef1598a` |
-| clk_dsp flops behind a regional gate | >= 90% | 94.9% of 12,503 | clock-tree report, run 7, `ef1598a` |
-| Clock-pin slew | <= 150 ps at typical | partition met; **top 269.93 ps at 47 pins** | sign-off, run 7, `ef1598a` |
-| Port register skew | sign-off's bar | 0.039 ns (partition), 0.217 ns (top) | sign-off, run 7, `ef1598a` |
-| Slew, load, fanout | Liberty and SDC limits | partition met; **top: frame buffer 1 read enable 0.613 ns (limit 0.595)** | sign-off, run 7, `ef1598a` |
-| DAC port buffers | one per port | 132 of 132, in the band below the partitions | sign-off and floorplan check, run 7, `ef1598a` |
-| Partition outline | <= 1,233,000 um2 | 996.96 x 1236.06 um, 1,232,302 um2 | sign-off goals, run 7, `ef1598a` |
-| Top bounding box | <= 10,600,000 um2, ratio about 1.6 | 4098.72 x 2562.84 um, 10,504,364 um2, ratio 1.599 | sign-off goals, run 7, `ef1598a` |
-| Top channels, notch strip, strip under the partitions | <= 40 um | 30.24, 37.38 and 7.98 um | floorplan check, run 7, `ef1598a` |
-| Static IR drop | <= 1.5% per level | 0.14% (partition), 0.24% (top) | sign-off, run 7, `ef1598a` |
-| DRC | clean | partition clean; **top 116 markers of NW.b1 beside frame buffers 1 and 3** | sign-off, run 7, `ef1598a` |
-| LVS | clean | pass at both levels | sign-off, run 7, `ef1598a` |
-| Routing | clean | partition clean; **top 4 markers, band rail against the partitions' abstract obstruction** | sign-off, run 7, `ef1598a` |
-| Antennas | ratio <= 200 | pass at both levels | sign-off, run 7, `ef1598a` |
-| Partition size | estimate of about 17,000 cells, corrected to about 29,000 logic and 33,700 placed | 28,927 logic cells, 33,623 placed | sign-off, run 7, `ef1598a` |
-| Top own logic | estimate of about 12,000 cells, corrected to about 7,000 logic and 10,900 placed | 6,999 logic cells, 11,821 placed | sign-off, run 7, `ef1598a` |
-| Total placed cells | estimate of about 80,000, corrected to about 146,000 | 146,313 (4 x 33,623 + 11,821) | sign-off, run 7, `ef1598a` |
-| DAC samples per cycle | 1.0 | 1.0 | bench workload, run 7, `ef1598a` |
-| Release latency | <= 96 cycles | 39 cycles | bench workload, run 7, `ef1598a` |
-| Bench, coverage, gate simulation | every run passes, 90% | pass at both levels | sign-off, run 7, `ef1598a` |
-| Mutants | 26 of 30, 14 of 20 control | top pass; **partition 24 of 30** (six survivors argued equivalent) | sign-off, run 7, `ef1598a` |
-| Power, workload | reported | 53.9 mW a partition, 240.9 mW the block | sign-off, run 7, `ef1598a` |
+| clk_dsp setup, partition | WNS >= 0 | +1.485 ns | sign-off, run 9, `e824620` |
+| clk_dsp setup, top | WNS >= 0 | +0.252 ns | sign-off, run 9, `e824620` |
+| Hold, every corner and mode | WNS >= 0 | +0.121 ns (partition), +0.139 ns (top) | sign-off, run 9, `e824620` |
+| Constraints (sdc, constrained, exceptions) | pass | pass at both levels | sign-off, run 9, `e824620` |
+| clk_dsp insertion delay | <= 5.1 ns | 4.431 ns (slow), 1.907 ns (fast) | clock-tree report, run 9, `e824620` |
+| clk_dsp skew over every flop of both levels | <= 0.8 ns | 0.604 ns (slow), 0.262 ns (fast) | clock-tree report, run 9, `e824620` |
+| Partition clock ports | within 0.25 ns | 0.040 ns (slow), 0.026 ns (fast) | clock-tree report, run 9, `e824620` |
+| clk_dsp flops behind a regional gate | >= 90% | 94.9% of 12,503 | clock-tree report, run 9, `e824620` |
+| Clock-pin slew | <= 150 ps at typical | partition met; top 103.3 ps, 0 of 1,668 pins over | sign-off, run 9, `e824620` |
+| Port register skew | sign-off's bar | 0.039 ns (partition); top 0.245 ns (clk_dsp), 0.075 ns (clk_fh), 0.012 ns (clk_ring) | sign-off, run 9, `e824620` |
+| Slew, load, fanout | Liberty and SDC limits | met at both levels; top worst slew 0.409 ns at a frame-buffer data pin (limit 0.595) | sign-off, run 9, `e824620` |
+| DAC port buffers | one per port | 132 of 132, in the band below the partitions | sign-off and floorplan check, run 9, `e824620` |
+| Partition outline | <= 1,233,000 um2 | 996.96 x 1236.06 um, 1,232,302 um2 | sign-off goals, run 9, `e824620` |
+| Top bounding box | <= 10,600,000 um2, ratio about 1.6 | 4098.72 x 2562.84 um, 10,504,364 um2, ratio 1.599 | sign-off goals, run 9, `e824620` |
+| Top channels, notch strip, strip under the partitions | <= 40 um | 30.24, 36.96 and 8.40 um | floorplan check, run 9, `e824620` |
+| Static IR drop | <= 1.5% per level | 0.14% (partition), 0.24% (top) | sign-off, run 9, `e824620` |
+| DRC | clean | clean at both levels | sign-off, run 9, `e824620` |
+| LVS | clean | pass at both levels | sign-off, run 9, `e824620` |
+| Routing | clean | clean at both levels | sign-off, run 9, `e824620` |
+| Antennas | ratio <= 200 | pass at both levels | sign-off, run 9, `e824620` |
+| Partition size | estimate of about 17,000 cells, corrected to about 29,000 logic and 33,700 placed | 28,927 logic cells, 33,623 placed | sign-off, run 9, `e824620` |
+| Top own logic | estimate of about 12,000 cells, corrected to about 7,000 logic and 10,900 placed | 6,999 logic cells, 12,112 placed | sign-off, run 9, `e824620` |
+| Total placed cells | estimate of about 80,000, corrected to about 146,000 | 146,604 (4 x 33,623 + 12,112) | sign-off, run 9, `e824620` |
+| DAC samples per cycle | 1.0 | 1.0 | bench workload, run 9, `e824620` |
+| Release latency | <= 96 cycles | 39 cycles | bench workload, run 9, `e824620` |
+| Bench, coverage, gate simulation | every run passes, 90% | pass at both levels | sign-off, run 9, `e824620` |
+| Mutants | 26 of 30, 14 of 20 control | top pass; **partition 24 of 30** (six survivors argued equivalent) | sign-off, run 9, `e824620` |
+| Power, workload | reported | 53.9 mW a partition, 241.1 mW the block | sign-off, run 9, `e824620` |
 
 Open items, each with its figure and cause in `signoff/pending`:
 
-- Top DRC, NW.b1 (116 markers at x = 1062.88 um, beside the frame buffers):
-  the fill now goes into every placement blockage, the frame buffers'
-  keep-outs included, so fill cells stand too close to the macros' wells.
-  Removing only the band's blockages before the fill is the fix; it was found
-  after the release run and is not built.
-- Top routing, 4 shorts: the band row's upper followpin reaches the
-  partitions' abstract Metal1 obstruction, which stands 0.36 um proud of the
-  partition edge. The real layouts are 0.2 um apart.
-- Top clock-pin slew at typical (269.93 ps at 47 pins) and the clock-tree
-  report's slew limits: leaf buffers legalized out of the dense band between
-  the frame buffers drive sinks about 270 um away.
-- Top load slew at frame buffer 1's read enable (0.613 ns against 0.595 ns).
 - Partition mutant draw 24 of 30 (at least 85%), every survivor argued
   equivalent in `doc/verification.rst`, section 7; the top's `levels` check
-  reads the partition as open for it.
-- Flat timing meets every mode and corner (clk_dsp setup +0.661 ns, hold
-  +0.057 ns) but fails on its own rule that no warning may stand: 911
-  "object 'NULL' not found" warnings when reading the top's netlist and SPEF,
-  not diagnosed.
-- The stricter antenna deck, run once on the top's GDS, reports 88 markers,
-  all inside the frame-buffer SRAMs and the partitions (largest 247.4 inside
-  frame buffer 2), none on the top's own nets.
-- `signoff run --release` fails at both levels, as it must with these items
-  open (partition: mutants; top: routing, drc, clocks, electrical, levels).
+  reads the partition as open for it. The RTL is frozen and no bench run can
+  reach a mutant that changes no output at the top's specified clocks.
+- The project's clock-tree report misses the SDC's clock-path transition of
+  0.2 ns at slow (and 150 ps at typical) at five buffer inputs of the slower
+  clocks: 0.205 ns at `clkbuf_leaf_56_clk_fh_regs/A`, whose net crosses the
+  lower row of frame buffers, and 0.222 ns at `wire3046/A`, which `clk_ring`
+  reaches over 1.3 mm from the channel between partitions 1 and 2. Every
+  register clock pin meets its limit (103.3 ps at typical), and the whole
+  `clk_dsp` tree meets it at every pin.
+- `make signoff` of run 9 ended with `signoff: failed: clock-report`, for the
+  item above alone; every other part, the project's own checks and their
+  failing cases included, passed. Flat timing across the hierarchy now passes
+  in every mode and corner (its 895 warnings came from the check's own loop,
+  `runs/run8.rst`).
+- The stricter antenna deck was run once on the release 1.0 GDS (88 markers,
+  all inside the frame-buffer SRAMs and the partitions, largest 247.4 inside
+  frame buffer 2) and not again on this release's GDS.
+- `signoff run --release` was not run on this release; with the partition's
+  mutants open it fails at both levels, as in release 1.0.
+- No limit in the lock was found to misstate the requirements.
 
 ## Building and testing
 
@@ -145,7 +145,7 @@ and the target fails at the end with the list of failed parts:
 | `integration-figures` | the generated tables of the integration notes from a routed build |
 
 Each check has a case that must fail (`*-case` targets). The release run
-took about 95 minutes with `THREADS=8` (`runs/release.rst`).
+took 92 minutes with `THREADS=8` (`runs/release2.rst`).
 
 ## Contents
 
@@ -161,4 +161,4 @@ took about 95 minutes with `THREADS=8` (`runs/release.rst`).
 | `scripts/` | floorplan and clock-tree checks, views and their read-back, scan, four-state, spacing, flat-timing and integration-figure scripts |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `doc/` | specification, interface, floorplan, integration notes, verification plan, design review |
-| `runs/` | run table, run records, `signoff.csv`, the clock-tree report and worst paths of the release run |
+| `runs/` | run table, run records, `signoff.csv`, the clock-tree report and worst paths of the release run (`scripts/worst_paths.py`) |
