@@ -77,3 +77,14 @@ Part                                 Result
 ===================================  ========================================================
 
 ``make signoff`` therefore ended with ``signoff: failed: clock-report``.
+
+4 Stricter antenna deck
+=======================
+
+``make antenna-strict`` was run once on the top's GDS of this run, after
+``make signoff``. It reports 70 markers (release 1.0: 88). 46 lie inside the
+frame-buffer SRAMs and the partitions (largest ratio 215.1, inside a frame
+buffer). 24 lie in the top's own area near (1955, 1298) um, beside the clock
+root: cumulative Ant.b markers of Metal4, Metal5, TopMetal1 and TopMetal2,
+six a layer, whose ratio field reads 87.7. They were not diagnosed.
+``signoff``'s own antenna check passes at both levels.

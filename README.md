@@ -88,9 +88,12 @@ Open items, each with its figure and cause in `signoff/pending`:
   failing cases included, passed. Flat timing across the hierarchy now passes
   in every mode and corner (its 895 warnings came from the check's own loop,
   `runs/run8.rst`).
-- The stricter antenna deck was run once on the release 1.0 GDS (88 markers,
-  all inside the frame-buffer SRAMs and the partitions, largest 247.4 inside
-  frame buffer 2) and not again on this release's GDS.
+- The stricter antenna deck (`make antenna-strict`), run on this release's
+  top GDS, reports 70 markers (release 1.0: 88). 46 lie inside the
+  frame-buffer SRAMs and the partitions (largest ratio 215.1). 24 lie in the
+  top's own area near (1955, 1298) um, beside the clock root: cumulative
+  Ant.b markers from Metal4 to TopMetal2, six a layer, whose ratio field
+  reads 87.7. They were not diagnosed. Sign-off's own antenna check passes.
 - `signoff run --release` was not run on this release; with the partition's
   mutants open it fails at both levels, as in release 1.0.
 - No limit in the lock was found to misstate the requirements.
