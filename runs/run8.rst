@@ -127,3 +127,28 @@ partition pins, and the estimate's splits below them (7 threads)
     now behind six estimate-driven splits of one leaf net. Fixed in
     ``50e130a``: below their pin chains the slower clocks' trees are split for
     fanout only.
+
+Run 8d, the top at ``50e130a`` (7 threads)
+    Setup +0.252 ns, hold +0.139 ns, clock pins at most 0.128 ns at slow.
+    ``signoff --only clocks,electrical,slack`` passed (clk_fh registers
+    1.569 to 1.784 ns at slow), and flat timing passed in both modes at slow
+    and fast. The clock-tree report met every ``clk_dsp`` target and missed
+    the clock-path slew at five buffer inputs of ``clk_fh`` and ``clk_ring``
+    (0.205 and 0.222 ns at slow). Run 9, the release run at 8 threads, gave
+    the same figures (``runs/release2.rst``).
+
+4 The slower clocks' tree pins
+==============================
+
+Three attempts at the slower clocks' clock-path slew are recorded above.
+Splitting every far load (8a, 8b) met it at every pin but put a ``clk_fh``
+port register 1.28 ns after its group and ``clk_ring``'s partitions behind
+about 30 buffers. Splitting on the estimate below the pin chains (8c) put six
+buffers in front of one ``clk_fh`` cluster. Splitting only the pin chains
+and the partitions' pins (8d, run 9) meets every register clock pin and
+every port-skew bar, and leaves five buffer inputs over the SDC's 0.2 ns at
+slow. One is on a ``clk_fh`` net from the band to the strip, round the lower
+row of frame buffers. The other is on ``clk_ring``'s 1.3 mm branch from the
+channel between partitions 1 and 2. A band trunk for ``clk_fh``, like that of
+``clk_dsp``, and a buffered chain on that branch of ``clk_ring`` were not
+built.

@@ -241,6 +241,17 @@ estimates.
      - 0
      - 241,029
      - ``run8.rst``
+   * - 8d
+     - ``50e130a``
+     - caracara_duc
+     - GDS, 7 threads
+     - +0.252
+     - 0.000
+     - +0.139
+     - 0
+     - 0
+     - 240,239
+     - ``run8.rst``
    * - 9
      - ``e824620``
      - duc_antenna
