@@ -300,7 +300,8 @@ in the following table. The RTL is the one with carry-save stages in the
 partition, the output stage that drops stopped carriers at once after a
 realignment, and one register stage in the top for every signal to a
 partition. The figures come from sign-off runs with ``--only`` of the bench,
-coverage and mutant checks at both levels.
+coverage and mutant checks at both levels, repeated on the release 1.1
+sources with the flow build of run 9.
 
 ==========================  ===========================================================
 Check                       Result
@@ -311,9 +312,10 @@ Eleven runs on the RTL      all pass with Verilator 5.046
 dac_samples_per_cycle       1.0000
 release_latency_cycles      39 (sample 0 at 32 cycles, sample 7 at 39)
 Power window                26,751 to 89,251 ns
-bench, top configuration    pass, 9.5 s of simulation for the eleven runs
+bench, top configuration    pass, 9.0 s of simulation for the eleven runs
 coverage, top               100% of 844 lines and 99.7% of 324 branches
-mutants, top                26 of 30 caught, and 16 of 20 in control logic
+mutants, top                27 of 30 caught, and 16 of 20 in control logic, one
+                            set aside in each
 mutants, partition          24 of 30 caught, and 18 of 20 in control logic
 gatesim                     not run
 power                       not run
@@ -469,7 +471,7 @@ of the draw over all modules are equivalent in the top at its specified
 clocks, no run can raise that draw above 24 of 30 (80%), and the miss stays
 in ``signoff/pending``. The read-clock and word-load arguments rest on the
 read order of the Specification, section 4.2, and the test enable on the
-fetch deadline, which no run reaches (section 8).
+fetch deadline, which no run reaches (section 9).
 
 The register stage in the top for the signals to each partition changed the
 top's draw. Its lost reset of antenna 0's staged ``car_run`` is seen only when
@@ -488,7 +490,174 @@ before a boundary leaves no request behind it. They were seen to fail on a
 scheduler that keeps that request into ``off``, at the trial 3.5 cycles before
 the boundary, where the restart that follows never runs.
 
-8 Not covered yet
+Both draws were repeated on the release 1.1 sources and the flow build of run
+9 (``signoff run`` with ``--only lock,design,bench,coverage,mutants`` at each
+level). The partition's draw again caught 24 of 30 in all modules and 18 of 20
+in control logic, with the eight survivors of the table above. The top's draw
+caught 27 of 30 and 16 of 20. It sets aside the reader's ``rel_first`` never
+reset, which survived the release's draw, and a decoder's ``sample_valid``
+stuck at 1 in control logic, both by its rule for RAM pins and unused reads.
+Its survivors are the six of the top's table above, drawn in single
+instances, and the acknowledge compare of the index crossing to ``clk_ring``
+stuck at 1. The scheduler survivor sits on antenna 3's gate and bit 2 of the
+count, and the gate's last edge then comes 65 cycles after the boundary
+instead of 129.
+
+Each survivor's run was repeated from its ``.cmd`` file with the draw's own
+build for all eleven runs, and all 165 runs passed. Each survivor of both
+draws was then written into a copy of the RTL in the build folder, in the
+drawn instance only. A lost reset is made as the draw makes it: the flop's
+reset is never asserted, so it keeps loading its input while the reset pin is
+low. The eleven runs were built with Verilator 5.046 from a zero start for
+each copy and for the unchanged RTL, with a wrapper around the testbench that
+folds every output port (the four DAC buses and valids, ``ring_out_data``,
+``ring_out_valid`` and ``scan_out``) into a hash after every ``clk_dsp`` and
+``clk_ring`` edge and prints it every 256 ``clk_dsp`` and 64 ``clk_ring``
+cycles and at the end. The lost resets were run twice more, from Verilator's
+random initial values (seed 1) and from all ones, the start that the draw
+uses, and compared from the cycle in which every reset has been applied, with
+a copy of the testbench that does not stop at its first failure, since the
+bench rejects the random DAC outputs before the first reset has acted. A copy
+with a caught mutant (the fetch's word load stuck at 1) differed in the four
+runs that catch it. The outcome for each survivor is given in the following
+table.
+
+====================================  ===========  ==============  ==================
+Mutant                                Draw         Ports changed   Gate check
+====================================  ===========  ==============  ==================
+``duc_decoder``: ``sample_valid``     partition    none            pass
+never reset
+``duc_decoder``: ``delta0`` never     partition    none            pass
+reset
+``duc_word_fetch``: ``phase_add``     partition    none            pass
+never reset (fetch 0)
+``duc_clock_gate``: test enable       partition    none            fails, carrier 1
+inverted at carrier 1                                              of every antenna
+``duc_sram_carrier``: read clock      partition    none            pass
+inverted at buffer 1
+``duc_carrier_chain``: word load at   partition    none            pass
+every phase (carrier 1)
+``duc_block_writer``: ``index``       partition,   none            pass
+never reset                           control
+``duc_nco``: early sine select stuck  partition,   none            pass
+at 0 (carrier 1)                      control
+``duc_period_counter``: ``cycle``     top          none            pass
+never reset (antenna 2)
+``duc_event_crossing``: launch stuck  top          none            pass
+at 1 for the toggle
+``duc_clock_gate``: test enable       top          none            fails, antenna 1
+inverted at antenna 1, carrier 0                                   carrier 0
+``duc_nco``: ``high_add`` never       top,         none            pass
+reset (antenna 3, carrier 0)          control
+``duc_word_fetch``: phase add         top,         none            pass
+without the state compare (antenna    control
+2, fetch 1)
+``duc_scheduler``: drain count bit 2  top,         none            fails, antenna 3
+stuck at 0 (antenna 3)                control
+``duc_event_crossing``: acknowledge   top,         none            pass
+compare stuck at 1                    control
+====================================  ===========  ==============  ==================
+
+No survivor changes a port in any cycle of any run, so each argument in the
+tables above stands and no test was added. The acknowledge compare joins the
+launch of the same crossing. Without it the crossing may send again before
+the ring side has taken the last value, but the scheduler never changes its
+status twice within 14 cycles, more than two ``clk_ring`` cycles, so the ring
+side still sees every toggle and ends with the current status. At most it
+takes the newer value one toggle early, which the Interface allows for
+``SCHEDULER_STATUS`` (old or new value, within 0.5 us). The three gate
+survivors are power faults, which the sign-off bench cannot see by its rule
+of the ports. The clock gate check of section 8 fails on each of them, and
+their rows in the tables above now rest on that check.
+
+8 Clock gate check
+==================
+
+The bench sees only the ports, so a clock gate that stays open while its
+carrier or antenna is stopped passes it. ``make check-gates`` holds the twelve
+gates to the Specification, section 3.4. It runs the eleven bench runs with a
+monitor (``scripts/gate_check_tb.sv``) that instantiates the unchanged
+testbench and reads the four antenna-gated clocks, the eight carrier-gated
+clocks, and ``car_run`` and ``car_lead`` at each partition's ports. For every
+``clk_dsp`` edge it decides from those ports and from ``rst_dsp_n``,
+``scan_mode`` and ``scan_en`` whether each gate must pass the edge or stop
+it. It counts the edges that a gated clock passes where it must be closed and
+the edges that it misses where it must be open. A run counts only when the
+bench also ends it with ``BENCH PASS``, and a missing log, tally or netlist
+fails the check.
+
+The check runs five sets, one build each, given in the following table. The
+final netlists are those that the project's checks write from each level's
+final database.
+
+=================  ==============================  ==============================
+Set                Partition (all four copies)     Top
+=================  ==============================  ==============================
+``rtl``            RTL                             RTL
+``antenna_synth``  ``1_synth.v``                   RTL
+``antenna_final``  final netlist                   RTL
+``top_synth``      RTL                             ``1_synth.v``
+``top_final``      RTL                             final netlist
+=================  ==============================  ==============================
+
+``scripts/gate_check.py`` finds the gate cells (``sg13g2_slgcp_1``) of each
+netlist and writes the paths of their ``GCLK`` nets into the set's folder,
+where the monitor includes them. The flattened instance names keep the RTL's
+path (``u_gate1.u_gate``, ``feed[2].u_clock_gate.u_gate``), which gives each
+cell its carrier or antenna, and the script fails unless it finds exactly two
+gates in the partition and four in the top. In the RTL the monitor reads the
+partition's ``clk_dsp`` port and the carrier gates' outputs. Verilator 5.046
+builds each set as the scan shift check does, with the cells from their
+Liberty functions, the clock gate from ``scripts/clock_gate_cell.v``, and the
+SRAMs from the kit's functional models.
+
+Every run starts from zero state, so its first reset finds the reset
+synchroniser's output low already, and the enable registers are set only by
+the first edge in reset. The monitor therefore judges from the second edge of
+the first reset on. A reset pin that falls together with a clock edge acts
+from the next edge, as the Specification gives it, and a reset pulse that no
+edge sees (the scan-mode reset of ``reset_dsp``) still opens every gate for
+the next edge. No run raises ``scan_en``, so the check sees no gate in shift.
+A realignment between a start decision and its boundary (Specification,
+section 3.4) is not in the runs either, and the monitor would count the up to
+three edges that it allows as faults.
+
+``make check-gates-case`` builds the RTL set from a copy of the RTL in the
+build folder, in which ``tests/cases/gate_carrier1_open.sed`` ties the enable
+of carrier 1's gate high. It succeeds only when the check fails for the
+carrier 1 gate of every antenna, with edges in closed windows and none
+missing, and for no other gate.
+
+The check was run on the release 1.1 build (the flow build of run 9, with the
+final netlists written again from its databases). It passed in 7 min 15 s at
+four threads, views included, and again in 7 min 17 s at the default three,
+of which the two partition netlist builds take about 2.5 min each. Every run of every set ended with ``BENCH PASS``. The figures
+of each set are summed over the twelve gates and the eleven runs in the
+following table, and they are the same for all five sets.
+
+================================  ==============
+Figure                            Each set
+================================  ==============
+edges passed                      1,260,499
+edges that had to pass            1,260,499
+edges missed                      0
+edges that had to be stopped      30,897,945
+closed windows                    698
+edges passed in closed windows    0
+edges held open by a reset        11,028
+edges in shift                    0
+================================  ==============
+
+The failing case passed in 27 s: each carrier 1 gate passed between 24,986
+(antenna 3) and 122,996 (antenna 0) edges in its closed windows, no gate
+missed an edge, and the other eight gates passed. The check was also run on
+the RTL copies of the three gate survivors of the mutant draws (section 7).
+The inverted test enable at carrier 1 gave the same result as the case, the
+inverted test enable at antenna 1's carrier 0 passed 101,338 edges in closed
+windows, and the drain count bit stuck at 0 missed 1,728 edges of antenna 3,
+64 at each of 27 closings.
+
+9 Not covered yet
 =================
 
 The following cases are not covered by any run:
@@ -496,6 +665,8 @@ The following cases are not covered by any run:
 * Scan mode is entered only for the reset of ``reset_dsp``, with ``scan_en``
   low. Shift, the gate test enable and the chains are not simulated, and
   ``scan_out`` is not checked.
+* The clock gate check sees no gate in shift and no realignment between a
+  start decision and its boundary (section 8).
 * HB1 is tested at 11 taps only.
 * ``FRAMES_ACCEPTED`` and ``PAIRS_MUTED`` never reach bit 15, since both count
   at most a few events a period. The three drop counters pass it and wrap in

@@ -34,11 +34,11 @@ level_settings = eval "$$(make --no-print-directory -f flow/stages.mk BUILD_DIR=
 
 .PHONY: own-checks own-check-cases level-views check-scan check-scan-case
 .PHONY: check-four-state check-four-state-case check-tm2 check-tm2-case
-.PHONY: check-flat-timing check-flat-timing-case
+.PHONY: check-flat-timing check-flat-timing-case check-gates check-gates-case
 
-own-checks: check-scan check-four-state check-tm2 check-flat-timing
+own-checks: check-scan check-four-state check-tm2 check-flat-timing check-gates
 
-own-check-cases: check-scan-case check-four-state-case check-tm2-case check-flat-timing-case
+own-check-cases: check-scan-case check-four-state-case check-tm2-case check-flat-timing-case check-gates-case
 
 # The flow's outputs are only read here, so a missing one fails.
 $(ANTENNA_DB) $(TOP_DB) $(TOP_GDS):
@@ -220,6 +220,72 @@ check-four-state: $(RTL_CHECKS)/$(PARTITION)_rtl.v $(RTL_CHECKS)/$(TOP)_rtl.v \
 check-four-state-case: $(RTL_CHECKS)/$(PARTITION)_rtl.v $(RTL_CHECKS)/$(TOP)_rtl.v
 	$(call four_state,$(RTL_CHECKS)/case,$(RTL_CHECKS)/$(PARTITION)_rtl.v $(RTL_CHECKS)/$(TOP)_rtl.v,tests/cases/four_state_no_dsp_reset.env,FAILED)
 	grep -q "dac[0-3]_valid is x" $(RTL_CHECKS)/case/four_state.log
+
+# ---------------------------------------------------------------
+# Clock gates
+# ---------------------------------------------------------------
+# Every bench run with a monitor of the four antenna gates and the eight
+# carrier gates, on the RTL and on both netlists of each level, the other
+# level staying RTL. Netlist cells come from their Liberty functions, the
+# clock gate from clock_gate_cell.v and the SRAMs from the kit's models.
+GATE_DIR       = $(CHECK_DIR)/gates
+GATE_CELLS     = $(GATE_DIR)/cells/liberty_cells.v
+GATE_RUNS      = $(shell $(PYTHON_EXE) scripts/gate_check.py runs)
+GATE_SETS      = rtl antenna_synth antenna_final top_synth top_final
+ANTENNA_SYNTH  = $(BUILD_DIR)/$(PARTITION)/1_synth.v
+TOP_SYNTH      = $(BUILD_DIR)/$(TOP)/1_synth.v
+GATE_FLAGS     = --binary --timing -j $(CHECK_THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	-Wno-MODDUP -DFUNCTIONAL -O1 --top-module gate_check_tb -o sim
+
+gate_sources = $(shell $(PYTHON_EXE) scripts/gate_check.py files $(if $(1),--without $(1)))
+
+$(ANTENNA_SYNTH) $(TOP_SYNTH):
+	@echo "FAIL missing $@: the flow has not built it"; exit 1
+
+$(GATE_CELLS):
+	@mkdir -p $(@D)
+	$(YOSYS) -q -p "read_liberty -ignore_miss_func $(KIT_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib; \
+		write_verilog -noattr $@"
+
+# Paths, build and the runs of one set, in its own folder: the folder,
+# the design files, the netlists and the path options
+define gate_set
+	@mkdir -p $(1)
+	$(PYTHON_EXE) scripts/gate_check.py paths $(4) --output $(1)/gate_paths.svh > $(1)/paths.log 2>&1 \
+		|| { cat $(1)/paths.log; exit 1; }
+	$(CHECK_TIMEOUT) $(VERILATOR) $(GATE_FLAGS) -Mdir $(1)/obj -I$(1) scripts/clock_gate_cell.v $(SRAM_MODELS) \
+		$(2) $(3) tb/caracara_duc_tb.sv scripts/gate_check_tb.sv > $(1)/build.log 2>&1 \
+		|| { tail -20 $(1)/build.log; exit 1; }
+	echo $(GATE_RUNS) | tr ' ' '\n' | xargs -P $(CHECK_THREADS) -I RUN sh -c \
+		'$(CHECK_TIMEOUT) $(1)/obj/sim +test=RUN +period_ns=8.138 > $(1)/RUN.log 2>&1; true'
+endef
+
+check-gates: $(GATE_CELLS) $(ANTENNA_SYNTH) $(TOP_SYNTH) $(ANTENNA_CHECKS)/$(PARTITION).v $(TOP_CHECKS)/$(TOP).v
+	@rm -rf $(addprefix $(GATE_DIR)/,$(GATE_SETS)); echo "gate check started $$(date -u +%H:%M:%S)"
+	$(call gate_set,$(GATE_DIR)/rtl,$(call gate_sources),,)
+	$(call gate_set,$(GATE_DIR)/antenna_synth,$(call gate_sources,rtl/$(PARTITION).sv),$(GATE_CELLS) $(ANTENNA_SYNTH),--partition-netlist $(ANTENNA_SYNTH))
+	$(call gate_set,$(GATE_DIR)/antenna_final,$(call gate_sources,rtl/$(PARTITION).sv),$(GATE_CELLS) $(ANTENNA_CHECKS)/$(PARTITION).v,--partition-netlist $(ANTENNA_CHECKS)/$(PARTITION).v)
+	$(call gate_set,$(GATE_DIR)/top_synth,$(call gate_sources,rtl/$(TOP).sv),$(GATE_CELLS) $(TOP_SYNTH),--top-netlist $(TOP_SYNTH))
+	$(call gate_set,$(GATE_DIR)/top_final,$(call gate_sources,rtl/$(TOP).sv),$(GATE_CELLS) $(TOP_CHECKS)/$(TOP).v,--top-netlist $(TOP_CHECKS)/$(TOP).v)
+	$(PYTHON_EXE) scripts/gate_check.py verdict --dir $(GATE_DIR) --configurations "$(GATE_SETS)" \
+		--runs "$(GATE_RUNS)" > $(GATE_DIR)/verdict.log 2>&1; cat $(GATE_DIR)/verdict.log
+	@echo "gate check ended $$(date -u +%H:%M:%S)"
+	@grep -q "^GATE CHECK PASSED" $(GATE_DIR)/verdict.log
+
+# The RTL with the gate of carrier 1 held open must fail for that gate
+# in every antenna, and for no other gate.
+GATE_CASE = $(CHECK_DIR)/cases/gates
+
+check-gates-case:
+	@rm -rf $(GATE_CASE) && mkdir -p $(GATE_CASE)/rtl
+	sed -f tests/cases/gate_carrier1_open.sed rtl/$(PARTITION).sv > $(GATE_CASE)/rtl/$(PARTITION).sv
+	! cmp -s rtl/$(PARTITION).sv $(GATE_CASE)/rtl/$(PARTITION).sv
+	$(call gate_set,$(GATE_CASE)/rtl,$(call gate_sources,rtl/$(PARTITION).sv) $(GATE_CASE)/rtl/$(PARTITION).sv,,)
+	$(PYTHON_EXE) scripts/gate_check.py verdict --dir $(GATE_CASE) --configurations rtl \
+		--runs "$(GATE_RUNS)" > $(GATE_CASE)/verdict.log 2>&1; cat $(GATE_CASE)/verdict.log
+	grep -q "^GATE CHECK FAILED" $(GATE_CASE)/verdict.log
+	test "$$(grep -c '^FAIL antenna[0-3]\.carrier1 rtl: 0 edges missing, [1-9]' $(GATE_CASE)/verdict.log)" = 4
+	test "$$(grep -c '^FAIL' $(GATE_CASE)/verdict.log)" = 4
 
 # ---------------------------------------------------------------
 # Stricter antenna deck
