@@ -93,6 +93,10 @@ CTS_MAX_SLEW               = 0.16
 # loads beyond this reach (um) get buffers whatever the estimate.
 CTS_BAND_MACROS            = RM_IHPSG13_2P_512x32*
 CTS_FAR_REACH              = 200
+# Slower-clock nets with loads further than the reach (um) get a buffered
+# chain, a buffer every pitch.
+CTS_CHAIN_REACH            = 400
+CTS_CHAIN_PITCH            = 200
 
 # The leaves are balanced to the partition's own tree latency.
 CTS_INPUTS                 = $(BUILD_DIR)/duc_antenna/$(PARTITION_VIEWS)/duc_antenna_latency_slow.txt

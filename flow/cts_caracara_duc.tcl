@@ -38,18 +38,21 @@ proc claim_site {inst x y} {
     set master [$inst getMaster]
     set width  [$master getWidth]
     set height [$master getHeight]
+    # A point near a row's end, as in a channel, takes the row's last sites.
     set rows {}
     foreach row [$::block getRows] {
         if {[string match band_* [$row getName]]} continue
         set box [$row getBBox]
-        if {$x < [$box xMin] || $x + $width > [$box xMax]} continue
-        lappend rows [list [expr {abs([$box yMin] - $y)}] $row]
+        if {[$box xMax] - [$box xMin] < $width} continue
+        set rx [expr {max([$box xMin], min($x, [$box xMax] - $width))}]
+        if {abs($rx - $x) > 20 * $height} continue
+        lappend rows [list [expr {abs([$box yMin] - $y) + abs($rx - $x)}] $row $rx]
     }
     foreach entry [lrange [lsort -integer -index 0 $rows] 0 5] {
-        set row [lindex $entry 1]
+        lassign $entry distance row rx
         set box [$row getBBox]
         set site [[$row getSite] getWidth]
-        set cx [expr {[$box xMin] + (($x - [$box xMin]) / $site) * $site}]
+        set cx [expr {[$box xMin] + (($rx - [$box xMin]) / $site) * $site}]
         set cy [$box yMin]
         for {set step 0} {$step < 100 && $cx + $width <= [$box xMax]} {incr step} {
             set free 1
@@ -70,6 +73,8 @@ proc claim_site {inst x y} {
             }
         }
     }
+    utl::warn FLW 56 [format "%s found no free sites near (%.1f, %.1f) and is left to legalization" \
+        [$inst getName] [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
 }
@@ -139,6 +144,126 @@ proc loads_of {net {except {}}} {
         lappend loads $iterm
     }
     return $loads
+}
+
+# ---------------------------------------------------------------
+# Free paths
+# ---------------------------------------------------------------
+# A chain of clock buffers needs free sites near each of its points, so
+# it follows a path on a grid of cells that lie in a row and clear of the
+# macros, partitions and blockages by a margin. Fixed cells are left
+# out, since a buffer takes the next free sites beside them.
+set path_step 20.0
+set path_margin 4.0
+set ::row_spans [dict create]
+foreach row [$block getRows] {
+    if {[string match band_* [$row getName]]} continue
+    set box [$row getBBox]
+    set key [expr {int(floor([um_of [$box yMin]] / $path_step))}]
+    dict lappend ::row_spans $key [list [um_of [$box xMin]] [um_of [$box xMax]]]
+}
+
+proc blocked_cells {} {
+    global path_step path_margin
+    set blocked [dict create]
+    foreach taken $::claimed {
+        lassign $taken low high bottom top
+        if {[um_of [expr {$high - $low}]] < $path_step && [um_of [expr {$top - $bottom}]] < $path_step} continue
+        set x0 [expr {int(floor(([um_of $low] - $path_margin) / $path_step - 0.5))}]
+        set x1 [expr {int(ceil(([um_of $high] + $path_margin) / $path_step - 0.5))}]
+        set y0 [expr {int(floor(([um_of $bottom] - $path_margin) / $path_step - 0.5))}]
+        set y1 [expr {int(ceil(([um_of $top] + $path_margin) / $path_step - 0.5))}]
+        for {set gx $x0} {$gx <= $x1} {incr gx} {
+            set x [expr {($gx + 0.5) * $path_step}]
+            if {$x < [um_of $low] - $path_margin || $x > [um_of $high] + $path_margin} continue
+            for {set gy $y0} {$gy <= $y1} {incr gy} {
+                set y [expr {($gy + 0.5) * $path_step}]
+                if {$y < [um_of $bottom] - $path_margin || $y > [um_of $top] + $path_margin} continue
+                dict set blocked $gx,$gy 1
+            }
+        }
+    }
+    return $blocked
+}
+
+proc cell_free {gx gy} {
+    global path_step
+    if {[dict exists $::blocked $gx,$gy]} { return 0 }
+    set x [expr {($gx + 0.5) * $path_step}]
+    if {![dict exists $::row_spans $gy]} { return 0 }
+    foreach span [dict get $::row_spans $gy] {
+        if {$x >= [lindex $span 0] && $x <= [lindex $span 1]} { return 1 }
+    }
+    return 0
+}
+
+# Shortest path over free grid cells, as corners in um; the end cells
+# may be blocked, since a pin lies on the die's edge.
+proc free_path {from to} {
+    global path_step
+    lassign $from fx fy
+    lassign $to tx ty
+    set ::blocked [blocked_cells]
+    set start [list [expr {int($fx / $path_step)}] [expr {int($fy / $path_step)}]]
+    set goal  [list [expr {int($tx / $path_step)}] [expr {int($ty / $path_step)}]]
+    set parent [dict create $start {}]
+    set frontier [list $start]
+    set found 0
+    while {[llength $frontier] && !$found} {
+        set next {}
+        foreach cell $frontier {
+            lassign $cell gx gy
+            foreach {dx dy} {1 0 -1 0 0 1 0 -1} {
+                set neighbour [list [expr {$gx + $dx}] [expr {$gy + $dy}]]
+                if {[dict exists $parent $neighbour]} continue
+                if {$neighbour ne $goal && ![cell_free {*}$neighbour]} continue
+                dict set parent $neighbour $cell
+                if {$neighbour eq $goal} { set found 1; break }
+                lappend next $neighbour
+            }
+            if {$found} break
+        }
+        set frontier $next
+    }
+    if {!$found} { return {} }
+    set cells [list $goal]
+    while {[dict get $parent [lindex $cells 0]] ne {}} {
+        set cells [linsert $cells 0 [dict get $parent [lindex $cells 0]]]
+    }
+    set corners [list $from]
+    for {set i 1} {$i < [llength $cells] - 1} {incr i} {
+        lassign [lindex $cells [expr {$i - 1}]] ax ay
+        lassign [lindex $cells $i] bx by
+        lassign [lindex $cells [expr {$i + 1}]] cx cy
+        if {($bx - $ax) != ($cx - $bx) || ($by - $ay) != ($cy - $by)} {
+            lappend corners [list [expr {($bx + 0.5) * $path_step}] [expr {($by + 0.5) * $path_step}]]
+        }
+    }
+    lappend corners $to
+    return $corners
+}
+
+proc path_length {corners} {
+    set length 0.0
+    foreach a [lrange $corners 0 end-1] b [lrange $corners 1 end] {
+        set length [expr {$length + abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+    }
+    return $length
+}
+
+# A buffered chain from a driver's net to loads at a point, along a free
+# path, with a buffer every chain pitch and the last one at the point.
+proc chain_to {source loads from to name} {
+    set corners [free_path $from $to]
+    if {![llength $corners]} {
+        utl::warn FLW 53 [format "no free path for %s from (%.0f, %.0f) to (%.0f, %.0f); straight chain" \
+            $name {*}$from {*}$to]
+        set corners [list $from [list [lindex $to 0] [lindex $from 1]] $to]
+    }
+    set length [path_length $corners]
+    set count [expr {max(1, int(ceil($length / $::env(CTS_CHAIN_PITCH))))}]
+    utl::info FLW 54 [format "%s: %d buffers over %.0f um to (%.0f, %.0f)" $name $count $length {*}$to]
+    return [buffer_chain $source $loads [points_along $corners $count] $::trunk_cell $name]
 }
 
 # ---------------------------------------------------------------
@@ -432,12 +557,68 @@ foreach route $routes {
 }
 
 # ---------------------------------------------------------------
+# clk_fh trunks
+# ---------------------------------------------------------------
+# clk_fh's registers stand in the band between the frame-buffer rows and
+# in a group under the lower row. One tree over both ran leaf nets from
+# the band round the lower row through the 40 um gap between the frame
+# buffers (0.205 ns at slow, run 9). The band's sinks hang on taps of a
+# clk_fh trunk along the band, as clk_dsp's do, and the others on a
+# chain of their own from the pin.
+set fh_pin [$block findBTerm clk_fh]
+set fh_net [$fh_pin getNet]
+lassign [centre_of [$fh_pin getBBox]] fh_x fh_y
+set fh_x [expr {$fh_x - $::env(CTS_CLUSTER_DIAMETER)}]
+set fh_band [band_route $fh_x $fh_y]
+set band_candidates {}
+set index 0
+foreach point $fh_band {
+    lappend band_candidates [list $index {*}$point]
+    incr index
+}
+set fh_band_sinks {}
+set fh_other_sinks {}
+foreach iterm [loads_of $fh_net] {
+    lassign [sink_point $iterm] x y
+    if {[llength $fh_band] && $y > $band_low - 2.0 && $y < $band_high + 2.0} {
+        lappend fh_band_sinks $iterm
+    } else {
+        lappend fh_other_sinks $iterm
+    }
+}
+set fh_leaf_nets {}
+if {[llength $fh_band_sinks]} {
+    set groups [assign_sinks $fh_band_sinks $band_candidates]
+    set band_far [tcl::mathfunc::max {*}[dict keys $groups]]
+    set band_nets [band_trunk $fh_net $band_far $fh_band clk_fh_band]
+    dict for {index sinks} $groups {
+        lassign [lindex $fh_band $index] x y
+        lappend fh_leaf_nets [add_tap [lindex $band_nets $index] $sinks [list $x [expr {$y + $row_height}]] \
+            clk_fh_band_tap_$index]
+    }
+    utl::info FLW 52 [format "clk_fh band trunk: %d buffers, %d sinks on taps %s" [expr {$band_far + 1}] \
+        [llength $fh_band_sinks] [lsort -integer [dict keys $groups]]]
+}
+if {[llength $fh_other_sinks]} {
+    set sx 0.0
+    set sy 0.0
+    foreach iterm $fh_other_sinks {
+        lassign [sink_point $iterm] x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+    }
+    set centre [list [expr {$sx / [llength $fh_other_sinks]}] [expr {$sy / [llength $fh_other_sinks]}]]
+    lappend fh_leaf_nets [chain_to $fh_net $fh_other_sinks [list $fh_x $fh_y] $centre clk_fh_chain]
+    utl::info FLW 52 [format "clk_fh chain to %d sinks at (%.0f, %.0f)" [llength $fh_other_sinks] {*}$centre]
+}
+
+# ---------------------------------------------------------------
 # Leaf trees
 # ---------------------------------------------------------------
-# Only the tap nets and the slower clocks get trees, so the trunks
-# above stay as drawn.
-set tree_nets [concat [lmap net $leaf_nets {$net getName}] \
-    [lmap name {clk_fh clk_ring} {[[$block findBTerm $name] getNet] getName}]]
+# Only the tap nets, clk_fh's taps and clk_ring get trees, so the
+# trunks above stay as drawn.
+set tree_nets [concat [lmap net [concat $leaf_nets $fh_leaf_nets] {$net getName}] \
+    [[[$block findBTerm clk_ring] getNet] getName]]
 clock_tree_synthesis -sink_clustering_enable \
     -clk_nets                     $tree_nets \
     -sink_clustering_size         $::env(CTS_CLUSTER_SIZE) \
@@ -447,6 +628,77 @@ clock_tree_synthesis -sink_clustering_enable \
     -root_buf                     $::env(CTS_ROOT_BUFFER) \
     -apply_ndr none \
     -repair_clock_nets
+detailed_placement
+
+# ---------------------------------------------------------------
+# Long branches of the slower clocks
+# ---------------------------------------------------------------
+# The tree builder joins clk_ring's registers below the frame buffers to
+# the partitions' pins across the die with single nets: on run 9 one ran
+# 1.3 mm from the channel between partitions 1 and 2, mostly on Metal1
+# and Metal2, to a buffer in the strip (0.222 ns at slow). Every net of
+# the slower trees with loads beyond the chain reach gets a buffered
+# chain along a free path to each group of them.
+proc clock_nets_from {net} {
+    set nets {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue current]
+        lappend nets $current
+        foreach iterm [$current getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set output [[$iterm getInst] findITerm X]
+            if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+        }
+    }
+    return $nets
+}
+
+set chain_reach $::env(CTS_CHAIN_REACH)
+set chained 0
+foreach name {clk_fh clk_ring} {
+    foreach net [clock_nets_from [[$block findBTerm $name] getNet]] {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver ne ""} {
+            set from [centre_of [[$driver getInst] getBBox]]
+        } else {
+            set from [centre_of [[lindex [$net getBTerms] 0] getBBox]]
+        }
+        set far {}
+        foreach iterm [loads_of $net] {
+            lassign [sink_point $iterm] x y
+            if {abs($x - [lindex $from 0]) + abs($y - [lindex $from 1]) > $chain_reach} { lappend far [list $iterm $x $y] }
+        }
+
+        # Far loads in groups of those within half the reach of the first
+        set index 0
+        while {[llength $far]} {
+            lassign [lindex $far 0] first x0 y0
+            set group {}
+            set rest {}
+            foreach entry $far {
+                lassign $entry iterm x y
+                if {abs($x - $x0) + abs($y - $y0) <= $chain_reach / 2.0} { lappend group $entry } else { lappend rest $entry }
+            }
+            set far $rest
+            set sx 0.0
+            set sy 0.0
+            foreach entry $group {
+                set sx [expr {$sx + [lindex $entry 1]}]
+                set sy [expr {$sy + [lindex $entry 2]}]
+            }
+            set centre [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
+            set loads [lmap entry $group {lindex $entry 0}]
+            chain_to $net $loads $from $centre [$net getName]_chain$index
+            incr index
+            incr chained
+        }
+    }
+}
+utl::info FLW 55 "slower clocks: $chained chains"
 detailed_placement
 
 # ---------------------------------------------------------------
@@ -673,7 +925,7 @@ proc mean_arrival {pins} {
 }
 
 # Register clock pins below a net, through buffers and inverters
-proc leaf_pins {net} {
+proc leaf_pins {net {macros 0}} {
     set pins {}
     set nets [list $net]
     while {[llength $nets]} {
@@ -685,7 +937,7 @@ proc leaf_pins {net} {
             if {$output eq "NULL"} { set output [$inst findITerm Y] }
             if {$output ne "NULL" && [$output getNet] ne "NULL" && ![[$inst getMaster] isSequential]} {
                 lappend nets [$output getNet]
-            } elseif {![[$inst getMaster] isBlock]} {
+            } elseif {$macros || ![[$inst getMaster] isBlock]} {
                 lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
             }
         }
@@ -729,5 +981,91 @@ foreach net $leaf_nets {
         incr added
     }
     utl::info FLW 43 [format "%s: %d delay cells, mean %.3f ns against %.3f" $name $added [mean_arrival $pins] $target]
+}
+
+# clk_fh's taps and chain, balanced to the latest of them
+set fh_means {}
+foreach net $fh_leaf_nets { lappend fh_means [mean_arrival [leaf_pins $net 1]] }
+set fh_target [tcl::mathfunc::max {*}$fh_means]
+foreach net $fh_leaf_nets {
+    set name [$net getName]
+    set pins [leaf_pins $net 1]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    lassign [centre_of [$driver getBBox]] x y
+    set added 0
+    for {set step 0} {$step < 20} {incr step} {
+        set short [expr {$fh_target - [mean_arrival $pins]}]
+        if {$short < 0.06} break
+        set cell [expr {$short > 0.8 ? $delay_cell : $fine_cell}]
+        insert_buffer -buffer_cell $cell -load_pins [get_pins [$driver getName]/A] -location [list $x $y] \
+            -buffer_name ${name}_delay_$step -net_name ${name}_delay_${step}_net
+        estimate_parasitics -placement
+        incr added
+    }
+    utl::info FLW 43 [format "%s: %d delay cells, mean %.3f ns against %.3f" $name $added [mean_arrival $pins] $fh_target]
+}
+
+# clk_ring's registers, balanced to the partitions' ring registers
+# The tree builder balanced its register tree to the partitions' pins
+# before the chains lengthened their branches, and a register branch
+# knows nothing of the partitions' own tree: in run 10a the top's ring
+# registers came 0.6 ns before the partitions' at the fast corner.
+# Each branch that reaches registers and no partition gets delay cells
+# ahead of its driver up to the partitions' mean register arrival.
+set channel [open $::env(BUILD_DIR)/duc_antenna/$::env(PARTITION_VIEWS)/duc_antenna_latency_slow.txt]
+set ring_inner ""
+foreach line [split [read $channel] \n] {
+    if {[lindex $line 0] eq "clk_ring"} { set ring_inner [lindex $line 3] }
+}
+close $channel
+if {$ring_inner eq ""} { utl::error FLW 57 "the partition's latency report gives no clk_ring line" }
+set ring_ports [lmap partition $partitions {get_pins [$partition getName]/clk_ring}]
+set ring_target [expr {[mean_arrival $ring_ports] + $ring_inner}]
+
+proc partitions_below {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] eq "duc_antenna"} { return 1 }
+        set output [$inst findITerm X]
+        if {$output ne "NULL" && [$output getNet] ne "NULL" && [partitions_below [$output getNet]]} { return 1 }
+    }
+    return 0
+}
+
+set branches {}
+set queue [list [[$block findBTerm clk_ring] getNet]]
+while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set output [$inst findITerm X]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        if {[partitions_below [$output getNet]]} {
+            lappend queue [$output getNet]
+        } elseif {[llength [leaf_pins [$output getNet]]]} {
+            lappend branches $inst
+        }
+    }
+}
+foreach driver $branches {
+    set name [$driver getName]
+    set pins [leaf_pins [[$driver findITerm X] getNet]]
+    lassign [centre_of [$driver getBBox]] x y
+    set added 0
+    for {set step 0} {$step < 20} {incr step} {
+        set short [expr {$ring_target - [mean_arrival $pins]}]
+        if {$short < 0.06} break
+        set cell [expr {$short > 0.8 ? $delay_cell : $fine_cell}]
+        insert_buffer -buffer_cell $cell -load_pins [get_pins $name/A] -location [list $x $y] \
+            -buffer_name clk_ring_${name}_delay_$step -net_name clk_ring_${name}_delay_${step}_net
+        estimate_parasitics -placement
+        incr added
+    }
+    utl::info FLW 43 [format "clk_ring branch %s: %d registers, %d delay cells, mean %.3f ns against %.3f" $name \
+        [llength $pins] $added [mean_arrival $pins] $ring_target]
 }
 detailed_placement
