@@ -110,12 +110,24 @@ signoff-antenna: antenna-gds antenna-abstract
 signoff-top: top-gds top-final
 	$(SIGNOFF_RUN) signoff/caracara_duc.toml --out $(SIGNOFF_DIR)/top $(SIGNOFF_FLAGS)
 
+# The release bars of both levels, each in a run of its own; nothing
+# may be open there.
+.PHONY: signoff-release signoff-release-antenna signoff-release-top
+signoff-release: signoff-release-antenna signoff-release-top
+
+signoff-release-antenna: antenna-gds antenna-abstract
+	$(SIGNOFF_RUN) signoff/duc_antenna.toml --out $(SIGNOFF_DIR)/antenna-release --release
+
+signoff-release-top: top-gds top-final
+	$(SIGNOFF_RUN) signoff/caracara_duc.toml --out $(SIGNOFF_DIR)/top-release --release
+
 # Every part runs to its end whatever failed before it, and the target
 # fails at the end with the list of what failed.
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_PARTS  = signoff-antenna signoff-top clock-report clock-report-case \
                  check-floorplan check-floorplan-case check-floorplan-top-case \
-                 views check-views check-views-case own-checks own-check-cases
+                 views check-views check-views-case own-checks own-check-cases \
+                 signoff-release-antenna signoff-release-top
 
 signoff:
 	@failed=""; \

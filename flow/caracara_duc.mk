@@ -113,3 +113,9 @@ ROUTE_HOLD_MARGIN          = 0.15
 # global-route estimate that was repaired with 20% (run 7).
 ROUTE_SLEW_MARGIN          = 35
 ROUTE_CAP_MARGIN           = 40
+# The checker leaves out the frame buffers' own metal behind each input,
+# and each pin's own metal on the routed nets, so the frame buffers'
+# inputs get a diode before global routing, and any pin within 5% of the
+# antenna limit one after detailed routing.
+ROUTE_MACRO_DIODE          = sg13g2_antennanp A
+ROUTE_ANTENNA_MARGIN       = 5

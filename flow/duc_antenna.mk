@@ -84,3 +84,6 @@ ROUTE_SETUP_MARGIN         = 0.0
 ROUTE_HOLD_MARGIN          = 0.15
 ROUTE_SLEW_MARGIN          = 20
 ROUTE_CAP_MARGIN           = 40
+# The checker leaves out the SRAMs' own metal behind each input, so
+# their inputs get a diode before global routing.
+ROUTE_MACRO_DIODE          = sg13g2_antennanp A

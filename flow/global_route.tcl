@@ -31,6 +31,53 @@ if {[file exists $level_script]} {
     source $level_script
 }
 
+# Diodes at macro inputs
+# The antenna checker leaves out the metal that a macro's LEF gives inside
+# each input (a ratio of up to 82 on the kit SRAMs' address pins), so a net
+# it passes can break the rule in the GDS. Each such input that logic
+# drives gets a diode just outside the macro edge nearest its pin, even
+# where its net has one at another macro.
+if {[info exists ::env(ROUTE_MACRO_DIODE)] && $::env(ROUTE_MACRO_DIODE) ne ""} {
+    lassign $::env(ROUTE_MACRO_DIODE) diode_name diode_pin
+    set macro_diode [[ord::get_db] findMaster $diode_name]
+    set tie_cells   [list [lindex $tie_high_cell 0] [lindex $tie_low_cell 0]]
+    set macro_diodes 0
+    foreach macro [[ord::get_db_block] getInsts] {
+        if {![[$macro getMaster] isBlock]} continue
+        set box [$macro getBBox]
+        foreach iterm [$macro getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            if {![[$iterm getMTerm] hasDefaultAntennaModel]} continue
+            set tied 0
+            foreach other [$net getITerms] {
+                if {[[[$other getInst] getMaster] getName] in $tie_cells} { set tied 1 }
+            }
+            if {$tied} continue
+
+            set pin [$iterm getBBox]
+            set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+            set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+            set edges [list [expr {$y - [$box yMin]}] bottom [expr {[$box yMax] - $y}] top \
+                [expr {$x - [$box xMin]}] left [expr {[$box xMax] - $x}] right]
+            switch [lindex [lsort -stride 2 -integer $edges] 1] {
+                bottom { set y [expr {[$box yMin] - [$macro_diode getHeight]}] }
+                top    { set y [$box yMax] }
+                left   { set x [expr {[$box xMin] - [$macro_diode getWidth]}] }
+                right  { set x [$box xMax] }
+            }
+            set inst [odb::dbInst_create [ord::get_db_block] $macro_diode macro_diode_$macro_diodes]
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            [$inst findITerm $diode_pin] connect $net
+            incr macro_diodes
+        }
+    }
+    utl::info FLW 51 "$macro_diodes diodes at macro inputs"
+    detailed_placement
+    global_connect
+}
+
 # Routing and its congestion
 file mkdir $out/reports
 global_route -congestion_iterations 50 -congestion_report_file $out/reports/congestion.rpt -verbose

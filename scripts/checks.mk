@@ -291,19 +291,35 @@ check-gates-case:
 # Stricter antenna deck
 # ---------------------------------------------------------------
 # The partition abstracts carry no antenna figures, and the kit's deck
-# counts a driver that only a higher metal joins, so the diodes at the
-# partitions' edges are checked once on the top's GDS with a copy of the
-# kit's deck that counts only a diode. The copy is made at run time.
+# counts a driver that only a higher metal joins, so both levels' GDS are
+# checked with a copy of the kit's deck in which only diffusion already
+# joined at a layer protects it. The copy is made at run time.
+# Markers are counted by the cell that holds the whole net: the level's
+# own wires, a partition's, or inside a kit SRAM. A net from a level's
+# wires to an SRAM's input belongs to that level.
 ANTENNA_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_DIR   = $(CHECK_DIR)/antenna_strict
+ANTENNA_GDS  ?= $(BUILD_DIR)/$(PARTITION)/$(FINAL_STAGE).gds
+
+$(ANTENNA_GDS):
+	@echo "FAIL missing $@: the flow has not built it"; exit 1
 
 .PHONY: antenna-strict
-antenna-strict: $(TOP_GDS)
+antenna-strict: $(TOP_GDS) $(ANTENNA_GDS) scripts/antenna_strict.py
 	@mkdir -p $(ANTENNA_DIR)
 	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
 		-e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_DIR)/strict.drc
-	$(CHECK_TIMEOUT) $(KLAYOUT) -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $(TOP_GDS)) -rd topcell=$(TOP) \
-		-rd report=$(abspath $(ANTENNA_DIR))/antenna.lyrdb > $(ANTENNA_DIR)/antenna.log 2>&1
-	$(PYTHON_EXE) -c "import re,sys; t=open('$(ANTENNA_DIR)/antenna.lyrdb').read(); \
-		r=[float(x) for x in re.findall(r'ratio[^0-9]*([0-9.]+)', t)]; \
-		print('antenna-strict: %d markers, worst ratio %s' % (t.count('<item>'), max(r) if r else 'none'))"
+	@status=0; \
+	for level in $(PARTITION):$(abspath $(ANTENNA_GDS)) $(TOP):$(abspath $(TOP_GDS)); do \
+		name=$${level%%:*}; gds=$${level#*:}; mkdir -p $(ANTENNA_DIR)/$$name; \
+		$(CHECK_TIMEOUT) $(KLAYOUT) -b -r $(ANTENNA_DIR)/strict.drc -rd input=$$gds -rd topcell=$$name \
+			-rd threads=$(CHECK_THREADS) -rd report=$(abspath $(ANTENNA_DIR))/$$name/antenna.lyrdb \
+			> $(ANTENNA_DIR)/$$name/antenna.log 2>&1 || { tail -20 $(ANTENNA_DIR)/$$name/antenna.log; status=1; continue; }; \
+		$(PYTHON_EXE) scripts/antenna_strict.py $(ANTENNA_DIR)/$$name/antenna.lyrdb $$name || status=1; \
+	done; exit $$status
+
+# A report with one marker whose sum is 225.4 must fail.
+.PHONY: antenna-strict-case
+antenna-strict-case:
+	! $(PYTHON_EXE) scripts/antenna_strict.py tests/cases/antenna_strict_over.lyrdb $(TOP)
+	$(PYTHON_EXE) scripts/antenna_strict.py tests/cases/antenna_strict_over.lyrdb $(TOP) 2>&1 | grep -q "^FAIL .* over 220"

@@ -143,8 +143,9 @@ and the target fails at the end with the list of failed parts:
 | `check-floorplan` | outline, partitions, channels and strips, pins by edge, the port-buffer band, scan chains |
 | `views` | hand-off views of both levels in `build/views/LEVEL/` (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC of each mode) with `build/views/manifest.csv` |
 | `check-views` | the top's Liberty view read back against its layout for every port budget at slow and fast, within 50 ps |
-| `own-checks` | scan shift through every chain, four-state simulation of the outputs after reset, TopMetal2 wide-line spacing, flat timing across the hierarchy |
-| `antenna-strict` | the kit's antenna deck counting only diodes, on the top's GDS (run once a release) |
+| `own-checks` | scan shift through every chain, four-state simulation of the outputs after reset, TopMetal2 wide-line spacing, flat timing across the hierarchy, and the clock-gate check: every bench run with a monitor of the four antenna gates and eight carrier gates, on the RTL and on both netlists of each level |
+| `signoff-release-antenna`, `signoff-release-top` | `signoff run --release` on each level, in folders of their own |
+| `antenna-strict` | the kit's antenna deck with only diffusion already joined counted as protection, on both levels' GDS, markers counted by owner; fails on a sum over 220 (run once a release, outside `make signoff`) |
 | `integration-figures` | the generated tables of the integration notes from a routed build |
 
 Each check has a case that must fail (`*-case` targets). The release run
