@@ -101,25 +101,30 @@ judged over every ``clk_dsp`` flop of the top and the partitions.
    :start-after: .. part clocks
    :end-before: .. end of part
 
-In run 9 (``e824620``) the skew over every ``clk_dsp`` flop is 0.604 ns at the
-slow corner and 0.262 ns at the fast one, within the specification's 0.8 ns.
-The project's clock-tree report (``make clock-report``), on the flow's own
-extraction and with the partitions' extracted views of section 9, gives an
-insertion delay of 4.431 ns against its limit of 5.1 ns, partition clock ports
-within 0.040 ns of each other and 94.9% of the 12,503 ``clk_dsp`` flops behind
-a clock gate. Every pin of the ``clk_dsp`` tree meets the clock-path slew
-limit of 0.200 ns at slow and 150 ps at typical. It misses that limit at five
-buffer inputs of the slower clocks: three of ``clk_fh`` (up to 0.205 ns at
-slow, 0.174 ns at typical), on a net that crosses the lower row of frame
-buffers, and two of ``clk_ring`` (up to 0.222 ns and 0.186 ns), which that
-clock reaches over 1.3 mm from the channel between partitions 1 and 2. Their
-register clock pins meet the limit. ``clk_fh`` and ``clk_ring`` have no
-insertion or skew target.
+In run 11 (``646b258``) the skew over every ``clk_dsp`` flop is 0.589 ns at
+the slow corner and 0.257 ns at the fast one (0.256 ns in the clock-tree
+report), within the specification's 0.8 ns. The project's clock-tree report
+(``make clock-report``), on the flow's own extraction and with the partitions'
+extracted views of section 9, gives an insertion delay of 4.447 ns against its
+limit of 5.1 ns, partition clock ports within 0.038 ns of each other and 94.9%
+of the 12,503 ``clk_dsp`` flops behind a clock gate. Every pin of every tree
+of both levels, ``clk_fh`` and ``clk_ring`` included, meets the clock-path
+slew limit of 0.200 ns at slow and 150 ps at typical. The worst pins of the
+top are buffer inputs, at 0.161 ns (``clk_dsp``), 0.154 ns (``clk_fh``) and
+0.081 ns (``clk_ring``) at slow, and 0.107, 0.103 and 0.060 ns at typical. The
+worst pin of the partition is a ``clk_ring`` buffer input, at 0.106 ns at slow
+and 0.077 ns at typical. ``clk_fh`` and ``clk_ring`` have no insertion or skew
+target.
 
 The registers between the two rows of frame buffers are clocked from band
 trunks: each ``clk_dsp`` branch with registers there runs from beside its
 gate up past the east end of the rows and west along the middle of the band,
 with taps every 250 um, so that no leaf net crosses a row of frame buffers.
+``clk_fh`` has a band trunk of its own from beside its pin, and its registers
+under the lower row hang on a separate chain. Every net of the ``clk_fh`` and
+``clk_ring`` trees with loads more than 400 um away is buffered every 200 um,
+and ``clk_ring``'s top registers are balanced to the partitions' ring
+registers, about 4.6 ns after the pin at slow.
 
 In shift mode the three clock pins run at 25 MHz (section 6).
 
@@ -198,7 +203,7 @@ refused with the done bit clear and must be sent again.
 ======
 
 Every flop is on a scan chain of its own clock domain, and no chain mixes
-clocks. The chains of run 9 (``e824620``), as traced in the final databases by
+clocks. The chains of run 11 (``646b258``), as traced in the final databases by
 the project's scan check, are given in the following table.
 
 ==================  ==========  ========  ======================================
@@ -223,15 +228,15 @@ the project's scan check, are given in the following table.
    ``scan_out`` launched on the rising edge of the chain's clock, within the
    shift-mode budget of section 3.
 
-``scan_mode`` and ``scan_en`` must be low in functional operation. In run 9
+``scan_mode`` and ``scan_en`` must be low in functional operation. In run 11
 the scan shift simulation passed its pattern through the five chains of
 the partition's final netlist and through all 24 chains of the top's.
 
 7 Power
 =======
 
-The power of each level was taken by the sign-off command of run 9
-(``e824620``) on its final netlist with extracted parasitics, at the typical
+The power of each level was taken by the sign-off command of run 11
+(``646b258``) on its final netlist with extracted parasitics, at the typical
 corner, from the activity of the ``workload`` run between 26,751 and
 89,251 ns, with all eight carriers running. The top counts each partition at
 its own run's figure. The results are given in the following table (mW).
@@ -239,8 +244,8 @@ its own run's figure. The results are given in the following table (mW).
 =====================  =========  ===========  ==========  =============  ========
 Level                  Total      Clock tree   Registers   Combinational  Macros
 =====================  =========  ===========  ==========  =============  ========
-duc_antenna            53.9       18.2         20.0        15.2           0.5
-caracara_duc           241.1      13.3         6.4         1.0            220.4
+duc_antenna            53.9       18.2         20.0        15.3           0.5
+caracara_duc           241.4      13.5         6.4         1.1            220.4
 =====================  =========  ===========  ==========  =============  ========
 
 The top's macros are the four partitions (215.6 mW together) and the four
@@ -253,7 +258,7 @@ models.
 The static IR drop limit of 3% is shared out between the levels, since their
 drops add: 1.5% for the partition and 1.5% for the top, each measured from the
 level's own supply pins. The chip's own drop up to the TopMetal2 straps is
-outside this share. The drops of run 9 (``e824620``), from the sign-off
+outside this share. The drops of run 11 (``646b258``), from the sign-off
 command at the workload's power at the typical corner (1.2 V), are given in
 the following table.
 
@@ -261,7 +266,7 @@ the following table.
 Level          Limit       Drop        Drop (mV)
 =============  ==========  ==========  ==========
 duc_antenna    1.5%        0.14%       1.6
-caracara_duc   1.5%        0.24%       2.9
+caracara_duc   1.5%        0.26%       3.2
 =============  ==========  ==========  ==========
 
 9 Hand-off views
@@ -270,7 +275,10 @@ caracara_duc   1.5%        0.24%       2.9
 The views of both levels are written from the final databases by ``make
 views`` into ``build/views``, one folder a level. A manifest
 (``build/views/manifest.csv``) gives each view's level, corner or mode, the
-commit of the scripts that wrote it and its size. The views are listed in the
+commit of the scripts that wrote it and its size. In run 11 the manifest
+gives the commit as ``646b258-dirty``, because the run had already rewritten
+two generated files in its clone, the sign-off record and the figures of these
+notes. The scripts are those of ``646b258``. The views are listed in the
 following table.
 
 =========  ===================================================  ===============
@@ -301,8 +309,8 @@ The models are written from the extraction as read back from SPEF, because
 extraction inside the same OpenROAD session leaves the timer without any wire.
 The flow's partition abstract reads the partition's final SPEF in the same
 way, so the top's flow and the figures of sections 2 and 3 time the partitions
-with their wires. In run 9 the DAC data is valid 5.767 ns after the
-``clk_dsp`` pin edge at the slow corner in section 2, and 5.766 ns in the
+with their wires. In run 11 the DAC data is valid 5.634 ns after the
+``clk_dsp`` pin edge at the slow corner in section 2, and also 5.634 ns in the
 read-back's timing of the layout.
 
 The timer writes the models without the SDC's 5% derates. The chip's
@@ -310,10 +318,10 @@ derate on cell delays covers the delay arcs of a model, but never its setup
 and hold constraints, which hold the level's capture clock and the path
 inside. ``make views`` therefore times each level's paths from every input
 with and without the derates and moves each constraint by the difference,
-in run 7 up to 0.301 ns at the top's slow corner and 0.178 ns at the
+in run 11 up to 0.435 ns at the top's slow corner and 0.178 ns at the
 partition's. The
 delay arcs are left without derate. The views are meant to be timed with the
-chip's 5% OCV on cell and net delays, under which the top's view of run 7
+chip's 5% OCV on cell and net delays, under which the top's view of run 11
 matches its layout within 28 ps. The top's paths into a partition carry the
 partition's derate through its view.
 
@@ -327,27 +335,25 @@ the view differs by more than 50 ps, the agreement that the flow's final
 timing keeps with sign-off's, since a larger error of the view would be the
 largest left at integration. The check fails on the slow view read back at
 the fast corner, as a view written with several corners loaded would be. The
-differences on the final databases of run 7, view minus layout at the worst
+differences on the final databases of run 11, view minus layout at the worst
 port of each budget, are given in the following table (ns).
 
 ==============  ===  ==========  ==========  ==========  ==========
 Budget          Dir  Setup slow  Setup fast  Hold slow   Hold fast
 ==============  ===  ==========  ==========  ==========  ==========
-``fh_*``        in   +0.008      +0.017      -0.004      +0.016
+``fh_*``        in   +0.006      +0.003      -0.007      -0.001
 frame_strobe    in   -0.002      +0.002      -0.012      -0.002
-``ring_*``      in   +0.023      +0.021      +0.015      +0.020
-``scan_*``      in   +0.024      +0.021      +0.016      +0.020
-``ring_*``      out  +0.000      +0.015      +0.000      +0.014
+``ring_*``      in   -0.006      +0.002      -0.010      -0.001
+``scan_*``      in   -0.009      +0.002      -0.013      -0.002
+``ring_*``      out  -0.025      -0.006      -0.022      -0.005
 ``dac*``        out  -0.028      -0.007      -0.025      -0.006
-``scan_*``      out  -0.027      +0.015      -0.025      +0.014
+``scan_*``      out  -0.027      -0.006      -0.024      -0.006
 ==============  ===  ==========  ==========  ==========  ==========
 
-The read-back of run 7 passes at both corners within 0.050 ns, and the slow
-view read back at the fast corner fails as intended. The read-back of run 9
-passes as well (worst at the slow corner 0.028 ns, at the ``dac*`` outputs);
-the table and the derate moves above are those of run 7 and were not taken
-again. The views without the
-moved constraints were not timed in run 7. In run 5 they were optimistic at
+The read-back of run 11 passes at both corners within 0.050 ns, worst at the
+slow corner with 0.028 ns at the ``dac*`` outputs, and the slow view read
+back at the fast corner fails as intended. The views without the moved
+constraints have not been timed since run 5, in which they were optimistic at
 every input, by up to 0.262 ns at the slow corner.
 
 10 What was run
@@ -355,35 +361,32 @@ every input, by up to 0.262 ns at the slow corner.
 
 The sources of the figures in these notes are given in the following table.
 
-=============================  ===========================================  ==================
+=============================  ===========================================  ===================
 Figures                        Source                                       Run, commit
-=============================  ===========================================  ==================
-Outline, pins, keep-outs,      ``make integration-figures`` on the final    run 9, ``e824620``
+=============================  ===========================================  ===================
+Outline, pins, keep-outs,      ``make integration-figures`` on the final    run 11, ``646b258``
 straps                         top database
-Clocks and port timing         the same, functional mode, slow and fast     run 9, ``e824620``
+Clocks and port timing         the same, functional mode, slow and fast     run 11, ``646b258``
                                corners, with the sign-off run's extraction
-Scan chains                    the project's scan check, chain trace and    run 9, ``e824620``
+Scan chains                    the project's scan check, chain trace and    run 11, ``646b258``
                                shift simulation
-Power and IR drop              sign-off of each level                       run 9, ``e824620``
-Hand-off views and read-back   ``make views`` and ``make check-views`` on   run 7, ``ef1598a``;
-                               the final databases, the flow's extraction   pass in run 9
+Power and IR drop              sign-off of each level                       run 11, ``646b258``
+Hand-off views and read-back   ``make views`` and ``make check-views`` on   run 11, ``646b258``
+                               the final databases, the flow's extraction
 Views without moved            ``make views`` without the derate moves      run 5, ``89eac17``
 constraints, section 9
-Clock-tree report, section 2   ``make clock-report``, the flow's            run 9, ``e824620``
+Clock-tree report, section 2   ``make clock-report``, the flow's            run 11, ``646b258``
                                extraction
-=============================  ===========================================  ==================
+=============================  ===========================================  ===================
 
 The following were not run or do not yet hold, and the notes will change with
 them:
 
-* The block is not signed off. In run 9 the partition's sign-off is open on
-  its mutant draw (80% against 85%), and the top's on its ``levels`` check
-  alone, which reads the partition's verdict; every other check of both
-  levels passes, with setup and hold slacks of 0.252 ns and 0.139 ns at worst
-  in the top.
-
-* The clock-tree report misses the clock-path slew limit at five buffer
-  inputs of ``clk_fh`` and ``clk_ring`` (section 2).
+* The block is not signed off. In run 11 the partition's sign-off is open on
+  its mutant draw alone (24 of 30 caught, 80% against 85%), and the top's on
+  its ``levels`` check alone, which reads the partition's verdict; every other
+  check of both levels passes, with setup and hold slacks of 0.339 ns and
+  0.098 ns at worst in the top.
 
 * The clock and port figures are not taken at the typical corner or in shift
   mode, and capture with ``scan_en`` low in scan mode is not timed as a mode

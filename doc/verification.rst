@@ -321,6 +321,13 @@ gatesim                     not run
 power                       not run
 ==========================  ===========================================================
 
+The release 1.2 run (run 11, ``646b258``), whose sources for these checks are
+the same but for the clock-gate check, gave the same partition draw (24 of 30
+and 18 of 20, the same eight survivors). Its top draw caught 26 of 30 and 16
+of 20: the reader's ``rel_first`` never reset, which the repeat above set
+aside, survived there, and the decoder's ``sample_valid`` stuck at 1 was set
+aside again. Bench, coverage and gate simulation passed at both levels.
+
 The uncovered branch is the saturation of a ring node's byte position, which
 only a packet longer than seven bytes reaches. The scan bypass of the reset
 synchroniser is now reached by the scan-mode reset of ``reset_dsp``.

@@ -224,6 +224,16 @@ sum for each. It fails where a sum is over 220, and
       caracara_duc     44 markers on  10 gate shapes, worst 225.4 (Ant.b_Metal4 in caracara_duc at 1407.97,1897.31)
       duc_antenna      26 markers on   6 gate shapes, worst 226.1 (Ant.b_Metal4 in duc_antenna at 654.67,1122.91)
 
+The top's changes were then run in run 10c, which rebuilt the top of run 10b
+from its clock tree with ``646b258`` at 8 threads, on the release 1.1
+partition. Global routing put 216 diodes at frame-buffer inputs, and after
+detailed routing three pins within 5% of the limit took a diode and were
+routed in one more round, which ended with no router violation.
+``signoff run --only timing,clocks,antenna,routing`` passed all ten checks,
+with setup +0.284 ns and hold +0.095 ns (run 10b: +0.288 and +0.121 ns). The
+stricter deck was not run on run 10c's GDS; the release run's GDS is judged
+instead.
+
 7 Not checked
 =============
 

@@ -274,3 +274,58 @@ estimates.
      - 0
      - 240,239
      - ``release2.rst``
+   * - 10a
+     - trial before ``b4c9d68``
+     - caracara_duc
+     - detailed route, extraction, 8 threads
+     - +0.321
+     - 0.000
+     - +0.123
+     - not read
+     - 0
+     - not read
+     - ``run10.rst``
+   * - 10b
+     - ``b4c9d68``
+     - caracara_duc
+     - detailed route, extraction, 8 threads
+     - +0.288
+     - 0.000
+     - +0.121
+     - not read
+     - not read
+     - not read
+     - ``run10.rst``
+   * - 10c
+     - ``646b258``
+     - caracara_duc
+     - detailed route, extraction, 8 threads
+     - +0.284
+     - 0.000
+     - +0.095
+     - not read
+     - 0
+     - not read
+     - ``antenna_strict.rst``
+   * - 11
+     - ``646b258``
+     - duc_antenna
+     - GDS, sign-off (release 1.2)
+     - +1.478
+     - 0.000
+     - +0.137
+     - 0
+     - 0
+     - 539,113
+     - ``release3.rst``
+   * - 11
+     - ``646b258``
+     - caracara_duc
+     - GDS, sign-off (release 1.2)
+     - +0.339
+     - 0.000
+     - +0.098
+     - 0
+     - 0
+     - 244,287
+     - ``release3.rst``

@@ -21,81 +21,68 @@ register ring on `clk_ring` (20 MHz).
 north-west quadrant, the four partitions along the south edge and the
 port-buffer band below them](doc/images/caracara_duc_final_small.png)
 
-Release 1.1, the commit that carries this README and whose flow and design
-files are those of `e824620`, is **not signed off**. Only the verdict SIGNOFF
+Release 1.2, the commit that carries this README and whose flow and design
+files are those of `646b258`, is **not signed off**. Only the verdict SIGNOFF
 PASS of `signoff` counts as signed off. Both levels were built from a clean
 checkout to GDS by one `make signoff` and judged by `signoff` and the
-project's own checks in run 9 (`runs/release2.rst`). The partition reads
+project's own checks in run 11 (`runs/release3.rst`). The partition reads
 SIGNOFF OPEN on its mutant draw alone, and the top reads SIGNOFF OPEN on its
 `levels` check alone, which reads the partition's verdict; every other check
-of both levels passes. What still fails stands in `signoff/pending` with its
-figure and cause, and is listed below.
+of both levels passes. `signoff run --release` therefore fails at both
+levels. What still fails stands in `signoff/pending` with its figure and
+cause, and is listed below.
 
 ## Targets and results
 
 The specification's targets are given against the measured figures in the
 following table. Timing is from `signoff` on the extracted layouts, at the
 slow corner for setup and at every corner for hold, with 5% derates, and the
-top reads the routed partition's views. Run 9 is the release run: `make
-signoff THREADS=8` from a clean checkout of `e824620`, run once to its end.
+top reads the routed partition's views. Run 11 is the release run: `make
+signoff THREADS=8` from a clean checkout of `646b258`, run once to its end.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| clk_dsp setup, partition | WNS >= 0 | +1.485 ns | sign-off, run 9, `e824620` |
-| clk_dsp setup, top | WNS >= 0 | +0.252 ns | sign-off, run 9, `e824620` |
-| Hold, every corner and mode | WNS >= 0 | +0.121 ns (partition), +0.139 ns (top) | sign-off, run 9, `e824620` |
-| Constraints (sdc, constrained, exceptions) | pass | pass at both levels | sign-off, run 9, `e824620` |
-| clk_dsp insertion delay | <= 5.1 ns | 4.431 ns (slow), 1.907 ns (fast) | clock-tree report, run 9, `e824620` |
-| clk_dsp skew over every flop of both levels | <= 0.8 ns | 0.604 ns (slow), 0.262 ns (fast) | clock-tree report, run 9, `e824620` |
-| Partition clock ports | within 0.25 ns | 0.040 ns (slow), 0.026 ns (fast) | clock-tree report, run 9, `e824620` |
-| clk_dsp flops behind a regional gate | >= 90% | 94.9% of 12,503 | clock-tree report, run 9, `e824620` |
-| Clock-pin slew | <= 150 ps at typical | partition met; top 103.3 ps, 0 of 1,668 pins over | sign-off, run 9, `e824620` |
-| Port register skew | sign-off's bar | 0.039 ns (partition); top 0.245 ns (clk_dsp), 0.075 ns (clk_fh), 0.012 ns (clk_ring) | sign-off, run 9, `e824620` |
-| Slew, load, fanout | Liberty and SDC limits | met at both levels; top worst slew 0.409 ns at a frame-buffer data pin (limit 0.595) | sign-off, run 9, `e824620` |
-| DAC port buffers | one per port | 132 of 132, in the band below the partitions | sign-off and floorplan check, run 9, `e824620` |
-| Partition outline | <= 1,233,000 um2 | 996.96 x 1236.06 um, 1,232,302 um2 | sign-off goals, run 9, `e824620` |
-| Top bounding box | <= 10,600,000 um2, ratio about 1.6 | 4098.72 x 2562.84 um, 10,504,364 um2, ratio 1.599 | sign-off goals, run 9, `e824620` |
-| Top channels, notch strip, strip under the partitions | <= 40 um | 30.24, 36.96 and 8.40 um | floorplan check, run 9, `e824620` |
-| Static IR drop | <= 1.5% per level | 0.14% (partition), 0.24% (top) | sign-off, run 9, `e824620` |
-| DRC | clean | clean at both levels | sign-off, run 9, `e824620` |
-| LVS | clean | pass at both levels | sign-off, run 9, `e824620` |
-| Routing | clean | clean at both levels | sign-off, run 9, `e824620` |
-| Antennas | ratio <= 200 | pass at both levels | sign-off, run 9, `e824620` |
-| Partition size | estimate of about 17,000 cells, corrected to about 29,000 logic and 33,700 placed | 28,927 logic cells, 33,623 placed | sign-off, run 9, `e824620` |
-| Top own logic | estimate of about 12,000 cells, corrected to about 7,000 logic and 10,900 placed | 6,999 logic cells, 12,112 placed | sign-off, run 9, `e824620` |
-| Total placed cells | estimate of about 80,000, corrected to about 146,000 | 146,604 (4 x 33,623 + 12,112) | sign-off, run 9, `e824620` |
-| DAC samples per cycle | 1.0 | 1.0 | bench workload, run 9, `e824620` |
-| Release latency | <= 96 cycles | 39 cycles | bench workload, run 9, `e824620` |
-| Bench, coverage, gate simulation | every run passes, 90% | pass at both levels | sign-off, run 9, `e824620` |
-| Mutants | 26 of 30, 14 of 20 control | top pass; **partition 24 of 30** (six survivors argued equivalent) | sign-off, run 9, `e824620` |
-| Power, workload | reported | 53.9 mW a partition, 241.1 mW the block | sign-off, run 9, `e824620` |
+| clk_dsp setup, partition | WNS >= 0 | +1.478 ns | sign-off, run 11, `646b258` |
+| clk_dsp setup, top | WNS >= 0 | +0.339 ns | sign-off, run 11, `646b258` |
+| Hold, every corner and mode | WNS >= 0 | +0.137 ns (partition), +0.098 ns (top) | sign-off, run 11, `646b258` |
+| Constraints (sdc, constrained, exceptions) | pass | pass at both levels | sign-off, run 11, `646b258` |
+| clk_dsp insertion delay | <= 5.1 ns | 4.447 ns (slow), 1.913 ns (fast) | clock-tree report, run 11, `646b258` |
+| clk_dsp skew over every flop of both levels | <= 0.8 ns | 0.589 ns (slow), 0.256 ns (fast) | clock-tree report, run 11, `646b258` |
+| Partition clock ports | within 0.25 ns | 0.038 ns (slow), 0.015 ns (fast) | clock-tree report, run 11, `646b258` |
+| clk_dsp flops behind a regional gate | >= 90% | 94.9% of 12,503 | clock-tree report, run 11, `646b258` |
+| Clock-path transition at every tree pin | SDC's 0.2 ns at slow, 150 ps at typical | met at every pin of both levels; worst top buffer input 0.161 ns (clk_dsp), 0.154 ns (clk_fh), 0.081 ns (clk_ring) at slow | clock-tree report, run 11, `646b258` |
+| Clock-pin slew | <= 150 ps at typical | met at both levels; top 33.8 ps, 0 of 1,668 pins over | sign-off, run 11, `646b258` |
+| Port register skew | sign-off's bar | 0.046 ns (partition); top 0.263 ns (clk_dsp), 0.344 ns (clk_fh), 0.014 ns (clk_ring) | sign-off, run 11, `646b258` |
+| Slew, load, fanout | Liberty and SDC limits | met at both levels; top worst slew 0.364 ns at a frame-buffer address pin (limit 0.595) | sign-off, run 11, `646b258` |
+| DAC port buffers | one per port | 132 of 132, in the band below the partitions | sign-off and floorplan check, run 11, `646b258` |
+| Partition outline | <= 1,233,000 um2 | 996.96 x 1236.06 um, 1,232,302 um2 | sign-off goals, run 11, `646b258` |
+| Top bounding box | <= 10,600,000 um2, ratio about 1.6 | 4098.72 x 2562.84 um, 10,504,364 um2, ratio 1.599 | sign-off goals, run 11, `646b258` |
+| Top channels, notch strip, strip under the partitions | <= 40 um | 30.24, 36.96 and 8.40 um | floorplan check, run 11, `646b258` |
+| Static IR drop | <= 1.5% per level | 0.14% (partition), 0.26% (top) | sign-off, run 11, `646b258` |
+| DRC | clean | clean at both levels | sign-off, run 11, `646b258` |
+| LVS | clean | pass at both levels | sign-off, run 11, `646b258` |
+| Routing | clean | clean at both levels | sign-off, run 11, `646b258` |
+| Antennas | ratio <= 200 | pass at both levels; the stricter deck finds no marker in either GDS | sign-off and `make antenna-strict`, run 11, `646b258` |
+| Partition size | estimate of about 17,000 cells, corrected to about 29,000 logic and 33,700 placed | 28,927 logic cells, 33,724 placed | sign-off, run 11, `646b258` |
+| Top own logic | estimate of about 12,000 cells, corrected to about 7,000 logic and 10,900 placed | 6,999 logic cells, 12,513 placed | sign-off, run 11, `646b258` |
+| Total placed cells | estimate of about 80,000, corrected to about 146,000 | 147,409 (4 x 33,724 + 12,513) | sign-off, run 11, `646b258` |
+| DAC samples per cycle | 1.0 | 1.0 | bench workload, run 11, `646b258` |
+| Release latency | <= 96 cycles | 39 cycles | bench workload, run 11, `646b258` |
+| Bench, coverage, gate simulation | every run passes, 90% | pass at both levels | sign-off, run 11, `646b258` |
+| Clock gates | each gate as the Specification, section 3.4, gives it | all 12 gates pass in all 11 runs on the RTL and on both netlists of each level; the case with carrier 1 held open fails | clock-gate check, run 11, `646b258` |
+| Mutants | 26 of 30, 14 of 20 control | top pass; **partition 24 of 30** (six survivors change no port) | sign-off, run 11, `646b258` |
+| Power, workload | reported | 53.9 mW a partition, 241.4 mW the block | sign-off, run 11, `646b258` |
 
 Open items, each with its figure and cause in `signoff/pending`:
 
-- Partition mutant draw 24 of 30 (at least 85%), every survivor argued
-  equivalent in `doc/verification.rst`, section 7; the top's `levels` check
-  reads the partition as open for it. The RTL is frozen and no bench run can
-  reach a mutant that changes no output at the top's specified clocks.
-- The project's clock-tree report misses the SDC's clock-path transition of
-  0.2 ns at slow (and 150 ps at typical) at five buffer inputs of the slower
-  clocks: 0.205 ns at `clkbuf_leaf_56_clk_fh_regs/A`, whose net crosses the
-  lower row of frame buffers, and 0.222 ns at `wire3046/A`, which `clk_ring`
-  reaches over 1.3 mm from the channel between partitions 1 and 2. Every
-  register clock pin meets its limit (103.3 ps at typical), and the whole
-  `clk_dsp` tree meets it at every pin.
-- `make signoff` of run 9 ended with `signoff: failed: clock-report`, for the
-  item above alone; every other part, the project's own checks and their
-  failing cases included, passed. Flat timing across the hierarchy now passes
-  in every mode and corner (its 895 warnings came from the check's own loop,
-  `runs/run8.rst`).
-- The stricter antenna deck (`make antenna-strict`), run on this release's
-  top GDS, reports 70 markers (release 1.0: 88). 46 lie inside the
-  frame-buffer SRAMs and the partitions (largest ratio 215.1). 24 lie in the
-  top's own area near (1955, 1298) um, beside the clock root: cumulative
-  Ant.b markers from Metal4 to TopMetal2, six a layer, whose ratio field
-  reads 87.7. They were not diagnosed. Sign-off's own antenna check passes.
-- `signoff run --release` was not run on this release; with the partition's
-  mutants open it fails at both levels, as in release 1.0.
+- Partition mutant draw 24 of 30 (at least 85%). Each of the six survivors
+  was written into a copy of the RTL and compared with the RTL at every
+  output port in every cycle of every run, and none changes a port
+  (`doc/verification.rst`, section 7). The carrier gate's inverted test
+  enable is a power fault that the clock-gate check now catches, but the
+  sign-off bench sees only the ports. The RTL is frozen. The top's `levels`
+  check is open for it.
+- `signoff run --release` fails at both levels for the same item (run 11).
 - No limit in the lock was found to misstate the requirements.
 
 ## Building and testing
@@ -149,7 +136,7 @@ and the target fails at the end with the list of failed parts:
 | `integration-figures` | the generated tables of the integration notes from a routed build |
 
 Each check has a case that must fail (`*-case` targets). The release run
-took 92 minutes with `THREADS=8` (`runs/release2.rst`).
+took @MINUTES@ minutes with `THREADS=8` (`runs/release3.rst`).
 
 ## Contents
 
