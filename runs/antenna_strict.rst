@@ -234,14 +234,24 @@ with setup +0.284 ns and hold +0.095 ns (run 10b: +0.288 and +0.121 ns). The
 stricter deck was not run on run 10c's GDS; the release run's GDS is judged
 instead.
 
-7 Not checked
+7 Release 1.2
 =============
 
-The top was not rebuilt, so its 44 markers stand, one of them (frame buffer
-2's A_ADDR[5], 225.4) over the 220 that may stand. The changes of section 6
-have not been run on the top, and the route change only on the partition's
-trial. The rebuilt partition's abstract and timing views were not remade, the
-rest of its sign-off (bench, equivalence, clocks, power and the others) was
-not run, and its GDS is not in the top's GDS. The full target of section 6 has
-not been run, only its summary on existing reports and its failure on a
-missing GDS.
+The release run of these changes (run 11, ``646b258``, ``runs/release3.rst``)
+rebuilt both levels from their sources. The partition's layout equals rebuild
+2 (setup +1.478 ns, hold +0.137 ns, 104 diodes at SRAM inputs). At the top,
+global routing put 216 diodes at frame-buffer inputs, and after detailed
+routing two pins within 5% of the limit took a diode in one more round. The
+deck was run on both GDS of that run with the commands of
+``make antenna-strict``, the partition's at three threads and the top's at
+four, and found no marker in either:
+
+.. code-block:: text
+
+    antenna-strict duc_antenna: 0 markers
+    antenna-strict duc_antenna: every sum at most 220
+    antenna-strict caracara_duc: 0 markers
+    antenna-strict caracara_duc: every sum at most 220
+
+The target itself, which runs both levels in one call, was run only on its
+failing case and on a missing GDS.

@@ -10,7 +10,7 @@ Run 11: Release 1.2 Build and Sign-off
 Run 11 is the build of release 1.2. It was made in a clean clone of the
 repository at ``646b258`` under ``/var/cache``, with an empty build folder, an
 empty ``HOME`` and the command ``make signoff THREADS=8`` (the sign-off runs
-with ``-j 8``), started once at 13:36 and not stopped. Every part ran to its
+with ``-j 8``), started once and not stopped. Every part ran to its
 end. Against release 1.1 it adds the ``clk_fh`` band trunk and the buffered
 chains of the slower clocks (``runs/run10.rst``), the diodes at SRAM inputs and
 near-limit pins (``runs/antenna_strict.rst``), the clock-gate check, and the
@@ -35,7 +35,17 @@ levels passed.
 signoff``, gave these verdicts (``build/signoff-runs/antenna-release`` and
 ``top-release``)::
 
-@RELEASE@
+    SIGNOFF FAIL duc_antenna (not signed off): 28 passed; failed: mutants; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF FAIL caracara_duc (not signed off): 29 passed; failed: levels; not applicable: lock, frozen, rebuilt, faults
+
+A release takes no pending item, so the partition's mutant draw fails it, and
+the top's ``levels`` check fails on the partition's release verdict. Every
+other check passed at both levels, ``record`` among them, which compared the
+figures with ``runs/signoff.csv`` of the recorded run. At a release of over
+10,000 cells ``signoff`` leaves out the kit's extra DRC rules, and says so.
+``make signoff`` therefore ended with ``signoff: failed:
+signoff-release-antenna signoff-release-top``; every other part passed. The
+run took 113 minutes, from 13:35 to 15:28.
 
 2 Figures
 =========
@@ -77,7 +87,21 @@ paths are in ``runs/worst_paths_antenna.txt`` and
 
 The parts of ``make signoff`` after the two recorded runs gave these results.
 
-@CHECKS@
+===================================  ========================================================
+Part                                 Result
+===================================  ========================================================
+``clock-report``                     pass: every target met at both levels, every corner and
+                                     mode, at every pin of every tree
+``clock-report-case``                pass (the long partition tree misses insertion and skew)
+``check-floorplan`` and its cases    pass; channels at most 30.24 um, strip under the notch
+                                     36.96 um, strip under the partitions 8.40 um
+``views``, ``check-views``, case     pass; read-back within 0.050 ns at slow and fast
+``own-checks``                       pass: scan shift through 5 and 24 chains, four-state,
+                                     TopMetal2 spacing, flat timing in both modes at slow
+                                     and fast (setup +0.360 ns, hold +0.121 ns at worst),
+                                     clock-gate check on the RTL and four netlists (7 min)
+``own-check-cases``                  pass, the clock-gate case included
+===================================  ========================================================
 
 4 Stricter antenna deck
 =======================

@@ -82,7 +82,10 @@ Open items, each with its figure and cause in `signoff/pending`:
   enable is a power fault that the clock-gate check now catches, but the
   sign-off bench sees only the ports. The RTL is frozen. The top's `levels`
   check is open for it.
-- `signoff run --release` fails at both levels for the same item (run 11).
+- `signoff run --release` fails at both levels for the same item, so `make
+  signoff` of run 11 ended with `signoff: failed: signoff-release-antenna
+  signoff-release-top`; every other part, the project's own checks and their
+  failing cases included, passed.
 - No limit in the lock was found to misstate the requirements.
 
 ## Building and testing
@@ -136,7 +139,7 @@ and the target fails at the end with the list of failed parts:
 | `integration-figures` | the generated tables of the integration notes from a routed build |
 
 Each check has a case that must fail (`*-case` targets). The release run
-took @MINUTES@ minutes with `THREADS=8` (`runs/release3.rst`).
+took 113 minutes with `THREADS=8` (`runs/release3.rst`).
 
 ## Contents
 
