@@ -655,6 +655,10 @@ edges held open by a reset        11,028
 edges in shift                    0
 ================================  ==============
 
+In the release 1.2 run (run 11, ``646b258``) the check passed again on that
+run's own netlists, in 7 minutes, with the same figures, and its case failed
+as intended.
+
 The failing case passed in 27 s: each carrier 1 gate passed between 24,986
 (antenna 3) and 122,996 (antenna 0) edges in its closed windows, no gate
 missed an edge, and the other eight gates passed. The check was also run on

@@ -117,3 +117,18 @@ partition. It found no marker in either GDS::
 
 Release 1.1 showed 70 markers on the top's GDS and 26 on the partition's
 (``runs/antenna_strict.rst``).
+
+5 What stays open
+=================
+
+The partition's mutant draw is the one miss, and the top's ``levels`` check
+and both release verdicts follow from it. The draw caught 24 of 30 in runs
+7, 9 and 11 with the same six survivors. For this release each survivor was
+written into a copy of the RTL and compared with the unchanged RTL at every
+output port after every ``clk_dsp`` and ``clk_ring`` edge of all eleven runs,
+from a zero start and, for the lost resets, from random and all-ones starts
+as well. None changed a port, while a caught mutant did
+(``doc/verification.rst``, section 7). The carrier gate's inverted test
+enable, a power fault, is now caught by the clock-gate check, which the
+sign-off bench cannot hold, since it reads only the ports. The RTL is frozen,
+so the row stays in ``signoff/pending`` with its figure.
