@@ -199,6 +199,17 @@ words are written and the enable is set again, and the words take effect at
 the carrier's next start. A write to a carrier's words during its lead-in is
 refused with the done bit clear and must be sent again.
 
+From release 1.3 each partition node also holds ``OUTPUT_FORMAT``, which sets
+offset binary and the I/Q lane swap of its antenna's DAC bus. It is written
+with the antenna stopped, ahead of step 4, and the partition takes it in the
+antenna's next lead-in. A write while a carrier of the antenna runs takes
+effect only after the antenna has stopped. ``dacN_data`` is the zero of the
+held format while ``dacN_valid`` is low, and ``0x00000000`` after a dsp reset
+until the next lead-in, whatever the register holds. The transmit block must
+therefore send its own idle code while ``dacN_valid`` is low and take samples
+only while it is high. Release 1.2 has no ``OUTPUT_FORMAT`` and sends the
+two's-complement format only.
+
 6 Scan
 ======
 

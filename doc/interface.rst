@@ -109,13 +109,30 @@ are given in the Specification, section 3.1.
 5 DAC outputs
 =============
 
-``dacN_data`` carries one sample of antenna ``N`` a cycle, with Q in bits 31:16
-and I in bits 15:0, both two's complement. Sample ``n`` of the stream is
-defined in the Specification, section 4.5. ``dacN_valid`` is high for output
-samples ``512*d0`` to ``512*d1 - 1`` of each carrier, where ``d0`` and ``d1``
-are the periods, counted from the first start, at which its ``car_run`` rises
-and falls, and low otherwise. ``dacN_data`` is zero when ``dacN_valid`` is
-low.
+``dacN_data`` carries one sample of antenna ``N`` a cycle. In the reset
+format Q is in bits 31:16 and I in bits 15:0, both two's complement. Sample
+``n`` of the stream is defined in the Specification, section 4.5.
+``dacN_valid`` is high for output samples ``512*d0`` to ``512*d1 - 1`` of each
+carrier, where ``d0`` and ``d1`` are the periods, counted from the first start,
+at which its ``car_run`` rises and falls, and low otherwise.
+
+From release 1.3 the antenna's ``OUTPUT_FORMAT`` register (section 6.4) sets
+the format that the partition holds (Specification, section 4.7). Bit 0 sends
+each of I and Q in offset binary, its most significant bit inverted. Bit 1
+swaps the lanes: I in bits 31:16 and Q in bits 15:0. A held format changes
+only while ``dacN_valid`` is low and no carrier of the antenna runs, so a run
+is sent in one format. ``dacN_data`` is defined in every cycle:
+
+- while ``dacN_valid`` is high, the sample in the held format;
+- while ``dacN_valid`` is low, the zero of the held format, ``0x00000000``
+  (two's complement) or ``0x80008000`` (offset binary);
+- after any ``rst_dsp_n``, ``0x00000000`` until the format is loaded in the
+  antenna's next lead-in, also when ``OUTPUT_FORMAT`` holds offset binary. An
+  antenna that never starts keeps ``0x00000000``.
+
+The transmit block must therefore send its own idle code while ``dacN_valid``
+is low, and take ``dacN_data`` only while ``dacN_valid`` is high. Release 1.2
+has no ``OUTPUT_FORMAT`` and sends zero while ``dacN_valid`` is low.
 
 Sample 0 is launched at the 32nd ``clk_dsp`` edge after the boundary at which
 the antenna's first carrier enters ``run``, and sample ``n`` at edge
@@ -225,6 +242,7 @@ Address  Name              Bits  Access  Reset       Meaning
 0x00     NCO_FREQ0         32    rw      rst_ring_n  carrier 0 frequency word
 0x01     NCO_PHASE0        32    rw      rst_ring_n  carrier 0 phase word
 0x02     GAIN0             16    rw      rst_ring_n  carrier 0 gain, 0x4000 unity
+0x03     OUTPUT_FORMAT     2     rw      rst_ring_n  bit 0 offset binary, bit 1 I/Q swap
 0x04     NCO_FREQ1         32    rw      rst_ring_n  carrier 1 frequency word
 0x05     NCO_PHASE1        32    rw      rst_ring_n  carrier 1 phase word
 0x06     GAIN1             16    rw      rst_ring_n  carrier 1 gain
@@ -232,8 +250,14 @@ Address  Name              Bits  Access  Reset       Meaning
 =======  ================  ====  ======  ==========  ====================================
 
 Bits above a register's width read as zero, and a write ignores them.
-Addresses 0x03, 0x07 and 0x09 to 0x7F are unmapped. The words take effect only
-at a carrier start (Specification, section 5.4).
+Addresses 0x07 and 0x09 to 0x7F are unmapped (0x03 too in release 1.2, which
+has no ``OUTPUT_FORMAT``). The words take effect only at a carrier start
+(Specification, section 5.4). ``OUTPUT_FORMAT`` is never held: a write always
+changes the register, and reads back at once. The partition takes the new
+format only while the antenna is stopped and its gate open, as the
+Specification, section 4.7, gives: in the next lead-in after a write while the
+antenna is stopped, and after the output has ended for a write while a
+carrier runs or drains.
 
 Bits 1:0 of ``ANTENNA_STATUS`` are the partition's ``car_run`` registers,
 synchronised into ``clk_ring``. Bit ``2+c`` is high while the words of carrier ``c`` are held
@@ -316,7 +340,8 @@ together have the effects of each.
 ===========  ====================================================================
 Reset        Effect
 ===========  ====================================================================
-rst_dsp_n    ``dacN_valid`` and ``dacN_data`` go low at once. The scheduler is
+rst_dsp_n    ``dacN_valid`` and ``dacN_data`` go low at once, and the held output
+             format returns to the reset format until the next lead-in. The scheduler is
              unaligned with every carrier ``off``, and buffered frames are lost.
              Frames, including one in progress, are dropped as window drops
              until the receiver holds the index of the next alignment.
@@ -331,7 +356,8 @@ rst_fh_n     Fronthaul words are ignored, and a frame in progress is lost withou
              sent again after the reset is taken. The receiver keeps its index,
              so the window stays open.
 rst_ring_n   ``ring_out_valid`` is low and ring bytes are ignored. Every ring
-             register returns to zero, so running carriers stop in order
+             register returns to zero (``OUTPUT_FORMAT`` too, which the
+             partition takes at its next load), so running carriers stop in order
              through ``drain`` and a carrier in ``lead`` goes to ``off``. If
              ``RELEASE_OFFSET`` was not zero, the next strobe edge realigns
              unless it is written back first. ``SCHEDULER_STATUS`` and every
