@@ -47,6 +47,7 @@ help:
 	@echo "clock-report               clock trees of both routed levels against their targets"
 	@echo "views                      hand-off views of both levels in build/views"
 	@echo "signoff                    every level to GDS, sign-off and the project's checks"
+	@echo "eco-STAGE, signoff-*-eco   the output format ECO in build/flow-eco (flow/eco.mk)"
 
 # ---------------------------------------------------------------
 # Antenna partition
@@ -100,9 +101,12 @@ check-floorplan-top-case: top-place
 -include scripts/checks.mk
 -include scripts/views.mk
 -include scripts/docs.mk
+include flow/eco.mk
+include eco/formal/formal.mk
 
-SIGNOFF_DIR ?= build/signoff-runs
-SIGNOFF_RUN  = signoff run -j $(THREADS) -D flow=$(BUILD_DIR)
+SIGNOFF_DIR  ?= build/signoff-runs
+SIGNOFF_JOBS ?= $(THREADS)
+SIGNOFF_RUN   = signoff run -j $(SIGNOFF_JOBS) -D flow=$(BUILD_DIR)
 
 signoff-antenna: antenna-gds antenna-abstract
 	$(SIGNOFF_RUN) signoff/duc_antenna.toml --out $(SIGNOFF_DIR)/antenna $(SIGNOFF_FLAGS)
@@ -128,14 +132,39 @@ SIGNOFF_PARTS  = signoff-antenna signoff-top clock-report clock-report-case \
                  check-floorplan check-floorplan-case check-floorplan-top-case \
                  views check-views check-views-case own-checks own-check-cases \
                  signoff-release-antenna signoff-release-top
+ECO_PARTS      = eco-route eco-final-image signoff-antenna-eco signoff-release-antenna-eco \
+                 eco-top-gds check-eco-master check-eco-master-case \
+                 signoff-top-eco signoff-release-top-eco clock-report-eco \
+                 views-eco check-views-eco check-views-case-eco \
+                 check-format-proof check-format-proof-case
+
+# Release 1.2's layouts are built first. Its sign-off and the ECO then
+# run side by side, each on half of the machine; the ECO reads the
+# release's databases as files and never enters its stages.
+LANE_JOBS ?= 7
+
+define signoff_lane
+	failed=""; \
+	for part in $(2); do \
+		echo "== $$part"; \
+		$(MAKE) --no-print-directory -k $$part SIGNOFF_JOBS=$(LANE_JOBS) || failed="$$failed $$part"; \
+	done; \
+	echo "$$failed" > $(SIGNOFF_DIR)/$(1).failed
+endef
 
 signoff:
-	@failed=""; \
-	for part in $(SIGNOFF_PARTS); do \
-		echo "== $$part"; \
-		$(MAKE) --no-print-directory -k $$part || failed="$$failed $$part"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	@mkdir -p $(SIGNOFF_DIR)
+	@rm -f $(SIGNOFF_DIR)/*.failed
+	@echo "== release 1.2 layouts"
+	@$(MAKE) --no-print-directory antenna-gds antenna-abstract antenna-final-image top-gds top-final \
+		|| { echo "signoff: failed: the release's layouts"; exit 1; }
+	@echo "== release 1.2 sign-off and the ECO, side by side (logs in $(SIGNOFF_DIR)/*.lane.log)"
+	@($(call signoff_lane,release,$(SIGNOFF_PARTS))) > $(SIGNOFF_DIR)/release.lane.log 2>&1 & \
+	 ($(call signoff_lane,eco,$(ECO_PARTS))) > $(SIGNOFF_DIR)/eco.lane.log 2>&1 & \
+	 wait
+	@grep -h "^== \|^SIGNOFF \|^eco: " $(SIGNOFF_DIR)/release.lane.log $(SIGNOFF_DIR)/eco.lane.log
+	@failed="$$(cat $(SIGNOFF_DIR)/release.failed $(SIGNOFF_DIR)/eco.failed | tr -s ' \n' ' ')"; \
+	if [ -n "$${failed// }" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every part passed"
 
 # ---------------------------------------------------------------
@@ -148,6 +177,11 @@ ci-place: antenna-place
 	$(call check_floorplan,$(PARTITION),5_place)
 
 early-inputs: antenna-global-place top-synth
+
+# The ECO's patched sources, its proof with the failing case, and the
+# patched bench on the patched RTL
+ci-eco: eco-src check-format-proof check-format-proof-case
+	signoff run signoff/duc_antenna_eco.toml --only lock,design,bench --out $(CI_DIR)/antenna-eco-function
 
 # ---------------------------------------------------------------
 # Continuous integration
@@ -162,11 +196,14 @@ ci:
 	@( signoff run signoff/caracara_duc.toml --only lock,design,bench,coverage,mutants \
 	     --out $(CI_DIR)/top-function > $(CI_DIR)/top-function.log 2>&1; echo $$? > $(CI_DIR)/top-function.rc ) & \
 	 ( $(MAKE) --no-print-directory ci-place THREADS=6 > $(CI_DIR)/ci-place.log 2>&1; echo $$? > $(CI_DIR)/ci-place.rc ) & \
+	 ( $(MAKE) --no-print-directory ci-eco > $(CI_DIR)/eco-function.log 2>&1; echo $$? > $(CI_DIR)/eco-function.rc ) & \
 	 wait
 	@tail -n 12 $(CI_DIR)/top-function.log
 	@tail -n 12 $(CI_DIR)/ci-place.log
+	@tail -n 12 $(CI_DIR)/eco-function.log
 	@test "$$(cat $(CI_DIR)/top-function.rc)" = 0
 	@test "$$(cat $(CI_DIR)/ci-place.rc)" = 0
+	@test "$$(cat $(CI_DIR)/eco-function.rc)" = 0
 	@echo "CI: partition function checks, placed abstract and top synthesis in parallel"
 	@( signoff run signoff/duc_antenna.toml --only lock,design,bench,mutants \
 	     --out $(CI_DIR)/antenna-function > $(CI_DIR)/antenna-function.log 2>&1; echo $$? > $(CI_DIR)/antenna-function.rc ) & \
@@ -181,4 +218,4 @@ ci:
 	signoff run signoff/caracara_duc.toml --early $(BUILD_DIR)/$(TOP)/1_synth.v --out $(CI_DIR)/top-early
 	@echo "CI: floorplan check on a bad case must fail"
 	$(MAKE) --no-print-directory check-floorplan-case
-	@echo "ci: 7 passed, 0 failed"
+	@echo "ci: 8 passed, 0 failed"

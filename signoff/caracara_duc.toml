@@ -3,11 +3,8 @@
 # Sign-off configuration of the top level
 # ---------------------------------------------------------------
 
-include = "signoff/caracara_duc.limits.toml"
+include = ["signoff/caracara_duc.limits.toml", "signoff/caracara_duc.common.toml"]
 design  = "design.json"
-
-# a top run takes several times a partition's
-patience = 4
 
 # the flow's build folder; make passes its own with -D
 [vars]
@@ -21,17 +18,6 @@ odb   = "$flow/caracara_duc/$stage.odb"
 gds   = "$flow/caracara_duc/9_final.gds"
 
 # ---------------------------------------------------------------
-# Modes
-# ---------------------------------------------------------------
-[[mode]]
-name = "func"
-sdc  = ["constraints/caracara_duc.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/caracara_duc.sdc"]
-
-# ---------------------------------------------------------------
 # Macros
 # ---------------------------------------------------------------
 # views of the routed partition, extracted, one corner a session
@@ -40,73 +26,3 @@ name = "duc_antenna"
 lef  = "$flow/duc_antenna/$views/duc_antenna.lef"
 gds  = "$flow/duc_antenna/9_final.gds"
 lib  = { slow = "$flow/duc_antenna/$views/duc_antenna_slow.lib", typical = "$flow/duc_antenna/$views/duc_antenna_typ.lib", fast = "$flow/duc_antenna/$views/duc_antenna_fast.lib" }
-
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-# ---------------------------------------------------------------
-# Power
-# ---------------------------------------------------------------
-[power]
-workload = "test=workload"
-from_ns  = "workload_from_ns"
-to_ns    = "workload_to_ns"
-
-# ---------------------------------------------------------------
-# Scan
-# ---------------------------------------------------------------
-[[inserted]]
-hold   = { scan_en = 0, scan_mode = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops and chains are stitched after synthesis; the RTL ties each scan output low"
-
-# ---------------------------------------------------------------
-# Crossings
-# ---------------------------------------------------------------
-# Resets: each pin is released through a two-flop synchroniser in every
-# domain that it clears; scan mode bypasses them, so the entries hold
-# for the functional mode.
-[[crossing]]
-scheme = "reset"
-from   = ["rst_dsp_n"]
-to     = ["u_reset_dsp.stage1", "u_reset_dsp.stage2", "u_reset_dsp_fh.stage1", "u_reset_dsp_fh.stage2",
-          "u_reset_dsp_ring.stage1", "u_reset_dsp_ring.stage2"]
-modes  = ["func"]
-reason = "asynchronous pin, released through a synchroniser in clk_dsp, clk_fh and clk_ring"
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_fh_n"]
-to     = ["u_reset_fh.stage1", "u_reset_fh.stage2", "u_reset_fh_dsp.stage1", "u_reset_fh_dsp.stage2",
-          "u_reset_fh_ring.stage1", "u_reset_fh_ring.stage2"]
-modes  = ["func"]
-reason = "asynchronous pin, released through a synchroniser in clk_fh, clk_dsp and clk_ring"
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_ring_n"]
-to     = ["u_reset_ring.stage1", "u_reset_ring.stage2"]
-modes  = ["func"]
-reason = "asynchronous pin, released through a synchroniser in clk_ring"
-
-# Toggles, enables, the release offset and Gray counts, one two-flop
-# synchroniser per bit
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_completion_crossing.toggle", "u_index_fh_crossing.toggle", "u_index_ring_crossing.toggle",
-          "u_index_ring_crossing.acknowledged.u_sync_seen.async_in",
-          "u_scheduler.enable_sync[*].u_sync.async_in", "u_scheduler.offset_sync[*].u_sync.async_in",
-          "u_accepted_crossing.bit_sync[*].u_sync.async_in", "u_muted_crossing.bit_sync[*].u_sync.async_in",
-          "u_repeat_crossing.bit_sync[*].u_sync.async_in", "u_truncated_crossing.bit_sync[*].u_sync.async_in",
-          "u_window_crossing.bit_sync[*].u_sync.async_in"]
-reason = "toggle of each held-data crossing, carrier enables and release offset, and Gray counter bits"
-
-# Held data, taken only after the synchronised toggle shows a new word
-[[crossing]]
-scheme = "qualified"
-from   = ["u_completion_crossing.held", "u_index_fh_crossing.held", "u_index_ring_crossing.held"]
-reason = "completion event and period index held while their toggle crosses"
