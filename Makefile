@@ -132,11 +132,11 @@ SIGNOFF_PARTS  = signoff-antenna signoff-top clock-report clock-report-case \
                  check-floorplan check-floorplan-case check-floorplan-top-case \
                  views check-views check-views-case own-checks own-check-cases \
                  signoff-release-antenna signoff-release-top
-ECO_PARTS      = eco-route eco-final-image signoff-antenna-eco signoff-release-antenna-eco \
-                 eco-top-gds check-eco-master check-eco-master-case \
+ECO_PARTS      = eco-route check-eco-verify-case eco-image signoff-antenna-eco signoff-release-antenna-eco \
+                 eco-top-gds check-eco-master check-eco-master-case check-eco-top check-eco-top-case \
                  signoff-top-eco signoff-release-top-eco clock-report-eco \
                  views-eco check-views-eco check-views-case-eco \
-                 check-format-proof check-format-proof-case
+                 own-checks-eco check-format-proof check-format-proof-case
 
 # Release 1.2's layouts are built first. Its sign-off and the ECO then
 # run side by side, each on half of the machine; the ECO reads the

@@ -165,3 +165,61 @@ FORCE:
 
 # The patched sources come from the copy
 $(ECO_SRC)/rtl/%.sv: $(ECO_DIR)/patch.log ;
+
+# ---------------------------------------------------------------
+# ECO netlist check, failing case
+# ---------------------------------------------------------------
+# The stage's own comparison of the edited netlist with the patched
+# synthesis must fail on a copy with one gate of another function.
+ECO_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib:$(strip \
+	)$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+
+.PHONY: check-eco-verify-case
+check-eco-verify-case: $(ECO_PARTITION)/8_route.odb
+	@mkdir -p $(ECO_PARTITION)/case
+	sed -f tests/cases/eco_verify_swapped_cell.sed $(ECO_PARTITION)/eco_edit.v > $(ECO_PARTITION)/case/eco_edit.v
+	! cmp -s $(ECO_PARTITION)/eco_edit.v $(ECO_PARTITION)/case/eco_edit.v
+	! python3 flow/eco_patch.py verify $(ECO_LIBERTY) $(ECO_PARTITION)/case/eco_edit.v \
+		$(ECO_PARTITION)/1_synth.v $(ECO_PARTITION)/case/eco_verify.txt
+	grep -q "D differs\|output .* differs" $(ECO_PARTITION)/case/eco_verify.txt
+
+# Picture of the partition with the added cells marked
+.PHONY: eco-image
+eco-image: eco-final-image
+	(eval "$$($(call eco_settings,$(PARTITION)))" && BUILD_DIR=$(ECO_BUILD_DIR) \
+		$(KLAYOUT) -zz -r flow/eco_image.py) > $(ECO_PARTITION)/logs/eco_image.log 2>&1 \
+		|| { tail -5 $(ECO_PARTITION)/logs/eco_image.log; exit 1; }
+
+# Flat timing and the scan flush on the ECO's layouts, by the release's
+# own checks. The ECO's new registers are on no chain.
+.PHONY: own-checks-eco
+own-checks-eco: eco-top-gds
+	$(MAKE) --no-print-directory BUILD_DIR=$(ECO_BUILD_DIR) CHECK_DIR=build/checks-eco/9_final \
+		check-flat-timing check-scan
+
+# ---------------------------------------------------------------
+# Top unchanged
+# ---------------------------------------------------------------
+# The top's ECO database must be the release's byte for byte, and its
+# GDS must hold the release's own shapes and instances with the ECO
+# partition below them. sign-off's frozen check refuses a start that
+# equals the final layout, so this check stands in for it at the top.
+ECO_TOP_COMPARE = $(KLAYOUT) -b -r scripts/eco_top_compare.py -rd top=$(TOP) -rd partition=$(PARTITION) \
+	-rd release=$(BUILD_DIR)/$(TOP)/9_final.gds
+
+.PHONY: check-eco-top check-eco-top-case
+check-eco-top: eco-top-gds
+	cmp $(BUILD_DIR)/$(TOP)/9_final.odb $(ECO_TOP)/9_final.odb
+	$(ECO_TOP_COMPARE) -rd eco=$(ECO_TOP)/9_final.gds > $(ECO_TOP)/reports/top_compare.txt 2>&1 \
+		|| { cat $(ECO_TOP)/reports/top_compare.txt; exit 1; }
+	grep -q "^ECO TOP UNCHANGED" $(ECO_TOP)/reports/top_compare.txt
+	cat $(ECO_TOP)/reports/top_compare.txt
+
+# A copy of the ECO GDS with one top shape moved must fail.
+check-eco-top-case: eco-top-gds
+	@mkdir -p $(ECO_TOP)/case
+	$(KLAYOUT) -b -r tests/cases/eco_top_moved_shape.py -rd source=$(ECO_TOP)/9_final.gds \
+		-rd target=$(ECO_TOP)/case/moved.gds -rd top=$(TOP)
+	! $(ECO_TOP_COMPARE) -rd eco=$(ECO_TOP)/case/moved.gds > $(ECO_TOP)/case/top_compare.txt 2>&1
+	grep -q "^FAIL layer .* shapes differ" $(ECO_TOP)/case/top_compare.txt
+	grep -q "^ECO TOP CHANGED" $(ECO_TOP)/case/top_compare.txt

@@ -185,7 +185,9 @@ set fanout_limit 8
 proc sink_count {net} {
     set count 0
     foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} { incr count }
+        if {[$iterm isOutputSignal]} continue
+        if {[string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} continue
+        incr count
     }
     return $count
 }
@@ -197,6 +199,7 @@ proc drives_pin {net pin_name} {
     return 0
 }
 
+# Room is counted on the live nets, which hold every load connected so far.
 set added_loads [dict create]
 proc choose_copy {point role candidates} {
     set chosen [nearest_copy $point $role $candidates 1]
@@ -220,7 +223,7 @@ proc choose_copy {point role candidates} {
     set source_distance {}
     foreach candidate $candidates {
         set net [find_net $candidate]
-        set extra [expr {[dict exists $::added_loads $candidate] ? [dict get $::added_loads $candidate] : 0}]
+        set extra 0
         if {[sink_count $net] + $extra >= $::fanout_limit} continue
         set driver [net_point $net]
         if {$driver eq {}} continue
@@ -244,6 +247,26 @@ proc choose_copy {point role candidates} {
 }
 set reset_buffers [dict create]
 
+# A data net takes the nearest copy with room under the fanout limit, or
+# the nearest copy where none has room.
+proc choose_data {point candidates} {
+    # a port's own net reaches logic only through its port buffer
+    set inside [lmap candidate $candidates {
+        if {[llength [[find_net $candidate] getBTerms]]} continue
+        set candidate
+    }]
+    if {[llength $inside]} { set candidates $inside }
+    set roomy {}
+    foreach candidate $candidates {
+        set extra 0
+        if {[sink_count [find_net $candidate]] + $extra < $::fanout_limit} { lappend roomy $candidate }
+    }
+    set chosen [nearest $point [expr {[llength $roomy] ? $roomy : $candidates}]]
+    if {![llength $roomy]} { utl::warn FLW 70 "no copy of $chosen has room for another load" }
+    dict incr ::added_loads $chosen
+    return $chosen
+}
+
 proc nearest_copy {point role candidates room} {
     set pin_name [expr {$role eq "clock" ? "CLK" : "RESET_B"}]
     set best {}
@@ -252,7 +275,7 @@ proc nearest_copy {point role candidates room} {
         set net [find_net $candidate]
         if {[$net getSigType] in {POWER GROUND}} continue
         if {![drives_pin $net $pin_name]} continue
-        set extra [expr {[dict exists $::added_loads $candidate] ? [dict get $::added_loads $candidate] : 0}]
+        set extra 0
         if {$room && [sink_count $net] + $extra >= $::fanout_limit} continue
         set driver [net_point $net]
         if {$driver eq {}} continue
@@ -293,7 +316,7 @@ proc net_of {reference point} {
         }
         old {
             if {$value eq "data"} {
-                return [find_net [nearest $point $candidates]]
+                return [find_net [choose_data $point $candidates]]
             }
             return [find_net [choose_copy $point $value $candidates]]
         }

@@ -20,6 +20,9 @@ import sys
 PATTERNS = 8192
 MASK = (1 << PATTERNS) - 1
 
+# Liberty's fanout limit of the kit
+FANOUT_LIMIT = 8
+
 # Controls held in the functional mode
 HELD = {"scan_en": 0, "scan_mode": 0}
 
@@ -354,6 +357,73 @@ def data_pin(master, connections, library):
     return connections.get("D")
 
 
+def fanout(model, net):
+    """Loads of a net, antenna diodes left out as sign-off leaves them out."""
+    return sum(1 for instance, _ in model.loads.get(net, [])
+               if not model.netlist.instances[instance][0].startswith("sg13g2_antenna"))
+
+
+def cones(patched, library, added, changed, matches, copied):
+    """Cells of the patch, references of their pins and the new data of the changed registers."""
+    cells = {}
+    references = {}
+
+    def reference(net):
+        if net in references:
+            return references[net]
+        if net in ("1'0", "1'1"):
+            references[net] = {"const": int(net[-1])}
+            return references[net]
+        found = matches(net) if net not in copied else []
+        if found:
+            references[net] = {"old": sorted(found), "role": role(net), "net": net}
+            return references[net]
+        driver = patched.driver.get(net)
+        if driver is None or driver[0] == "port":
+            raise SystemExit("ERROR: net %s has no driver in the patched netlist" % net)
+        instance, pin = driver
+        master, connections = patched.netlist.instances[instance]
+
+        # Synthesis buffers are left out: the ECO buffers its new nets
+        # by their placed loads.
+        if library[master]["outputs"].get(pin) == "A" and list(library[master]["inputs"]) == ["A"]:
+            references[net] = reference(connections["A"])
+            return references[net]
+        references[net] = {"new": net}
+        if instance in patched.flops:
+            if instance not in added:
+                raise SystemExit("ERROR: register %s feeds the patch but did not change" % instance)
+            return references[net]
+        cells[instance] = {"master": master, "register": False, "pins": {}}
+        for name, value in connections.items():
+            cells[instance]["pins"][name] = reference(value)
+        return references[net]
+
+    def role(net):
+        roles = set()
+        for instance, pin in patched.loads.get(net, []):
+            if instance in patched.flops and pin == "CLK":
+                roles.add("clock")
+            elif instance in patched.flops and pin in ("RESET_B", "SET_B"):
+                roles.add("reset")
+        if len(roles) > 1:
+            raise SystemExit("ERROR: net %s is both clock and reset" % net)
+        return roles.pop() if roles else "data"
+
+    for register in added:
+        master, connections = patched.flops[register]
+        cells[register] = {"master": master, "register": True, "pins": {}}
+    for register in added:
+        master, connections = patched.flops[register]
+        for pin, net in connections.items():
+            cells[register]["pins"][pin] = reference(net)
+    reconnect = []
+    for register in changed:
+        master, connections = patched.flops[register]
+        reconnect.append({"instance": register, "pin": "D", "net": reference(connections["D"])})
+    return cells, references, reconnect
+
+
 # ---------------------------------------------------------------
 # Plan
 # ---------------------------------------------------------------
@@ -404,63 +474,37 @@ def plan(library_path, released_path, patched_path, plan_path):
         raise SystemExit("ERROR: registers missing from the patched netlist: %s" % " ".join(removed[:10]))
 
     # Fan-in cones of the changed and added registers, down to nets that the
-    # routed design already has
-    cells = {}
-    references = {}
-
-    def reference(net):
-        if net in references:
-            return references[net]
-        if net in ("1'0", "1'1"):
-            references[net] = {"const": int(net[-1])}
-            return references[net]
-        found = matches(net)
-        if found:
-            references[net] = {"old": sorted(found), "role": role(net)}
-            return references[net]
-        driver = patched.driver.get(net)
-        if driver is None or driver[0] == "port":
-            raise SystemExit("ERROR: net %s has no driver in the patched netlist" % net)
-        instance, pin = driver
-        master, connections = patched.netlist.instances[instance]
-
-        # Synthesis buffers are left out: the ECO buffers its new nets
-        # by their placed loads.
-        if library[master]["outputs"].get(pin) == "A" and list(library[master]["inputs"]) == ["A"]:
-            references[net] = reference(connections["A"])
-            return references[net]
-        references[net] = {"new": net}
-        if instance in patched.flops:
-            if instance not in added:
-                raise SystemExit("ERROR: register %s feeds the patch but did not change" % instance)
-            return references[net]
-        cells[instance] = {"master": master, "register": False, "pins": {}}
-        for name, value in connections.items():
-            cells[instance]["pins"][name] = reference(value)
-        return references[net]
-
-    def role(net):
-        roles = set()
-        for instance, pin in patched.loads.get(net, []):
-            if instance in patched.flops and pin == "CLK":
-                roles.add("clock")
-            elif instance in patched.flops and pin in ("RESET_B", "SET_B"):
-                roles.add("reset")
-        if len(roles) > 1:
-            raise SystemExit("ERROR: net %s is both clock and reset" % net)
-        return roles.pop() if roles else "data"
-
-    for register in added:
-        master, connections = patched.flops[register]
-        cells[register] = {"master": master, "register": True, "pins": {}}
-    for register in added:
-        master, connections = patched.flops[register]
-        for pin, net in connections.items():
-            cells[register]["pins"][pin] = reference(net)
-    reconnect = []
-    for register in changed:
-        master, connections = patched.flops[register]
-        reconnect.append({"instance": register, "pin": "D", "net": reference(connections["D"])})
+    # routed design already has. A net whose copies in the routed design
+    # have too little room under the fanout limit for the loads that the
+    # patch adds is built anew from its driver instead.
+    copied = set()
+    for attempt in range(20):
+        cells, references, reconnect = cones(patched, library, added, changed, matches, copied)
+        # loads that the patch adds to each set of copies, and the patched
+        # nets that take them
+        counts = {}
+        takers = {}
+        for item in [pin for cell in cells.values() for pin in cell["pins"].values()] + \
+                [entry["net"] for entry in reconnect]:
+            if "old" in item and item["role"] == "data":
+                copies = tuple(item["old"])
+                counts[copies] = counts.get(copies, 0) + 1
+                takers.setdefault(copies, set()).add(item["net"])
+        short = set()
+        for copies, count in counts.items():
+            inside = [candidate for candidate in copies if candidate not in released.netlist.inputs] or copies
+            room = sum(max(0, FANOUT_LIMIT - fanout(released, candidate)) for candidate in inside)
+            if room >= count:
+                continue
+            for net in takers[copies]:
+                driver = patched.driver.get(net)
+                if driver[0] != "port" and driver[0] not in patched.flops:
+                    short.add(net)
+        if not short - copied:
+            break
+        copied |= short
+    else:
+        raise SystemExit("ERROR: the fanout of the patch does not settle")
 
     # Outputs of the patch that nothing in it reads are left out
     result = {
