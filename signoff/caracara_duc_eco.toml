@@ -16,7 +16,8 @@ stage     = "9_final"
 views     = "abstract"
 
 [files]
-synth = "$flow/caracara_duc/1_synth.v"
+# the top's netlist is the release's; only its partition views change
+synth = "$release/caracara_duc/1_synth.v"
 odb   = "$flow/caracara_duc/$stage.odb"
 gds   = "$flow/caracara_duc/9_final.gds"
 
