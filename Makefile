@@ -162,9 +162,17 @@ signoff:
 	@($(call signoff_lane,release,$(SIGNOFF_PARTS))) > $(SIGNOFF_DIR)/release.lane.log 2>&1 & \
 	 ($(call signoff_lane,eco,$(ECO_PARTS))) > $(SIGNOFF_DIR)/eco.lane.log 2>&1 & \
 	 wait
-	@grep -h "^== \|^SIGNOFF \|^eco: " $(SIGNOFF_DIR)/release.lane.log $(SIGNOFF_DIR)/eco.lane.log
-	@failed="$$(cat $(SIGNOFF_DIR)/release.failed $(SIGNOFF_DIR)/eco.failed | tr -s ' \n' ' ')"; \
-	if [ -n "$${failed// }" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	@$(MAKE) --no-print-directory signoff-summary
+
+# The lanes' logs and lists of failed parts; a lane that left no list
+# failed as a whole.
+.PHONY: signoff-summary
+signoff-summary:
+	@grep -h "^== \|^SIGNOFF \|^eco: " $(SIGNOFF_DIR)/release.lane.log $(SIGNOFF_DIR)/eco.lane.log || true
+	@test -f $(SIGNOFF_DIR)/release.failed && test -f $(SIGNOFF_DIR)/eco.failed \
+		|| { echo "signoff: failed: a lane left no list of its parts"; exit 1; }
+	@failed="$$(cat $(SIGNOFF_DIR)/release.failed $(SIGNOFF_DIR)/eco.failed | tr -s ' \n' '  ' | sed 's/^ *//; s/ *$$//')"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed: $$failed"; exit 1; fi; \
 	echo "signoff: every part passed"
 
 # ---------------------------------------------------------------

@@ -146,3 +146,40 @@ first run of the revised plan on.
      - A port-buffer band of four rows raises the box height from 2,562.84 to 2,577.96 um, which reads as over the outline.
      - The locked goal of the top is 10.6 mm2 of bounding box, which the taller box meets (10.57 mm2, ratio 1.590). The band is as narrow as the buffers allow, one row in the present 7.56 um strip where its clearances permit, with the DAC pins at least one buffer width apart, and at most four rows.
      - Sign-off die-area goal. Floorplan check of the band, the buffer positions and the strip width.
+
+4 Review of the output format change
+====================================
+
+The output format register of release 1.3, added by a functional ECO on the
+routed release 1.2, was reviewed against the requirements and the whole plan.
+The cases found are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 30 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - serious
+     - Each format bit has its own synchroniser and the held pair loads in every idle cycle. A write of 0x3 that arrives two cycles before ``car_run`` rises can resolve bit 0 one cycle before bit 1, so the pair is frozen at 0x1 for the whole run while readback shows 0x3.
+     - The held pair loads only when the synchronised pair equals its value of the cycle before. Ring writes are at least six ring cycles apart, so a settled pair is always seen.
+     - ``make check-format-proof``: a k-induction proof of the held pair with each first synchroniser stage free to resolve a cycle late, and ``check-format-proof-case``, in which the proof fails without the settled term. ``+test=format_all`` lands writes from 8 cycles before to 3 after the end of a lead-in, which RTL simulation cannot split. Sign-off crossings check on the ECO configuration.
+   * - E2
+     - serious
+     - An ECO that copies only the cones of the format register, the held pair and the DAC register leaves the ring node's read-data register and the four synchroniser flops as released, so a read of 0x03 returns zero.
+     - The changed registers are found by comparing the patched and released netlists register by register, and every changed or new register's cone is copied.
+     - The ECO stage's register comparison (34 changed, 10 new, the read shift register among them) and its own check of the edited netlist. Sign-off equivalence of the ECO netlist with the patched RTL, and ``+test=format_all`` readback in its gate simulation.
+   * - E3
+     - serious
+     - The held pair and the DAC register run on the antenna-gated clock, so after a reset or a write while stopped ``dacN_data`` stays 0x00000000 until the next lead-in, which an offset-binary receiver reads as full-scale negative.
+     - The Interface defines ``dacN_data`` in every cycle, and the integration notes require the transmit block to send its own idle code while ``dacN_valid`` is low.
+     - The testbench checks ``dacN_data`` in every cycle of every run, and ``+test=format_all`` resets each domain with a format held and writes while stopped, in a lead-in, while running and while draining.
+   * - E4
+     - minor
+     - The plan gave the release latency as 39 and 38 cycles, and the partition as 33,600 and 33,700 cells, in different places, each gap as large as what the ECO's checks must catch.
+     - Base figures come from release 1.2's final database, and the ECO's targets allow no change to the latency.
+     - The ECO configurations' latency goal (39 cycles, minimum and maximum), read from the patched testbench.

@@ -682,6 +682,9 @@ The following cases are not covered by any run:
 * ``FRAMES_ACCEPTED`` and ``PAIRS_MUTED`` never reach bit 15, since both count
   at most a few events a period. The three drop counters pass it and wrap in
   ``wrap``.
+* The two bits of ``OUTPUT_FORMAT`` never resolve in different cycles in
+  simulation, so review item E1 rests on the proof of section 10 alone. No
+  run writes the register twice within 37 cycles, which the ring cannot.
 * The order-free windows of the Interface, section 9, are approached only by
   the ring resets of ``startstop``, which clear the enable in the last cycles
   before a boundary. No completion meets its own slot's release, no header
@@ -702,3 +705,64 @@ The following cases are not covered by any run:
   drop, since the receiver handles each word one edge after taking it. A
   variant of ``reset_min`` that checks it was written before the Interface
   settled the case and is not in the runs.
+
+10 Output format ECO
+====================
+
+Release 1.3 adds ``OUTPUT_FORMAT`` (Specification, section 4.7) by a patch
+that make applies to a copy of the RTL, model, testbench and cases
+(``eco/output_format.patch``). The patched testbench keeps the eleven runs
+and adds one, the most that sign-off takes:
+
+============  ================================================================
+Run           What it checks
+============  ================================================================
+format_all    Every format on every antenna in four rounds, so that two
+              antennas swap I and Q in each. Writes while the gate is closed,
+              in a lead-in, while a carrier runs, while it drains and after
+              the output has ended with the gate open. ``rst_fh_n``,
+              ``rst_ring_n`` and ``rst_dsp_n`` each with a format held, an
+              antenna that holds offset binary and never starts again, and
+              readback of 0 to 3, of the bits above bit 1 and of 0x07. Writes
+              that flip both bits landing from 8 cycles before to 3 cycles
+              after the end of a lead-in (review item E1).
+============  ================================================================
+
+Every run checks ``dacN_data`` in every cycle: the sample in the held format
+while ``dacN_valid`` is high, and the zero of the held pair while it is low.
+Where the specification fixes the load edge (a change that arrives while the
+gate is closed, or a format held across a dsp reset) the step of the idle
+value must come at that edge. A write while the gate is open may step it once
+inside its window, and where either pair may be taken at the end of a lead-in
+the bench reads the idle value at the window's end and checks the run's
+samples in that pair. The release's workload case is unchanged, and the
+release latency stays 39 cycles.
+
+Copies of the patched RTL with the swap ignored, without the idle zero, with
+a load that ignores ``car_run`` or ``dac_valid``, without either reset, without
+readback and with the two bits crossed each fail ``format_all``. A copy whose
+load drops the settled term passes it, because RTL simulation resolves both
+synchronisers on the same edge. Review item E1 therefore rests on
+``make check-format-proof``: a k-induction proof at depth 8 of the held pair,
+with each first synchroniser stage free to take the old or the new value in
+the cycle of a write, writes at least 37 cycles apart and ``car_run``,
+``dac_valid`` and the reset free. It proves that the held pair is only ever a
+pair that the register held, and changes only after an idle cycle. Its case
+without the settled term fails on a half pair in the base case.
+
+The first draw on the patched RTL caught 23 of 30 in all modules. The new
+survivor, the first synchroniser stage of format bit 0 never reset, loads the
+held pair one edge early in the lead-in after a dsp reset, which the bench then
+allowed inside its window. The exact load edge was then written into the
+Specification, section 4.7, and the bench, and the draw caught 24 of 30. Its
+six survivors are those of section 7, and the ECO partition's draw stays in
+``signoff/pending`` for them.
+
+The top's draw on the patched RTL caught 25 of 30 in run 12. Its new
+survivor ignored ``car_run`` bit 0 in antenna 0's load condition, so the held
+pair could load while carrier 0 runs alone, in the cycles before
+``dac_valid`` rises, which no run reached. ``format_all`` now lands a write 6
+to 20 cycles after a carrier starts alone, for each antenna and carrier, and
+the run keeps its old pair. The mutant, and its twins on antenna 3 that the
+old cases also missed, fail it, and in run 13 the top's draw caught 26 of 30
+and 17 of 20. Its survivors are four of the release's top draw (section 7).

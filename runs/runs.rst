@@ -329,3 +329,36 @@ estimates.
      - 0
      - 244,287
      - ``release3.rst``
+   * - 12
+     - ``dbbc326``
+     - duc_antenna (ECO)
+     - ECO stage, sign-off, 8 threads
+     - +1.321
+     - 0.000
+     - +0.126
+     - not run
+     - 0
+     - 540,599
+     - ``eco.rst``
+   * - 13
+     - ``325359b``
+     - duc_antenna (ECO)
+     - ECO stage, GDS, sign-off (release 1.3)
+     - +1.328
+     - 0.000
+     - +0.127
+     - not run
+     - 0
+     - 540,599
+     - ``eco.rst``
+   * - 13
+     - ``325359b``
+     - caracara_duc (ECO)
+     - GDS with the ECO partition, sign-off (release 1.3)
+     - +0.339
+     - 0.000
+     - +0.098
+     - not run
+     - 0
+     - 244,287
+     - ``eco.rst``

@@ -21,71 +21,86 @@ register ring on `clk_ring` (20 MHz).
 north-west quadrant, the four partitions along the south edge and the
 port-buffer band below them](doc/images/caracara_duc_final_small.png)
 
-Release 1.2, the commit that carries this README and whose flow and design
-files are those of `646b258`, is **not signed off**. Only the verdict SIGNOFF
-PASS of `signoff` counts as signed off. Both levels were built from a clean
-checkout to GDS by one `make signoff` and judged by `signoff` and the
-project's own checks in run 11 (`runs/release3.rst`). The partition reads
-SIGNOFF OPEN on its mutant draw alone, and the top reads SIGNOFF OPEN on its
-`levels` check alone, which reads the partition's verdict; every other check
-of both levels passes. `signoff run --release` therefore fails at both
-levels. What still fails stands in `signoff/pending` with its figure and
-cause, and is listed below.
+Release 1.3, the commit that carries this README and whose flow and design
+files are those of `325359b` apart from the summary step of `make signoff`,
+is release 1.2 with the output format ECO (Specification, section 4.7): each partition's ring node
+holds `OUTPUT_FORMAT` at 0x03, which selects offset binary and the I/Q lane
+swap of its antenna's DAC bus. The change is a patch (`eco/output_format.patch`)
+that make applies to a copy of the RTL, model, testbench and cases, and a
+scripted ECO stage on release 1.2's routed partition (`flow/eco.tcl`). The top's
+netlist and layout are release 1.2's, with the ECO partition's views and GDS.
+Release 1.2's files are unchanged, and `make signoff` still builds and signs
+it off. Release 1.3 is **not signed off**: only the verdict SIGNOFF PASS of
+`signoff` counts, and both levels read SIGNOFF OPEN (run 13,
+`runs/eco.rst`). What still fails stands in `signoff/pending` with its figure
+and cause, and is listed below.
+
+![The ECO partition: cells added by the ECO in red, by the ring node on the
+west side and by the output stage](doc/images/duc_antenna_eco.png)
 
 ## Targets and results
 
-The specification's targets are given against the measured figures in the
-following table. Timing is from `signoff` on the extracted layouts, at the
-slow corner for setup and at every corner for hold, with 5% derates, and the
-top reads the routed partition's views. Run 11 is the release run: `make
-signoff THREADS=8` from a clean checkout of `646b258`, run once to its end.
+The specification's targets are given against the figures of the ECO's
+sign-off in the following table (`signoff/duc_antenna_eco.toml` and
+`signoff/caracara_duc_eco.toml`). Timing is from `signoff` on the extracted
+layouts, at the slow corner for setup and at every corner for hold, with 5%
+derates, and the top reads the ECO partition's views. Run 13 is the release
+run: `make signoff THREADS=8` from a clean checkout of `325359b`, run
+once to its end. Release 1.2's own figures, which the same run reproduced,
+are in `runs/release3.rst`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| clk_dsp setup, partition | WNS >= 0 | +1.478 ns | sign-off, run 11, `646b258` |
-| clk_dsp setup, top | WNS >= 0 | +0.339 ns | sign-off, run 11, `646b258` |
-| Hold, every corner and mode | WNS >= 0 | +0.137 ns (partition), +0.098 ns (top) | sign-off, run 11, `646b258` |
-| Constraints (sdc, constrained, exceptions) | pass | pass at both levels | sign-off, run 11, `646b258` |
-| clk_dsp insertion delay | <= 5.1 ns | 4.447 ns (slow), 1.913 ns (fast) | clock-tree report, run 11, `646b258` |
-| clk_dsp skew over every flop of both levels | <= 0.8 ns | 0.589 ns (slow), 0.256 ns (fast) | clock-tree report, run 11, `646b258` |
-| Partition clock ports | within 0.25 ns | 0.038 ns (slow), 0.015 ns (fast) | clock-tree report, run 11, `646b258` |
-| clk_dsp flops behind a regional gate | >= 90% | 94.9% of 12,503 | clock-tree report, run 11, `646b258` |
-| Clock-path transition at every tree pin | SDC's 0.2 ns at slow, 150 ps at typical | met at every pin of both levels; worst top buffer input 0.161 ns (clk_dsp), 0.154 ns (clk_fh), 0.081 ns (clk_ring) at slow | clock-tree report, run 11, `646b258` |
-| Clock-pin slew | <= 150 ps at typical | met at both levels; top 33.8 ps, 0 of 1,668 pins over | sign-off, run 11, `646b258` |
-| Port register skew | sign-off's bar | 0.046 ns (partition); top 0.263 ns (clk_dsp), 0.344 ns (clk_fh), 0.014 ns (clk_ring) | sign-off, run 11, `646b258` |
-| Slew, load, fanout | Liberty and SDC limits | met at both levels; top worst slew 0.364 ns at a frame-buffer address pin (limit 0.595) | sign-off, run 11, `646b258` |
-| DAC port buffers | one per port | 132 of 132, in the band below the partitions | sign-off and floorplan check, run 11, `646b258` |
-| Partition outline | <= 1,233,000 um2 | 996.96 x 1236.06 um, 1,232,302 um2 | sign-off goals, run 11, `646b258` |
-| Top bounding box | <= 10,600,000 um2, ratio about 1.6 | 4098.72 x 2562.84 um, 10,504,364 um2, ratio 1.599 | sign-off goals, run 11, `646b258` |
-| Top channels, notch strip, strip under the partitions | <= 40 um | 30.24, 36.96 and 8.40 um | floorplan check, run 11, `646b258` |
-| Static IR drop | <= 1.5% per level | 0.14% (partition), 0.26% (top) | sign-off, run 11, `646b258` |
-| DRC | clean | clean at both levels | sign-off, run 11, `646b258` |
-| LVS | clean | pass at both levels | sign-off, run 11, `646b258` |
-| Routing | clean | clean at both levels | sign-off, run 11, `646b258` |
-| Antennas | ratio <= 200 | pass at both levels; the stricter deck finds no marker in either GDS | sign-off and `make antenna-strict`, run 11, `646b258` |
-| Partition size | estimate of about 17,000 cells, corrected to about 29,000 logic and 33,700 placed | 28,927 logic cells, 33,724 placed | sign-off, run 11, `646b258` |
-| Top own logic | estimate of about 12,000 cells, corrected to about 7,000 logic and 10,900 placed | 6,999 logic cells, 12,513 placed | sign-off, run 11, `646b258` |
-| Total placed cells | estimate of about 80,000, corrected to about 146,000 | 147,409 (4 x 33,724 + 12,513) | sign-off, run 11, `646b258` |
-| DAC samples per cycle | 1.0 | 1.0 | bench workload, run 11, `646b258` |
-| Release latency | <= 96 cycles | 39 cycles | bench workload, run 11, `646b258` |
-| Bench, coverage, gate simulation | every run passes, 90% | pass at both levels | sign-off, run 11, `646b258` |
-| Clock gates | each gate as the Specification, section 3.4, gives it | all 12 gates pass in all 11 runs on the RTL and on both netlists of each level; the case with carrier 1 held open fails | clock-gate check, run 11, `646b258` |
-| Mutants | 26 of 30, 14 of 20 control | top pass; **partition 24 of 30** (six survivors change no port) | sign-off, run 11, `646b258` |
-| Power, workload | reported | 53.9 mW a partition, 241.4 mW the block | sign-off, run 11, `646b258` |
+| clk_dsp setup, partition | WNS >= 0 | +1.328 ns, a reset recovery path (release 1.2: +1.478 ns) | ECO sign-off, run 13, `325359b` |
+| clk_dsp setup, top | WNS >= 0 | +0.339 ns (release 1.2: +0.339 ns) | ECO sign-off, run 13, `325359b` |
+| Hold, every corner and mode | WNS >= 0 | +0.127 ns (partition), +0.098 ns (top) | ECO sign-off, run 13, `325359b` |
+| Constraints (sdc, constrained, exceptions) | pass | pass at both levels | ECO sign-off, run 13, `325359b` |
+| Format crossing | listed scheme and structure | two synchronisers, listed with their reason; crossings pass at both levels | ECO sign-off, run 13, `325359b` |
+| Held pair never half of two writes (review item E1) | proof | k-induction proof passes, its case fails | `check-format-proof`, run 13, `325359b` |
+| ECO netlist against the patched RTL (E2) | equivalent | 3,153 registers and 42 outputs proved at the partition | ECO sign-off `equiv`, run 13, `325359b` |
+| `dacN_data` in every cycle (E3) | as the Interface, section 5 | every run passes at both levels, RTL and gate netlist | ECO sign-off bench and gatesim, run 13, `325359b` |
+| Release latency (E4) | 39 cycles, unchanged | 39 cycles | ECO goals, run 13, `325359b` |
+| ECO cells added, moved, resized | own goals: at most 160, 0, 0 | 147 added (16 removed), 0 moved, 0 resized | ECO goals, run 13, `325359b` |
+| ECO nets rerouted | own goal: at most 600 | 358 (partition) | ECO goals, run 13, `325359b` |
+| Top layout unchanged | netlist, placement, pins, outline, wiring | database equal to release 1.2's byte for byte, own GDS shapes equal | `check-eco-top` (stands in for `frozen`), run 13, `325359b` |
+| Clock tree | release 1.2's targets | every target met at both levels: clk_dsp skew 0.589 ns (slow) and 0.256 ns (fast) over every flop, insertion 4.447 ns, partition ports within 0.038 ns, 94.9% of 12,535 flops gated; clock-path slew within 0.2 ns at every tree pin | `clock-report-eco`, run 13, `325359b` |
+| Clock-pin slew | <= 150 ps at typical | 36.1 ps (partition), 33.8 ps (top) | ECO sign-off, run 13, `325359b` |
+| Port register skew | sign-off's bar | 0.046 ns (partition), 0.344 ns (top, clk_fh) | ECO sign-off, run 13, `325359b` |
+| Slew, load, fanout | Liberty and SDC limits | met at both levels | ECO sign-off, run 13, `325359b` |
+| Partition outline | <= 1,233,000 um2 | 996.96 x 1236.06 um, 1,232,302 um2, unchanged | ECO sign-off goals, run 13, `325359b` |
+| Top bounding box | <= 10,600,000 um2, ratio about 1.6 | 4098.72 x 2562.84 um, 10,504,364 um2, unchanged | ECO sign-off goals, run 13, `325359b` |
+| Static IR drop | <= 1.5% per level | 0.14% (partition), 0.26% (top) | ECO sign-off, run 13, `325359b` |
+| DRC, LVS, routing, antennas | clean | clean at both levels | ECO sign-off, run 13, `325359b` |
+| Partition size | about 29,000 logic and 33,700 placed | 28,779 logic cells, 33,855 placed | ECO sign-off, run 13, `325359b` |
+| Total placed cells | about 146,000 | 147,933 (4 x 33,855 + 12,513) | ECO sign-off, run 13, `325359b` |
+| DAC samples per cycle | 1.0 | 1.0 | bench workload, run 13, `325359b` |
+| Bench, coverage, gate simulation | every run passes, 90% | pass at both levels, 12 runs | ECO sign-off, run 13, `325359b` |
+| Mutants | 26 of 30, 14 of 20 control | top 26 of 30; **partition 24 of 30** (the six survivors of release 1.2) | ECO sign-off, run 13, `325359b` |
+| Power, workload | reported | 54.1 mW a partition, 242.1 mW the block | ECO sign-off, run 13, `325359b` |
 
 Open items, each with its figure and cause in `signoff/pending`:
 
-- Partition mutant draw 24 of 30 (at least 85%). Each of the six survivors
-  was written into a copy of the RTL and compared with the RTL at every
-  output port in every cycle of every run, and none changes a port
-  (`doc/verification.rst`, section 7). The carrier gate's inverted test
-  enable is a power fault that the clock-gate check now catches, but the
-  sign-off bench sees only the ports. The RTL is frozen. The top's `levels`
-  check is open for it.
-- `signoff run --release` fails at both levels for the same item, so `make
-  signoff` of run 11 ended with `signoff: failed: signoff-release-antenna
-  signoff-release-top`; every other part, the project's own checks and their
-  failing cases included, passed.
+- The ECO partition's mutant draw, 24 of 30 (at least 85%). Its six
+  survivors are those of release 1.2's draw, and none changes an output port
+  (`doc/verification.rst`, section 7). The ECO's own new survivors were
+  caught by better tests (`doc/verification.rst`, section 10). The top's `levels` check is open for
+  it.
+- The top's `frozen` check and its two goals (cells added, nets rerouted):
+  `signoff` stops with "frozen.start is the final layout itself", because
+  the ECO leaves the top's database equal to release 1.2's byte for byte. The
+  rows are pending with a `tool:` reason, and `make check-eco-top` stands in:
+  it compares the two databases byte for byte and the top cell's own GDS
+  shapes and instances layer by layer, and its case with one shape moved
+  fails.
+- `signoff run --release` therefore fails on all four configurations: the
+  partitions for their mutant draws, the tops for `levels` (and the ECO top
+  for `frozen` and its goals). `make signoff` of run 13 ran both lanes to
+  their ends, and only those four parts failed, but its last step stopped on
+  a shell error ("Bad substitution", an expansion that `/bin/sh` lacks) before
+  printing the list. The lists in `build/signoff-runs/*.failed` were read
+  instead, and the step is fixed after the release commit (`make
+  signoff-summary` prints the list from a finished run).
+- Release 1.2's own items stay as they were (`runs/release3.rst`).
 - No limit in the lock was found to misstate the requirements.
 
 ## Building and testing
@@ -105,8 +120,10 @@ It runs the bench, coverage and mutants of both levels
 flow through placement with its checks (unconstrained endpoints, unmatched
 constraints, illegal macros, unconnected supplies, then
 `scripts/check_floorplan.tcl`), `signoff run --early` on the placed partition
-and on the top's netlist, and the floorplan check's failing case. It took
-about 10 minutes on this 15-core machine.
+and on the top's netlist, the floorplan check's failing case, and for the ECO
+the patched copy, the proof of the held format pair with its failing case and
+the patched bench on the patched RTL (`make ci-eco`). It took about
+10 minutes on this 15-core machine.
 
 Flow targets, each stage with a checkpoint and redone only when the content
 of its inputs changes: `make antenna-STAGE` and `make top-STAGE` with STAGE one
@@ -121,11 +138,15 @@ and `9_final_fast.spef` (12% more and less capacitance, as sign-off reads
 them). The SDC of each level is `constraints/LEVEL.sdc`, whose mode (`func`
 or `shift`) follows `SIGNOFF_MODE`.
 
-`make signoff` rebuilds both levels from the sources to GDS, runs `signoff`
-on each with `--record` (`signoff/duc_antenna.toml`, then
-`signoff/caracara_duc.toml`), and then the project's own checks, which cover
-what `signoff` does not. Every part runs to its end whatever failed before,
-and the target fails at the end with the list of failed parts:
+`make signoff` rebuilds both levels of release 1.2 from the sources to GDS,
+then runs two lanes side by side, each with 7 jobs. The first runs `signoff`
+on release 1.2's levels with `--record` (`signoff/duc_antenna.toml`,
+`signoff/caracara_duc.toml`) and the project's own checks, which cover what
+`signoff` does not. The second applies the ECO and signs it off
+(`signoff/duc_antenna_eco.toml`, `signoff/caracara_duc_eco.toml`), with its
+own checks. Every part runs to its end whatever failed before, and the target
+fails at the end with the list of failed parts (lane logs in
+`build/signoff-runs/*.lane.log`):
 
 | Target | What it checks or builds |
 |---|---|
@@ -137,9 +158,16 @@ and the target fails at the end with the list of failed parts:
 | `signoff-release-antenna`, `signoff-release-top` | `signoff run --release` on each level, in folders of their own |
 | `antenna-strict` | the kit's antenna deck with only diffusion already joined counted as protection, on both levels' GDS, markers counted by owner; fails on a sum over 220 (run once a release, outside `make signoff`) |
 | `integration-figures` | the generated tables of the integration notes from a routed build |
+| `eco-src`, `eco-synth`, `eco-route` | the patched copy in `build/eco/src`, its synthesis, and the ECO stage on release 1.2's routed partition in `build/flow-eco` (`reports/eco_changes.txt`, `eco_cells.txt`, `eco_verify.txt`) |
+| `eco-final`, `eco-gds`, `eco-abstract`, `eco-top-final`, `eco-top-gds`, `eco-image` | release 1.2's own final, GDS and abstract stages on the ECO partition, the unchanged top with its views and GDS, and the picture of the added cells |
+| `check-eco-verify-case` | the ECO stage's own netlist comparison on a copy with one gate of another function, which must fail |
+| `check-eco-master`, `check-eco-top` | the top's partition master against the ECO abstract, and the top's ECO database and own GDS shapes against release 1.2's (in place of `signoff`'s frozen check at the top) |
+| `check-format-proof` | k-induction proof that the held format pair is never half of two writes (review item E1) |
+| `signoff-antenna-eco`, `signoff-top-eco` and their `signoff-release-*` twins | `signoff run` of the ECO configurations, and with `--release` |
+| `views-eco`, `check-views-eco`, `clock-report-eco`, `own-checks-eco` | the hand-off views, their read-back, the clock-tree report, flat timing and the scan flush of the ECO's layouts |
 
-Each check has a case that must fail (`*-case` targets). The release run
-took 113 minutes with `THREADS=8` (`runs/release3.rst`).
+Each check has a case that must fail (`*-case` targets). The release run of
+release 1.3 took 117 minutes with `THREADS=8` (`runs/eco.rst`).
 
 ## Contents
 
@@ -151,8 +179,9 @@ took 113 minutes with `THREADS=8` (`runs/release3.rst`).
 | `tests/cases/` | bench scenarios and expected DAC streams, generated by `tests/cases/gen_cases.py`, and the failing cases of the project's own checks |
 | `tests/unit/` | unit bench of the crossings |
 | `constraints/` | SDC of each level, both modes |
-| `flow/` | Yosys and OpenROAD scripts, one per stage, and each level's settings |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, each level's settings, and the ECO stage (`eco.tcl`, `eco_patch.py`, `eco.mk`) |
 | `scripts/` | floorplan and clock-tree checks, views and their read-back, scan, four-state, spacing, flat-timing and integration-figure scripts |
-| `signoff/` | sign-off configurations, the locked limits and the pending list |
+| `signoff/` | sign-off configurations (release and ECO of each level, with the part they share), the locked limits and the pending list |
+| `eco/` | the output format patch of the RTL, model, testbench and cases, and the proof of the held pair (`eco/formal`) |
 | `doc/` | specification, interface, floorplan, integration notes, verification plan, design review |
 | `runs/` | run table, run records, `signoff.csv`, the clock-tree report and worst paths of the release run (`scripts/worst_paths.py`) |
