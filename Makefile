@@ -47,7 +47,7 @@ help:
 	@echo "clock-report               clock trees of both routed levels against their targets"
 	@echo "views                      hand-off views of both levels in build/views"
 	@echo "signoff                    every level to GDS, sign-off and the project's checks"
-	@echo "eco-STAGE, signoff-*-eco   the output format ECO in build/flow-eco (flow/eco.mk)"
+	@echo "check-format-proof         proof of the output format hold, and its failing case"
 
 # ---------------------------------------------------------------
 # Antenna partition
@@ -101,8 +101,7 @@ check-floorplan-top-case: top-place
 -include scripts/checks.mk
 -include scripts/views.mk
 -include scripts/docs.mk
-include flow/eco.mk
-include eco/formal/formal.mk
+include formal/formal.mk
 
 SIGNOFF_DIR  ?= build/signoff-runs
 SIGNOFF_JOBS ?= $(THREADS)
@@ -128,19 +127,15 @@ signoff-release-top: top-gds top-final
 # Every part runs to its end whatever failed before it, and the target
 # fails at the end with the list of what failed.
 SIGNOFF_FLAGS ?= --record
-SIGNOFF_PARTS  = signoff-antenna signoff-top clock-report clock-report-case \
+TOP_PARTS      = signoff-antenna signoff-top signoff-release-top
+CHECK_PARTS    = clock-report clock-report-case \
                  check-floorplan check-floorplan-case check-floorplan-top-case \
                  views check-views check-views-case own-checks own-check-cases \
-                 signoff-release-antenna signoff-release-top
-ECO_PARTS      = eco-route check-eco-verify-case eco-image signoff-antenna-eco signoff-release-antenna-eco \
-                 eco-top-gds check-eco-master check-eco-master-case check-eco-top check-eco-top-case \
-                 signoff-top-eco signoff-release-top-eco clock-report-eco \
-                 views-eco check-views-eco check-views-case-eco \
-                 own-checks-eco check-format-proof check-format-proof-case
+                 check-format-proof check-format-proof-case signoff-release-antenna
 
-# Release 1.2's layouts are built first. Its sign-off and the ECO then
-# run side by side, each on half of the machine; the ECO reads the
-# release's databases as files and never enters its stages.
+# Both levels' layouts are built first. The sign-off chain to the top,
+# which reads the partition's run, and the project's checks then run
+# side by side, each on half of the machine.
 LANE_JOBS ?= 7
 
 define signoff_lane
@@ -155,12 +150,12 @@ endef
 signoff:
 	@mkdir -p $(SIGNOFF_DIR)
 	@rm -f $(SIGNOFF_DIR)/*.failed
-	@echo "== release 1.2 layouts"
-	@$(MAKE) --no-print-directory antenna-gds antenna-abstract antenna-final-image top-gds top-final \
-		|| { echo "signoff: failed: the release's layouts"; exit 1; }
-	@echo "== release 1.2 sign-off and the ECO, side by side (logs in $(SIGNOFF_DIR)/*.lane.log)"
-	@($(call signoff_lane,release,$(SIGNOFF_PARTS))) > $(SIGNOFF_DIR)/release.lane.log 2>&1 & \
-	 ($(call signoff_lane,eco,$(ECO_PARTS))) > $(SIGNOFF_DIR)/eco.lane.log 2>&1 & \
+	@echo "== layouts of both levels"
+	@$(MAKE) --no-print-directory antenna-gds antenna-abstract antenna-final-image top-gds top-final top-final-image \
+		|| { echo "signoff: failed: the layouts"; exit 1; }
+	@echo "== sign-off and checks, side by side (logs in $(SIGNOFF_DIR)/*.lane.log)"
+	@($(call signoff_lane,levels,$(TOP_PARTS))) > $(SIGNOFF_DIR)/levels.lane.log 2>&1 & \
+	 ($(call signoff_lane,checks,$(CHECK_PARTS))) > $(SIGNOFF_DIR)/checks.lane.log 2>&1 & \
 	 wait
 	@$(MAKE) --no-print-directory signoff-summary
 
@@ -168,10 +163,10 @@ signoff:
 # failed as a whole.
 .PHONY: signoff-summary
 signoff-summary:
-	@grep -h "^== \|^SIGNOFF \|^eco: " $(SIGNOFF_DIR)/release.lane.log $(SIGNOFF_DIR)/eco.lane.log || true
-	@test -f $(SIGNOFF_DIR)/release.failed && test -f $(SIGNOFF_DIR)/eco.failed \
+	@grep -h "^== \|^SIGNOFF " $(SIGNOFF_DIR)/levels.lane.log $(SIGNOFF_DIR)/checks.lane.log || true
+	@test -f $(SIGNOFF_DIR)/levels.failed && test -f $(SIGNOFF_DIR)/checks.failed \
 		|| { echo "signoff: failed: a lane left no list of its parts"; exit 1; }
-	@failed="$$(cat $(SIGNOFF_DIR)/release.failed $(SIGNOFF_DIR)/eco.failed | tr -s ' \n' '  ' | sed 's/^ *//; s/ *$$//')"; \
+	@failed="$$(cat $(SIGNOFF_DIR)/levels.failed $(SIGNOFF_DIR)/checks.failed | tr -s ' \n' '  ' | sed 's/^ *//; s/ *$$//')"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed: $$failed"; exit 1; fi; \
 	echo "signoff: every part passed"
 
@@ -186,10 +181,8 @@ ci-place: antenna-place
 
 early-inputs: antenna-global-place top-synth
 
-# The ECO's patched sources, its proof with the failing case, and the
-# patched bench on the patched RTL
-ci-eco: eco-src check-format-proof check-format-proof-case
-	signoff run signoff/duc_antenna_eco.toml --only lock,design,bench --out $(CI_DIR)/antenna-eco-function
+# The output format proof and its failing case
+ci-proof: check-format-proof check-format-proof-case
 
 # ---------------------------------------------------------------
 # Continuous integration
@@ -204,14 +197,14 @@ ci:
 	@( signoff run signoff/caracara_duc.toml --only lock,design,bench,coverage,mutants \
 	     --out $(CI_DIR)/top-function > $(CI_DIR)/top-function.log 2>&1; echo $$? > $(CI_DIR)/top-function.rc ) & \
 	 ( $(MAKE) --no-print-directory ci-place THREADS=6 > $(CI_DIR)/ci-place.log 2>&1; echo $$? > $(CI_DIR)/ci-place.rc ) & \
-	 ( $(MAKE) --no-print-directory ci-eco > $(CI_DIR)/eco-function.log 2>&1; echo $$? > $(CI_DIR)/eco-function.rc ) & \
+	 ( $(MAKE) --no-print-directory ci-proof > $(CI_DIR)/proof.log 2>&1; echo $$? > $(CI_DIR)/proof.rc ) & \
 	 wait
 	@tail -n 12 $(CI_DIR)/top-function.log
 	@tail -n 12 $(CI_DIR)/ci-place.log
-	@tail -n 12 $(CI_DIR)/eco-function.log
+	@tail -n 6 $(CI_DIR)/proof.log
 	@test "$$(cat $(CI_DIR)/top-function.rc)" = 0
 	@test "$$(cat $(CI_DIR)/ci-place.rc)" = 0
-	@test "$$(cat $(CI_DIR)/eco-function.rc)" = 0
+	@test "$$(cat $(CI_DIR)/proof.rc)" = 0
 	@echo "CI: partition function checks, placed abstract and top synthesis in parallel"
 	@( signoff run signoff/duc_antenna.toml --only lock,design,bench,mutants \
 	     --out $(CI_DIR)/antenna-function > $(CI_DIR)/antenna-function.log 2>&1; echo $$? > $(CI_DIR)/antenna-function.rc ) & \

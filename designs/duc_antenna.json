@@ -12,6 +12,7 @@
     "rtl/duc_mixer.sv",
     "rtl/duc_gain.sv",
     "rtl/duc_output_stage.sv",
+    "rtl/duc_format_hold.sv",
     "rtl/duc_period_counter.sv",
     "rtl/duc_word_fetch.sv",
     "rtl/duc_ring_port.sv",
@@ -75,7 +76,8 @@
       "+test=ring",
       "+test=wrap",
       "+test=realign",
-      "+test=realign_early"
+      "+test=realign_early",
+      "+test=format_all"
     ],
     "instance": "dut.u_antenna0"
   },

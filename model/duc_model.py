@@ -115,3 +115,21 @@ def antenna_stream(runs, hb1_taps):
         data = ((q_out & 0xFFFF) << 16) | (i_out & 0xFFFF) if valid else 0
         out.append((valid, data))
     return out
+
+
+# ---------------------------------------------------------------
+# Output format
+# ---------------------------------------------------------------
+OFFSET_BINARY = 1
+SWAP_IQ = 2
+
+
+def format_zero(output_format):
+    return 0x80008000 if output_format & OFFSET_BINARY else 0
+
+
+def format_word(word, output_format):
+    """A valid DAC word {Q, I} in the held format; I moves to bits 31:16 when swapped."""
+    if output_format & SWAP_IQ:
+        word = ((word & 0xFFFF) << 16) | (word >> 16)
+    return word ^ format_zero(output_format)

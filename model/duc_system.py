@@ -36,6 +36,21 @@ REALIGN_VALID_EDGE = 35
 # Crossings are kept this far from a boundary, so their latency never decides an outcome.
 MARGIN_CYCLES = 40
 
+# The antenna gate passes edges from one before the boundary at which a port bit rises to GATE_LAST_EDGE after
+# the one at which the last falls. A realignment moves the ports REALIGN_PORT_EDGE after the strobe edge.
+GATE_LAST_EDGE = 129
+REALIGN_PORT_EDGE = 3
+
+# A format change that reaches the partition at least FORMAT_SETTLE cycles before the last cycle in which the
+# held pair can load is taken, one that comes later may be taken or not.
+FORMAT_SETTLE = 8
+
+# A change that reaches the partition while the antenna gate is closed, at least FORMAT_QUIET cycles from any
+# gated edge, is loaded at an exact edge: the two synchroniser stages, format_settled and the held pair each
+# take one gated edge. The last edge of a dsp reset counts as the first of them when the change came before it.
+FORMAT_QUIET = 2
+FORMAT_LOAD_EDGE = 4
+
 CHUNK = 32
 HASH_START = 0xCBF29CE484222325
 HASH_PRIME = 0x100000001B3
@@ -58,7 +73,9 @@ PAIRS_MUTED = 0x07
 NCO_FREQ = (0x00, 0x04)
 NCO_PHASE = (0x01, 0x05)
 GAIN = (0x02, 0x06)
+OUTPUT_FORMAT = 0x03
 ANTENNA_STATUS = 0x08
+FORMAT_WIDTH = 2
 
 NODE0_WIDTHS = {CARRIER_ENABLE: 8, RELEASE_OFFSET: 9}
 NODE0_READ_ONLY = (SCHEDULER_STATUS, FRAMES_ACCEPTED, DROPS_WINDOW, DROPS_TRUNCATED, DROPS_REPEAT, PAIRS_MUTED)
@@ -243,6 +260,7 @@ class System:
         self.offset = 0
         self.offset_time = None
         self.words = [[[0, 0, 0] for _ in range(2)] for _ in range(4)]
+        self.output_format = [0] * 4
         self.ring_free_edge = 0
         self.in_flight = []
 
@@ -271,6 +289,12 @@ class System:
         # carriers
         self.carriers = [[Carrier() for _ in range(2)] for _ in range(4)]
         self.runs = []
+
+        # output format: register changes and port history per antenna, dsp resets
+        self.format_changes = [[] for _ in range(4)]
+        self.port_log = [[] for _ in range(4)]
+        self.dsp_resets = []
+        self.format_windows = []
 
     # -----------------------------------------------------------
     # Event queue
@@ -426,6 +450,7 @@ class System:
             raise ScenarioError(f"{self.name}: {domain} reset during a header burst")
         self.in_reset[domain] = True
         if domain == "dsp":
+            self.dsp_resets.append([self.dsp.last_at_or_before(time), None])
             self.cut_everything(self.dsp.last_at_or_before(time))
             for antenna in range(4):
                 for carrier in range(2):
@@ -449,11 +474,15 @@ class System:
             self.offset = 0
             self.offset_time = time
             self.words = [[[0, 0, 0] for _ in range(2)] for _ in range(4)]
+            for antenna in range(4):
+                self.set_format(antenna, 0, time)
 
     def on_reset_release(self, domain, time):
         self.in_reset[domain] = False
         clock = {"dsp": self.dsp, "fh": self.fh, "ring": self.ring}[domain]
         self.release_edge[domain] = clock.first_after(time)
+        if domain == "dsp":
+            self.dsp_resets[-1][1] = self.dsp.first_after(time)
 
     # -----------------------------------------------------------
     # Ring
@@ -577,6 +606,8 @@ class System:
             carrier = address >> 2
             position = address & 3
             self.words[antenna][carrier][position] = value & ((1 << ANTENNA_WIDTHS[address]) - 1)
+        elif address == OUTPUT_FORMAT:
+            self.set_format(node - 1, value & ((1 << FORMAT_WIDTH) - 1), self.now)
 
     def read_register(self, node, address, packet):
         if node == 0:
@@ -611,6 +642,8 @@ class System:
         antenna = node - 1
         if address in ANTENNA_WIDTHS:
             return self.words[antenna][address >> 2][address & 3]
+        if address == OUTPUT_FORMAT:
+            return self.output_format[antenna]
         if address == ANTENNA_STATUS:
             self.check_margin(self.now, "antenna status read")
             value = 0
@@ -628,6 +661,12 @@ class System:
 
     def read(self, node, address, earliest, mode=EXPECT_PASS, tag=0):
         return self.packet([0x80 | node, address, 0, 0, 0, 0], earliest, mode, tag)
+
+    def set_format(self, antenna, value, time):
+        """OUTPUT_FORMAT of antenna changes at time, and the partition can see it from the next dsp edge on."""
+        if value != self.output_format[antenna]:
+            self.format_changes[antenna].append((self.dsp.first_after(time), value))
+        self.output_format[antenna] = value
 
     def set_enable(self, value, time):
         previous = self.enable
@@ -804,6 +843,7 @@ class System:
         for antenna in range(4):
             for carrier in range(2):
                 self.step_carrier(antenna, carrier, number)
+            self.log_ports(antenna, self.boundary_cycle(number))
 
         for antenna in range(4):
             released = any(self.carriers[antenna][carrier].state == RUN for carrier in range(2))
@@ -860,12 +900,224 @@ class System:
                 state.state = OFF
                 state.stop = False
                 state.run = None
+            self.log_ports(antenna, cycle + REALIGN_PORT_EDGE if realign else cycle)
+
+    def log_ports(self, antenna, cycle):
+        """Port bits of the partition from edge cycle on: any carrier out of off, any in run or drain."""
+        states = [self.carriers[antenna][carrier].state for carrier in range(2)]
+        entry = (cycle, any(state != OFF for state in states), any(state in (RUN, DRAIN) for state in states))
+        log = self.port_log[antenna]
+        if not log or log[-1][1:] != entry[1:]:
+            log.append(entry)
+
+    # -----------------------------------------------------------
+    # Output format
+    # -----------------------------------------------------------
+    def load_edges(self, antenna, valid, end):
+        """Intervals [start, stop) of clk_dsp edges at which the held pair of antenna can load, with what ends
+        each: "run" for a carrier start, "reset" for a dsp reset, "gate" for the antenna gate or the run's end,
+        and for an interval that starts where the gate opens, the last edge before it that the partition saw
+        out of reset and whether that was the last edge of a dsp reset.
+        An edge can load when the antenna gate passes it and, in the cycle before it, rst_dsp_n is high, both
+        registered car_run bits are low and dacN_valid is low."""
+        resets = [cycle for cycle, _ in self.dsp_resets]
+        gate = []
+        running = []
+        active_from = None
+        running_from = None
+        for cycle, active, run in self.port_log[antenna]:
+            if active and active_from is None:
+                active_from = cycle - 1
+            elif not active and active_from is not None:
+                gate.append([active_from, cycle + GATE_LAST_EDGE + 1])
+                active_from = None
+            if run and running_from is None:
+                running_from = cycle
+            elif not run and running_from is not None:
+                running.append((running_from, cycle))
+                running_from = None
+        if active_from is not None:
+            gate.append([active_from, end])
+        if running_from is not None:
+            running.append((running_from, end))
+
+        # a dsp reset ends the gate's count
+        for interval in gate:
+            for cycle in resets:
+                if interval[0] <= cycle < interval[1]:
+                    interval[1] = cycle
+
+        # the partition's car_run registers follow the ports one edge later
+        blocked = [(start + 2, stop + 2) for start, stop in running]
+        blocked += [(rise + 1, fall + 1) for rise, fall in valid]
+        blocked += [(cycle, (release if release is not None else end) + 4) for cycle, release in self.dsp_resets]
+        run_starts = {start + 2 for start, _ in running}
+
+        edges = []
+        for start, stop in sorted(gate):
+            pieces = [(start, stop)]
+            for low, high in blocked:
+                pieces = [part for first, last in pieces
+                          for part in ((first, min(last, low)), (max(first, high), last)) if part[0] < part[1]]
+            edges.extend(pieces)
+        edges.sort()
+        merged = []
+        for start, stop in edges:
+            if merged and start <= merged[-1][1]:
+                merged[-1][1] = max(merged[-1][1], stop)
+            else:
+                merged.append([start, stop])
+
+        # edges the partition sees: the gate's, and in each dsp reset the third edge after the release
+        seen = [(first, last - 1, False) for first, last in gate]
+        seen += [(release + 2, release + 2, True) for _, release in self.dsp_resets if release is not None]
+        in_reset = [(cycle, release + 2, True) for cycle, release in self.dsp_resets if release is not None]
+
+        def opening(start):
+            if not any(first == start for first, _ in gate):
+                return None
+            if any(first <= start - 1 <= last for first, last, _ in seen + in_reset):
+                return None
+            before = [(last, by_reset) for _, last, by_reset in seen if last < start]
+            return max(before) if before else (None, False)
+
+        return [(start, stop, "run" if stop in run_starts else "reset" if stop in resets else "gate", opening(start))
+                for start, stop in merged]
+
+    def exact_load(self, start, stop, opening, changed):
+        """Edge at which a change reaching the partition at cycle changed is loaded, for a load interval from
+        start to stop, or None where it may land on more than one edge."""
+        if opening is None:
+            return None
+        previous, by_reset = opening
+        if changed > start - FORMAT_QUIET:
+            return None
+        if previous is None or changed >= previous + FORMAT_QUIET:
+            edge = start + FORMAT_LOAD_EDGE - 1
+        elif by_reset and changed <= previous - FORMAT_QUIET:
+            edge = start + FORMAT_LOAD_EDGE - 2
+        else:
+            return None
+        return edge if edge < stop else None
+
+    def format_timeline(self, antenna, valid, end):
+        """Windows (start, end, new, either) of antenna: in cycles start to end - 1 dacN_data, while dacN_valid is
+        low, may move once from the zero of the held pair to that of new, and from end on it shows new. With either
+        set the pair may also stay, and the bench takes whichever it sees at end. Also returns the pairs that
+        can be held from each cycle on."""
+        events = []
+        for start, stop, how, opening in self.load_edges(antenna, valid, end):
+            events.append((start, 2, "open", (stop, opening)))
+            events.append((stop, 0, "close", how))
+        for cycle, value in self.format_changes[antenna]:
+            events.append((cycle, 1, "change", value))
+        for cycle, _ in self.dsp_resets:
+            events.append((cycle, 3, "reset", None))
+        events.sort(key=lambda event: event[:2])
+
+        held = (0,)
+        register = 0
+        changed = -FORMAT_QUIET
+        exact_end = -FORMAT_SETTLE
+        stop = None
+        window = None
+        windows = []
+        history = [(-1, held)]
+
+        def settle(cycle, new, either=False):
+            nonlocal held, window
+            windows.append((window["start"], cycle, new, either))
+            held = (held[0], new) if either else (new,)
+            history.append((cycle, held))
+            window = None
+
+        def problem(text, cycle):
+            return ScenarioError(f"{self.name}: antenna {antenna} format at cycle {cycle}: {text}")
+
+        for cycle, _, kind, data in events:
+            if kind == "change":
+                register = data
+                changed = cycle
+                if stop is None:
+                    if window is not None:
+                        raise problem("a change while the previous one waits for the gate", cycle)
+                    continue
+                if cycle < exact_end + FORMAT_SETTLE:
+                    raise problem("a change while the gate opens for the one before", cycle)
+                if window is not None:
+                    if cycle - window["ready"] < FORMAT_SETTLE:
+                        raise problem("two changes too close to each other", cycle)
+                    settle(cycle, window["new"])
+                if held != (register,):
+                    window = {"start": cycle, "ready": cycle, "new": register, "late": cycle + FORMAT_SETTLE > stop}
+            elif kind == "open":
+                stop, opening = data
+                load = self.exact_load(cycle, stop, opening, changed)
+                if window is not None:
+                    window["ready"] = cycle
+                    window["late"] = cycle + FORMAT_SETTLE > stop
+                elif held != (register,) and load is not None:
+                    # the DAC register shows the new zero from the edge after the load, and not before
+                    window = {"start": load + 1}
+                    settle(load + 1, register)
+                    exact_end = load + 1
+                elif held != (register,):
+                    window = {"start": cycle, "ready": cycle, "new": register, "late": cycle + FORMAT_SETTLE > stop}
+            elif kind == "close":
+                stop = None
+                if window is None:
+                    continue
+                if not window["late"]:
+                    settle(cycle + 1, window["new"])
+                elif data == "run":
+                    if len(held) != 1 or not (held[0] ^ window["new"]) & signal.OFFSET_BINARY:
+                        raise problem("a change at the end of a lead-in whose outcome the idle value cannot show",
+                                      cycle)
+                    settle(cycle + 1, window["new"], either=True)
+                elif data == "reset":
+                    raise problem("a dsp reset while a change is being taken", cycle)
+            else:
+                if window is not None:
+                    raise problem("a dsp reset while a change waits", cycle)
+                if held != (0,):
+                    window = {"start": cycle}
+                    settle(cycle + 2, 0)
+
+        for start, stop_cycle, _, _ in windows:
+            for rise, fall in valid:
+                if start < fall and rise < stop_cycle:
+                    raise ScenarioError(f"{self.name}: antenna {antenna} format window {start} to {stop_cycle} "
+                                        f"overlaps valid output from {rise} to {fall}")
+        return windows, history
+
+    def apply_formats(self, segments):
+        """Held pairs of every segment and their hashes; the window records for the bench."""
+        end = self.dsp.last_at_or_before(self.end_time) + 1
+        self.format_windows = []
+        for antenna in range(4):
+            valid = []
+            for segment in segments[antenna]:
+                rise = segment["boundary"] + DAC_FIRST_EDGE
+                fall = rise + len(segment["samples"])
+                if segment["cut"] is not None and not segment["cut"][1]:
+                    fall = min(fall, segment["cut"][0])
+                valid.append((rise, fall))
+            windows, history = self.format_timeline(antenna, valid, end)
+            self.format_windows.extend((antenna,) + window for window in windows)
+            for segment, (rise, _) in zip(segments[antenna], valid):
+                formats = [held for cycle, held in history if cycle <= rise][-1]
+                segment["formats"] = formats
+                segment["format_hashes"] = {}
+                for output_format in formats:
+                    words = [signal.format_word(data, output_format) for _, data in segment["samples"]]
+                    segment["format_hashes"][output_format] = [chunk_hash(words[position:position + CHUNK])
+                                                               for position in range(0, len(words), CHUNK)]
 
     # -----------------------------------------------------------
     # Expected DAC output
     # -----------------------------------------------------------
     def dac_segments(self):
-        """Per antenna, segments (boundary cycle, hashes, cut) of valid DAC samples."""
+        """Per antenna, segments (boundary cycle, hashes, cut, held pairs) of valid DAC samples."""
         segments = {antenna: [] for antenna in range(4)}
         groups = {}
         for run in self.runs:
@@ -882,6 +1134,7 @@ class System:
                     streams.append([run])
             for stream in streams:
                 segments[antenna].extend(self.stream_segments(antenna, epoch, stream))
+        self.apply_formats(segments)
         return segments
 
     def stream_segments(self, antenna, epoch, stream):
@@ -980,7 +1233,13 @@ class System:
                 cut_cycle, realign = segment["cut"] if segment["cut"] is not None else (-1, False)
                 reset_cut = -1 if realign else cut_cycle
                 lines.append(f"A {antenna} {segment['boundary']} {len(segment['samples'])} {reset_cut} {int(realign)}")
-                lines.extend(f"{value:016x}" for value in segment["hashes"])
+                first, *others = segment["formats"]
+                lines.extend(f"{value:016x}" for value in segment["format_hashes"][first])
+                for output_format in others:
+                    lines.append(f"K {antenna} {output_format}")
+                    lines.extend(f"{value:016x}" for value in segment["format_hashes"][output_format])
         for mask, start, length in self.equal_windows:
             lines.append(f"Q {mask} {start} {length}")
+        for antenna, start, stop, new, either in self.format_windows:
+            lines.append(f"F {antenna} {start} {stop} {new} {int(either)}")
         return "\n".join(lines) + "\n"

@@ -170,6 +170,7 @@ module duc_antenna #(
     logic [1:0][31:0] frequency_word;
     logic [1:0][31:0] phase_word;
     logic [1:0][15:0] gain_word;
+    logic [1:0]       output_format;
 
     duc_antenna_ring_node u_ring_node (
         .clk_ring          (clk_ring),
@@ -184,7 +185,8 @@ module duc_antenna #(
         .carrier_run       (run),
         .frequency         (frequency_word),
         .phase             (phase_word),
-        .gain              (gain_word)
+        .gain              (gain_word),
+        .output_format     (output_format)
     );
 
     logic [1:0] word_load;
@@ -308,14 +310,26 @@ module duc_antenna #(
     );
 
     // ---------------------------------------------------------------
-    // Combiner, HB3 and DAC register
+    // Output format, combiner, HB3 and DAC register
     // ---------------------------------------------------------------
+    logic [1:0] format_held;
+
+    duc_format_hold u_format_hold (
+        .clk          (clk_dsp),
+        .rst_n        (rst_dsp_n),
+        .format_async (output_format),
+        .run          (run),
+        .dac_valid    (dac_valid),
+        .format_held  (format_held)
+    );
+
     duc_output_stage u_output (
         .clk       (clk_dsp),
         .rst_n     (rst_dsp_n),
         .run       (run),
         .carrier0  (carrier0),
         .carrier1  (carrier1),
+        .format    (format_held),
         .dac_data  (dac_data),
         .dac_valid (dac_valid)
     );

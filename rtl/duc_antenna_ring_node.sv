@@ -19,10 +19,12 @@ module duc_antenna_ring_node (
 
     output logic [1:0][31:0] frequency,
     output logic [1:0][31:0] phase,
-    output logic [1:0][15:0] gain
+    output logic [1:0][15:0] gain,
+    output logic [1:0]       output_format
 );
 
     // register map
+    localparam logic [6:0] OUTPUT_FORMAT  = 7'h03;
     localparam logic [6:0] ANTENNA_STATUS = 7'h08;
 
     logic [6:0]  address;
@@ -86,6 +88,8 @@ module duc_antenna_ring_node (
                 2'd1:    read_data = phase[word_carrier];
                 default: read_data = {16'd0, gain[word_carrier]};
             endcase
+        end else if (address == OUTPUT_FORMAT) begin
+            read_data = {30'd0, output_format};
         end else if (address == ANTENNA_STATUS) begin
             read_data = {28'd0, hold, run};
         end
@@ -104,6 +108,7 @@ module duc_antenna_ring_node (
             frequency         <= '0;
             phase             <= '0;
             gain              <= '0;
+            output_format     <= 2'd0;
         end else begin
             if (address_strobe) begin
                 write_address <= address;
@@ -126,6 +131,10 @@ module duc_antenna_ring_node (
                     2'd2:    gain[write_address[2]]      <= write_data[15:0];
                     default: ;
                 endcase
+            end
+
+            if (write_strobe && (write_address == OUTPUT_FORMAT)) begin
+                output_format <= write_data[1:0];
             end
         end
     end

@@ -9,6 +9,7 @@ module duc_output_stage (
     input  logic [1:0]         run,
     input  logic signed [15:0] carrier0,
     input  logic signed [15:0] carrier1,
+    input  logic [1:0]         format,
     output logic [31:0]        dac_data,
     output logic               dac_valid
 );
@@ -97,8 +98,17 @@ module duc_output_stage (
 
     // DAC register, centre phase at even cycles and odd phase at odd cycles
     logic [31:0] output_word;
+    logic [31:0] valid_word;
+    logic [31:0] swapped_word;
+    logic [31:0] format_zero;
 
     assign output_word = odd_cycle ? {final_odd, final_odd_previous} : {final_center_q, final_center_i};
+
+    // I/Q swap and offset binary after the valid gating, which keeps the
+    // released word as it was
+    assign valid_word   = valid_next ? output_word : 32'd0;
+    assign swapped_word = format[1] ? {valid_word[15:0], valid_word[31:16]} : valid_word;
+    assign format_zero  = format[0] ? 32'h8000_8000 : 32'h0000_0000;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -108,7 +118,7 @@ module duc_output_stage (
         end else begin
             final_odd_previous <= final_odd;
             dac_valid          <= valid_next;
-            dac_data           <= valid_next ? output_word : 32'd0;
+            dac_data           <= swapped_word ^ format_zero;
         end
     end
 

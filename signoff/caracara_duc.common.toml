@@ -1,6 +1,6 @@
 # ---------------------------------------------------------------
 # caracara_duc.common.toml
-# Sign-off settings of the top, release and ECO
+# Sign-off settings shared by the top configurations
 # ---------------------------------------------------------------
 
 # a top run takes several times a partition's

@@ -26,3 +26,18 @@ name = "duc_antenna"
 lef  = "$flow/duc_antenna/$views/duc_antenna.lef"
 gds  = "$flow/duc_antenna/9_final.gds"
 lib  = { slow = "$flow/duc_antenna/$views/duc_antenna_slow.lib", typical = "$flow/duc_antenna/$views/duc_antenna_typ.lib", fast = "$flow/duc_antenna/$views/duc_antenna_fast.lib" }
+
+# ---------------------------------------------------------------
+# Goals
+# ---------------------------------------------------------------
+# 12% under release 1.3's 242.1 mW; each partition counts at its own
+# run's figure, so this is the block's power
+[[goal]]
+figure = "power_mw"
+max    = 213
+
+# the release latency of release 1.3
+[[goal]]
+figure = "bench_release_latency_cycles"
+min    = 39
+max    = 39

@@ -1,6 +1,6 @@
 # ---------------------------------------------------------------
 # duc_antenna.common.toml
-# Sign-off settings of the partition, release and ECO
+# Sign-off settings shared by the partition configurations
 # ---------------------------------------------------------------
 
 # ---------------------------------------------------------------
@@ -107,3 +107,10 @@ reason = "fetch request and acknowledge, carrier run state; two-flop synchronise
 scheme = "qualified"
 from   = ["phase_word", "frequency_word", "gain_word"]
 reason = "held while acknowledged; loaded only after the synchronised acknowledge"
+
+# The held pair loads only while the synchronised pair is settled and
+# the antenna is stopped, so a half-crossed write is never taken.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_format_hold.g_sync[*].u_sync.async_in"]
+reason = "output format bits; two-flop synchroniser per bit, held pair loaded only when the synchronised pair is settled and the antenna stopped (Specification, section 4.7)"

@@ -15,3 +15,17 @@ stage = "9_final"
 synth = "$flow/duc_antenna/1_synth.v"
 odb   = "$flow/duc_antenna/$stage.odb"
 gds   = "$flow/duc_antenna/9_final.gds"
+
+# ---------------------------------------------------------------
+# Goals
+# ---------------------------------------------------------------
+# 12% under release 1.3's 54.1 mW in the workload window, typical corner
+[[goal]]
+figure = "power_mw"
+max    = 47.6
+
+# the release latency of release 1.3
+[[goal]]
+figure = "bench_release_latency_cycles"
+min    = 39
+max    = 39

@@ -17,6 +17,7 @@ module caracara_duc_tb;
     localparam int     LATENCY_MIN  = 16;
     localparam int     LATENCY_MAX  = 96;
     localparam int     RESET_SLACK  = 2;
+    localparam longint NEVER        = 64'h7fff_ffff_ffff_ffff;
 
     localparam longint unsigned HASH_START = 64'hcbf29ce484222325;
     localparam longint unsigned HASH_PRIME = 64'h00000100000001b3;
@@ -192,6 +193,8 @@ module caracara_duc_tb;
     longint          segment_cut      [4][$];
     bit              segment_realign  [4][$];
     int              segment_first    [4][$];
+    int              segment_other    [4][$];
+    int              other_first      [4][$];
     longint unsigned hash_value       [$];
     int              equal_mask       [$];
     longint          equal_start      [$];
@@ -199,6 +202,10 @@ module caracara_duc_tb;
     int              free_antenna     [$];
     longint          free_start       [$];
     longint          free_length      [$];
+    longint          window_start     [4][$];
+    longint          window_end       [4][$];
+    int              window_format    [4][$];
+    bit              window_either    [4][$];
 
     // Scenario times run on the model's clock, which stands still during a pause. Every pause at or before a
     // time delays it, except a pause that starts exactly then when the time lies inside that pause.
@@ -345,6 +352,11 @@ module caracara_duc_tb;
         int     count;
         longint cut;
         int     realign;
+        int     output_format;
+        int     last;
+        longint start;
+        longint finish;
+        int     either;
         longint unsigned value;
 
         file = $fopen(case_path(".dac"), "r");
@@ -368,10 +380,30 @@ module caracara_duc_tb;
                 segment_cut[antenna].push_back(cut);
                 segment_realign[antenna].push_back(realign != 0);
                 segment_first[antenna].push_back(hash_value.size());
+                segment_other[antenna].push_back(-1);
+                other_first[antenna].push_back(-1);
                 for (int position = 0; position < (count + chunk - 1) / chunk; position++) begin
                     items = $fscanf(file, "%h", value);
                     hash_value.push_back(value);
                 end
+            end else if (kind == "K") begin
+                items = $fscanf(file, "%d %d", antenna, output_format);
+                last  = segment_boundary[antenna].size() - 1;
+                if (last < 0) begin
+                    fail({"K record before its segment in ", case_path(".dac")});
+                end
+                segment_other[antenna][last] = output_format;
+                other_first[antenna][last]   = hash_value.size();
+                for (int position = 0; position < (segment_samples[antenna][last] + chunk - 1) / chunk; position++) begin
+                    items = $fscanf(file, "%h", value);
+                    hash_value.push_back(value);
+                end
+            end else if (kind == "F") begin
+                items = $fscanf(file, "%d %d %d %d %d", antenna, start, finish, output_format, either);
+                window_start[antenna].push_back(start);
+                window_end[antenna].push_back(finish);
+                window_format[antenna].push_back(output_format);
+                window_either[antenna].push_back(either != 0);
             end else if (kind == "Q") begin
                 items = $fscanf(file, "%d %d %d", antenna, boundary, cut);
                 equal_mask.push_back(antenna);
@@ -672,6 +704,80 @@ module caracara_duc_tb;
     end
 
     // ===============================================================
+    // Output format
+    // ===============================================================
+    // The held pair of each antenna as the scenario leaves it. Inside a window the idle value may step once from
+    // the zero of the held pair to that of the new one, and from the window's end the new pair is held. Where
+    // either pair may be taken, the idle value seen at the end decides which. A window of no length puts the
+    // step exactly on its cycle, as for a pair written while the antenna gate is closed.
+    int          held_format   [4] = '{0, 0, 0, 0};
+    int          window_item   [4] = '{0, 0, 0, 0};
+    bit          window_open   [4] = '{0, 0, 0, 0};
+    bit          window_moved  [4] = '{0, 0, 0, 0};
+    int          window_old    [4] = '{0, 0, 0, 0};
+    logic [31:0] idle_value    [4] = '{0, 0, 0, 0};
+    longint      format_due    [4] = '{0, 0, 0, 0};
+
+    function automatic logic [31:0] format_zero(input int output_format);
+        return output_format[0] ? 32'h8000_8000 : 32'h0000_0000;
+    endfunction
+
+    function automatic void follow_format(input int antenna);
+        int item;
+
+        while (dsp_cycle >= format_due[antenna]) begin
+            item = window_item[antenna];
+            if (window_open[antenna]) begin
+                if (!window_either[antenna][item] || window_moved[antenna]) begin
+                    held_format[antenna] = window_format[antenna][item];
+                end
+                if (window_either[antenna][item]) begin
+                    report($sformatf("dac%0d: pair %0d held at cycle %0d, from pair %0d and a write of %0d at cycle %0d",
+                                     antenna, held_format[antenna], dsp_cycle, window_old[antenna],
+                                     window_format[antenna][item], window_start[antenna][item]));
+                end
+                idle_value[antenna]  = format_zero(held_format[antenna]);
+                window_open[antenna] = 1'b0;
+                item                 = item + 1;
+                window_item[antenna] = item;
+            end else if (item < window_start[antenna].size() && dsp_cycle >= window_start[antenna][item]) begin
+                window_open[antenna]  = 1'b1;
+                window_moved[antenna] = 1'b0;
+                window_old[antenna]   = held_format[antenna];
+            end
+
+            if (window_open[antenna]) begin
+                format_due[antenna] = window_end[antenna][item];
+            end else if (item < window_start[antenna].size()) begin
+                format_due[antenna] = window_start[antenna][item];
+            end else begin
+                format_due[antenna] = NEVER;
+            end
+        end
+    endfunction
+
+    function automatic void check_idle(input int antenna, input logic [31:0] data);
+        logic [31:0] moved_value;
+
+        if (data === idle_value[antenna]) begin
+            return;
+        end
+        if (window_open[antenna]) begin
+            moved_value = format_zero(window_format[antenna][window_item[antenna]]);
+            if (data === moved_value && !window_moved[antenna]) begin
+                window_moved[antenna] = 1'b1;
+                idle_value[antenna]   = moved_value;
+                return;
+            end
+            fail_later($sformatf("dac%0d_data is %08h while dac%0d_valid is low, expected %08h or once after it %08h",
+                                 antenna, data, antenna, format_zero(held_format[antenna]), moved_value));
+        end else begin
+            fail_later($sformatf("dac%0d_data is %08h while dac%0d_valid is low, expected %08h (pair %0d held)",
+                                 antenna, data, antenna, idle_value[antenna], held_format[antenna]));
+        end
+    endfunction
+
+    // ===============================================================
     // DAC monitor
     // ===============================================================
     bit              latency_known = 1'b0;
@@ -693,6 +799,14 @@ module caracara_duc_tb;
             end
         end
         return 1'b0;
+    endfunction
+
+    // a segment may have a second list of hashes, for the other pair that the scenario allows
+    function automatic int segment_hashes(input int antenna, input int item);
+        if (segment_other[antenna][item] >= 0 && held_format[antenna] == segment_other[antenna][item]) begin
+            return other_first[antenna][item];
+        end
+        return segment_first[antenna][item];
     endfunction
 
     function automatic longint segment_start(input int antenna, input int item);
@@ -748,8 +862,8 @@ module caracara_duc_tb;
         valid = dac_valid[antenna];
         data  = dac_data[antenna];
 
-        if (valid !== 1'b1 && data !== 32'd0) begin
-            fail_later($sformatf("dac%0d_data is %08h while dac%0d_valid is low", antenna, data, antenna));
+        if (valid !== 1'b1) begin
+            check_idle(antenna, data);
         end
         if (valid === 1'b1) begin
             if (antenna == dump_antenna) begin
@@ -803,7 +917,7 @@ module caracara_duc_tb;
             running_hash[antenna] = (running_hash[antenna] ^ {32'd0, data}) * HASH_PRIME;
             chunk_samples[antenna][position] = data;
             if (position == chunk - 1 || offset == segment_samples[antenna][item] - 1) begin
-                first = segment_first[antenna][item] + int'(offset / chunk);
+                first = segment_hashes(antenna, item) + int'(offset / chunk);
                 if (running_hash[antenna] != hash_value[first] && dump_antenna < 0) begin
                     report($sformatf("dac%0d samples %0d to %0d of the output from boundary cycle %0d:",
                                      antenna, offset - position, offset, segment_boundary[antenna][item]));
@@ -829,8 +943,11 @@ module caracara_duc_tb;
         if (dsp_reset_seen && !failed && late_verdict == "") begin
             // between segments only an idle output has to be confirmed
             for (int antenna = 0; antenna < 4; antenna++) begin
+                if (dsp_cycle >= format_due[antenna]) begin
+                    follow_format(antenna);
+                end
                 if (dsp_cycle >= quiet_until[antenna] || dac_valid[antenna] !== 1'b0
-                        || dac_data[antenna] !== 32'd0) begin
+                        || dac_data[antenna] !== idle_value[antenna]) begin
                     check_antenna(antenna);
                 end
             end

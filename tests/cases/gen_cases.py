@@ -16,8 +16,8 @@ sys.path.insert(0, str(ROOT / "model"))
 import duc_model as signal
 import duc_system as system
 from duc_system import (CARRIER_ENABLE, DROPS_REPEAT, DROPS_TRUNCATED, DROPS_WINDOW, DSP_PS, FRAMES_ACCEPTED,
-                        GAIN, NCO_FREQ, NCO_PHASE, PAIRS_MUTED, PERIOD_CYCLES, RELEASE_OFFSET, RESET_MIN_PS,
-                        SCHEDULER_STATUS, ANTENNA_STATUS, System)
+                        GAIN, NCO_FREQ, NCO_PHASE, OUTPUT_FORMAT, PAIRS_MUTED, PERIOD_CYCLES, RELEASE_OFFSET,
+                        RESET_MIN_PS, SCHEDULER_STATUS, ANTENNA_STATUS, System)
 
 GENERATOR = "tests/cases/gen_cases.py"
 CASES = ROOT / "tests" / "cases"
@@ -1158,6 +1158,243 @@ def realign_early(hb1_taps):
     return realign(hb1_taps, "realign_early", trials=[(5, 200)], early=(27, 10, 0))
 
 
+def format_all(hb1_taps):
+    """Output format: every pair on every antenna, writes while stopped, in a lead-in, while running and after the
+    output, each reset with a format held, readback, writes swept over the end of a lead-in, and writes that land
+    just after a lone carrier enters run."""
+    bench = Bench("format_all", 83, hb1_taps)
+    model = bench.system
+    start = bench.power_on(offset=50)
+    words = {}
+    for antenna in range(4):
+        for carrier in range(2):
+            offset_hz = (-1) ** carrier * bench.random.uniform(2.0e6, 13.0e6)
+            words[(antenna, carrier)] = (frequency_word(offset_hz), bench.random.getrandbits(32),
+                                         bench.random.randrange(0x3000, 0x4000))
+            bench.set_words(antenna, carrier, *words[(antenna, carrier)], start)
+
+    # readback: bits above 1 are dropped, 0x07 stays unmapped, and nothing reaches the DAC before a lead-in
+    for node, value in ((1, 0x1), (2, 0x2), (3, 0x3), (4, 0xFFFFFFFF), (4, 0xFFFFFFFC), (1, 0x12345672)):
+        bench.write(node, OUTPUT_FORMAT, value, start)
+        bench.read(node, OUTPUT_FORMAT, start)
+    for node in range(1, 5):
+        bench.write(node, 0x07, 0xFFFFFFFF, start)
+        bench.read(node, 0x07, start)
+    bench.align(bench.ring_idle_cycle() + 100)
+    feeder = Feeder(bench)
+    everyone = [(antenna, 0) for antenna in range(4)]
+
+    def set_formats(formats, time):
+        for antenna, value in formats.items():
+            bench.write(antenna + 1, OUTPUT_FORMAT, value, time)
+
+    def read_formats(time):
+        for antenna in range(4):
+            bench.read(antenna + 1, OUTPUT_FORMAT, time)
+
+    # Each pair on each antenna in turn, so that two antennas swap I and Q in every round. A round writes while
+    # the gates are closed, starts carrier 0 everywhere in its next period and runs it for one period. Round 1
+    # also writes antenna 0 in its lead-in, antenna 1 while it runs, antenna 2 while it drains and antenna 3
+    # after its output has ended with the gate still open, each flipping bit 0 so that the idle value shows it.
+    for round_number in range(4):
+        period = 4 * round_number
+        formats = {antenna: (antenna + round_number) % 4 for antenna in range(4)}
+        set_formats(formats, bench.at(period, 160))
+        bench.write(0, CARRIER_ENABLE, 0x55, bench.at(period, 340))
+        feeder.pairs(period + 1, everyone, period + 2)
+        for offset in range(4):
+            if round_number == 1 and offset == 1:
+                set_formats({0: formats[0] ^ 3}, bench.at(period + 1, 200))
+            if offset == 2:
+                bench.write(0, CARRIER_ENABLE, 0, bench.at(period + 2, 100))
+            if round_number == 1 and offset == 2:
+                set_formats({1: formats[1] ^ 1}, bench.at(period + 2, 250))
+            if round_number == 1 and offset == 3:
+                set_formats({2: formats[2] ^ 1}, bench.at(period + 3, 250))
+                tail = model.dsp.edge(model.boundary_cycle(period + 4) + 60)
+                model.packet([4, OUTPUT_FORMAT, 0, 0, 0, formats[3] ^ 1], 0,
+                             first_edge=model.ring.first_after(tail) - 6 - 4)
+            feeder.flush(period + offset)
+    read_formats(bench.at(16, 60))
+
+    # fh reset while every antenna runs: later frames are sent again and the pairs stay
+    period = 16
+    bench.write(0, CARRIER_ENABLE, 0x55, bench.at(period, 340))
+    for target in (18, 19):
+        feeder.pairs(target - 1, everyone, target)
+    feeder.flush(16)
+    feeder.flush(17)
+    feeder.flush(18)
+    bench.reset("fh", bench.at(19, 20))
+    feeder.pairs(19, everyone, 20)
+    feeder.flush(19, start=120)
+    read_formats(bench.at(19, 420))
+    bench.write(0, CARRIER_ENABLE, 0, bench.at(20, 100))
+    feeder.flush(20)
+
+    # ring reset while antennas 0 and 1 run and 2 and 3 stand with their gates closed: the register clears at
+    # once, the running antennas keep their pair to the end of the output, the others to their next lead-in
+    set_formats({0: 1, 1: 3}, bench.at(22, 160))
+    bench.write(0, CARRIER_ENABLE, 0x05, bench.at(22, 340))
+    for target in (24, 25):
+        feeder.pairs(target - 1, everyone[:2], target)
+    for period in range(22, 25):
+        feeder.flush(period)
+    bench.reset("ring", bench.at(25, 250))
+    read_formats(bench.at(26, 60))
+    bench.write(0, RELEASE_OFFSET, 50, bench.at(26, 60))
+    for antenna, carrier in everyone[2:]:
+        bench.set_words(antenna, carrier, *words[(antenna, carrier)], bench.at(26, 60))
+    bench.write(0, CARRIER_ENABLE, 0x50, bench.at(27, 340))
+    for antenna, carrier in everyone[:2] + [(0, 1), (1, 1), (2, 1)]:
+        bench.set_words(antenna, carrier, *words[(antenna, carrier)], bench.at(28, 60))
+    feeder.pairs(28, everyone[2:], 29)
+    for period in range(25, 30):
+        if period == 29:
+            bench.write(0, CARRIER_ENABLE, 0, bench.at(period, 300))
+        feeder.flush(period)
+
+    # dsp reset with offset binary held on every antenna: antennas 0 to 2 run, antenna 3 stands with its gate
+    # closed; every DAC bus reads zero until the next lead-in, and antenna 3 never starts again
+    set_formats({0: 1, 1: 3, 2: 3, 3: 1}, bench.at(31, 160))
+    bench.write(0, CARRIER_ENABLE, 0x55, bench.at(31, 340))
+    for target in range(33, 37):
+        feeder.pairs(target - 1, everyone[:3] + (everyone[3:] if target == 33 else []), target)
+    for period in range(31, 36):
+        if period == 33:
+            bench.write(0, CARRIER_ENABLE, 0x15, bench.at(period, 100))
+        feeder.flush(period)
+    bench.reset("dsp", bench.at(36, 250))
+    feeder.queue.clear()
+    time = max(model.now, model.dsp.edge(bench.ring_idle_cycle())) + 20 * DSP_PS
+    read_formats(time)
+    set_formats({1: 1, 2: 1}, time)
+
+    # Antenna 0 keeps 0x1 through the reset and starts first. The last edge of the reset takes bit 0 into the
+    # first synchroniser stage, so the pair must load one edge earlier than after a write while stopped.
+    bench.write(0, CARRIER_ENABLE, 0x01, time)
+
+    # Design review E1: antennas 0 to 2 take turns with their two carriers, and each lead-in ends with a write
+    # that flips both bits of the pair, landing from 8 cycles before to 3 after the boundary at which the carrier
+    # enters run. The pair of the run must be the old or the new one, never a mix, and the new one is held
+    # once the output has ended. Ring edges fall on nearly the same cycles of every third period, so the
+    # writes are spread over two alignments whose strobes are chosen to reach every cycle.
+    wanted = list(range(-8, 4))
+    landed = []
+
+    def reachable(edge, offsets=wanted):
+        found = {}
+        for ring_edge in range(model.ring.first_after(model.dsp.edge(edge + min(offsets) - 4)),
+                               model.ring.first_after(model.dsp.edge(edge + max(offsets) + 2))):
+            time = model.ring.edge(ring_edge)
+            phase = (time - model.dsp.phase) % DSP_PS
+            if min(phase, DSP_PS - phase) >= system.EDGE_CLEARANCE_PS:
+                offset = model.dsp.first_after(time) - edge
+                if offset in offsets:
+                    found[offset] = ring_edge
+        return found
+
+    def pick(found, taken):
+        return min(found, key=lambda offset: (offset in taken, abs(offset + 2)))
+
+    def trial_boundaries(strobe):
+        origin = strobe + system.STROBE_SETTLE + model.offset
+        return [origin + PERIOD_CYCLES * (1 + antenna + 3 * trial) for trial in range(2) for antenna in range(3)]
+
+    def coverage(strobe):
+        taken = list(landed)
+        for edge in trial_boundaries(strobe):
+            found = reachable(edge)
+            if found:
+                taken.append(pick(found, taken))
+        return len(set(taken)), -strobe
+
+    pair = {antenna: 1 for antenna in range(3)}
+    for group in range(2):
+        if group == 1:
+            bench.write(0, CARRIER_ENABLE, 0x01, bench.at(last + 3, 60))
+        earliest = bench.ring_idle_cycle() + 100
+        bench.align(max(range(earliest, earliest + 12), key=coverage))
+        trials = []
+        for trial in range(2):
+            for antenna in range(3):
+                trials.append((1 + antenna + 3 * trial, antenna, trial % 2))
+        last = max(boundary for boundary, _, _ in trials)
+        enable = model.enable
+        for period in range(0, last + 1):
+            value = 0
+            for boundary, antenna, carrier in trials:
+                if boundary - 2 <= period < boundary:
+                    value |= 1 << (2 * antenna + carrier)
+            if value != enable:
+                bench.write(0, CARRIER_ENABLE, value, bench.at(period, 100))
+                enable = value
+            for boundary, antenna, carrier in trials:
+                if boundary == period + 1:
+                    feeder.pairs(period, [(antenna, carrier)], boundary)
+            feeder.flush(period)
+            for boundary, antenna, carrier in trials:
+                if boundary != period + 1:
+                    continue
+                found = reachable(model.boundary_cycle(boundary))
+                if not found:
+                    raise system.ScenarioError("format_all: no ring edge lands near the end of a lead-in")
+                offset = pick(found, landed)
+                landed.append(offset)
+                pair[antenna] ^= 3
+                model.packet([antenna + 1, OUTPUT_FORMAT, 0, 0, 0, pair[antenna]], 0,
+                             first_edge=found[offset] - 6 - (antenna + 1))
+        bench.write(0, CARRIER_ENABLE, 0, bench.at(last + 1, 100))
+        feeder.flush(last + 1)
+        read_formats(bench.at(last + 2, 60))
+    missing = sorted(set(wanted) - set(landed))
+    if missing:
+        raise system.ScenarioError(f"format_all: no write lands at {missing} cycles from the end of a lead-in")
+    model.notes.append("writes land at " + " ".join(f"{offset:+d}" for offset in landed) + " cycles from the boundary")
+
+    # Each carrier of each antenna runs alone for a period, and a write that flips both bits lands 6 to 20 cycles
+    # after it enters run, before dacN_valid rises. The run keeps the old pair because either car_run bit alone
+    # blocks the load, and the new pair is held after the next full stop.
+    first = last + 4
+    trials = [(first + 4 * carrier + antenna, antenna, carrier) for carrier in range(2) for antenna in range(4)]
+    last = max(boundary for boundary, _, _ in trials)
+    landed = []
+    enable = 0
+
+    # antenna 3 still has the 0x1 written before the dsp reset
+    pair[3] = 1
+    for period in range(first - 2, last + 1):
+        value = 0
+        for boundary, antenna, carrier in trials:
+            if boundary - 2 <= period < boundary:
+                value |= 1 << (2 * antenna + carrier)
+        if value != enable:
+            bench.write(0, CARRIER_ENABLE, value, bench.at(period, 100))
+            enable = value
+        for boundary, antenna, carrier in trials:
+            if boundary == period + 1:
+                feeder.pairs(period, [(antenna, carrier)], boundary)
+        feeder.flush(period)
+        for boundary, antenna, carrier in trials:
+            if boundary != period + 1:
+                continue
+            found = reachable(model.boundary_cycle(boundary), range(6, 21))
+            if not found:
+                raise system.ScenarioError("format_all: no ring edge lands early in a run")
+            offset = min(found, key=lambda offset: abs(offset - 12))
+            landed.append(offset)
+            pair[antenna] ^= 3
+            model.packet([antenna + 1, OUTPUT_FORMAT, 0, 0, 0, pair[antenna]], 0,
+                         first_edge=found[offset] - 6 - (antenna + 1))
+    bench.write(0, CARRIER_ENABLE, 0, bench.at(last + 1, 100))
+    feeder.flush(last + 1)
+    read_formats(bench.at(last + 2, 60))
+    model.notes.append("writes in a run land at " + " ".join(f"{offset:+d}" for offset in landed) + " cycles")
+    feeder.check_empty()
+    bench.finish(model.boundary_time(last + 4))
+    return bench
+
+
 RUNS = {
     "workload": workload,
     "frames": frames,
@@ -1170,6 +1407,7 @@ RUNS = {
     "wrap": wrap,
     "realign": realign,
     "realign_early": realign_early,
+    "format_all": format_all,
 }
 
 

@@ -26,4 +26,4 @@ prep -top duc_format_hold_check
 [files]
 $FORMAL_RTL/duc_sync_bit.sv
 $FORMAL_RTL/duc_format_hold.sv
-eco/formal/duc_format_hold_check.sv
+formal/duc_format_hold_check.sv

@@ -6,12 +6,12 @@
 # Tools and folders
 SBY             ?= sby
 FORMAL_TIMEOUT  ?= timeout 1800
-FORMAL_RTL      ?= build/eco/src/rtl
-FORMAL_DIR      ?= build/eco/formal
+FORMAL_RTL      ?= rtl
+FORMAL_DIR      ?= build/formal
 
-FORMAL_SBY       = eco/formal/duc_format_hold.sby
+FORMAL_SBY       = formal/duc_format_hold.sby
 FORMAL_INPUTS    = $(FORMAL_RTL)/duc_format_hold.sv $(FORMAL_RTL)/duc_sync_bit.sv \
-                   $(FORMAL_SBY) eco/formal/duc_format_hold_check.sv
+                   $(FORMAL_SBY) formal/duc_format_hold_check.sv
 FORMAL_CASE      = $(FORMAL_DIR)/case
 
 .PHONY: check-format-proof check-format-proof-case
