@@ -183,3 +183,10 @@ The cases found are given in the following table.
      - The plan gave the release latency as 39 and 38 cycles, and the partition as 33,600 and 33,700 cells, in different places, each gap as large as what the ECO's checks must catch.
      - Base figures come from release 1.2's final database, and the ECO's targets allow no change to the latency.
      - The ECO configurations' latency goal (39 cycles, minimum and maximum), read from the patched testbench.
+
+From release 1.4 the format is part of the RTL, and the same items are
+covered by the main configurations of both levels: the bench run
+``format_all``, ``make check-format-proof`` with its failing case on the RTL,
+sign-off equivalence of each level's netlist with its RTL, the crossings check
+with the format bits listed, and the release latency goal of exactly 39
+cycles.

@@ -98,8 +98,8 @@ pins of each partition at least one buffer width apart.
 
 The partition's port budgets follow from the top's floorplan and are given in
 the following table (clk_dsp period 8.138 ns, setup uncertainty 0.244 ns).
-They stand in ``signoff/duc_antenna.common.toml``, which the release and ECO
-configurations of the partition both include.
+They stand in ``signoff/duc_antenna.common.toml``, the part of the
+partition's sign-off configuration that holds its shared settings.
 
 ==============================  ==================  ==========================================
 Ports                           Budget              Derivation

@@ -283,12 +283,11 @@ caracara_duc   1.5%        0.26%       3.2
 9 Hand-off views
 ================
 
-The views of release 1.3 are those of the ECO's final databases, written by
-``make views-eco`` into ``build/views-eco`` in the same form as below. The
-top's layout is release 1.2's, so in run 13 its LEF and netlist equal release
-1.2's, and its SPEF and SDC differ only in their date lines. Its GDS and
-Liberty carry the ECO partition. The figures of these
-notes are those of run 11 (release 1.2) except where a section names run 13.
+The views of release 1.4 come from the full build of both levels, as
+described below. Release 1.3's views were written from its ECO's final
+databases, in which the top's layout was release 1.2's and only its GDS and
+Liberty carried the changed partition. The figures of these notes are those of
+run 11 (release 1.2) until release 1.4 has its own run.
 
 The views of both levels are written from the final databases by ``make
 views`` into ``build/views``, one folder a level. A manifest

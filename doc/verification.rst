@@ -15,7 +15,7 @@ One self-checking testbench (``tb/caracara_duc_tb.sv``) drives the pins of
 ``caracara_duc`` from a stimulus file and compares every DAC sample, every
 ``dacN_valid`` cycle and every ring byte that comes back with the model's
 expectation. The model and the bench were written from the Specification and
-the Interface, not from the RTL. The bench has ten runs, selected with
+the Interface, not from the RTL. The bench has twelve runs, selected with
 ``+test=NAME``, and the same runs serve the sign-off command's bench, coverage,
 mutant, gate simulation and power checks at both levels.
 
@@ -81,7 +81,8 @@ dacN_valid              High in every cycle of a segment and low outside
                         segments. A segment cut by a realignment ends at the
                         35th edge after the strobe edge, where the
                         Interface, section 5, has ``dacN_valid`` fall.
-Idle data               ``dacN_data`` is zero while ``dacN_valid`` is low.
+Idle data               ``dacN_data`` is the zero of the held output format
+                        while ``dacN_valid`` is low (section 10).
 Release latency         Learned from the first rising ``dacN_valid``. Sample 0
                         must come 16 or more cycles after its boundary, and
                         sample 7 at most 96 cycles after it. All later
@@ -248,6 +249,7 @@ The frames of ``wrap`` do not count its 40 header bursts. An eleventh run,
 ``realign_early``, puts moved strobes 27, 10 and 0 cycles after the boundary
 at which the carriers enter ``run`` and checks ``dacN_valid`` rising at the
 32nd edge after that boundary and falling at the 35th after the strobe edge.
+The twelfth run, ``format_all``, is given in section 10.
 
 5 Figures
 =========
@@ -277,7 +279,7 @@ cycles of release latency. The power check takes the activity of the
 
 The checks of the sign-off command that use the bench are given in the
 following table. Both configurations (``signoff/caracara_duc.toml`` and
-``signoff/duc_antenna.toml``) run the ten runs on the whole top level.
+``signoff/duc_antenna.toml``) run the twelve runs on the whole top level.
 
 ============  ==============================================================
 Check         Use of the bench
@@ -706,13 +708,16 @@ The following cases are not covered by any run:
   variant of ``reset_min`` that checks it was written before the Interface
   settled the case and is not in the runs.
 
-10 Output format ECO
-====================
+10 Output format checks
+=======================
 
-Release 1.3 adds ``OUTPUT_FORMAT`` (Specification, section 4.7) by a patch
-that make applies to a copy of the RTL, model, testbench and cases
-(``eco/output_format.patch``). The patched testbench keeps the eleven runs
-and adds one, the most that sign-off takes:
+The output format of the Specification, section 4.7, is checked on the RTL by
+a twelfth bench run, ``format_all``, which both sign-off configurations run
+with the other eleven, and by a proof of the held pair. Release 1.3 added the
+format by a functional ECO on release 1.2's layout. From release 1.4 the RTL,
+model, testbench and cases hold the change as that ECO wrote them, so the run,
+its cases and the proof are those of release 1.3. The run is given in the
+following table.
 
 ============  ================================================================
 Run           What it checks
@@ -725,7 +730,9 @@ format_all    Every format on every antenna in four rounds, so that two
               antenna that holds offset binary and never starts again, and
               readback of 0 to 3, of the bits above bit 1 and of 0x07. Writes
               that flip both bits landing from 8 cycles before to 3 cycles
-              after the end of a lead-in (review item E1).
+              after the end of a lead-in (review item E1), and writes 6 to 20
+              cycles after a carrier starts alone, for each antenna and
+              carrier.
 ============  ================================================================
 
 Every run checks ``dacN_data`` in every cycle: the sample in the held format
@@ -735,34 +742,66 @@ gate is closed, or a format held across a dsp reset) the step of the idle
 value must come at that edge. A write while the gate is open may step it once
 inside its window, and where either pair may be taken at the end of a lead-in
 the bench reads the idle value at the window's end and checks the run's
-samples in that pair. The release's workload case is unchanged, and the
-release latency stays 39 cycles.
+samples in that pair. The workload case is release 1.2's, and the release
+latency of 39 cycles is a goal of both configurations.
 
-Copies of the patched RTL with the swap ignored, without the idle zero, with
-a load that ignores ``car_run`` or ``dac_valid``, without either reset, without
-readback and with the two bits crossed each fail ``format_all``. A copy whose
-load drops the settled term passes it, because RTL simulation resolves both
-synchronisers on the same edge. Review item E1 therefore rests on
-``make check-format-proof``: a k-induction proof at depth 8 of the held pair,
-with each first synchroniser stage free to take the old or the new value in
-the cycle of a write, writes at least 37 cycles apart and ``car_run``,
-``dac_valid`` and the reset free. It proves that the held pair is only ever a
-pair that the register held, and changes only after an idle cycle. Its case
-without the settled term fails on a half pair in the base case.
+RTL simulation resolves both synchronisers of a write on the same edge, so no
+run can split a pair, and review item E1 rests on ``make check-format-proof``.
+It runs a k-induction proof at depth 8 of ``rtl/duc_format_hold.sv`` in the
+harness of ``formal/``, with each first synchroniser stage free to take the
+old or the new value in the cycle of a write, writes at least 37 cycles apart
+and ``car_run``, ``dac_valid`` and the reset free. It proves that the held
+pair is only ever a pair that the register held, and changes only after an
+idle cycle. Its covers reach a write whose bits arrive in different cycles
+just before a run, with the old pair held through the run and with the new
+one loaded before it. ``make check-format-proof-case`` runs the proof on a
+copy whose load drops the settled term, and passes only if that copy fails on
+a half pair (assertion ``held_whole``). CI runs both (``make ci-proof``), and
+``make signoff`` runs them in its checks lane.
 
-The first draw on the patched RTL caught 23 of 30 in all modules. The new
-survivor, the first synchroniser stage of format bit 0 never reset, loads the
-held pair one edge early in the lead-in after a dsp reset, which the bench then
-allowed inside its window. The exact load edge was then written into the
+The ten format registers (the register, both synchroniser stages, the settled
+pair and the held pair, two bits each) are synthesised, scanned and placed
+with the rest of the partition. Sign-off equivalence and gate simulation
+therefore see them in the partition's own netlist, the scan shift simulation
+of ``make own-checks`` shifts through them, and the two format bits are
+listed as a crossing with their reason in the partition's shared sign-off
+settings.
+
+Release 1.4 has no results of these checks yet. Those of release 1.3, on its
+patched copy of the same RTL, are given in the following table.
+
+==============================  =============================================  ======
+Check                           Release 1.3 result                             Run
+==============================  =============================================  ======
+Twelve runs                     pass at both levels, on the RTL and the gate   13
+                                netlists
+``check-format-proof``          passes                                         13
+``check-format-proof-case``     fails on a half pair in the base case          13
+Mutants, partition              23 of 30, then 24 of 30 and 18 of 20           12, 13
+Mutants, top                    25 of 30, then 26 of 30 and 17 of 20           12, 13
+Scan                            3,141 of the partition's 3,151 registers on    13
+                                chains, the ten format registers on none
+==============================  =============================================  ======
+
+Copies of the RTL with the swap ignored, without the idle zero, with a load
+that ignores ``car_run`` or ``dac_valid``, without either reset, without
+readback and with the two bits crossed each failed ``format_all`` in release
+1.3. A copy whose load drops the settled term passed it, which is why E1
+rests on the proof.
+
+The partition's first draw caught 23 of 30 in run 12. The new survivor, the
+first synchroniser stage of format bit 0 never reset, loads the held pair one
+edge early in the lead-in after a dsp reset, which the bench then allowed
+inside its window. The exact load edge was then written into the
 Specification, section 4.7, and the bench, and the draw caught 24 of 30. Its
-six survivors are those of section 7, and the ECO partition's draw stays in
+six survivors are those of section 7, and the partition's draw stays in
 ``signoff/pending`` for them.
 
-The top's draw on the patched RTL caught 25 of 30 in run 12. Its new
-survivor ignored ``car_run`` bit 0 in antenna 0's load condition, so the held
-pair could load while carrier 0 runs alone, in the cycles before
-``dac_valid`` rises, which no run reached. ``format_all`` now lands a write 6
-to 20 cycles after a carrier starts alone, for each antenna and carrier, and
-the run keeps its old pair. The mutant, and its twins on antenna 3 that the
-old cases also missed, fail it, and in run 13 the top's draw caught 26 of 30
-and 17 of 20. Its survivors are four of the release's top draw (section 7).
+The top's first draw caught 25 of 30 in run 12. Its new survivor ignored
+``car_run`` bit 0 in antenna 0's load condition, so the held pair could load
+while carrier 0 runs alone, in the cycles before ``dac_valid`` rises, which no
+run reached. ``format_all`` then gained the writes after a carrier starts
+alone, and the run keeps its old pair. The mutant, and its twins on antenna 3
+that the old cases also missed, fail it, and in run 13 the top's draw caught
+26 of 30 and 17 of 20. Its survivors are four of the release's top draw
+(section 7).
