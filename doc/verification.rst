@@ -482,6 +482,59 @@ in ``signoff/pending``. The read-clock and word-load arguments rest on the
 read order of the Specification, section 4.2, and the test enable on the
 fetch deadline, which no run reaches (section 9).
 
+Sign-off's own equivalence proofs of these survivors were read from the logs
+of run 13, the release run of release 1.3 on a clean clone. Its partition
+draws caught 24 of 30 and 18 of 20 on the release 1.2 sources and on the
+patched RTL of release 1.3 alike, with the eight survivors of the table above.
+Every proof log closes with the prover's result, after at most 0.01 s of the
+prover, and none reached its time-out. Four stopped undecided at the prover's
+limit of 8 frames, with no difference found in the first 7. The other four
+were shown not equivalent with the partition's inputs free. Two lost resets
+differ in frame 4. The test enable and the read clock drive pins of the clock
+gate cell and the memory macro, which the draw cuts out as empty boxes, so
+their proofs have no flops left and the difference is combinational. These
+outcomes do not contradict the table above, whose arguments rest on the way
+the top drives the partition, while the proof sees the partition alone. The
+outcome of each proof is given in the following table, with the mutant's
+number in the draw of each release.
+
+==================================  ========  ==============  ===============================
+Mutant                              1.2, 1.3  Proof outcome   Frame or reason
+==================================  ========  ==============  ===============================
+``duc_decoder``: ``sample_valid``   1, 1      undecided       frame limit (8) reached
+never reset
+``duc_word_fetch``: ``phase_add``   20, 21    undecided       frame limit (8) reached
+never reset (fetch 0)
+``duc_carrier_chain``: word load    29, 30    undecided       frame limit (8) reached
+at every phase (carrier 1)
+``duc_nco``: early sine select      104, 104  undecided       frame limit (8) reached
+stuck at 0 (carrier 1, control)
+``duc_decoder``: ``delta0`` never   25, 26    not equivalent  difference in frame 4
+reset
+``duc_block_writer``: ``index``     92, 92    not equivalent  difference in frame 4
+never reset (control)
+``duc_clock_gate``: test enable     14, 15    not equivalent  combinational, at pin ``SCE``
+inverted at the gate of carrier 1                             of the cut-out gate cell
+``duc_sram_carrier``: read clock    15, 16    not equivalent  combinational, at pin ``B_CLK``
+inverted at buffer 1                                          of the cut-out memory macro
+==================================  ========  ==============  ===============================
+
+The ``--release`` runs of run 13 drew the same eight survivors, the writer's
+``index`` as number 91, and their proofs ended in the same way. Since no proof
+stopped at its time-out, a longer one (``patience``) would not change these
+outcomes. The draw's other analysis of each survivor, which follows how far
+its change spreads and can set aside one that changes only idle RAM pins or
+unused reads, reached a verdict for seven survivors. For the decoder's
+``sample_valid`` its log stops inside the search without a verdict, after
+about 12 s of the prover under a CPU limit of 14 s, in all four partition
+draws of run 13, so a longer time-out might let that analysis finish. Even if
+it then set the mutant aside, the replacement drawn for it could raise the
+draw to 25 of 30 at most, below the 26 required.
+
+The row ``duc_antenna:mutants:all`` therefore stays in ``signoff/pending``
+with its figure of 80% (24 of 30). The draw, its seed and the design are not
+changed for a mutant, and no further attempt is made to raise the draw.
+
 The register stage in the top for the signals to each partition changed the
 top's draw. Its lost reset of antenna 0's staged ``car_run`` is seen only when
 no clock edge reaches a reset, since the stage is clocked in every other
