@@ -127,15 +127,16 @@ signoff-release-top: top-gds top-final
 # Every part runs to its end whatever failed before it, and the target
 # fails at the end with the list of what failed.
 SIGNOFF_FLAGS ?= --record
-TOP_PARTS      = signoff-antenna signoff-top signoff-release-top
+TOP_PARTS      = signoff-antenna signoff-top signoff-release-antenna signoff-release-top
 CHECK_PARTS    = clock-report clock-report-case \
                  check-floorplan check-floorplan-case check-floorplan-top-case \
                  views check-views check-views-case own-checks own-check-cases \
-                 check-format-proof check-format-proof-case signoff-release-antenna
+                 check-format-proof check-format-proof-case
 
-# Both levels' layouts are built first. The sign-off chain to the top,
-# which reads the partition's run, and the project's checks then run
-# side by side, each on half of the machine.
+# Both levels' layouts are built first. The sign-off runs, the top's
+# after the partition's, whose report it reads, and the release runs
+# after the recorded ones, go side by side with the project's checks,
+# each lane on half of the machine.
 LANE_JOBS ?= 7
 
 define signoff_lane

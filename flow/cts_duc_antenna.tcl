@@ -7,6 +7,11 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # Stock tree
+# Dummy loads only even out the builder's levels, and the leaves are
+# resized below, so the builder adds none.
+set options {}
+if {!$::env(CTS_DUMMY_LOADS)} { lappend options -dont_use_dummy_load }
+if {$::env(CTS_LEAF_BUFFER) ne ""} { lappend options -sink_clustering_buffer $::env(CTS_LEAF_BUFFER) }
 clock_tree_synthesis -sink_clustering_enable \
     -sink_clustering_size         $::env(CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
@@ -14,7 +19,7 @@ clock_tree_synthesis -sink_clustering_enable \
     -buf_list                     $::env(CTS_BUFFERS) \
     -root_buf                     $::env(CTS_ROOT_BUFFER) \
     -apply_ndr none \
-    -repair_clock_nets
+    -repair_clock_nets {*}$options
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -99,6 +104,14 @@ foreach gate $gates {
         -location [location_of $gate] -buffer_name clkbuf_gate_ -net_name clknet_gate_
 }
 estimate_parasitics -placement
+
+# ---------------------------------------------------------------
+# Buffer sizes
+# ---------------------------------------------------------------
+source flow/cts_sizing.tcl
+utl::info FLW 66 "clock tree buffers made smaller: [sizing::shrink_all]"
+utl::info FLW 67 "clock tree buffers grown back: [sizing::grow]"
+utl::info FLW 68 "clock tree buffers by cell: [sizing::counts]"
 
 # ---------------------------------------------------------------
 # Sinks and branches
@@ -270,7 +283,7 @@ dict for {branch iterms} [clock_branches] {
     foreach iterm $iterms { dict lappend leaves [$iterm getNet] $iterm }
 }
 dict for {net iterms} $leaves {
-    if {[mean_arrival $iterms] >= $target - 2 * $tolerance} continue
+    if {[mean_arrival $iterms] >= $target - $::env(CTS_EARLY_LEAF)} continue
     set x 0.0
     set y 0.0
     foreach iterm $iterms {
@@ -282,6 +295,8 @@ dict for {net iterms} $leaves {
 }
 estimate_parasitics -placement
 utl::info FLW 62 "clk_dsp delay buffers added: $added"
+utl::info FLW 67 "clock tree buffers grown back: [sizing::grow]"
+utl::info FLW 68 "clock tree buffers by cell: [sizing::counts]"
 
 # ---------------------------------------------------------------
 # Slew

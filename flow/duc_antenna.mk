@@ -48,7 +48,10 @@ PDN_BLOCKS                 =
 # ---------------------------------------------------------------
 # Placement
 # ---------------------------------------------------------------
+# No gain buffering: its buffers drove wide data fanouts that timing
+# did not need and switched with them, 4.9 mW in release 1.3.
 PLACE_DENSITY              = 0.60
+PLACE_BUFFER_GAIN          = 0
 PLACE_MAX_WIRE_LENGTH      = 0
 PLACE_SCAN_CHAINS          = 0:clk_dsp 1:clk_dsp 2:clk_dsp 3:clk_dsp 4:clk_ring
 PLACE_SCAN_ENABLE          = scan_en
@@ -57,21 +60,33 @@ PLACE_SCAN_MAX_LENGTH      = 820
 # ---------------------------------------------------------------
 # Clock tree
 # ---------------------------------------------------------------
-# Leaf clusters of 8 sinks meet the kit's fanout limit of 8.
+# Leaf clusters of 8 sinks meet the kit's fanout limit of 8. A buffer
+# every 300 um gives one repeater across the 997 x 1236 um partition at
+# most between the branch points of a balanced tree.
 CTS_CLUSTER_SIZE           = 8
 CTS_CLUSTER_DIAMETER       = 60
-CTS_BUFFER_DISTANCE        = 150
+CTS_BUFFER_DISTANCE        = 300
 CTS_BUFFERS                = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 CTS_ROOT_BUFFER            = sg13g2_buf_16
 CTS_HOLD_MARGIN            = 0.05
 
-# Branch means within the tolerance (ns) of the gated registers' mean
-# stay as built. The slew limit (ns, slow corner) is the SDC's clock-path
-# 0.2 ns less 20%, and the root wire length is in um.
-CTS_GATE_BUFFER            = sg13g2_buf_8
-CTS_DELAY_BUFFER           = sg13g2_buf_4
-CTS_BALANCE_TOLERANCE      = 0.05
+# The builder adds no dummy loads. Every tree buffer is then made the
+# smallest of the sizes that keeps its slew limit at the slow corner:
+# the build limit for a leaf driver (the SDC's clock-path 0.2 ns less
+# 20%) and half of it above the leaves, which keeps the levels short.
+CTS_LEAF_BUFFER            =
+CTS_DUMMY_LOADS            = 0
+CTS_SIZES                  = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 CTS_MAX_SLEW               = 0.16
+CTS_INNER_SLEW             = 0.08
+
+# Branch means within the tolerance (ns) of the gated registers' mean
+# stay as built, and a leaf earlier than the target by more than the
+# early-leaf margin gets a delay buffer. The root wire length is in um.
+CTS_GATE_BUFFER            = sg13g2_buf_8
+CTS_DELAY_BUFFER           = sg13g2_buf_2
+CTS_BALANCE_TOLERANCE      = 0.05
+CTS_EARLY_LEAF             = 0.08
 CTS_ROOT_WIRE_LENGTH       = 300
 
 # ---------------------------------------------------------------
@@ -80,7 +95,10 @@ CTS_ROOT_WIRE_LENGTH       = 300
 ROUTE_LAYER_ADJUSTMENTS    = Metal2:0.65 Metal3:0.5 Metal4:0.15 Metal5:0.15
 ROUTE_FILL_CELLS           = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 ROUTE_END_ITERATION        = 64
-ROUTE_SETUP_MARGIN         = 0.0
+# Without gain buffering the reset's recovery paths bind at global
+# route; the margin buffers them there, on a net that never toggles in
+# service.
+ROUTE_SETUP_MARGIN         = 0.2
 ROUTE_HOLD_MARGIN          = 0.15
 ROUTE_SLEW_MARGIN          = 20
 ROUTE_CAP_MARGIN           = 40

@@ -21,11 +21,12 @@ buffer_ports -inputs -outputs
 # Slew, capacitance, fanout and setup
 # Nets that cross the top are split into lengths that a buffer drives
 # with a sharp edge, so that none reaches global route on a weak driver.
-if {$::env(PLACE_MAX_WIRE_LENGTH) > 0} {
-    repair_design -buffer_gain 4.0 -max_wire_length $::env(PLACE_MAX_WIRE_LENGTH)
-} else {
-    repair_design -buffer_gain 4.0
-}
+# Gain buffering splits every wide fanout whether or not timing needs it,
+# and its buffers switch with their nets, so a level may leave it out.
+set options {}
+if {$::env(PLACE_BUFFER_GAIN) > 0} { lappend options -buffer_gain $::env(PLACE_BUFFER_GAIN) }
+if {$::env(PLACE_MAX_WIRE_LENGTH) > 0} { lappend options -max_wire_length $::env(PLACE_MAX_WIRE_LENGTH) }
+repair_design {*}$options
 repair_timing -setup
 
 # Legal placement

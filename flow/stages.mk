@@ -83,7 +83,7 @@ $(OUT)/2_floorplan.odb $(OUT)/3_pdn.odb $(OUT)/4_global_place.odb $(OUT)/5_place
 # ---------------------------------------------------------------
 # Clock tree, routing and final views
 # ---------------------------------------------------------------
-$(STAMPS)/cts: FORCE flow/cts.tcl $(wildcard flow/cts_$(DESIGN).tcl) flow/outline.tcl \
+$(STAMPS)/cts: FORCE flow/cts.tcl $(wildcard flow/cts_$(DESIGN).tcl) flow/cts_sizing.tcl flow/outline.tcl \
 		$(COMMON_TCL) $(SDC) $(OUT)/5_place.odb $(CTS_INPUTS)
 	$(call stamp,CTS)
 

@@ -450,4 +450,53 @@ if {"slew" in $sections} {
     }
 }
 
+# ---------------------------------------------------------------
+# Tree cells by type and level
+# ---------------------------------------------------------------
+# Every cell of each clock's tree is counted by its master, and each
+# sink by the number of cells between the pin and its clock pin. Dummy
+# loads are tree cells whose output drives nothing.
+if {$figures && $corner eq "slow"} {
+    section "8 Tree cells by type and level" {
+        dict for {clock clock_tree} $trees {
+            set masters {}
+            set levels {}
+            set bterm [$block findBTerm [get_name [lindex [get_property [get_clocks $clock] sources] 0]]]
+            set queue [list [list [$bterm getNet] 0]]
+            while {[llength $queue]} {
+                set queue [lassign $queue item]
+                lassign $item net level
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isOutputSignal]} continue
+                    set inst [$iterm getInst]
+                    set master [$inst getMaster]
+                    set output [$inst findITerm GCLK]
+                    if {$output eq "NULL"} { set output [$inst findITerm X] }
+                    if {$output eq "NULL"} { set output [$inst findITerm Y] }
+                    set is_gate [expr {[$master getName] eq $gate_cell}]
+                    if {!$is_gate && ([$master isBlock] || [$master isSequential] || $output eq "NULL")} {
+                        dict incr levels $level
+                        continue
+                    }
+                    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+                        dict incr masters "[$master getName] (dummy load)"
+                        continue
+                    }
+                    dict incr masters [$master getName]
+                    lappend queue [list [$output getNet] [expr {$level + 1}]]
+                }
+            }
+            set total 0
+            foreach {name count} [lsort -stride 2 $masters] {
+                puts [format "  %-9s %-36s %5d" $clock $name $count]
+                incr total $count
+            }
+            puts [format "  %-9s %-36s %5d" $clock "all tree cells" $total]
+            foreach {level count} [lsort -integer -stride 2 $levels] {
+                puts [format "  %-9s sinks below %2d cells %20s %5d" $clock $level "" $count]
+            }
+        }
+    }
+}
+
 finish
