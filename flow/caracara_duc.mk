@@ -66,6 +66,7 @@ PDN_BLOCKS                 = duc_antenna
 # Placement
 # ---------------------------------------------------------------
 PLACE_DENSITY              = 0.45
+PLACE_BUFFER_GAIN          = 4.0
 PLACE_MAX_WIRE_LENGTH      = 800
 PLACE_SCAN_CHAINS          = 20:clk_dsp 21:clk_dsp 22:clk_fh 23:clk_ring
 PLACE_SCAN_ENABLE          = scan_en
@@ -84,10 +85,23 @@ CTS_CLUSTER_DIAMETER       = 60
 CTS_BUFFER_DISTANCE        = 150
 CTS_BUFFERS                = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 CTS_ROOT_BUFFER            = sg13g2_buf_16
-CTS_DELAY_CELL             = sg13g2_dlygate4sd3_1
-CTS_FINE_CELL              = sg13g2_buf_2
 CTS_HOLD_MARGIN            = 0.05
+
+# Every tree buffer is resized after the build to the smallest of these
+# that keeps its slew limit at slow: the build limit at the leaf drivers,
+# 20% under the SDC's 0.2 ns, and a tighter one above them. Leaves are
+# delayed by chains of the smallest buffer, whose delay follows the rest
+# of the tree across corners.
+CTS_SIZES                  = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 CTS_MAX_SLEW               = 0.16
+CTS_INNER_SLEW             = 0.08
+CTS_DELAY_CELL             = sg13g2_buf_1
+# Top leaves aim under the partitions' mean by the allowance (ns), since
+# at global route they came about 0.2 ns later than at this stage and the
+# partition ports 0.1 ns earlier. No top register is aimed later than the
+# insertion limit of 5.1 ns less 0.3 ns.
+CTS_ROUTE_ALLOWANCE        = 0.15
+CTS_MAX_INSERTION          = 4.8
 # Band trunks serve the sinks between the frame-buffer rows. On the slower
 # clocks' chains from their pins, and to the partitions' clk_ring pins,
 # loads beyond this reach (um) get buffers whatever the estimate.

@@ -464,12 +464,10 @@ foreach route $routes {
     # the trunk and the local branch.
     set drive [clock_buffer $gated {} [list $gx [expr {$gy + $row_height}]] \
         $trunk_cell clk_dsp_antenna${antenna}_drive_0]
-    set trunk_nets [list]
     set net $drive
     set index 0
     foreach point $points {
         set net [clock_buffer $net {} $point $trunk_cell clk_dsp_antenna${antenna}_trunk_$index]
-        lappend trunk_nets $net
         incr index
     }
     $port disconnect
@@ -481,6 +479,15 @@ foreach route $routes {
     }
     set band_nets [band_trunk $drive $band_far $band clk_dsp_band$antenna]
 
+    # The antenna's registers along the route hang on a second trunk
+    # beside the partition's, which then carries their common delay once
+    # instead of a chain at every tap.
+    set late_far -1
+    dict for {key sinks} $groups {
+        if {[string is integer -strict $key]} { set late_far [expr {max($late_far, $key)}] }
+    }
+    set late_nets [band_trunk $drive $late_far $points clk_dsp_late$antenna]
+
     dict for {key sinks} $groups {
         if {[regexp {^band([0-9]+)$} $key -> index]} {
             lassign [lindex $band $index] x y
@@ -491,12 +498,12 @@ foreach route $routes {
                 clk_dsp_antenna${antenna}_local_0]
         } else {
             lassign [lindex $points $key] x y
-            lappend leaf_nets [add_tap [lindex $trunk_nets $key] $sinks [list $x [expr {$y + $row_height}]] \
-                clk_dsp_antenna${antenna}_tap_$key]
+            lappend leaf_nets [add_tap [lindex $late_nets $key] $sinks [list $x [expr {$y + $row_height}]] \
+                clk_dsp_late${antenna}_tap_$key]
         }
     }
-    utl::info FLW 41 [format "antenna %s trunk: %d buffers, band trunk: %d buffers, taps %s" $antenna $count \
-        [expr {$band_far + 1}] [dict keys $groups]]
+    utl::info FLW 41 [format "antenna %s trunk: %d buffers, band trunk: %d, register trunk: %d, taps %s" \
+        $antenna $count [expr {$band_far + 1}] [expr {$late_far + 1}] [dict keys $groups]]
 }
 
 # Ungated trunks from the root along the same routes
@@ -627,6 +634,7 @@ clock_tree_synthesis -sink_clustering_enable \
     -buf_list                     $::env(CTS_BUFFERS) \
     -root_buf                     $::env(CTS_ROOT_BUFFER) \
     -apply_ndr none \
+    -dont_use_dummy_load \
     -repair_clock_nets
 detailed_placement
 
@@ -904,10 +912,71 @@ for {set round 0} {$round < 4} {incr round} {
 }
 
 # ---------------------------------------------------------------
+# Buffer sizes
+# ---------------------------------------------------------------
+# Trunks, taps and leaf trees were built from the largest cells. Each
+# buffer is sized for its load before the leaves are balanced, since the
+# balance counts from the final sizes.
+source flow/cts_sizing.tcl
+utl::info FLW 69 "clock tree buffers made smaller: [sizing::shrink_all]"
+utl::info FLW 70 "clock tree buffers grown back: [sizing::grow]"
+
+# Nets with a clock gate or a partition below them
+proc reaches_partition {net} {
+    if {[dict exists $::reaches $net]} { return [dict get $::reaches $net] }
+    set found 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {$master eq "duc_antenna" || $master in $::env(FLOORPLAN_CLOCK_GATES)} { set found 1; break }
+        set output [$inst findITerm X]
+        if {$output ne "NULL" && [$output getNet] ne "NULL" && [reaches_partition [$output getNet]]} {
+            set found 1
+            break
+        }
+    }
+    dict set ::reaches $net $found
+    return $found
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
+# Buffers on the way to the partitions keep the trunk cell. Each size
+# step there delays every partition flop, and the insertion limit leaves
+# the trunks no room once the partitions' own trees grow longer.
+set ::reaches [dict create]
+set restored 0
+set nets [list [[$block findBTerm clk_dsp] getNet]]
+while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [loads_of $net] {
+        set inst [$iterm getInst]
+        foreach name {X GCLK} {
+            set output [$inst findITerm $name]
+            if {$output eq "NULL" || [$output getNet] eq "NULL" || ![reaches_partition [$output getNet]]} continue
+            lappend nets [$output getNet]
+            if {$name eq "X" && [[$inst getMaster] getName] ne $trunk_cell} {
+                replace_cell [$inst getName] $trunk_cell
+                incr restored
+            }
+        }
+    }
+}
+estimate_parasitics -placement
+utl::info FLW 73 "partition trunk buffers kept at $trunk_cell: $restored"
+utl::info FLW 71 "clock tree buffers by cell: [sizing::counts]"
+
+# ---------------------------------------------------------------
 # Leaves balanced to the partitions
 # ---------------------------------------------------------------
 # The partitions' flops sit at the port arrival plus their own tree, so
-# each leaf branch of the top gets delay cells ahead of its tap until its
+# each leaf branch of the top gets buffers ahead of its tap until its
 # mean late arrival at the slow corner matches. The partitions' own
 # latency comes from their views' report. The SDC is read again only
 # after this, so that its port budgets count from the final leaves.
@@ -954,57 +1023,111 @@ foreach inst [$block getInsts] {
 }
 close $trunk_report
 set port_arrivals [lmap partition $partitions {get_property [get_pins [$partition getName]/clk_dsp] arrival_max_rise}]
-set target [expr {[tcl::mathop::+ {*}$port_arrivals] / [llength $port_arrivals] + $inner}]
+# The leaves aim early by an allowance for routing, since their chains of
+# small buffers gain more on routed wires than the partition trunks do.
+set target [expr {[tcl::mathop::+ {*}$port_arrivals] / [llength $port_arrivals] + $inner - $::env(CTS_ROUTE_ALLOWANCE)}]
 utl::info FLW 42 [format "partition ports at %s ns, leaf target %.3f ns" \
     [join [lmap value $port_arrivals {format %.3f $value}] " "] $target]
 
-set delay_cell $::env(CTS_DELAY_CELL)
-set fine_cell  $::env(CTS_FINE_CELL)
-foreach net $leaf_nets {
-    set name [$net getName]
-    set pins [leaf_pins $net]
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
+# Buffers ahead of a driver's input until the latest group of pins
+# reaches its target. A group whose mean is short by less than the stop,
+# in units of one buffer's delay, is left as it is. Returns the buffers
+# added.
+# Each buffer takes the next free sites beside the driver, so that the
+# chain's hops stay a site or two long. Stacked on one point and left to
+# legalization, chains spread over 25 um and came 0.25 ns late. They stay
+# movable, since fixed ones overlapped other cells after repair.
+proc delay_ahead {driver groups stop name} {
+    set cell $::env(CTS_DELAY_CELL)
+    set input [get_pins [$driver getName]/A]
     lassign [centre_of [$driver getBBox]] x y
+    set site_x [expr {round($x * $::dbu)}]
+    set site_y [expr {round($y * $::dbu)}]
+    set gain 0.1
     set added 0
-    for {set step 0} {$step < 40} {incr step} {
-        set mean [mean_arrival $pins]
-        set short [expr {$target - $mean}]
-        if {$short < 0.06} break
-        set cell [expr {$short > 0.8 ? $delay_cell : $fine_cell}]
-        # Each delay cell goes ahead of the tap buffer, so that it drives a
-        # single input and the tap buffer still drives the leaf tree.
-        insert_buffer -buffer_cell $cell -load_pins [get_pins [$driver getName]/A] -location [list $x $y] \
-            -buffer_name ${name}_delay_$step -net_name ${name}_delay_${step}_net
+    set count 1
+    set short [tcl::mathfunc::min {*}[lmap {pins target} $groups {expr {$target - [mean_arrival $pins]}}]]
+    while {$short >= $stop * $gain && $added < 100} {
+        # The first buffer only measures the step, so that a long chain
+        # never overshoots on a guess.
+        if {$added} { set count [expr {min(100 - $added, max(1, int($short / $gain - $stop + 0.5)))}] }
+        for {set step 0} {$step < $count} {incr step} {
+            insert_buffer -buffer_cell $cell -load_pins $input -location [list $x $y] \
+                -buffer_name ${name}_delay_$added -net_name ${name}_delay_${added}_net
+            set buffer [driver_of [[$driver findITerm A] getNet]]
+            claim_site $buffer $site_x $site_y
+            $buffer setPlacementStatus PLACED
+            incr added
+        }
         estimate_parasitics -placement
-        incr added
+        set before $short
+        set short [tcl::mathfunc::min {*}[lmap {pins target} $groups {expr {$target - [mean_arrival $pins]}}]]
+        set gain [expr {max(0.02, ($before - $short) / $count)}]
     }
-    utl::info FLW 43 [format "%s: %d delay cells, mean %.3f ns against %.3f" $name $added [mean_arrival $pins] $target]
+    return $added
 }
+
+# A tap's target is the partitions' mean, less whatever its latest
+# register would exceed the insertion limit by. With a longer partition
+# tree the top's own leaves, which spread over about 0.6 ns, would
+# otherwise be the first to miss it.
+proc tap_target {pins} {
+    if {![llength $pins]} { return $::target }
+    set latest [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
+    set above [expr {$latest - [mean_arrival $pins]}]
+    return [expr {min($::target, $::env(CTS_MAX_INSERTION) - $above)}]
+}
+set tap_groups [dict create]
+foreach net $leaf_nets {
+    set pins [leaf_pins $net]
+    dict set tap_groups $net [list $pins [tap_target $pins]]
+}
+
+# Delay shared by all taps below one buffer goes ahead of that buffer,
+# so that a trunk serving only top registers carries the common part
+# once and each tap only its own remainder.
+set ::reaches [dict create]
+set shared [dict create]
+foreach net $leaf_nets {
+    set above {}
+    set inst [driver_of [[[driver_of $net] findITerm A] getNet]]
+    while {$inst ne "" && [$inst findITerm X] ne "NULL" && ![reaches_partition [[$inst findITerm X] getNet]]} {
+        set above [linsert $above 0 $inst]
+        set inst [driver_of [[$inst findITerm A] getNet]]
+    }
+    foreach inst $above { dict lappend shared $inst $net }
+}
+set heads [lsort -command {apply {{a b} {
+    expr {[llength [dict get $::shared $b]] - [llength [dict get $::shared $a]]}
+}}} [dict keys $shared]]
+set delay_count 0
+foreach head $heads {
+    set groups [concat {*}[lmap net [dict get $shared $head] {dict get $tap_groups $net}]]
+    set added [delay_ahead $head $groups 1.0 [$head getName]]
+    incr delay_count $added
+    if {$added} {
+        utl::info FLW 59 [format "%s: %d delay buffers shared by %d taps" [$head getName] $added \
+            [llength [dict get $shared $head]]]
+    }
+}
+foreach net $leaf_nets {
+    lassign [dict get $tap_groups $net] pins tap_target
+    set added [delay_ahead [driver_of $net] [dict get $tap_groups $net] 0.5 [$net getName]]
+    incr delay_count $added
+    utl::info FLW 43 [format "%s: %d delay buffers, mean %.3f ns against %.3f" [$net getName] $added \
+        [mean_arrival $pins] $tap_target]
+}
+utl::info FLW 72 "clk_dsp delay buffers: $delay_count"
 
 # clk_fh's taps and chain, balanced to the latest of them
 set fh_means {}
 foreach net $fh_leaf_nets { lappend fh_means [mean_arrival [leaf_pins $net 1]] }
 set fh_target [tcl::mathfunc::max {*}$fh_means]
 foreach net $fh_leaf_nets {
-    set name [$net getName]
     set pins [leaf_pins $net 1]
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-    lassign [centre_of [$driver getBBox]] x y
-    set added 0
-    for {set step 0} {$step < 20} {incr step} {
-        set short [expr {$fh_target - [mean_arrival $pins]}]
-        if {$short < 0.06} break
-        set cell [expr {$short > 0.8 ? $delay_cell : $fine_cell}]
-        insert_buffer -buffer_cell $cell -load_pins [get_pins [$driver getName]/A] -location [list $x $y] \
-            -buffer_name ${name}_delay_$step -net_name ${name}_delay_${step}_net
-        estimate_parasitics -placement
-        incr added
-    }
-    utl::info FLW 43 [format "%s: %d delay cells, mean %.3f ns against %.3f" $name $added [mean_arrival $pins] $fh_target]
+    set added [delay_ahead [driver_of $net] [list $pins $fh_target] 0.5 [$net getName]]
+    utl::info FLW 43 [format "%s: %d delay buffers, mean %.3f ns against %.3f" [$net getName] $added \
+        [mean_arrival $pins] $fh_target]
 }
 
 # clk_ring's registers, balanced to the partitions' ring registers
@@ -1012,7 +1135,7 @@ foreach net $fh_leaf_nets {
 # before the chains lengthened their branches, and a register branch
 # knows nothing of the partitions' own tree: in run 10a the top's ring
 # registers came 0.6 ns before the partitions' at the fast corner.
-# Each branch that reaches registers and no partition gets delay cells
+# Each branch that reaches registers and no partition gets delay buffers
 # ahead of its driver up to the partitions' mean register arrival.
 set channel [open $::env(BUILD_DIR)/duc_antenna/$::env(PARTITION_VIEWS)/duc_antenna_latency_slow.txt]
 set ring_inner ""
@@ -1024,17 +1147,6 @@ if {$ring_inner eq ""} { utl::error FLW 57 "the partition's latency report gives
 set ring_ports [lmap partition $partitions {get_pins [$partition getName]/clk_ring}]
 set ring_target [expr {[mean_arrival $ring_ports] + $ring_inner}]
 
-proc partitions_below {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        if {[[$inst getMaster] getName] eq "duc_antenna"} { return 1 }
-        set output [$inst findITerm X]
-        if {$output ne "NULL" && [$output getNet] ne "NULL" && [partitions_below [$output getNet]]} { return 1 }
-    }
-    return 0
-}
-
 set branches {}
 set queue [list [[$block findBTerm clk_ring] getNet]]
 while {[llength $queue]} {
@@ -1044,7 +1156,7 @@ while {[llength $queue]} {
         set inst [$iterm getInst]
         set output [$inst findITerm X]
         if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-        if {[partitions_below [$output getNet]]} {
+        if {[reaches_partition [$output getNet]]} {
             lappend queue [$output getNet]
         } elseif {[llength [leaf_pins [$output getNet]]]} {
             lappend branches $inst
@@ -1052,20 +1164,13 @@ while {[llength $queue]} {
     }
 }
 foreach driver $branches {
-    set name [$driver getName]
     set pins [leaf_pins [[$driver findITerm X] getNet]]
-    lassign [centre_of [$driver getBBox]] x y
-    set added 0
-    for {set step 0} {$step < 20} {incr step} {
-        set short [expr {$ring_target - [mean_arrival $pins]}]
-        if {$short < 0.06} break
-        set cell [expr {$short > 0.8 ? $delay_cell : $fine_cell}]
-        insert_buffer -buffer_cell $cell -load_pins [get_pins $name/A] -location [list $x $y] \
-            -buffer_name clk_ring_${name}_delay_$step -net_name clk_ring_${name}_delay_${step}_net
-        estimate_parasitics -placement
-        incr added
-    }
-    utl::info FLW 43 [format "clk_ring branch %s: %d registers, %d delay cells, mean %.3f ns against %.3f" $name \
-        [llength $pins] $added [mean_arrival $pins] $ring_target]
+    set added [delay_ahead $driver [list $pins $ring_target] 0.5 clk_ring_[$driver getName]]
+    utl::info FLW 43 [format "clk_ring branch %s: %d registers, %d delay buffers, mean %.3f ns against %.3f" \
+        [$driver getName] [llength $pins] $added [mean_arrival $pins] $ring_target]
 }
+
+# The delay buffers load the taps and trunks above them.
+utl::info FLW 70 "clock tree buffers grown back: [sizing::grow]"
+utl::info FLW 71 "clock tree buffers by cell: [sizing::counts]"
 detailed_placement
