@@ -21,10 +21,8 @@ SYNTH_PERIOD_NS            = 8.138
 # ---------------------------------------------------------------
 # Floorplan
 # ---------------------------------------------------------------
-# Core width and height in um; empty sizes the core from the netlist.
-# The core of release 1.3 is kept, since a revision keeps the outline and
-# the folded RTL alone would size it one site narrower.
-FLOORPLAN_CORE_SIZE        = 987.36 1228.50
+# Core width and height in um; empty sizes the core from the netlist
+FLOORPLAN_CORE_SIZE        =
 FLOORPLAN_PIN_LAYER_H      = Metal3
 FLOORPLAN_PIN_LAYER_V      = Metal4
 FLOORPLAN_MARGIN_X         = 4.80
