@@ -212,19 +212,19 @@ given in the following table.
      - minor
      - Read as a figure of the top's own cells, the top's goal of 213 mW would compare about 25 mW, so four partitions at 47.6 mW and an unchanged top (216.1 mW, 10.7% down) would pass.
      - No fault in the design. Sign-off's top figure counts each partition at its own run's figure (run 11: 241.4 mW = 4 x 53.9 + 25.8 mW), so the top's goal is the block's.
-     - The ``power_mw`` goals of both release configurations, and the run record's table of power by group for both levels (``runs/release4.rst``).
+     - The ``power_mw`` goals of both release configurations (run 17: 37.8 and 169.1 mW), and the run record's table of power by group for both levels (``runs/release4.rst``).
    * - P2
      - serious
      - Leaf drivers sized to just meet 0.2 ns at slow on estimated wires. A leaf estimated at 0.19 ns that gains a tenth more load from routing reaches about 0.21 ns and fails the clock-path slew limit, while 150 ps at typical keeps no margin.
      - Every tree buffer is sized against the flow's build limit of 0.16 ns at slow (0.08 ns above the leaves), 20% under the SDC's 0.2 ns, and the clock-tree stage stops on a pin over it.
-     - ``make clock-report``: slew at every tree pin on the extracted layout at slow, typical and fast, in both modes.
+     - ``make clock-report``: slew at every tree pin on the extracted layout at slow, typical and fast, in both modes (run 17: at most 0.178 ns at slow and 113 ps at typical).
    * - P3
      - minor
      - A rule that no cell is added to reach a figure would forbid the leaf clock gates and the buffers that replace delay gates on the top's taps, which the same plan asks for.
      - The rule covers logic only. Clock gates and tree cells are counted by cell type before and after.
-     - Section 8 of the clock-tree report (tree cells by type and level), and the run record's before-and-after count.
+     - Section 8 of the clock-tree report (tree cells by type and level), and the run record's before-and-after count (runs 14 and 17).
    * - P4
      - serious
      - The chip balances the transmit block's capture clock and the frame strobe's launch to the published mean ``clk_dsp`` arrival. A tree one level shorter moves the DAC launch and the strobe capture earlier against a chip balanced to release 1.3, and neither level's sign-off reports it, since each counts from its own mean arrival.
      - The block keeps the mean arrival within 0.1 ns of release 1.3's published slow and fast figures, or the integration notes give the new figures as an interface change of release 1.4.
-     - The integration figures' mean arrival at slow and fast against release 1.3's 3.943 and 1.701 ns (``make integration-figures``).
+     - The integration figures' mean arrival at slow and fast against release 1.3's 3.943 and 1.701 ns (``make integration-figures``). Run 17 gives 3.588 and 1.500 ns, which the integration notes, section 2.1, publish as an interface change of release 1.4.

@@ -28,7 +28,10 @@ other figures are taken from the records of the same run.
 
 The block's outline is an L. Its bounding box is about 1.6 times as wide as
 it is high, and the notch takes the north-east quarter. The notch holds no
-cell and no wire of the block.
+cell and no wire of the block. The partitions of release 1.4 are 0.48 um
+narrower than those of release 1.3, so the bounding box is 4096.80 um wide
+against 4098.72 um, and the pins on the south edge and the notch's south edge
+lie up to 1.44 um further west. The west edge and the height are unchanged.
 
 .. include:: integration_figures.rst
    :start-after: .. part outline
@@ -101,20 +104,20 @@ judged over every ``clk_dsp`` flop of the top and the partitions.
    :start-after: .. part clocks
    :end-before: .. end of part
 
-In run 11 (``646b258``) the skew over every ``clk_dsp`` flop is 0.589 ns at
-the slow corner and 0.257 ns at the fast one (0.256 ns in the clock-tree
-report), within the specification's 0.8 ns. The project's clock-tree report
-(``make clock-report``), on the flow's own extraction and with the partitions'
-extracted views of section 9, gives an insertion delay of 4.447 ns against its
-limit of 5.1 ns, partition clock ports within 0.038 ns of each other and 94.9%
-of the 12,503 ``clk_dsp`` flops behind a clock gate. Every pin of every tree
-of both levels, ``clk_fh`` and ``clk_ring`` included, meets the clock-path
-slew limit of 0.200 ns at slow and 150 ps at typical. The worst pins of the
-top are buffer inputs, at 0.161 ns (``clk_dsp``), 0.154 ns (``clk_fh``) and
-0.081 ns (``clk_ring``) at slow, and 0.107, 0.103 and 0.060 ns at typical. The
-worst pin of the partition is a ``clk_ring`` buffer input, at 0.106 ns at slow
-and 0.077 ns at typical. ``clk_fh`` and ``clk_ring`` have no insertion or skew
-target.
+In run 17 (``333ced3``) the skew over every ``clk_dsp`` flop is 0.430 ns at
+the slow corner and 0.216 ns at the fast one, within the specification's
+0.8 ns. The project's clock-tree report (``make clock-report``), on the flow's
+own extraction and with the partitions' extracted views of section 9, gives an
+insertion delay of 3.955 ns against its limit of 5.1 ns, partition clock ports
+within 0.057 ns of each other and 94.9% of the 12,535 ``clk_dsp`` flops behind
+a clock gate. Every pin of every tree of both levels, ``clk_fh`` and
+``clk_ring`` included, meets the clock-path slew limit of 0.200 ns at slow and
+150 ps at typical. The worst pins of the top are leaf clock pins and the
+buffer outputs that drive them, at 0.178 ns (``clk_dsp``), 0.177 ns
+(``clk_fh``) and 0.174 ns (``clk_ring``) at slow, and 0.113, 0.111 and
+0.110 ns at typical. The worst pin of the partition is a ``clk_dsp`` clock
+pin, at 0.163 ns at slow and 0.104 ns at typical. ``clk_fh`` and ``clk_ring``
+have no insertion or skew target.
 
 The registers between the two rows of frame buffers are clocked from band
 trunks: each ``clk_dsp`` branch with registers there runs from beside its
@@ -122,11 +125,55 @@ gate up past the east end of the rows and west along the middle of the band,
 with taps every 250 um, so that no leaf net crosses a row of frame buffers.
 ``clk_fh`` has a band trunk of its own from beside its pin, and its registers
 under the lower row hang on a separate chain. Every net of the ``clk_fh`` and
-``clk_ring`` trees with loads more than 400 um away is buffered every 200 um,
-and ``clk_ring``'s top registers are balanced to the partitions' ring
-registers, about 4.6 ns after the pin at slow.
+``clk_ring`` trees with loads more than 400 um away is buffered every 200 um.
+A leaf that needs delay to reach the partitions' insertion takes it from a
+chain of ``sg13g2_buf_1``, whose delay follows the rest of the tree across
+corners. ``clk_ring``'s top registers are balanced to the partitions' ring
+registers, about 6.9 ns after the pin at slow in run 17.
 
 In shift mode the three clock pins run at 25 MHz (section 6).
+
+2.1 Change from release 1.3
+---------------------------
+
+The clock trees of both levels were rebuilt for power in release 1.4, and the
+mean ``clk_dsp`` arrival at the registers moved earlier. In run 17 it is
+3.588 ns at the slow corner and 1.500 ns at the fast one, against release
+1.3's published 3.943 ns and 1.701 ns, that is 0.355 ns and 0.201 ns earlier.
+This is an interface change of release 1.4 against release 1.3. The chip's
+sample-clock distribution must balance the JESD204B transmit block's capture
+clock and the launch of ``frame_strobe`` to the new figures, because a chip
+balanced to release 1.3 would capture the DAC buses and launch the strobe
+later than the block's budgets assume by those amounts.
+
+The budgets themselves are unchanged. DAC data still has 3.7 ns of output
+delay and ``frame_strobe`` 4.1 ns of input delay, both counted from the mean
+arrival, and only their windows at the pins move. These windows are
+recomputed in section 3's table. The ``clk_fh`` and ``clk_ring`` trees moved as
+well, so the fronthaul input window referred to the ``clk_fh`` pin and the
+ring windows referred to the ``clk_ring`` pin change with them. Their budgets
+are unchanged too.
+
+The figures of both releases are given side by side in the following table,
+by release and corner, in ns after the edge at the clock pin. Release 1.3's
+are those of run 11 (``646b258``), since release 1.3 kept release 1.2's top
+and the partition's tree, and release 1.4's are those of run 17
+(``333ced3``). A window runs from the earliest change to the latest valid time
+of the data at the pin, over every port of the group.
+
+=============================================  ===============  ===============  ===============  ===============
+Figure                                         1.3, slow        1.4, slow        1.3, fast        1.4, fast
+=============================================  ===============  ===============  ===============  ===============
+``clk_dsp`` mean arrival at the registers      3.943            3.588            1.701            1.500
+DAC data valid after the ``clk_dsp`` pin edge  5.634            5.625            2.397            2.324
+DAC data held after the ``clk_dsp`` pin edge   4.547            4.365            1.970            1.848
+``frame_strobe`` input window                  3.686 to 8.174   3.332 to 7.782   1.603 to 5.872   1.400 to 5.648
+``clk_fh`` mean arrival at the registers       1.564            1.980            0.676            0.797
+``fh_*`` input window                          1.482 to 7.338   1.768 to 7.654   0.631 to 6.397   0.719 to 6.495
+``clk_ring`` mean arrival at the registers     4.638            6.611            2.053            2.670
+``ring_in_*`` input window                     4.404 to 29.867  6.271 to 31.931  1.954 to 27.160  2.532 to 27.798
+``ring_out_*`` output window                   6.767 to 7.884   8.773 to 10.361  2.926 to 3.368   3.454 to 4.048
+=============================================  ===============  ===============  ===============  ===============
 
 3 Port timing
 =============
@@ -214,40 +261,45 @@ two's-complement format only.
 ======
 
 Every flop is on a scan chain of its own clock domain, and no chain mixes
-clocks. The chains of run 11 (``646b258``), as traced in the final databases by
+clocks. The chains of run 17 (``333ced3``), as traced in the final databases by
 the project's scan check, are given in the following table.
 
 ==================  ==========  ========  ======================================
 ``scan_in`` bits    Clock       Flops     Level
 ==================  ==========  ========  ======================================
-5a                  clk_dsp     721       partition ``a`` (0 to 3)
-5a+1 to 5a+3        clk_dsp     720 each  partition ``a``
-5a+4                clk_ring    260       partition ``a``
+5a                  clk_dsp     723       partition ``a`` (0 to 3)
+5a+1 to 5a+3        clk_dsp     722 each  partition ``a``
+5a+4                clk_ring    262       partition ``a``
 20                  clk_dsp     490       top
 21                  clk_dsp     489       top
 22                  clk_fh      425       top
 23                  clk_ring    264       top
 ==================  ==========  ========  ======================================
 
-``scan_out`` has the same bits. A chain is shifted as follows:
+``scan_out`` has the same bits. The partition's ten format registers, which
+release 1.3 left off the chains, are on them in release 1.4, so each partition
+holds 3,151 scan flops against 3,141 and each of its chains is two flops
+longer. The top's chains are unchanged.
+
+A chain is shifted as follows:
 
 1. Hold ``rst_dsp_n``, ``rst_fh_n`` and ``rst_ring_n`` high.
 2. Set ``scan_mode`` and ``scan_en`` high. Every clock gate is then held open
    and every reset comes straight from its pin.
 3. Run ``clk_dsp``, ``clk_fh`` and ``clk_ring`` at 25 MHz (40 ns) and shift
-   721 cycles to load or unload the longest chain. ``scan_in`` is sampled and
+   723 cycles to load or unload the longest chain. ``scan_in`` is sampled and
    ``scan_out`` launched on the rising edge of the chain's clock, within the
    shift-mode budget of section 3.
 
-``scan_mode`` and ``scan_en`` must be low in functional operation. In run 11
+``scan_mode`` and ``scan_en`` must be low in functional operation. In run 17
 the scan shift simulation passed its pattern through the five chains of
 the partition's final netlist and through all 24 chains of the top's.
 
 7 Power
 =======
 
-The power of each level was taken by the sign-off command of run 11
-(``646b258``) on its final netlist with extracted parasitics, at the typical
+The power of each level was taken by the sign-off command of run 17
+(``333ced3``) on its final netlist with extracted parasitics, at the typical
 corner, from the activity of the ``workload`` run between 26,751 and
 89,251 ns, with all eight carriers running. The top counts each partition at
 its own run's figure. The results are given in the following table (mW).
@@ -255,13 +307,15 @@ its own run's figure. The results are given in the following table (mW).
 =====================  =========  ===========  ==========  =============  ========
 Level                  Total      Clock tree   Registers   Combinational  Macros
 =====================  =========  ===========  ==========  =============  ========
-duc_antenna            53.9       18.2         20.0        15.3           0.5
-caracara_duc           241.4      13.5         6.4         1.1            220.4
+duc_antenna            37.8       5.7          19.6        12.1           0.5
+caracara_duc           169.1      5.9          6.3         1.0            155.9
 =====================  =========  ===========  ==========  =============  ========
 
-The top's macros are the four partitions (215.6 mW together) and the four
-frame buffers (4.8 mW). The memories' power comes from the kit's Liberty
-models.
+The top's macros are the four partitions (151.1 mW together) and the four
+frame buffers (4.8 mW), so the top's own cells and frame buffers draw
+18.0 mW. Release 1.3 drew 54.1 mW in a partition and 242.1 mW in the block
+(run 13), and release 1.4 draws about 30% less at both levels. The memories'
+power comes from the kit's Liberty models.
 
 8 IR drop
 =========
@@ -269,15 +323,15 @@ models.
 The static IR drop limit of 3% is shared out between the levels, since their
 drops add: 1.5% for the partition and 1.5% for the top, each measured from the
 level's own supply pins. The chip's own drop up to the TopMetal2 straps is
-outside this share. The drops of run 11 (``646b258``), from the sign-off
+outside this share. The drops of run 17 (``333ced3``), from the sign-off
 command at the workload's power at the typical corner (1.2 V), are given in
 the following table.
 
 =============  ==========  ==========  ==========
 Level          Limit       Drop        Drop (mV)
 =============  ==========  ==========  ==========
-duc_antenna    1.5%        0.14%       1.6
-caracara_duc   1.5%        0.26%       3.2
+duc_antenna    1.5%        0.09%       1.0
+caracara_duc   1.5%        0.25%       3.0
 =============  ==========  ==========  ==========
 
 9 Hand-off views
@@ -287,16 +341,16 @@ The views of release 1.4 come from the full build of both levels, as
 described below. Release 1.3's views were written from its ECO's final
 databases, in which the top's layout was release 1.2's and only its GDS and
 Liberty carried the changed partition. The figures of these notes are those of
-run 11 (release 1.2) until release 1.4 has its own run.
+run 17 (release 1.4) except where section 2.1 gives release 1.3's.
 
 The views of both levels are written from the final databases by ``make
 views`` into ``build/views``, one folder a level. A manifest
 (``build/views/manifest.csv``) gives each view's level, corner or mode, the
-commit of the scripts that wrote it and its size. In run 11 the manifest
-gives the commit as ``646b258-dirty``, because the run had already rewritten
-two generated files in its clone, the sign-off record and the figures of these
-notes. The scripts are those of ``646b258``. The views are listed in the
-following table.
+commit of the scripts that wrote it and its size. The commit is marked
+``-dirty`` when a tracked file of the clone differs from it. In run 17 the
+manifest gives ``333ced3`` for every view, because the views were written
+before the run rewrote its sign-off record in the clone. The views are listed
+in the following table.
 
 =========  ===================================================  ===============
 View       Content                                              Corners, modes
@@ -326,8 +380,8 @@ The models are written from the extraction as read back from SPEF, because
 extraction inside the same OpenROAD session leaves the timer without any wire.
 The flow's partition abstract reads the partition's final SPEF in the same
 way, so the top's flow and the figures of sections 2 and 3 time the partitions
-with their wires. In run 11 the DAC data is valid 5.634 ns after the
-``clk_dsp`` pin edge at the slow corner in section 2, and also 5.634 ns in the
+with their wires. In run 17 the DAC data is valid 5.625 ns after the
+``clk_dsp`` pin edge at the slow corner in section 2, and also 5.625 ns in the
 read-back's timing of the layout.
 
 The timer writes the models without the SDC's 5% derates. The chip's
@@ -335,12 +389,11 @@ derate on cell delays covers the delay arcs of a model, but never its setup
 and hold constraints, which hold the level's capture clock and the path
 inside. ``make views`` therefore times each level's paths from every input
 with and without the derates and moves each constraint by the difference,
-in run 11 up to 0.435 ns at the top's slow corner and 0.178 ns at the
-partition's. The
-delay arcs are left without derate. The views are meant to be timed with the
-chip's 5% OCV on cell and net delays, under which the top's view of run 11
-matches its layout within 28 ps. The top's paths into a partition carry the
-partition's derate through its view.
+in run 17 up to 0.511 ns at the top's slow corner and 0.240 ns at the
+partition's. The delay arcs are left without derate. The views are meant to
+be timed with the chip's 5% OCV on cell and net delays, under which the top's
+view of run 17 matches its layout within 28 ps. The top's paths into a
+partition carry the partition's derate through its view.
 
 ``make check-views`` reads the top's Liberty view back. The routed top with
 its extraction and the view alone are timed with the same functional SDC,
@@ -352,22 +405,22 @@ the view differs by more than 50 ps, the agreement that the flow's final
 timing keeps with sign-off's, since a larger error of the view would be the
 largest left at integration. The check fails on the slow view read back at
 the fast corner, as a view written with several corners loaded would be. The
-differences on the final databases of run 11, view minus layout at the worst
+differences on the final databases of run 17, view minus layout at the worst
 port of each budget, are given in the following table (ns).
 
 ==============  ===  ==========  ==========  ==========  ==========
 Budget          Dir  Setup slow  Setup fast  Hold slow   Hold fast
 ==============  ===  ==========  ==========  ==========  ==========
-``fh_*``        in   +0.006      +0.003      -0.007      -0.001
-frame_strobe    in   -0.002      +0.002      -0.012      -0.002
-``ring_*``      in   -0.006      +0.002      -0.010      -0.001
-``scan_*``      in   -0.009      +0.002      -0.013      -0.002
-``ring_*``      out  -0.025      -0.006      -0.022      -0.005
+``fh_*``        in   +0.005      +0.003      -0.008      -0.001
+frame_strobe    in   -0.002      +0.002      -0.012      -0.001
+``ring_*``      in   -0.003      +0.002      -0.007      -0.002
+``scan_*``      in   -0.005      +0.002      -0.013      -0.002
+``ring_*``      out  -0.022      -0.006      -0.020      -0.006
 ``dac*``        out  -0.028      -0.007      -0.025      -0.006
 ``scan_*``      out  -0.027      -0.006      -0.024      -0.006
 ==============  ===  ==========  ==========  ==========  ==========
 
-The read-back of run 11 passes at both corners within 0.050 ns, worst at the
+The read-back of run 17 passes at both corners within 0.050 ns, worst at the
 slow corner with 0.028 ns at the ``dac*`` outputs, and the slow view read
 back at the fast corner fails as intended. The views without the moved
 constraints have not been timed since run 5, in which they were optimistic at
@@ -376,34 +429,40 @@ every input, by up to 0.262 ns at the slow corner.
 10 What was run
 ===============
 
-The sources of the figures in these notes are given in the following table.
+Run 17 is the release run of release 1.4, ``make signoff THREADS=8`` in a
+clean clone of ``333ced3``. The sources of the figures in these notes are
+given in the following table.
 
 =============================  ===========================================  ===================
 Figures                        Source                                       Run, commit
 =============================  ===========================================  ===================
-Outline, pins, keep-outs,      ``make integration-figures`` on the final    run 11, ``646b258``
+Outline, pins, keep-outs,      ``make integration-figures`` on the final    run 17, ``333ced3``
 straps                         top database
-Clocks and port timing         the same, functional mode, slow and fast     run 11, ``646b258``
+Clocks and port timing         the same, functional mode, slow and fast     run 17, ``333ced3``
                                corners, with the sign-off run's extraction
-Scan chains                    the project's scan check, chain trace and    run 11, ``646b258``
+Release 1.3's clock and port   the integration figures that release 1.3     run 11, ``646b258``
+figures, section 2.1           published
+Scan chains                    the project's scan check, chain trace and    run 17, ``333ced3``
                                shift simulation
-Power and IR drop              sign-off of each level                       run 11, ``646b258``
-Hand-off views and read-back   ``make views`` and ``make check-views`` on   run 11, ``646b258``
+Power and IR drop              sign-off of each level                       run 17, ``333ced3``
+Power of release 1.3           sign-off of each level                       run 13, ``325359b``
+Hand-off views and read-back   ``make views`` and ``make check-views`` on   run 17, ``333ced3``
                                the final databases, the flow's extraction
 Views without moved            ``make views`` without the derate moves      run 5, ``89eac17``
 constraints, section 9
-Clock-tree report, section 2   ``make clock-report``, the flow's            run 11, ``646b258``
+Clock-tree report, section 2   ``make clock-report``, the flow's            run 17, ``333ced3``
                                extraction
 =============================  ===========================================  ===================
 
 The following were not run or do not yet hold, and the notes will change with
 them:
 
-* The block is not signed off. In run 11 the partition's sign-off is open on
+* The block is not signed off. In run 17 the partition's sign-off is open on
   its mutant draw alone (24 of 30 caught, 80% against 85%), and the top's on
-  its ``levels`` check alone, which reads the partition's verdict; every other
-  check of both levels passes, with setup and hold slacks of 0.339 ns and
-  0.098 ns at worst in the top.
+  its ``levels`` check alone, which reads the partition's verdict. Every other
+  check of both levels passes. The worst setup and hold slacks are 0.484 ns
+  and 0.123 ns in the partition and 0.481 ns and 0.113 ns in the top, where
+  the setup path is the frame buffer read into the reader.
 
 * The clock and port figures are not taken at the typical corner or in shift
   mode, and capture with ``scan_en`` low in scan mode is not timed as a mode

@@ -362,3 +362,102 @@ estimates.
      - 0
      - 244,287
      - ``eco.rst``
+   * - 14
+     - ``ddb9207``
+     - duc_antenna
+     - GDS, release 1.3 flow on the folded RTL, sign-off power
+     - +1.455
+     - 0.000
+     - +0.073
+     - 0
+     - 0
+     - 537,962
+     - ``release4.rst``
+   * - 14
+     - ``ddb9207``
+     - caracara_duc
+     - GDS, release 1.3 flow, sign-off power
+     - +0.252
+     - 0.000
+     - +0.108
+     - 0
+     - 0
+     - 244,619
+     - ``release4.rst``
+   * - 15
+     - ``9bd09dc``, early leaves 0.15 ns
+     - duc_antenna
+     - GDS, sign-off
+     - +0.494
+     - 0.000
+     - +0.118
+     - 0
+     - 0
+     - 471,477
+     - ``release4.rst``
+   * - 16
+     - ``9bd09dc``
+     - duc_antenna
+     - GDS, sign-off, clock-tree report
+     - +0.484
+     - 0.000
+     - +0.123
+     - 0
+     - 0
+     - 471,437
+     - ``release4.rst``
+   * - 16
+     - ``333ced3``
+     - caracara_duc
+     - GDS, sign-off, clock-tree report
+     - +0.481
+     - 0.000
+     - +0.113
+     - 0
+     - 0
+     - 221,404
+     - ``release4.rst``
+   * - 17
+     - ``333ced3``
+     - duc_antenna
+     - GDS, sign-off (release 1.4)
+     - +0.484
+     - 0.000
+     - +0.123
+     - 0
+     - 0
+     - 471,437
+     - ``release4.rst``
+   * - 17
+     - ``333ced3``
+     - caracara_duc
+     - GDS, sign-off (release 1.4)
+     - +0.481
+     - 0.000
+     - +0.113
+     - 0
+     - 0
+     - 221,404
+     - ``release4.rst``
+   * - 18
+     - ``973663d``
+     - duc_antenna
+     - GDS, sign-off, release 1.3's core
+     - +0.410
+     - 0.000
+     - +0.098
+     - 0
+     - 0
+     - 471,515
+     - ``release4.rst``
+   * - 18
+     - ``973663d``
+     - caracara_duc
+     - GDS, clock-tree report (skew 0.850 ns), stopped in sign-off
+     - +0.463
+     - 0.000
+     - +0.102
+     - 0
+     - 0
+     - 222,554
+     - ``release4.rst``
