@@ -27,9 +27,9 @@ STAGE = $(MAKE) --no-print-directory -f flow/stages.mk \
 .PHONY: all help ci ci-place early-inputs check-floorplan check-floorplan-case check-floorplan-top-case
 .PHONY: signoff signoff-antenna signoff-top
 
-ANTENNA_STAGES := synth floorplan pdn global-place place image cts global-route route final gds \
+ANTENNA_STAGES := synth floorplan pdn global-place spares place image cts global-route route final gds \
                   final-image abstract abstract-placed
-TOP_STAGES     := synth floorplan pdn global-place place image cts global-route route final gds \
+TOP_STAGES     := synth floorplan pdn global-place spares place image cts global-route route final gds \
                   final-image
 
 .PHONY: $(addprefix antenna-,$(ANTENNA_STAGES)) $(addprefix top-,$(TOP_STAGES))
@@ -37,7 +37,7 @@ TOP_STAGES     := synth floorplan pdn global-place place image cts global-route 
 all: antenna-gds antenna-abstract top-gds top-final-image antenna-final-image
 
 help:
-	@echo "antenna-STAGE, top-STAGE   stages: synth floorplan pdn global-place place image"
+	@echo "antenna-STAGE, top-STAGE   stages: synth floorplan pdn global-place spares place image"
 	@echo "                           cts global-route route final gds final-image"
 	@echo "antenna-abstract           LEF and Liberty of the routed partition"
 	@echo "antenna-abstract-placed    the same of the placed partition"

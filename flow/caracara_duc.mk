@@ -73,6 +73,23 @@ PLACE_SCAN_ENABLE          = scan_en
 PLACE_SCAN_MAX_LENGTH      = 820
 
 # ---------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------
+# Clusters over the register areas: the north-west quadrant, the strip
+# under the notch and the channel mouths, never in the port-buffer band.
+# Extra clusters as name:register pattern:clock:flops:cell*count,...
+SPARE_PITCH                = 250
+SPARE_REACH                = 250
+SPARE_GATES                = sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_and2_1 sg13g2_or2_1 sg13g2_xor2_1 \
+                             sg13g2_inv_1 sg13g2_inv_1 sg13g2_mux2_1 sg13g2_a21oi_1 sg13g2_buf_4 \
+                             sg13g2_dlygate4sd3_1 sg13g2_antennanp
+SPARE_FLOP                 = sg13g2_sdfrbpq_1
+SPARE_FLOPS                = 2
+SPARE_TIE                  = sg13g2_tielo
+SPARE_TIE_LOADS            = 8
+SPARE_EXTRA                = ring:u_ring_node.*:clk_ring:4:sg13g2_mux2_1*2,sg13g2_a21oi_1*4,sg13g2_nor2_1*4,sg13g2_nand2_1*4,sg13g2_inv_1*2
+
+# ---------------------------------------------------------------
 # Clock tree
 # ---------------------------------------------------------------
 # Trunk buffers drive about 250 um of wire each; leaf clusters of 8

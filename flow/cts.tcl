@@ -32,4 +32,16 @@ if {[file exists $level_script]} {
         -repair_clock_nets
 }
 detailed_placement
+
+# Spare flops
+# They joined the trees as sinks, and from here on no repair may touch
+# them.
+set protected 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        incr protected
+    }
+}
+utl::info FLW 87 "spare cells protected after the tree: $protected"
 write_db $out/6_cts_tree.odb

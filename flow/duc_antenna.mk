@@ -21,8 +21,12 @@ SYNTH_PERIOD_NS            = 8.138
 # ---------------------------------------------------------------
 # Floorplan
 # ---------------------------------------------------------------
-# Core width and height in um; empty sizes the core from the netlist
-FLOORPLAN_CORE_SIZE        =
+# Core width and height in um. The outline is a fixed input from release
+# 1.5 on: release 1.3's core (die 996.96 x 1236.06 um), so that the block's
+# box stays 4098.72 x 2562.84 um and no pin moves between releases. Left
+# empty, the floorplan would size the core from the netlist, which in
+# release 1.4 came out one site narrower and moved every south pin.
+FLOORPLAN_CORE_SIZE        = 987.36 1228.50
 FLOORPLAN_PIN_LAYER_H      = Metal3
 FLOORPLAN_PIN_LAYER_V      = Metal4
 FLOORPLAN_MARGIN_X         = 4.80
@@ -56,6 +60,25 @@ PLACE_MAX_WIRE_LENGTH      = 0
 PLACE_SCAN_CHAINS          = 0:clk_dsp 1:clk_dsp 2:clk_dsp 3:clk_dsp 4:clk_ring
 PLACE_SCAN_ENABLE          = scan_en
 PLACE_SCAN_MAX_LENGTH      = 820
+
+# ---------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------
+# Clusters on a grid over the register areas, each with the gate mix and
+# two flops of the domain around it; every register lies within the
+# reach (um, Manhattan) of a cluster and of a flop of its own clock.
+# Extra clusters as name:register pattern:clock:flops:cell*count,...
+SPARE_PITCH                = 250
+SPARE_REACH                = 250
+SPARE_GATES                = sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_and2_1 sg13g2_or2_1 sg13g2_xor2_1 \
+                             sg13g2_inv_1 sg13g2_inv_1 sg13g2_mux2_1 sg13g2_a21oi_1 sg13g2_buf_4 \
+                             sg13g2_dlygate4sd3_1 sg13g2_antennanp
+SPARE_FLOP                 = sg13g2_sdfrbpq_1
+SPARE_FLOPS                = 2
+SPARE_TIE                  = sg13g2_tielo
+SPARE_TIE_LOADS            = 8
+SPARE_EXTRA                = dac:dac_data*:clk_dsp:8:sg13g2_mux2_1*32,sg13g2_buf_1*12,sg13g2_buf_4*2,sg13g2_dlygate4sd3_1*2 \
+                             ring:u_ring_node.*:clk_ring:4:sg13g2_mux2_1*2,sg13g2_a21oi_1*4,sg13g2_nor2_1*4,sg13g2_nand2_1*4,sg13g2_inv_1*2
 
 # ---------------------------------------------------------------
 # Clock tree

@@ -44,7 +44,8 @@ if {$core_width < $min_width} {
     set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
 }
 
-# At RTL freeze the measured size is written into the settings and kept.
+# The outline is a fixed input from release 1.5 on: the settings give
+# release 1.3's core, and the size from the netlist above only reports.
 if {[llength $::env(FLOORPLAN_CORE_SIZE)]} {
     lassign $::env(FLOORPLAN_CORE_SIZE) core_width core_height
 }

@@ -9,7 +9,7 @@ source flow/reports.tcl
 set out $::env(BUILD_DIR)/$::env(DESIGN)
 
 read_views $::env(MACROS)
-read_db $out/4_global_place.odb
+read_db $out/4_spares.odb
 set_dont_use $dont_use_cells
 read_constraints $::env(SDC)
 set_wire_parasitics

@@ -16,7 +16,7 @@ COMMON_TCL   := flow/platform.tcl flow/checks.tcl $(BLOCK_VIEWS)
 # The flow times functional clocks with the scan controls left free.
 FLOW_SDC_MODE := flow
 export LEVEL BUILD_DIR RTL_FILES FLOW_SDC_MODE PARTITION_VIEWS
-export $(COMMON_VARS) $(filter SYNTH_% FLOORPLAN_% PDN_% PLACE_% CTS_% ROUTE_%,$(.VARIABLES))
+export $(COMMON_VARS) $(filter SYNTH_% FLOORPLAN_% PDN_% PLACE_% SPARE_% CTS_% ROUTE_%,$(.VARIABLES))
 
 # Stamps change only when the content of a stage's inputs or the values of
 # its settings change, so a stage reruns for content, never for dates.
@@ -27,12 +27,13 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(DESIGN): $(notdir $@) changed"; fi
 endef
 
-.PHONY: synth floorplan pdn global_place place image cts global_route route final gds
+.PHONY: synth floorplan pdn global_place spares place image cts global_route route final gds
 .PHONY: final_image abstract abstract_placed settings FORCE
 synth:           $(OUT)/1_synth.v
 floorplan:       $(OUT)/2_floorplan.odb
 pdn:             $(OUT)/3_pdn.odb
 global_place:    $(OUT)/4_global_place.odb
+spares:          $(OUT)/4_spares.odb
 place:           $(OUT)/5_place.odb
 image:           $(OUT)/reports/place.png
 cts:             $(OUT)/6_cts.odb
@@ -67,15 +68,19 @@ $(STAMPS)/pdn: FORCE flow/pdn.tcl $(wildcard flow/pdn_$(DESIGN).tcl) $(COMMON_TC
 $(STAMPS)/global_place: FORCE flow/global_place.tcl flow/scan.tcl $(COMMON_TCL) $(SDC) $(OUT)/3_pdn.odb
 	$(call stamp,PLACE)
 
-$(STAMPS)/place: FORCE flow/place.tcl flow/reports.tcl $(COMMON_TCL) $(SDC) $(OUT)/4_global_place.odb
+$(STAMPS)/spares: FORCE flow/spares.tcl flow/scan.tcl $(COMMON_TCL) $(SDC) $(OUT)/4_global_place.odb
+	$(call stamp,SPARE)
+
+$(STAMPS)/place: FORCE flow/place.tcl flow/reports.tcl $(COMMON_TCL) $(SDC) $(OUT)/4_spares.odb
 	$(call stamp,PLACE)
 
 $(OUT)/2_floorplan.odb:    $(STAMPS)/floorplan
 $(OUT)/3_pdn.odb:          $(STAMPS)/pdn
 $(OUT)/4_global_place.odb: $(STAMPS)/global_place
+$(OUT)/4_spares.odb:       $(STAMPS)/spares
 $(OUT)/5_place.odb:        $(STAMPS)/place
 
-$(OUT)/2_floorplan.odb $(OUT)/3_pdn.odb $(OUT)/4_global_place.odb $(OUT)/5_place.odb:
+$(OUT)/2_floorplan.odb $(OUT)/3_pdn.odb $(OUT)/4_global_place.odb $(OUT)/4_spares.odb $(OUT)/5_place.odb:
 	@mkdir -p $(LOGS)
 	$(OPENROAD_RUN) flow/$(notdir $<).tcl > $(LOGS)/$(notdir $<).log 2>&1 \
 		|| { tail -20 $(LOGS)/$(notdir $<).log; exit 1; }
@@ -166,7 +171,7 @@ $(OUT)/abstract_placed/$(DESIGN).lef: $(STAMPS)/abstract_placed
 # Settings as shell exports, to rerun a stage script by hand
 settings:
 	@$(foreach name,LEVEL BUILD_DIR FLOW_SDC_MODE PARTITION_VIEWS $(COMMON_VARS) \
-		$(sort $(filter SYNTH_% FLOORPLAN_% PDN_% PLACE_% CTS_% ROUTE_%,$(.VARIABLES))),echo "export $(name)='$($(name))'";)
+		$(sort $(filter SYNTH_% FLOORPLAN_% PDN_% PLACE_% SPARE_% CTS_% ROUTE_%,$(.VARIABLES))),echo "export $(name)='$($(name))'";)
 
 .DELETE_ON_ERROR:
 FORCE:
