@@ -25,6 +25,7 @@ STAGE = $(MAKE) --no-print-directory -f flow/stages.mk \
 	BUILD_DIR=$(BUILD_DIR) RTL_FILES="$(RTL_FILES)" HB1_TAPS=$(HB1_TAPS)
 
 .PHONY: all help ci ci-place early-inputs check-floorplan check-floorplan-case check-floorplan-top-case
+.PHONY: check-floorplan-final check-floorplan-spare-case
 .PHONY: signoff signoff-antenna signoff-top
 
 ANTENNA_STAGES := synth floorplan pdn global-place spares place image cts global-route route final gds \
@@ -44,6 +45,7 @@ help:
 	@echo "ci-place                   partition through placement, with its checks"
 	@echo "early-inputs               what signoff --early reads at each level"
 	@echo "check-floorplan            placed levels against the floorplan and scan targets"
+	@echo "check-floorplan-final      the same of both final layouts, with their spare cells"
 	@echo "clock-report               clock trees of both routed levels against their targets"
 	@echo "views                      hand-off views of both levels in build/views"
 	@echo "signoff                    every level to GDS, sign-off and the project's checks"
@@ -93,6 +95,34 @@ check-floorplan-top-case: top-place
 	 $(OPENROAD) -no_init -exit tests/cases/floorplan_buffer_outside_band.tcl > /dev/null)
 	! $(call check_floorplan,$(TOP),5_place_case)
 
+# The final layouts keep every spare cell as the flow made it.
+check-floorplan-final: antenna-final top-final
+	$(call check_floorplan,$(PARTITION),9_final)
+	$(call check_floorplan,$(TOP),9_final)
+
+# A final partition with one spare fault in a copy must fail with the
+# judgements that the fault breaks, at least the given number of them.
+SPARE_CASE_STAGE ?= 9_final
+SPARE_CASE_LOG    = $(BUILD_DIR)/$(PARTITION)/reports/floorplan_spare_$(1).txt
+
+define spare_case
+	@mkdir -p $(BUILD_DIR)/$(PARTITION)/reports
+	(eval "$$($(STAGE) LEVEL=$(PARTITION) settings)" && CASE_FAULT=$(1) \
+	 CASE_SOURCE_DB=$(BUILD_DIR)/$(PARTITION)/$(SPARE_CASE_STAGE).odb \
+	 CHECK_DB=$(BUILD_DIR)/$(PARTITION)/$(SPARE_CASE_STAGE)_spare_case.odb \
+	 $(OPENROAD) -no_init -threads $(THREADS) -exit tests/cases/floorplan_spare_fault.tcl) \
+		> $(call SPARE_CASE_LOG,$(1)) 2>&1 || { tail -5 $(call SPARE_CASE_LOG,$(1)); exit 1; }
+	! $(call check_floorplan,$(PARTITION),$(SPARE_CASE_STAGE)_spare_case) >> $(call SPARE_CASE_LOG,$(1)) 2>&1
+	grep "^FAIL" $(call SPARE_CASE_LOG,$(1))
+	test "$$(grep -cE '^FAIL ($(2))' $(call SPARE_CASE_LOG,$(1)))" -ge $(3)
+endef
+
+check-floorplan-spare-case: antenna-final
+	$(call spare_case,missing,spare cluster c00 .*missing 1 sg13g2_nand2_1,1)
+	$(call spare_case,used,spare outputs open|[0-9]+ spare inputs on ties|every scan flop on a chain,3)
+	$(call spare_case,loose,spare gates. diodes and ties dont_touch,1)
+	$(call spare_case,moved,registers within [0-9]+ um of spare gates,1)
+
 # ---------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------
@@ -130,6 +160,7 @@ SIGNOFF_FLAGS ?= --record
 TOP_PARTS      = signoff-antenna signoff-top signoff-release-antenna signoff-release-top
 CHECK_PARTS    = clock-report clock-report-case \
                  check-floorplan check-floorplan-case check-floorplan-top-case \
+                 check-floorplan-final check-floorplan-spare-case \
                  views check-views check-views-case own-checks own-check-cases \
                  check-format-proof check-format-proof-case
 

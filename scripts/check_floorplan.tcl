@@ -1,6 +1,6 @@
 # ---------------------------------------------------------------
 # check_floorplan.tcl
-# Placed level against its floorplan and scan targets
+# A level's database against its floorplan, spare and scan targets
 # ---------------------------------------------------------------
 
 source flow/platform.tcl
@@ -21,6 +21,8 @@ set strip_max          40.0
 set aspect_min         1.5
 set aspect_max         1.7
 set sram_halo_min      10.0
+set spare_cells_min    294
+set spare_flops_min    20
 
 set failures 0
 proc fail {what} {
@@ -355,6 +357,450 @@ if {$design eq "duc_antenna"} {
 }
 
 # ---------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------
+# Kind of a spare's master as its name gives it
+proc spare_kind {master} {
+    switch -glob -- $master {
+        sg13g2_antennanp { return diode }
+        sg13g2_dlygate*  { return dlygate }
+        sg13g2_tie*      { return tie }
+        sg13g2_buf_*     { return buf[string range $master 11 end] }
+    }
+    if {$master eq $::env(SPARE_FLOP)} { return flop }
+    regsub {^sg13g2_} $master {} kind
+    regsub {_[0-9]+$} $kind {} kind
+    return $kind
+}
+
+proc drives_nothing {inst} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} { return 0 }
+    }
+    return 1
+}
+
+proc examples {list} {
+    return [lrange [lsort -unique $list] 0 3]
+}
+
+set missing_settings {}
+foreach name {SPARE_GATES SPARE_FLOP SPARE_FLOPS SPARE_TIE SPARE_TIE_LOADS SPARE_EXTRA SPARE_REACH} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} { lappend missing_settings $name }
+}
+judge {![llength $missing_settings]} "spare settings of $design [join $missing_settings]"
+
+if {![llength $missing_settings]} {
+    set reach $::env(SPARE_REACH)
+    set tie_limit $::env(SPARE_TIE_LOADS)
+
+    # Spares by cluster, from their names
+    array set kind_of {}
+    array set cluster_of {}
+    set clusters {}
+    set misnamed {}
+    foreach inst $cells {
+        set name [$inst getName]
+        if {![string match spare_* $name]} continue
+        set master [[$inst getMaster] getName]
+        if {![regexp "^spare_${design}_(\[^_\]+)_(\[a-z0-9\]+)_\[0-9\]+\$" $name -> cluster kind]
+            || $kind ne [spare_kind $master]} {
+            lappend misnamed "$name ($master)"
+            continue
+        }
+        set kind_of($inst) $kind
+        set cluster_of($inst) $cluster
+        dict lappend clusters $cluster $inst
+    }
+    set spares [array names kind_of]
+    judge {[llength $spares]} "spare cells of $design: [llength $spares] in [dict size $clusters] clusters"
+    judge {![llength $misnamed]} "spare names as spare_${design}_<cluster>_<cell>_<n> [examples $misnamed]"
+
+    # Registers of the level and their clocks
+    set registers {}
+    set unclocked {}
+    foreach inst $cells {
+        set name [$inst getName]
+        if {![[$inst getMaster] isSequential] || [is_clock_gate $inst] || [string match spare_* $name]} continue
+        set pin [$inst findITerm CLK]
+        set clock [expr {$pin eq "NULL" ? "" : [clock_source $pin]}]
+        if {$clock eq ""} {
+            lappend unclocked $name
+            continue
+        }
+        lappend registers [list $inst $clock {*}[centre $inst]]
+    }
+    judge {[llength $registers] && ![llength $unclocked]} \
+        "[llength $registers] registers traced to a clock port [examples $unclocked]"
+
+    # Cluster centres and spare flop clocks
+    array set centre_of {}
+    array set clock_of {}
+    set unclocked {}
+    dict for {cluster members} $clusters {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach inst $members {
+            lassign [centre $inst] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            if {$kind_of($inst) eq "flop"} {
+                set clock_of($inst) [clock_source [$inst findITerm CLK]]
+                if {$clock_of($inst) eq ""} {
+                    set clock_of($inst) unclocked
+                    lappend unclocked [$inst getName]
+                }
+            }
+        }
+        set centre_of($cluster) [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+    }
+    judge {![llength $unclocked]} "spare flops clocked from a clock port [examples $unclocked]"
+
+    proc nearest {point names} {
+        lassign $point px py
+        set best {}
+        foreach name $names {
+            lassign $::centre_of($name) x y
+            set distance [expr {abs($x - $px) + abs($y - $py)}]
+            if {![llength $best] || $distance < [lindex $best 0]} { set best [list $distance $name] }
+        }
+        return $best
+    }
+
+    # Mix of each cluster
+    # The gates must match exactly, and each clock that a cluster hosts
+    # needs its flops and a register of that clock in reach. An extra
+    # cluster may stand in parts (dac0, dac1 and so on), each with the
+    # gates and a share of the extra cells and flops, rounded up.
+    set base {}
+    foreach master $::env(SPARE_GATES) { dict incr base $master }
+    set extras {}
+    foreach entry $::env(SPARE_EXTRA) {
+        lassign [split $entry :] name pattern clock count list
+        set cells_wanted {}
+        foreach item [split $list ,] {
+            lassign [split $item *] master times
+            dict incr cells_wanted $master $times
+        }
+        dict set extras $name [list $pattern $clock $count $cells_wanted]
+    }
+    array set part_of {}
+    set parts {}
+    foreach cluster [dict keys $clusters] {
+        foreach name [dict keys $extras] {
+            if {$cluster eq $name || [regexp "^${name}\[0-9\]+\$" $cluster]} {
+                set part_of($cluster) $name
+                dict lappend parts $name $cluster
+            }
+        }
+    }
+
+    proc near_register {registers clock point limit} {
+        lassign $point px py
+        foreach register $registers {
+            lassign $register inst register_clock x y
+            if {$register_clock eq $clock && abs($x - $px) + abs($y - $py) <= $limit} { return 1 }
+        }
+        return 0
+    }
+
+    set limit [expr {$reach * 1000}]
+    set extra_cells {}
+    set extra_flops {}
+    foreach cluster [lsort -dictionary [dict keys $clusters]] {
+        set own_clock ""
+        set own_cells {}
+        if {[info exists part_of($cluster)]} {
+            lassign [dict get $extras $part_of($cluster)] - own_clock - own_cells
+        }
+        set found {}
+        set flops {}
+        set ties 0
+        foreach inst [dict get $clusters $cluster] {
+            switch $kind_of($inst) {
+                flop    { dict incr flops $clock_of($inst) }
+                tie     { incr ties }
+                default { dict incr found [[$inst getMaster] getName] }
+            }
+        }
+        set faults {}
+        foreach master [lsort -unique [concat [dict keys $base] [dict keys $found]]] {
+            set want [expr {[dict exists $base $master] ? [dict get $base $master] : 0}]
+            set have [expr {[dict exists $found $master] ? [dict get $found $master] : 0}]
+            if {$have < $want} {
+                lappend faults "missing [expr {$want - $have}] $master"
+            } elseif {$have > $want && [dict exists $own_cells $master]} {
+                dict incr extra_cells $part_of($cluster),$master [expr {$have - $want}]
+            } elseif {$have > $want} {
+                lappend faults "unexpected [expr {$have - $want}] $master"
+            }
+        }
+        if {$own_clock ne "" && ![dict exists $flops $own_clock]} { lappend faults "no $own_clock flop" }
+        dict for {clock have} $flops {
+            if {$clock eq "unclocked"} {
+                lappend faults "$have flops on no clock"
+                continue
+            }
+            if {$clock eq $own_clock} {
+                dict incr extra_flops $part_of($cluster) $have
+                if {$have < $::env(SPARE_FLOPS)} { lappend faults "$have $clock flops for at least $::env(SPARE_FLOPS)" }
+            } elseif {$have != $::env(SPARE_FLOPS)} {
+                lappend faults "$have $clock flops for $::env(SPARE_FLOPS)"
+            }
+            if {![near_register $registers $clock $centre_of($cluster) $limit]} {
+                lappend faults "$clock flops with no $clock register within $reach um"
+            }
+        }
+        set gates [tcl::mathop::+ 0 {*}[dict values $found]]
+        set hosted [join [lmap {clock have} $flops {format "%d %s" $have $clock}] ", "]
+        lassign $centre_of($cluster) x y
+        judge {![llength $faults]} [format "spare cluster %-5s at (%7.1f, %7.1f): %3d gates, flops %s, %d ties %s" \
+            $cluster [um $x] [um $y] $gates [expr {$hosted eq "" ? "none" : $hosted}] $ties [join $faults "; "]]
+    }
+
+    # Each extra as a whole, and its registers within reach of a part
+    dict for {name spec} $extras {
+        lassign $spec pattern clock count cells_wanted
+        if {![dict exists $parts $name]} {
+            fail "extra spare cluster $name: no cluster named $name or ${name}0, ${name}1, ..."
+            continue
+        }
+        set names [lsort -dictionary [dict get $parts $name]]
+        set faults {}
+        set surplus [expr {[llength $names] - 1}]
+        set total_want 0
+        set total_have 0
+        dict for {master want} $cells_wanted {
+            set have [expr {[dict exists $extra_cells $name,$master] ? [dict get $extra_cells $name,$master] : 0}]
+            incr total_want $want
+            incr total_have $have
+            if {$have < $want} { lappend faults "missing [expr {$want - $have}] $master" }
+            if {$have > $want + $surplus} { lappend faults "unexpected [expr {$have - $want - $surplus}] $master" }
+        }
+        set flops_have [expr {[dict exists $extra_flops $name] ? [dict get $extra_flops $name] : 0}]
+        if {$flops_have < $count} { lappend faults "$flops_have $clock flops for $count" }
+        set worst 0
+        set far {}
+        set matched 0
+        foreach register $registers {
+            lassign $register inst - x y
+            if {![string match $pattern [$inst getName]]} continue
+            incr matched
+            lassign [nearest [list $x $y] $names] distance
+            set worst [expr {max($worst, $distance)}]
+            if {$distance > $limit} { lappend far [$inst getName] }
+        }
+        if {!$matched} { lappend faults "no register matches $pattern" }
+        if {[llength $far]} { lappend faults "[llength $far] beyond $reach um: [examples $far]" }
+        judge {![llength $faults]} [format "extra spare cluster %s in %s: %d cells for %d, %d %s flops for %d, %d %s registers within %s um, worst %.1f um %s" \
+            $name [join $names ", "] $total_have $total_want $flops_have $clock $count $matched $pattern $reach [um $worst] \
+            [join $faults "; "]]
+    }
+
+    # Ties of the own cluster
+    set untied {}
+    set high {}
+    set inputs 0
+    foreach inst $spares {
+        if {$kind_of($inst) eq "tie"} continue
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} continue
+            incr inputs
+            set pin [$inst getName]/[$mterm getName]
+            set net [$iterm getNet]
+            set tie [driver_inst $net]
+            if {$tie eq "" || [llength [$net getBTerms]] || ![info exists kind_of($tie)] || $kind_of($tie) ne "tie"
+                || $cluster_of($tie) ne $cluster_of($inst)} {
+                lappend untied $pin
+            } elseif {[[$tie getMaster] getName] ne [lindex $tie_low_cell 0]} {
+                lappend high $pin
+            }
+        }
+    }
+    judge {$inputs && ![llength $untied]} "$inputs spare inputs on ties of their own cluster [examples $untied]"
+    judge {![llength $high]} "spare inputs held low, flops at 0 through D, SCD, SCE and RESET_B [examples $high]"
+
+    set worst 0
+    set over {}
+    set strangers {}
+    set tie_nets {}
+    foreach inst $spares {
+        if {$kind_of($inst) ne "tie"} continue
+        set net "NULL"
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} { set net [$iterm getNet] }
+        }
+        if {$net eq "NULL"} continue
+        lappend tie_nets $net
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            incr loads
+            set load [$iterm getInst]
+            if {![info exists cluster_of($load)] || $cluster_of($load) ne $cluster_of($inst)} {
+                lappend strangers [$load getName]
+            }
+        }
+        set worst [expr {max($worst, $loads)}]
+        if {$loads > $tie_limit} { lappend over [$inst getName] }
+    }
+    judge {![llength $over]} "spare ties at most $tie_limit loads each, worst $worst [examples $over]"
+    judge {![llength $strangers]} "spare ties hold spares of their own cluster alone [examples $strangers]"
+
+    # Outputs
+    set driving {}
+    foreach inst $spares {
+        if {$kind_of($inst) ne "tie" && ![drives_nothing $inst]} { lappend driving [$inst getName] }
+    }
+    judge {![llength $driving]} "spare outputs open [examples $driving]"
+
+    # dont_touch
+    # Gates, diodes and ties are protected from creation, flops once the
+    # tree is built. The tree counts as built when no register hangs on a
+    # clock port's own net, and CHECK_TREE=1 or 0 overrides that.
+    set tree_built 1
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getSigType] eq "CLOCK" && ![[$inst getMaster] isBlock] && ![is_clock_gate $inst]} {
+                set tree_built 0
+                break
+            }
+        }
+        if {!$tree_built} break
+    }
+    if {[info exists ::env(CHECK_TREE)] && $::env(CHECK_TREE) ne ""} { set tree_built $::env(CHECK_TREE) }
+    set loose {}
+    set loose_flops {}
+    foreach inst $spares {
+        if {[$inst isDoNotTouch]} continue
+        if {$kind_of($inst) ne "flop"} {
+            lappend loose [$inst getName]
+        } elseif {$tree_built} {
+            lappend loose_flops [$inst getName]
+        }
+    }
+    judge {![llength $loose]} "spare gates, diodes and ties dont_touch [examples $loose]"
+    if {$tree_built} {
+        judge {![llength $loose_flops]} "spare flops dont_touch, the clock tree is built [examples $loose_flops]"
+    } else {
+        puts "     spare flops free of dont_touch not judged: no clock tree yet"
+    }
+
+    # Reach of every register to gates and to a flop of its own clock
+    set gate_clusters {}
+    set flop_clusters {}
+    dict for {cluster members} $clusters {
+        foreach inst $members {
+            switch $kind_of($inst) {
+                flop    { dict lappend flop_clusters $clock_of($inst) $cluster }
+                tie     {}
+                default { lappend gate_clusters $cluster }
+            }
+        }
+    }
+    set gate_clusters [lsort -unique $gate_clusters]
+
+    set worst {0 "" ""}
+    set far 0
+    array unset domain_worst
+    array unset domain_far
+    array unset domain_count
+    foreach register $registers {
+        lassign $register inst clock x y
+        incr domain_count($clock)
+        if {![info exists domain_worst($clock)]} {
+            set domain_worst($clock) [list 0 "" ""]
+            set domain_far($clock) 0
+        }
+        lassign [nearest [list $x $y] $gate_clusters] distance cluster
+        if {$cluster eq "" || $distance > $limit} { incr far }
+        if {$cluster eq "" || $distance >= [lindex $worst 0]} { set worst [list $distance [$inst getName] $cluster] }
+        set names [expr {[dict exists $flop_clusters $clock] ? [lsort -unique [dict get $flop_clusters $clock]] : {}}]
+        lassign [nearest [list $x $y] $names] distance cluster
+        if {$cluster eq "" || $distance > $limit} { incr domain_far($clock) }
+        if {$cluster eq "" || $distance >= [lindex $domain_worst($clock) 0]} {
+            set domain_worst($clock) [list $distance [$inst getName] $cluster]
+        }
+    }
+    proc reach_text {worst} {
+        lassign $worst distance name cluster
+        if {$cluster eq ""} { return "none in the level, e.g. for $name" }
+        return [format "worst %.1f um, %s to %s" [um $distance] $name $cluster]
+    }
+    judge {[llength $registers] && !$far} [format "registers within %s um of spare gates: %s, %d of %d beyond" \
+        $reach [reach_text $worst] $far [llength $registers]]
+    foreach clock [lsort [array names domain_worst]] {
+        judge {!$domain_far($clock)} [format "%s registers within %s um of a %s spare flop: %s, %d of %d beyond" \
+            $clock $reach $clock [reach_text $domain_worst($clock)] $domain_far($clock) $domain_count($clock)]
+    }
+
+    # Level totals, at least twice release 1.3's output format change
+    set spare_flops 0
+    set spare_ties 0
+    foreach inst $spares {
+        if {$kind_of($inst) eq "flop"} { incr spare_flops }
+        if {$kind_of($inst) eq "tie"} { incr spare_ties }
+    }
+    set spare_cells [expr {[llength $spares] - $spare_ties}]
+    judge {$spare_cells >= $spare_cells_min && $spare_flops >= $spare_flops_min} \
+        "$spare_cells spare cells besides $spare_ties ties (at least $spare_cells_min), $spare_flops spare flops (at least $spare_flops_min)"
+
+    # The top's port-buffer band holds port buffers alone.
+    if {$design eq "caracara_duc"} {
+        set in_band {}
+        foreach inst $spares {
+            if {[[$inst getBBox] yMin] < $band_high} { lappend in_band [$inst getName] }
+        }
+        judge {![llength $in_band]} "no spare in the port-buffer band [examples $in_band]"
+    }
+
+    # Tie nets of a routed level on Metal1 and Metal2 alone
+    set routed 0
+    foreach net [$block getNets] {
+        if {[$net getWire] ne "NULL"} { set routed 1; break }
+    }
+    if {$routed} {
+        set off {}
+        set decoder [odb::dbWireDecoder]
+        foreach net $tie_nets {
+            set wire [$net getWire]
+            if {$wire eq "NULL"} {
+                if {[llength [$net getITerms]] > 1} { lappend off "[$net getName] (unrouted)" }
+                continue
+            }
+            set layers {}
+            $decoder begin $wire
+            for {set op [$decoder next]} {$op != $odb::dbWireDecoder_END_DECODE} {set op [$decoder next]} {
+                if {$op == $odb::dbWireDecoder_TECH_VIA} {
+                    set via [$decoder getTechVia]
+                    lappend layers [[$via getBottomLayer] getName] [[$via getTopLayer] getName]
+                } elseif {$op == $odb::dbWireDecoder_VIA} {
+                    set via [$decoder getVia]
+                    lappend layers [[$via getBottomLayer] getName] [[$via getTopLayer] getName]
+                } elseif {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
+                                      $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE $odb::dbWireDecoder_RECT]} {
+                    lappend layers [[$decoder getLayer] getName]
+                }
+            }
+            set layers [lsort -unique $layers]
+            if {[llength [lsearch -all -inline -not -regexp $layers {^Metal[12]$}]]} {
+                lappend off "[$net getName] ([join $layers /])"
+            }
+        }
+        judge {![llength $off]} "[llength $tie_nets] spare tie nets on Metal1 and Metal2 with Via1,\
+            [llength $off] elsewhere [join [examples $off] {, }]"
+    } else {
+        puts "     spare tie net layers not judged: the database is not routed"
+    }
+}
+
+# ---------------------------------------------------------------
 # Scan chains
 # ---------------------------------------------------------------
 # Next scan input reached from a net through buffers only
@@ -376,6 +822,7 @@ proc chain_loads {net} {
 }
 
 set on_chain 0
+set unused_spares {}
 array set seen {}
 foreach chain $::env(PLACE_SCAN_CHAINS) {
     lassign [split $chain :] index clock
@@ -415,21 +862,35 @@ foreach chain $::env(PLACE_SCAN_CHAINS) {
     judge {$clocks eq [list $clock]} "chain $index on $clock alone: $clocks"
     judge {!$first_stage} "chain $index does not end on a first synchroniser stage"
 }
+# An unused spare flop loads nothing and stays off the chains until a fix
+# stitches it in. A spare whose output drives anything counts as used.
 set scan_flops 0
+set off_chain {}
 foreach inst $cells {
-    if {[is_scan_flop $inst]} { incr scan_flops }
+    if {![is_scan_flop $inst]} continue
+    set name [$inst getName]
+    if {[regexp "^spare_${design}_\[^_\]+_flop_\[0-9\]+\$" $name] && ![info exists seen($inst)] && [drives_nothing $inst]} {
+        lappend unused_spares $name
+        continue
+    }
+    incr scan_flops
+    if {![info exists seen($inst)]} { lappend off_chain $name }
 }
-judge {$on_chain == $scan_flops} "every scan flop on a chain: $on_chain of $scan_flops"
+foreach name [lsort -dictionary $unused_spares] {
+    puts "     $name: unused spare, loads nothing, on no chain"
+}
+judge {$on_chain == $scan_flops && ![llength $off_chain]} [format "every scan flop on a chain: %d of %d, %d unused spare flops left out %s" \
+    $on_chain $scan_flops [llength $unused_spares] [examples $off_chain]]
 
 # Partition chains go straight from the top's ports to their partition,
-# through repair buffers at most
+# through repair buffers and hold delay cells at most
 proc reaches {net target} {
     for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
         if {[lsearch -exact [concat [$net getBTerms] [$net getITerms]] $target] >= 0} { return 1 }
         set next "NULL"
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            if {[$iterm isInputSignal] && [string match sg13g2_buf* [[$inst getMaster] getName]]} {
+            if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
                 set next [[$inst findITerm X] getNet]
             }
         }

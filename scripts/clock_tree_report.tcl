@@ -189,7 +189,8 @@ if {![dict exists $trees clk_dsp]} {
 }
 set tree [dict get $trees clk_dsp]
 
-# Flops of this level, with the partitions apart
+# Flops of this level, with the partitions apart. Spare flops are sinks
+# like any other and are marked only to be counted.
 set flops {}
 set partitions {}
 if {[catch {
@@ -198,7 +199,7 @@ if {[catch {
         set inst [$block findInst [lindex [split $pin /] 0]]
         if {$kind eq "macro" && [[$inst getMaster] getName] eq $partition_cell} { lappend partitions $inst }
         if {$kind ne "flop"} continue
-        lappend flops [list $pin [arrival $pin] $above $gate $region]
+        lappend flops [list $pin [arrival $pin] $above $gate $region [string match spare_* [$inst getName]]]
     }
 } error]} {
     judge 0 "clk_dsp sinks could not be timed: $error"
@@ -259,8 +260,10 @@ if {$figures} {
             if {[lsearch -regexp $lines "^clk_dsp tree of $partition_cell at $corner, mode func "] < 0} {
                 error "$report is no func report of $partition_cell at $corner"
             }
+            # The regions are kept only once the whole report has been read,
+            # so that the targets are never judged on part of the block.
             set inner_gates {}
-            set inner_regions {}
+            set regions {}
             foreach line $lines {
                 if {[regexp {^  (\S+)\s+\(\s*\S+,\s*\S+\)\s+clock\s+(\S+)\s+gated\s+(\S+)\s+flops\s+(\d+)\s+enable slack\s+(\S+)$} \
                         $line -> name clock gated count slack]} {
@@ -268,11 +271,15 @@ if {$figures} {
                 }
                 if {[regexp {^  (\S+)\s+(\S+)\s+flops\s+(\d+)\s+arrival\s+(\S+) to\s+(\S+)\s+mean\s+(\S+)} \
                         $line -> level region count least most mean] && $level eq $partition_cell} {
-                    lappend inner_regions [list $region $count $least $most $mean]
+                    if {![regexp {\s+spare\s+(\d+)$} $line -> spares]} {
+                        error "$report gives no spare flop count for region $region"
+                    }
+                    lappend regions [list $region $count $least $most $mean $spares]
                 }
             }
             if {![llength $inner_gates]} { error "$report lists no carrier gate" }
-            if {![llength $inner_regions]} { error "$report lists no flop region" }
+            if {![llength $regions]} { error "$report lists no flop region" }
+            set inner_regions $regions
             foreach partition $partitions {
                 set port [arrival [$partition getName]/clk_dsp]
                 foreach entry $inner_gates {
@@ -326,15 +333,18 @@ if {$figures} {
         set all {}
         set gated_count 0
         set total_count 0
+        set spare_count 0
         foreach region [lsort -dictionary -unique [lmap flop $flops {lindex $flop 4}]] {
             set members [lsearch -all -inline -exact -index 4 $flops $region]
             set arrivals [lmap flop $members {lindex $flop 1}]
             lassign [range_of $arrivals] count least most mean
             set label [expr {$region eq "" ? "ungated" : $region}]
-            puts [format "  %-12s %-28s flops %5d  arrival %6.3f to %6.3f  mean %6.3f  spread %5.3f" \
-                $design $label $count $least $most $mean [expr {$most - $least}]]
+            set spares [llength [lsearch -all -exact -index 5 $members 1]]
+            puts [format "  %-12s %-28s flops %5d  arrival %6.3f to %6.3f  mean %6.3f  spread %5.3f  spare %d" \
+                $design $label $count $least $most $mean [expr {$most - $least}] $spares]
             lappend all $least $most
             incr total_count $count
+            incr spare_count $spares
             foreach flop $members { if {[lindex $flop 3] ne ""} { incr gated_count } }
         }
         if {![llength $flops]} { judge 0 "no clk_dsp flop at this level" }
@@ -342,13 +352,14 @@ if {$figures} {
             if {![info exists inner_regions]} { error "partition regions unknown" }
             set port [arrival [$partition getName]/clk_dsp]
             foreach entry $inner_regions {
-                lassign $entry region count least most mean
-                puts [format "  %-12s %-28s flops %5d  arrival %6.3f to %6.3f  mean %6.3f  spread %5.3f" \
+                lassign $entry region count least most mean spares
+                puts [format "  %-12s %-28s flops %5d  arrival %6.3f to %6.3f  mean %6.3f  spread %5.3f  spare %d" \
                     $partition_cell [$partition getName]/$region $count [expr {$port + $least}] \
-                    [expr {$port + $most}] [expr {$port + $mean}] [expr {$most - $least}]]
+                    [expr {$port + $most}] [expr {$port + $mean}] [expr {$most - $least}] $spares]
                 lappend all [expr {$port + $least}] [expr {$port + $most}]
                 incr total_count $count
                 incr gated_count $count
+                incr spare_count $spares
             }
         }
     }
@@ -364,11 +375,15 @@ if {$figures} {
 
         # Insertion and the gated share are judged at the top, over the
         # whole block, where every partition flop sits behind an antenna gate.
+        # Spare flops count as the sinks they are, those on the top's
+        # ungated trunks against the share.
         if {[llength $partitions]} {
             judge [expr {$high <= $max_insertion}] [format "insertion %.3f ns (limit %.1f)" $high $max_insertion]
             set share [expr {100.0 * $gated_count / $total_count}]
-            judge [expr {$share >= $min_gated}] \
-                [format "gated share %.1f%% of %d flops (limit %.0f%%)" $share $total_count $min_gated]
+            judge [expr {$share >= $min_gated}] [format "gated share %.1f%% of %d flops, %d spare flops counted (limit %.0f%%)" \
+                $share $total_count $spare_count $min_gated]
+        } else {
+            puts [format "  %d of the %d clk_dsp flops are spare" $spare_count $total_count]
         }
     }
 }
