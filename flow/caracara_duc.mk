@@ -119,6 +119,11 @@ CTS_DELAY_CELL             = sg13g2_buf_1
 # insertion limit of 5.1 ns less 0.3 ns.
 CTS_ROUTE_ALLOWANCE        = 0.15
 CTS_MAX_INSERTION          = 4.8
+# No top leaf aims later than this (ns at slow, placement estimate), so
+# that the mean arrival at the top's registers stays within 0.1 ns of the
+# published 3.588 ns. On run 18's placement the routed mean came 0.03 to
+# 0.06 ns under this stage's estimate.
+CTS_LEAF_LATEST            = 3.65
 # Band trunks serve the sinks between the frame-buffer rows. On the slower
 # clocks' chains from their pins, and to the partitions' clk_ring pins,
 # loads beyond this reach (um) get buffers whatever the estimate.

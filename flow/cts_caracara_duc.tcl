@@ -774,6 +774,25 @@ proc buffer_group {group dx dy fraction name} {
     return $net
 }
 
+# Loads over the fanout limit go to new buffers at their groups, and the
+# driver keeps only as many as leave room for those buffers. Keeping a
+# full group left the driver one over the limit after every round, and
+# each round put one more single-load buffer in series on the same
+# branch: four of them, sized down to buf_1, made the scheduler's leaf
+# 0.4 ns late in run 18.
+proc split_fanout {loads dx dy name} {
+    set count [llength $loads]
+    set added 1
+    while {$count - ($::fanout - $added) > $added * $::fanout} { incr added }
+    set keyed [lindex [groups_of $loads $count] 0]
+    set index 0
+    foreach group [groups_of [lrange $keyed [expr {$::fanout - $added}] end] $::fanout] {
+        buffer_group $group $dx $dy 1.0 ${name}_$index
+        incr index
+    }
+    return $index
+}
+
 # The slower clocks' trees start at their pins on the die's edge and reach
 # round the frame buffers, where the estimate misses the detour: on run 7
 # clk_ring's pin drove 1.5 mm to its first buffer (0.35 ns at slow) and
@@ -857,10 +876,7 @@ for {set round 0} {$round < 4} {incr round} {
                     incr index
                 }
             } elseif {[llength $loads] > $fanout} {
-                foreach group [lrange [groups_of $loads $fanout] 1 end] {
-                    buffer_group $group $dx $dy 1.0 [$net getName]_split_${round}_$index
-                    incr index
-                }
+                set index [split_fanout $loads $dx $dy [$net getName]_split_${round}]
             }
             if {$index} { incr split }
         }
@@ -891,18 +907,8 @@ for {set round 0} {$round < 4} {incr round} {
                 lassign [[$iterm getInst] getLocation] x y
                 lappend loads [list $pin $x $y]
             }
-            set count [llength $loads]
-            if {$count <= $fanout} continue
-            # The driver keeps as many loads as leave room for the new
-            # buffers beside them.
-            set added 1
-            while {$count - ($fanout - $added) > $added * $fanout} { incr added }
-            set keyed [lindex [groups_of $loads $count] 0]
-            set index 0
-            foreach group [groups_of [lrange $keyed [expr {$fanout - $added}] end] $fanout] {
-                buffer_group $group $dx $dy 1.0 [$net getName]_fanout_${round}_$index
-                incr index
-            }
+            if {[llength $loads] <= $fanout} continue
+            split_fanout $loads $dx $dy [$net getName]_fanout_${round}
             incr split
         }
     }
@@ -910,6 +916,45 @@ for {set round 0} {$round < 4} {incr round} {
     if {!$split} break
     detailed_placement
 }
+
+# ---------------------------------------------------------------
+# Split chains
+# ---------------------------------------------------------------
+# A split placed halfway can still lie beyond the reach of its group, and
+# the next round then moves the whole group to a split a few um further
+# on, so the first drives that one alone. Every split of a clk_dsp leaf
+# tree left with a single load is taken out before sizing, so that its
+# driver is sized for the whole wire instead of a series of buf_1 cells
+# at about 0.1 ns each. The slower clocks' chains stay, since their
+# routed detours need them.
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
+proc remove_buffer {inst} {
+    set input  [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    foreach iterm [loads_of $output] {
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+
+set single {}
+foreach leaf $leaf_nets {
+    foreach net [clock_nets_below $leaf] {
+        set driver [driver_of $net]
+        if {$driver eq "" || ![regexp {_(split|fanout)_[0-9]+_} [$driver getName]]} continue
+        if {[llength [loads_of $net]] == 1} { lappend single $driver }
+    }
+}
+foreach inst $single { remove_buffer $inst }
+utl::info FLW 74 "clk_dsp splits with a single load taken out: [llength $single]"
 
 # ---------------------------------------------------------------
 # Buffer sizes
@@ -938,13 +983,6 @@ proc reaches_partition {net} {
     }
     dict set ::reaches $net $found
     return $found
-}
-
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
-    }
-    return ""
 }
 
 # Buffers on the way to the partitions keep the trunk cell. Each size
@@ -976,8 +1014,9 @@ utl::info FLW 71 "clock tree buffers by cell: [sizing::counts]"
 # Leaves balanced to the partitions
 # ---------------------------------------------------------------
 # The partitions' flops sit at the port arrival plus their own tree, so
-# each leaf branch of the top gets buffers ahead of its tap until its
-# mean late arrival at the slow corner matches. The partitions' own
+# each tap of the top gets buffers ahead of it until its latest leaf (a
+# net that clocks registers) reaches the target at the slow corner, and
+# a leaf that is still early gets buffers of its own. The partitions' own
 # latency comes from their views' report. The SDC is read again only
 # after this, so that its port budgets count from the final leaves.
 set_propagated_clock [all_clocks]
@@ -1024,10 +1063,30 @@ foreach inst [$block getInsts] {
 close $trunk_report
 set port_arrivals [lmap partition $partitions {get_property [get_pins [$partition getName]/clk_dsp] arrival_max_rise}]
 # The leaves aim early by an allowance for routing, since their chains of
-# small buffers gain more on routed wires than the partition trunks do.
-set target [expr {[tcl::mathop::+ {*}$port_arrivals] / [llength $port_arrivals] + $inner - $::env(CTS_ROUTE_ALLOWANCE)}]
+# small buffers gain more on routed wires than the partition trunks do,
+# and never later than CTS_LEAF_LATEST, since the mean arrival at the
+# top's registers is a published interface figure.
+set target [expr {min([tcl::mathop::+ {*}$port_arrivals] / [llength $port_arrivals] + $inner -
+    $::env(CTS_ROUTE_ALLOWANCE), $::env(CTS_LEAF_LATEST))}]
 utl::info FLW 42 [format "partition ports at %s ns, leaf target %.3f ns" \
     [join [lmap value $port_arrivals {format %.3f $value}] " "] $target]
+
+# A chain's last buffer drives the wire back to the driver and is sized
+# before the step is measured. Grown only after the balance, such
+# buffers made some taps up to 0.13 ns early in a trial of run 18's
+# placement. Returns 1 if the cell changed; the parasitics must then be
+# estimated again before the next insertion.
+proc fit_to_limit {inst} {
+    set built [[$inst getMaster] getName]
+    set sizes $::env(CTS_SIZES)
+    if {$built ne $::env(CTS_DELAY_CELL)} { replace_cell [$inst getName] $::env(CTS_DELAY_CELL) }
+    while {[sizing::worst_slew $inst] > [sizing::limit $inst]} {
+        set next [lindex $sizes [expr {[lsearch -exact $sizes [[$inst getMaster] getName]] + 1}]]
+        if {$next eq ""} break
+        replace_cell [$inst getName] $next
+    }
+    return [expr {[[$inst getMaster] getName] ne $built}]
+}
 
 # Buffers ahead of a driver's input until the latest group of pins
 # reaches its target. A group whose mean is short by less than the stop,
@@ -1036,8 +1095,13 @@ utl::info FLW 42 [format "partition ports at %s ns, leaf target %.3f ns" \
 # Each buffer takes the next free sites beside the driver, so that the
 # chain's hops stay a site or two long. Stacked on one point and left to
 # legalization, chains spread over 25 um and came 0.25 ns late. They stay
-# movable, since fixed ones overlapped other cells after repair.
+# fixed while this stage legalizes, since a movable chain was still
+# scattered by 10 um a hop and some taps came 0.1 ns late (a trial of
+# run 18's placement), and become movable at the end, since fixed ones
+# overlapped other cells after repair.
+set delay_buffers {}
 proc delay_ahead {driver groups stop name} {
+    if {![llength $groups]} { return 0 }
     set cell $::env(CTS_DELAY_CELL)
     set input [get_pins [$driver getName]/A]
     lassign [centre_of [$driver getBBox]] x y
@@ -1046,6 +1110,7 @@ proc delay_ahead {driver groups stop name} {
     set gain 0.1
     set added 0
     set count 1
+    set chain {}
     set short [tcl::mathfunc::min {*}[lmap {pins target} $groups {expr {$target - [mean_arrival $pins]}}]]
     while {$short >= $stop * $gain && $added < 100} {
         # The first buffer only measures the step, so that a long chain
@@ -1056,31 +1121,51 @@ proc delay_ahead {driver groups stop name} {
                 -buffer_name ${name}_delay_$added -net_name ${name}_delay_${added}_net
             set buffer [driver_of [[$driver findITerm A] getNet]]
             claim_site $buffer $site_x $site_y
-            $buffer setPlacementStatus PLACED
+            lappend ::delay_buffers $buffer
+            lappend chain $buffer
             incr added
         }
         estimate_parasitics -placement
         set before $short
         set short [tcl::mathfunc::min {*}[lmap {pins target} $groups {expr {$target - [mean_arrival $pins]}}]]
+
+        # The arrivals are read once before the resize as well. Read only
+        # after it, they stayed as before the resize in this OpenROAD
+        # build, and a chain grew to 100 buffers without moving its leaves.
+        set resized 0
+        foreach buffer $chain { incr resized [fit_to_limit $buffer] }
+        if {$resized} {
+            estimate_parasitics -placement
+            set short [tcl::mathfunc::min {*}[lmap {pins target} $groups {expr {$target - [mean_arrival $pins]}}]]
+        }
         set gain [expr {max(0.02, ($before - $short) / $count)}]
     }
     return $added
 }
 
-# A tap's target is the partitions' mean, less whatever its latest
-# register would exceed the insertion limit by. With a longer partition
-# tree the top's own leaves, which spread over about 0.6 ns, would
-# otherwise be the first to miss it.
-proc tap_target {pins} {
-    if {![llength $pins]} { return $::target }
+# A leaf's target is the common one, less whatever its latest register
+# would exceed the insertion limit by.
+proc leaf_target {pins} {
     set latest [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
     set above [expr {$latest - [mean_arrival $pins]}]
     return [expr {min($::target, $::env(CTS_MAX_INSERTION) - $above)}]
 }
-set tap_groups [dict create]
-foreach net $leaf_nets {
-    set pins [leaf_pins $net]
-    dict set tap_groups $net [list $pins [tap_target $pins]]
+
+# Register pins of each leaf below a net, with the leaf's target. Aiming
+# a tap at the mean of all its registers put one leaf, four split
+# buffers deeper than the others, 0.4 ns after that mean in run 18.
+proc leaf_groups {net} {
+    set groups {}
+    foreach current [clock_nets_below $net] {
+        set pins {}
+        foreach iterm [loads_of $current] {
+            set inst [$iterm getInst]
+            if {[$inst findITerm X] ne "NULL" || [[$inst getMaster] isBlock] || [sta_pin $iterm] eq ""} continue
+            lappend pins [sta_pin $iterm]
+        }
+        if {[llength $pins]} { lappend groups $pins [leaf_target $pins] }
+    }
+    return $groups
 }
 
 # Delay shared by all taps below one buffer goes ahead of that buffer,
@@ -1100,22 +1185,50 @@ foreach net $leaf_nets {
 set heads [lsort -command {apply {{a b} {
     expr {[llength [dict get $::shared $b]] - [llength [dict get $::shared $a]]}
 }}} [dict keys $shared]]
+# The buffers above the chains are grown and the logic legalized around
+# the chains after each pass. Growing made some taps up to 0.1 ns early
+# in a trial of run 18's placement, so a second pass tops up what came
+# early.
 set delay_count 0
-foreach head $heads {
-    set groups [concat {*}[lmap net [dict get $shared $head] {dict get $tap_groups $net}]]
-    set added [delay_ahead $head $groups 1.0 [$head getName]]
-    incr delay_count $added
-    if {$added} {
-        utl::info FLW 59 [format "%s: %d delay buffers shared by %d taps" [$head getName] $added \
-            [llength [dict get $shared $head]]]
+for {set pass 0} {$pass < 2} {incr pass} {
+    foreach head $heads {
+        set groups [concat {*}[lmap net [dict get $shared $head] {leaf_groups $net}]]
+        set added [delay_ahead $head $groups 1.0 [$head getName]_$pass]
+        incr delay_count $added
+        if {$added} {
+            utl::info FLW 59 [format "%s: %d delay buffers shared by %d taps" [$head getName] $added \
+                [llength [dict get $shared $head]]]
+        }
     }
-}
-foreach net $leaf_nets {
-    lassign [dict get $tap_groups $net] pins tap_target
-    set added [delay_ahead [driver_of $net] [dict get $tap_groups $net] 0.5 [$net getName]]
-    incr delay_count $added
-    utl::info FLW 43 [format "%s: %d delay buffers, mean %.3f ns against %.3f" [$net getName] $added \
-        [mean_arrival $pins] $tap_target]
+    foreach net $leaf_nets {
+        set added [delay_ahead [driver_of $net] [leaf_groups $net] 0.5 [$net getName]_$pass]
+        incr delay_count $added
+        set means [lmap {pins aim} [leaf_groups $net] {mean_arrival $pins}]
+        utl::info FLW 43 [format "%s: %d delay buffers, %d leaves at %.3f to %.3f ns against %.3f" [$net getName] \
+            $added [llength $means] [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $target]
+    }
+
+    # Leaves early by more than a buffer's delay, from the tap down, so
+    # that a buffer above several of them carries their common part once
+    set leaf_delays 0
+    foreach net $leaf_nets {
+        set queue [list $net]
+        while {[llength $queue]} {
+            set queue [lassign $queue current]
+            foreach iterm [loads_of $current] {
+                set inst [$iterm getInst]
+                set output [$inst findITerm X]
+                if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+                incr leaf_delays [delay_ahead $inst [leaf_groups [$output getNet]] 1.0 [$inst getName]_$pass]
+                lappend queue [$output getNet]
+            }
+        }
+    }
+    incr delay_count $leaf_delays
+    utl::info FLW 75 "clk_dsp leaf delay buffers, pass $pass: $leaf_delays"
+    utl::info FLW 70 "clock tree buffers grown back: [sizing::grow]"
+    detailed_placement
+    estimate_parasitics -placement
 }
 utl::info FLW 72 "clk_dsp delay buffers: $delay_count"
 
@@ -1174,3 +1287,10 @@ foreach driver $branches {
 utl::info FLW 70 "clock tree buffers grown back: [sizing::grow]"
 utl::info FLW 71 "clock tree buffers by cell: [sizing::counts]"
 detailed_placement
+foreach buffer $delay_buffers { $buffer setPlacementStatus PLACED }
+
+estimate_parasitics -placement
+set arrivals [lmap pin [concat {*}[lmap net $leaf_nets {leaf_pins $net}]] {get_property $pin arrival_max_rise}]
+utl::info FLW 76 [format "clk_dsp top registers at slow: %.3f to %.3f ns, mean %.3f" \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+    [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
