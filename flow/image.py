@@ -35,6 +35,7 @@ config.produce_routing = False
 config.produce_obstructions = False
 config.produce_labels = False
 config.map_file = os.path.join(platform, "sg13g2.map")
+config.instance_property_name = "name"
 
 view = pya.LayoutView()
 stage = os.environ["IMAGE_STAGE"]
@@ -45,13 +46,27 @@ view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.clear_layers()
 
-# Cell and macro outlines, and the pin layers; the grid is left out
+# Spare cells drawn over the rest, each enlarged so that a cluster shows
+# at the picture's scale
+layout = view.cellview(0).layout()
+top = layout.top_cell()
+spare_layer = layout.layer(pya.LayerInfo(1001, 0, "SPARE"))
+margin = int(round(2.0 / layout.dbu))
+spares = 0
+for inst in top.each_inst():
+    name = inst.property("name")
+    if name is not None and str(name).startswith("spare_"):
+        top.shapes(spare_layer).insert(inst.bbox().enlarged(margin, margin))
+        spares += 1
+print("spare cells drawn: %d" % spares)
+
+# Cell and macro outlines, the pin layers and the spares; the grid is left out
 styles = [
     ("OUTLINE", 0x3060c0, 0x3060c0, 1),
     ("Metal4", 0x20a020, 0x20a020, 1),
     ("Metal3", 0xc02020, 0xc02020, 1),
+    ("SPARE", 0xff8000, 0xff8000, 0),
 ]
-layout = view.cellview(0).layout()
 for name, frame, fill, dither in styles:
     for info in layout.layer_infos():
         if info.name == name or info.name.startswith(name + "."):
