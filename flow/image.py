@@ -51,7 +51,7 @@ view.clear_layers()
 layout = view.cellview(0).layout()
 top = layout.top_cell()
 spare_layer = layout.layer(pya.LayerInfo(1001, 0, "SPARE"))
-margin = int(round(2.0 / layout.dbu))
+margin = int(round(max(2.0, 0.004 * top.dbbox().width()) / layout.dbu))
 spares = 0
 for inst in top.each_inst():
     name = inst.property("name")
@@ -75,7 +75,8 @@ for name, frame, fill, dither in styles:
             props.frame_color = frame
             props.fill_color = fill
             props.dither_pattern = dither
-            props.transparent = True
+            props.transparent = name != "SPARE"
+            props.name = name
             view.insert_layer(view.end_layers(), props)
 
 view.max_hier()
@@ -85,3 +86,11 @@ box = layout.top_cell().dbbox()
 for suffix, width in (("", 1600), ("_small", 640)):
     height = max(100, int(width * box.height() / box.width()))
     view.save_image(os.path.join(out, "reports", picture + suffix + ".png"), width, height)
+
+# The spares alone over the cell outlines, since the pin layers hide them
+# where the logic is dense
+for node in view.each_layer():
+    if node.name not in ("OUTLINE", "SPARE"):
+        node.visible = False
+height = max(100, int(1600 * box.height() / box.width()))
+view.save_image(os.path.join(out, "reports", picture + "_spares.png"), 1600, height)
