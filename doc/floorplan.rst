@@ -26,32 +26,39 @@ edge margins ``e_w``, ``e_e`` and ``e_s``::
     H = 2 (e_s + h + s)
 
 The notch corner lies at ``(W/2, H/2)``, so the strip under the notch is the
-band between the partitions' north edge and ``H/2``. The values are given in
-the following table (``flow/outline.tcl``; partition size of placement run 2,
-commit ``0c34cb1``).
+band between the partitions' north edge and ``H/2``.
+
+The outline is a fixed input. The partition's core was sized at RTL freeze
+(run 5) for 52% utilization, 987.36 by 1,228.50 um, and release 1.3 kept it.
+From release 1.5 on the partition's settings hold that core
+(``FLOORPLAN_CORE_SIZE`` in ``flow/duc_antenna.mk``), and the size that the
+netlist would need is only reported. Release 1.4 sized the core again from its
+netlist, which came out one site (0.48 um) narrower and moved the block's
+south pins. Release 1.5 returns to release 1.3's outline. The values are given in the following table
+(``flow/outline.tcl`` and the partition's settings).
 
 ===========================  ==========  ===================================
 Quantity                     Value       Note
 ===========================  ==========  ===================================
-Partition ``w`` x ``h``      999.84 x    core sized for 52% utilization
-                             1243.62 um
+Partition ``w`` x ``h``      996.96 x    core 987.36 x 1228.50 um, fixed
+                             1236.06 um
 Channel ``c``                30.24 um    limit 40 um
 Strip ``s``                  37.80 um    limit 40 um
 Edge margins                 10.08 um    west and east
 South margin ``e_s``         7.56 um     room for the south-edge pins
-Bounding box                 4110 x      ratio 1.594
-                             2578 um
+Bounding box                 4098.72 x   ratio 1.599
+                             2562.84 um
 ===========================  ==========  ===================================
 
 2 Partition
 ===========
 
-The partition's core is sized for 52% utilization of cells and macros at the
-floorplan, from the synthesised cell area and the two carrier buffers
-(702.83 x 136.97 um each). Carrier buffer 0 lies along the north edge with its
-pins facing south (R0) and carrier buffer 1 along the south edge with its pins
-facing north (MX), both against the east edge, so that the logic band between
-them faces both pin rows. A keep-out of 12 um surrounds each buffer. The
+The partition's core was sized for 52% utilization of cells and macros from
+the synthesised cell area and the two carrier buffers (702.83 x 136.97 um
+each), and is now fixed (section 1). Carrier buffer 0 lies along the north
+edge with its pins facing south (R0) and carrier buffer 1 along the south edge
+with its pins facing north (MX), both against the east edge, so that the logic
+band between them faces both pin rows. A keep-out of 12 um surrounds each buffer. The
 interface pins (``rel_*``, ``car_*``, ``nco_base``, ``rst_*``, ``ring_*``,
 ``node_id``, ``scan_*`` and ``clk_ring``) sit in the north-west corner, within
 200 um of it, ``clk_dsp`` on the west edge between one half and three quarters
@@ -116,3 +123,108 @@ Ports                           Budget              Derivation
 ``rst_ring_n``
 scan pins                       40% of the period   In shift mode 16 ns.
 ==============================  ==================  ==========================================
+
+5 Spare cells
+=============
+
+Both levels carry clusters of spare cells for fixes in metal only. The spares
+stage (``flow/spares.tcl``) places them after global placement over the areas
+where each level has registers, and the Caracara-DUC Integration Notes,
+section 7, list every cluster with its place, mix and clocks. The grid follows
+from two figures, the reach and the pitch, which are derived below.
+
+5.1 Reach
+---------
+
+A fix in metal adds no cell, so every new wire is driven by a cell that is
+already placed: the register's own driver on the way out to a cluster, and the
+spare gate on the way back. The reach is therefore set by the smallest spare
+gates, ``sg13g2_nand2_1`` and ``sg13g2_inv_1``, at the slow corner. The wire
+values are the flow's estimates (``flow/platform.tcl``) with 12% more
+capacitance at slow, 0.146 fF/um on Metal2 and 0.190 fF/um on Metal3, so
+0.168 fF/um for a route that runs half on each, and 0.44 ohm/um on both. The
+load at the far end is one flop input (2.6 fF), and the gate's input slew is
+0.1 ns. The worst edge of each gate, from the kit's slow Liberty
+(1.08 V, 125 C), is given in the following table (ns).
+
+===========  ==============  ==============  ==============  ==============
+Wire (um)    nand2_1 slew    nand2_1 delay   inv_1 slew      inv_1 delay
+===========  ==============  ==============  ==============  ==============
+0            0.059           0.097           0.045           0.065
+100          0.199           0.219           0.138           0.153
+250          0.421           0.392           0.288           0.266
+300          0.496           0.449           0.340           0.303
+500          0.797           0.676           0.548           0.448
+===========  ==============  ==============  ==============  ==============
+
+The wire's own RC delay stays under 3 ps at 250 um, so the gate's drive sets
+the reach and the wire's resistance does not. The reach is 250 um
+(Manhattan). There the NAND gate's worst edge is 0.42 ns, under a limit of
+0.5 ns that it reaches at about 300 um, which leaves a sixth of the length for
+a route that does not run straight. At 0.5 ns the setup time of the scan flop
+(``sg13g2_sdfrbpq_1``) is about 0.17 ns longer than with a sharp edge. Against
+a gate beside the register, 250 um costs the NAND gate 0.30 ns and the
+inverter 0.20 ns, so a fix that runs from a register out to its cluster and
+back (2 x 250 um) is about 0.6 ns slower at slow than the same logic placed in
+the base layers. A fix on a path with less slack drives the way back with the
+cluster's ``sg13g2_buf_4`` (0.10 ns slew, 0.21 ns delay at 250 um). The NOR
+and AND-OR-invert gates, with their stacked p-channel transistors, reach 0.59
+and 0.60 ns at 250 um, so they go behind the buffer on a long way back.
+
+5.2 Grid and pitch
+------------------
+
+Clusters stand over the register areas alone: a grid over the partition's
+logic band and over the top's north-west quadrant, and clusters along the
+strip under the notch and at the channel mouths where the top has register
+stages. Macro keep-outs, plain channels and the port-buffer band stay free of
+them. The registers of a level are sorted into grid cells of 250 um, and every
+cell that holds registers gets one cluster at their centroid. A register in a
+cell of 250 by 250 um lies at most 250 um (Manhattan) from the cell's centre,
+and the centroid of the cell's registers lies nearer to most of them, so the
+pitch equals the reach. A register at one corner of a cell whose registers
+crowd the opposite corner can still lie further away, and a coverage pass then
+adds a cluster at the centroid of the registers left out. The stage plans to
+0.9 of the reach (225 um), because legalization moves the cells of a cluster
+by a few micrometres, and a grid cell whose registers an extra cluster
+already serves gets no cluster of its own.
+
+Two places get extra clusters, because release 1.3's output format change
+landed there. Beside the partition's DAC output stage they hold at least 32
+multiplexers, 12 ``sg13g2_buf_1``, 2 ``sg13g2_buf_4``, 2 delay cells and 8
+``clk_dsp`` flops beyond the grid's mix, split into parts (``dac0``, ``dac1``,
+...) where the output registers spread wider than the reach. Beside the ring
+node of each level they hold the node's read-back logic (2 multiplexers, 4
+AND-OR-invert, 4 NOR and 4 NAND gates and 2 inverters) and at least four
+``clk_ring`` flops.
+
+Every cluster with registers in reach holds two flops of the clock that most
+of them use. Further clocks go to the clusters that cover most of their
+registers still out of reach, until every register lies within the reach of a
+flop of its own clock. A cluster with no register of a clock in reach gets no
+flop of that clock, so that no tree leaf runs out to an empty area.
+
+5.3 Budget
+----------
+
+A cluster of the grid holds 11 gates (two-input NAND, NOR, AND, OR and XOR
+gates, two inverters, a 2:1 multiplexer, an AND-OR-invert gate, a
+``sg13g2_buf_4`` and a ``sg13g2_dlygate4sd3_1``), an antenna diode, two flops
+and four ``sg13g2_tielo`` for its 29 inputs at up to eight loads a tie, about
+278 um2. Each level must hold at least twice what release 1.3's output format
+change added to the partition (147 cells and 10 registers), that is 294 spare
+cells besides the ties and 20 flops, which the floorplan check holds. The
+spares of each level in the spares stage of run 20, the release run of
+release 1.5 (``d0ec7d8``), are given in the following table.
+
+==============  ========  ==================  =======  =====  ==========
+Level           Clusters  Gates and diodes    Flops    Ties   Area (um2)
+==============  ========  ==================  =======  =====  ==========
+duc_antenna     25        367                 62       126    8,799.8
+caracara_duc    27        345                 76       125    9,204.5
+==============  ========  ==================  =======  =====  ==========
+
+The spares take about 9,000 um2 at each level. In the partition they are
+0.73% of the fixed core of 1,212,973 um2, and in run 20 the partition's cells
+and macros take 51.96% of the core without the spares and 52.69% with them,
+within the floorplan check's range of 51% to 65%.

@@ -461,3 +461,47 @@ estimates.
      - 0
      - 222,554
      - ``release4.rst``
+   * - 19
+     - working tree
+     - duc_antenna
+     - GDS, sign-off without mutants and bench (23 passed); spares stage, tie-net route trials
+     - +0.434
+     - 0.000
+     - +0.094
+     - 0
+     - 0
+     - 480,281
+     - ``release5.rst``
+   * - 19
+     - working tree
+     - caracara_duc
+     - GDS with the leaf balance, spared placement
+     - +0.476
+     - 0.000
+     - +0.101
+     - 0
+     - 0
+     - 231,341
+     - ``release5.rst``
+   * - 20
+     - ``d0ec7d8``
+     - duc_antenna
+     - GDS, sign-off (release 1.5)
+     - +0.434
+     - 0.000
+     - +0.094
+     - 0
+     - 0
+     - 480,281
+     - ``release5.rst``
+   * - 20
+     - ``d0ec7d8``
+     - caracara_duc
+     - GDS, sign-off (release 1.5)
+     - +0.463
+     - 0.000
+     - +0.100
+     - 0
+     - 0
+     - 231,358
+     - ``release5.rst``

@@ -1,0 +1,247 @@
+.. ---------------------------------------------------------------
+.. release5.rst
+.. Release 1.5 spare cells, fixed outline and its runs
+.. ---------------------------------------------------------------
+
+===================================================
+Runs 19 and 20: Release 1.5 Spare Cells and Outline
+===================================================
+
+Release 1.5 is a full-layer revision of both levels with the function of
+release 1.4. Both levels carry spare cells for fixes in metal only, both
+outlines are release 1.3's again and fixed in the settings, and the top's
+clock leaves are balanced leaf by leaf, which run 18 lacked. The RTL, model,
+cases, testbench and synthesis are those of release 1.4, and the spares are
+added after global placement, so the synthesised netlist and the mutant draw
+are unchanged. Run 19 is the development build, run 20 the release run.
+
+1 Changes
+=========
+
+The partition core is set to 987.36 x 1228.50 um in its settings
+(``FLOORPLAN_CORE_SIZE``), which gives release 1.3's partition of 996.96 x
+1236.06 um and block of 4098.72 x 2562.84 um. The size that the floorplan
+derives from the netlist is now only reported.
+
+A new stage, ``flow/spares.tcl``, runs between global placement and
+placement. It finds every register of the level and its clock by tracing the
+clock pin to a port, and places clusters:
+
+- an extra cluster at the centroid of the registers that release 1.3's output
+  format change touched, the DAC output register (``dac_data*``) and the ring
+  node (``u_ring_node.*``), split into groups where the registers spread
+  wider than the reach (the DAC register became three clusters, the top's
+  ring node two);
+- one cluster in each 250 um grid cell that holds registers not yet served,
+  at the centroid of its registers, moved to the nearest free rows clear of
+  keep-outs, blockages and the top's port-buffer band;
+- a cluster at the centroid of any registers still further than 225 um (90%
+  of the 250 um reach, for legalization) from every cluster.
+
+Each cluster takes the base mix, and two scan flops of the clock that most
+registers in reach use. Clocks whose registers would still be out of reach
+of a spare flop of their own clock are added to the clusters that cover most
+of them. A cluster with no register of a clock in reach takes no flop of it.
+All inputs are tied to ``sg13g2_tielo`` cells of the cluster (at most 8 loads
+each), spare flops take the clock net of the nearest register of their
+clock, gates, diodes, ties and tie nets are dont_touch, and the flops become
+dont_touch in the clock-tree stage after the trees and the top's balance are
+built (``flow/cts.tcl``).
+
+The top's clock leaves were rebuilt after run 18 (``e3ecad2``). A split of a
+net over the fanout limit now leaves its driver only as many loads as leave
+room for the new buffers, which stops the series of single-load splits that
+sizing had turned into four ``buf_1`` in run 18. Splits left with one load
+are taken out before sizing. The balance aims the latest leaf of each tap at
+the target, at most 3.65 ns at slow (``CTS_LEAF_LATEST``), and delays early
+leaves on their own, with every chain buffer sized before its delay is
+measured and held in place while the stage legalizes.
+
+2 Run 19
+========
+
+Run 19 is the development build in the working tree, on the partition first
+(``make antenna-abstract antenna-gds THREADS=8``), then on the top. Its spares
+stage reported the following (``reports/spares.txt``):
+
+============  ========  ===========  =====  ====  ==========  =====================
+Level         Clusters  Gates and    Flops  Ties  Area (um2)  Utilization without /
+                        diodes                                with spares
+============  ========  ===========  =====  ====  ==========  =====================
+duc_antenna   25        367          62     126   8,800       51.96% / 52.69%
+caracara_duc  27        345          76     125   9,205       54.47% / 54.56%
+============  ========  ===========  =====  ====  ==========  =====================
+
+The top's utilization counts the partitions and frame buffers as macro area,
+so its spares move it by 0.09 points only.
+
+The first build left the spare flops' clock pins open, since the stage took
+only pins of signal type and ``CLK`` is a clock pin. The floorplan check
+found it, the stage now connects ``CLK`` first and stops on any spare flop
+without a clock, and the build was redone from the spares stage.
+
+The partition's sign-off on run 19 (``signoff run --only
+logic,layout,decks,timing,gatesim``) passed all 23 checks that it ran:
+equivalence and the RTL match see the spares as extra cells that drive
+nothing, and structure, crossings, LVS and gate simulation passed with them.
+Its power was 38.15 mW, setup +0.434 ns and hold +0.094 ns.
+
+The top's leaf fix was judged on run 18's placement and then on run 19's
+spared placement, at the clock-tree stage and routed. The figures are given
+in the following table (ns, slow corner unless marked).
+
+==========================================  ===============  ===============  ===============
+Figure                                      Run 18           Fix, run 18's    Fix, run 19's
+                                                             placement        placement
+==========================================  ===============  ===============  ===============
+Top flops, clock-tree stage                 3.433 to 4.276   3.566 to 3.738   3.561 to 3.739
+Worst spread within a tap                   0.669            0.093            0.095
+Splits in series on one path                5                2                2
+Block skew, routed, slow / fast             0.850 / 0.342    0.539 / 0.265    0.482 / 0.233
+Insertion, routed                           4.240            3.994            3.960
+Mean top arrival, routed, slow / fast       3.813 / 1.591    3.576 / 1.500    3.577 / 1.500
+clk_dsp tree cells                          771              788              802
+==========================================  ===============  ===============  ===============
+
+The late leaf of run 18 came from the fanout branch of the slew rounds. It
+kept a full group of 8 on its driver and moved only the rest, so the driver
+ended with 9 loads, and each later round added one more single-load buffer in
+series (``clknet_0_clk_dsp_ungated0_tap_0_net_split_3`` to ``split_1``).
+
+3 Tie nets on Metal1 and Metal2
+===============================
+
+The plan asks for every spare input tied on Metal1 or Metal2. The router took
+Metal3 for the horizontal runs of 124 of the partition's 126 tie nets in run
+19. Two attempts were made on the partition:
+
+- The tie nets' Metal3 guides were replaced by Metal1 and Metal2 guides of the
+  same boxes. The router still used Metal3 on 124 of them.
+- The tie nets were routed alone on Metal1 and Metal2 in a session of their
+  own, with the other nets' guides set aside. All 126 routed there with no
+  violation, in 10 minutes. The detailed route of the other nets then took
+  120 of them up to Metal3 again. With the tie nets' guides removed for that
+  route, it had not converged after four passes (1,198 violations after 18
+  minutes, against about 2,600 at that point normally), and it was stopped.
+
+Neither was kept, and release 1.5 routes the tie nets with the rest. The
+floorplan check on the final layouts fails on this judgement.
+
+4 Run 20
+========
+
+Run 20 is the release run: ``make signoff THREADS=8`` in a clean clone of
+``d0ec7d8`` with an empty ``HOME``. Both layouts were built in 39 minutes
+(06:32 to 07:11), the partition's sign-off ended at 07:20 and the top's at
+07:46, and the release bars followed. The figures are given against run 17,
+release 1.4's release run, in the following table. Power is sign-off's
+workload figure at typical; the clock figures are from ``make clock-report``
+and ``make integration-figures`` (slow corner unless marked).
+
+=========================================  ==========================  ==========================
+Figure                                     Run 17 (``333ced3``)        Run 20 (``d0ec7d8``)
+=========================================  ==========================  ==========================
+Partition die                              996.48 x 1236.06 um         996.96 x 1236.06 um
+Block bounding box                         4096.80 x 2562.84 um        4098.72 x 2562.84 um
+Partition utilization at placement         52.0% (sized core)          51.96% without spares,
+                                                                       52.69% with
+Partition placed cells                     33,193                      33,749 (33,194 without
+                                                                       spares)
+Top placed cells                           12,265                      12,898 (12,352 without
+                                                                       spares)
+Partition cell area                        471,437 um2                 480,281 um2 (471,481
+                                                                       without spares)
+Spare cells, partition                     none                        555: 367 gates and diodes,
+                                                                       62 flops, 126 ties
+Spare cells, top                           none                        546: 345 gates and diodes,
+                                                                       76 flops, 125 ties
+Power, partition (mW)                      37.77: clock 5.67, regs     38.15: clock 5.80, regs
+                                           19.56, logic 12.09,         19.85, logic 12.04,
+                                           memories 0.46               memories 0.46
+Power, block (mW)                          169.11, top's own 18.02     171.16, top's own 18.57
+Top's own power by group (mW)              clock 5.89, regs 6.29,      clock 6.14, regs 6.57,
+                                           logic 1.04, buffers 4.80    logic 1.06, buffers 4.80
+clk_dsp tree cells, partition              589                         608 (85 ``buf_1``, 404
+                                                                       ``buf_2``, 43 ``buf_4``,
+                                                                       57 ``buf_8``, 17
+                                                                       ``buf_16``, 2 gates)
+clk_dsp tree cells, top                    750                         819 (499 ``buf_1``, 160
+                                                                       ``buf_2``, 49 ``buf_4``,
+                                                                       68 ``buf_8``, 39
+                                                                       ``buf_16``, 4 gates)
+Insertion                                  3.955 ns                    4.003 ns
+Skew over every clk_dsp flop, slow / fast  0.430 / 0.216 ns            0.512 / 0.252 ns
+Partition register skew                    0.219 ns                    0.262 ns
+Scheduler flops below the tap              124 flops, 3.758 to 3.815   124 flops, 3.552 to 3.670
+``clk_dsp_ungated0_tap_0``                 ns (run 18: to 4.240 ns)    ns
+Mean clk_dsp arrival, slow / fast          3.588 / 1.500 ns            3.416 / 1.432 ns
+Gated share                                94.9% of 12,535 flops       94.8% of 12,797 flops, 262
+                                                                       spare flops counted
+Setup, partition / top                     +0.484 / +0.481 ns          +0.434 / +0.463 ns
+Hold, partition / top                      +0.123 / +0.113 ns          +0.094 / +0.100 ns
+Clock-pin slew at typical                  104.3 / 113.0 ps            103.2 / 114.2 ps
+IR drop, partition / top                   0.09% / 0.25%               0.08% / 0.24%
+=========================================  ==========================  ==========================
+
+The sign-off command's verdicts (``build/signoff-runs/``)::
+
+    SIGNOFF OPEN duc_antenna (not signed off): 27 passed; open: mutants; not applicable: lock, frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN caracara_duc (not signed off): 28 passed; open: levels; not applicable: lock, frozen, rebuilt, faults, record
+
+The clock-tree report's summary lines at the top::
+
+    met    skew 0.512 ns over all clk_dsp flops, 3.491 to 4.003 (limit 0.8)
+    met    skew 0.252 ns over all clk_dsp flops, 1.465 to 1.717 (limit 0.8)
+    met    insertion 4.003 ns (limit 5.1)
+    met    gated share 94.8% of 12797 flops, 262 spare flops counted (limit 90%)
+    clk_dsp_ungated0_tap_0           ( 1835.5,  1268.2)  out  2.838  slew 0.066  flops  124 at  3.552 to  3.670
+
+The floorplan check on the final layouts (``make check-floorplan-final``)::
+
+    ok   registers within 250 um of spare gates: worst 214.3 um, u_chain0.u_nco.frequency\[21\]$_DFFE_PN0P_ to c02, 0 of 3151 beyond
+    ok   429 spare cells besides 126 ties (at least 294), 62 spare flops (at least 20)
+    FAIL 126 spare tie nets on Metal1 and Metal2 with Via1, 124 elsewhere ...
+    ok   registers within 250 um of spare gates: worst 204.0 um, antenna_lead\[2\]$_DFF_PN0_ to c15, 0 of 1668 beyond
+    FAIL 125 spare tie nets on Metal1 and Metal2 with Via1, 121 elsewhere ...
+
+The power of a partition rose by 0.38 mW, mostly the 62 spare flops' clock
+pins and the tree buffers that drive them (clock tree +0.13 mW, registers
++0.29 mW). The top's own power rose by 0.55 mW for its 76 spare flops and the
+longer leaf chains. Both goals hold (47.6 and 213 mW).
+
+The mean ``clk_dsp`` arrival at slow is 0.172 ns earlier than release 1.4's
+published 3.588 ns, outside the 0.1 ns that the plan allows, while the fast
+one is 0.068 ns earlier. The top's leaves aimed no later than 3.65 ns at the
+clock-tree stage, which held the mean of the top's own flops near 3.58 ns in
+run 19, but the published mean is taken over every clock sink of the level,
+and it fell further. The integration notes, section 2.2, give the new figures
+and windows as an interface change of release 1.5.
+
+Every pin of both levels is where release 1.3 put it. The pin table of the
+integration figures of run 20 equals release 1.3's (run 11's) line for line,
+and a comparison of pin shapes, run once for this record, found the 117 pins
+of the partition's abstract identical to release 1.3's partition view and
+the 311 pin shapes of the top identical to release 1.3's final top database.
+
+5 What failed or went unchecked
+===============================
+
+- ``make signoff`` ended with one failed part, ``check-floorplan-final``, on
+  the tie nets' layers (section 3). Its recipe stops at the first level, so
+  the top's final check was run by itself on run 20's database, with the same
+  single failure.
+- ``signoff run --release`` fails on both levels for the partition's mutant
+  draw (24 of 30) and the top's ``levels`` check, as in releases 1.2 to 1.4.
+- The mean ``clk_dsp`` arrival at slow moved by more than 0.1 ns (section 4).
+- After run 20's layouts and recorded sign-off runs had finished, a
+  ``make antenna-strict`` given run 20's build folder from the working tree
+  started to rebuild the partition there, since a stage's stamp names its
+  input files by path. It was stopped during global placement. It had
+  rewritten the partition's ``2_floorplan.odb`` and ``3_pdn.odb`` from the
+  same inputs and the logs of those stages; no later database, view or GDS
+  was touched, and the stamps were restored so that the rest of the run saw
+  no change. The stricter antenna deck was then run by hand on run 20's GDS.
+- Power was not judged at the clock-tree stage for the top's new leaves; the
+  sign-off figure above is the first.
+- No spare was used in a fix, so the procedure of the integration notes,
+  section 7.3, is untried.

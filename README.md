@@ -21,62 +21,62 @@ register ring on `clk_ring` (20 MHz).
 north-west quadrant, the four partitions along the south edge and the
 port-buffer band below them](doc/images/caracara_duc_final_small.png)
 
-Release 1.4 is a full-layer revision of both levels. The output format
-register that release 1.3 added by a functional ECO (Specification, section
-4.7) is part of the RTL, model, testbench and cases, so each partition's ring
-node holds `OUTPUT_FORMAT` at 0x03, and the format registers are scanned and
-placed with the rest. The clock trees of both levels were rebuilt for power
-and the partition's placement leaves out gain buffering, which brings the
-block's workload power from 242.1 to 169.1 mW, 30% lower, with every
-target of release 1.3 met (`runs/release4.rst`). Two figures that the chip
-sees change, and the integration notes give both as interface changes of
-release 1.4: the mean `clk_dsp` arrival at the registers is 0.355 ns earlier
-at slow and 0.201 ns at fast (section 2), and the partition's core, sized from
-the folded netlist, is one site (0.48 um) narrower, so the block is 1.92 um
-narrower (section 1). A build with release 1.3's core (run 18) missed the
-clock skew target and was not taken.
-Release 1.4 is **not signed off**: only the verdict SIGNOFF PASS of `signoff`
+Release 1.5 is a full-layer revision of both levels with the function of
+release 1.4. Both levels carry spare cells for fixes in metal only: clusters
+of gates, a buffer, a delay cell, an antenna diode and scan flops over every
+register area, with every input tied low on the cluster's own tie cells and
+every output open, and extra clusters at the partition's DAC output stage and
+at the ring nodes (`flow/spares.tcl`, Integration Notes, section 7). Both
+outlines are release 1.3's again and fixed in the settings, so every pin is
+where release 1.3 put it, and the top's clock leaves are balanced leaf by leaf,
+which run 18 lacked. The RTL, model, cases, testbench and synthesis are those
+of release 1.4 (`runs/release5.rst`).
+Release 1.5 is **not signed off**: only the verdict SIGNOFF PASS of `signoff`
 counts, and both levels read SIGNOFF OPEN for the partition's mutant draw
-(run 17). What still fails stands in `signoff/pending` with its figure and
-cause, and is listed below. Commit `085ff94` builds release 1.3 and runs its
-sign-off, and its README gives release 1.3's figures.
+(run 20). What still fails stands in `signoff/pending` with its figure and
+cause, and is listed below with the project's own check that fails. Commit
+`8e89d80` builds release 1.4 and runs its sign-off, and its README gives
+release 1.4's figures; commit `085ff94` does the same for release 1.3.
 
 ## Targets and results
 
-The specification's targets are given against the figures of run 17 in the
-following table, with release 1.3's (run 13, `325359b`) beside them. Run 17
+The specification's targets are given against the figures of run 20 in the
+following table, with release 1.4's (run 17, `333ced3`) beside them. Run 20
 is the release run: `make signoff THREADS=8` from a clean checkout of
-`333ced3`, run once to its end apart from its last part, the top's release
-bar, which was stopped and then run by itself on the same build. Timing is from `signoff` on the extracted
+`d0ec7d8` with an empty `HOME`. Timing is from `signoff` on the extracted
 layouts, at the slow corner for setup and at every corner for hold, with 5%
 derates. Power is sign-off's workload figure at the typical corner; the top's
 counts each partition at its own run's figure, so it is the block's.
 
-| Target | Limit | Release 1.4 (run 17, `333ced3`) | Release 1.3 (run 13) | From |
+| Target | Limit | Release 1.5 (run 20, `d0ec7d8`) | Release 1.4 (run 17) | From |
 |---|---|---|---|---|
-| Power, workload, partition | <= 47.6 mW (goal) | 37.8 mW: clock tree 5.7, registers 19.6, logic 12.1, memories 0.5 | 54.1 mW | sign-off `power` |
-| Power, workload, block | <= 213 mW (goal) | 169.1 mW: 4 partitions and the top's own 18.0 (clock tree 5.9, registers 6.3, logic 1.0, frame buffers 4.8) | 242.1 mW | sign-off `power` |
-| clk_dsp setup, partition | WNS >= 0 | +0.484 ns | +1.328 ns | sign-off |
-| clk_dsp setup, top | WNS >= 0 | +0.481 ns, the frame buffer read into the reader | +0.339 ns | sign-off |
-| Hold, every corner and mode | WNS >= 0 | +0.123 ns (partition), +0.113 ns (top) | +0.127, +0.098 ns | sign-off |
+| Power, workload, partition | <= 47.6 mW (goal) | 38.1 mW: clock tree 5.8, registers 19.8, logic 12.0, memories 0.5 | 37.8 mW | sign-off `power` |
+| Power, workload, block | <= 213 mW (goal) | 171.2 mW: 4 partitions and the top's own 18.6 (clock tree 6.1, registers 6.6, logic 1.1, frame buffers 4.8) | 169.1 mW | sign-off `power` |
+| clk_dsp setup, partition | WNS >= 0 | +0.434 ns | +0.484 ns | sign-off |
+| clk_dsp setup, top | WNS >= 0 | +0.463 ns | +0.481 ns | sign-off |
+| Hold, every corner and mode | WNS >= 0 | +0.094 ns (partition), +0.100 ns (top) | +0.123, +0.113 ns | sign-off |
 | Constraints (sdc, constrained, exceptions) | pass | pass at both levels | pass | sign-off |
-| Clock tree | the specification's targets | every target met at both levels: insertion 3.955 ns, clk_dsp skew 0.430 ns (slow) and 0.216 ns (fast) over every flop, partition ports within 0.057 ns, 94.9% of 12,535 flops gated; clock-path slew within 0.2 ns at every tree pin (worst 0.178 ns at slow) | insertion 4.447 ns, skew 0.589 and 0.256 ns | clock-tree report |
-| Partition register skew | <= 0.3 ns (plan) | 0.219 ns at slow | 0.092 ns | clock-tree report |
-| Clock-pin slew | <= 150 ps at typical | 104.3 ps (partition), 113.0 ps (top) | 36.1, 33.8 ps | sign-off |
-| Tree cells, clk_dsp | counted by type | partition 589 cells: 16 `buf_16`, 56 `buf_8`, 49 `buf_4`, 389 `buf_2`, 77 `buf_1`, 2 gates, no dummy loads; top 750 cells: 40 `buf_16`, 63 `buf_8`, 58 `buf_4`, 153 `buf_2`, 432 `buf_1`, 4 gates, no delay gates or dummy loads | partition 816 with 170 dummy loads; top 847 with 98 delay gates and 134 dummy loads | clock-tree report, section 8 |
-| Mean clk_dsp arrival at the registers | release 1.3's within 0.1 ns, or published | 3.588 ns (slow) and 1.500 ns (fast), published as an interface change | 3.943, 1.701 ns | integration figures |
-| Port register skew | sign-off's bar | 0.117 ns (partition), 0.317 ns (top) | 0.046, 0.344 ns | sign-off |
+| Clock tree | the specification's targets | every target met at both levels, corners and modes: insertion 4.003 ns, clk_dsp skew 0.512 ns (slow) and 0.252 ns (fast) over every flop, partition ports within 0.056 ns, 94.8% of 12,797 flops gated with 262 spare flops counted; clock-path slew within 0.2 ns at every tree pin | insertion 3.955 ns, skew 0.430 and 0.216 ns, 94.9% of 12,535 | clock-tree report |
+| Scheduler registers below `clk_dsp_ungated0_tap_0` | within the skew target | 124 flops at 3.552 to 3.670 ns (slow) | run 18 (same core, old leaves): up to 4.240 ns, skew 0.850 ns missed | clock-tree report |
+| Partition register skew | <= 0.3 ns (plan) | 0.262 ns at slow | 0.219 ns | clock-tree report |
+| Clock-pin slew | <= 150 ps at typical | 103.2 ps (partition), 114.2 ps (top) | 104.3, 113.0 ps | sign-off |
+| Tree cells, clk_dsp | counted by type | partition 608, top 819 (499 `buf_1`, 160 `buf_2`, 49 `buf_4`, 68 `buf_8`, 39 `buf_16`, 4 gates); no dummy loads or delay gates | partition 589, top 750 | clock-tree report, section 8 |
+| Mean clk_dsp arrival at the registers | release 1.4's 3.588 / 1.500 ns within 0.1 ns | 3.416 ns (slow) and 1.432 ns (fast): **0.172 ns earlier at slow**, published as an interface change (Integration Notes, section 2.2) | 3.588, 1.500 ns | integration figures |
+| Port register skew | sign-off's bar | 0.158 ns (partition), 0.200 ns (top) | 0.117, 0.317 ns | sign-off |
 | Slew, load, fanout | Liberty and SDC limits | met at both levels | met | sign-off |
-| Partition outline | <= 1,233,000 um2 | 996.48 x 1236.06 um, 1,231,709 um2, one site narrower (see below) | 996.96 x 1236.06 um | sign-off goals |
-| Top bounding box | <= 10,600,000 um2, ratio about 1.6 | 4096.80 x 2562.84 um, 10,499,443 um2 | 4098.72 x 2562.84 um | sign-off goals |
-| Static IR drop | <= 1.5% per level | 0.09% (partition), 0.25% (top) | 0.14%, 0.26% | sign-off |
+| Partition outline | <= 1,233,000 um2, release 1.3's | 996.96 x 1236.06 um, 1,232,302 um2, every pin as release 1.3's view | 996.48 x 1236.06 um | sign-off goals |
+| Top bounding box | <= 10,600,000 um2, release 1.3's | 4098.72 x 2562.84 um, 10,504,364 um2, every pin as release 1.3's layout | 4096.80 x 2562.84 um | sign-off goals |
+| Spare cells, partition | plan section 10 | 555 in 25 clusters: 367 gates and diodes, 62 scan flops, 126 ties, 8,800 um2; every register within 214.3 um of a cluster and 216.7 um of a spare flop of its clock | none | floorplan check, `reports/spares.txt` |
+| Spare cells, top | plan section 10 | 546 in 27 clusters: 345 gates and diodes, 76 scan flops, 125 ties, 9,205 um2; every register within 204.0 um of a cluster and 232.2 um of a spare flop of its clock | none | floorplan check |
+| Spare inputs tied on Metal1 or Metal2 | plan section 10 | **not met: 124 of 126 (partition) and 121 of 125 (top) tie nets also use Metal3** | none | floorplan check on the final layouts |
+| Utilization at placement | within 51 to 65% | partition 51.96% without spares, 52.69% with | 52.0% (sized core) | spares stage |
+| Static IR drop | <= 1.5% per level | 0.08% (partition), 0.24% (top) | 0.09%, 0.25% | sign-off |
 | DRC, LVS, routing, antennas | clean | clean at both levels | clean | sign-off |
-| Stricter antenna deck | ratio up to 220 | 0 markers on both levels | 0 markers | `make antenna-strict` |
-| Partition size | about 29,000 logic and 33,700 placed | 28,779 logic cells, 33,193 placed, 471,437 um2 of cells | 28,779, 33,855 | sign-off |
-| Total placed cells | about 146,000 | 145,037 (4 x 33,193 + 12,265) | 147,933 | sign-off |
+| Partition size | about 29,000 logic and 33,700 placed | 28,779 logic cells, 33,749 placed (33,194 without spares), 480,281 um2 of cells (471,481 without) | 28,779, 33,193 | sign-off |
+| Total placed cells | about 146,000 | 147,894 (4 x 33,749 + 12,898); 145,128 without spares | 145,037 | sign-off |
 | Release latency | exactly 39 cycles (goal) | 39 cycles | 39 | bench workload |
 | DAC samples per cycle | 1.0 | 1.0 | 1.0 | bench workload |
-| Held format pair (review item E1) | proof | k-induction proof passes on the RTL, its case fails | the same on the patched copy | `check-format-proof` |
+| Held format pair (review item E1) | proof | k-induction proof passes on the RTL, its case fails | the same | `check-format-proof` |
 | Bench, coverage, gate simulation | every run passes, 90% | pass at both levels, 12 runs | the same | sign-off |
 | Mutants | 26 of 30, 14 of 20 control | top 26 of 30; **partition 24 of 30 (the six survivors of release 1.2)** | 26 of 30; 24 of 30 | sign-off |
 
@@ -90,13 +90,13 @@ release 1.2:
 - The top's `levels` check, which reads OPEN for the partition's draw.
 
 `signoff run --release` therefore fails on both levels: the partition for its
-mutant draw, the top for `levels`. The plan's aim of the same outline is not
-met: run 18 kept release 1.3's core (`973663d`) and its clock-tree report
-read 0.850 ns of `clk_dsp` skew at slow against 0.8 ns, because four split
-buffers in series on one leaf of the top's scheduler registers made them late
-after routing. That build was stopped, the core change reverted (`62dd263`),
-and the fix, sizing the top's leaf splits before they are chained, is not
-built. No limit in the lock was found to misstate the requirements.
+mutant draw, the top for `levels`. One target of the plan is not met by the
+project's own check: the spare cells' tie nets are routed with the rest, and
+the router takes Metal3 for most of them, so `make check-floorplan-final`
+fails on that judgement and `make signoff` ends with it in its list of failed
+parts. Two attempts to hold them on Metal1 and Metal2 are recorded in
+`runs/release5.rst`, section 3. No limit in the lock was found to misstate
+the requirements.
 
 ## Building and testing
 
@@ -117,14 +117,15 @@ constraints, illegal macros, unconnected supplies, then
 `scripts/check_floorplan.tcl`), `signoff run --early` on the placed partition
 and on the top's netlist, the floorplan check's failing case, and the proof
 of the held format pair with its failing case (`make ci-proof`). The format's
-bench run, `format_all`, is one of the twelve runs of both levels. A rehearsal
-of CI from a clean clone of `973663d`, whose code equals the release's apart
-from the partition's core size, took 10 minutes on this 15-core machine with
-a release build running beside it.
+bench run, `format_all`, is one of the twelve runs of both levels. The
+partition's placement includes the spares stage, and its floorplan check
+judges the spare clusters on the placed partition. A rehearsal of CI from a
+clean clone of `d0ec7d8` with an empty `HOME` passed its 8 parts in 8.5
+minutes on this 15-core machine, with a release build running beside it.
 
 Flow targets, each stage with a checkpoint and redone only when the content
 of its inputs changes: `make antenna-STAGE` and `make top-STAGE` with STAGE one
-of `synth`, `floorplan`, `pdn`, `global-place`, `place`, `cts`,
+of `synth`, `floorplan`, `pdn`, `global-place`, `spares`, `place`, `cts`,
 `global-route`, `route`, `final`, `gds`, `image` and `final-image`, and
 `make antenna-abstract` for the partition's views for the top (LEF, and
 Liberty at the slow, typical and fast corners, each written in a session of
@@ -149,7 +150,8 @@ prints the list again from a finished run):
 | Target | What it checks or builds |
 |---|---|
 | `clock-report` | clock trees of both levels at slow, typical and fast in both modes: trunk buffers, gates with enable slack, taps, partition ports, arrivals by region, insertion, skew over every clk_dsp flop, gated share and the slew at every tree pin; excerpt in `build/flow/clock_tree_report.txt` |
-| `check-floorplan` | outline, partitions, channels and strips, pins by edge, the port-buffer band, scan chains |
+| `check-floorplan` | outline, partitions, channels and strips, pins by edge, the port-buffer band, scan chains, spare clusters on the placed levels |
+| `check-floorplan-final`, `check-floorplan-spare-case` | the same on both final layouts: each spare cluster's mix, ties, open outputs and dont_touch, the reach from every register to a spare gate and to a spare flop of its clock, the tie wires on Metal1 and Metal2, unused spare flops named by the chain trace; four planted faults that must fail |
 | `views` | hand-off views of both levels in `build/views/LEVEL/` (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC of each mode) with `build/views/manifest.csv` |
 | `check-views` | the top's Liberty view read back against its layout for every port budget at slow and fast, within 50 ps |
 | `own-checks` | scan shift through every chain, four-state simulation of the outputs after reset, TopMetal2 wide-line spacing, flat timing across the hierarchy, and the clock-gate check: every bench run with a monitor of the four antenna gates and eight carrier gates, on the RTL and on both netlists of each level |
@@ -157,11 +159,13 @@ prints the list again from a finished run):
 | `signoff-release-antenna`, `signoff-release-top` | `signoff run --release` on each level, in folders of their own |
 | `antenna-strict` | the kit's antenna deck with only diffusion already joined counted as protection, on both levels' GDS, markers counted by owner; fails on a sum over 220 (run once a release, outside `make signoff`) |
 | `integration-figures` | the generated tables of the integration notes from a routed build |
+| `spare-table`, `spare-table-case` | the spare cluster tables of the integration notes (`doc/spare_clusters.rst`) from both final layouts; its case on layouts without spares must fail |
 | `check-format-proof`, `check-format-proof-case` | k-induction proof on the RTL that the held format pair is never half of two writes (review item E1), with its covers; its case, a copy whose load drops the settled term, must fail on a half pair |
 
-Each check has a case that must fail (`*-case` targets). Release 1.4's
-release run took 88 minutes with `THREADS=8` up to its top's release bar,
-which took 14 more (`runs/release4.rst`).
+Each check has a case that must fail (`*-case` targets). In release 1.5's
+release run, `THREADS=8` built both layouts in 39 minutes and the recorded
+sign-off of both levels was done 75 minutes after the start
+(`runs/release5.rst`).
 
 ## Contents
 
@@ -175,7 +179,7 @@ which took 14 more (`runs/release4.rst`).
 | `constraints/` | SDC of each level, both modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and each level's settings |
 | `formal/` | proof of the output format hold: SymbiYosys tasks, harness and make rules |
-| `scripts/` | floorplan and clock-tree checks, views and their read-back, scan, four-state, spacing, flat-timing and integration-figure scripts |
+| `scripts/` | floorplan and clock-tree checks, views and their read-back, scan, four-state, spacing, flat-timing, integration-figure and spare-table scripts |
 | `signoff/` | release configuration of each level with the part it shares (`LEVEL.common.toml`), the locked limits and the pending list |
 | `doc/` | specification, interface, floorplan, integration notes, verification plan, design review |
 | `runs/` | run table, run records, `signoff.csv`, the clock-tree report and worst paths of the release run (`scripts/worst_paths.py`) |
