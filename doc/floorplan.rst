@@ -34,8 +34,9 @@ From release 1.5 on the partition's settings hold that core
 (``FLOORPLAN_CORE_SIZE`` in ``flow/duc_antenna.mk``), and the size that the
 netlist would need is only reported. Release 1.4 sized the core again from its
 netlist, which came out one site (0.48 um) narrower and moved the block's
-south pins. Release 1.5 returns to release 1.3's outline. The values are given in the following table
-(``flow/outline.tcl`` and the partition's settings).
+south pins. Release 1.5 returns to release 1.3's outline. The values are
+given in the following table (``flow/outline.tcl`` and the partition's
+settings).
 
 ===========================  ==========  ===================================
 Quantity                     Value       Note
