@@ -127,6 +127,15 @@ Metal3 for the horizontal runs of 124 of the partition's 126 tie nets in run
 Neither was kept, and release 1.5 routes the tie nets with the rest. The
 floorplan check on the final layouts fails on this judgement.
 
+A third attempt ran after run 20, on run 19's partition: the tie nets, routed
+alone as above, were made special nets without guides for the main route, so
+that the router treats them as fixed, and plain nets again afterwards. The
+route converged to no violation in the usual number of passes, and all 126
+tie nets stayed on Metal1 and Metal2. It was not built into the flow: the
+router may not see a special net's plain wires, so shorts against the tie
+wires would go unreported, and neither sign-off's routing check nor LVS was
+run on that database.
+
 4 Run 20
 ========
 
@@ -183,10 +192,21 @@ Clock-pin slew at typical                  104.3 / 113.0 ps            103.2 / 1
 IR drop, partition / top                   0.09% / 0.25%               0.08% / 0.24%
 =========================================  ==========================  ==========================
 
-The sign-off command's verdicts (``build/signoff-runs/``)::
+The sign-off command's verdicts (``build/signoff-runs/``), the recorded runs
+and then the release bars::
 
     SIGNOFF OPEN duc_antenna (not signed off): 27 passed; open: mutants; not applicable: lock, frozen, rebuilt, levels, faults, record
     SIGNOFF OPEN caracara_duc (not signed off): 28 passed; open: levels; not applicable: lock, frozen, rebuilt, faults, record
+    SIGNOFF FAIL duc_antenna (not signed off): 28 passed; failed: mutants; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF FAIL caracara_duc (not signed off): 29 passed; failed: levels; not applicable: lock, frozen, rebuilt, faults
+
+The whole of ``make signoff`` took 95 minutes (06:32 to 08:07) and ended with::
+
+    signoff: failed: signoff-release-antenna signoff-release-top check-floorplan-final
+
+The stricter antenna deck (the kit's deck with only diffusion already joined
+counted, the recipe of ``make antenna-strict`` run by hand on run 20's GDS)
+found 0 markers on both levels.
 
 The clock-tree report's summary lines at the top::
 

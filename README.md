@@ -79,6 +79,7 @@ counts each partition at its own run's figure, so it is the block's.
 | Utilization at placement | within 51 to 65% | partition 51.96% without spares, 52.69% with | 52.0% (sized core) | spares stage |
 | Static IR drop | <= 1.5% per level | 0.08% (partition), 0.24% (top) | 0.09%, 0.25% | sign-off |
 | DRC, LVS, routing, antennas | clean | clean at both levels | clean | sign-off |
+| Stricter antenna deck | ratio up to 220 | 0 markers on both levels | 0 markers | the recipe of `make antenna-strict` on run 20's GDS |
 | Partition size | about 29,000 logic and 33,700 placed | 28,779 logic cells, 33,749 placed (33,194 without spares), 480,281 um2 of cells (471,481 without) | 28,779, 33,193 | sign-off |
 | Total placed cells | about 146,000 | 147,894 (4 x 33,749 + 12,898); 145,128 without spares | 145,037 | sign-off |
 | Release latency | exactly 39 cycles (goal) | 39 cycles | 39 | bench workload |
@@ -170,9 +171,9 @@ prints the list again from a finished run):
 | `check-format-proof`, `check-format-proof-case` | k-induction proof on the RTL that the held format pair is never half of two writes (review item E1), with its covers; its case, a copy whose load drops the settled term, must fail on a half pair |
 
 Each check has a case that must fail (`*-case` targets). In release 1.5's
-release run, `THREADS=8` built both layouts in 39 minutes and the recorded
-sign-off of both levels was done 75 minutes after the start
-(`runs/release5.rst`).
+release run, `THREADS=8` built both layouts in 39 minutes, the recorded
+sign-off of both levels was done 75 minutes after the start and the whole
+target, release bars included, took 95 minutes (`runs/release5.rst`).
 
 ## Contents
 
