@@ -129,7 +129,9 @@ bench run, `format_all`, is one of the twelve runs of both levels. The
 partition's placement includes the spares stage, and its floorplan check
 judges the spare clusters on the placed partition. A rehearsal of CI from a
 clean clone of `d0ec7d8` with an empty `HOME` passed its 8 parts in 8.5
-minutes on this 15-core machine, with a release build running beside it.
+minutes on this 15-core machine, with a release build running beside it, and
+one of `df287c2`, whose code is the release's but for the pictures' drawing,
+in 8 minutes.
 
 Flow targets, each stage with a checkpoint and redone only when the content
 of its inputs changes: `make antenna-STAGE` and `make top-STAGE` with STAGE one
