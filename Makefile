@@ -28,9 +28,9 @@ STAGE = $(MAKE) --no-print-directory -f flow/stages.mk \
 .PHONY: check-floorplan-final check-floorplan-spare-case
 .PHONY: signoff signoff-antenna signoff-top
 
-ANTENNA_STAGES := synth floorplan pdn global-place spares place image cts global-route route final gds \
+ANTENNA_STAGES := synth floorplan pdn global-place spares place image cts global-route ties route final gds \
                   final-image abstract abstract-placed
-TOP_STAGES     := synth floorplan pdn global-place spares place image cts global-route route final gds \
+TOP_STAGES     := synth floorplan pdn global-place spares place image cts global-route ties route final gds \
                   final-image
 
 .PHONY: $(addprefix antenna-,$(ANTENNA_STAGES)) $(addprefix top-,$(TOP_STAGES))
@@ -39,7 +39,7 @@ all: antenna-gds antenna-abstract top-gds top-final-image antenna-final-image
 
 help:
 	@echo "antenna-STAGE, top-STAGE   stages: synth floorplan pdn global-place spares place image"
-	@echo "                           cts global-route route final gds final-image"
+	@echo "                           cts global-route ties route final gds final-image"
 	@echo "antenna-abstract           LEF and Liberty of the routed partition"
 	@echo "antenna-abstract-placed    the same of the placed partition"
 	@echo "ci-place                   partition through placement, with its checks"

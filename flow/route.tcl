@@ -4,11 +4,17 @@
 # ---------------------------------------------------------------
 
 source flow/platform.tcl
+source flow/tie_routes.tcl
 set design $::env(DESIGN)
 set out $::env(BUILD_DIR)/$design
 
 read_views $::env(MACROS)
-read_db $out/7_global_route.odb
+read_db $out/7_ties.odb
+
+# The spare tie nets, routed on Metal1 and Metal2 by ties.tcl, are held
+# as fixed shapes through every round below.
+set ties [spare_tie_nets [ord::get_db_block]]
+hold_tie_nets $ties
 set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(MIN_LAYER)-$::env(MAX_LAYER)
 
 # Routing
@@ -81,4 +87,6 @@ for {set round 0} {$round < 3} {incr round} {
 }
 check_antennas -report_file $out/reports/route_antennas.txt
 
+release_tie_nets $ties
+judge_tie_layers $ties route
 write_db $out/8_route.odb

@@ -27,7 +27,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(DESIGN): $(notdir $@) changed"; fi
 endef
 
-.PHONY: synth floorplan pdn global_place spares place image cts global_route route final gds
+.PHONY: synth floorplan pdn global_place spares place image cts global_route ties route final gds
 .PHONY: final_image abstract abstract_placed settings FORCE
 synth:           $(OUT)/1_synth.v
 floorplan:       $(OUT)/2_floorplan.odb
@@ -38,6 +38,7 @@ place:           $(OUT)/5_place.odb
 image:           $(OUT)/reports/place.png
 cts:             $(OUT)/6_cts.odb
 global_route:    $(OUT)/7_global_route.odb
+ties:            $(OUT)/7_ties.odb
 route:           $(OUT)/8_route.odb
 final:           $(OUT)/9_final.odb
 gds:             $(OUT)/9_final.gds
@@ -99,7 +100,11 @@ $(STAMPS)/global_route: FORCE flow/global_route.tcl $(wildcard flow/global_route
 		flow/reports.tcl $(COMMON_TCL) $(SDC) $(OUT)/6_cts.odb
 	$(call stamp,ROUTE)
 
-$(STAMPS)/route: FORCE flow/route.tcl flow/platform.tcl $(OUT)/7_global_route.odb
+# The spare tie nets are routed alone, then held while the rest is routed.
+$(STAMPS)/ties: FORCE flow/ties.tcl flow/tie_routes.tcl flow/platform.tcl $(OUT)/7_global_route.odb
+	$(call stamp,ROUTE)
+
+$(STAMPS)/route: FORCE flow/route.tcl flow/tie_routes.tcl flow/platform.tcl $(OUT)/7_ties.odb
 	$(call stamp,ROUTE)
 
 $(STAMPS)/final: FORCE flow/final.tcl flow/reports.tcl $(COMMON_TCL) $(SDC) $(OUT)/8_route.odb
@@ -108,10 +113,11 @@ $(STAMPS)/final: FORCE flow/final.tcl flow/reports.tcl $(COMMON_TCL) $(SDC) $(OU
 $(OUT)/6_cts_tree.odb:     $(STAMPS)/cts
 $(OUT)/6_cts.odb:          $(STAMPS)/cts_repair
 $(OUT)/7_global_route.odb: $(STAMPS)/global_route
+$(OUT)/7_ties.odb:         $(STAMPS)/ties
 $(OUT)/8_route.odb:        $(STAMPS)/route
 $(OUT)/9_final.odb:        $(STAMPS)/final
 
-$(OUT)/6_cts_tree.odb $(OUT)/6_cts.odb $(OUT)/7_global_route.odb $(OUT)/8_route.odb $(OUT)/9_final.odb:
+$(OUT)/6_cts_tree.odb $(OUT)/6_cts.odb $(OUT)/7_global_route.odb $(OUT)/7_ties.odb $(OUT)/8_route.odb $(OUT)/9_final.odb:
 	@mkdir -p $(LOGS)
 	$(OPENROAD_RUN) flow/$(notdir $<).tcl > $(LOGS)/$(notdir $<).log 2>&1 \
 		|| { tail -20 $(LOGS)/$(notdir $<).log; exit 1; }

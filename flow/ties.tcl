@@ -1,0 +1,87 @@
+# ---------------------------------------------------------------
+# ties.tcl
+# The spare clusters' tie nets, routed alone on Metal1 and Metal2
+# ---------------------------------------------------------------
+# The router keeps the first layer range of a session, and with the
+# whole range it took Metal3 for most tie nets, even with their guides
+# moved down, so they are routed here on their own, ahead of the rest
+# (route.tcl holds them as they are).
+
+source flow/platform.tcl
+source flow/tie_routes.tcl
+set design $::env(DESIGN)
+set out $::env(BUILD_DIR)/$design
+
+read_views $::env(MACROS)
+read_db $out/7_global_route.odb
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set metal1 [$tech findLayer Metal1]
+set metal2 [$tech findLayer Metal2]
+
+set ties [spare_tie_nets $block]
+foreach net $ties { set is_tie([$net getName]) 1 }
+
+# Every other net's guides are kept aside, so that the router takes the
+# tie nets alone, and given back afterwards.
+set kept {}
+foreach net [$block getNets] {
+    if {[info exists is_tie([$net getName])]} continue
+    set guides {}
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend guides [list [$guide getLayer] [$guide getViaLayer] \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+            [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    if {[llength $guides]} {
+        lappend kept $net $guides
+        $net clearGuides
+    }
+}
+
+# Each tie guide above Metal2 is moved down to Metal2 and Metal1, and no
+# guide leads a via above Metal2.
+set moved 0
+foreach net $ties {
+    set guides {}
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        set level [[$guide getLayer] getRoutingLevel]
+        if {$level <= 2} {
+            dict set guides [list [[$guide getLayer] getName] {*}$rect] [$guide isConnectedToTerm]
+        } else {
+            foreach layer {Metal1 Metal2} {
+                if {![dict exists $guides [list $layer {*}$rect]]} { dict set guides [list $layer {*}$rect] 0 }
+            }
+            incr moved
+        }
+    }
+    $net clearGuides
+    dict for {key term} $guides {
+        lassign $key layer_name x0 y0 x1 y1
+        set guide [odb::dbGuide_create $net [$tech findLayer $layer_name] $metal2 [odb::new_Rect $x0 $y0 $x1 $y1] 0]
+        $guide setIsConnectedToTerm $term
+    }
+}
+utl::info FLW 97 "[llength $ties] spare tie nets routed alone, $moved guides moved down to Metal1 and Metal2"
+
+file mkdir $out/reports
+set_routing_layers -signal Metal1-Metal2 -clock Metal1-Metal2
+detailed_route -output_drc $out/reports/ties_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+judge_route_report $out/reports/ties_drc.rpt ties
+judge_tie_layers $ties ties
+
+# The other nets' guides given back
+foreach {net guides} $kept {
+    foreach entry $guides {
+        lassign $entry layer via x0 y0 x1 y1 congested jumper term
+        set guide [odb::dbGuide_create $net $layer $via [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+        $guide setIsJumper $jumper
+        $guide setIsConnectedToTerm $term
+    }
+}
+utl::info FLW 98 "guides of [expr {[llength $kept] / 2}] other nets given back"
+
+write_db $out/7_ties.odb
