@@ -32,51 +32,74 @@ repair_timing -setup
 # Legal placement
 detailed_placement
 
-# Each spare cluster is fenced where its cells were legalized: the placer
-# then keeps every other cell out of the box of its spares, clock and
-# repair buffers included, so that the tie wires, routed ahead of the
-# other nets on Metal1 and Metal2 (ties.tcl), cover no other cell's pins.
+# Each spare cluster is fenced where its cells were legalized: its spares
+# are held in place in an exclusive region over their span in each row,
+# which keeps every other cell out, clock and repair buffers included, so
+# that the tie wires, routed ahead of the other nets on Metal1 and Metal2
+# (ties.tcl), cover no other cell's pins. A box a row keeps the fence off
+# the placement blockages that a cluster's bounding box can reach.
 set block [ord::get_db_block]
-array unset fence_box
+array unset fence_rows
 array unset fence_insts
 foreach inst [$block getInsts] {
     if {![regexp {^(spare_.+)_[a-z0-9]+_[0-9]+$} [$inst getName] -> cluster]} continue
     set box [$inst getBBox]
-    set edges [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    if {[info exists fence_box($cluster)]} {
-        lassign $fence_box($cluster) x0 y0 x1 y1
-        set edges [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
-                       [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+    set y [$box yMin]
+    set span [list [$box xMin] [$box xMax] [$box yMax]]
+    if {[info exists fence_rows($cluster)] && [dict exists $fence_rows($cluster) $y]} {
+        lassign [dict get $fence_rows($cluster) $y] x0 x1
+        set span [list [expr {min($x0, [$box xMin])}] [expr {max($x1, [$box xMax])}] [$box yMax]]
     }
-    set fence_box($cluster) $edges
+    dict set fence_rows($cluster) $y $span
     lappend fence_insts($cluster) $inst
 }
-# Clusters whose boxes overlap share one fence.
+
+# Clusters that share a stretch of a row share one fence.
+proc fences_meet {a b} {
+    dict for {y span} $a {
+        if {![dict exists $b $y]} continue
+        lassign $span ax0 ax1
+        lassign [dict get $b $y] bx0 bx1
+        if {$ax0 < $bx1 && $bx0 < $ax1} { return 1 }
+    }
+    return 0
+}
 set merged 1
 while {$merged} {
     set merged 0
-    foreach a [lsort [array names fence_box]] {
-        foreach b [lsort [array names fence_box]] {
-            if {$a eq $b || ![info exists fence_box($a)] || ![info exists fence_box($b)]} continue
-            lassign $fence_box($a) ax0 ay0 ax1 ay1
-            lassign $fence_box($b) bx0 by0 bx1 by1
-            if {$ax0 >= $bx1 || $bx0 >= $ax1 || $ay0 >= $by1 || $by0 >= $ay1} continue
-            set fence_box($a) [list [expr {min($ax0, $bx0)}] [expr {min($ay0, $by0)}] \
-                                   [expr {max($ax1, $bx1)}] [expr {max($ay1, $by1)}]]
+    foreach a [lsort [array names fence_rows]] {
+        foreach b [lsort [array names fence_rows]] {
+            if {$a eq $b || ![info exists fence_rows($a)] || ![info exists fence_rows($b)]} continue
+            if {![fences_meet $fence_rows($a) $fence_rows($b)]} continue
+            dict for {y span} $fence_rows($b) {
+                if {[dict exists $fence_rows($a) $y]} {
+                    lassign [dict get $fence_rows($a) $y] x0 x1 top
+                    set span [list [expr {min($x0, [lindex $span 0])}] [expr {max($x1, [lindex $span 1])}] $top]
+                }
+                dict set fence_rows($a) $y $span
+            }
             lappend fence_insts($a) {*}$fence_insts($b)
-            unset fence_box($b) fence_insts($b)
+            unset fence_rows($b) fence_insts($b)
             set merged 1
         }
     }
 }
-foreach cluster [lsort [array names fence_box]] {
+set fenced 0
+foreach cluster [lsort [array names fence_rows]] {
     set region [odb::dbRegion_create $block ${cluster}_fence]
     $region setRegionType EXCLUSIVE
-    odb::dbBox_create $region {*}$fence_box($cluster)
+    dict for {y span} $fence_rows($cluster) {
+        lassign $span x0 x1 top
+        odb::dbBox_create $region $x0 $y $x1 $top
+    }
     set group [odb::dbGroup_create $region ${cluster}_fence]
-    foreach inst $fence_insts($cluster) { $group addInst $inst }
+    foreach inst $fence_insts($cluster) {
+        $group addInst $inst
+        $inst setPlacementStatus FIRM
+        incr fenced
+    }
 }
-utl::info FLW 99 "[array size fence_box] spare clusters fenced"
+utl::info FLW 99 "[array size fence_rows] spare fences hold $fenced spares"
 detailed_placement
 optimize_mirroring
 global_connect
