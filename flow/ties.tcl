@@ -67,11 +67,26 @@ foreach net $ties {
 }
 utl::info FLW 97 "[llength $ties] spare tie nets routed alone, $moved guides moved down to Metal1 and Metal2"
 
+# Each spare flop's clock pin keeps its column of Metal2 for the clock
+# wire that comes later: an obstruction over the pin, for this route
+# alone. Without it, tie wires over the clock pins left shorts against
+# the clock nets that no pass of the main route removed.
+set keepouts {}
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    set box [$clock_pin getBBox]
+    lappend keepouts [odb::dbObstruction_create $block $metal2 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+utl::info FLW 90 "[llength $keepouts] spare flop clock pins kept clear of tie wires"
+
 file mkdir $out/reports
 set_routing_layers -signal Metal1-Metal2 -clock Metal1-Metal2
 detailed_route -output_drc $out/reports/ties_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
 judge_route_report $out/reports/ties_drc.rpt ties
 judge_tie_layers $ties ties
+foreach keepout $keepouts { odb::dbObstruction_destroy $keepout }
 
 # The other nets' guides given back
 foreach {net guides} $kept {
