@@ -33,25 +33,71 @@ repair_timing -setup
 detailed_placement
 
 # Each spare cluster is fenced where its cells were legalized: its spares
-# are held in place in an exclusive region over their span in each row,
-# which keeps every other cell out, clock and repair buffers included, so
-# that the tie wires, routed ahead of the other nets on Metal1 and Metal2
-# (ties.tcl), cover no other cell's pins. A box a row keeps the fence off
-# the placement blockages that a cluster's bounding box can reach.
+# are held in place in an exclusive region over the rows of their bounding
+# box, which keeps every other cell out, clock and repair buffers included,
+# so that the tie wires, routed ahead of the other nets on Metal1 and
+# Metal2 (ties.tcl), cover no other cell's pins. A fence over the spares'
+# span in each row alone let the tie wires pass over other cells between
+# the rows, with shorts that the main route could not remove. A row of the
+# box that meets a placement blockage or a macro keeps only the spares'
+# own span, so that no spare is left off its row.
 set block [ord::get_db_block]
-array unset fence_rows
+set obstacles {}
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+proc meets_obstacle {x0 y0 x1 y1} {
+    foreach obstacle $::obstacles {
+        lassign $obstacle ox0 oy0 ox1 oy1
+        if {$x0 < $ox1 && $ox0 < $x1 && $y0 < $oy1 && $oy0 < $y1} { return 1 }
+    }
+    return 0
+}
+
+array unset spans
 array unset fence_insts
 foreach inst [$block getInsts] {
     if {![regexp {^(spare_.+)_[a-z0-9]+_[0-9]+$} [$inst getName] -> cluster]} continue
     set box [$inst getBBox]
     set y [$box yMin]
     set span [list [$box xMin] [$box xMax] [$box yMax]]
-    if {[info exists fence_rows($cluster)] && [dict exists $fence_rows($cluster) $y]} {
-        lassign [dict get $fence_rows($cluster) $y] x0 x1
+    if {[info exists spans($cluster)] && [dict exists $spans($cluster) $y]} {
+        lassign [dict get $spans($cluster) $y] x0 x1
         set span [list [expr {min($x0, [$box xMin])}] [expr {max($x1, [$box xMax])}] [$box yMax]]
     }
-    dict set fence_rows($cluster) $y $span
+    dict set spans($cluster) $y $span
     lappend fence_insts($cluster) $inst
+}
+array unset fence_rows
+foreach cluster [array names spans] {
+    set x0 {}; set x1 {}; set y0 {}; set y1 {}
+    dict for {y span} $spans($cluster) {
+        lassign $span sx0 sx1 top
+        set x0 [expr {$x0 eq "" ? $sx0 : min($x0, $sx0)}]
+        set x1 [expr {$x1 eq "" ? $sx1 : max($x1, $sx1)}]
+        set y0 [expr {$y0 eq "" ? $y : min($y0, $y)}]
+        set y1 [expr {$y1 eq "" ? $top : max($y1, $top)}]
+    }
+    set fence_rows($cluster) {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set y [$box yMin]
+        if {$y < $y0 || [$box yMax] > $y1 || [$box xMax] <= $x0 || [$box xMin] >= $x1} continue
+        set rx0 [expr {max($x0, [$box xMin])}]
+        set rx1 [expr {min($x1, [$box xMax])}]
+        if {[meets_obstacle $rx0 $y $rx1 [$box yMax]]} {
+            if {![dict exists $spans($cluster) $y]} continue
+            lassign [dict get $spans($cluster) $y] rx0 rx1
+        }
+        dict set fence_rows($cluster) $y [list $rx0 $rx1 [$box yMax]]
+    }
 }
 
 # Clusters that share a stretch of a row share one fence.
