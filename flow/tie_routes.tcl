@@ -70,9 +70,12 @@ proc judge_route_report {report stage} {
 }
 
 # The router takes a special net's special wires as fixed shapes of that
-# net and leaves the net's own routing alone. Each tie net's routed
-# shapes are copied into special wires, its guides dropped, and the net
-# made special, so that the other nets are routed around it.
+# net. Each tie net's routed shapes are copied into special wires, its
+# guides dropped, and the net made special, so that the other nets are
+# routed around it. Its own wire is detached from it meanwhile, since the
+# antenna rounds destroyed the wires of the held nets (run 21's first
+# trial), and attached again on release.
+set held_wires {}
 proc hold_tie_nets {nets} {
     set path_itr [odb::new_dbWirePathItr]
     set path [odb::new_dbWirePath]
@@ -99,15 +102,20 @@ proc hold_tie_nets {nets} {
                 incr boxes
             }
         }
+        set wire [$net getWire]
+        $wire detach
+        lappend ::held_wires $net $wire
         $net setSpecial
     }
     utl::info FLW 96 "[llength $nets] spare tie nets held as $boxes fixed shapes"
 }
 
-# Their own routing is all that stays of them afterwards.
+# Their own wires are all that stays of them afterwards.
 proc release_tie_nets {nets} {
     foreach net $nets {
         foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
         $net clearSpecial
     }
+    foreach {net wire} $::held_wires { $wire attach $net }
+    set ::held_wires {}
 }
