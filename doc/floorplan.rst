@@ -229,3 +229,17 @@ The spares take about 9,000 um2 at each level. In the partition they are
 0.73% of the fixed core of 1,212,973 um2, and in run 20 the partition's cells
 and macros take 51.96% of the core without the spares and 52.69% with them,
 within the floorplan check's range of 51% to 65%.
+
+5.4 Fences
+----------
+
+The placement stage fences each cluster once its spares are legalized
+(``flow/place.tcl``). The spares are held in place, and an exclusive region
+over the rows of their bounding box keeps every other cell out, the clock and
+repair buffers of later stages too. A row of the box that meets a placement
+blockage or a macro is fenced over the spares' own span in that row only, and
+clusters that share a stretch of a row share one fence. The fences exist for
+the tie wires: these are routed ahead of every other net on Metal1 and Metal2
+(``flow/ties.tcl``), and without a fence they crossed the pins of the other
+cells in a cluster's rows, which the later route could not reach (the run
+record of release 1.5, section 3.1).

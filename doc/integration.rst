@@ -368,11 +368,9 @@ netlists of both levels hold them as extra cells.
 
 Every spare is named ``spare_<level>_<cluster>_<kind>_<n>``, and its tie
 cells ``spare_<level>_<cluster>_tie_<n>``. Every input of a spare is held low
-by a ``sg13g2_tielo`` of its own cluster, and every output is open. The
-plan asks for the tie wires on Metal1 and Metal2 alone, so that a fix cuts
-them there. Release 1.5 does not meet this: the router takes Metal3 for the
-horizontal runs of most tie nets (section 7.4), so a fix may have to cut a
-tie wire on Metal3 as well. A spare flop (``sg13g2_sdfrbpq_1``) has ``D``, ``SCD``,
+by a ``sg13g2_tielo`` of its own cluster, and every output is open. The tie
+wires run on Metal1 and Metal2 alone, so that a fix cuts them there (section
+7.4). A spare flop (``sg13g2_sdfrbpq_1``) has ``D``, ``SCD``,
 ``SCE`` and ``RESET_B`` tied low, so that it holds 0, and its ``CLK`` on the
 clock net of the nearest register of its clock, so that it is a sink of that
 clock's tree and a fix changes no clock wiring. Spare gates, diodes and ties
@@ -433,18 +431,22 @@ layer. It is made as follows:
 A fix that needs more than the clusters in reach hold, or a register of a
 clock with no spare flop in reach, is a change of the base layers.
 
-7.4 Open in release 1.5
------------------------
+7.4 Fences and tie wires
+------------------------
 
-The tie nets of the spares are routed with the rest, and most of them use
-Metal3 besides Metal1 and Metal2 (124 of 126 in the partition and 121 of 125
-in the top in run 20).
-A stage that routed the tie nets alone on Metal1 and Metal2 before the
-other nets left all 126 there, but the following detailed route took them
-up again, and with their guides removed the route did not converge. The
-floorplan check on the final layouts therefore fails on this one judgement,
-and the tie wires stay to be held on the two lower layers in a later
-release.
+Each cluster is fenced: an exclusive placement region over the rows of its
+spares' bounding box holds the spares, and no other cell lies inside it. A
+row of the box that meets a placement blockage or a macro is fenced over the
+spares' own span in it. The regions stay in both databases, so a later
+revision of the base layers keeps the clusters clear.
+
+The tie nets are routed in a stage of their own, on Metal1 and Metal2 alone,
+ahead of every other net, and are held as they are while the other nets are
+routed around them. Every tie wire therefore lies on Metal1 or Metal2 with
+Via1, and the floorplan check on the final layouts judges this for every tie
+net. Other nets may cross a cluster on any layer, so a cut is checked, as
+every fix is, by the routing check and LVS. A spare flop's clock pin was
+kept clear of tie wires while they were routed.
 
 8 Power
 =======
@@ -622,8 +624,6 @@ them:
   check of both levels passes. The worst setup and hold slacks are 0.434 ns
   and 0.094 ns in the partition and 0.463 ns and 0.100 ns in the top, where
   the setup path is the frame buffer read into the reader.
-
-* The spare cells' tie wires are not held on Metal1 and Metal2 (section 7.4).
 
 * The mean ``clk_dsp`` arrival moved 0.172 ns earlier at slow against release
   1.4 (section 2.2).

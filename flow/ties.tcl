@@ -67,19 +67,47 @@ foreach net $ties {
 }
 utl::info FLW 97 "[llength $ties] spare tie nets routed alone, $moved guides moved down to Metal1 and Metal2"
 
-# Each spare flop's clock pin keeps its column of Metal2 for the clock
-# wire that comes later: an obstruction over the pin, for this route
-# alone. Without it, tie wires over the clock pins left shorts against
-# the clock nets that no pass of the main route removed.
+# Every pin of another net in or near a cluster keeps its column of
+# Metal2 for the wire that comes later: an obstruction over the pin, for
+# this route alone. These are the spare flops' clock pins, and the pins of
+# other cells beside the fences, such as in a row that a blockage keeps
+# out of the fence or at a clock tap held in place. Without them, tie wires
+# over such pins left shorts that the main route could not remove.
+set near [expr {round(10 * [$block getDbUnitsPerMicron])}]
+array unset cluster_box
+foreach inst [$block getInsts] {
+    if {![regexp {^(spare_.+)_[a-z0-9]+_[0-9]+$} [$inst getName] -> cluster]} continue
+    set box [$inst getBBox]
+    set edges [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[info exists cluster_box($cluster)]} {
+        lassign $cluster_box($cluster) x0 y0 x1 y1
+        set edges [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+                       [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+    }
+    set cluster_box($cluster) $edges
+}
+set areas {}
+foreach cluster [array names cluster_box] {
+    lassign $cluster_box($cluster) x0 y0 x1 y1
+    lappend areas [list [expr {$x0 - $near}] [expr {$y0 - $near}] [expr {$x1 + $near}] [expr {$y1 + $near}]]
+}
 set keepouts {}
 foreach inst [$block getInsts] {
-    if {![string match spare_* [$inst getName]]} continue
-    set clock_pin [$inst findITerm CLK]
-    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
-    set box [$clock_pin getBBox]
-    lappend keepouts [odb::dbObstruction_create $block $metal2 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set box [$inst getBBox]
+    set close 0
+    foreach area $areas {
+        lassign $area x0 y0 x1 y1
+        if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} { set close 1; break }
+    }
+    if {!$close} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [info exists is_tie([$net getName])]} continue
+        set pin [$iterm getBBox]
+        lappend keepouts [odb::dbObstruction_create $block $metal2 [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]]
+    }
 }
-utl::info FLW 90 "[llength $keepouts] spare flop clock pins kept clear of tie wires"
+utl::info FLW 90 "[llength $keepouts] pins of other nets within 10 um of a cluster kept clear of tie wires"
 
 file mkdir $out/reports
 set_routing_layers -signal Metal1-Metal2 -clock Metal1-Metal2

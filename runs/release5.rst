@@ -124,8 +124,8 @@ Metal3 for the horizontal runs of 124 of the partition's 126 tie nets in run
   route, it had not converged after four passes (1,198 violations after 18
   minutes, against about 2,600 at that point normally), and it was stopped.
 
-Neither was kept, and release 1.5 routes the tie nets with the rest. The
-floorplan check on the final layouts fails on this judgement.
+Neither was kept, and run 20 routes the tie nets with the rest. The
+floorplan check on its final layouts fails on this judgement.
 
 A third attempt ran after run 20, on run 19's partition: the tie nets, routed
 alone as above, were made special nets without guides for the main route, so
@@ -134,7 +134,61 @@ route converged to no violation in the usual number of passes, and all 126
 tie nets stayed on Metal1 and Metal2. It was not built into the flow: the
 router may not see a special net's plain wires, so shorts against the tie
 wires would go unreported, and neither sign-off's routing check nor LVS was
-run on that database.
+run on that database. The trials below show that this was so: held with their
+shapes visible, the same tie wires left hundreds of violations that the third
+attempt's route never met.
+
+3.1 The tie route of run 21
+---------------------------
+
+Run 21 routes the tie nets in three steps:
+
+- ``flow/place.tcl`` fences each cluster where its spares were legalized. The
+  spares are held (``FIRM``) in an exclusive region over the rows of their
+  bounding box, so no other cell, clock and repair buffers included, is
+  placed among them. A row of the box that meets a placement blockage or a
+  macro keeps only the spares' own span in it, and clusters that share a
+  stretch of a row share one fence.
+- A new stage, ``flow/ties.tcl``, runs between global and detailed routing.
+  It routes the tie nets alone on Metal1 and Metal2, with the other nets'
+  guides set aside and given back, the tie guides above Metal2 moved down to
+  Metal1 and Metal2, and a Metal2 obstruction over each spare flop's clock
+  pin for that route alone. It stops unless every tie net is on Metal1 and
+  Metal2 with no violation left.
+- ``flow/route.tcl`` holds the tie nets through the main route and its
+  antenna rounds. Each tie net's shapes are copied into special wires, the net
+  is made special, and its own wire is detached from it. Afterwards the
+  special wires are removed, the wire is attached again, and the stage stops
+  unless every tie net is on Metal1 and Metal2.
+
+The steps were found by trials in the working tree, each judged at the
+detailed route of one level:
+
+================================  =========================================  ============================================
+Trial                             Result                                     Cause and change
+================================  =========================================  ============================================
+Tie wires held, no fence, on      Top: about 300 violations from the 10th    The tie route ran 2,304 um of Metal2 across
+run 20's databases                pass on (261 shorts, 63 spacing after 6    the rows and 820 um of Metal1 over the other
+                                  passes, 294 naming a tie net), all at      cells of the clusters, so their pins had no
+                                  other cells' pins on Metal2. Partition:    way in: fence the clusters
+                                  1,020 after 5 passes (run 20: none)
+Fence over each cluster's         Partition: 2 violations left, both tie     Clock pins of spare flops covered by tie
+bounding box, spares free         wires against the clock nets of spare      wires: keep them clear in the tie route.
+                                  flops. Top: a spare left off its row       The box reached the top's channel
+                                  beside the channel blockage, and a spare   blockage, and a full fence left no room:
+                                  flop that could not be legalized after     hold the spares and fence row by row
+                                  the tree
+Fence over the spares' span in    Partition: 126 to 155 violations from      The tie wires ran between the rows over
+each row, spares held             the 12th pass on, 144 of 155 between a     other cells: fence the rows of the whole box
+                                  tie wire and another net outside the       again, off blockages and macros
+                                  fences, 104 of them at that net's pin
+Rows of the bounding box, off     Partition: no violation at the 5th pass,   The antenna rounds destroyed the held
+blockages and macros              then all 126 tie nets unrouted after the   nets' wires: detach them while held
+                                  antenna rounds
+================================  =========================================  ============================================
+
+In the last trial the tie route took 6 passes in the partition and 11 in the
+top, against 48 without fences.
 
 4 Run 20
 ========
