@@ -116,6 +116,18 @@ judge_route_report $out/reports/ties_drc.rpt ties
 judge_tie_layers $ties ties
 foreach keepout $keepouts { odb::dbObstruction_destroy $keepout }
 
+# Only the tie nets keep wires from this route. With Metal2 as its top
+# layer the router also reached down from ports above it: the partition's
+# unused scan_mode port on Metal3 got a via to a Metal2 pad below the
+# minimum area, which the main route kept.
+set strays {}
+foreach net [$block getNets] {
+    if {[info exists is_tie([$net getName])] || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+    lappend strays [$net getName]
+    odb::dbWire_destroy [$net getWire]
+}
+utl::info FLW 89 "wires of [llength $strays] other nets removed [lrange $strays 0 4]"
+
 # The other nets' guides given back
 foreach {net guides} $kept {
     foreach entry $guides {
