@@ -215,8 +215,8 @@ and four ``sg13g2_tielo`` for its 29 inputs at up to eight loads a tie, about
 278 um2. Each level must hold at least twice what release 1.3's output format
 change added to the partition (147 cells and 10 registers), that is 294 spare
 cells besides the ties and 20 flops, which the floorplan check holds. The
-spares of each level in the spares stage of run 20, the release run of
-release 1.5 (``d0ec7d8``), are given in the following table.
+spares of each level in the spares stage of runs 20 and 21 (``d0ec7d8`` and
+``2e79a82``), which give the same figures, are given in the following table.
 
 ==============  ========  ==================  =======  =====  ==========
 Level           Clusters  Gates and diodes    Flops    Ties   Area (um2)
@@ -226,7 +226,7 @@ caracara_duc    27        345                 76       125    9,204.5
 ==============  ========  ==================  =======  =====  ==========
 
 The spares take about 9,000 um2 at each level. In the partition they are
-0.73% of the fixed core of 1,212,973 um2, and in run 20 the partition's cells
+0.73% of the fixed core of 1,212,973 um2, and in runs 20 and 21 the partition's cells
 and macros take 51.96% of the core without the spares and 52.69% with them,
 within the floorplan check's range of 51% to 65%.
 
@@ -242,4 +242,6 @@ clusters that share a stretch of a row share one fence. The fences exist for
 the tie wires: these are routed ahead of every other net on Metal1 and Metal2
 (``flow/ties.tcl``), and without a fence they crossed the pins of the other
 cells in a cluster's rows, which the later route could not reach (the run
-record of release 1.5, section 3.1).
+record of release 1.5, section 3.1). In run 21 the partition has 23 fences
+of 26,405 um2 in all, 2.2% of its core, of which the spares fill a third, and
+the top 27 fences of 22,776 um2.

@@ -114,12 +114,12 @@ judged over every ``clk_dsp`` flop of the top and the partitions.
    :start-after: .. part clocks
    :end-before: .. end of part
 
-In run 20 (``d0ec7d8``) the skew over every ``clk_dsp`` flop is 0.511 ns at
-the slow corner and 0.252 ns at the fast one, within the specification's
+In run 21 (``2e79a82``) the skew over every ``clk_dsp`` flop is 0.521 ns at
+the slow corner and 0.258 ns at the fast one, within the specification's
 0.8 ns. The project's clock-tree report (``make clock-report``), on the flow's
 own extraction and with the partitions' extracted views of section 10, gives an
-insertion delay of 4.003 ns against its limit of 5.1 ns, partition clock ports
-within 0.056 ns of each other and 94.8% of the 12,797 ``clk_dsp`` flops behind
+insertion delay of 3.997 ns against its limit of 5.1 ns, partition clock ports
+within 0.063 ns of each other and 94.8% of the 12,797 ``clk_dsp`` flops behind
 a clock gate, the 262 spare flops counted. Every pin of every tree of both
 levels, ``clk_fh`` and ``clk_ring`` included, meets the clock-path slew limit
 of 0.200 ns at slow and 150 ps at typical. The worst pins of the top are leaf
@@ -188,35 +188,35 @@ DAC data held after the ``clk_dsp`` pin edge   4.547            4.365           
 2.2 Change from release 1.4
 ---------------------------
 
-In run 20 (``d0ec7d8``), the release run of release 1.5, the mean ``clk_dsp``
-arrival at the registers is 3.416 ns at the slow corner and 1.432 ns at the
+In run 21 (``2e79a82``), the release run of release 1.5, the mean ``clk_dsp``
+arrival at the registers is 3.418 ns at the slow corner and 1.433 ns at the
 fast one, against release 1.4's published 3.588 ns and 1.500 ns, that is
-0.172 ns and 0.068 ns earlier. The slow figure lies outside the 0.1 ns to
+0.170 ns and 0.067 ns earlier (run 20: 3.416 and 1.432 ns). The slow figure lies outside the 0.1 ns to
 which release 1.5 was to hold it, so this is an interface change of release
 1.5 against release 1.4. The chip balances the JESD204B transmit block's
 capture clock and the launch of ``frame_strobe`` to the new figures, and the
 DAC windows of the table in section 2.1 move with them. The top's leaves are
 now balanced leaf by leaf and none aims later than 3.65 ns at slow, which
-brought the latest top register from 3.952 ns (run 17) to 3.797 ns. The
+brought the latest top register from 3.952 ns (run 17) to 3.823 ns. The
 balance aims at the top's own registers, while the mean above is taken over
 every clock sink of the level, so it fell further than the balance saw. The
 spare flops of section 7 are counted as sinks. The budgets are unchanged, and
 the windows at the pins move as given in the following table, by release and
 corner, in ns after the edge at the clock pin. Release 1.4's figures are those
-of run 17 (``333ced3``) and release 1.5's those of run 20 (``d0ec7d8``).
+of run 17 (``333ced3``) and release 1.5's those of run 21 (``2e79a82``).
 
 =============================================  ===============  ===============  ===============  ===============
 Figure                                         1.4, slow        1.5, slow        1.4, fast        1.5, fast
 =============================================  ===============  ===============  ===============  ===============
-``clk_dsp`` mean arrival at the registers      3.588            3.416            1.500            1.432
-DAC data valid after the ``clk_dsp`` pin edge  5.625            5.788            2.324            2.395
-DAC data held after the ``clk_dsp`` pin edge   4.365            4.374            1.848            1.837
-``frame_strobe`` input window                  3.332 to 7.782   3.292 to 7.738   1.400 to 5.648   1.374 to 5.619
-``clk_fh`` mean arrival at the registers       1.980            1.810            0.797            0.734
-``fh_*`` input window                          1.768 to 7.654   1.739 to 7.622   0.719 to 6.495   0.702 to 6.475
-``clk_ring`` mean arrival at the registers     6.611            6.584            2.670            2.661
-``ring_in_*`` input window                     6.271 to 31.931  6.273 to 31.933  2.532 to 27.798  2.518 to 27.783
-``ring_out_*`` output window                   8.773 to 10.361  8.846 to 10.268  3.454 to 4.048   3.481 to 4.033
+``clk_dsp`` mean arrival at the registers      3.588            3.418            1.500            1.433
+DAC data valid after the ``clk_dsp`` pin edge  5.625            5.755            2.324            2.372
+DAC data held after the ``clk_dsp`` pin edge   4.365            4.362            1.848            1.851
+``frame_strobe`` input window                  3.332 to 7.782   3.313 to 7.762   1.400 to 5.648   1.377 to 5.622
+``clk_fh`` mean arrival at the registers       1.980            1.816            0.797            0.736
+``fh_*`` input window                          1.768 to 7.654   1.740 to 7.623   0.719 to 6.495   0.707 to 6.481
+``clk_ring`` mean arrival at the registers     6.611            6.651            2.670            2.683
+``ring_in_*`` input window                     6.271 to 31.931  6.348 to 32.017  2.532 to 27.798  2.554 to 27.823
+``ring_out_*`` output window                   8.773 to 10.361  8.681 to 10.169  3.454 to 4.048   3.428 to 3.989
 =============================================  ===============  ===============  ===============  ===============
 
 3 Port timing
@@ -451,8 +451,8 @@ kept clear of tie wires while they were routed.
 8 Power
 =======
 
-The power of each level was taken by the sign-off command of run 20
-(``d0ec7d8``) on its final netlist with extracted parasitics, at the typical
+The power of each level was taken by the sign-off command of run 21
+(``2e79a82``) on its final netlist with extracted parasitics, at the typical
 corner, from the activity of the ``workload`` run between 26,751 and
 89,251 ns, with all eight carriers running. The top counts each partition at
 its own run's figure. The results are given in the following table (mW).
@@ -460,13 +460,13 @@ its own run's figure. The results are given in the following table (mW).
 =====================  =========  ===========  ==========  =============  ========
 Level                  Total      Clock tree   Registers   Combinational  Macros
 =====================  =========  ===========  ==========  =============  ========
-duc_antenna            38.1       5.8          19.8        12.0           0.5
-caracara_duc           171.2      6.1          6.6         1.1            157.4
+duc_antenna            38.3       5.9          19.9        12.1           0.5
+caracara_duc           171.5      6.0          6.6         1.1            157.8
 =====================  =========  ===========  ==========  =============  ========
 
-The top's macros are the four partitions (152.6 mW together) and the four
+The top's macros are the four partitions (153.0 mW together) and the four
 frame buffers (4.8 mW), so the top's own cells and frame buffers draw
-18.6 mW. Release 1.4 drew 37.8 mW in a partition and 169.1 mW in the block
+18.5 mW. Release 1.4 drew 37.8 mW in a partition and 169.1 mW in the block
 (run 17). The spare cells add their leakage and the spare flops' clock pins,
 about 0.4 mW in a partition. The memories' power comes from the kit's Liberty
 models.
@@ -477,7 +477,7 @@ models.
 The static IR drop limit of 3% is shared out between the levels, since their
 drops add: 1.5% for the partition and 1.5% for the top, each measured from the
 level's own supply pins. The chip's own drop up to the TopMetal2 straps is
-outside this share. The drops of run 20 (``d0ec7d8``), from the sign-off
+outside this share. The drops of run 21 (``2e79a82``), from the sign-off
 command at the workload's power at the typical corner (1.2 V), are given in
 the following table.
 
@@ -492,10 +492,10 @@ caracara_duc   1.5%        0.24%       2.9
 =================
 
 The views of release 1.5 come from the full build of both levels, as
-described below, and were read back by ``make check-views`` in run 20, which
+described below, and were read back by ``make check-views`` in run 21, which
 passed. Release 1.3's views were written from its ECO's final
 databases, in which the top's layout was release 1.2's and only its GDS and
-Liberty carried the changed partition. The figures of sections 1, 2, 7, 8 and 9 are those of run 20 (release 1.5);
+Liberty carried the changed partition. The figures of sections 1, 2, 7, 8 and 9 are those of run 21 (release 1.5);
 those of sections 6 and 10 are run 17's (release 1.4), whose netlist release
 1.5 keeps apart from the spare cells, and section 2.1 gives release 1.3's.
 
@@ -585,47 +585,47 @@ every input, by up to 0.262 ns at the slow corner.
 11 What was run
 ===============
 
-Run 20 is the release run of release 1.5, ``make signoff THREADS=8`` in a
-clean clone of ``d0ec7d8``, and run 17 that of release 1.4 in a clean clone of
+Run 21 is the release run of release 1.5, ``make signoff THREADS=8`` in a
+clean clone of ``2e79a82``, and run 17 that of release 1.4 in a clean clone of
 ``333ced3``. The sources of the figures in these notes are
 given in the following table.
 
 ==============================  ============================================  ============================
 Figures                         Source                                        Run, commit
 ==============================  ============================================  ============================
-Outline, pins, keep-outs,       ``make integration-figures`` on the final     run 20, ``d0ec7d8``
+Outline, pins, keep-outs,       ``make integration-figures`` on the final     run 21, ``2e79a82``
 straps                          top database
-Clocks and port timing          the same, functional mode, slow and fast      run 20, ``d0ec7d8``
+Clocks and port timing          the same, functional mode, slow and fast      run 21, ``2e79a82``
                                 corners, with the sign-off run's extraction
 Release 1.3's clock and port    the integration figures that release 1.3      run 11, ``646b258``
 figures, section 2.1            published
-Release 1.5's mean clock        ``make integration-figures`` on the final     run 20 (``d0ec7d8``)
+Release 1.5's mean clock        ``make integration-figures`` on the final     run 21 (``2e79a82``)
 arrival, section 2.2            top database
 Scan chains                     the project's scan check, chain trace and     run 17, ``333ced3``
                                 shift simulation
-Spare clusters, section 7       ``make spare-table`` on the final databases   run 20 (``d0ec7d8``)
+Spare clusters, section 7       ``make spare-table`` on the final databases   run 21 (``2e79a82``)
                                 of both levels
-Power and IR drop               sign-off of each level                        run 20, ``d0ec7d8``
+Power and IR drop               sign-off of each level                        run 21, ``2e79a82``
 Power of release 1.3            sign-off of each level                        run 13, ``325359b``
 Hand-off views and read-back    ``make views`` and ``make check-views`` on    run 17, ``333ced3``
                                 the final databases, the flow's extraction
 Views without moved             ``make views`` without the derate moves       run 5, ``89eac17``
 constraints, section 10
-Clock-tree report, section 2    ``make clock-report``, the flow's             run 20, ``d0ec7d8``
+Clock-tree report, section 2    ``make clock-report``, the flow's             run 21, ``2e79a82``
                                 extraction
 ==============================  ============================================  ============================
 
 The following were not run or do not yet hold, and the notes will change with
 them:
 
-* The block is not signed off. In run 20 the partition's sign-off is open on
+* The block is not signed off. In run 21 the partition's sign-off is open on
   its mutant draw alone (24 of 30 caught, 80% against 85%), and the top's on
   its ``levels`` check alone, which reads the partition's verdict. Every other
-  check of both levels passes. The worst setup and hold slacks are 0.434 ns
-  and 0.094 ns in the partition and 0.463 ns and 0.100 ns in the top, where
+  check of both levels passes. The worst setup and hold slacks are 0.498 ns
+  and 0.131 ns in the partition and 0.501 ns and 0.110 ns in the top, where
   the setup path is the frame buffer read into the reader.
 
-* The mean ``clk_dsp`` arrival moved 0.172 ns earlier at slow against release
+* The mean ``clk_dsp`` arrival moved 0.170 ns earlier at slow against release
   1.4 (section 2.2).
 
 * The clock and port figures are not taken at the typical corner or in shift

@@ -3,9 +3,9 @@
 .. Release 1.5 spare cells, fixed outline and its runs
 .. ---------------------------------------------------------------
 
-===================================================
-Runs 19 and 20: Release 1.5 Spare Cells and Outline
-===================================================
+=====================================================
+Runs 19 to 21: Release 1.5 Spare Cells and Outline
+=====================================================
 
 Release 1.5 is a full-layer revision of both levels with the function of
 release 1.4. Both levels carry spare cells for fixes in metal only, both
@@ -13,7 +13,10 @@ outlines are release 1.3's again and fixed in the settings, and the top's
 clock leaves are balanced leaf by leaf, which run 18 lacked. The RTL, model,
 cases, testbench and synthesis are those of release 1.4, and the spares are
 added after global placement, so the synthesised netlist and the mutant draw
-are unchanged. Run 19 is the development build, run 20 the release run.
+are unchanged. Run 19 is the development build and run 20 the first release
+run. Run 21 is the release run of release 1.5: it adds the fences round the
+spare clusters and the route that holds the spare tie wires on Metal1 and
+Metal2 (section 3.1), which run 20 lacked.
 
 1 Changes
 =========
@@ -185,10 +188,25 @@ each row, spares held             the 12th pass on, 144 of 155 between a     oth
 Rows of the bounding box, off     Partition: no violation at the 5th pass,   The antenna rounds destroyed the held
 blockages and macros              then all 126 tie nets unrouted after the   nets' wires: detach them while held
                                   antenna rounds
+The same, wires detached, on the  22 violations at the 5th pass, 4 to 6      Cells in rows that the channel blockage
+top                               from the 12th to the 49th (about 14        keeps out of fence c23, and a clock tap
+                                  minutes a pass there), all but one         held in place beside c21: keep every pin
+                                  between tie wires of c21 and c23 and       of another net within 10 um of a cluster
+                                  other nets                                 clear in the tie route
+Pins of other nets kept clear     Top: no violation left by the tie route    Run 21's flow (``75c913d``)
+(6,146 on the top)                after 11 passes, none in the main route
+                                  at the 7th pass and none after the
+                                  antenna round; all 125 tie nets on
+                                  Metal1 and Metal2
 ================================  =========================================  ============================================
 
-In the last trial the tie route took 6 passes in the partition and 11 in the
-top, against 48 without fences.
+With the fences the tie route took 6 passes in the partition and 11 in the
+top, against 48 in the partition without them.
+
+The stages' own judgements were each seen to fail once: the tie-layer
+judgement on run 20's routed partition stopped with 124 of 126 tie nets off
+Metal1 and Metal2, and the reading of the router's report stopped on a report
+that holds one violation.
 
 4 Run 20
 ========
@@ -297,13 +315,128 @@ and a comparison of pin shapes, run once for this record, found the 117 pins
 of the partition's abstract identical to release 1.3's partition view and
 the 311 pin shapes of the top identical to release 1.3's final top database.
 
-5 What failed or went unchecked
+5 Run 21
+========
+
+Run 21 is the release run of release 1.5: ``make signoff THREADS=8`` in a
+clean clone of ``2e79a82`` with an empty ``HOME``. Both layouts were built in
+47 minutes (12:22 to 13:09), and the whole of ``make signoff`` took
+XXTOTAL minutes (12:22 to XXEND). Six earlier starts of run 21 were stopped as
+soon as a trial of section 3.1 or an early check showed a fault in the flow;
+the last of them (``75c913d``) built the partition, and sign-off's routing
+check on it (``signoff run --only``, in a folder of its own) found one Metal2
+area below the minimum at the unused ``scan_mode`` port, which the tie
+route's router had reached down to (``2e79a82`` removes such wires). On run
+21's partition the same early check of routing, LVS, DRC and antennas passed.
+
+The tie route took 1.5 minutes in the partition and 1.7 in the top; the main
+route reached no violation at its 5th pass in the partition and its 7th in
+the top. The figures are given against run 17 in the following table, as in
+section 4, where run 20's stand.
+
+=========================================  ==========================  ==========================
+Figure                                     Run 17 (``333ced3``)        Run 21 (``2e79a82``)
+=========================================  ==========================  ==========================
+Partition die                              996.48 x 1236.06 um         996.96 x 1236.06 um
+Block bounding box                         4096.80 x 2562.84 um        4098.72 x 2562.84 um
+Partition utilization at placement         52.0% (sized core)          51.96% without spares,
+                                                                       52.69% with
+Partition placed cells                     33,193                      33,761 (33,206 without
+                                                                       spares)
+Top placed cells                           12,265                      12,840 (12,294 without
+                                                                       spares)
+Partition cell area                        471,437 um2                 480,469 um2
+Spare cells, partition                     none                        555: 367 gates and diodes,
+                                                                       62 flops, 126 ties
+Spare cells, top                           none                        546: 345 gates and diodes,
+                                                                       76 flops, 125 ties
+Spare fences, partition / top              none                        23 of 26,405 um2 / 27 of
+                                                                       22,776 um2
+Tie nets on Metal1 and Metal2 alone        none                        126 of 126 / 125 of 125
+                                                                       (run 20: 2 / 4)
+Power, partition (mW)                      37.77: clock 5.67, regs     38.26: clock 5.86, regs
+                                           19.56, logic 12.09,         19.86, logic 12.09,
+                                           memories 0.46               memories 0.46
+Power, block (mW)                          169.11, top's own 18.02     171.50, top's own 18.46
+Top's own power by group (mW)              clock 5.89, regs 6.29,      clock 6.04, regs 6.57,
+                                                                       logic 1.05, buffers 4.80
+                                           logic 1.04, buffers 4.80
+clk_dsp tree cells, partition              589                         618 (83 ``buf_1``, 417
+                                                                       ``buf_2``, 41 ``buf_4``,
+                                                                       58 ``buf_8``, 17
+                                                                       ``buf_16``, 2 gates)
+clk_dsp tree cells, top                    750                         775 (456 ``buf_1``, 156
+                                                                       ``buf_2``, 56 ``buf_4``,
+                                                                       63 ``buf_8``, 40
+                                                                       ``buf_16``, 4 gates)
+Insertion                                  3.955 ns                    3.997 ns
+Skew over every clk_dsp flop, slow / fast  0.430 / 0.216 ns            0.521 / 0.258 ns
+Partition register skew                    0.219 ns                    0.268 ns
+Scheduler flops below the tap              124 flops, 3.758 to 3.815   124 flops, 3.647 to 3.708
+``clk_dsp_ungated0_tap_0``                 ns (run 18: to 4.240 ns)    ns
+Mean clk_dsp arrival, slow / fast          3.588 / 1.500 ns            3.418 / 1.433 ns
+Gated share                                94.9% of 12,535 flops       94.8% of 12,797 flops, 262
+                                                                       spare flops counted
+Setup, partition / top                     +0.484 / +0.481 ns          +0.498 / +0.501 ns
+Hold, partition / top                      +0.123 / +0.113 ns          +0.131 / +0.110 ns
+Clock-pin slew at typical                  104.3 / 113.0 ps            102.1 / 117.0 ps
+IR drop, partition / top                   0.09% / 0.25%               0.08% / 0.24%
+=========================================  ==========================  ==========================
+
+The sign-off command's verdicts, the recorded runs and then the release
+bars::
+
+XXVERDICTS
+
+``make signoff`` ended with::
+
+XXEND_LINE
+
+The floorplan check on the final layouts (``make check-floorplan-final``)::
+
+    ok   registers within 250 um of spare gates: worst 214.8 um, u_chain0.u_nco.frequency\[21\]$_DFFE_PN0P_ to c02, 0 of 3151 beyond
+    ok   126 spare tie nets on Metal1 and Metal2 with Via1, 0 elsewhere
+    FLOORPLAN CHECK PASSED
+    ok   registers within 250 um of spare gates: worst 203.5 um, antenna_lead\[0\]$_DFF_PN0_ to c17, 0 of 1668 beyond
+    ok   125 spare tie nets on Metal1 and Metal2 with Via1, 0 elsewhere
+    FLOORPLAN CHECK PASSED
+
+The clock-tree report's summary lines::
+
+    met    skew 0.521 ns over all clk_dsp flops, 3.476 to 3.997 (limit 0.8)
+    met    skew 0.258 ns over all clk_dsp flops, 1.459 to 1.717 (limit 0.8)
+    met    insertion 3.997 ns (limit 5.1)
+    met    gated share 94.8% of 12797 flops, 262 spare flops counted (limit 90%)
+    clk_dsp_ungated0_tap_0           ( 1835.5,  1268.2)  out  3.149  slew 0.080  flops  124 at  3.647 to  3.708
+
+Against run 20, the partition's power rose by 0.11 mW to 38.26 mW and the
+block's by 0.34 mW to 171.50 mW, setup slack rose to +0.498 and +0.501 ns and
+hold slack to +0.131 and +0.110 ns, insertion and skew moved by less than
+0.01 ns, and the scheduler flops below ``clk_dsp_ungated0_tap_0`` came about
+0.05 to 0.1 ns later, still within the skew target. The mean ``clk_dsp`` arrival, 3.418 ns at slow and 1.433 ns at fast,
+is within 0.002 ns of run 20's, so the interface change that the integration
+notes publish (section 2.2) stands with run 21's figures. The stricter
+antenna deck, the recipe of ``make antenna-strict`` run by hand on run 21's
+GDS, found 0 markers on both levels. The pin table of run 21's integration
+figures equals run 20's, and so release 1.3's, line for line.
+
+6 What failed or went unchecked
 ===============================
 
-- ``make signoff`` ended with one failed part, ``check-floorplan-final``, on
-  the tie nets' layers (section 3). Its recipe stops at the first level, so
-  the top's final check was run by itself on run 20's database, with the same
-  single failure.
+- Run 20's ``make signoff`` ended with one failed part,
+  ``check-floorplan-final``, on the tie nets' layers (section 3). Its recipe
+  stops at the first level, so the top's final check was run by itself on run
+  20's database, with the same single failure. Run 21 passes it at both
+  levels.
+- Run 21's ``make signoff`` listed ``check-floorplan-spare-case`` as failed:
+  its planted fault that moves cluster c04 away stopped with "Attempt to
+  change the origin of FIRM instance" (ODB-0359), since the placement stage
+  now holds the spares in place. The case script
+  (``tests/cases/floorplan_spare_fault.tcl``) now frees each spare before it
+  moves it and holds it again after. Its four faults were then run by hand, with
+  the recipe of the target, on run 21's final partition: each fails the
+  check with the judgements that it must break (1, 3, 1 and 4 ``FAIL`` lines,
+  against at least 1, 3, 1 and 1).
 - ``signoff run --release`` fails on both levels for the partition's mutant
   draw (24 of 30) and the top's ``levels`` check, as in releases 1.2 to 1.4.
 - The mean ``clk_dsp`` arrival at slow moved by more than 0.1 ns (section 4).
@@ -319,3 +452,13 @@ the 311 pin shapes of the top identical to release 1.3's final top database.
   sign-off figure above is the first.
 - No spare was used in a fix, so the procedure of the integration notes,
   section 7.3, is untried.
+- No check of the project judges the fences themselves, their boxes or that
+  no other cell lies inside them; they were judged only through the tie
+  route's convergence and sign-off's placement, routing, DRC and LVS checks.
+- The 10 um within which the tie route keeps other nets' pins clear was
+  taken from the trials of section 3.1, not derived. The tie route also gave
+  wires to nets at ports above Metal2 (115 in the partition, 241 in the top in
+  run 21); the stage removes them, and the main route routes those nets in
+  full.
+- The stricter antenna deck was run by hand on run 21's GDS, with the recipe
+  of ``make antenna-strict``, since ``make signoff`` does not run it.

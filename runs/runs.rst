@@ -505,3 +505,25 @@ estimates.
      - 0
      - 231,358
      - ``release5.rst``
+   * - 21
+     - ``2e79a82``
+     - duc_antenna
+     - GDS, sign-off (release 1.5, tie wires on Metal1 and Metal2)
+     - +0.498
+     - 0.000
+     - +0.131
+     - 0
+     - 0
+     - 480,469
+     - ``release5.rst``
+   * - 21
+     - ``2e79a82``
+     - caracara_duc
+     - GDS, sign-off (release 1.5, tie wires on Metal1 and Metal2)
+     - +0.501
+     - 0.000
+     - +0.110
+     - 0
+     - 0
+     - 230,955
+     - ``release5.rst``

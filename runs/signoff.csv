@@ -3,19 +3,19 @@ caracara_duc,bench_dac_samples_per_cycle,1
 caracara_duc,bench_release_latency_cycles,39
 caracara_duc,bench_workload_from_ns,26751
 caracara_duc,bench_workload_to_ns,89251
-caracara_duc,cell_area_um2,231358
+caracara_duc,cell_area_um2,230955
 caracara_duc,core_area_um2,1.04538e+07
 caracara_duc,die_area_um2,1.05044e+07
-caracara_duc,excepted_endpoints,5032
+caracara_duc,excepted_endpoints,5038
 caracara_duc,exceptions,16
-caracara_duc,hold_slack_ns,0.1002
+caracara_duc,hold_slack_ns,0.110005
 caracara_duc,max_delays_ns,8
 caracara_duc,period_ns,8.138
-caracara_duc,power_mw,171.162
-caracara_duc,setup_slack_ns,0.463368
+caracara_duc,power_mw,171.495
+caracara_duc,setup_slack_ns,0.501288
 caracara_duc,synth_cells,7704
-caracara_duc,timed_endpoints,11197
-caracara_duc,wire_length_um,1.43629e+06
+caracara_duc,timed_endpoints,11200
+caracara_duc,wire_length_um,1.41973e+06
 caracara_duc_eco,bench_dac_samples_per_cycle,1
 caracara_duc_eco,bench_release_latency_cycles,39
 caracara_duc_eco,bench_workload_from_ns,26751
@@ -37,19 +37,19 @@ duc_antenna,bench_dac_samples_per_cycle,1
 duc_antenna,bench_release_latency_cycles,39
 duc_antenna,bench_workload_from_ns,26751
 duc_antenna,bench_workload_to_ns,89251
-duc_antenna,cell_area_um2,480281
+duc_antenna,cell_area_um2,480469
 duc_antenna,core_area_um2,1.21297e+06
 duc_antenna,die_area_um2,1.2323e+06
 duc_antenna,excepted_endpoints,672
 duc_antenna,exceptions,6
-duc_antenna,hold_slack_ns,0.093545
+duc_antenna,hold_slack_ns,0.130581
 duc_antenna,max_delays_ns,8
 duc_antenna,period_ns,8.138
-duc_antenna,power_mw,38.1485
-duc_antenna,setup_slack_ns,0.433715
+duc_antenna,power_mw,38.2618
+duc_antenna,setup_slack_ns,0.49817
 duc_antenna,synth_cells,36353
 duc_antenna,timed_endpoints,19212
-duc_antenna,wire_length_um,1.24537e+06
+duc_antenna,wire_length_um,1.26359e+06
 duc_antenna_eco,bench_dac_samples_per_cycle,1
 duc_antenna_eco,bench_release_latency_cycles,39
 duc_antenna_eco,bench_workload_from_ns,26751

@@ -103,8 +103,12 @@ switch $::env(CASE_FAULT) {
         foreach inst [$block getInsts] {
             if {![string match spare_$::env(DESIGN)_${cluster}_* [$inst getName]]} continue
             set protected [$inst isDoNotTouch]
+            set status [$inst getPlacementStatus]
             $inst setDoNotTouch 0
+            # the placement stage holds the spares (FIRM) inside their fences
+            $inst setPlacementStatus PLACED
             $inst setLocation [expr {$target_x + $moved % 10 * 4000}] [expr {$target_y + $moved / 10 * 3780}]
+            $inst setPlacementStatus $status
             $inst setDoNotTouch $protected
             incr moved
         }

@@ -26,7 +26,9 @@ release 1.4. Both levels carry spare cells for fixes in metal only: clusters
 of gates, a buffer, a delay cell, an antenna diode and scan flops over every
 register area, with every input tied low on the cluster's own tie cells and
 every output open, and extra clusters at the partition's DAC output stage and
-at the ring nodes (`flow/spares.tcl`, Integration Notes, section 7). Both
+at the ring nodes (`flow/spares.tcl`, Integration Notes, section 7). Each
+cluster is fenced, and its tie nets are routed alone on Metal1 and Metal2
+ahead of the other nets (`flow/ties.tcl`), so that a fix cuts a tie there. Both
 outlines are release 1.3's again and fixed in the settings, so every pin is
 where release 1.3 put it, and the top's clock leaves are balanced leaf by leaf,
 which run 18 lacked. The RTL, model, cases, testbench and synthesis are those
@@ -40,48 +42,50 @@ frame-buffer rows, round the scheduler and along the strip under the
 notch](doc/images/caracara_duc_spares.png)
 Release 1.5 is **not signed off**: only the verdict SIGNOFF PASS of `signoff`
 counts, and both levels read SIGNOFF OPEN for the partition's mutant draw
-(run 20). What still fails stands in `signoff/pending` with its figure and
+(run 21). What still fails stands in `signoff/pending` with its figure and
 cause, and is listed below with the project's own check that fails. Commit
 `8e89d80` builds release 1.4 and runs its sign-off, and its README gives
 release 1.4's figures; commit `085ff94` does the same for release 1.3.
 
 ## Targets and results
 
-The specification's targets are given against the figures of run 20 in the
-following table, with release 1.4's (run 17, `333ced3`) beside them. Run 20
+The specification's targets are given against the figures of run 21 in the
+following table, with release 1.4's (run 17, `333ced3`) beside them. Run 21
 is the release run: `make signoff THREADS=8` from a clean checkout of
-`d0ec7d8` with an empty `HOME`. Timing is from `signoff` on the extracted
+`2e79a82` with an empty `HOME`. Run 20 (`d0ec7d8`), the first release run of
+release 1.5, lacked the spare tie wires on Metal1 and Metal2; its figures are
+in `runs/release5.rst`. Timing is from `signoff` on the extracted
 layouts, at the slow corner for setup and at every corner for hold, with 5%
 derates. Power is sign-off's workload figure at the typical corner; the top's
 counts each partition at its own run's figure, so it is the block's.
 
-| Target | Limit | Release 1.5 (run 20, `d0ec7d8`) | Release 1.4 (run 17) | From |
+| Target | Limit | Release 1.5 (run 21, `2e79a82`) | Release 1.4 (run 17) | From |
 |---|---|---|---|---|
-| Power, workload, partition | <= 47.6 mW (goal) | 38.1 mW: clock tree 5.8, registers 19.8, logic 12.0, memories 0.5 | 37.8 mW | sign-off `power` |
-| Power, workload, block | <= 213 mW (goal) | 171.2 mW: 4 partitions and the top's own 18.6 (clock tree 6.1, registers 6.6, logic 1.1, frame buffers 4.8) | 169.1 mW | sign-off `power` |
-| clk_dsp setup, partition | WNS >= 0 | +0.434 ns | +0.484 ns | sign-off |
-| clk_dsp setup, top | WNS >= 0 | +0.463 ns | +0.481 ns | sign-off |
-| Hold, every corner and mode | WNS >= 0 | +0.094 ns (partition), +0.100 ns (top) | +0.123, +0.113 ns | sign-off |
+| Power, workload, partition | <= 47.6 mW (goal) | 38.3 mW: clock tree 5.9, registers 19.9, logic 12.1, memories 0.5 | 37.8 mW | sign-off `power` |
+| Power, workload, block | <= 213 mW (goal) | 171.5 mW: 4 partitions and the top's own 18.5 (clock tree 6.0, registers 6.6, logic 1.1, frame buffers 4.8) | 169.1 mW | sign-off `power` |
+| clk_dsp setup, partition | WNS >= 0 | +0.498 ns | +0.484 ns | sign-off |
+| clk_dsp setup, top | WNS >= 0 | +0.501 ns | +0.481 ns | sign-off |
+| Hold, every corner and mode | WNS >= 0 | +0.131 ns (partition), +0.110 ns (top) | +0.123, +0.113 ns | sign-off |
 | Constraints (sdc, constrained, exceptions) | pass | pass at both levels | pass | sign-off |
-| Clock tree | the specification's targets | every target met at both levels, corners and modes: insertion 4.003 ns, clk_dsp skew 0.512 ns (slow) and 0.252 ns (fast) over every flop, partition ports within 0.056 ns, 94.8% of 12,797 flops gated with 262 spare flops counted; clock-path slew within 0.2 ns at every tree pin | insertion 3.955 ns, skew 0.430 and 0.216 ns, 94.9% of 12,535 | clock-tree report |
-| Scheduler registers below `clk_dsp_ungated0_tap_0` | within the skew target | 124 flops at 3.552 to 3.670 ns (slow) | run 18 (same core, old leaves): up to 4.240 ns, skew 0.850 ns missed | clock-tree report |
-| Partition register skew | <= 0.3 ns (plan) | 0.262 ns at slow | 0.219 ns | clock-tree report |
-| Clock-pin slew | <= 150 ps at typical | 103.2 ps (partition), 114.2 ps (top) | 104.3, 113.0 ps | sign-off |
-| Tree cells, clk_dsp | counted by type | partition 608, top 819 (499 `buf_1`, 160 `buf_2`, 49 `buf_4`, 68 `buf_8`, 39 `buf_16`, 4 gates); no dummy loads or delay gates | partition 589, top 750 | clock-tree report, section 8 |
-| Mean clk_dsp arrival at the registers | release 1.4's 3.588 / 1.500 ns within 0.1 ns | 3.416 ns (slow) and 1.432 ns (fast): **0.172 ns earlier at slow**, published as an interface change (Integration Notes, section 2.2) | 3.588, 1.500 ns | integration figures |
-| Port register skew | sign-off's bar | 0.158 ns (partition), 0.200 ns (top) | 0.117, 0.317 ns | sign-off |
+| Clock tree | the specification's targets | every target met at both levels, corners and modes: insertion 3.997 ns, clk_dsp skew 0.521 ns (slow) and 0.258 ns (fast) over every flop, partition ports within 0.063 ns, 94.8% of 12,797 flops gated with 262 spare flops counted; clock-path slew within 0.2 ns at every tree pin | insertion 3.955 ns, skew 0.430 and 0.216 ns, 94.9% of 12,535 | clock-tree report |
+| Scheduler registers below `clk_dsp_ungated0_tap_0` | within the skew target | 124 flops at 3.647 to 3.708 ns (slow) | run 18 (same core, old leaves): up to 4.240 ns, skew 0.850 ns missed | clock-tree report |
+| Partition register skew | <= 0.3 ns (plan) | 0.268 ns at slow | 0.219 ns | clock-tree report |
+| Clock-pin slew | <= 150 ps at typical | 102.1 ps (partition), 117.0 ps (top) | 104.3, 113.0 ps | sign-off |
+| Tree cells, clk_dsp | counted by type | partition 618, top 775 (456 `buf_1`, 156 `buf_2`, 56 `buf_4`, 63 `buf_8`, 40 `buf_16`, 4 gates); no dummy loads or delay gates | partition 589, top 750 | clock-tree report, section 8 |
+| Mean clk_dsp arrival at the registers | release 1.4's 3.588 / 1.500 ns within 0.1 ns | 3.418 ns (slow) and 1.433 ns (fast): **0.170 ns earlier at slow**, published as an interface change (Integration Notes, section 2.2) | 3.588, 1.500 ns | integration figures |
+| Port register skew | sign-off's bar | 0.158 ns (partition), 0.223 ns (top) | 0.117, 0.317 ns | sign-off |
 | Slew, load, fanout | Liberty and SDC limits | met at both levels | met | sign-off |
 | Partition outline | <= 1,233,000 um2, release 1.3's | 996.96 x 1236.06 um, 1,232,302 um2, every pin as release 1.3's view | 996.48 x 1236.06 um | sign-off goals |
 | Top bounding box | <= 10,600,000 um2, release 1.3's | 4098.72 x 2562.84 um, 10,504,364 um2, every pin as release 1.3's layout | 4096.80 x 2562.84 um | sign-off goals |
-| Spare cells, partition | plan section 10 | 555 in 25 clusters: 367 gates and diodes, 62 scan flops, 126 ties, 8,800 um2; every register within 214.3 um of a cluster and 216.7 um of a spare flop of its clock | none | floorplan check, `reports/spares.txt` |
-| Spare cells, top | plan section 10 | 546 in 27 clusters: 345 gates and diodes, 76 scan flops, 125 ties, 9,205 um2; every register within 204.0 um of a cluster and 232.2 um of a spare flop of its clock | none | floorplan check |
-| Spare inputs tied on Metal1 or Metal2 | plan section 10 | **not met: 124 of 126 (partition) and 121 of 125 (top) tie nets also use Metal3** | none | floorplan check on the final layouts |
+| Spare cells, partition | plan section 10 | 555 in 25 clusters: 367 gates and diodes, 62 scan flops, 126 ties, 8,800 um2, under 23 fences of 26,405 um2; every register within 214.8 um of a cluster and 216.7 um of a spare flop of its clock | none | floorplan check, `reports/spares.txt` |
+| Spare cells, top | plan section 10 | 546 in 27 clusters: 345 gates and diodes, 76 scan flops, 125 ties, 9,205 um2, under 27 fences of 22,776 um2; every register within 203.5 um of a cluster and 231.3 um of a spare flop of its clock | none | floorplan check |
+| Spare inputs tied on Metal1 or Metal2 | plan section 10 | all 126 (partition) and 125 (top) tie nets on Metal1 and Metal2 with Via1 (run 20: 124 and 121 also on Metal3) | none | floorplan check on the final layouts |
 | Utilization at placement | within 51 to 65% | partition 51.96% without spares, 52.69% with | 52.0% (sized core) | spares stage |
 | Static IR drop | <= 1.5% per level | 0.08% (partition), 0.24% (top) | 0.09%, 0.25% | sign-off |
 | DRC, LVS, routing, antennas | clean | clean at both levels | clean | sign-off |
-| Stricter antenna deck | ratio up to 220 | 0 markers on both levels | 0 markers | the recipe of `make antenna-strict` on run 20's GDS |
-| Partition size | about 29,000 logic and 33,700 placed | 28,779 logic cells, 33,749 placed (33,194 without spares), 480,281 um2 of cells (471,481 without) | 28,779, 33,193 | sign-off |
-| Total placed cells | about 146,000 | 147,894 (4 x 33,749 + 12,898); 145,128 without spares | 145,037 | sign-off |
+| Stricter antenna deck | ratio up to 220 | 0 markers on both levels | 0 markers | the recipe of `make antenna-strict` on run 21's GDS |
+| Partition size | about 29,000 logic and 33,700 placed | 28,779 logic cells, 33,761 placed (33,206 without spares), 480,469 um2 of cells | 28,779, 33,193 | sign-off |
+| Total placed cells | about 146,000 | 147,884 (4 x 33,761 + 12,840); 145,118 without spares | 145,037 | sign-off |
 | Release latency | exactly 39 cycles (goal) | 39 cycles | 39 | bench workload |
 | DAC samples per cycle | 1.0 | 1.0 | 1.0 | bench workload |
 | Held format pair (review item E1) | proof | k-induction proof passes on the RTL, its case fails | the same | `check-format-proof` |
@@ -98,12 +102,15 @@ release 1.2:
 - The top's `levels` check, which reads OPEN for the partition's draw.
 
 `signoff run --release` therefore fails on both levels: the partition for its
-mutant draw, the top for `levels`. One target of the plan is not met by the
-project's own check: the spare cells' tie nets are routed with the rest, and
-the router takes Metal3 for most of them, so `make check-floorplan-final`
-fails on that judgement and `make signoff` ends with it in its list of failed
-parts. Two attempts to hold them on Metal1 and Metal2 are recorded in
-`runs/release5.rst`, section 3. No limit in the lock was found to misstate
+mutant draw, the top for `levels`. The spare tie wires, which run 20 left on
+Metal3 too, are on Metal1 and Metal2 alone in run 21, and the floorplan check
+on the final layouts passes at both levels; the trials that led there are in
+`runs/release5.rst`, section 3. Run 21's `make signoff` listed one failed
+part, `check-floorplan-spare-case`: its planted fault that moves a cluster
+could not move the spares that the placement stage now holds in place. The
+case was mended (it frees the spares before moving them) and its four faults,
+run by hand on run 21's final partition, fail the check as they must
+(`runs/release5.rst`, section 6). No limit in the lock was found to misstate
 the requirements.
 
 ## Building and testing
@@ -127,11 +134,10 @@ and on the top's netlist, the floorplan check's failing case, and the proof
 of the held format pair with its failing case (`make ci-proof`). The format's
 bench run, `format_all`, is one of the twelve runs of both levels. The
 partition's placement includes the spares stage, and its floorplan check
-judges the spare clusters on the placed partition. A rehearsal of CI from a
-clean clone of `d0ec7d8` with an empty `HOME` passed its 8 parts in 8.5
-minutes on this 15-core machine, with a release build running beside it, and
-one of `df287c2`, whose code is the release's but for the pictures' drawing,
-in 8 minutes.
+judges the spare clusters on the placed partition. A
+rehearsal of CI from a clean clone of `2e79a82` (run 21's commit) with an
+empty `HOME` passed its 8 parts in 9 minutes on this 15-core machine, with a
+release build running beside it.
 
 Flow targets, each stage with a checkpoint and redone only when the content
 of its inputs changes: `make antenna-STAGE` and `make top-STAGE` with STAGE one
