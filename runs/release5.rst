@@ -321,7 +321,7 @@ the 311 pin shapes of the top identical to release 1.3's final top database.
 Run 21 is the release run of release 1.5: ``make signoff THREADS=8`` in a
 clean clone of ``2e79a82`` with an empty ``HOME``. Both layouts were built in
 47 minutes (12:22 to 13:09), and the whole of ``make signoff`` took
-XXTOTAL minutes (12:22 to XXEND). Six earlier starts of run 21 were stopped as
+98 minutes (12:22 to 14:00). Six earlier starts of run 21 were stopped as
 soon as a trial of section 3.1 or an early check showed a fault in the flow;
 the last of them (``75c913d``) built the partition, and sign-off's routing
 check on it (``signoff run --only``, in a folder of its own) found one Metal2
@@ -386,11 +386,15 @@ IR drop, partition / top                   0.09% / 0.25%               0.08% / 0
 The sign-off command's verdicts, the recorded runs and then the release
 bars::
 
-XXVERDICTS
+    SIGNOFF OPEN duc_antenna (not signed off): 27 passed; open: mutants; not applicable: lock, frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN caracara_duc (not signed off): 28 passed; open: levels; not applicable: lock, frozen, rebuilt, faults, record
+    SIGNOFF FAIL duc_antenna (not signed off): 28 passed; failed: mutants; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF FAIL caracara_duc (not signed off): 29 passed; failed: levels; not applicable: lock, frozen, rebuilt, faults
 
-``make signoff`` ended with::
+``make signoff`` ended with the following line; the case's failure is given in
+section 6::
 
-XXEND_LINE
+    signoff: failed: signoff-release-antenna signoff-release-top check-floorplan-spare-case
 
 The floorplan check on the final layouts (``make check-floorplan-final``)::
 
@@ -439,7 +443,7 @@ figures equals run 20's, and so release 1.3's, line for line.
   against at least 1, 3, 1 and 1).
 - ``signoff run --release`` fails on both levels for the partition's mutant
   draw (24 of 30) and the top's ``levels`` check, as in releases 1.2 to 1.4.
-- The mean ``clk_dsp`` arrival at slow moved by more than 0.1 ns (section 4).
+- The mean ``clk_dsp`` arrival at slow moved by more than 0.1 ns (sections 4 and 5).
 - After run 20's layouts and recorded sign-off runs had finished, a
   ``make antenna-strict`` given run 20's build folder from the working tree
   started to rebuild the partition there, since a stage's stamp names its

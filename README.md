@@ -33,13 +33,14 @@ outlines are release 1.3's again and fixed in the settings, so every pin is
 where release 1.3 put it, and the top's clock leaves are balanced leaf by leaf,
 which run 18 lacked. The RTL, model, cases, testbench and synthesis are those
 of release 1.4 (`runs/release5.rst`). The mean `clk_dsp` arrival at the
-registers came 0.172 ns earlier at slow than release 1.4's published figure,
+registers came 0.170 ns earlier at slow than release 1.4's published figure,
 more than the 0.1 ns that the plan allows, so the integration notes publish
 it as an interface change of release 1.5 (section 2.2).
 
 ![Spare clusters of the top (orange) over its cell outlines: between the
 frame-buffer rows, round the scheduler and along the strip under the
 notch](doc/images/caracara_duc_spares.png)
+
 Release 1.5 is **not signed off**: only the verdict SIGNOFF PASS of `signoff`
 counts, and both levels read SIGNOFF OPEN for the partition's mutant draw
 (run 21). What still fails stands in `signoff/pending` with its figure and
