@@ -50,6 +50,8 @@ help:
 	@echo "views                      hand-off views of both levels in build/views"
 	@echo "signoff                    every level to GDS, sign-off and the project's checks"
 	@echo "check-format-proof         proof of the output format hold, and its failing case"
+	@echo "check-word-proof           proof of the ring word crossing, and its failing case"
+	@echo "check-index-crossing       unit bench of the index crossing to clk_fh, and its failing case"
 
 # ---------------------------------------------------------------
 # Antenna partition
@@ -132,6 +134,7 @@ check-floorplan-spare-case: antenna-final
 -include scripts/views.mk
 -include scripts/docs.mk
 include formal/formal.mk
+include tests/unit/unit.mk
 
 SIGNOFF_DIR  ?= build/signoff-runs
 SIGNOFF_JOBS ?= $(THREADS)
@@ -162,7 +165,8 @@ CHECK_PARTS    = clock-report clock-report-case \
                  check-floorplan check-floorplan-case check-floorplan-top-case \
                  check-floorplan-final check-floorplan-spare-case \
                  views check-views check-views-case own-checks own-check-cases \
-                 check-format-proof check-format-proof-case
+                 check-format-proof check-format-proof-case check-word-proof check-word-proof-case \
+                 check-index-crossing check-index-crossing-case
 
 # Both levels' layouts are built first. The sign-off runs, the top's
 # after the partition's, whose report it reads, and the release runs
@@ -213,8 +217,9 @@ ci-place: antenna-place
 
 early-inputs: antenna-global-place top-synth
 
-# The output format proof and its failing case
-ci-proof: check-format-proof check-format-proof-case
+# The proofs and the index crossing bench, each with its failing case
+ci-proof: check-format-proof check-format-proof-case check-word-proof check-word-proof-case \
+          check-index-crossing check-index-crossing-case
 
 # ---------------------------------------------------------------
 # Continuous integration
@@ -238,7 +243,7 @@ ci:
 	@test "$$(cat $(CI_DIR)/ci-place.rc)" = 0
 	@test "$$(cat $(CI_DIR)/proof.rc)" = 0
 	@echo "CI: partition function checks, placed abstract and top synthesis in parallel"
-	@( signoff run signoff/duc_antenna.toml --only lock,design,bench,mutants \
+	@( signoff run signoff/duc_antenna.toml --only lock,design,bench,coverage,mutants \
 	     --out $(CI_DIR)/antenna-function > $(CI_DIR)/antenna-function.log 2>&1; echo $$? > $(CI_DIR)/antenna-function.rc ) & \
 	 ( $(MAKE) --no-print-directory antenna-abstract-placed top-synth THREADS=6 > $(CI_DIR)/top-synth.log 2>&1; echo $$? > $(CI_DIR)/top-synth.rc ) & \
 	 wait

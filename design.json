@@ -24,6 +24,7 @@
     "rtl/duc_event_crossing.sv",
     "rtl/duc_gray_crossing.sv",
     "rtl/duc_slot_table.sv",
+    "rtl/duc_word_sync.sv",
     "rtl/duc_scheduler.sv",
     "rtl/duc_reader.sv",
     "rtl/duc_top_ring_node.sv",

@@ -1,6 +1,6 @@
 # ---------------------------------------------------------------
 # formal.mk
-# Proof of the output format hold
+# Proofs of the format hold and ring word crossing
 # ---------------------------------------------------------------
 
 # Tools and folders
@@ -14,7 +14,7 @@ FORMAL_INPUTS    = $(FORMAL_RTL)/duc_format_hold.sv $(FORMAL_RTL)/duc_sync_bit.s
                    $(FORMAL_SBY) formal/duc_format_hold_check.sv
 FORMAL_CASE      = $(FORMAL_DIR)/case
 
-.PHONY: check-format-proof check-format-proof-case
+.PHONY: check-format-proof check-format-proof-case check-word-proof check-word-proof-case
 
 # ---------------------------------------------------------------
 # Proof and covers
@@ -45,3 +45,36 @@ check-format-proof-case: $(FORMAL_INPUTS)
 		$(SBY) -f --prefix $(FORMAL_CASE)/proof $(FORMAL_SBY) prove; test $$? -eq 2
 	grep -q "^FAIL" $(FORMAL_CASE)/proof_prove/status
 	grep "failed assertion duc_format_hold_check.held_whole" $(FORMAL_CASE)/proof_prove/logfile.txt
+
+# ---------------------------------------------------------------
+# Ring word crossing
+# ---------------------------------------------------------------
+WORD_SBY         = formal/duc_word_sync.sby
+WORD_INPUTS      = $(FORMAL_RTL)/duc_word_sync.sv $(FORMAL_RTL)/duc_sync_bit.sv \
+                   $(WORD_SBY) formal/duc_word_sync_check.sv
+WORD_CASE        = $(FORMAL_DIR)/word_case
+
+# RELEASE_OFFSET (9 bits) and CARRIER_ENABLE (8 bits), then the covers
+check-word-proof: $(WORD_INPUTS)
+	@mkdir -p $(FORMAL_DIR)
+	FORMAL_RTL=$(abspath $(FORMAL_RTL)) $(FORMAL_TIMEOUT) \
+		$(SBY) -f --sequential --prefix $(FORMAL_DIR)/word $(WORD_SBY) prove_offset prove_enable cover
+	grep -q "^PASS" $(FORMAL_DIR)/word_prove_offset/status
+	grep -q "successful proof by k-induction" $(FORMAL_DIR)/word_prove_offset/logfile.txt
+	grep -q "^PASS" $(FORMAL_DIR)/word_prove_enable/status
+	grep -q "successful proof by k-induction" $(FORMAL_DIR)/word_prove_enable/logfile.txt
+	grep -q "^PASS" $(FORMAL_DIR)/word_cover/status
+
+# A copy that passes the synchronised word straight on, without the
+# compare, must fail with a mixed word.
+check-word-proof-case: $(WORD_INPUTS)
+	@mkdir -p $(WORD_CASE)/rtl
+	cp $(FORMAL_RTL)/duc_sync_bit.sv $(WORD_CASE)/rtl/
+	sed -E 's/^( *assign +word *=).*/\1 word_sync;/' \
+		$(FORMAL_RTL)/duc_word_sync.sv > $(WORD_CASE)/rtl/duc_word_sync.sv
+	! cmp -s $(FORMAL_RTL)/duc_word_sync.sv $(WORD_CASE)/rtl/duc_word_sync.sv
+	grep -qE "^ *assign +word *= *word_sync;" $(WORD_CASE)/rtl/duc_word_sync.sv
+	FORMAL_RTL=$(abspath $(WORD_CASE)/rtl) $(FORMAL_TIMEOUT) \
+		$(SBY) -f --prefix $(WORD_CASE)/proof $(WORD_SBY) prove_offset; test $$? -eq 2
+	grep -q "^FAIL" $(WORD_CASE)/proof_prove_offset/status
+	grep "failed assertion duc_word_sync_check.word_whole" $(WORD_CASE)/proof_prove_offset/logfile.txt

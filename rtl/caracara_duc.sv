@@ -227,9 +227,17 @@ module caracara_duc (
         .event_data        (event_data)
     );
 
+    // The scheduler can change its status in two cycles running: at a
+    // boundary, and at a realignment that acts in the cycle after it. A
+    // plain toggle would then be high for one clk_dsp cycle, which clk_fh
+    // can miss. The acknowledged form sends each change once the receiver
+    // has taken the one before, so the receiver's copy takes every status,
+    // in order: its round trip is shorter than the 14 cycles from a
+    // realignment to boundary 0 of the new alignment, so the unaligned
+    // status is sent, and taken, before index 0.
     duc_event_crossing #(
         .WIDTH       (13),
-        .ACKNOWLEDGE (1'b0)
+        .ACKNOWLEDGE (1'b1)
     ) u_index_fh_crossing (
         .clk_source        (clk_dsp),
         .rst_source_n      (dsp_reset_n),
@@ -241,8 +249,9 @@ module caracara_duc (
         .event_data        (index_fh_data)
     );
 
-    // The ring samples too slowly for the 16-cycle gap between an unaligned
-    // and an aligned index, so this crossing waits for an acknowledge.
+    // The ring copy, which SCHEDULER_STATUS reads, waits for an acknowledge
+    // too. Its round trip is longer than 14 clk_dsp cycles, so a change that
+    // follows another within it is sent as the status current at the time.
     logic        index_ring_event;
     logic [12:0] index_ring_data;
 

@@ -48,23 +48,25 @@ module duc_scheduler (
     logic [7:0] carrier_enable;
     logic [8:0] release_offset;
 
-    for (genvar i = 0; i < 8; i++) begin : enable_sync
-        duc_sync_bit u_sync (
-            .clk      (clk),
-            .rst_n    (rst_n),
-            .async_in (carrier_enable_ring[i]),
-            .sync_out (carrier_enable[i])
-        );
-    end
+    // Each word is taken whole (duc_word_sync), since a single write can
+    // change several bits and they resolve apart.
+    duc_word_sync #(
+        .WIDTH (8)
+    ) u_enable_sync (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .word_async (carrier_enable_ring),
+        .word       (carrier_enable)
+    );
 
-    for (genvar i = 0; i < 9; i++) begin : offset_sync
-        duc_sync_bit u_sync (
-            .clk      (clk),
-            .rst_n    (rst_n),
-            .async_in (release_offset_ring[i]),
-            .sync_out (release_offset[i])
-        );
-    end
+    duc_word_sync #(
+        .WIDTH (9)
+    ) u_offset_sync (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .word_async (release_offset_ring),
+        .word       (release_offset)
+    );
 
     // ---------------------------------------------------------------
     // Strobe edge

@@ -72,20 +72,21 @@ to     = ["u_reset_ring.stage1", "u_reset_ring.stage2"]
 modes  = ["func"]
 reason = "asynchronous pin, released through a synchroniser in clk_ring"
 
-# Toggles, enables, the release offset and Gray counts, one two-flop
+# Toggles with their acknowledges, ring words and Gray counts, one two-flop
 # synchroniser per bit
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_completion_crossing.toggle", "u_index_fh_crossing.toggle", "u_index_ring_crossing.toggle",
+          "u_index_fh_crossing.acknowledged.u_sync_seen.async_in",
           "u_index_ring_crossing.acknowledged.u_sync_seen.async_in",
-          "u_scheduler.enable_sync[*].u_sync.async_in", "u_scheduler.offset_sync[*].u_sync.async_in",
+          "u_scheduler.u_enable_sync.g_sync[*].u_sync.async_in", "u_scheduler.u_offset_sync.g_sync[*].u_sync.async_in",
           "u_accepted_crossing.bit_sync[*].u_sync.async_in", "u_muted_crossing.bit_sync[*].u_sync.async_in",
           "u_repeat_crossing.bit_sync[*].u_sync.async_in", "u_truncated_crossing.bit_sync[*].u_sync.async_in",
           "u_window_crossing.bit_sync[*].u_sync.async_in"]
-reason = "toggle of each held-data crossing, carrier enables and release offset, and Gray counter bits"
+reason = "toggle and acknowledge of each held-data crossing; carrier enables and release offset, each word passed on only once it equals that of the cycle before (Specification, section 5.3); Gray counter bits"
 
 # Held data, taken only after the synchronised toggle shows a new word
 [[crossing]]
 scheme = "qualified"
 from   = ["u_completion_crossing.held", "u_index_fh_crossing.held", "u_index_ring_crossing.held"]
-reason = "completion event and period index held while their toggle crosses"
+reason = "completion event held while its toggle crosses, since completions come a frame apart; period index held from its send until the acknowledge returns"
