@@ -51,6 +51,7 @@ help:
 	@echo "signoff                    every level to GDS, sign-off and the project's checks"
 	@echo "check-format-proof         proof of the output format hold, and its failing case"
 	@echo "check-word-proof           proof of the ring word crossing, and its failing case"
+	@echo "check-word-reset-proof     proof that its compare register's reset changes no output, and its case"
 	@echo "check-index-crossing       unit bench of the index crossing to clk_fh, and its failing case"
 
 # ---------------------------------------------------------------
@@ -166,7 +167,7 @@ CHECK_PARTS    = clock-report clock-report-case \
                  check-floorplan-final check-floorplan-spare-case \
                  views check-views check-views-case own-checks own-check-cases \
                  check-format-proof check-format-proof-case check-word-proof check-word-proof-case \
-                 check-index-crossing check-index-crossing-case
+                 check-word-reset-proof check-word-reset-proof-case check-index-crossing check-index-crossing-case
 
 # Both levels' layouts are built first. The sign-off runs, the top's
 # after the partition's, whose report it reads, and the release runs
@@ -219,7 +220,7 @@ early-inputs: antenna-global-place top-synth
 
 # The proofs and the index crossing bench, each with its failing case
 ci-proof: check-format-proof check-format-proof-case check-word-proof check-word-proof-case \
-          check-index-crossing check-index-crossing-case
+          check-word-reset-proof check-word-reset-proof-case check-index-crossing check-index-crossing-case
 
 # ---------------------------------------------------------------
 # Continuous integration

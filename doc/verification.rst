@@ -47,11 +47,19 @@ a hash of every 32 samples and the cycle of any cut. The generator takes
 The system model refuses a scenario whose outcome would depend on the latency
 of a crossing, so that every expected result is defined. It keeps completion
 events, headers and enable changes at least 40 ``clk_dsp`` cycles from a
-boundary and counter reads at least 40 cycles from a change of the counter. It
-allows no word write during a lead-in except the marked bursts of the ``ring``
-run, no frame across a boundary, no write to ``RELEASE_OFFSET`` less than 1 us
-before a strobe, and no strobe, frame or packet at the second to fourth edge
-after a reset. A strobe is taken as expected only where the current
+boundary and counter reads at least 40 cycles from a change of the counter. A
+read of ``SCHEDULER_STATUS`` must also lie 0.5 us or more after each change of
+the scheduler's status, at a boundary or where the scheduler acts on a strobe,
+two edges after the strobe edge. While the scheduler waits for boundary 0, the
+model reads the register as unaligned with the index that the scheduler had
+when it acted, or zero after a dsp reset. The receiver takes the unaligned
+status through its crossing, so no header, and no end of a frame that is open
+at the strobe, may lie between the strobe edge and 40 cycles after the
+scheduler acts. The model allows no word write during a lead-in except the
+marked bursts of the ``ring`` run, no frame accepted at its header that ends
+after the next boundary, no write to ``RELEASE_OFFSET`` less than 1 us before a
+strobe, and no strobe, frame or packet at the second to fourth edge after a
+reset. A strobe is taken as expected only where the current
 ``RELEASE_OFFSET`` places boundary 0 of the next radio frame (Specification,
 section 3.1). A ring reset cuts the packets in flight after the bytes that
 left node 4 before it. The order-free cases of the Interface, section 9, are
@@ -225,7 +233,22 @@ realign       Ten moved strobes, each in the second period of a run on four
               with its enable low. Then four strobes 28 to 31 cycles after the
               boundary at which the carriers enter ``run``, so that
               ``dacN_valid`` falls 0 to 3 cycles after it has risen. Every
-              sample up to the fall and the fall itself are checked.
+              sample up to the fall and the fall itself are checked. Then two
+              strobe edges one cycle before boundary 2 of an alignment with
+              ``RELEASE_OFFSET`` of 511, so that the scheduler's status
+              changes at the boundary and again one cycle later, when it
+              acts. An I and a Q frame 4 and 5 periods ahead follow 60 cycles
+              after the boundary and must count in ``DROPS_WINDOW`` and not in
+              ``FRAMES_ACCEPTED``. Because ``clk_fh`` runs at exactly half
+              the ``clk_dsp`` rate, the parity of the boundary cycle decides
+              whether ``clk_fh`` has an edge between the two status changes.
+              The first strobe is placed where it has none, the second where
+              it has one. Both are placed where no ``clk_ring`` edge lies
+              within 0.4 ns of the ``clk_dsp`` cycle between the changes, and
+              ``SCHEDULER_STATUS``, read 1.7 us after the scheduler acts and
+              2.6 us before the new boundary 0, must return 0x00020000
+              (unaligned, index 2). A ring copy that missed both changes
+              would still read 0x00010001.
 ============  ================================================================
 
 The size of each run is given in the following table.
@@ -242,13 +265,26 @@ reset_ring    230, then 17    92      66            24              126 us
 reset_min     0, then 77      209     112           150             463 us
 ring          5               76      106           8               118 us
 wrap          200, 150, 260   356     48            14              20,113 us
-realign       0 to 44         270     49            36              160 us
+realign       0 to 44, 511    274     62            44              206 us
 ============  ==============  ======  ============  ==============  ==============
 
 The frames of ``wrap`` do not count its 40 header bursts. An eleventh run,
 ``realign_early``, puts moved strobes 27, 10 and 0 cycles after the boundary
 at which the carriers enter ``run`` and checks ``dacN_valid`` rising at the
 32nd edge after that boundary and falling at the 35th after the strobe edge.
+It then moves a strobe to one cycle before boundary 5 of an alignment with
+``RELEASE_OFFSET`` of 511 while carrier 0 of antenna 0 runs, where ``clk_fh``
+has no edge between the two status changes and ``clk_ring`` none within 0.4 ns
+of the cycle between them. ``SCHEDULER_STATUS`` read 1.7 us after the
+scheduler acts must return 0x00050000. The carrier's output is compared
+up to the fall of ``dacN_valid`` at the 35th edge after the strobe edge, since
+the boundary ahead of the scheduler's act steps the carrier but starts no
+release. An I frame of the old timeline with sequence 19 begins 50 cycles
+before the new boundary 0 and, with five idle cycles after each word, ends 46
+cycles after it. It must be a window drop, and the new timeline's I and Q
+frames of sequence 3, sent 120 cycles after boundary 0 for the same slot, must
+be released at boundary 3 and compared sample by sample. The run has 20 pin
+changes, 93 frames and 40 ring packets in 114 us.
 The twelfth run, ``format_all``, is given in section 10.
 
 5 Figures

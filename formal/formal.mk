@@ -78,3 +78,40 @@ check-word-proof-case: $(WORD_INPUTS)
 		$(SBY) -f --prefix $(WORD_CASE)/proof $(WORD_SBY) prove_offset; test $$? -eq 2
 	grep -q "^FAIL" $(WORD_CASE)/proof_prove_offset/status
 	grep "failed assertion duc_word_sync_check.word_whole" $(WORD_CASE)/proof_prove_offset/logfile.txt
+
+# ---------------------------------------------------------------
+# Reset of the ring word crossing's compare register
+# ---------------------------------------------------------------
+# word_last is rewritten in every clocked cycle, so its reset changes no
+# output. The proof compares the RTL with a copy whose word_last keeps its
+# value through a reset; the case drops word_taken's reset as well, which
+# must show a different word after a reset with the clock stopped.
+RESET_SBY        = formal/duc_word_sync_reset.sby
+RESET_INPUTS     = $(FORMAL_RTL)/duc_word_sync.sv $(FORMAL_RTL)/duc_sync_bit.sv \
+                   $(RESET_SBY) formal/duc_word_sync_reset_check.sv
+RESET_FREE       = $(FORMAL_DIR)/reset_free
+RESET_CASE       = $(FORMAL_DIR)/reset_case
+RESET_RENAME     = s/^module duc_word_sync /module duc_word_sync_free /
+
+.PHONY: check-word-reset-proof check-word-reset-proof-case
+
+check-word-reset-proof: $(RESET_INPUTS)
+	@mkdir -p $(RESET_FREE)
+	sed -E -e '$(RESET_RENAME)' -e '/^ *word_last *<= *.0;/d' \
+		$(FORMAL_RTL)/duc_word_sync.sv > $(RESET_FREE)/duc_word_sync_free.sv
+	grep -q "^module duc_word_sync_free " $(RESET_FREE)/duc_word_sync_free.sv
+	test "$$(diff $(FORMAL_RTL)/duc_word_sync.sv $(RESET_FREE)/duc_word_sync_free.sv | grep -c '^<')" -eq 2
+	FORMAL_RTL=$(abspath $(FORMAL_RTL)) FORMAL_FREE=$(abspath $(RESET_FREE)) $(FORMAL_TIMEOUT) \
+		$(SBY) -f --prefix $(FORMAL_DIR)/reset $(RESET_SBY) prove
+	grep -q "^PASS" $(FORMAL_DIR)/reset_prove/status
+	grep -q "successful proof by k-induction" $(FORMAL_DIR)/reset_prove/logfile.txt
+
+check-word-reset-proof-case: $(RESET_INPUTS)
+	@mkdir -p $(RESET_CASE)
+	sed -E -e '$(RESET_RENAME)' -e '/^ *word_last *<= *.0;/d' -e '/^ *word_taken *<= *.0;/d' \
+		$(FORMAL_RTL)/duc_word_sync.sv > $(RESET_CASE)/duc_word_sync_free.sv
+	test "$$(diff $(FORMAL_RTL)/duc_word_sync.sv $(RESET_CASE)/duc_word_sync_free.sv | grep -c '^<')" -eq 3
+	FORMAL_RTL=$(abspath $(FORMAL_RTL)) FORMAL_FREE=$(abspath $(RESET_CASE)) $(FORMAL_TIMEOUT) \
+		$(SBY) -f --prefix $(RESET_CASE)/proof $(RESET_SBY) prove; test $$? -eq 2
+	grep -q "^FAIL" $(RESET_CASE)/proof_prove/status
+	grep "Assert failed in duc_word_sync_reset_check: same_word" $(RESET_CASE)/proof_prove/logfile.txt | grep -q basecase

@@ -36,6 +36,13 @@ REALIGN_VALID_EDGE = 35
 # Crossings are kept this far from a boundary, so their latency never decides an outcome.
 MARGIN_CYCLES = 40
 
+# SCHEDULER_STATUS follows a change of the scheduler's status within this time.
+STATUS_FOLLOW_PS = 500_000
+
+# The receiver's aligned flag falls within MARGIN_CYCLES of the edge at which the scheduler acts on a strobe,
+# STROBE_ACT_EDGE after the strobe edge.
+STROBE_ACT_EDGE = 2
+
 # The antenna gate passes edges from one before the boundary at which a port bit rises to GATE_LAST_EDGE after
 # the one at which the last falls. A realignment moves the ports REALIGN_PORT_EDGE after the strobe edge.
 GATE_LAST_EDGE = 129
@@ -187,6 +194,7 @@ class Frame:
         self.edges = []
         self.state = None
         self.complete = False
+        self.cut_by_realign = False
 
     @property
     def slot(self):
@@ -270,6 +278,9 @@ class System:
         self.next_boundary = None
         self.boundaries = {}
         self.pairs_muted = 0
+        self.realign_edge = None
+        self.kept_index = 0
+        self.status_time = None
 
         # receiver and slot tables
         self.records = [[False] * 64 for _ in range(4)]
@@ -416,10 +427,20 @@ class System:
     def realign(self, cycle):
         if self.enable_time is not None and self.now - self.enable_time < MARGIN_CYCLES * DSP_PS:
             raise ScenarioError(f"{self.name}: enable change just before the strobe edge at cycle {cycle}")
+
+        # A boundary at the edge after the strobe edge comes before the scheduler acts. The index and the
+        # carriers step there, and the release that it would start is stopped before its first code.
+        if self.next_boundary is not None and self.boundary_cycle(self.next_boundary) == cycle + 1:
+            self.on_boundary(self.next_boundary, release=False)
+
+        if self.aligned:
+            self.kept_index = self.index(self.current_period())
+            self.status_time = self.dsp.edge(cycle + STROBE_ACT_EDGE)
         self.cut_everything(cycle, realign=True)
         self.aligned = False
         self.clear_slot_tables()
-        self.receiver_aligned_fall()
+        self.receiver_aligned_fall(realign=True)
+        self.realign_edge = cycle + STROBE_ACT_EDGE
         self.epoch += 1
         self.boundaries[self.epoch] = (cycle, self.offset)
         self.next_boundary = 0
@@ -457,6 +478,8 @@ class System:
                     self.carriers[antenna][carrier].fetched = (0, 0, 0)
             self.aligned = False
             self.next_boundary = None
+            self.kept_index = 0
+            self.status_time = None
             self.clear_slot_tables()
             self.pairs_muted = 0
             self.receiver_aligned_fall()
@@ -624,10 +647,12 @@ class System:
                     raise ScenarioError(f"{self.name}: counter {address} read just after it changed ({self.where()})")
                 self.counter_read[address] = self.now
             if address == SCHEDULER_STATUS:
-                index = self.index(self.current_period()) if self.aligned else 0
-                if not self.aligned and self.next_boundary is not None:
-                    raise ScenarioError(f"{self.name}: status read while an alignment is pending")
-                return (index << 16) | int(self.aligned)
+                if self.status_time is not None and self.now - self.status_time < STATUS_FOLLOW_PS:
+                    raise ScenarioError(f"{self.name}: status read {(self.now - self.status_time) / 1e3:.0f} ns "
+                                        f"after the scheduler's status changed ({self.where()})")
+                if self.aligned:
+                    return (self.index(self.current_period()) << 16) | 1
+                return self.kept_index << 16
             if address == FRAMES_ACCEPTED:
                 return self.accepted & 0xFFFF
             if address == DROPS_WINDOW:
@@ -730,11 +755,15 @@ class System:
             raise ScenarioError(f"{self.name}: frame at fh edge {edge - released + 1} after a reset")
         if margin:
             self.check_margin(self.now, f"header of frame {frame.antenna}/{frame.carrier}/{frame.stream}/{frame.sequence}")
+            self.check_receiver_fall(self.now, f"header of frame {frame.sequence}")
+        self.frame_in_progress = frame
+        frame.state = self.judge(frame)
+
+        # a frame dropped at its header stays dropped, whatever the index does while it lasts
+        if margin and frame.state == "accepted":
             self.check_margin(self.fh.edge(frame.edges[-1]) + 4 * DSP_PS, "end of a frame")
             if self.next_boundary is not None and self.fh.edge(frame.edges[-1]) > self.boundary_time(self.next_boundary):
                 raise ScenarioError(f"{self.name}: frame {frame.sequence} spans a boundary")
-        self.frame_in_progress = frame
-        frame.state = self.judge(frame)
         if frame.state == "window":
             self.drops_window += 1
             self.touch(DROPS_WINDOW)
@@ -793,6 +822,8 @@ class System:
         self.touch(address)
 
     def on_complete(self, frame, margin):
+        if margin and frame.cut_by_realign:
+            self.check_receiver_fall(self.now, f"end of frame {frame.sequence}")
         if frame.state != "accepted" or self.frame_in_progress is not frame:
             return
         frame.complete = True
@@ -815,13 +846,25 @@ class System:
         if read is not None and self.now - read < MARGIN_CYCLES * DSP_PS:
             raise ScenarioError(f"{self.name}: counter {address} changes just after a read of it ({self.where()})")
 
-    def receiver_aligned_fall(self):
+    def receiver_aligned_fall(self, realign=False):
         frame = self.frame_in_progress
         if frame is not None and frame.state == "accepted" and not frame.complete:
             self.drops_window += 1
             self.touch(DROPS_WINDOW)
             frame.state = "window"
+            frame.cut_by_realign = realign
         self.records = [[False] * 64 for _ in range(4)]
+
+    def check_receiver_fall(self, time, what):
+        """The receiver takes the unaligned status of a realignment from its crossing, so a header, or the end
+        of a frame open at the strobe, must not lie between the strobe edge and MARGIN_CYCLES after the act."""
+        if self.realign_edge is None:
+            return
+        first = self.dsp.edge(self.realign_edge - STROBE_ACT_EDGE)
+        last = self.dsp.edge(self.realign_edge + MARGIN_CYCLES)
+        if first <= time < last:
+            raise ScenarioError(f"{self.name}: {what} lies {(time - self.dsp.edge(self.realign_edge)) / DSP_PS:.1f} "
+                                f"cycles from the edge at which the scheduler acts on a strobe")
 
     def clear_slot_tables(self):
         self.valid = [[False] * 64 for _ in range(4)]
@@ -829,8 +872,9 @@ class System:
     # -----------------------------------------------------------
     # Boundary
     # -----------------------------------------------------------
-    def on_boundary(self, number):
+    def on_boundary(self, number, release=True):
         index = self.index(number)
+        self.status_time = self.boundary_time(number)
         if number == 0:
             self.aligned = True
             self.records = [[False] * 64 for _ in range(4)]
@@ -849,7 +893,9 @@ class System:
             released = any(self.carriers[antenna][carrier].state == RUN for carrier in range(2))
             for carrier in range(2):
                 state = self.carriers[antenna][carrier]
-                if state.state == RUN:
+                if state.state == RUN and not release:
+                    state.run.blocks.append(None)
+                elif state.state == RUN:
                     first = slot_of(index, carrier, 0)
                     second = slot_of(index, carrier, 1)
                     if released and self.valid[antenna][first] and self.valid[antenna][second]:

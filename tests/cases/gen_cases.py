@@ -162,8 +162,9 @@ class Bench:
         self.write(node, GAIN[carrier], gain, time)
 
     def read_counters(self, time, addresses=None):
-        for address in addresses or (SCHEDULER_STATUS, FRAMES_ACCEPTED, DROPS_WINDOW, DROPS_TRUNCATED, DROPS_REPEAT,
-                                     PAIRS_MUTED):
+        # status last, clear of the time in which it follows a boundary
+        for address in addresses or (FRAMES_ACCEPTED, DROPS_WINDOW, DROPS_TRUNCATED, DROPS_REPEAT, PAIRS_MUTED,
+                                     SCHEDULER_STATUS):
             self.read(0, address, time)
 
     def read_status(self, time, antennas=range(4)):
@@ -1071,7 +1072,7 @@ def wrap(hb1_taps):
             old = [dict(antenna=0, carrier=0, stream=stream, sequence=2418, codes=random_codes(odd)) for stream in (0, 1)]
             feeder.add(0, old)
         if period == 3:
-            bench.read(0, SCHEDULER_STATUS, bench.at(period, 40))
+            bench.read(0, SCHEDULER_STATUS, bench.at(period, 100))
         feeder.flush(period)
     feeder.check_empty()
     bench.read_counters(bench.at(12, 40))
@@ -1101,8 +1102,119 @@ def wrap(hb1_taps):
     return bench
 
 
-def realign(hb1_taps, name="realign", trials=None, early=(28, 29, 30, 31)):
-    """Moved strobes while carriers run, over offsets of 0 to 18, and strobes just after the carriers start."""
+def status_pulse_lost(model, boundary):
+    """A strobe edge one cycle before boundary makes the scheduler's status change at the two edges after the
+    boundary. True when clk_fh has no edge between those two, the phase at which a toggle crossing without an
+    acknowledge loses both changes."""
+    start = model.dsp.edge(boundary + 1)
+    return model.fh.edge(model.fh.first_after(start)) >= model.dsp.edge(boundary + 2)
+
+
+def ring_misses_pulse(model, boundary):
+    """True when no clk_ring edge lies within EDGE_CLEARANCE_PS of the cycle from edge boundary + 1 to boundary + 2,
+    in which the toggle of a crossing without an acknowledge is high after the two status changes."""
+    start = model.dsp.edge(boundary + 1) - system.EDGE_CLEARANCE_PS
+    stop = model.dsp.edge(boundary + 2) + system.EDGE_CLEARANCE_PS
+    return model.ring.edge(model.ring.first_after(start)) > stop
+
+
+def strobe_for_phase(model, earliest, offset, number, lost):
+    """First strobe edge from earliest on whose boundary number, for offset, gives status_pulse_lost the wanted
+    value and puts no clk_ring edge in the toggle pulse."""
+    for cycle in range(earliest, earliest + 16):
+        boundary = cycle + system.STROBE_SETTLE + offset + PERIOD_CYCLES * number
+        if status_pulse_lost(model, boundary) == lost and ring_misses_pulse(model, boundary):
+            return cycle
+    raise system.ScenarioError(f"{model.name}: no strobe edge within 16 cycles of cycle {earliest} has the wanted "
+                               f"clk_fh and clk_ring phases")
+
+
+def strobe_before_boundary(bench, number):
+    """Strobe edge one cycle before boundary number of the current alignment; returns that boundary's cycle."""
+    model = bench.system
+    boundary = model.boundary_cycle(number)
+    model.notes.append(f"strobe edge one cycle before the boundary at cycle {boundary}, "
+                       f"{'no clk_fh edge' if status_pulse_lost(model, boundary) else 'a clk_fh edge'} "
+                       f"between the two status changes, "
+                       f"{'no clk_ring edge' if ring_misses_pulse(model, boundary) else 'a clk_ring edge'} "
+                       f"in the toggle pulse")
+    bench.align(boundary - 1)
+    return boundary
+
+
+def read_kept_status(bench, boundary, cycles=200):
+    """SCHEDULER_STATUS while the scheduler waits for boundary 0 after a strobe edge one cycle before boundary. It
+    must read unaligned with the index of boundary."""
+    model = bench.system
+
+    # A ring copy without an acknowledge keeps the aligned status of the period before when no clk_ring edge
+    # samples its toggle pulse, and only such a phase shows the difference.
+    if not ring_misses_pulse(model, boundary):
+        raise system.ScenarioError(f"{model.name}: a clk_ring edge samples the toggle pulse after the boundary "
+                                   f"at cycle {boundary}")
+    packet = bench.read(0, SCHEDULER_STATUS, model.dsp.edge(boundary + cycles))
+    taken = model.ring.edge(packet.first_edge + 1)
+    if taken > model.boundary_time(0) - system.MARGIN_CYCLES * DSP_PS:
+        raise system.ScenarioError(f"{model.name}: the status read after the boundary at cycle {boundary} comes "
+                                   f"too close to boundary 0")
+    model.notes.append(f"SCHEDULER_STATUS read {(taken - model.dsp.edge(boundary + 1)) / 1e6:.3f} us after the "
+                       f"scheduler acts, {(model.boundary_time(0) - taken) / 1e6:.3f} us before boundary 0")
+
+
+def unaligned_after_boundary(bench):
+    """Strobe edges one cycle before a boundary, with RELEASE_OFFSET 511, at both clk_fh phases; frames sent while
+    the scheduler waits for the new boundary 0 are window drops, and SCHEDULER_STATUS keeps the index."""
+    model = bench.system
+    codes = random.Random(f"{bench.name} unaligned")
+    bench.write(0, RELEASE_OFFSET, 511, bench.at(4, 100))
+    earliest = model.boundary_cycle(5) + 200
+    for lost in (True, False):
+        bench.align(strobe_for_phase(model, earliest, 511, 2, lost))
+        boundary = strobe_before_boundary(bench, 2)
+        for stream, ahead in ((0, 4), (1, 5)):
+            model.frame(model.dsp.edge(boundary + 60), 0, 0, stream, 2 + ahead, random_codes(codes))
+        read_kept_status(bench, boundary)
+        bench.read_counters(model.dsp.edge(boundary + 200), (FRAMES_ACCEPTED, DROPS_WINDOW))
+        earliest = model.boundary_cycle(1) + 200
+    bench.read_counters(bench.at(1, 60))
+    bench.finish(model.boundary_time(2))
+
+
+def stale_frame_after_boundary(bench):
+    """A strobe edge one cycle before a boundary while carrier 0 of antenna 0 runs, with RELEASE_OFFSET 511, at the
+    clk_fh phase of status_pulse_lost. SCHEDULER_STATUS keeps the index, a frame of the old timeline, open across
+    the new boundary 0, is a window drop, and the new timeline's frames for its slot are released."""
+    model = bench.system
+    codes = random.Random(f"{bench.name} stale")
+    number = 5
+    bench.write(0, RELEASE_OFFSET, 511, bench.at(4, 100))
+    bench.align(strobe_for_phase(model, model.boundary_cycle(5) + 200, 511, number, True))
+    feeder = Feeder(bench)
+    bench.write(0, CARRIER_ENABLE, 0x01, bench.at(0, 100))
+    for target in range(2, number + 1):
+        feeder.pairs(target - 1, [(0, 0)], target, key=300 + target)
+    for period in range(0, number):
+        feeder.flush(period)
+    boundary = strobe_before_boundary(bench, number)
+    read_kept_status(bench, boundary)
+
+    # the old frame ends 46 cycles after the new boundary 0, five idle fh cycles after each word
+    sequence = number + 14
+    model.frame(model.dsp.edge(model.boundary_cycle(0) - 50), 0, 0, 0, sequence, random_codes(codes),
+                gaps=0x55555555)
+    target = sequence % system.SLOT_CLASSES
+    for period in (target, target + 1):
+        feeder.pairs(0, [(0, 0)], period, key=400 + period)
+    feeder.flush(0, shuffle=False, start=120)
+    feeder.check_empty()
+    bench.write(0, CARRIER_ENABLE, 0, bench.at(target + 1, 100))
+    bench.read_counters(bench.at(target + 2, 60))
+    bench.finish(model.boundary_time(target + 4))
+
+
+def realign(hb1_taps, name="realign", trials=None, early=(28, 29, 30, 31), after_boundary=unaligned_after_boundary):
+    """Moved strobes while carriers run, over offsets of 0 to 18, strobes just after the carriers start, and strobes
+    one cycle before a boundary."""
     bench = Bench(name, 67, hb1_taps)
     model = bench.system
     start = bench.power_on(offset=40)
@@ -1149,13 +1261,15 @@ def realign(hb1_taps, name="realign", trials=None, early=(28, 29, 30, 31)):
         feeder.flush(period)
     bench.read_counters(bench.at(3, 60))
     bench.write(0, CARRIER_ENABLE, 0, bench.at(3, 100))
-    bench.finish(model.boundary_time(6))
+    after_boundary(bench)
     return bench
 
 
 def realign_early(hb1_taps):
-    """Moved strobes less than 28 cycles after the carriers enter run, before dacN_valid has risen."""
-    return realign(hb1_taps, "realign_early", trials=[(5, 200)], early=(27, 10, 0))
+    """Moved strobes less than 28 cycles after the carriers enter run, before dacN_valid has risen, and a frame
+    of the old timeline across the new boundary 0 after a strobe one cycle before a boundary."""
+    return realign(hb1_taps, "realign_early", trials=[(5, 200)], early=(27, 10, 0),
+                   after_boundary=stale_frame_after_boundary)
 
 
 def format_all(hb1_taps):
