@@ -217,8 +217,9 @@ Bits above a register's width read as zero, and a write ignores them.
 Addresses 0x08 to 0x7F are unmapped. The drops and muted pairs that the
 counters count are defined in the Specification, sections 2.1 and 3.3.
 
-``CARRIER_ENABLE`` reaches ``clk_dsp`` through a two-flop synchroniser per bit
-and acts at period boundaries (Specification, section 3.2).
+``CARRIER_ENABLE`` and ``RELEASE_OFFSET`` reach ``clk_dsp`` as whole words
+(Specification, section 5.3). ``CARRIER_ENABLE`` acts at period boundaries
+(Specification, section 3.2).
 
 ``RELEASE_OFFSET`` must be written at least 1 us before the strobe that it is
 meant for. An alignment keeps the value taken at its strobe, but every later
@@ -226,7 +227,7 @@ strobe is checked against the current value, so a change while the scheduler
 is aligned makes the next radio frame's strobe realign.
 
 ``SCHEDULER_STATUS`` follows the scheduler's aligned flag and period index
-within 0.5 us. The counters follow their events within three ``clk_ring``
+within 0.5 us. Bits 27:16 keep the last index while bit 0 is low. The counters follow their events within three ``clk_ring``
 cycles. The pairs muted at one boundary reach ``PAIRS_MUTED`` within 18
 ``clk_dsp`` cycles of the boundary, plus those three cycles.
 
@@ -260,7 +261,8 @@ antenna is stopped, and after the output has ended for a write while a
 carrier runs or drains.
 
 Bits 1:0 of ``ANTENNA_STATUS`` are the partition's ``car_run`` registers,
-synchronised into ``clk_ring``. Bit ``2+c`` is high while the words of carrier ``c`` are held
+synchronised into ``clk_ring``, and follow them within three ``clk_ring``
+cycles. Bit ``2+c`` is high while the words of carrier ``c`` are held
 for its lead-in fetch. The hold starts between 50 and 160 ns after the boundary
 at which the carrier enters ``lead`` and ends within 1.2 us of it. Both
 ``rst_dsp_n`` and ``rst_ring_n`` clear the register.
@@ -385,7 +387,7 @@ for a lead-in                       A write whose address byte passed its node
                                     either can happen, and the done bit tells
                                     which did.
 Write to ``CARRIER_ENABLE`` close   A write that takes effect at node 0 more
-to a boundary                       than 6 ``clk_dsp`` cycles before a boundary
+to a boundary                       than 7 ``clk_dsp`` cycles before a boundary
                                     acts at that boundary. One that takes
                                     effect less than 3 cycles before it acts at
                                     the next boundary. Between them the order
@@ -440,6 +442,14 @@ Read of a counter as it steps       Returns the count before or after the
 Read of ``SCHEDULER_STATUS`` as     Returns the old or the new value.
 the scheduler changes
 fh reset during a frame             The frame is lost and not counted.
+fh reset at a boundary              The slot tables are read in the cycles
+                                    after the boundary. If ``rst_fh_n`` falls
+                                    before the boundary edge or less than one
+                                    ``clk_dsp`` cycle after it, that
+                                    boundary's pairs are muted and counted. If
+                                    it falls two or more cycles after it, they
+                                    are released. Between them the order is
+                                    free.
 dsp reset during a frame            The frame is dropped as a window drop.
 Ring reset during a packet          The packet is lost. Bytes that left node 4
                                     before the reset come out as a shorter
