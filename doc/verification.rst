@@ -406,11 +406,11 @@ Mutant                             Why no run sees it
 never reset                        ``car_run`` or ``car_lead`` after the gate opens, and until
                                    then it only reaches logic that takes ``car_run``, which
                                    is low.
-``duc_event_crossing``: launch     It only shortens the ``SCHEDULER_STATUS`` crossing, for
-stuck at 1 for toggle (index       which the Interface gives an upper bound only. The
-crossing to ``clk_ring``)          scheduler never changes its status twice within 14
-                                   cycles, longer than a ring cycle, and a zero-delay
-                                   simulation has no metastable sample.
+``duc_event_crossing``: launch     The toggle then flips in every cycle while the held
+stuck at 1 for toggle (index       status still loads only at a launch, so the ring copy
+crossing to ``clk_ring``)          takes each status sooner, within about 350 ns at the
+                                   bench's clocks, inside the 0.5 us that the Interface,
+                                   section 6.3, gives for ``SCHEDULER_STATUS``.
 ``duc_clock_gate``: test enable    The carrier gate differs only while the carrier is off. Its
 inverted at a carrier gate         chain is then flushed by the drain or is flushed by the
                                    next lead-in, and the combiner takes zero for it. A
@@ -658,12 +658,15 @@ compare stuck at 1                    control
 
 No survivor changes a port in any cycle of any run, so each argument in the
 tables above stands and no test was added. The acknowledge compare joins the
-launch of the same crossing. Without it the crossing may send again before
-the ring side has taken the last value, but the scheduler never changes its
-status twice within 14 cycles, more than two ``clk_ring`` cycles, so the ring
-side still sees every toggle and ends with the current status. At most it
-takes the newer value one toggle early, which the Interface allows for
-``SCHEDULER_STATUS`` (old or new value, within 0.5 us). The three gate
+launch of the same crossing. Without it the crossing sends at once, as a plain
+toggle. The scheduler changes its status in two consecutive cycles when a
+realignment acts in the cycle after a boundary (Specification, section 5.3),
+and a plain toggle to ``clk_ring`` can then lose both changes and keep the old
+aligned status until boundary 0 of the new alignment. No run of the release
+1.1 to 1.5 cases made such a realignment. The reads of ``SCHEDULER_STATUS``
+after the realignments one cycle after a boundary in ``realign`` and
+``realign_early`` fail on a copy with a plain toggle to ``clk_ring``
+(section 11). The three gate
 survivors are power faults, which the sign-off bench cannot see by its rule
 of the ports. The clock gate check of section 8 fails on each of them, and
 their rows in the tables above now rest on that check.
@@ -791,6 +794,15 @@ The following cases are not covered by any run:
   the fetch took. Only the done bits and the read-back value are checked.
 * No strobe follows a ring reset while the scheduler is aligned. A changed
   ``RELEASE_OFFSET`` before a strobe is covered by ``wrap`` in both directions.
+* The bench runs ``clk_fh`` at exactly half the ``clk_dsp`` rate and
+  ``clk_ring`` at 50 ns, each at one phase a run, so each realignment section
+  of section 4 meets one phase. The unit bench of section 11 sweeps the
+  ``clk_fh`` phase, in zero-delay simulation. No run or bench shows a
+  metastable sample. The margins for it rest on the round trip given in the
+  Specification, section 5.3.
+* The proofs of ``duc_word_sync`` take the bits of one write at most one cycle
+  apart. That rests on the 8.0 ns bound of the constraints and the routed
+  spread between the bits, which no check of the project judges.
 * No frame ends at the last fh edge before a dsp reset in the runs. The
   Interface, section 9, now gives that case: such a frame counts as a window
   drop, since the receiver handles each word one edge after taking it. A
@@ -894,3 +906,56 @@ alone, and the run keeps its old pair. The mutant, and its twins on antenna 3
 that the old cases also missed, fail it, and in run 13 the top's draw caught
 26 of 30 and 17 of 20. Its survivors are four of the release's top draw
 (section 7).
+
+11 Index and ring word crossings
+================================
+
+The period index crossing to ``clk_fh`` and the ring word crossings of the
+Specification, section 5.3, are checked by the realignment sections of
+``realign`` and ``realign_early`` (section 4), by a unit bench and by two
+proofs. The bench sections were seen to fail on the RTL before the
+acknowledged index crossing (``FRAMES_ACCEPTED`` read 16 for 14 in
+``realign``, and ``dac0_data`` carried zeros in samples 1056 to 1087 in
+``realign_early``), and their reads of ``SCHEDULER_STATUS`` fail on a copy
+with a plain toggle to ``clk_ring``. The make targets are given in the
+following table. CI runs all six (``make ci-proof``), and ``make signoff``
+runs them in its checks lane.
+
+================================  ==========================================================
+Target                            What it checks
+================================  ==========================================================
+``check-index-crossing``          ``tests/unit/duc_index_crossing_tb.sv``: the acknowledged
+                                  ``duc_event_crossing`` between a source with the
+                                  scheduler's send timing and a copy register loaded like
+                                  the receiver's, at 128 ``clk_fh`` phases in 127 ps steps,
+                                  realignments from 4 cycles before to 4 after the boundary
+                                  into index 2399 and ``RELEASE_OFFSET`` of 0, 1, 2, 3, 5,
+                                  8, 16 and 511. Every status must be taken in order, the
+                                  copy must never pass from an aligned index to another but
+                                  the next, and it must equal the source 20 cycles after the
+                                  source is still
+``check-index-crossing-case``     the same bench with ``ACKNOWLEDGE`` 0, which must fail on
+                                  the order
+``check-word-proof``              k-induction at depth 8 of ``rtl/duc_word_sync.sv`` at 9
+                                  and 8 bits, with each first stage free to take the old
+                                  value in the cycle of a write and writes at least 37
+                                  cycles apart: the word is only ever one that the register
+                                  held, each change goes to the written word and comes once
+                                  a write, and the word is the written one 4 cycles after
+                                  the write, with covers of bits taken apart
+``check-word-proof-case``         the proof of a copy that passes the synchronised word
+                                  straight on, which must fail (``word_whole``)
+``check-word-reset-proof``        k-induction that a copy whose ``word_last`` keeps its
+                                  value through a reset gives the same word as the RTL
+``check-word-reset-proof-case``   the same with ``word_taken`` kept too, which must fail
+================================  ==========================================================
+
+The unit bench ran 9,216 sweeps with 40,960 status changes. The copy took a
+change that followed a still status 7.02 to 9.00 ``clk_dsp`` cycles after the
+source, and one that came while the crossing waited 9.00 to 16.00 cycles
+after it. The round trip from a launch to the next possible launch was 7 to 9
+cycles, against the 14 cycles from a realignment to boundary 0 of the new
+alignment. The figures are quantised to the 127 ps phase step. The plain
+toggle failed on the order, for instance by passing from aligned 2398 to
+aligned 0 with a realignment one cycle after the boundary and an offset of 0.
+
