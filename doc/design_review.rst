@@ -251,34 +251,34 @@ S5 of section 2.
      - serious
      - Every spare dont_touch from its creation, while spare flops are also tree sinks. The tree builder stops on a dont_touch flop, and the top's balance moves each sink by reconnecting its clock pin, so neither level can build its tree.
      - Spare gates, diodes and ties are dont_touch from their creation. Spare flops stay free until the trees and the top's balance are built, and are protected at the end of the clock tree stage.
-     - Both levels built through the clock tree with the spares in, and the floorplan check on the final layout: every spare dont_touch, every input on a tie of its own cluster, every output open, every tie wire on Metal1 and Metal2. Run 20 (``d0ec7d8``): all held at both levels but the tie wires' layers. Run 21 (``2e79a82``): all held at both levels, with all 126 and 125 tie nets on Metal1 and Metal2 (Integration Notes, section 7.4).
+     - Both levels built through the clock tree with the spares in, and the floorplan check on the final layout: every spare dont_touch, every input on a tie of its own cluster, every output open, every tie wire on Metal1 and Metal2. Run 20 (``d0ec7d8``): all held at both levels but the tie wires' layers. Run 21 (``2e79a82``): all held at both levels, with all 126 and 125 tie nets on Metal1 and Metal2 (Integration Notes, section 7.4). Run 23 (``6d46548``): all held, with all 126 and 114 tie nets on Metal1 and Metal2.
    * - S2
      - serious
      - A grid over the logic areas alone misses the top's register stages under the notch. The taps ``clk_dsp_ungated2_tap_3`` and ``_tap_4`` (24 flops each in run 17) lie in the strip and the channel mouth between partitions 2 and 3, about 850 to 1,070 um from the north-west quadrant, so the 250 um reach fails on the carrier controls of antennas 2 and 3.
      - Clusters follow the register areas: a grid over the partition's logic band and the top's quadrant, and clusters along the strip under the notch and at the channel mouths that hold register stages. A coverage pass adds a cluster wherever a register is still out of reach.
-     - Floorplan check: distance from every register to the nearest cluster, at most 250 um. Run 20 (``d0ec7d8``) on the final layouts: worst 214.3 um in the partition and 204.0 um in the top, none beyond. Run 21 (``2e79a82``): worst 214.8 um and 203.5 um, none beyond.
+     - Floorplan check: distance from every register to the nearest cluster, at most 250 um. Run 20 (``d0ec7d8``) on the final layouts: worst 214.3 um in the partition and 204.0 um in the top, none beyond. Run 21 (``2e79a82``): worst 214.8 um and 203.5 um, none beyond. Run 23 (``6d46548``): worst 214.8 um and 206.6 um, none beyond.
    * - S3
      - serious
      - Release 1.3's change needed ``clk_ring`` registers in the partition's ring node. With ``clk_dsp`` spare flops alone, a fix must move a flop's clock pin from a balanced ``clk_dsp`` leaf to a new ``clk_ring`` wire, which changes both trees after sign-off.
      - A spare flop is a sink of the clock of the registers around its cluster, at both levels, with at least four ``clk_ring`` flops beside each ring node. The spare table names the clocks of every cluster.
-     - ``make spare-table``: the clock of every spare flop, traced to its clock port, by cluster in the Caracara-DUC Integration Notes, section 7. Floorplan check: every register within 250 um of a spare flop of its own clock. Run 20 (``d0ec7d8``): worst 216.7 um (``clk_dsp``) and 213.3 um (``clk_ring``) in the partition, 204.0, 232.2 (``clk_fh``) and 190.9 um in the top. Run 21 (``2e79a82``): 216.7 and 213.5 um in the partition, 203.5, 231.3 (``clk_fh``) and 184.8 um in the top.
+     - ``make spare-table``: the clock of every spare flop, traced to its clock port, by cluster in the Caracara-DUC Integration Notes, section 7. Floorplan check: every register within 250 um of a spare flop of its own clock. Run 20 (``d0ec7d8``): worst 216.7 um (``clk_dsp``) and 213.3 um (``clk_ring``) in the partition, 204.0, 232.2 (``clk_fh``) and 190.9 um in the top. Run 21 (``2e79a82``): 216.7 and 213.5 um in the partition, 203.5, 231.3 (``clk_fh``) and 184.8 um in the top. Run 23 (``6d46548``): 216.7 and 213.5 um in the partition, 206.6, 201.1 (``clk_fh``) and 183.4 um in the top.
    * - S4
      - serious
      - A grid of about 20 clusters at 250 um leaves about two multiplexers and four flops within reach of the DAC output register, while release 1.3's change rewrote all 32 DAC register inputs (32 selections, 8 flops) and used 15 buffers. That change could not be made again there.
      - The clusters within 250 um of the output stage and of the ring node hold at least once what release 1.3's change placed there, by cell type, and each level holds at least twice the change's 147 cells and 10 registers. Every cluster holds a delay cell for hold.
-     - ``make spare-table`` by cluster and kind. Floorplan check of the mix of every cluster, of each extra cluster against its registers, and of each level's totals. Run 19's spares stage: 429 spare cells besides the ties, 62 of them flops, in the partition and 421 (76 flops) in the top, against at least 294 and 20. Runs 20 (``d0ec7d8``) and 21 (``2e79a82``) on the final layouts: the same counts, and every cluster's mix held.
+     - ``make spare-table`` by cluster and kind. Floorplan check of the mix of every cluster, of each extra cluster against its registers, and of each level's totals. Run 19's spares stage: 429 spare cells besides the ties, 62 of them flops, in the partition and 421 (76 flops) in the top, against at least 294 and 20. Runs 20 (``d0ec7d8``) and 21 (``2e79a82``) on the final layouts: the same counts, and every cluster's mix held. Run 23 (``6d46548``): the partition's counts again, and 381 spare cells besides the ties (72 flops) in the top's 24 clusters, placed round release 1.6's netlist, with every cluster's mix held.
    * - S5
      - serious
      - A spare ``dfrbp`` used as a functional register in release 1.6 can never be scanned, so the block loses full-scan shift, and turning it into a scan flop is a change of the base layers.
      - Spare flops are the scan stage's ``sg13g2_sdfrbpq_1`` with scan enable tied low. A fix stitches a used spare into the nearest chain of its clock in metal, within the chain limit of 820 flops. Unused spare flops are on no chain and are named with that reason.
-     - The floorplan check's chain trace, which names every unused spare flop, and the scan shift simulation through every chain (``make check-scan``). Runs 20 (``d0ec7d8``) and 21 (``2e79a82``). Release 1.6 with the used spares on their chains.
+     - The floorplan check's chain trace, which names every unused spare flop, and the scan shift simulation through every chain (``make check-scan``). Runs 20 (``d0ec7d8``), 21 (``2e79a82``) and 23 (``6d46548``). A fix in metal with the used spares on their chains, which no release has made yet: release 1.6 is a full-layer revision of the top and uses no spare.
    * - S6
      - minor
      - A fix in metal only cannot add an antenna diode, and a long new wire to a spare input can break the antenna rule.
      - An antenna diode (``sg13g2_antennanp``) in every cluster, which a fix connects to a new long input net.
-     - ``make spare-table`` and the floorplan check of the mix: a diode in every cluster. Runs 20 (``d0ec7d8``) and 21 (``2e79a82``). The antenna check and the stricter antenna deck (``make antenna-strict``) in release 1.6.
+     - ``make spare-table`` and the floorplan check of the mix: a diode in every cluster. Runs 20 (``d0ec7d8``), 21 (``2e79a82``) and 23 (``6d46548``). The antenna check and the stricter antenna deck (``make antenna-strict``) after a fix in metal.
    * - S7
      - minor
      - A spare flop in an empty part of the top's quadrant, far from every tap, would bring back chains of small split buffers like run 18's.
      - A cluster with no register of a clock in reach gets no flop of that clock.
-     - Floorplan check: a register of its clock within 250 um of every spare flop. ``make clock-report``: skew, and slew at every tree pin, at slow, typical and fast. Runs 20 (``d0ec7d8``) and 21 (``2e79a82``).
+     - Floorplan check: a register of its clock within 250 um of every spare flop. ``make clock-report``: skew, and slew at every tree pin, at slow, typical and fast. Runs 20 (``d0ec7d8``), 21 (``2e79a82``) and 23 (``6d46548``).

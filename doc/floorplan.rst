@@ -215,18 +215,20 @@ and four ``sg13g2_tielo`` for its 29 inputs at up to eight loads a tie, about
 278 um2. Each level must hold at least twice what release 1.3's output format
 change added to the partition (147 cells and 10 registers), that is 294 spare
 cells besides the ties and 20 flops, which the floorplan check holds. The
-spares of each level in the spares stage of runs 20 and 21 (``d0ec7d8`` and
-``2e79a82``), which give the same figures, are given in the following table.
+spares of each level in the spares stage of run 23 (``6d46548``) are given in
+the following table. The partition's are those of runs 20 and 21, and the
+top's, placed again round release 1.6's netlist, were 27 clusters with 345
+gates and diodes, 76 flops and 125 ties (9,204.5 um2) in run 21.
 
 ==============  ========  ==================  =======  =====  ==========
 Level           Clusters  Gates and diodes    Flops    Ties   Area (um2)
 ==============  ========  ==================  =======  =====  ==========
 duc_antenna     25        367                 62       126    8,799.8
-caracara_duc    27        345                 76       125    9,204.5
+caracara_duc    24        309                 72       114    8,505.9
 ==============  ========  ==================  =======  =====  ==========
 
 The spares take about 9,000 um2 at each level. In the partition they are
-0.73% of the fixed core of 1,212,973 um2, and in runs 20 and 21 the partition's cells
+0.73% of the fixed core of 1,212,973 um2, and in runs 20, 21 and 23 the partition's cells
 and macros take 51.96% of the core without the spares and 52.69% with them,
 within the floorplan check's range of 51% to 65%.
 
@@ -242,6 +244,6 @@ clusters that share a stretch of a row share one fence. The fences exist for
 the tie wires: these are routed ahead of every other net on Metal1 and Metal2
 (``flow/ties.tcl``), and without a fence they crossed the pins of the other
 cells in a cluster's rows, which the later route could not reach (the run
-record of release 1.5, section 3.1). In run 21 the partition has 23 fences
-of 26,405 um2 in all, 2.2% of its core, of which the spares fill a third, and
-the top 27 fences of 22,776 um2.
+record of release 1.5, section 3.1). In run 23 the partition has 23 fences
+of 26,405 um2 in all, 2.2% of its core, of which the spares fill a third, as
+in run 21, and the top 24 fences of 22,500 um2 (run 21: 27 of 22,776 um2).

@@ -114,18 +114,18 @@ judged over every ``clk_dsp`` flop of the top and the partitions.
    :start-after: .. part clocks
    :end-before: .. end of part
 
-In run 21 (``2e79a82``) the skew over every ``clk_dsp`` flop is 0.521 ns at
-the slow corner and 0.258 ns at the fast one, within the specification's
+In run 23 (``6d46548``) the skew over every ``clk_dsp`` flop is 0.511 ns at
+the slow corner and 0.238 ns at the fast one, within the specification's
 0.8 ns. The project's clock-tree report (``make clock-report``), on the flow's
 own extraction and with the partitions' extracted views of section 10, gives an
-insertion delay of 3.997 ns against its limit of 5.1 ns, partition clock ports
-within 0.063 ns of each other and 94.8% of the 12,797 ``clk_dsp`` flops behind
-a clock gate, the 262 spare flops counted. Every pin of every tree of both
+insertion delay of 3.977 ns against its limit of 5.1 ns, partition clock ports
+within 0.083 ns of each other and 94.5% of the 12,828 ``clk_dsp`` flops behind
+a clock gate, the 256 spare flops counted. Every pin of every tree of both
 levels, ``clk_fh`` and ``clk_ring`` included, meets the clock-path slew limit
 of 0.200 ns at slow and 150 ps at typical. The worst pins of the top are leaf
-clock pins and the buffer outputs that drive them, at 0.176 ns (``clk_dsp``),
-0.183 ns (``clk_fh``) and 0.164 ns (``clk_ring``) at slow, and 0.110, 0.114
-and 0.104 ns at typical. The worst pin of the partition is a ``clk_dsp`` clock
+clock pins and the buffer outputs that drive them, at 0.174 ns (``clk_dsp``),
+0.163 ns (``clk_fh``) and 0.170 ns (``clk_ring``) at slow, and 0.109, 0.105
+and 0.107 ns at typical. The worst pin of the partition is a ``clk_dsp`` clock
 pin, at 0.159 ns at slow and 0.102 ns at typical. ``clk_fh`` and ``clk_ring``
 have no insertion or skew target.
 
@@ -219,6 +219,22 @@ DAC data held after the ``clk_dsp`` pin edge   4.365            4.362           
 ``ring_out_*`` output window                   8.773 to 10.361  8.681 to 10.169  3.454 to 4.048   3.428 to 3.989
 =============================================  ===============  ===============  ===============  ===============
 
+2.3 Release 1.6
+---------------
+
+Release 1.6 lays the top out again with two changed crossings (section 5) and
+keeps release 1.5's partition. In run 23 (``6d46548``) the mean ``clk_dsp``
+arrival at the registers is 3.407 ns at slow and 1.428 ns at fast, 0.011 ns
+and 0.005 ns earlier than release 1.5's published 3.418 ns and 1.433 ns, so a
+chip balanced to release 1.5 needs no change. The DAC data are valid
+5.735 ns and 2.366 ns after the ``clk_dsp`` pin edge, against 5.755 ns and
+2.372 ns. The ``clk_fh`` mean arrival rose by 0.105 ns at slow to 1.921 ns,
+and the fronthaul input windows moved with it, by 0.040 to 0.044 ns at slow
+and 0.015 to 0.017 ns at fast. The ``frame_strobe`` window opens and closes
+0.100 ns and 0.111 ns earlier at slow (3.213 to 7.651 ns) and 0.038 ns and
+0.042 ns earlier at fast (1.339 to 5.580 ns). The windows of every port are
+in the port table of section 3.
+
 3 Port timing
 =============
 
@@ -285,6 +301,15 @@ given in the Caracara-DUC Interface, section 6. A typical start-up is:
    lead-in period, in which it fetches its words, and starts at the next
    period boundary.
 
+Release 1.6 takes ``CARRIER_ENABLE`` and ``RELEASE_OFFSET`` into ``clk_dsp``
+as whole words, one cycle later than release 1.5, so carriers enabled by one
+write start in the same period. A ``CARRIER_ENABLE`` write acts at a boundary
+when it takes effect at node 0 more than 7 ``clk_dsp`` cycles before it, and
+at the next one when it takes effect less than 3 cycles before it (Interface,
+section 9). The receiver takes the scheduler's unaligned status after every
+realignment before it takes index 0 of the new alignment, so frames of the old
+timeline that arrive in that time are dropped as window drops.
+
 A retune is a stop and a start. The carrier's enable is cleared, the new
 words are written and the enable is set again, and the words take effect at
 the carrier's next start. A write to a carrier's words during its lead-in is
@@ -305,7 +330,7 @@ two's-complement format only.
 ======
 
 Every flop is on a scan chain of its own clock domain, and no chain mixes
-clocks. The chains of run 17 (``333ced3``), as traced in the final databases by
+clocks. The chains of run 23 (``6d46548``), as traced in the final databases by
 the project's scan check, are given in the following table.
 
 ==================  ==========  ========  ======================================
@@ -314,8 +339,8 @@ the project's scan check, are given in the following table.
 5a                  clk_dsp     723       partition ``a`` (0 to 3)
 5a+1 to 5a+3        clk_dsp     722 each  partition ``a``
 5a+4                clk_ring    262       partition ``a``
-20                  clk_dsp     490       top
-21                  clk_dsp     489       top
+20                  clk_dsp     508       top
+21                  clk_dsp     508       top
 22                  clk_fh      425       top
 23                  clk_ring    264       top
 ==================  ==========  ========  ======================================
@@ -323,7 +348,8 @@ the project's scan check, are given in the following table.
 ``scan_out`` has the same bits. The partition's ten format registers, which
 release 1.3 left off the chains, are on them in release 1.4, so each partition
 holds 3,151 scan flops against 3,141 and each of its chains is two flops
-longer. The top's chains are unchanged.
+longer. The top's two ``clk_dsp`` chains hold 37 flops more in release 1.6,
+those of the ring word crossings and of the index crossing's acknowledge.
 
 A chain is shifted as follows:
 
@@ -335,7 +361,7 @@ A chain is shifted as follows:
    ``scan_out`` launched on the rising edge of the chain's clock, within the
    shift-mode budget of section 3.
 
-``scan_mode`` and ``scan_en`` must be low in functional operation. In run 17
+``scan_mode`` and ``scan_en`` must be low in functional operation. In run 23
 the scan shift simulation passed its pattern through the five chains of
 the partition's final netlist and through all 24 chains of the top's.
 
@@ -451,8 +477,8 @@ kept clear of tie wires while they were routed.
 8 Power
 =======
 
-The power of each level was taken by the sign-off command of run 21
-(``2e79a82``) on its final netlist with extracted parasitics, at the typical
+The power of each level was taken by the sign-off command of run 23
+(``6d46548``) on its final netlist with extracted parasitics, at the typical
 corner, from the activity of the ``workload`` run between 26,751 and
 89,251 ns, with all eight carriers running. The top counts each partition at
 its own run's figure. The results are given in the following table (mW).
@@ -461,15 +487,15 @@ its own run's figure. The results are given in the following table (mW).
 Level                  Total      Clock tree   Registers   Combinational  Macros
 =====================  =========  ===========  ==========  =============  ========
 duc_antenna            38.3       5.9          19.9        12.1           0.5
-caracara_duc           171.5      6.0          6.6         1.1            157.8
+caracara_duc           171.8      6.2          6.7         1.0            157.8
 =====================  =========  ===========  ==========  =============  ========
 
 The top's macros are the four partitions (153.0 mW together) and the four
-frame buffers (4.8 mW), so the top's own cells and frame buffers draw
-18.5 mW. Release 1.4 drew 37.8 mW in a partition and 169.1 mW in the block
-(run 17). The spare cells add their leakage and the spare flops' clock pins,
-about 0.4 mW in a partition. The memories' power comes from the kit's Liberty
-models.
+frame buffers (4.8 mW), so the top's own cells and frame buffers draw 18.7 mW,
+against 18.5 mW in release 1.5 (run 21). Release 1.4 drew 37.8 mW in a
+partition and 169.1 mW in the block (run 17). The spare cells add their
+leakage and the spare flops' clock pins, about 0.4 mW in a partition. The
+memories' power comes from the kit's Liberty models.
 
 9 IR drop
 =========
@@ -477,7 +503,7 @@ models.
 The static IR drop limit of 3% is shared out between the levels, since their
 drops add: 1.5% for the partition and 1.5% for the top, each measured from the
 level's own supply pins. The chip's own drop up to the TopMetal2 straps is
-outside this share. The drops of run 21 (``2e79a82``), from the sign-off
+outside this share. The drops of run 23 (``6d46548``), from the sign-off
 command at the workload's power at the typical corner (1.2 V), are given in
 the following table.
 
@@ -485,26 +511,26 @@ the following table.
 Level          Limit       Drop        Drop (mV)
 =============  ==========  ==========  ==========
 duc_antenna    1.5%        0.08%       1.0
-caracara_duc   1.5%        0.24%       2.9
+caracara_duc   1.5%        0.29%       3.4
 =============  ==========  ==========  ==========
 
 10 Hand-off views
 =================
 
-The views of release 1.5 come from the full build of both levels, as
-described below, and were read back by ``make check-views`` in run 21, which
-passed. Release 1.3's views were written from its ECO's final
-databases, in which the top's layout was release 1.2's and only its GDS and
-Liberty carried the changed partition. The figures of sections 1, 2, 7, 8 and 9 are those of run 21 (release 1.5);
-those of sections 6 and 10 are run 17's (release 1.4), whose netlist release
-1.5 keeps apart from the spare cells, and section 2.1 gives release 1.3's.
+The views of release 1.6 come from the full build of both levels in run 23,
+as described below, and were read back by ``make check-views`` in run 23,
+which passed within 0.050 ns. Release 1.3's views were written from its
+ECO's final databases, in which the top's layout was release 1.2's and only
+its GDS and Liberty carried the changed partition. The figures of sections 1,
+2, 6 to 10 are those of run 23 (release 1.6), section 2.2 gives release 1.4's
+and 1.5's, and section 2.1 release 1.3's.
 
 The views of both levels are written from the final databases by ``make
 views`` into ``build/views``, one folder a level. A manifest
 (``build/views/manifest.csv``) gives each view's level, corner or mode, the
 commit of the scripts that wrote it and its size. The commit is marked
-``-dirty`` when a tracked file of the clone differs from it. In run 17 the
-manifest gives ``333ced3`` for every view, because the views were written
+``-dirty`` when a tracked file of the clone differs from it. In run 23 the
+manifest gives ``6d46548`` for every view, because the views were written
 before the run rewrote its sign-off record in the clone. The views are listed
 in the following table.
 
@@ -536,8 +562,8 @@ The models are written from the extraction as read back from SPEF, because
 extraction inside the same OpenROAD session leaves the timer without any wire.
 The flow's partition abstract reads the partition's final SPEF in the same
 way, so the top's flow and the figures of sections 2 and 3 time the partitions
-with their wires. In run 17 the DAC data is valid 5.625 ns after the
-``clk_dsp`` pin edge at the slow corner in section 2, and also 5.625 ns in the
+with their wires. In run 23 the DAC data is valid 5.735 ns after the
+``clk_dsp`` pin edge at the slow corner in section 2, and also 5.735 ns in the
 read-back's timing of the layout.
 
 The timer writes the models without the SDC's 5% derates. The chip's
@@ -545,10 +571,10 @@ derate on cell delays covers the delay arcs of a model, but never its setup
 and hold constraints, which hold the level's capture clock and the path
 inside. ``make views`` therefore times each level's paths from every input
 with and without the derates and moves each constraint by the difference,
-in run 17 up to 0.511 ns at the top's slow corner and 0.240 ns at the
+in run 23 up to 0.533 ns at the top's slow corner and 0.255 ns at the
 partition's. The delay arcs are left without derate. The views are meant to
 be timed with the chip's 5% OCV on cell and net delays, under which the top's
-view of run 17 matches its layout within 28 ps. The top's paths into a
+view of run 23 matches its layout within 28 ps. The top's paths into a
 partition carry the partition's derate through its view.
 
 ``make check-views`` reads the top's Liberty view back. The routed top with
@@ -561,22 +587,22 @@ the view differs by more than 50 ps, the agreement that the flow's final
 timing keeps with sign-off's, since a larger error of the view would be the
 largest left at integration. The check fails on the slow view read back at
 the fast corner, as a view written with several corners loaded would be. The
-differences on the final databases of run 17, view minus layout at the worst
+differences on the final databases of run 23, view minus layout at the worst
 port of each budget, are given in the following table (ns).
 
 ==============  ===  ==========  ==========  ==========  ==========
 Budget          Dir  Setup slow  Setup fast  Hold slow   Hold fast
 ==============  ===  ==========  ==========  ==========  ==========
-``fh_*``        in   +0.005      +0.003      -0.008      -0.001
+``fh_*``        in   -0.003      +0.002      -0.011      -0.002
 frame_strobe    in   -0.002      +0.002      -0.012      -0.001
-``ring_*``      in   -0.003      +0.002      -0.007      -0.002
+``ring_*``      in   -0.004      +0.002      -0.007      -0.002
 ``scan_*``      in   -0.005      +0.002      -0.013      -0.002
 ``ring_*``      out  -0.022      -0.006      -0.020      -0.006
 ``dac*``        out  -0.028      -0.007      -0.025      -0.006
-``scan_*``      out  -0.027      -0.006      -0.024      -0.006
+``scan_*``      out  -0.027      -0.006      -0.025      -0.006
 ==============  ===  ==========  ==========  ==========  ==========
 
-The read-back of run 17 passes at both corners within 0.050 ns, worst at the
+The read-back of run 23 passes at both corners within 0.050 ns, worst at the
 slow corner with 0.028 ns at the ``dac*`` outputs, and the slow view read
 back at the fast corner fails as intended. The views without the moved
 constraints have not been timed since run 5, in which they were optimistic at
@@ -585,48 +611,53 @@ every input, by up to 0.262 ns at the slow corner.
 11 What was run
 ===============
 
-Run 21 is the release run of release 1.5, ``make signoff THREADS=8`` in a
-clean clone of ``2e79a82``, and run 17 that of release 1.4 in a clean clone of
-``333ced3``. The sources of the figures in these notes are
-given in the following table.
+Run 23 is the release run of release 1.6: in a clean clone, make built both
+layouts at ``935da35`` and ``make signoff THREADS=8`` then ran at ``6d46548``,
+whose RTL, flow and constraints are the same, on those layouts. Run 21 is that
+of release 1.5 in a clean clone of ``2e79a82``, and run 17 that of release
+1.4 in a clean clone of ``333ced3``. The sources of the figures in these
+notes are given in the following table.
 
 ==============================  ============================================  ============================
 Figures                         Source                                        Run, commit
 ==============================  ============================================  ============================
-Outline, pins, keep-outs,       ``make integration-figures`` on the final     run 21, ``2e79a82``
+Outline, pins, keep-outs,       ``make integration-figures`` on the final     run 23, ``6d46548``
 straps                          top database
-Clocks and port timing          the same, functional mode, slow and fast      run 21, ``2e79a82``
+Clocks and port timing          the same, functional mode, slow and fast      run 23, ``6d46548``
                                 corners, with the sign-off run's extraction
 Release 1.3's clock and port    the integration figures that release 1.3      run 11, ``646b258``
 figures, section 2.1            published
 Release 1.5's mean clock        ``make integration-figures`` on the final     run 21 (``2e79a82``)
 arrival, section 2.2            top database
-Scan chains                     the project's scan check, chain trace and     run 17, ``333ced3``
+Scan chains                     the project's scan check, chain trace and     run 23, ``6d46548``
                                 shift simulation
-Spare clusters, section 7       ``make spare-table`` on the final databases   run 21 (``2e79a82``)
+Spare clusters, section 7       ``make spare-table`` on the final databases   run 23 (``6d46548``)
                                 of both levels
-Power and IR drop               sign-off of each level                        run 21, ``2e79a82``
+Power and IR drop               sign-off of each level                        run 23, ``6d46548``
 Power of release 1.3            sign-off of each level                        run 13, ``325359b``
-Hand-off views and read-back    ``make views`` and ``make check-views`` on    run 17, ``333ced3``
+Hand-off views and read-back    ``make views`` and ``make check-views`` on    run 23, ``6d46548``
                                 the final databases, the flow's extraction
 Views without moved             ``make views`` without the derate moves       run 5, ``89eac17``
 constraints, section 10
-Clock-tree report, section 2    ``make clock-report``, the flow's             run 21, ``2e79a82``
+Clock-tree report, section 2    ``make clock-report``, the flow's             run 23, ``6d46548``
                                 extraction
 ==============================  ============================================  ============================
 
 The following were not run or do not yet hold, and the notes will change with
 them:
 
-* The block is not signed off. In run 21 the partition's sign-off is open on
+* The block is not signed off. In run 23 the partition's sign-off is open on
   its mutant draw alone (24 of 30 caught, 80% against 85%), and the top's on
-  its ``levels`` check alone, which reads the partition's verdict. Every other
-  check of both levels passes. The worst setup and hold slacks are 0.498 ns
-  and 0.131 ns in the partition and 0.501 ns and 0.110 ns in the top, where
-  the setup path is the frame buffer read into the reader.
+  its own mutant draw (25 of 30) and on its ``levels`` check, which reads the
+  partition's verdict. Every other check of both levels passes. The worst
+  setup and hold slacks are 0.498 ns and 0.131 ns in the partition and
+  0.457 ns and 0.086 ns in the top, where the setup path is the frame buffer
+  read into the reader and the hold path the fronthaul write data into a
+  frame buffer at fast.
 
 * The mean ``clk_dsp`` arrival moved 0.170 ns earlier at slow against release
-  1.4 (section 2.2).
+  1.4 (section 2.2). Release 1.6 keeps release 1.5's within 0.011 ns
+  (section 2.3).
 
 * The clock and port figures are not taken at the typical corner or in shift
   mode, and capture with ``scan_en`` low in scan mode is not timed as a mode

@@ -802,7 +802,12 @@ The following cases are not covered by any run:
   Specification, section 5.3.
 * The proofs of ``duc_word_sync`` take the bits of one write at most one cycle
   apart. That rests on the 8.0 ns bound of the constraints and the routed
-  spread between the bits, which no check of the project judges.
+  spread between the bits, which no check of the project judges. Measured by
+  hand in OpenROAD on run 22's top layout (identical to run 23's) at slow with
+  propagated clocks, each bit's arrival at its first stage, taken from that
+  stage's clock arrival, lies within 0.92 ns of the others' for
+  ``RELEASE_OFFSET`` and 1.05 ns for ``CARRIER_ENABLE``, against the 8.138 ns
+  period.
 * No frame ends at the last fh edge before a dsp reset in the runs. The
   Interface, section 9, now gives that case: such a frame counts as a window
   drop, since the receiver handles each word one edge after taking it. A
@@ -959,3 +964,18 @@ alignment. The figures are quantised to the 127 ps phase step. The plain
 toggle failed on the order, for instance by passing from aligned 2398 to
 aligned 0 with a realignment one cycle after the boundary and an offset of 0.
 
+
+In run 23 the top's draw caught 25 of 30 in all modules, one short of the
+bar, and 18 of 20 in control logic. Its survivors are four of release 1.5's
+(section 7: the reader's ``rel_first`` and antenna 2's period counter never
+reset, the toggle enable of the index crossing to ``clk_ring`` stuck at 1, and
+antenna 1's carrier 0 gate test enable inverted) and ``u_offset_sync``'s
+``word_last`` never reset, which the new module brought into the draw. That
+register is rewritten in every clocked cycle, and after a reset with the clock
+stopped it differs only while the synchronised word and the word passed on
+are both zero, so it changes no output. ``make check-word-reset-proof``
+proves this by k-induction against a copy whose ``word_last`` keeps its value
+through a reset, and its case, which keeps ``word_taken`` too, fails in the
+base case. Sign-off's own proof of the mutant ended undecided at its time
+limit, so the draw stands in ``signoff/pending``. The partition's draw is
+unchanged, 24 of 30 and 18 of 20.

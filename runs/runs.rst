@@ -527,3 +527,47 @@ estimates.
      - 0
      - 230,955
      - ``release5.rst``
+   * - 22
+     - ``935da35``
+     - duc_antenna
+     - GDS (release 1.6 development build, partition unchanged)
+     - +0.578 (flow)
+     - 0.000
+     - not run
+     - 0
+     - 0
+     - 480,469
+     - ``release6.rst``
+   * - 22
+     - ``935da35``
+     - caracara_duc
+     - GDS, sign-off stopped before DRC (mutants 25 of 30)
+     - +0.457 (flow)
+     - 0.000
+     - not read
+     - 0
+     - 0
+     - 234,450
+     - ``release6.rst``
+   * - 23
+     - ``6d46548``
+     - duc_antenna
+     - GDS, sign-off (release 1.6, layouts built at ``935da35``)
+     - +0.498
+     - 0.000
+     - +0.131
+     - 0
+     - 0
+     - 480,469
+     - ``release6.rst``
+   * - 23
+     - ``6d46548``
+     - caracara_duc
+     - GDS, sign-off (release 1.6, index and ring word crossings)
+     - +0.457
+     - 0.000
+     - +0.086
+     - 0
+     - 0
+     - 234,450
+     - ``release6.rst``

@@ -3,19 +3,19 @@ caracara_duc,bench_dac_samples_per_cycle,1
 caracara_duc,bench_release_latency_cycles,39
 caracara_duc,bench_workload_from_ns,26751
 caracara_duc,bench_workload_to_ns,89251
-caracara_duc,cell_area_um2,230955
+caracara_duc,cell_area_um2,234450
 caracara_duc,core_area_um2,1.04538e+07
 caracara_duc,die_area_um2,1.05044e+07
-caracara_duc,excepted_endpoints,5038
+caracara_duc,excepted_endpoints,5116
 caracara_duc,exceptions,16
-caracara_duc,hold_slack_ns,0.110005
+caracara_duc,hold_slack_ns,0.085848
 caracara_duc,max_delays_ns,8
 caracara_duc,period_ns,8.138
-caracara_duc,power_mw,171.495
-caracara_duc,setup_slack_ns,0.501288
-caracara_duc,synth_cells,7704
-caracara_duc,timed_endpoints,11200
-caracara_duc,wire_length_um,1.41973e+06
+caracara_duc,power_mw,171.797
+caracara_duc,setup_slack_ns,0.456603
+caracara_duc,synth_cells,7766
+caracara_duc,timed_endpoints,11422
+caracara_duc,wire_length_um,1.48197e+06
 caracara_duc_eco,bench_dac_samples_per_cycle,1
 caracara_duc_eco,bench_release_latency_cycles,39
 caracara_duc_eco,bench_workload_from_ns,26751
