@@ -152,7 +152,10 @@ checks lane passed every part, the spare fault case included, which run 21
 had listed as failed. The views were read back within 0.050 ns. The unit
 bench printed the lags and the round trip of the verification plan, section
 11, again. A CI rehearsal from a clean clone of ``6d46548`` with an empty
-``HOME`` passed its 8 parts in 12 minutes beside run 23's sign-off.
+``HOME`` passed its 8 parts in 12 minutes beside run 23's sign-off, and one
+of ``d762f79``, this record's commit, in 8 minutes. The stricter antenna deck
+(``make antenna-strict`` in the clone after ``make signoff``) found 0 markers
+on both levels' GDS.
 
 4 Mutants
 =========

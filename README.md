@@ -21,98 +21,103 @@ register ring on `clk_ring` (20 MHz).
 north-west quadrant, the four partitions along the south edge and the
 port-buffer band below them](doc/images/caracara_duc_final_small.png)
 
-Release 1.5 is a full-layer revision of both levels with the function of
-release 1.4. Both levels carry spare cells for fixes in metal only: clusters
-of gates, a buffer, a delay cell, an antenna diode and scan flops over every
-register area, with every input tied low on the cluster's own tie cells and
-every output open, and extra clusters at the partition's DAC output stage and
-at the ring nodes (`flow/spares.tcl`, Integration Notes, section 7). Each
-cluster is fenced, and its tie nets are routed alone on Metal1 and Metal2
-ahead of the other nets (`flow/ties.tcl`), so that a fix cuts a tie there. Both
-outlines are release 1.3's again and fixed in the settings, so every pin is
-where release 1.3 put it, and the top's clock leaves are balanced leaf by leaf,
-which run 18 lacked. The RTL, model, cases, testbench and synthesis are those
-of release 1.4 (`runs/release5.rst`). The mean `clk_dsp` arrival at the
-registers came 0.170 ns earlier at slow than release 1.4's published figure,
-more than the 0.1 ns that the plan allows, so the integration notes publish
-it as an interface change of release 1.5 (section 2.2).
+Release 1.6 mends two clock-domain crossings of the top and lays the top out
+again on release 1.5's partition, whose sources, flow and settings are
+unchanged. The period index now crosses to `clk_fh` with an acknowledge, so
+the receiver's copy takes every status of the scheduler in order, also that of
+a realignment acting in the cycle after a boundary, which release 1.5's plain
+toggle could miss. `CARRIER_ENABLE` and `RELEASE_OFFSET` reach `clk_dsp` as
+whole words (`rtl/duc_word_sync.sv`), so the bits of one write never act
+apart. A `CARRIER_ENABLE` write now acts at a boundary when it takes effect
+more than 7 cycles before it, one cycle more than before (Interface, section
+9). Both levels carry spare cells for fixes in metal only: clusters of gates,
+a buffer, a delay cell, an antenna diode and scan flops over every register
+area, with every input tied low on the cluster's own tie cells and every
+output open, and extra clusters at the partition's DAC output stage and at the
+ring nodes (`flow/spares.tcl`, Integration Notes, section 7). Each cluster is
+fenced, and its tie nets are routed alone on Metal1 and Metal2 ahead of the
+other nets (`flow/ties.tcl`), so that a fix cuts a tie there. Both outlines
+are release 1.3's, fixed in the settings, so every pin is where release 1.3
+put it (`runs/release6.rst`).
 
 ![Spare clusters of the top (orange) over its cell outlines: between the
 frame-buffer rows, round the scheduler and along the strip under the
 notch](doc/images/caracara_duc_spares.png)
 
-Release 1.5 is **not signed off**: only the verdict SIGNOFF PASS of `signoff`
-counts, and both levels read SIGNOFF OPEN for the partition's mutant draw
-(run 21). What still fails stands in `signoff/pending` with its figure and
-cause, and is listed below with the project's own check that fails. Commit
-`8e89d80` builds release 1.4 and runs its sign-off, and its README gives
-release 1.4's figures; commit `085ff94` does the same for release 1.3.
+Release 1.6 is **not signed off**: only the verdict SIGNOFF PASS of `signoff`
+counts, and both levels read SIGNOFF OPEN (run 23), the partition for its
+mutant draw and the top for its own draw and for the partition's. What still
+fails stands in `signoff/pending` with its figure and cause, and is listed
+below. Commit `32cd451` builds release 1.5 and runs its sign-off, and its
+README gives release 1.5's figures; commits `8e89d80` and `085ff94` do the
+same for releases 1.4 and 1.3. No fix in metal was made for release 1.6, so
+no ECO script or patch stands for it.
 
 ## Targets and results
 
-The specification's targets are given against the figures of run 21 in the
-following table, with release 1.4's (run 17, `333ced3`) beside them. Run 21
-is the release run: `make signoff THREADS=8` from a clean checkout of
-`2e79a82` with an empty `HOME`. Run 20 (`d0ec7d8`), the first release run of
-release 1.5, lacked the spare tie wires on Metal1 and Metal2; its figures are
-in `runs/release5.rst`. Timing is from `signoff` on the extracted
-layouts, at the slow corner for setup and at every corner for hold, with 5%
-derates. Power is sign-off's workload figure at the typical corner; the top's
-counts each partition at its own run's figure, so it is the block's.
+The specification's targets are given against the figures of run 23 in the
+following table, with release 1.5's (run 21, `2e79a82`) beside them. Run 23
+is the release run: in a clean clone with an empty `HOME`, make built both
+layouts at `935da35` and `make signoff THREADS=8` then ran at `6d46548`,
+whose RTL, flow and constraints are the same, on those layouts. Timing is
+from `signoff` on the extracted layouts, at the slow corner for setup and at
+every corner for hold, with 5% derates. Power is sign-off's workload figure
+at the typical corner; the top's counts each partition at its own run's
+figure, so it is the block's.
 
-| Target | Limit | Release 1.5 (run 21, `2e79a82`) | Release 1.4 (run 17) | From |
+| Target | Limit | Release 1.6 (run 23, `6d46548`) | Release 1.5 (run 21) | From |
 |---|---|---|---|---|
-| Power, workload, partition | <= 47.6 mW (goal) | 38.3 mW: clock tree 5.9, registers 19.9, logic 12.1, memories 0.5 | 37.8 mW | sign-off `power` |
-| Power, workload, block | <= 213 mW (goal) | 171.5 mW: 4 partitions and the top's own 18.5 (clock tree 6.0, registers 6.6, logic 1.1, frame buffers 4.8) | 169.1 mW | sign-off `power` |
-| clk_dsp setup, partition | WNS >= 0 | +0.498 ns | +0.484 ns | sign-off |
-| clk_dsp setup, top | WNS >= 0 | +0.501 ns | +0.481 ns | sign-off |
-| Hold, every corner and mode | WNS >= 0 | +0.131 ns (partition), +0.110 ns (top) | +0.123, +0.113 ns | sign-off |
+| Power, workload, partition | <= 47.6 mW (goal) | 38.3 mW: clock tree 5.9, registers 19.9, logic 12.1, memories 0.5 | 38.3 mW | sign-off `power` |
+| Power, workload, block | <= 213 mW (goal) | 171.8 mW: 4 partitions and the top's own 18.7 (clock tree 6.2, registers 6.7, logic 1.0, frame buffers 4.8) | 171.5 mW | sign-off `power` |
+| clk_dsp setup, partition | WNS >= 0 | +0.498 ns | +0.498 ns | sign-off |
+| clk_dsp setup, top | WNS >= 0 | +0.457 ns | +0.501 ns | sign-off |
+| Hold, every corner and mode | WNS >= 0 | +0.131 ns (partition), +0.086 ns (top) | +0.131, +0.110 ns | sign-off |
 | Constraints (sdc, constrained, exceptions) | pass | pass at both levels | pass | sign-off |
-| Clock tree | the specification's targets | every target met at both levels, corners and modes: insertion 3.997 ns, clk_dsp skew 0.521 ns (slow) and 0.258 ns (fast) over every flop, partition ports within 0.063 ns, 94.8% of 12,797 flops gated with 262 spare flops counted; clock-path slew within 0.2 ns at every tree pin | insertion 3.955 ns, skew 0.430 and 0.216 ns, 94.9% of 12,535 | clock-tree report |
-| Scheduler registers below `clk_dsp_ungated0_tap_0` | within the skew target | 124 flops at 3.647 to 3.708 ns (slow) | run 18 (same core, old leaves): up to 4.240 ns, skew 0.850 ns missed | clock-tree report |
-| Partition register skew | <= 0.3 ns (plan) | 0.268 ns at slow | 0.219 ns | clock-tree report |
-| Clock-pin slew | <= 150 ps at typical | 102.1 ps (partition), 117.0 ps (top) | 104.3, 113.0 ps | sign-off |
-| Tree cells, clk_dsp | counted by type | partition 618, top 775 (456 `buf_1`, 156 `buf_2`, 56 `buf_4`, 63 `buf_8`, 40 `buf_16`, 4 gates); no dummy loads or delay gates | partition 589, top 750 | clock-tree report, section 8 |
-| Mean clk_dsp arrival at the registers | release 1.4's 3.588 / 1.500 ns within 0.1 ns | 3.418 ns (slow) and 1.433 ns (fast): **0.170 ns earlier at slow**, published as an interface change (Integration Notes, section 2.2) | 3.588, 1.500 ns | integration figures |
-| Port register skew | sign-off's bar | 0.158 ns (partition), 0.223 ns (top) | 0.117, 0.317 ns | sign-off |
+| Crossings | every crossing listed with its scheme | pass at both levels, with the index crossing's acknowledge and the ring words' synchronisers listed | pass | sign-off `crossings` |
+| Clock tree | the specification's targets | every target met at both levels, corners and modes: insertion 3.977 ns, clk_dsp skew 0.511 ns (slow) and 0.238 ns (fast) over every flop, partition ports within 0.083 ns, 94.5% of 12,828 flops gated with 256 spare flops counted; clock-path slew within 0.2 ns at every tree pin | insertion 3.997 ns, skew 0.521 and 0.258 ns, 94.8% of 12,797 | clock-tree report |
+| Scheduler registers below `clk_dsp_ungated0_tap_0` | within the skew target | 97 flops at 3.570 to 3.648 ns (slow) | 124 flops at 3.647 to 3.708 ns | clock-tree report |
+| Partition register skew | <= 0.3 ns (plan) | 0.268 ns at slow | 0.268 ns | clock-tree report |
+| Clock-pin slew | <= 150 ps at typical | 102.1 ps (partition), 109.2 ps (top) | 102.1, 117.0 ps | sign-off |
+| Tree cells, clk_dsp | counted by type | partition 618, top 811 (490 `buf_1`, 165 `buf_2`, 42 `buf_4`, 71 `buf_8`, 39 `buf_16`, 4 gates); no dummy loads or delay gates | partition 618, top 775 | clock-tree report, section 8 |
+| Mean clk_dsp arrival at the registers | release 1.5's 3.418 / 1.433 ns within 0.1 ns | 3.407 ns (slow) and 1.428 ns (fast), 0.011 and 0.005 ns earlier (Integration Notes, section 2.3) | 3.418, 1.433 ns, an interface change against release 1.4 | integration figures |
+| Port register skew | sign-off's bar | 0.158 ns (partition), 0.115 ns (top) | 0.158, 0.223 ns | sign-off |
 | Slew, load, fanout | Liberty and SDC limits | met at both levels | met | sign-off |
-| Partition outline | <= 1,233,000 um2, release 1.3's | 996.96 x 1236.06 um, 1,232,302 um2, every pin as release 1.3's view | 996.48 x 1236.06 um | sign-off goals |
-| Top bounding box | <= 10,600,000 um2, release 1.3's | 4098.72 x 2562.84 um, 10,504,364 um2, every pin as release 1.3's layout | 4096.80 x 2562.84 um | sign-off goals |
-| Spare cells, partition | plan section 10 | 555 in 25 clusters: 367 gates and diodes, 62 scan flops, 126 ties, 8,800 um2, under 23 fences of 26,405 um2; every register within 214.8 um of a cluster and 216.7 um of a spare flop of its clock | none | floorplan check, `reports/spares.txt` |
-| Spare cells, top | plan section 10 | 546 in 27 clusters: 345 gates and diodes, 76 scan flops, 125 ties, 9,205 um2, under 27 fences of 22,776 um2; every register within 203.5 um of a cluster and 231.3 um of a spare flop of its clock | none | floorplan check |
-| Spare inputs tied on Metal1 or Metal2 | plan section 10 | all 126 (partition) and 125 (top) tie nets on Metal1 and Metal2 with Via1 (run 20: 124 and 121 also on Metal3) | none | floorplan check on the final layouts |
-| Utilization at placement | within 51 to 65% | partition 51.96% without spares, 52.69% with | 52.0% (sized core) | spares stage |
-| Static IR drop | <= 1.5% per level | 0.08% (partition), 0.24% (top) | 0.09%, 0.25% | sign-off |
+| Partition outline | <= 1,233,000 um2, release 1.3's | 996.96 x 1236.06 um, 1,232,302 um2, every pin as release 1.3's view | the same | sign-off goals |
+| Top bounding box | <= 10,600,000 um2, release 1.3's | 4098.72 x 2562.84 um, 10,504,364 um2, every pin as release 1.3's layout | the same | sign-off goals |
+| Spare cells, partition | plan section 10 | 555 in 25 clusters: 367 gates and diodes, 62 scan flops, 126 ties, 8,800 um2, under 23 fences of 26,405 um2; every register within 214.8 um of a cluster and 216.7 um of a spare flop of its clock | the same | floorplan check, `reports/spares.txt` |
+| Spare cells, top | plan section 10 | 495 in 24 clusters: 309 gates and diodes, 72 scan flops, 114 ties, 8,506 um2, under 24 fences of 22,500 um2; every register within 206.6 um of a cluster and of a spare flop of its clock | 546 in 27 clusters, 22,776 um2 of fences, 203.5 and 231.3 um | floorplan check |
+| Spare inputs tied on Metal1 or Metal2 | plan section 10 | all 126 (partition) and 114 (top) tie nets on Metal1 and Metal2 with Via1 | all 126 and 125 | floorplan check on the final layouts |
+| Utilization at placement | within 51 to 65% | partition 51.96% without spares, 52.69% with | the same | spares stage |
+| Static IR drop | <= 1.5% per level | 0.08% (partition), 0.29% (top) | 0.08%, 0.24% | sign-off |
 | DRC, LVS, routing, antennas | clean | clean at both levels | clean | sign-off |
-| Stricter antenna deck | ratio up to 220 | 0 markers on both levels | 0 markers | the recipe of `make antenna-strict` on run 21's GDS |
-| Partition size | about 29,000 logic and 33,700 placed | 28,779 logic cells, 33,761 placed (33,206 without spares), 480,469 um2 of cells | 28,779, 33,193 | sign-off |
-| Total placed cells | about 146,000 | 147,884 (4 x 33,761 + 12,840); 145,118 without spares | 145,037 | sign-off |
+| Stricter antenna deck | ratio up to 220 | 0 markers on both levels | 0 markers | `make antenna-strict` on run 23's GDS, after `make signoff` |
+| Partition size | about 29,000 logic and 33,700 placed | 28,779 logic cells, 33,761 placed (33,206 without spares), 480,469 um2 of cells | the same | sign-off |
+| Total placed cells | about 146,000 | 147,992 (4 x 33,761 + 12,948); 145,277 without spares | 147,884; 145,118 | sign-off |
 | Release latency | exactly 39 cycles (goal) | 39 cycles | 39 | bench workload |
 | DAC samples per cycle | 1.0 | 1.0 | 1.0 | bench workload |
+| Receiver's index copy (Specification, sections 2.1 and 5.3) | every status in order | the realignments one cycle after a boundary in `realign` and `realign_early` pass (both failed on release 1.5's RTL); the unit bench over 128 `clk_fh` phases passes with a round trip of 7 to 9 cycles against 14, its plain-toggle case fails | not tested | bench, `check-index-crossing` |
+| Ring words taken whole (Specification, section 5.3) | proof | k-induction proof passes at 9 and 8 bits, its case without the compare fails | none | `check-word-proof` |
 | Held format pair (review item E1) | proof | k-induction proof passes on the RTL, its case fails | the same | `check-format-proof` |
-| Bench, coverage, gate simulation | every run passes, 90% | pass at both levels, 12 runs | the same | sign-off |
-| Mutants | 26 of 30, 14 of 20 control | top 26 of 30; **partition 24 of 30 (the six survivors of release 1.2)** | 26 of 30; 24 of 30 | sign-off |
+| Bench, coverage, gate simulation | every run passes, 90% | pass at both levels, 12 runs; coverage 100% of lines and 99.7% (top) and 99.5% (partition) of branches | the same | sign-off |
+| Mutants | 26 of 30, 14 of 20 control | **top 25 of 30** and 18 of 20; **partition 24 of 30** (the six survivors of release 1.2) | 26 of 30; 24 of 30 | sign-off |
 
-Two items stand in `signoff/pending` with their figures and causes, both from
-release 1.2:
+Three items stand in `signoff/pending` with their figures and causes:
 
-- The partition's mutant draw, 24 of 30 (at least 85%). None of its six
-  survivors changes an output port, and sign-off's own proofs of the
-  survivors end at the prover's frame limit or show a difference only with
-  the partition's inputs unconstrained (`doc/verification.rst`, section 7).
+- The partition's mutant draw, 24 of 30 (at least 85%), since release 1.2.
+  None of its six survivors changes an output port, and sign-off's own proofs
+  of the survivors end at the prover's frame limit or show a difference only
+  with the partition's inputs unconstrained (`doc/verification.rst`,
+  section 7).
+- The top's mutant draw, 25 of 30, new with release 1.6's RTL. Four
+  survivors are release 1.5's and the fifth, the ring word crossing's compare
+  register never reset, changes no output, which `make
+  check-word-reset-proof` proves and sign-off's own proof left undecided at
+  its time limit (`doc/verification.rst`, section 11).
 - The top's `levels` check, which reads OPEN for the partition's draw.
 
-`signoff run --release` therefore fails on both levels: the partition for its
-mutant draw, the top for `levels`. The spare tie wires, which run 20 left on
-Metal3 too, are on Metal1 and Metal2 alone in run 21, and the floorplan check
-on the final layouts passes at both levels; the trials that led there are in
-`runs/release5.rst`, section 3. Run 21's `make signoff` listed one failed
-part, `check-floorplan-spare-case`: its planted fault that moves a cluster
-could not move the spares that the placement stage now holds in place. The
-case was mended (it frees the spares before moving them) and its four faults,
-run by hand on run 21's final partition, fail the check as they must
-(`runs/release5.rst`, section 6). No limit in the lock was found to misstate
-the requirements.
+`signoff run --release` therefore fails on both levels. Run 23's `make
+signoff` listed the release bars alone as failed (`runs/release6.rst`). No
+limit in the lock was found to misstate the requirements.
 
 ## Building and testing
 
@@ -131,14 +136,16 @@ It runs the bench, coverage and mutants of both levels
 flow through placement with its checks (unconstrained endpoints, unmatched
 constraints, illegal macros, unconnected supplies, then
 `scripts/check_floorplan.tcl`), `signoff run --early` on the placed partition
-and on the top's netlist, the floorplan check's failing case, and the proof
-of the held format pair with its failing case (`make ci-proof`). The format's
-bench run, `format_all`, is one of the twelve runs of both levels. The
-partition's placement includes the spares stage, and its floorplan check
-judges the spare clusters on the placed partition. A
-rehearsal of CI from a clean clone of `2e79a82` (run 21's commit) with an
-empty `HOME` passed its 8 parts in 9 minutes on this 15-core machine, with a
-release build running beside it.
+and on the top's netlist, the floorplan check's failing case, and
+`make ci-proof`: the proofs of the held format pair, of the ring word crossing
+and of its compare register's reset, and the unit bench of the index crossing
+to `clk_fh`, each with its failing case. The format's bench run, `format_all`,
+is one of the twelve runs of both levels. The partition's placement includes
+the spares stage, and its floorplan check judges the spare clusters on the
+placed partition. A rehearsal of CI from a clean clone of `6d46548` (run 23's
+commit) with an empty `HOME` passed its 8 parts in 12 minutes on this 15-core
+machine, with run 23's sign-off running beside it, and one of `d762f79`
+(run 23's records) passed them in 8 minutes.
 
 Flow targets, each stage with a checkpoint and redone only when the content
 of its inputs changes: `make antenna-STAGE` and `make top-STAGE` with STAGE one
@@ -159,7 +166,7 @@ jobs. The levels lane runs `signoff` with `--record` on the partition and then
 on the top, which reads the partition's run (`signoff/duc_antenna.toml`,
 `signoff/caracara_duc.toml`), and then the release bars of both. The checks
 lane runs the project's own checks, which cover what `signoff` does not, and
-the format proof. Every part runs to its end whatever
+the proofs and the unit bench. Every part runs to its end whatever
 failed before, and the target fails at the end with the list of failed parts
 (lane logs in `build/signoff-runs/*.lane.log`, and `make signoff-summary`
 prints the list again from a finished run):
@@ -178,11 +185,15 @@ prints the list again from a finished run):
 | `integration-figures` | the generated tables of the integration notes from a routed build |
 | `spare-table`, `spare-table-case` | the spare cluster tables of the integration notes (`doc/spare_clusters.rst`) from both final layouts; its case on layouts without spares must fail |
 | `check-format-proof`, `check-format-proof-case` | k-induction proof on the RTL that the held format pair is never half of two writes (review item E1), with its covers; its case, a copy whose load drops the settled term, must fail on a half pair |
+| `check-word-proof`, `check-word-proof-case` | k-induction proof that `CARRIER_ENABLE` and `RELEASE_OFFSET` reach `clk_dsp` as whole words, old or new, once a write; its case, a copy without the settle compare, must fail on a mixed word |
+| `check-word-reset-proof`, `check-word-reset-proof-case` | proof that the compare register's reset changes no output; its case, with the held word's reset dropped too, must fail |
+| `check-index-crossing`, `check-index-crossing-case` | unit bench of the index crossing to `clk_fh` over every phase, realignments near a boundary and offsets 0 to 511: every status in order, lags and round trip; its case, the plain toggle, must fail on the order |
 
 Each check has a case that must fail (`*-case` targets). In release 1.5's
 release run, `THREADS=8` built both layouts in 39 minutes, the recorded
 sign-off of both levels was done 75 minutes after the start and the whole
-target, release bars included, took 95 minutes (`runs/release5.rst`).
+target, release bars included, took 95 minutes (`runs/release5.rst`). In run
+23, `make signoff` on layouts already built took 68 minutes.
 
 ## Contents
 
@@ -192,10 +203,10 @@ target, release bars included, took 95 minutes (`runs/release5.rst`).
 | `model/` | Python reference model (`duc_model.py`, `duc_system.py`) and table functions |
 | `tb/` | self-checking top-level testbench |
 | `tests/cases/` | bench scenarios and expected DAC streams, generated by `tests/cases/gen_cases.py`, and the failing cases of the project's own checks |
-| `tests/unit/` | unit bench of the crossings |
+| `tests/unit/` | unit benches of the crossings; `unit.mk` runs the index crossing's |
 | `constraints/` | SDC of each level, both modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and each level's settings |
-| `formal/` | proof of the output format hold: SymbiYosys tasks, harness and make rules |
+| `formal/` | proofs of the output format hold and of the ring word crossing: SymbiYosys tasks, harnesses and make rules |
 | `scripts/` | floorplan and clock-tree checks, views and their read-back, scan, four-state, spacing, flat-timing, integration-figure and spare-table scripts |
 | `signoff/` | release configuration of each level with the part it shares (`LEVEL.common.toml`), the locked limits and the pending list |
 | `doc/` | specification, interface, floorplan, integration notes, verification plan, design review |
