@@ -800,14 +800,6 @@ The following cases are not covered by any run:
   ``clk_fh`` phase, in zero-delay simulation. No run or bench shows a
   metastable sample. The margins for it rest on the round trip given in the
   Specification, section 5.3.
-* The proofs of ``duc_word_sync`` take the bits of one write at most one cycle
-  apart. That rests on the 8.0 ns bound of the constraints and the routed
-  spread between the bits, which no check of the project judges. Measured by
-  hand in OpenROAD on run 22's top layout (identical to run 23's) at slow with
-  propagated clocks, each bit's arrival at its first stage, taken from that
-  stage's clock arrival, lies within 0.92 ns of the others' for
-  ``RELEASE_OFFSET`` and 1.05 ns for ``CARRIER_ENABLE``, against the 8.138 ns
-  period.
 * No frame ends at the last fh edge before a dsp reset in the runs. The
   Interface, section 9, now gives that case: such a frame counts as a window
   drop, since the receiver handles each word one edge after taking it. A
@@ -964,6 +956,38 @@ alignment. The figures are quantised to the 127 ps phase step. The plain
 toggle failed on the order, for instance by passing from aligned 2398 to
 aligned 0 with a realignment one cycle after the boundary and an offset of 0.
 
+The proofs of ``duc_word_sync`` take the bits of one write at most one
+``clk_dsp`` edge apart. ``make check-word-spread`` reads that spread from the
+routed top with its partition netlists and the extracted parasitics of both
+levels, in function mode, in one ``sta`` session for each corner
+(``scripts/word_spread.tcl``). For each bit it takes, relative to its own
+first stage's rising clock edge, the latest data arrival plus the setup time
+less the earliest clock arrival ("late"), and the earliest data arrival less
+the hold time less the latest clock arrival ("early"), both with the
+propagated clocks and over rising and falling data. An edge after "late"
+surely takes the new value and one before "early" surely takes the old, so
+the bits of a word are taken at most one edge apart while the largest "late"
+lies no more than one period after the smallest "early". The check fails
+when that span exceeds 8.138 ns, when a word has other than 8 or 9 first
+stages, or when a bit's data comes from other than one ``clk_ring`` register
+or has no arrival, setup or hold time. It takes the minimum and maximum data
+arrivals of different bits through the shared ``clk_ring`` tree without
+removing the common path, so the span is an upper bound. Its case,
+``make check-word-spread-case``, adds 8 ns to the wire into bit 4 of
+``RELEASE_OFFSET``'s first stage (``tests/cases/word_spread_detour.sdc``) and
+must fail for that word alone. Both run in ``make signoff``'s checks lane,
+not in CI, which builds no routed top. On run 23's layouts (``make
+check-word-spread`` and its case at this revision, on that run's build) the
+spans are given in the following table; the case failed with a span of 9.525
+ns for ``RELEASE_OFFSET``.
+
+=====================  =============  =============  =========
+Word                   Slow (ns)      Fast (ns)      Period
+=====================  =============  =============  =========
+``CARRIER_ENABLE``     1.571          0.624          8.138
+``RELEASE_OFFSET``     1.367          0.558          8.138
+=====================  =============  =============  =========
+
 
 In run 23 the top's draw caught 25 of 30 in all modules, one short of the
 bar, and 18 of 20 in control logic. Its survivors are four of release 1.5's
@@ -978,4 +1002,8 @@ proves this by k-induction against a copy whose ``word_last`` keeps its value
 through a reset, and its case, which keeps ``word_taken`` too, fails in the
 base case. Sign-off's own proof of the mutant ended undecided at its time
 limit, so the draw stands in ``signoff/pending``. The partition's draw is
-unchanged, 24 of 30 and 18 of 20.
+unchanged, 24 of 30 and 18 of 20. A mutant-only sign-off run of the top on
+the sources of release 1.6, from a scratch copy of its configuration with
+``patience`` raised from 4 to 32, drew the same 30 mutants, gave each proof
+the same 20 s of CPU time, and caught the same 25, with the same five
+survivors, so a longer ``patience`` does not decide that proof.

@@ -34,11 +34,13 @@ level_settings = eval "$$(make --no-print-directory -f flow/stages.mk BUILD_DIR=
 
 .PHONY: own-checks own-check-cases level-views check-scan check-scan-case
 .PHONY: check-four-state check-four-state-case check-tm2 check-tm2-case
-.PHONY: check-flat-timing check-flat-timing-case check-gates check-gates-case
+.PHONY: check-flat-timing check-flat-timing-case check-word-spread check-word-spread-case
+.PHONY: check-gates check-gates-case
 
-own-checks: check-scan check-four-state check-tm2 check-flat-timing check-gates
+own-checks: check-scan check-four-state check-tm2 check-flat-timing check-word-spread check-gates
 
-own-check-cases: check-scan-case check-four-state-case check-tm2-case check-flat-timing-case check-gates-case
+own-check-cases: check-scan-case check-four-state-case check-tm2-case check-flat-timing-case check-word-spread-case \
+                 check-gates-case
 
 # The flow's outputs are only read here, so a missing one fails.
 $(ANTENNA_DB) $(TOP_DB) $(TOP_GDS):
@@ -136,24 +138,55 @@ flat_env = FLAT_TOP=$(TOP) FLAT_PARTITION=$(PARTITION) FLAT_COPIES="u_antenna0 u
 	FLAT_TOP_NETLIST=$(TOP_CHECKS)/$(TOP).v FLAT_TOP_SPEF=$(TOP_CHECKS)/$(TOP).spef \
 	FLAT_PARTITION_NETLIST=$(ANTENNA_CHECKS)/$(PARTITION).v FLAT_PARTITION_SPEF=$(ANTENNA_CHECKS)/$(PARTITION).spef
 
-check-flat-timing: level-views
+# Sessions of one flat script, one for each mode and corner: the script,
+# the modes, the logs' prefix, its verdict and the lines to print. Each must
+# pass, with no warning but those allowed.
+define flat_sessions
 	@mkdir -p $(FLAT_DIR)
-	@status=0; for mode in func shift; do for corner in slow fast; do \
+	@status=0; for mode in $(2); do for corner in slow fast; do \
+		log=$(FLAT_DIR)/$(3)$${mode}_$$corner.log; \
 		$(flat_env) FLAT_MODE=$$mode FLAT_CORNER=$$corner \
-			$(CHECK_TIMEOUT) $(STA) -no_init -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$${mode}_$$corner.log 2>&1; \
-		grep -q "^FLAT TIMING PASSED" $(FLAT_DIR)/$${mode}_$$corner.log || status=1; \
-		grep -E "^(clock |clk_|all |FAIL|FLAT|Error|Warning)" $(FLAT_DIR)/$${mode}_$$corner.log; \
-		! grep "^Warning" $(FLAT_DIR)/$${mode}_$$corner.log | grep -qvE "$(FLAT_ALLOWED_WARNINGS)" || status=1; \
+			$(CHECK_TIMEOUT) $(STA) -no_init -exit scripts/$(1) > $$log 2>&1; \
+		grep -q "^$(4) PASSED" $$log || status=1; \
+		grep -E "^($(5)|FAIL|$(4)|Error)" $$log; \
+		grep "^Warning" $$log | sort -u; \
+		! grep "^Warning" $$log | grep -qvE "$(FLAT_ALLOWED_WARNINGS)" || status=1; \
 	done; done; exit $$status
+endef
+
+# One session of a flat script at slow in function mode with the SDC of a
+# case read after the level's: the script, the case and the log
+define flat_case
+	@mkdir -p $(CHECK_DIR)/cases
+	$(flat_env) FLAT_MODE=func FLAT_CORNER=slow FLAT_SDC_EXTRA=$(2) \
+		$(CHECK_TIMEOUT) $(STA) -no_init -exit scripts/$(1) > $(3) 2>&1; true
+endef
+
+check-flat-timing: level-views
+	$(call flat_sessions,flat_timing.tcl,func shift,,FLAT TIMING,clock |clk_|all )
 
 # Five nanoseconds of clk_dsp setup uncertainty must show as a setup miss.
 check-flat-timing-case: level-views
-	@mkdir -p $(CHECK_DIR)/cases
-	$(flat_env) FLAT_MODE=func FLAT_CORNER=slow FLAT_SDC_EXTRA=tests/cases/flat_timing_uncertainty.sdc \
-		$(CHECK_TIMEOUT) $(STA) -no_init -exit scripts/flat_timing.tcl > $(CHECK_DIR)/cases/flat_timing.log 2>&1; \
-		grep -E "^(clk_dsp +func +slow +setup|FAIL clk_dsp setup|FLAT)" $(CHECK_DIR)/cases/flat_timing.log
+	$(call flat_case,flat_timing.tcl,tests/cases/flat_timing_uncertainty.sdc,$(CHECK_DIR)/cases/flat_timing.log)
+	grep -E "^(clk_dsp +func +slow +setup|FAIL clk_dsp setup|FLAT)" $(CHECK_DIR)/cases/flat_timing.log
 	grep -qE "^clk_dsp +func +slow +setup +-[4-9]\.[0-9]+" $(CHECK_DIR)/cases/flat_timing.log
 	grep -q "^FLAT TIMING FAILED" $(CHECK_DIR)/cases/flat_timing.log
+
+# The bits of each ring word that crosses to clk_dsp whole must be taken
+# by their first synchroniser stages at most one clk_dsp edge apart, as
+# the proof of duc_word_sync assumes; function mode, one corner a session.
+check-word-spread: level-views
+	$(call flat_sessions,word_spread.tcl,func,word_spread_,WORD SPREAD,word |u_)
+
+# Eight more nanoseconds on the wire into bit 4 of RELEASE_OFFSET's first
+# stage must fail that word, and only it.
+check-word-spread-case: level-views
+	$(call flat_case,word_spread.tcl,tests/cases/word_spread_detour.sdc,$(CHECK_DIR)/cases/word_spread.log)
+	grep -E "^(u_|FAIL|WORD)" $(CHECK_DIR)/cases/word_spread.log
+	grep -qE "^u_scheduler.u_offset_sync +slow +9 .* 2 or more$$" $(CHECK_DIR)/cases/word_spread.log
+	grep -qE "^u_scheduler.u_enable_sync +slow +8 .* <= 1$$" $(CHECK_DIR)/cases/word_spread.log
+	test "$$(grep -c '^FAIL' $(CHECK_DIR)/cases/word_spread.log)" = 1
+	grep -q "^WORD SPREAD FAILED: 1$$" $(CHECK_DIR)/cases/word_spread.log
 
 # ---------------------------------------------------------------
 # Top metal spacing

@@ -96,7 +96,7 @@ figure, so it is the block's.
 | Release latency | exactly 39 cycles (goal) | 39 cycles | 39 | bench workload |
 | DAC samples per cycle | 1.0 | 1.0 | 1.0 | bench workload |
 | Receiver's index copy (Specification, sections 2.1 and 5.3) | every status in order | the realignments one cycle after a boundary in `realign` and `realign_early` pass (both failed on release 1.5's RTL); the unit bench over 128 `clk_fh` phases passes with a round trip of 7 to 9 cycles against 14, its plain-toggle case fails | not tested | bench, `check-index-crossing` |
-| Ring words taken whole (Specification, section 5.3) | proof | k-induction proof passes at 9 and 8 bits, its case without the compare fails | none | `check-word-proof` |
+| Ring words taken whole (Specification, section 5.3) | proof | k-induction proof passes at 9 and 8 bits, its case without the compare fails; the bits of a write are taken at most one edge apart on run 23's layouts, with spans of 1.571 ns (slow) and 0.624 ns (fast) at most against 8.138 ns, its 8 ns detour case fails | none | `check-word-proof`, `check-word-spread` |
 | Held format pair (review item E1) | proof | k-induction proof passes on the RTL, its case fails | the same | `check-format-proof` |
 | Bench, coverage, gate simulation | every run passes, 90% | pass at both levels, 12 runs; coverage 100% of lines and 99.7% (top) and 99.5% (partition) of branches | the same | sign-off |
 | Mutants | 26 of 30, 14 of 20 control | **top 25 of 30** and 18 of 20; **partition 24 of 30** (the six survivors of release 1.2) | 26 of 30; 24 of 30 | sign-off |
@@ -178,7 +178,7 @@ prints the list again from a finished run):
 | `check-floorplan-final`, `check-floorplan-spare-case` | the same on both final layouts: each spare cluster's mix, ties, open outputs and dont_touch, the reach from every register to a spare gate and to a spare flop of its clock, the tie wires on Metal1 and Metal2, unused spare flops named by the chain trace; four planted faults that must fail |
 | `views` | hand-off views of both levels in `build/views/LEVEL/` (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC of each mode) with `build/views/manifest.csv` |
 | `check-views` | the top's Liberty view read back against its layout for every port budget at slow and fast, within 50 ps |
-| `own-checks` | scan shift through every chain, four-state simulation of the outputs after reset, TopMetal2 wide-line spacing, flat timing across the hierarchy, and the clock-gate check: every bench run with a monitor of the four antenna gates and eight carrier gates, on the RTL and on both netlists of each level |
+| `own-checks` | scan shift through every chain, four-state simulation of the outputs after reset, TopMetal2 wide-line spacing, flat timing across the hierarchy, the capture spread of the ring words that cross to `clk_dsp` whole (at most one edge, as their proof assumes; `check-word-spread`, with a case that adds 8 ns to one bit's wire and must fail), and the clock-gate check: every bench run with a monitor of the four antenna gates and eight carrier gates, on the RTL and on both netlists of each level |
 | `signoff-antenna`, `signoff-top` | `signoff run --record` on each level, the top on the partition's run |
 | `signoff-release-antenna`, `signoff-release-top` | `signoff run --release` on each level, in folders of their own |
 | `antenna-strict` | the kit's antenna deck with only diffusion already joined counted as protection, on both levels' GDS, markers counted by owner; fails on a sum over 220 (run once a release, outside `make signoff`) |
@@ -207,7 +207,7 @@ target, release bars included, took 95 minutes (`runs/release5.rst`). In run
 | `constraints/` | SDC of each level, both modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and each level's settings |
 | `formal/` | proofs of the output format hold and of the ring word crossing: SymbiYosys tasks, harnesses and make rules |
-| `scripts/` | floorplan and clock-tree checks, views and their read-back, scan, four-state, spacing, flat-timing, integration-figure and spare-table scripts |
+| `scripts/` | floorplan and clock-tree checks, views and their read-back, scan, four-state, spacing, flat-timing, word-spread, integration-figure and spare-table scripts |
 | `signoff/` | release configuration of each level with the part it shares (`LEVEL.common.toml`), the locked limits and the pending list |
 | `doc/` | specification, interface, floorplan, integration notes, verification plan, design review |
 | `runs/` | run table, run records, `signoff.csv`, the clock-tree report and worst paths of the release run (`scripts/worst_paths.py`) |
