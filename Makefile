@@ -53,6 +53,7 @@ help:
 	@echo "check-word-proof           proof of the ring word crossing, and its failing case"
 	@echo "check-word-reset-proof     proof that its compare register's reset changes no output, and its case"
 	@echo "check-index-crossing       unit bench of the index crossing to clk_fh, and its failing case"
+	@echo "check-index-crossing-meta  the same with metastable samples, and its failing cases"
 
 # ---------------------------------------------------------------
 # Antenna partition
@@ -167,7 +168,8 @@ CHECK_PARTS    = clock-report clock-report-case \
                  check-floorplan-final check-floorplan-spare-case \
                  views check-views check-views-case own-checks own-check-cases \
                  check-format-proof check-format-proof-case check-word-proof check-word-proof-case \
-                 check-word-reset-proof check-word-reset-proof-case check-index-crossing check-index-crossing-case
+                 check-word-reset-proof check-word-reset-proof-case check-index-crossing check-index-crossing-case \
+                 check-index-crossing-meta check-index-crossing-meta-case
 
 # Both levels' layouts are built first. The sign-off runs, the top's
 # after the partition's, whose report it reads, and the release runs
@@ -220,7 +222,8 @@ early-inputs: antenna-global-place top-synth
 
 # The proofs and the index crossing bench, each with its failing case
 ci-proof: check-format-proof check-format-proof-case check-word-proof check-word-proof-case \
-          check-word-reset-proof check-word-reset-proof-case check-index-crossing check-index-crossing-case
+          check-word-reset-proof check-word-reset-proof-case check-index-crossing check-index-crossing-case \
+          check-index-crossing-meta check-index-crossing-meta-case
 
 # ---------------------------------------------------------------
 # Continuous integration

@@ -797,9 +797,11 @@ The following cases are not covered by any run:
 * The bench runs ``clk_fh`` at exactly half the ``clk_dsp`` rate and
   ``clk_ring`` at 50 ns, each at one phase a run, so each realignment section
   of section 4 meets one phase. The unit bench of section 11 sweeps the
-  ``clk_fh`` phase, in zero-delay simulation. No run or bench shows a
-  metastable sample. The margins for it rest on the round trip given in the
-  Specification, section 5.3.
+  ``clk_fh`` phase, in zero-delay simulation and with random metastable
+  samples (section 11). No simulation of the whole top shows a metastable
+  sample, and the ring word and ``clk_ring`` crossings have none in
+  simulation; the ring words rest on their proof and on
+  ``check-word-spread``.
 * No frame ends at the last fh edge before a dsp reset in the runs. The
   Interface, section 9, now gives that case: such a frame counts as a window
   drop, since the receiver handles each word one edge after taking it. A
@@ -915,37 +917,50 @@ acknowledged index crossing (``FRAMES_ACCEPTED`` read 16 for 14 in
 ``realign``, and ``dac0_data`` carried zeros in samples 1056 to 1087 in
 ``realign_early``), and their reads of ``SCHEDULER_STATUS`` fail on a copy
 with a plain toggle to ``clk_ring``. The make targets are given in the
-following table. CI runs all six (``make ci-proof``), and ``make signoff``
+following table. CI runs all eight (``make ci-proof``), and ``make signoff``
 runs them in its checks lane.
 
-================================  ==========================================================
-Target                            What it checks
-================================  ==========================================================
-``check-index-crossing``          ``tests/unit/duc_index_crossing_tb.sv``: the acknowledged
-                                  ``duc_event_crossing`` between a source with the
-                                  scheduler's send timing and a copy register loaded like
-                                  the receiver's, at 128 ``clk_fh`` phases in 127 ps steps,
-                                  realignments from 4 cycles before to 4 after the boundary
-                                  into index 2399 and ``RELEASE_OFFSET`` of 0, 1, 2, 3, 5,
-                                  8, 16 and 511. Every status must be taken in order, the
-                                  copy must never pass from an aligned index to another but
-                                  the next, and it must equal the source 20 cycles after the
-                                  source is still
-``check-index-crossing-case``     the same bench with ``ACKNOWLEDGE`` 0, which must fail on
-                                  the order
-``check-word-proof``              k-induction at depth 8 of ``rtl/duc_word_sync.sv`` at 9
-                                  and 8 bits, with each first stage free to take the old
-                                  value in the cycle of a write and writes at least 37
-                                  cycles apart: the word is only ever one that the register
-                                  held, each change goes to the written word and comes once
-                                  a write, and the word is the written one 4 cycles after
-                                  the write, with covers of bits taken apart
-``check-word-proof-case``         the proof of a copy that passes the synchronised word
-                                  straight on, which must fail (``word_whole``)
-``check-word-reset-proof``        k-induction that a copy whose ``word_last`` keeps its
-                                  value through a reset gives the same word as the RTL
-``check-word-reset-proof-case``   the same with ``word_taken`` kept too, which must fail
-================================  ==========================================================
+====================================  ==========================================================
+Target                                What it checks
+====================================  ==========================================================
+``check-index-crossing``              ``tests/unit/duc_index_crossing_tb.sv``: the acknowledged
+                                      ``duc_event_crossing`` between a source with the
+                                      scheduler's send timing and a copy register loaded like
+                                      the receiver's, at 128 ``clk_fh`` phases in 127 ps steps,
+                                      realignments from 4 cycles before to 4 after the boundary
+                                      into index 2399 and ``RELEASE_OFFSET`` of 0, 1, 2, 3, 5,
+                                      8, 16 and 511. Every status must be taken in order, the
+                                      copy must never pass from an aligned index to another but
+                                      the next, and it must equal the source 20 cycles after the
+                                      source is still
+``check-index-crossing-case``         the same bench with ``ACKNOWLEDGE`` 0, which must fail on
+                                      the order
+``check-index-crossing-meta``         the same bench built with ``tests/unit/duc_sync_bit_meta.sv``
+                                      in place of ``rtl/duc_sync_bit.sv``: a first stage whose
+                                      input differs from it at an edge takes its old value once
+                                      more at random, as a metastable sample can, in both
+                                      synchronisers of the crossing. Both must have taken
+                                      changes late, and the lags and round trip must keep the
+                                      Specification's bounds (7 to 21 cycles, at most 11 after
+                                      a still status, round trip at most 12), which the bench
+                                      also holds the zero-delay runs to. The copy must equal
+                                      the source 22 cycles after the source is still
+``check-index-crossing-meta-case``    the plain toggle with metastable samples, which must fail
+                                      on the order, and synchronisers of three stages, which
+                                      must fail the bounds
+``check-word-proof``                  k-induction at depth 8 of ``rtl/duc_word_sync.sv`` at 9
+                                      and 8 bits, with each first stage free to take the old
+                                      value in the cycle of a write and writes at least 37
+                                      cycles apart: the word is only ever one that the register
+                                      held, each change goes to the written word and comes once
+                                      a write, and the word is the written one 4 cycles after
+                                      the write, with covers of bits taken apart
+``check-word-proof-case``             the proof of a copy that passes the synchronised word
+                                      straight on, which must fail (``word_whole``)
+``check-word-reset-proof``            k-induction that a copy whose ``word_last`` keeps its
+                                      value through a reset gives the same word as the RTL
+``check-word-reset-proof-case``       the same with ``word_taken`` kept too, which must fail
+====================================  ==========================================================
 
 The unit bench ran 9,216 sweeps with 40,960 status changes. The copy took a
 change that followed a still status 7.02 to 9.00 ``clk_dsp`` cycles after the
@@ -955,6 +970,19 @@ cycles, against the 14 cycles from a realignment to boundary 0 of the new
 alignment. The figures are quantised to the 127 ps phase step. The plain
 toggle failed on the order, for instance by passing from aligned 2398 to
 aligned 0 with a realignment one cycle after the boundary and an offset of 0.
+
+With metastable samples the same 9,216 sweeps took every one of the 40,960
+changes in order. The toggle's synchroniser took 20,353 changes a cycle late
+and the acknowledge's 20,507. A change after a still status reached the copy
+7.02 to 11.00 cycles after the source, one that came while the crossing
+waited 8.02 to 21.00 cycles after it, and the round trip was 7 to 12 cycles,
+each at the Specification's bound and within it. The plain toggle failed on
+the order again, and the crossing with three-stage synchronisers missed the
+bounds (lags of 9.02 to 13.00 and 10.02 to 26.00 cycles) and the settle check.
+The model draws each late sample with Verilator's ``$urandom`` at its default
+seed, so a run repeats exactly; it does not model a sample that resolves to
+the new value before the change reaches the pin, which the phase sweep stands
+for.
 
 The proofs of ``duc_word_sync`` take the bits of one write at most one
 ``clk_dsp`` edge apart. ``make check-word-spread`` reads that spread from the

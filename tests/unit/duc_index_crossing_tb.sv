@@ -15,7 +15,23 @@ module duc_index_crossing_tb;
     // The copy must equal the status once the status has been still for
     // this many cycles. A change can wait up to a round trip (9 cycles) for
     // its launch, and reaches the copy at most 8 cycles after the launch.
+    // With metastable samples (INDEX_META, tests/unit/duc_sync_bit_meta.sv)
+    // each synchroniser can take a change one of its cycles later, and the
+    // Specification allows 21 cycles.
+`ifdef INDEX_META
+    localparam int STILL_BOUND = 22;
+`else
     localparam int STILL_BOUND = 20;
+`endif
+
+    // Bounds of the Specification: the copy takes each change 7 to 21
+    // clk_dsp cycles after the scheduler and at most 11 after a still
+    // status (section 2.1), and the round trip of the crossing is at most
+    // 12 cycles (section 5.3).
+    localparam real LAG_MIN        = 7.0;
+    localparam real LAG_STILL_MAX  = 11.0;
+    localparam real LAG_MAX        = 21.0;
+    localparam int  ROUND_TRIP_MAX = 12;
 
     // positions of the realignment and release offsets under test
     localparam int POSITION_FIRST = -4;
@@ -361,6 +377,17 @@ module duc_index_crossing_tb;
                      round_trip_min, round_trip_max);
         end else begin
             fail("sweep", "no change found the crossing busy");
+        end
+        if (still_count > 0 && (lag_still_min < LAG_MIN || lag_still_max > LAG_STILL_MAX)) begin
+            fail("bound", $sformatf("lag after a still status %.2f to %.2f cycles, outside %.0f to %.0f",
+                                    lag_still_min, lag_still_max, LAG_MIN, LAG_STILL_MAX));
+        end
+        if (busy_count > 0 && (lag_busy_min < LAG_MIN || lag_busy_max > LAG_MAX)) begin
+            fail("bound", $sformatf("lag behind a busy crossing %.2f to %.2f cycles, outside %.0f to %.0f",
+                                    lag_busy_min, lag_busy_max, LAG_MIN, LAG_MAX));
+        end
+        if (busy_count > 0 && round_trip_max > ROUND_TRIP_MAX) begin
+            fail("bound", $sformatf("round trip up to %0d cycles, over %0d", round_trip_max, ROUND_TRIP_MAX));
         end
 
         if (errors == 0) begin
