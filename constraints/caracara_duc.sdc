@@ -184,25 +184,31 @@ set_false_path -hold -from [get_ports {rst_dsp_n rst_fh_n rst_ring_n}]
 # Crossings
 # ---------------------------------------------------------------
 # Completion events and their held data reach the sample clock from the
-# fronthaul clock through a toggle synchroniser, so one sample period
+# fronthaul clock through a toggle synchroniser, and the acknowledge of the
+# period index crossing through a synchroniser, so one sample period
 # bounds each path.
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_fh] -to [get_clocks clk_dsp]
 # The clocks are unrelated, so no hold check applies between them.
 set_false_path -hold -from [get_clocks clk_fh] -to [get_clocks clk_dsp]
 
-# The period index crosses to the fronthaul clock as a held bus with a toggle.
+# The period index crosses to the fronthaul clock as a held bus with a
+# toggle, which waits for the acknowledge above before it toggles again.
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_dsp] -to [get_clocks clk_fh]
 # The clocks are unrelated, so no hold check applies between them.
 set_false_path -hold -from [get_clocks clk_dsp] -to [get_clocks clk_fh]
 
-# Ring words, enables and the lead-in handshake reach the sample clock
-# through synchronisers or held data.
+# Ring words, enables, the lead-in handshake and the acknowledge of the
+# index crossing to the ring clock reach the sample clock through
+# synchronisers or held data. The bound, below one sample period, also
+# holds the bits of one CARRIER_ENABLE or RELEASE_OFFSET write close
+# together: duc_word_sync relies on their first stages taking them at most
+# one edge apart, which make check-word-spread reads on the routed top.
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_dsp]
 # The clocks are unrelated, so no hold check applies between them.
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_dsp]
 
 # Status counts and the period index cross to the ring clock in Gray code
-# or as held data with a toggle.
+# or as held data with an acknowledged toggle.
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_dsp] -to [get_clocks clk_ring]
 # The clocks are unrelated, so no hold check applies between them.
 set_false_path -hold -from [get_clocks clk_dsp] -to [get_clocks clk_ring]
