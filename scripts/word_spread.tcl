@@ -2,19 +2,11 @@
 # word_spread.tcl
 # Capture spread of the ring words that cross to clk_dsp whole
 # ---------------------------------------------------------------
-# duc_word_sync passes a synchronised word on only once it equals that
-# of the cycle before. Its proof (formal/duc_word_sync.sby) assumes that
-# the bits of one write are taken by their first synchroniser stages at
-# most one clk_dsp edge apart. This check reads that spread from the
-# routed layout, at one corner a session, in function mode.
-#
-# For each bit, relative to the clock edge at its own first stage:
-#   late  = latest data arrival + setup time - earliest clock arrival
-#   early = earliest data arrival - hold time - latest clock arrival
-# An edge after "late" surely takes the new value; one before "early"
-# surely takes the old; one between may take either. The bits of a word
-# are taken at most one edge apart whenever the largest "late" lies no
-# more than one clk_dsp period after the smallest "early".
+# The proof of duc_word_sync assumes that the first stages take the bits
+# of one write at most one clk_dsp edge apart. Each bit's window runs from
+# its earliest data arrival less hold to its latest arrival plus setup,
+# both taken from its own clock edge, and all windows of a word must fit
+# within one period.
 
 source scripts/flat_load.tcl
 

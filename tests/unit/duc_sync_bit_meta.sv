@@ -2,13 +2,9 @@
 // duc_sync_bit_meta.sv
 // Bench model of duc_sync_bit with metastable samples
 // ---------------------------------------------------------------
-// Built in place of rtl/duc_sync_bit.sv by the unit benches' metastable
-// runs. A first stage whose input differs from it at an edge may, at
-// random, resolve to its old value once, as a sample taken in the
-// flop's setup window can, and then takes the new value at the next
-// edge. Zero-delay simulation otherwise takes every change at the first
-// edge after it. Each instance prints its count of such samples at the
-// end.
+// Replaces rtl/duc_sync_bit.sv in the metastable unit runs. A first
+// stage whose input has changed may, at random, keep its old value for
+// one more edge, as a sample taken in the setup window can.
 
 module duc_sync_bit #(
     parameter logic RESET_VALUE = 1'b0
