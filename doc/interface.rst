@@ -397,15 +397,16 @@ period                              least one period and restarts with a fresh
                                     lead-in.
 Carrier stopped during its lead-in  Goes to ``off`` at the boundary instead of
                                     ``run``, so no pair of it is released.
-Frame completing as ``rst_dsp_n``   A frame whose last payload word is taken on
-falls                               the last ``clk_fh`` edge before the pin
-                                    falls, or later, is counted as a window
-                                    drop, since the receiver handles each word
-                                    one edge after taking it and the reset
-                                    clears its index copy at once. One whose
-                                    last word is taken two or more edges
-                                    earlier is counted in ``FRAMES_ACCEPTED``.
-                                    Either way the dsp reset clears its slot.
+Frame completing as ``rst_dsp_n``   The receiver handles each payload word at
+falls                               the ``clk_fh`` edge after the one that
+                                    takes it. A frame whose last word is
+                                    handled 8 ns or more after the pin falls
+                                    is counted as a window drop, and one whose
+                                    last word is handled 2 ns or more before
+                                    the pin falls is counted in
+                                    ``FRAMES_ACCEPTED``. Between them the order
+                                    is free. Either way the dsp reset clears
+                                    its slot.
 Frame completing as its slot is     A frame whose last payload word is taken at
 released                            least 8 ``clk_dsp`` cycles (65 ns) before
                                     the boundary is released there. One whose

@@ -35,12 +35,13 @@ level_settings = eval "$$(make --no-print-directory -f flow/stages.mk BUILD_DIR=
 .PHONY: own-checks own-check-cases level-views check-scan check-scan-case
 .PHONY: check-four-state check-four-state-case check-tm2 check-tm2-case
 .PHONY: check-flat-timing check-flat-timing-case check-word-spread check-word-spread-case
+.PHONY: check-reset-window check-reset-window-case
 .PHONY: check-gates check-gates-case
 
-own-checks: check-scan check-four-state check-tm2 check-flat-timing check-word-spread check-gates
+own-checks: check-scan check-four-state check-tm2 check-flat-timing check-word-spread check-reset-window check-gates
 
 own-check-cases: check-scan-case check-four-state-case check-tm2-case check-flat-timing-case check-word-spread-case \
-                 check-gates-case
+                 check-reset-window-case check-gates-case
 
 # The flow's outputs are only read here, so a missing one fails.
 $(ANTENNA_DB) $(TOP_DB) $(TOP_GDS):
@@ -187,6 +188,21 @@ check-word-spread-case: level-views
 	grep -qE "^u_scheduler.u_enable_sync +slow +8 .* <= 1$$" $(CHECK_DIR)/cases/word_spread.log
 	test "$$(grep -c '^FAIL' $(CHECK_DIR)/cases/word_spread.log)" = 1
 	grep -q "^WORD SPREAD FAILED: 1$$" $(CHECK_DIR)/cases/word_spread.log
+
+# A fall of rst_dsp_n 8 ns before a clk_fh edge must act at the receiver
+# by that edge, and one 2 ns after it must not, as the Interface gives for
+# a frame completing as the pin falls; timed through the clear arcs.
+check-reset-window: level-views
+	$(call flat_sessions,reset_window.tcl,func,reset_window_,RESET WINDOW,corner |slow |fast )
+
+# Three more nanoseconds on the wire into the synchroniser's clear must
+# fail the 8 ns at the slow corner.
+check-reset-window-case: level-views
+	$(call flat_case,reset_window.tcl,tests/cases/reset_window_detour.sdc,$(CHECK_DIR)/cases/reset_window.log)
+	grep -E "^(slow|FAIL|RESET)" $(CHECK_DIR)/cases/reset_window.log
+	grep -q "^FAIL the fall must come [89]\.[0-9]* ns before a clk_fh edge" $(CHECK_DIR)/cases/reset_window.log
+	test "$$(grep -c '^FAIL' $(CHECK_DIR)/cases/reset_window.log)" = 1
+	grep -q "^RESET WINDOW FAILED: 1$$" $(CHECK_DIR)/cases/reset_window.log
 
 # ---------------------------------------------------------------
 # Top metal spacing

@@ -179,7 +179,7 @@ prints the list again from a finished run):
 | `check-floorplan-final`, `check-floorplan-spare-case` | the same on both final layouts: each spare cluster's mix, ties, open outputs and dont_touch, the reach from every register to a spare gate and to a spare flop of its clock, the tie wires on Metal1 and Metal2, unused spare flops named by the chain trace; four planted faults that must fail |
 | `views` | hand-off views of both levels in `build/views/LEVEL/` (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC of each mode) with `build/views/manifest.csv` |
 | `check-views` | the top's Liberty view read back against its layout for every port budget at slow and fast, within 50 ps |
-| `own-checks` | scan shift through every chain, four-state simulation of the outputs after reset, TopMetal2 wide-line spacing, flat timing across the hierarchy, the capture spread of the ring words that cross to `clk_dsp` whole (at most one edge, as their proof assumes; `check-word-spread`, with a case that adds 8 ns to one bit's wire and must fail), and the clock-gate check: every bench run with a monitor of the four antenna gates and eight carrier gates, on the RTL and on both netlists of each level |
+| `own-checks` | scan shift through every chain, four-state simulation of the outputs after reset, TopMetal2 wide-line spacing, flat timing across the hierarchy, the capture spread of the ring words that cross to `clk_dsp` whole (at most one edge, as their proof assumes; `check-word-spread`, with a case that adds 8 ns to one bit's wire and must fail), the window of a dsp reset around the receiver's `clk_fh` edges, timed through the reset synchroniser's clear against the Interface's 8 ns and 2 ns (`check-reset-window`, with a case that adds 3 ns to the clear's wire and must fail), and the clock-gate check: every bench run with a monitor of the four antenna gates and eight carrier gates, on the RTL and on both netlists of each level |
 | `signoff-antenna`, `signoff-top` | `signoff run --record` on each level, the top on the partition's run |
 | `signoff-release-antenna`, `signoff-release-top` | `signoff run --release` on each level, in folders of their own |
 | `antenna-strict` | the kit's antenna deck with only diffusion already joined counted as protection, on both levels' GDS, markers counted by owner; fails on a sum over 220 (run once a release, outside `make signoff`) |
@@ -209,7 +209,7 @@ target, release bars included, took 95 minutes (`runs/release5.rst`). In run
 | `constraints/` | SDC of each level, both modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and each level's settings |
 | `formal/` | proofs of the output format hold and of the ring word crossing: SymbiYosys tasks, harnesses and make rules |
-| `scripts/` | floorplan and clock-tree checks, views and their read-back, scan, four-state, spacing, flat-timing, word-spread, integration-figure and spare-table scripts |
+| `scripts/` | floorplan and clock-tree checks, views and their read-back, scan, four-state, spacing, flat-timing, word-spread, reset-window, integration-figure and spare-table scripts |
 | `signoff/` | release configuration of each level with the part it shares (`LEVEL.common.toml`), the locked limits and the pending list |
 | `doc/` | specification, interface, floorplan, integration notes, verification plan, design review |
 | `runs/` | run table, run records, `signoff.csv`, the clock-tree report and worst paths of the release run (`scripts/worst_paths.py`) |
