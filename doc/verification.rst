@@ -59,7 +59,10 @@ scheduler acts. The model allows no word write during a lead-in except the
 marked bursts of the ``ring`` run, no frame accepted at its header that ends
 after the next boundary, no write to ``RELEASE_OFFSET`` less than 1 us before a
 strobe, and no strobe, frame or packet at the second to fourth edge after a
-reset. A strobe is taken as expected only where the current
+reset. A frame accepted at its header must not have its last word handled,
+at the ``clk_fh`` edge after the one that takes it, between 2 ns before and
+8 ns after a fall of ``rst_dsp_n``, where the Interface leaves its count
+free. A strobe is taken as expected only where the current
 ``RELEASE_OFFSET`` places boundary 0 of the next radio frame (Specification,
 section 3.1). A ring reset cuts the packets in flight after the bytes that
 left node 4 before it. The order-free cases of the Interface, section 9, are
@@ -201,7 +204,11 @@ reset_min     Resets of exactly 200 ns, swept. An fh reset in 7.3 ns steps over
               ten completion events, each losing the next period's slots. A dsp
               reset at 19 points from 0 to 256 cycles after a boundary, with a
               completion in flight or a frame ending at the first fh edge after
-              the reset, and a frame for the old window just after it.
+              the reset, and a frame for the old window just after it. In five
+              of these a frame ends on the last fh edge before the fall, and is
+              handled 10.4 or 11.1 ns after it (window drop), or on the edge
+              before, handled 3.7 to 9.6 ns before it (accepted), with
+              ``FRAMES_ACCEPTED`` and ``DROPS_WINDOW`` read after each trial.
               An fh reset at six points across the index update of a boundary,
               with a frame at the fifth edge judged against that index. A ring
               reset at twelve points in 55 ns steps across a lead-in fetch,
@@ -262,7 +269,7 @@ startstop     120             248     85            20              320 us
 reset_dsp     64              202     42            22              124 us
 reset_fh      500             184     35            12              103 us
 reset_ring    230, then 17    92      66            24              126 us
-reset_min     0, then 77      209     112           150             463 us
+reset_min     0, then 77      214     136           150             463 us
 ring          5               76      106           8               118 us
 wrap          200, 150, 260   356     48            14              20,113 us
 realign       0 to 44, 511    274     62            44              206 us
@@ -802,11 +809,18 @@ The following cases are not covered by any run:
   sample, and the ring word and ``clk_ring`` crossings have none in
   simulation; the ring words rest on their proof and on
   ``check-word-spread``.
-* No frame ends at the last fh edge before a dsp reset in the runs. The
-  Interface, section 9, now gives that case: such a frame counts as a window
-  drop, since the receiver handles each word one edge after taking it. A
-  variant of ``reset_min`` that checks it was written before the Interface
-  settled the case and is not in the runs.
+* The frames that complete as ``rst_dsp_n`` falls are checked in zero-delay
+  simulation, which sees only on which side of the handling edge the fall
+  comes. The Interface's 8 ns and 2 ns rest on ``make check-reset-window``,
+  which times the fall through the clear of its synchroniser into
+  ``clk_fh`` to each of the receiver's 270 data pins on the routed top, one
+  corner a session, with each flop's setup or hold time and clock arrival.
+  On run 23's layouts the fall must lead an edge by 5.568 ns (slow) and
+  2.306 ns (fast) to act at it, and one 0.723 ns and 0.326 ns before the
+  edge still leaves it alone. Its case adds 3 ns to the wire into that
+  clear (``tests/cases/reset_window_detour.sdc``) and must fail the 8 ns at
+  slow (8.707 ns). No run has a header handled near a dsp reset, whose
+  outcome the Interface does not give.
 
 10 Output format checks
 =======================

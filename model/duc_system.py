@@ -16,6 +16,11 @@ FH_PS = 16276
 RING_PS = 50000
 EDGE_CLEARANCE_PS = 400
 
+# A frame whose last word is handled this long or more after rst_dsp_n falls is a window drop.
+RESET_FALL_DROP_PS = 8000
+# A frame whose last word is handled this long or more before rst_dsp_n falls is accepted.
+RESET_FALL_ACCEPT_PS = 2000
+
 PERIOD_CYCLES = 512
 RADIO_FRAME_PERIODS = 2400
 RADIO_FRAME_CYCLES = PERIOD_CYCLES * RADIO_FRAME_PERIODS
@@ -293,6 +298,7 @@ class System:
         self.fh_free_edge = 0
         self.frame_in_progress = None
         self.last_frame = None
+        self.last_complete = None
         self.counter_change = {}
         self.counter_read = {}
         self.bursts_open = set()
@@ -471,6 +477,7 @@ class System:
             raise ScenarioError(f"{self.name}: {domain} reset during a header burst")
         self.in_reset[domain] = True
         if domain == "dsp":
+            self.receiver_reset_fall(time)
             self.dsp_resets.append([self.dsp.last_at_or_before(time), None])
             self.cut_everything(self.dsp.last_at_or_before(time))
             for antenna in range(4):
@@ -828,6 +835,7 @@ class System:
             return
         frame.complete = True
         self.frame_in_progress = None
+        self.last_complete = frame
         self.accepted += 1
         self.touch(FRAMES_ACCEPTED)
         self.records[frame.antenna][frame.slot] = True
@@ -854,6 +862,28 @@ class System:
             frame.state = "window"
             frame.cut_by_realign = realign
         self.records = [[False] * 64 for _ in range(4)]
+
+    def receiver_reset_fall(self, time):
+        """The receiver handles each payload word at the fh edge after the one that takes it, and the fall of
+        rst_dsp_n reaches its logic later than that edge does. Between the two limits the count is free, so a
+        frame accepted at its header whose last word is handled there refuses the scenario."""
+        for frame in (self.frame_in_progress, self.last_complete):
+            if frame is None or frame.state != "accepted" or len(frame.words) < 9:
+                continue
+            handled = self.fh.edge(frame.edges[-1] + 1) - time
+            if -RESET_FALL_ACCEPT_PS < handled < RESET_FALL_DROP_PS:
+                raise ScenarioError(f"{self.name}: the last word of frame {frame.sequence} is handled "
+                                    f"{handled / 1e3:+.3f} ns from the fall of rst_dsp_n ({self.where()})")
+
+        # completed on the last fh edge before the fall, but handled after it
+        frame = self.last_complete
+        if frame is None or frame.state != "accepted":
+            return
+        if self.fh.edge(frame.edges[-1] + 1) - time >= RESET_FALL_DROP_PS:
+            self.accepted -= 1
+            self.drops_window += 1
+            self.touch(DROPS_WINDOW)
+            frame.state = "window"
 
     def check_receiver_fall(self, time, what):
         """The receiver takes the unaligned status of a realignment from its crossing, so a header, or the end

@@ -801,6 +801,11 @@ def reset_min(hb1_taps):
     feeder.pairs(period, pair, period + 1)
     feeder.flush(period, start=250, end=420)
     index = period + 1
+
+    # In these trials a second frame, for carrier 1, follows the first. Its last word comes on the last fh edge
+    # before the pin falls (0) and is handled 10.3 ns or more after the fall, so it is a window drop, or on the
+    # edge before that (-1) and is handled 3.6 ns or more before the fall, so it is accepted.
+    last_word = {0: 0, 4: -1, 6: -1, 8: 0, 10: -1}
     for trial, (anchor, offset) in enumerate(trials):
         reset_time = model.dsp.edge(boundary + PERIOD_CYCLES * anchor + offset) + (trial * 1_111) % DSP_PS
         if reset_time - 30 * DSP_PS > model.dsp.edge(boundary + 45) and reset_time - 30 * DSP_PS > model.now:
@@ -810,8 +815,16 @@ def reset_min(hb1_taps):
             closing = model.fh.first_after(reset_time)
             if trial % 2 == 1 and model.fh.edge(closing) - reset_time > 3_000:
                 model.frame(0, first_edge=closing - 8, margin=False, **in_flight)
+            elif trial in last_word:
+                end = closing - 1 + last_word[trial]
+                if end - 17 < model.fh_free_edge:
+                    raise system.ScenarioError(f"reset_min: no room for the frames of trial {trial}")
+                model.frame(0, first_edge=end - 17, margin=False, **in_flight)
+                model.frame(0, first_edge=end - 8, margin=False, **dict(in_flight, carrier=1))
             else:
                 model.frame(reset_time - 30 * DSP_PS, margin=False, **in_flight)
+        elif trial in last_word:
+            raise system.ScenarioError(f"reset_min: no room for the frames of trial {trial}")
         first = bench.reset("dsp", reset_time)
         stale = dict(antenna=0, carrier=0, stream=0, sequence=(index + anchor + 3) % 2400, codes=random_codes(odd))
         model.frame(model.dsp.edge(first + 2), margin=False, **stale)
@@ -823,6 +836,10 @@ def reset_min(hb1_taps):
         bench.align(strobe)
         boundary = model.boundary_cycle(0)
         index = 0
+
+        # counters of this trial alone, where the next reset is a period away
+        if trial + 1 < len(trials) and trials[trial + 1][0] == 1:
+            bench.read_counters(bench.at(0, 100), (FRAMES_ACCEPTED, DROPS_WINDOW))
     bench.read(0, SCHEDULER_STATUS, bench.at(0, 100))
     bench.read_counters(bench.at(0, 200), (FRAMES_ACCEPTED, DROPS_WINDOW))
 
