@@ -815,9 +815,9 @@ The following cases are not covered by any run:
   which times the fall through the clear of its synchroniser into
   ``clk_fh`` to each of the receiver's 270 data pins on the routed top, one
   corner a session, with each flop's setup or hold time and clock arrival.
-  On run 23's layouts the fall must lead an edge by 5.568 ns (slow) and
-  2.306 ns (fast) to act at it, and one 0.723 ns and 0.326 ns before the
-  edge still leaves it alone. Its case adds 3 ns to the wire into that
+  In run 24, and on run 23's equal layouts, the fall must lead an edge by
+  5.568 ns (slow) and 2.306 ns (fast) to act at it, and one 0.723 ns and
+  0.326 ns before the edge still leaves it alone. Its case adds 3 ns to the wire into that
   clear (``tests/cases/reset_window_detour.sdc``) and must fail the 8 ns at
   slow (8.707 ns). No run has a header handled near a dsp reset, whose
   outcome the Interface does not give.
@@ -1018,10 +1018,9 @@ removing the common path, so the span is an upper bound. Its case,
 ``make check-word-spread-case``, adds 8 ns to the wire into bit 4 of
 ``RELEASE_OFFSET``'s first stage (``tests/cases/word_spread_detour.sdc``) and
 must fail for that word alone. Both run in ``make signoff``'s checks lane,
-not in CI, which builds no routed top. On run 23's layouts (``make
-check-word-spread`` and its case at this revision, on that run's build) the
-spans are given in the following table; the case failed with a span of 9.525
-ns for ``RELEASE_OFFSET``.
+not in CI, which builds no routed top. In run 24's checks lane, and on run
+23's equal layouts, the spans are given in the following table; the case
+failed with a span of 9.525 ns for ``RELEASE_OFFSET``.
 
 =====================  =============  =============  =========
 Word                   Slow (ns)      Fast (ns)      Period

@@ -3,14 +3,16 @@
 .. Release 1.6 index and ring word crossings and its runs
 .. ---------------------------------------------------------------
 
-=========================================================
-Runs 22 and 23: Release 1.6 Index and Ring Word Crossings
-=========================================================
+===========================================================
+Runs 22 to 24: Release 1.6 Index and Ring Word Crossings
+===========================================================
 
 Release 1.6 mends two crossings in the top's RTL and lays the top out again.
 The partition's sources, flow and settings are release 1.5's, and its layout
 came out identical to run 21's. Run 22 is the development build in the
-working checkout, and run 23 the release run in a clean clone.
+working checkout, and run 23 the release run in a clean clone. Run 24 repeats
+the release run from an empty build at one commit, with the later checks and
+tests, and gives the same layouts.
 
 1 Faults and fixes
 ==================
@@ -179,8 +181,68 @@ copy with a plain toggle to ``clk_ring``. They do not catch the toggle enable
 stuck at 1, which still sends each status, sooner than the acknowledged form,
 within the 0.5 us of the Interface, section 6.3.
 
-5 What failed or went unchecked
-===============================
+5 Run 24
+========
+
+Run 24 is ``make signoff THREADS=8`` in a clean clone of ``3b65eb0`` with an
+empty ``HOME`` and an empty build folder, from 01:57 to 03:57 (120 minutes).
+The layouts of both levels took 62 minutes. Against ``6d46548`` the commit changes no input
+of a layout stage but the comments of the top's SDC. The following were
+added to the checks lane and the bench:
+
+- ``check-word-spread``: the capture spread of the ring words at their first
+  synchroniser stages (verification plan, section 11);
+- ``check-reset-window``: the lead and lag of a ``rst_dsp_n`` fall against
+  the ``clk_fh`` edges of the receiver, with the Interface's new 8 ns and
+  2 ns for a frame completing as the pin falls (Interface, section 9);
+- ``check-index-crossing-meta``: the index crossing's unit bench with
+  metastable samples in both synchronisers;
+- ``reset_min``: frames completing on the last fh edge before a dsp reset and
+  on the edge before it.
+
+Both final DEF files and the top's netlist equal run 23's byte for byte, and
+the GDS files differ only in the date fields of their library and structure
+records, so the thread count again fixes the result. Every figure of both
+sign-off reports equals run 23's but the bench's wall time, so the table of
+section 3 holds for run 24, and ``runs/signoff.csv`` is unchanged by its
+``--record``. The mutant draws caught the same counts with the same
+survivors, 24 of 30 and 18 of 20 in the partition and 25 of 30 and 18 of 20 in
+the top. In the top's control draw, sign-off's analysis this time set aside
+the decoder's ``sample_valid`` stuck at 1 as a change of idle RAM pins and
+drew one in its place that it proved equivalent, which run 23's draw had not
+done; that analysis may not finish on a design of this size, so the draws can
+differ in such a mutant from run to run. The verdicts and the last line of
+``make signoff``::
+
+    SIGNOFF OPEN duc_antenna (not signed off): 27 passed; open: mutants; not applicable: lock, frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN caracara_duc (not signed off): 27 passed; open: mutants, levels; not applicable: lock, frozen, rebuilt, faults, record
+    SIGNOFF FAIL duc_antenna (not signed off): 28 passed; failed: mutants; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF FAIL caracara_duc (not signed off): 28 passed; failed: mutants, levels; not applicable: lock, frozen, rebuilt, faults
+    signoff: failed: signoff-release-antenna signoff-release-top
+
+Every part of the checks lane passed, each case failing as it must. The new
+checks printed these lines at slow and fast::
+
+    u_scheduler.u_enable_sync    slow       8     3.280     4.851     1.571     8.138    <= 1
+    u_scheduler.u_offset_sync    slow       9     3.238     4.604     1.367     8.138    <= 1
+    u_scheduler.u_enable_sync    fast       8     1.327     1.952     0.624     8.138    <= 1
+    u_scheduler.u_offset_sync    fast       9     1.311     1.870     0.558     8.138    <= 1
+    slow       270    5.568/8.0   -0.723/2.0   u_receiver.written[248]$_DFF_PN0_/D, u_receiver.copy_index[8]$_DFFE_PN0P_/D
+    fast       270    2.306/8.0   -0.326/2.0   u_receiver.written[248]$_DFF_PN0_/D, u_receiver.copy_index[8]$_DFFE_PN0P_/D
+    lag after a still status     7.02 to 11.00 clk_dsp cycles (36008 changes)
+    lag behind a busy crossing   8.02 to 21.00 clk_dsp cycles (4952 changes)
+    round trip                   7 to 12 clk_dsp cycles, launch to next launch
+
+A CI rehearsal from a clean clone of ``3b65eb0`` with an empty ``HOME``
+passed its 8 parts in 10 minutes beside run 24's layouts. Of the items of
+section 6, run 24 is a single ``make signoff`` from an empty build, the
+routed spread of the ring word bits is judged by a check, the index crossing
+to ``clk_fh`` is simulated with metastable samples, and the SDC's comments
+name both acknowledges. The rest stand. The stricter antenna deck was not run
+again, since both GDS files equal run 23's apart from their dates.
+
+6 What failed or went unchecked in run 23
+=========================================
 
 - The top's mutant draw caught 25 of 30, below the bar of 26, and stands in
   ``signoff/pending`` (section 4). Both levels stay SIGNOFF OPEN, and the

@@ -571,3 +571,25 @@ estimates.
      - 0
      - 234,450
      - ``release6.rst``
+   * - 24
+     - ``3b65eb0``
+     - duc_antenna
+     - GDS, sign-off (release 1.6 from an empty build, DEF equal to run 23's)
+     - +0.498
+     - 0.000
+     - +0.131
+     - 0
+     - 0
+     - 480,469
+     - ``release6.rst``
+   * - 24
+     - ``3b65eb0``
+     - caracara_duc
+     - GDS, sign-off (release 1.6 from an empty build, DEF equal to run 23's)
+     - +0.457
+     - 0.000
+     - +0.086
+     - 0
+     - 0
+     - 234,450
+     - ``release6.rst``

@@ -45,7 +45,7 @@ frame-buffer rows, round the scheduler and along the strip under the
 notch](doc/images/caracara_duc_spares.png)
 
 Release 1.6 is **not signed off**: only the verdict SIGNOFF PASS of `signoff`
-counts, and both levels read SIGNOFF OPEN (run 23), the partition for its
+counts, and both levels read SIGNOFF OPEN (run 24), the partition for its
 mutant draw and the top for its own draw and for the partition's. What still
 fails stands in `signoff/pending` with its figure and cause, and is listed
 below. Commit `32cd451` builds release 1.5 and runs its sign-off, and its
@@ -55,17 +55,19 @@ no ECO script or patch stands for it.
 
 ## Targets and results
 
-The specification's targets are given against the figures of run 23 in the
-following table, with release 1.5's (run 21, `2e79a82`) beside them. Run 23
-is the release run: in a clean clone with an empty `HOME`, make built both
-layouts at `935da35` and `make signoff THREADS=8` then ran at `6d46548`,
-whose RTL, flow and constraints are the same, on those layouts. Timing is
+The specification's targets are given against the figures of run 24 in the
+following table, with release 1.5's (run 21, `2e79a82`) beside them. Run 24
+is the release run: `make signoff THREADS=8` in a clean clone of `3b65eb0`
+with an empty `HOME` and an empty build folder built both layouts and judged
+them. Its layouts equal those of run 23, the first release run of release
+1.6, and so does every figure of its sign-off reports (`runs/release6.rst`,
+section 5). Timing is
 from `signoff` on the extracted layouts, at the slow corner for setup and at
 every corner for hold, with 5% derates. Power is sign-off's workload figure
 at the typical corner; the top's counts each partition at its own run's
 figure, so it is the block's.
 
-| Target | Limit | Release 1.6 (run 23, `6d46548`) | Release 1.5 (run 21) | From |
+| Target | Limit | Release 1.6 (run 24, `3b65eb0`) | Release 1.5 (run 21) | From |
 |---|---|---|---|---|
 | Power, workload, partition | <= 47.6 mW (goal) | 38.3 mW: clock tree 5.9, registers 19.9, logic 12.1, memories 0.5 | 38.3 mW | sign-off `power` |
 | Power, workload, block | <= 213 mW (goal) | 171.8 mW: 4 partitions and the top's own 18.7 (clock tree 6.2, registers 6.7, logic 1.0, frame buffers 4.8) | 171.5 mW | sign-off `power` |
@@ -90,13 +92,13 @@ figure, so it is the block's.
 | Utilization at placement | within 51 to 65% | partition 51.96% without spares, 52.69% with | the same | spares stage |
 | Static IR drop | <= 1.5% per level | 0.08% (partition), 0.29% (top) | 0.08%, 0.24% | sign-off |
 | DRC, LVS, routing, antennas | clean | clean at both levels | clean | sign-off |
-| Stricter antenna deck | ratio up to 220 | 0 markers on both levels | 0 markers | `make antenna-strict` on run 23's GDS, after `make signoff` |
+| Stricter antenna deck | ratio up to 220 | 0 markers on both levels | 0 markers | `make antenna-strict` on run 23's GDS, which run 24's equals apart from dates |
 | Partition size | about 29,000 logic and 33,700 placed | 28,779 logic cells, 33,761 placed (33,206 without spares), 480,469 um2 of cells | the same | sign-off |
 | Total placed cells | about 146,000 | 147,992 (4 x 33,761 + 12,948); 145,277 without spares | 147,884; 145,118 | sign-off |
 | Release latency | exactly 39 cycles (goal) | 39 cycles | 39 | bench workload |
 | DAC samples per cycle | 1.0 | 1.0 | 1.0 | bench workload |
 | Receiver's index copy (Specification, sections 2.1 and 5.3) | every status in order | the realignments one cycle after a boundary in `realign` and `realign_early` pass (both failed on release 1.5's RTL); the unit bench over 128 `clk_fh` phases passes with a round trip of 7 to 9 cycles against 14, and with random metastable samples in both synchronisers with lags of 7.02 to 21.00 cycles (at most 11.00 after a still status) and a round trip of 7 to 12, each within the Specification's bound; its plain-toggle cases fail, and three-stage synchronisers fail the bounds | not tested | bench, `check-index-crossing`, `check-index-crossing-meta` |
-| Ring words taken whole (Specification, section 5.3) | proof | k-induction proof passes at 9 and 8 bits, its case without the compare fails; the bits of a write are taken at most one edge apart on run 23's layouts, with spans of 1.571 ns (slow) and 0.624 ns (fast) at most against 8.138 ns, its 8 ns detour case fails | none | `check-word-proof`, `check-word-spread` |
+| Ring words taken whole (Specification, section 5.3) | proof | k-induction proof passes at 9 and 8 bits, its case without the compare fails; the bits of a write are taken at most one edge apart on run 24's layouts, with spans of 1.571 ns (slow) and 0.624 ns (fast) at most against 8.138 ns, its 8 ns detour case fails | none | `check-word-proof`, `check-word-spread` |
 | Held format pair (review item E1) | proof | k-induction proof passes on the RTL, its case fails | the same | `check-format-proof` |
 | Bench, coverage, gate simulation | every run passes, 90% | pass at both levels, 12 runs; coverage 100% of lines and 99.7% (top) and 99.5% (partition) of branches | the same | sign-off |
 | Mutants | 26 of 30, 14 of 20 control | **top 25 of 30** and 18 of 20; **partition 24 of 30** (the six survivors of release 1.2) | 26 of 30; 24 of 30 | sign-off |
@@ -115,7 +117,7 @@ Three items stand in `signoff/pending` with their figures and causes:
   its time limit (`doc/verification.rst`, section 11).
 - The top's `levels` check, which reads OPEN for the partition's draw.
 
-`signoff run --release` therefore fails on both levels. Run 23's `make
+`signoff run --release` therefore fails on both levels. Run 24's `make
 signoff` listed the release bars alone as failed (`runs/release6.rst`). No
 limit in the lock was found to misstate the requirements.
 
@@ -143,10 +145,9 @@ to `clk_fh` in zero-delay simulation and with metastable samples, each with
 its failing case. The format's bench run, `format_all`,
 is one of the twelve runs of both levels. The partition's placement includes
 the spares stage, and its floorplan check judges the spare clusters on the
-placed partition. A rehearsal of CI from a clean clone of `6d46548` (run 23's
-commit) with an empty `HOME` passed its 8 parts in 12 minutes on this 15-core
-machine, with run 23's sign-off running beside it, and one of `d762f79`
-(run 23's records) passed them in 8 minutes.
+placed partition. A rehearsal of CI from a clean clone of `3b65eb0` (run 24's
+commit) with an empty `HOME` passed its 8 parts in 10 minutes on this 15-core
+machine, with run 24's layouts building beside it.
 
 Flow targets, each stage with a checkpoint and redone only when the content
 of its inputs changes: `make antenna-STAGE` and `make top-STAGE` with STAGE one
@@ -195,7 +196,8 @@ Each check has a case that must fail (`*-case` targets). In release 1.5's
 release run, `THREADS=8` built both layouts in 39 minutes, the recorded
 sign-off of both levels was done 75 minutes after the start and the whole
 target, release bars included, took 95 minutes (`runs/release5.rst`). In run
-23, `make signoff` on layouts already built took 68 minutes.
+24, the whole target from an empty build took 120 minutes, 62 of them for the
+layouts.
 
 ## Contents
 
