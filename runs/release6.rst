@@ -238,8 +238,10 @@ passed its 8 parts in 10 minutes beside run 24's layouts. Of the items of
 section 6, run 24 is a single ``make signoff`` from an empty build, the
 routed spread of the ring word bits is judged by a check, the index crossing
 to ``clk_fh`` is simulated with metastable samples, and the SDC's comments
-name both acknowledges. The rest stand. The stricter antenna deck was not run
-again, since both GDS files equal run 23's apart from their dates.
+name both acknowledges. The rest stand. The stricter antenna deck (``make
+antenna-strict`` in the clone after ``make signoff``, 04:02 to 04:30) found 0
+markers on both levels' GDS again. A CI rehearsal of ``6302e67``, this
+record's first commit, passed its 8 parts in 13 minutes beside it.
 
 6 What failed or went unchecked in run 23
 =========================================

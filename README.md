@@ -92,7 +92,7 @@ figure, so it is the block's.
 | Utilization at placement | within 51 to 65% | partition 51.96% without spares, 52.69% with | the same | spares stage |
 | Static IR drop | <= 1.5% per level | 0.08% (partition), 0.29% (top) | 0.08%, 0.24% | sign-off |
 | DRC, LVS, routing, antennas | clean | clean at both levels | clean | sign-off |
-| Stricter antenna deck | ratio up to 220 | 0 markers on both levels | 0 markers | `make antenna-strict` on run 23's GDS, which run 24's equals apart from dates |
+| Stricter antenna deck | ratio up to 220 | 0 markers on both levels | 0 markers | `make antenna-strict` on run 24's GDS, after `make signoff` |
 | Partition size | about 29,000 logic and 33,700 placed | 28,779 logic cells, 33,761 placed (33,206 without spares), 480,469 um2 of cells | the same | sign-off |
 | Total placed cells | about 146,000 | 147,992 (4 x 33,761 + 12,948); 145,277 without spares | 147,884; 145,118 | sign-off |
 | Release latency | exactly 39 cycles (goal) | 39 cycles | 39 | bench workload |
@@ -147,7 +147,8 @@ is one of the twelve runs of both levels. The partition's placement includes
 the spares stage, and its floorplan check judges the spare clusters on the
 placed partition. A rehearsal of CI from a clean clone of `3b65eb0` (run 24's
 commit) with an empty `HOME` passed its 8 parts in 10 minutes on this 15-core
-machine, with run 24's layouts building beside it.
+machine, with run 24's layouts building beside it, and one of `6302e67`
+(run 24's records) passed them in 13 minutes beside the stricter antenna deck.
 
 Flow targets, each stage with a checkpoint and redone only when the content
 of its inputs changes: `make antenna-STAGE` and `make top-STAGE` with STAGE one
